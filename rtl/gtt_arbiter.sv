@@ -1,0 +1,142 @@
+// =============================================================================
+// gtt_arbiter.sv : bank arbiter, internal operations over round-robin clients
+// =============================================================================
+
+module gtt_arbiter
+  import gtt_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // Requests
+  input  logic [NUM_CLIENTS-1:0] want,
+  input  logic                   client_enable,
+  input  logic                   clear_request,
+  input  logic                   fill_request,
+  input  logic                   flush_request,
+
+  // Grants in the arbitration cycle
+  output logic [NUM_CLIENTS-1:0] grant,
+  output logic                   grant_clear,
+  output logic                   grant_fill,
+  output logic                   grant_flush,
+
+  // Registered grants
+  output logic [NUM_CLIENTS-1:0] grant_q,
+  output logic                   grant_clear_q,
+  output logic                   grant_fill_q,
+  output logic                   grant_flush_q
+);
+
+  // ---------------------------------------------------------------------------
+  // Read-modify-write slots
+  // ---------------------------------------------------------------------------
+  // Bit n of rmw_age_q is high in the cycle that arbitrates for edge g + n + 1
+  // after an RMW granted at edge g. The RMW writes in the SRAM slot of the
+  // grant at g + 2, so that cycle grants nothing, and no other RMW is granted
+  // before g + 4.
+  logic [2:0] rmw_age_q;
+  logic       write_slot;
+  logic       rmw_busy;
+  logic       rmw_grant;
+
+  assign write_slot = rmw_age_q[1];
+  assign rmw_busy   = |rmw_age_q;
+
+  // ---------------------------------------------------------------------------
+  // Fixed priority: clear, fill, flush
+  // ---------------------------------------------------------------------------
+  logic client_slot;
+
+  // A clear waits out an RMW in flight, whose write would otherwise restore
+  // a set already cleared
+  assign grant_clear = clear_request & ~rmw_busy;
+  assign grant_fill  = fill_request & ~clear_request & ~rmw_busy;
+  assign grant_flush = flush_request & ~fill_request & ~clear_request & ~rmw_busy;
+  assign rmw_grant   = grant_fill | grant_flush;
+
+  assign client_slot = client_enable & ~clear_request & ~write_slot & ~rmw_grant;
+
+  // ---------------------------------------------------------------------------
+  // Round-robin over clients
+  // ---------------------------------------------------------------------------
+  // Clients after the last one granted sit in the low half of a doubled
+  // request vector, so the lowest set bit of the whole vector is the winner.
+  logic [NUM_CLIENTS-1:1]   after_last_q;
+  logic [2*NUM_CLIENTS-1:0] candidates;
+  logic [2*NUM_CLIENTS-1:0] candidates_below;
+  logic [2*NUM_CLIENTS-1:0] first;
+  logic [NUM_CLIENTS-1:0]   pick;
+  logic [NUM_CLIENTS-1:0]   grant_below;
+
+  assign candidates = {want, want[NUM_CLIENTS-1:1] & after_last_q, 1'b0};
+
+  always_comb begin
+    candidates_below = candidates << 1;
+    for (int step = 1; step < 2 * NUM_CLIENTS; step = step * 2) begin
+      candidates_below = candidates_below | (candidates_below << step);
+    end
+  end
+
+  assign first = candidates & ~candidates_below;
+  assign pick  = first[NUM_CLIENTS-1:0] | first[2*NUM_CLIENTS-1:NUM_CLIENTS];
+  assign grant = client_slot ? pick : '0;
+
+  always_comb begin
+    grant_below = grant << 1;
+    for (int step = 1; step < NUM_CLIENTS; step = step * 2) begin
+      grant_below = grant_below | (grant_below << step);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Grant registers
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q       <= '0;
+      grant_clear_q <= 1'b0;
+      grant_fill_q  <= 1'b0;
+      grant_flush_q <= 1'b0;
+      rmw_age_q     <= '0;
+    end else begin
+      grant_q       <= grant;
+      grant_clear_q <= grant_clear;
+      grant_fill_q  <= grant_fill;
+      grant_flush_q <= grant_flush;
+      rmw_age_q     <= {rmw_age_q[1:0], rmw_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_last_q <= '0;
+    end else if (|grant) begin
+      after_last_q <= grant_below[NUM_CLIENTS-1:1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  a_grant_onehot: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $onehot0({grant, grant_clear, grant_fill, grant_flush})
+  );
+
+  a_grant_wanted: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (grant & ~want) == '0
+  );
+
+  a_write_slot_free: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $past(rmw_grant, 2) |-> !(|{grant, grant_clear, grant_fill, grant_flush})
+  );
+
+  a_one_rmw: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    rmw_grant |-> !$past(rmw_grant, 1) && !$past(rmw_grant, 2) && !$past(rmw_grant, 3)
+  );
+
+endmodule

@@ -1,0 +1,610 @@
+// =============================================================================
+// gtt_bank.sv : translation bank, lookup pipeline, fill, flush and clear
+// =============================================================================
+
+module gtt_bank
+  import gtt_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+
+  // Arbitration and request crossbar
+  input  logic [NUM_CLIENTS-1:0]              want,
+  output logic [NUM_CLIENTS-1:0]              grant,
+  input  lookup_t [NUM_CLIENTS-1:0]           granted_lookup,
+  input  logic [NUM_CLIENTS-1:0][ENTRY_W-1:0] granted_entry,
+
+  // Lookup result
+  output bank_result_t                        result,
+
+  // Miss queue
+  input  logic [NUM_CLIENTS-1:0]              miss_busy,
+  input  logic                                miss_hold,
+  output logic                                miss_push,
+  output logic [CLIENT_W-1:0]                 miss_push_client,
+  output miss_t                               miss_push_data,
+
+  // Fill
+  input  logic                                fill_valid,
+  input  fill_t                               fill,
+  output logic                                fill_ready,
+  output logic                                fill_done,
+
+  // Flush, clear and status
+  input  logic                                flush_start,
+  input  logic [CTX_W-1:0]                    flush_ctx,
+  output logic                                flush_busy,
+  input  logic                                clear_start,
+  output logic                                clear_busy,
+  output logic                                idle,
+
+  // Memory BIST
+  input  bist_t                               bist,
+  output logic                                bist_tag_fail,
+  output logic                                bist_pte_fail
+);
+
+  typedef enum logic [2:0] {
+    OP_NONE   = 3'd0,
+    OP_LOOKUP = 3'd1,
+    OP_FILL   = 3'd2,
+    OP_FLUSH  = 3'd3,
+    OP_CLEAR  = 3'd4
+  } bank_op_e;
+
+  localparam int LINE_W   = WAYS * 32;
+  localparam int SET_LSB  = BANK_W;
+  localparam int TAG_LSB  = BANK_W + SET_W;
+  localparam int LAST_SET = SETS - 1;
+
+  // ---------------------------------------------------------------------------
+  // Arbiter
+  // ---------------------------------------------------------------------------
+  logic                   clear_issue;
+  logic                   flush_issue;
+  logic                   client_enable;
+  logic                   grant_clear;
+  logic                   grant_fill;
+  logic                   grant_flush;
+  logic [NUM_CLIENTS-1:0] grant_q;
+  logic                   grant_clear_q;
+  logic                   grant_fill_q;
+  logic                   grant_flush_q;
+
+  assign client_enable = ~miss_hold & ~clear_busy;
+
+  gtt_arbiter u_arbiter (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .want          (want),
+    .client_enable (client_enable),
+    .clear_request (clear_issue),
+    .fill_request  (fill_valid),
+    .flush_request (flush_issue),
+    .grant         (grant),
+    .grant_clear   (grant_clear),
+    .grant_fill    (grant_fill),
+    .grant_flush   (grant_flush),
+    .grant_q       (grant_q),
+    .grant_clear_q (grant_clear_q),
+    .grant_fill_q  (grant_fill_q),
+    .grant_flush_q (grant_flush_q)
+  );
+
+  assign fill_ready = grant_fill;
+
+  // ---------------------------------------------------------------------------
+  // Clear engine
+  // ---------------------------------------------------------------------------
+  logic [SET_W-1:0] clear_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_issue <= 1'b1;
+      clear_set   <= '0;
+    end else if (clear_start) begin
+      clear_issue <= 1'b1;
+      clear_set   <= '0;
+    end else if (grant_clear) begin
+      clear_issue <= clear_set != SET_W'(LAST_SET);
+      clear_set   <= clear_set + 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Flush engine
+  // ---------------------------------------------------------------------------
+  // The register block holds a second flush until busy falls, so a
+  // flush_start that arrives during a sweep is ignored.
+  logic [SET_W-1:0] flush_set;
+  logic [CTX_W-1:0] flush_ctx_q;
+  logic             flush_accept;
+
+  assign flush_accept = flush_start & ~flush_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_issue <= 1'b0;
+      flush_set   <= '0;
+    end else if (flush_accept) begin
+      flush_issue <= 1'b1;
+      flush_set   <= '0;
+    end else if (grant_flush) begin
+      flush_issue <= flush_set != SET_W'(LAST_SET);
+      flush_set   <= flush_set + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_ctx_q <= '0;
+    end else if (flush_accept) begin
+      flush_ctx_q <= flush_ctx;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Internal operation data, taken at the grant edge
+  // ---------------------------------------------------------------------------
+  // The fill bus is shared by the four banks and can change after fill_ready,
+  // so the fill is captured here rather than at P3.
+  logic [SET_W-1:0]  internal_set_q;
+  logic [TAG_W-1:0]  fill_tag_q;
+  logic [CTX_W-1:0]  fill_ctx_q;
+  logic [PAGE_W-1:0] fill_page_q;
+  logic [ATTR_W-1:0] fill_attr_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      internal_set_q <= '0;
+    end else if (grant_clear) begin
+      internal_set_q <= clear_set;
+    end else if (grant_fill) begin
+      internal_set_q <= fill.vpn[SET_LSB +: SET_W];
+    end else if (grant_flush) begin
+      internal_set_q <= flush_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_tag_q  <= '0;
+      fill_ctx_q  <= '0;
+      fill_page_q <= '0;
+      fill_attr_q <= '0;
+    end else if (grant_fill) begin
+      fill_tag_q  <= fill.vpn[TAG_LSB +: TAG_W];
+      fill_ctx_q  <= fill.ctx;
+      fill_page_q <= fill.page;
+      fill_attr_q <= fill.attr;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request crossbar
+  // ---------------------------------------------------------------------------
+  lookup_t             crossbar_lookup;
+  logic [ENTRY_W-1:0]  crossbar_entry;
+  logic [CLIENT_W-1:0] crossbar_client;
+  logic                client_granted_q;
+
+  assign client_granted_q = |grant_q;
+
+  always_comb begin
+    crossbar_lookup = '0;
+    crossbar_entry  = '0;
+    crossbar_client = '0;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      if (grant_q[c]) begin
+        crossbar_lookup = crossbar_lookup | granted_lookup[c];
+        crossbar_entry  = crossbar_entry | granted_entry[c];
+        crossbar_client = crossbar_client | CLIENT_W'(c);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // P3 bank input register
+  // ---------------------------------------------------------------------------
+  bank_op_e            p3_op_next;
+  bank_op_e            p3_op;
+  logic [CLIENT_W-1:0] p3_client;
+  logic [ENTRY_W-1:0]  p3_entry;
+  lookup_t             p3_lookup;
+  logic [SET_W-1:0]    p3_set;
+
+  always_comb begin
+    if (client_granted_q) begin
+      p3_op_next = OP_LOOKUP;
+    end else if (grant_clear_q) begin
+      p3_op_next = OP_CLEAR;
+    end else if (grant_fill_q) begin
+      p3_op_next = OP_FILL;
+    end else if (grant_flush_q) begin
+      p3_op_next = OP_FLUSH;
+    end else begin
+      p3_op_next = OP_NONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p3_op <= OP_NONE;
+    end else begin
+      p3_op <= p3_op_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p3_client <= '0;
+      p3_entry  <= '0;
+      p3_lookup <= '0;
+    end else if (client_granted_q) begin
+      p3_client <= crossbar_client;
+      p3_entry  <= crossbar_entry;
+      p3_lookup <= crossbar_lookup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p3_set <= '0;
+    end else if (client_granted_q) begin
+      p3_set <= crossbar_lookup.vpn[SET_LSB +: SET_W];
+    end else if (p3_op_next != OP_NONE) begin
+      p3_set <= internal_set_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // P4 tag and PTE SRAMs
+  // ---------------------------------------------------------------------------
+  logic              write_valid;
+  logic              write_fill;
+  logic [SET_W-1:0]  write_set;
+  logic [LINE_W-1:0] tag_line_q;
+  logic [LINE_W-1:0] pte_line_q;
+
+  logic              tag_enable;
+  logic              tag_write;
+  logic [LINE_W-1:0] tag_write_data;
+  logic [LINE_W-1:0] tag_read_data;
+  logic              pte_enable;
+  logic              pte_write;
+  logic [LINE_W-1:0] pte_read_data;
+  logic [SET_W-1:0]  sram_address;
+
+  // An RMW write owns its slot, since the arbiter left P3 empty for it
+  assign tag_enable     = (p3_op != OP_NONE) | write_valid;
+  assign tag_write      = (p3_op == OP_CLEAR) | write_valid;
+  assign tag_write_data = write_valid ? tag_line_q : '0;
+  assign pte_enable     = (p3_op == OP_LOOKUP) | (p3_op == OP_FILL) | (write_valid & write_fill);
+  assign pte_write      = write_valid & write_fill;
+  assign sram_address   = write_valid ? write_set : p3_set;
+
+  gtt_sram #(
+    .DEPTH (SETS),
+    .WIDTH (LINE_W)
+  ) u_tag_sram (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .enable     (tag_enable),
+    .write      (tag_write),
+    .address    (sram_address),
+    .write_data (tag_write_data),
+    .read_data  (tag_read_data),
+    .bist       (bist),
+    .bist_fail  (bist_tag_fail)
+  );
+
+  gtt_sram #(
+    .DEPTH (SETS),
+    .WIDTH (LINE_W)
+  ) u_pte_sram (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .enable     (pte_enable),
+    .write      (pte_write),
+    .address    (sram_address),
+    .write_data (pte_line_q),
+    .read_data  (pte_read_data),
+    .bist       (bist),
+    .bist_fail  (bist_pte_fail)
+  );
+
+  // Operation alongside the read data
+  bank_op_e            p4_op;
+  logic [CLIENT_W-1:0] p4_client;
+  logic [ENTRY_W-1:0]  p4_entry;
+  lookup_t             p4_lookup;
+  logic [SET_W-1:0]    p4_set;
+
+  // A clear only writes, so it ends at P3
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p4_op <= OP_NONE;
+    end else if (p3_op == OP_CLEAR) begin
+      p4_op <= OP_NONE;
+    end else begin
+      p4_op <= p3_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p4_client <= '0;
+      p4_entry  <= '0;
+      p4_lookup <= '0;
+    end else if (p3_op == OP_LOOKUP) begin
+      p4_client <= p3_client;
+      p4_entry  <= p3_entry;
+      p4_lookup <= p3_lookup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p4_set <= '0;
+    end else if (p3_op == OP_FILL || p3_op == OP_FLUSH) begin
+      p4_set <= p3_set;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // P5 way compare
+  // ---------------------------------------------------------------------------
+  logic [CTX_W-1:0]  key_ctx;
+  logic [TAG_W-1:0]  key_tag;
+  logic [WAYS-1:0]   way_valid;
+  logic [WAYS-1:0]   way_ctx_match;
+  logic [WAYS-1:0]   way_hit;
+  logic [WAYS-1:0]   hit_first;
+  logic [WAYS-1:0]   invalid_first;
+
+  always_comb begin
+    case (p4_op)
+      OP_FILL:  key_ctx = fill_ctx_q;
+      OP_FLUSH: key_ctx = flush_ctx_q;
+      default:  key_ctx = p4_lookup.ctx;
+    endcase
+  end
+
+  assign key_tag = (p4_op == OP_FILL) ? fill_tag_q : p4_lookup.vpn[TAG_LSB +: TAG_W];
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_valid[w]     = tag_read_data[32 * w + TAG_VALID_BIT];
+      way_ctx_match[w] = tag_read_data[32 * w + TAG_W +: CTX_W] == key_ctx;
+      way_hit[w]       = way_valid[w] & way_ctx_match[w]
+                       & (tag_read_data[32 * w +: TAG_W] == key_tag);
+    end
+  end
+
+  assign hit_first     = way_hit & ~(way_hit << 1) & ~(way_hit << 2) & ~(way_hit << 3);
+  assign invalid_first = ~way_valid & ~(~way_valid << 1) & ~(~way_valid << 2) & ~(~way_valid << 3);
+
+  // ---------------------------------------------------------------------------
+  // P5 lookup result and miss push
+  // ---------------------------------------------------------------------------
+  logic [PAGE_W-1:0] hit_page;
+  logic [ATTR_W-1:0] hit_attr;
+  logic              lookup_hit;
+  logic              lookup_push;
+
+  always_comb begin
+    hit_page = '0;
+    hit_attr = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (hit_first[w]) begin
+        hit_page = hit_page | pte_read_data[32 * w + ATTR_W +: PAGE_W];
+        hit_attr = hit_attr | pte_read_data[32 * w +: ATTR_W];
+      end
+    end
+  end
+
+  assign lookup_hit  = |way_hit;
+  assign lookup_push = (p4_op == OP_LOOKUP) & ~lookup_hit & ~miss_busy[p4_client];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result.valid <= 1'b0;
+      miss_push    <= 1'b0;
+    end else begin
+      result.valid <= p4_op == OP_LOOKUP;
+      miss_push    <= lookup_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result.kind   <= RESULT_HIT;
+      result.client <= '0;
+      result.entry  <= '0;
+      result.page   <= '0;
+      result.attr   <= '0;
+    end else if (p4_op == OP_LOOKUP) begin
+      if (lookup_hit) begin
+        result.kind <= RESULT_HIT;
+      end else if (miss_busy[p4_client]) begin
+        result.kind <= RESULT_RETRY;
+      end else begin
+        result.kind <= RESULT_MISS;
+      end
+      result.client <= p4_client;
+      result.entry  <= p4_entry;
+      result.page   <= hit_page;
+      result.attr   <= hit_attr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_push_client <= '0;
+      miss_push_data   <= '0;
+    end else if (lookup_push) begin
+      miss_push_client <= p4_client;
+      miss_push_data   <= miss_t'(p4_lookup);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // P5 fill and flush lines
+  // ---------------------------------------------------------------------------
+  logic [1:0]        victim_q;
+  logic              use_victim;
+  logic [WAYS-1:0]   fill_way;
+  logic [LINE_W-1:0] fill_tag_line;
+  logic [LINE_W-1:0] fill_pte_line;
+  logic [LINE_W-1:0] flush_tag_line;
+
+  // Reuse the way holding (ctx, tag), else the lowest invalid way
+  assign use_victim = &way_valid & ~lookup_hit;
+
+  always_comb begin
+    if (lookup_hit) begin
+      fill_way = hit_first;
+    end else if (!use_victim) begin
+      fill_way = invalid_first;
+    end else begin
+      fill_way = WAYS'(1) << victim_q;
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (fill_way[w]) begin
+        fill_tag_line[32 * w +: 32] = tag_word(fill_ctx_q, fill_tag_q);
+        fill_pte_line[32 * w +: 32] = pte_word(fill_page_q, fill_attr_q);
+      end else begin
+        fill_tag_line[32 * w +: 32] = tag_read_data[32 * w +: 32];
+        fill_pte_line[32 * w +: 32] = pte_read_data[32 * w +: 32];
+      end
+      flush_tag_line[32 * w +: 32] = tag_read_data[32 * w +: 32];
+      if (way_valid[w] && way_ctx_match[w]) begin
+        flush_tag_line[32 * w + TAG_VALID_BIT] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_q <= '0;
+    end else if (p4_op == OP_FILL && use_victim) begin
+      victim_q <= victim_q + 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // RMW write stage
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_fill  <= 1'b0;
+      fill_done   <= 1'b0;
+    end else begin
+      write_valid <= (p4_op == OP_FILL) | (p4_op == OP_FLUSH);
+      write_fill  <= p4_op == OP_FILL;
+      fill_done   <= write_valid & write_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_set  <= '0;
+      tag_line_q <= '0;
+    end else if (p4_op == OP_FILL) begin
+      write_set  <= p4_set;
+      tag_line_q <= fill_tag_line;
+    end else if (p4_op == OP_FLUSH) begin
+      write_set  <= p4_set;
+      tag_line_q <= flush_tag_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pte_line_q <= '0;
+    end else if (p4_op == OP_FILL) begin
+      pte_line_q <= fill_pte_line;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Busy flags and idle
+  // ---------------------------------------------------------------------------
+  // Each flag falls at the SRAM edge of the last write of its sweep
+  logic clear_last_write;
+  logic flush_last_write;
+
+  assign clear_last_write = (p3_op == OP_CLEAR) & (p3_set == SET_W'(LAST_SET));
+  assign flush_last_write = write_valid & ~write_fill & (write_set == SET_W'(LAST_SET));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_busy <= 1'b1;
+    end else if (clear_start) begin
+      clear_busy <= 1'b1;
+    end else if (clear_last_write) begin
+      clear_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_busy <= 1'b0;
+    end else if (flush_accept) begin
+      flush_busy <= 1'b1;
+    end else if (flush_last_write) begin
+      flush_busy <= 1'b0;
+    end
+  end
+
+  assign idle = ~client_granted_q & ~grant_clear_q & ~grant_fill_q & ~grant_flush_q
+              & (p3_op == OP_NONE) & (p4_op == OP_NONE) & ~write_valid
+              & ~result.valid & ~miss_push & ~fill_done
+              & ~flush_busy & ~clear_busy;
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  a_hold_no_client_grant: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    miss_hold |-> grant == '0
+  );
+
+  a_write_slot_empty: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    write_valid |-> p3_op == OP_NONE
+  );
+
+  a_one_rmw_in_flight: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $onehot0({grant_fill_q | grant_flush_q,
+              p3_op == OP_FILL || p3_op == OP_FLUSH,
+              p4_op == OP_FILL || p4_op == OP_FLUSH,
+              write_valid})
+  );
+
+  a_lookup_in_bank: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    p3_op == OP_LOOKUP |-> p3_lookup.vpn[BANK_W-1:0] == BANK_W'(BANK)
+  );
+
+  a_fill_in_bank: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    fill_ready |-> fill.vpn[BANK_W-1:0] == BANK_W'(BANK)
+  );
+
+  a_flush_start_idle: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    flush_start |-> !flush_busy
+  );
+
+endmodule
