@@ -1,0 +1,309 @@
+// =============================================================================
+// gtt_regs.sv : core registers and core side of ring crossing
+// =============================================================================
+
+module gtt_regs
+  import gtt_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     ring_rst_n,
+
+  // Crossing from the ring domain
+  input  logic                     cross_request,
+  input  logic                     cross_write,
+  input  logic [23:0]              cross_address,
+  input  logic [31:0]              cross_write_data,
+  output logic                     cross_ack,
+  output logic [31:0]              cross_read_data,
+
+  // Fences
+  output fence_t [NUM_CLIENTS-1:0] fence,
+
+  // Directory bases in the walker
+  output logic                     dirbase_request,
+  output logic                     dirbase_write,
+  output logic [CTX_W-1:0]         dirbase_ctx,
+  output logic [PAGE_W-1:0]        dirbase_write_data,
+  input  logic                     dirbase_ack,
+  input  logic [PAGE_W-1:0]        dirbase_read_data,
+  input  logic                     dirbase_read_valid,
+
+  // Flush
+  output logic                     flush_start,
+  output logic [CTX_W-1:0]         flush_ctx,
+  input  logic                     flush_busy,
+
+  // BIST
+  output logic                     bist_start,
+  input  logic                     bist_busy,
+  input  logic                     bist_done,
+  input  logic [MACROS-1:0]        bist_result,
+
+  // Walker AXI attributes
+  output logic [3:0]               walk_cache,
+  output logic [2:0]               walk_prot,
+  output logic [3:0]               walk_qos,
+
+  // Status
+  input  logic                     init_done,
+  input  logic                     walker_idle
+);
+
+  localparam logic [23:0] ADDRESS_FLUSH       = 24'h002000;
+  localparam logic [23:0] ADDRESS_BIST_CTRL   = 24'h002004;
+  localparam logic [23:0] ADDRESS_BIST_STATUS = 24'h002008;
+  localparam logic [23:0] ADDRESS_WALK_ATTR   = 24'h00200C;
+  localparam logic [23:0] ADDRESS_STATUS      = 24'h002010;
+  localparam logic [23:0] ADDRESS_ID          = 24'h002014;
+  localparam logic [31:0] ID_VALUE            = 32'h47545401;
+
+  localparam logic [1:0] FIELD_BASE  = 2'd0;
+  localparam logic [1:0] FIELD_LIMIT = 2'd1;
+  localparam logic [1:0] FIELD_CTRL  = 2'd2;
+
+  typedef enum logic [1:0] {
+    CROSS_IDLE,
+    CROSS_DIRBASE,
+    CROSS_RAISE,
+    CROSS_HOLD
+  } cross_state_t;
+
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+  logic                             crossing_rst_n;
+  logic                             request_sync;
+  cross_state_t                     cross_state;
+
+  logic                             fence_hit;
+  logic [CLIENT_W-1:0]              fence_client;
+  logic [1:0]                       fence_field;
+  logic                             dirbase_hit;
+  logic                             flush_hit;
+  logic                             bist_ctrl_hit;
+  logic                             walk_attr_hit;
+  logic                             flush_blocked;
+  logic                             dirbase_blocked;
+  logic                             access;
+  logic                             write_access;
+  logic [31:0]                      read_value;
+
+  logic [NUM_CLIENTS-1:0][VPN_W-1:0] fence_base_shadow;
+  logic [NUM_CLIENTS-1:0][VPN_W-1:0] fence_limit_shadow;
+
+  // ---------------------------------------------------------------------------
+  // Address decode
+  // ---------------------------------------------------------------------------
+  assign fence_client  = cross_address[7:4];
+  assign fence_field   = cross_address[3:2];
+  assign fence_hit     = cross_address[23:8] == 16'h0000 && fence_field != 2'd3 && cross_address[1:0] == 2'd0;
+  assign dirbase_hit   = cross_address[23:8] == 16'h0010 && cross_address[1:0] == 2'd0;
+  assign flush_hit     = cross_address == ADDRESS_FLUSH;
+  assign bist_ctrl_hit = cross_address == ADDRESS_BIST_CTRL;
+  assign walk_attr_hit = cross_address == ADDRESS_WALK_ATTR;
+
+  // ---------------------------------------------------------------------------
+  // Crossing, core side
+  // ---------------------------------------------------------------------------
+  assign crossing_rst_n = rst_n & ring_rst_n;
+
+  gtt_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (crossing_rst_n),
+    .d     (cross_request),
+    .q     (request_sync)
+  );
+
+  // A flush write waits for the running flush to end. Flush writes and
+  // directory base accesses also wait out a BIST run, because the March
+  // test owns the tag and directory base macros meanwhile.
+  assign flush_blocked   = flush_hit & cross_write & (flush_busy | flush_start | bist_busy);
+  assign dirbase_blocked = dirbase_hit & bist_busy;
+
+  assign access       = (cross_state == CROSS_IDLE) & request_sync & ~dirbase_request & ~flush_blocked & ~dirbase_blocked;
+  assign write_access = access & cross_write;
+
+  always_ff @(posedge clk) begin
+    if (!crossing_rst_n) begin
+      cross_state <= CROSS_IDLE;
+      cross_ack   <= 1'b0;
+    end else begin
+      case (cross_state)
+        CROSS_IDLE: begin
+          if (access) begin
+            cross_state <= dirbase_hit ? CROSS_DIRBASE : CROSS_RAISE;
+          end
+        end
+        CROSS_DIRBASE: begin
+          if (dirbase_ack) begin
+            cross_state <= CROSS_RAISE;
+          end
+        end
+        CROSS_RAISE: begin
+          cross_ack   <= 1'b1;
+          cross_state <= CROSS_HOLD;
+        end
+        default: begin
+          if (!request_sync) begin
+            cross_ack   <= 1'b0;
+            cross_state <= CROSS_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Read data settles one cycle ahead of the acknowledge
+  always_ff @(posedge clk) begin
+    if (!crossing_rst_n) begin
+      cross_read_data <= '0;
+    end else if (access && !cross_write && !dirbase_hit) begin
+      cross_read_data <= read_value;
+    end else if (cross_state == CROSS_DIRBASE && dirbase_ack && !dirbase_write) begin
+      cross_read_data <= {dirbase_read_valid, 3'd0, dirbase_read_data};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read mux
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    read_value = '0;
+    if (fence_hit) begin
+      case (fence_field)
+        FIELD_BASE:  read_value[VPN_W-1:0] = fence_base_shadow[fence_client];
+        FIELD_LIMIT: read_value[VPN_W-1:0] = fence_limit_shadow[fence_client];
+        default:     read_value[5:0]       = {fence[fence_client].pitch_log2, fence[fence_client].y_tile, fence[fence_client].enable};
+      endcase
+    end else begin
+      case (cross_address)
+        ADDRESS_FLUSH:       read_value = {flush_busy | flush_start, 25'd0, flush_ctx};
+        ADDRESS_BIST_CTRL:   read_value = {30'd0, bist_done, bist_busy};
+        ADDRESS_BIST_STATUS: read_value = {21'd0, bist_result};
+        ADDRESS_WALK_ATTR:   read_value = {21'd0, walk_qos, walk_prot, walk_cache};
+        ADDRESS_STATUS:      read_value = {28'd0, walker_idle, bist_busy, flush_busy, init_done};
+        ADDRESS_ID:          read_value = ID_VALUE;
+        default:             read_value = '0;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fences
+  // ---------------------------------------------------------------------------
+
+  // Base and limit take effect together with the control word
+  for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_fence
+    logic write_base;
+    logic write_limit;
+    logic write_ctrl;
+
+    assign write_base  = write_access & fence_hit & (fence_client == c[CLIENT_W-1:0]) & (fence_field == FIELD_BASE);
+    assign write_limit = write_access & fence_hit & (fence_client == c[CLIENT_W-1:0]) & (fence_field == FIELD_LIMIT);
+    assign write_ctrl  = write_access & fence_hit & (fence_client == c[CLIENT_W-1:0]) & (fence_field == FIELD_CTRL);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fence_base_shadow[c] <= '0;
+      end else if (write_base) begin
+        fence_base_shadow[c] <= cross_write_data[VPN_W-1:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fence_limit_shadow[c] <= '0;
+      end else if (write_limit) begin
+        fence_limit_shadow[c] <= cross_write_data[VPN_W-1:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fence[c] <= '0;
+      end else if (write_ctrl) begin
+        fence[c].enable     <= cross_write_data[0];
+        fence[c].y_tile     <= cross_write_data[1];
+        fence[c].pitch_log2 <= cross_write_data[5:2];
+        fence[c].base       <= fence_base_shadow[c];
+        fence[c].limit      <= fence_limit_shadow[c];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Directory base handshake
+  // ---------------------------------------------------------------------------
+
+  // Reset by the core reset only, so an access handed to the walker
+  // completes there even when a ring reset clears the crossing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dirbase_request <= 1'b0;
+    end else if (access && dirbase_hit) begin
+      dirbase_request <= 1'b1;
+    end else if (dirbase_ack) begin
+      dirbase_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dirbase_write      <= 1'b0;
+      dirbase_ctx        <= '0;
+      dirbase_write_data <= '0;
+    end else if (access && dirbase_hit) begin
+      dirbase_write      <= cross_write;
+      dirbase_ctx        <= cross_address[7:2];
+      dirbase_write_data <= cross_write_data[PAGE_W-1:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Flush, BIST start and walker attributes
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_start <= 1'b0;
+      bist_start  <= 1'b0;
+    end else begin
+      flush_start <= write_access & flush_hit;
+      bist_start  <= write_access & bist_ctrl_hit & cross_write_data[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_ctx <= '0;
+    end else if (write_access && flush_hit) begin
+      flush_ctx <= cross_write_data[CTX_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_cache <= '0;
+      walk_prot  <= '0;
+      walk_qos   <= '0;
+    end else if (write_access && walk_attr_hit) begin
+      walk_cache <= cross_write_data[3:0];
+      walk_prot  <= cross_write_data[6:4];
+      walk_qos   <= cross_write_data[10:7];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  read_data_stable : assert property (
+    @(posedge clk) disable iff (!crossing_rst_n)
+    cross_ack |-> $stable(cross_read_data)
+  );
+
+  dirbase_request_held : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    dirbase_request && !dirbase_ack |=> dirbase_request
+  );
+
+endmodule
