@@ -1,0 +1,166 @@
+============================
+Orographic-GTT Design Review
+============================
+
+1. Findings
+===========
+
+Before design work the architecture plan was reviewed against the
+requirements by reviewers who had no part in it. They worked concrete cases
+through it and reported only faults they could show. Findings R1 to R13 come
+from that review, the Orographic-GTT Architecture Review. Cases C1 to C5 were
+found later by working the plan and the requirements through case by case,
+and they led to the architecture change A1. The fixes stated here are those
+of the Orographic-GTT Specification. Bench runs and models are those of its
+section 14.
+
+The table gives each case, its severity, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With four miss credits a client and a five-cycle grant-to-result
+       loop, a display client streaming hits into one bank got four grants
+       in five cycles.
+     - Serious
+     - No credits. A miss enters its slot only when the slot is free,
+       otherwise the request returns to its slice and is issued again.
+     - ``latency``, ``miss_stress``, ``pipeline.m``
+   * - R2
+     - With one entry a client presented to the arbiters, full load granted
+       in 90.6% of bank cycles.
+     - Serious
+     - Each slice presents its oldest waiting entry for every bank and can
+       take a grant from each bank in one cycle.
+     - ``workload`` (``grant_pct``)
+   * - R3
+     - A client crossing into a new page started four walks for one page,
+       the response could overtake its fill, and no memory latency was
+       stated.
+     - Serious
+     - Misses are merged with walk slots. The answer follows the fill. Full
+       load assumes a mean AXI latency of at most 80 cycles.
+     - ``miss_stress``, ``workload``
+   * - R4
+     - On a cold cache each bank pushed a miss a cycle against one
+       register-file write a cycle, and a FIFO reached 20 entries.
+     - Serious
+     - A bank stops granting clients while its eight-entry FIFO holds four
+       or more misses.
+     - ``miss_stress``, ``workload``
+   * - R5
+     - A fill of X written after the sweep passed its set, and a walk of X
+       through an unscanned directory-entry cache line, left stale
+       translations after a flush.
+     - Serious
+     - Walks and fills of X become stale at the flush start and fill
+       nothing. The directory-entry cache is cleared at the flush start.
+     - ``flush``, ``messages.m``
+   * - R6
+     - At one set in flight a set took six cycles, 1,536 in all, and waiting
+       for walks made the flush depend on ``axi_arready``.
+     - Serious
+     - One read-modify-write every fourth cycle, about 1,030 cycles. The
+       flush ends with the sweep and waits for no walk.
+     - ``flush`` (``flush_cycles``), ``pipeline.m``
+   * - R7
+     - A read issued before a core reset returned after it under a reused
+       ID, and the ready outputs stayed high for two edges.
+     - Serious
+     - ``rst_n`` is also the AXI reset. The ready outputs and
+       ``axi_arvalid`` are gated by a synchronized reset that asserts at
+       once.
+     - ``reset_core``
+   * - R8
+     - BIST started with misses queued rewrote live miss slots and
+       directory bases.
+     - Serious
+     - BIST drains the block first and ends with the reset clear.
+     - ``bist``
+   * - R9
+     - Packets framed by counting were misread around a split response, a
+       ring reset in mid-packet, and two writes four ring cycles apart.
+     - Serious
+     - ``first`` flag, answers as four consecutive flits with a bypass
+       buffer, a two-entry request FIFO, and packets passed on unconsumed.
+     - ``ring``, ``reset_ring``
+   * - R10
+     - An old base with a new limit let pages outside both fences through.
+     - Minor
+     - Shadow base and limit take effect on the control write.
+     - ``fences``
+   * - R11
+     - Two display clients issuing every cycle use half of the banks, so
+       the 30% ratio could not be met.
+     - Serious
+     - Display load taken from display bandwidth, one request every 6
+       cycles.
+     - ``display``, the power run on the routed netlist (not yet run)
+   * - R12
+     - Counted from handshake to sampling edge a hit takes 7 cycles, so two
+       repeater stages would give 9.
+     - Serious
+     - At most one repeater stage, and the count is defined.
+     - ``latency`` (``hit_latency_cycles``)
+   * - R13
+     - A stage added on one bank's path only brought two results for one
+       client into one cycle at a port without ready.
+     - Serious
+     - A stage goes on all slice-to-bank or all bank-to-slice paths.
+     - ``workload`` assertions
+   * - C1
+     - Two banks can return requests of one slice in one cycle, and a single
+       retry register holds one of them, so the other is lost.
+     - Serious
+     - Eight-entry request table. A returned request stays BLOCKED in its
+       entry.
+     - ``workload``, ``miss_stress``, ``pipeline.m``
+   * - C2
+     - A slot that answered page P of X can answer a request made after a
+       flush of X with the old page, and a slot that answered with a fault
+       can repeat it after P is mapped.
+     - Serious
+     - Slots of X become stale at the flush start and are not merged. A
+       slot that answered with a fault is not merged.
+     - ``flush``, ``faults``, ``messages.m``
+   * - C3
+     - A walk of X in flight at the flush start can write its old directory
+       entry into the cache after the flush has cleared it.
+     - Serious
+     - A stale walk writes neither the bank nor the cache. The whole cache
+       is cleared at the flush start.
+     - ``flush``, ``messages.m``
+   * - C4
+     - A write refused by a full FIFO goes round the ring while the next,
+       dependent write is accepted, so they are performed out of order.
+     - Serious
+     - Each accepted write is answered with WRITE_ACK, and the master sends
+       its next access to this node only after the previous one is answered.
+     - ``ring``
+   * - C5
+     - With a flush of X holding back walks of X, misses of other contexts
+       queued behind them in the same client's FIFO wait for the whole
+       flush.
+     - Serious
+     - Walks of X may start during the flush but start stale, bypass the
+       cache and fill nothing. Miss slots are one per client and bank and
+       are served in any order.
+     - ``miss_stress``, ``flush``, ``messages.m``
+   * - A1
+     - Architecture change: request table in place of the lookup buffer,
+       retry register and response queue; miss slots one per client and
+       bank in place of per-client FIFO pointers; one read-modify-write in
+       flight per bank in place of two flush sets in flight.
+     - Change
+     - Made for C1, C5 and the set conflicts between fills and the sweep.
+       It needs the same review as the plan, by working concrete cases
+       through the changed design, and C1 to C5 are the cases worked so far.
+     - ``messages.m``, ``pipeline.m``, ``workload``, ``flush``,
+       ``miss_stress``

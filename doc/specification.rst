@@ -1,0 +1,834 @@
+============================
+Orographic-GTT Specification
+============================
+
+1. Overview
+===========
+
+Orographic-GTT is the graphics translation table of an integrated laptop GPU.
+It translates 40-bit surface virtual addresses from sixteen engine clients
+into 28-bit physical page numbers of 4 KB pages. A request passes through its
+client slice, where a fence bounds and detiles tiled surfaces, and then
+through a per-bank arbiter and crossbar into one of four address-interleaved
+translation banks of 4 ways by 256 sets. A miss is queued for a page walker
+with four walks outstanding, which reads a two-level table over a 64-bit
+AXI4 read port and fills the bank before it answers. Fences, directory bases,
+flushes and memory BIST are reached over a daisy-chained register ring.
+
+The block is one flat level, module ``gtt``, on ASAP7 at 850 MHz. It is
+planned at about 50,000 standard cells and 11 SRAM macros, with one supply
+(VDD, VSS) and no switched domain. Ports, registers and packet formats are
+given in the Orographic-GTT Interface.
+
+The main parameters are listed in the table below. They are set in the
+package ``gtt_pkg``.
+
+=================  =====  ===================================================
+Parameter          Value  Meaning
+=================  =====  ===================================================
+``NUM_CLIENTS``    16     Client ports and slices
+``NUM_BANKS``      4      Translation banks, interleaved on VPN[1:0]
+``WAYS``           4      Ways per set
+``SETS``           256    Sets per bank, indexed by VPN[9:2]
+``TAG_W``          18     Tag, VPN[27:10], stored with the 6-bit context
+``CONTEXTS``       64     Contexts, each with a directory base
+``ENTRIES``        8      Request table entries per client slice
+``MISS_SLOTS``     64     Miss slots, one per client and bank
+``WALK_SLOTS``     4      Walks outstanding, one AXI ID each
+``PDE_SETS``       128    Directory-entry cache entries, direct-mapped
+``SCAN_CHAINS``    8      Scan chains
+=================  =====  ===================================================
+
+The bank count is 4. After the first synthesis count it may be set to 2, and
+3 is not allowed because banks are interleaved on address bits. At 2 banks
+the capacity and the macro count are held: each bank owns two tag and two PTE
+macros and 512 sets (bank VPN[0], set VPN[9:1]), and peak throughput becomes
+two hits a cycle. The present RTL is written for 4 banks only.
+
+Pages are 4 KB and the VPN is VA[39:12]. Each tag SRAM word holds four
+32-bit ways, way *w* at bits [32w+31:32w], with the valid bit at [24], the
+context at [23:18], the tag at [17:0] and bits [31:25] zero. Each PTE SRAM
+word holds four 32-bit entries with the page at [31:4] and the attributes at
+[3:0].
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has two asynchronous clock domains. The table gives them as the
+constraints name them.
+
+============  ============  ===========  ============  ======================================
+Clock         Port          Mode func    Mode shift    Contents
+============  ============  ===========  ============  ======================================
+``clk``       ``clk``       1.176 ns     10 ns         Everything except the ring node
+``ring_clk``  ``ring_clk``  10 ns        10 ns         Ring node and ring side of the crossing
+============  ============  ===========  ============  ======================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Setup is
+timed at SS 0.63 V 100 C with maximum RC and 5% OCV, and hold at SS and at FF
+with minimum RC. No clock is divided or generated inside the block.
+
+Clock gates are integrated clock-gate cells behind the wrapper
+``gtt_clock_gate``, with ``scan_en`` as their test enable. Flops that hold
+data load only with an enable so that synthesis can gate them. The ingress clock gates of the
+client slices sit at the leaf level next to their pins, because their enables
+come from ``cl_req_valid`` with about half the period spent (section 13.1).
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``ring_rst_n`` for ``ring_clk``. Each is synchronized in its domain by
+``gtt_reset_sync``, which asserts at once and releases on the second clock
+edge. All other flops take the synchronized reset synchronously, because the
+kit's scan flops have no asynchronous reset. The two synchronizer flops are
+asynchronous set and reset cells left off the scan chains.
+
+No port accepts a transfer while the logic behind it is in reset.
+``cl_req_ready``, ``axi_rready`` and ``axi_arvalid`` are ANDed with the
+synchronized core reset and fall as soon as ``rst_n`` falls. The ring
+node consumes no flit while its domain is in reset, and it consumes no packet
+while it sees the core in reset.
+
+A core reset alone (``rst_n`` low, ``ring_rst_n`` high) does the following.
+
+* All core flops are cleared: request tables, miss slots and FIFOs, walk
+  slots, the 64 directory-base valid flops, the 128 directory-entry cache
+  valid flops, fences (disabled), FLUSH, BIST state and ``WALK_ATTR``.
+* Requests outstanding at the client ports are lost. A client must treat
+  its outstanding requests as lost and ignore ``cl_rsp_valid`` while
+  ``rst_n`` is low.
+* ``rst_n`` is also the reset of the AXI port. The memory hub drops the
+  reads outstanding at its assertion, and AXI IDs are reused freely after it.
+* SRAM contents are kept but are not trusted. After release the banks clear
+  all tag lines (256 cycles), and ``cl_req_ready`` stays low until the clear
+  has ended. The PTE SRAMs are not cleared, because the tags decide validity.
+* The ring keeps running. Packets for this node are forwarded unconsumed while
+  the node sees the core in reset, and an access waiting in the request FIFO
+  or in the crossing is dropped without an answer. Register accesses are
+  served again from two ring cycles after the synchronized core reset has
+  released, during the tag clear too.
+* Software must rewrite the fences and directory bases after a core reset.
+
+A ring reset alone (``ring_rst_n`` low, ``rst_n`` high) does the following.
+
+* The ring node and the ring side of the crossing are cleared. The core side
+  of the crossing is cleared through ``ring_rst_n`` synchronized into the
+  core domain. An access half-way across is dropped on both sides without an
+  answer. If the core had already performed it, its effect stays.
+* While in reset, and after release until a flit with ``ring_in_first`` high
+  arrives, the node forwards nothing and consumes nothing. Flits that pass
+  it in that time are lost.
+* Translation, flushes and BIST go on. Core registers keep their values. A
+  directory-base access already handed to the walker completes there.
+
+In test mode (``test_mode`` high) both synchronizers are bypassed and the raw
+reset ports drive the logic, so that the tester controls them.
+
+2.3 Modes
+---------
+
+The block has the two modes given in the table below. Capture is timed as
+``func``.
+
+=========  ===========  =============  ======================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  ======================================
+``func``   0            0              ``clk`` 850 MHz, ``ring_clk`` 100 MHz
+``shift``  1            1              Both at 100 MHz
+=========  ===========  =============  ======================================
+
+Full scan is inserted after synthesis into eight chains, stitched by location
+after the first global placement. The scan ports stand in the RTL with
+``scan_out`` tied low until insertion. SRAM macros are not scanned. They are
+tested by the memory BIST of section 9.2.
+
+3. Data flow and pipeline
+=========================
+
+A request passes through its client slice, a per-bank arbiter, the request
+crossbar and a bank, and its result returns over the bank's result bus to the
+same slice. Edge E0 is the clock edge at which the request handshake
+completes. The table gives the stages of an uncontended hit.
+
+====  ==========  ==============================================================
+Edge  Unit        Registered at this edge
+====  ==========  ==============================================================
+E0    Slice       Request in the two-entry ingress FIFO
+E1    Slice       Fence check and detiling done, request in a free table entry
+E2    Arbiter     Grant (``grant_q``). The slice marks the entry in flight
+E3    Bank        Bank input register, the crossbar mux of 16 slices by grant
+E4    Bank        Tag and PTE SRAMs read
+E5    Bank        Compare, way select, miss detection, result register
+E6    Slice       Output register at the pins, loaded from the result bus
+E7    Client      Client samples ``cl_rsp_*``
+====  ==========  ==============================================================
+
+Latency is counted from the request handshake edge E0 to the edge at which
+the client samples the response. A hit therefore takes 7 cycles against the
+limit of 8. At most one repeater stage may be added, and only on all
+slice-to-bank paths or on all bank-to-slice paths together, so that E2 to E6
+takes the same number of cycles for each client and bank. The paths must stay
+equal because the crossbar selects all slices by the registered grant one
+cycle after arbitration and the response port has no ready.
+
+The arbitration cycle, from E1 to E2, is the one path that goes from a slice
+to an arbiter and back in one cycle, because the grant is combinational into
+the slice. It sets the placement of the arbiters (section 12.3). All other
+crossings of the outline are registered at both ends.
+
+4. Client slice
+===============
+
+4.1 Ingress
+-----------
+
+Each slice (``gtt_client``) has a two-entry ingress FIFO of flops written from
+its port. ``cl_req_ready`` comes from the occupancy flops, the synchronized
+reset and ``accept_enable``, which is low until the tag clear has ended and
+while BIST drains the block. The data flops load only on a handshake. A
+request leaves the FIFO when a table entry is free.
+
+4.2 Fence check
+---------------
+
+Each client has one fence: a base page, a limit page, a pitch of 2\ :sup:`p`
+bytes and a tile mode. An untiled request (``cl_req_tiled`` low) is used as
+given and does not involve the fence. A tiled request completes with fault 1
+when its fence is disabled, when *p* is outside 9 to 15, or when VA[39:12] is
+outside [base, limit]. The bounds are inclusive page numbers compared on the
+address before detiling. A fault-1 request enters the table already done, with
+page and attributes zero, and enables no SRAM.
+
+4.3 Detiling
+------------
+
+A tiled request inside its fence is detiled to a linear address by a
+permutation of address bits. Software places a fenced surface at a multiple of
+its tile-row size (the pitch times 8 for X tiles, times 32 for Y tiles), and no
+addition is needed. The lookup then uses VPN = lin[39:12].
+
+The X tile is 512 bytes by 8 rows. Its map rotates the field VA[p+2:9] right
+by 3 bits, as the table shows.
+
+=====================  =====================
+Linear bits            Taken from
+=====================  =====================
+lin[39:p+3]            VA[39:p+3]
+lin[p+2:p]             VA[11:9]
+lin[p-1:9]             VA[p+2:12]
+lin[8:0]               VA[8:0]
+=====================  =====================
+
+The Y tile is 128 bytes by 32 rows, stored in 16-byte columns. Its map is
+given in the table below.
+
+=====================  =====================
+Linear bits            Taken from
+=====================  =====================
+lin[39:p+5]            VA[39:p+5]
+lin[p+4:p]             VA[8:4]
+lin[p-1:7]             VA[p+4:12]
+lin[6:4]               VA[11:9]
+lin[3:0]               VA[3:0]
+=====================  =====================
+
+At *p* = 9 the X map is the identity, because one tile fills a row.
+
+4.4 Request table
+-----------------
+
+Each slice holds an eight-entry request table. An entry holds its state, the
+lookup (VPN, context, ID) and, once done, the result. The states are listed
+in the table below.
+
+============  ===========================================================
+State         Meaning
+============  ===========================================================
+FREE          Unused
+WAIT          Wants the bank given by VPN[1:0]
+INFLIGHT      Granted, result not yet back
+BLOCKED       Returned by its bank because the client's miss slot for that
+              bank is busy. Becomes WAIT when the slot is answered
+DONE          Result held, waiting for the output register
+============  ===========================================================
+
+For each bank the slice presents its oldest WAIT entry for that bank, by
+allocation order. A grant from the bank's arbiter, combinational in the same
+cycle, moves that entry to INFLIGHT and registers its index. In the next
+cycle the slice drives the entry's lookup to the crossbar, where it stays
+stable because INFLIGHT entries do not change. A slice can take one grant
+from each bank in a cycle.
+
+In each cycle the slice examines the four result buses. A hit for one of its
+entries makes the entry DONE, a miss frees it (the miss now waits in its miss
+slot), and a retry makes it BLOCKED.
+
+The output register at the pins is loaded in each cycle from, in order of
+priority, the one-entry miss-response register, the oldest DONE entry, or a
+hit arriving on a result bus in that cycle (lowest bank first). The chosen
+source is freed. At most one response leaves a slice in a cycle.
+
+The table depth is derived as follows. An entry is allocated at E1 and, for
+an uncontended hit, freed at E6 when its result is loaded into the output
+register, which makes five cycles. A client streaming one hit a cycle into one
+bank therefore holds five entries. The other three hold results that must wait
+for the output register, because a miss response takes it first and up to
+four banks can return results for one client in one cycle, and requests
+BLOCKED on a busy miss slot. Under full load the eight
+entries leave about two WAIT entries a bank in each slice, so that a bank
+seldom idles while a request for it waits behind a request for another bank.
+When the table is full the ingress FIFO holds its requests and
+``cl_req_ready`` falls.
+
+5. Banks
+========
+
+5.1 Arbitration
+---------------
+
+Each bank (``gtt_bank``) has a round-robin arbiter over the 16 client
+``want`` lines and three internal requesters with fixed priority above them:
+CLEAR, then FILL, then FLUSH, then the clients. Clients are not granted while
+the bank's ``miss_hold`` is high or while CLEAR runs. The grant to the slices
+is combinational in the arbitration cycle, and the registered one-hot
+``grant_q`` selects the crossbar into the bank input register.
+
+5.2 Read-modify-write slot
+--------------------------
+
+A fill or flush is a read-modify-write (RMW) of one set. An RMW granted at
+edge *g* reads the set at SRAM edge *g*\ +2, registers the new lines at
+*g*\ +3 and writes them at SRAM edge *g*\ +4, which is the SRAM slot of a grant
+at *g*\ +2. The arbiter therefore grants nothing at *g*\ +2 and no other RMW at
+*g*\ +1. One RMW is in flight per bank at a time, which also removes all set
+conflicts between fills and the flush sweep.
+
+5.3 Lookup, fill, flush and clear
+---------------------------------
+
+The SRAM chip enables are high only for a valid operation. The table gives
+what each operation does.
+
+==========  ==============  ==============  ========================================
+Operation   Tag SRAM        PTE SRAM        Work at E5
+==========  ==============  ==============  ========================================
+LOOKUP      Read            Read            Hit if a way is valid with equal context
+                                            and tag. On a miss, push to the miss slot
+                                            if it is free (result MISS), else RETRY
+FILL        Read, write     Read, write     Choose the way, write both lines at the
+                                            RMW slot
+FLUSH       Read, write     Not enabled     Clear valid in each way of the context
+CLEAR       Write zero      Not enabled     None, one set a cycle
+==========  ==============  ==============  ========================================
+
+A fill uses the way that already holds its context and tag if there is one,
+else the lowest invalid way, else the bank's 2-bit victim counter, which then
+increments. ``fill_done`` pulses in the cycle after the write edge. Faults are
+answered without a fill.
+
+A flush engine in each bank sweeps sets 0 to 255 with one RMW a set. It
+requests every other slot: after a flush RMW granted at *g* its next request
+is at *g*\ +4, so slots *g*\ +1 and *g*\ +3 go to clients and *g*\ +2 is its
+write. Lookups of other contexts go on in the client slots.
+
+The clear engine writes zero lines to all 256 tag sets, one a cycle, after a
+core reset and at the end of BIST. Its busy output is high out of reset until
+the clear is done, and ``init_done`` is low meanwhile.
+
+6. Miss slots and miss FIFOs
+============================
+
+The miss queue (``gtt_missq``) has 64 miss slots, one per client and bank,
+numbered client x 4 + bank. A client therefore has at most one outstanding miss
+per bank, four in all. A slot's busy flop is set at the edge at which its bank
+pushes the miss and cleared when the walker answers the slot. A lookup that
+misses while its slot is busy returns RETRY, and its entry waits BLOCKED.
+
+Each bank pushes its misses into its own eight-entry FIFO of flops. One FIFO
+head a cycle, chosen round-robin, is written into the 64x64 register file at
+the slot's address, which marks the slot pending for the walker. The
+register file therefore never overflows, and the FIFOs only cover the single
+write port.
+
+A bank's ``miss_hold`` is high while its FIFO holds four or more entries,
+from a registered count, and stops client grants. The depth is derived from
+the lookups in flight. A lookup granted at E2 pushes its miss at E5, so when
+the count first reaches four, the grants made in the three cycles before the
+arbiter saw it can still push three misses. Without any drain the FIFO then
+holds at most seven entries, and the eighth is margin. On a cold cache all
+four banks miss every cycle against one register-file write a cycle. The
+banks then slow down to about one grant in four cycles, and no request is lost.
+
+7. Walker
+=========
+
+7.1 Walk slots and merging
+--------------------------
+
+The walker (``gtt_walker``) has four walk slots. The AXI ID of a read is its
+slot number. A slot is FREE, WALKING or ANSWERED, and holds the context, VPN,
+origin miss slot, result and a stale flag. The walker scans the pending miss
+slots round-robin and reads one from the register file (one cycle). It then
+applies these rules in order.
+
+1. If a slot that is not stale is WALKING the same context and VPN, the miss
+   is skipped for now and taken up again after that walk has answered.
+2. If a slot that is not stale, and answered with fault 0, is ANSWERED with
+   the same context and VPN, the miss is answered from it. No walk and no fill
+   follow, because that page was filled before the slot answered.
+3. Otherwise a walk starts in a FREE or ANSWERED slot if there is one. If
+   there is none the miss stays pending.
+
+A slot that answered with a fault is not used for merging. A fault is
+therefore walked again for each request that meets it.
+
+7.2 Walk
+--------
+
+A walk reads the directory base of its context from the 64x28 SRAM together
+with its valid flop. An invalid base ends the walk with fault 2. It then looks
+up the directory-entry cache, indexed by VPN[15:9] and tagged with the context
+and VPN[27:16]. On a cache miss it reads the directory entry over AXI and, if
+the slot is not stale, writes it into the cache. It then reads the page entry.
+The entry formats and addresses are given in the Orographic-GTT Interface,
+section 5. A register access to the directory bases has priority over walks
+for the SRAM port.
+
+A walk that is neither faulted nor stale requests a fill from the bank given
+by VPN[1:0], waits for ``fill_done`` and then answers. A fault or a stale walk
+answers at once without a fill. An answer sends the response to the origin
+client's miss-response register (one response a cycle for the walker) and
+clears the miss slot. The slot then becomes ANSWERED.
+
+7.3 Stale slots and flushes
+---------------------------
+
+At the start of a flush of context X, all walk slots of X become stale and
+all 128 directory-entry cache valid flops are cleared. A stale slot is not
+merged, does not fill and does not write the cache, and its ``fill_valid`` falls in
+the cycle after the flush start. While the flush runs, new walks of X start
+stale: they bypass the cache, fill nothing and write no cache entry, but they
+still read the page tables and answer their clients. Walks of other contexts
+go on normally and refill the cache.
+
+7.4 AXI use and throughput
+--------------------------
+
+The walker issues one read address at a time and accepts read data for all
+four slots in any order by ID. Full load has 4 lookups a cycle with 1% misses,
+or 0.04 walks a cycle, and four slots carry that rate only if a mean walk
+takes at most 100 cycles. The table gives the estimated cycles of a walk whose
+directory entry is cached.
+
+========================================  ==========
+Step                                      Cycles
+========================================  ==========
+Scan and miss-slot read                   2
+Directory-base read                       2
+Directory-entry cache read and compare    2
+Read address issue                        1
+AXI read latency                          L
+Page-entry decode and fill request        1
+Wait for an RMW slot                      up to 3
+Fill to ``fill_done``                     5
+Response to the slice                     1
+Total                                     L + 17
+========================================  ==========
+
+Full load therefore assumes a mean AXI read latency of at most 80 cycles with
+the directory entry cached. The testbench memory answers in 32 to 80 cycles.
+A cache miss adds one read. Right after a flush all directory entries miss,
+because the cache is cleared as a whole.
+
+8. Flush
+========
+
+A flush of context X is started by a write of FLUSH. It starts in all banks
+at once with ``flush_start``, and ``flush_busy`` is high from the next cycle
+until the last sweep write. Lookups of other
+contexts, and walks and fills of all contexts under the rules of section 7.3,
+go on meanwhile.
+
+The outcomes seen at the ports, for requests of X and for a FLUSH write
+while a flush runs, are given in the Orographic-GTT Interface, section 8.
+
+The sweep takes 256 sets at one RMW every 4 cycles, 1,024 cycles, and about
+6 more to start and to write the last set, so a flush takes about 1,030 cycles
+against the limit of 1,500. At 2 banks a flush slot reads or writes the same
+set in both of a bank's tag macros, which gives the same count. A fill has
+priority over the flush and delays its bank's sweep by at most 3 cycles. At
+full load there are about 0.01 fills a cycle in each bank, about 10 fills
+during a flush, which gives about 1,060 cycles. The limit holds up to about
+0.10 fills a cycle into one bank.
+
+A fill of X granted up to the cycle after the flush start is written before
+the sweep reads set 0, because one RMW is in flight per bank, and the sweep
+clears it. No fill of X is granted after that.
+
+9. Reset clear and BIST
+=======================
+
+9.1 Reset clear
+---------------
+
+The reset clear runs after a core reset and at the end of BIST. The banks
+clear their tag lines (section 5.3), and the directory-entry cache valid
+flops and the directory-base valid flops are cleared. The directory bases are
+stored in the 64x28 SRAM with one valid flop each, which a DIR_BASE write
+sets. Software rewrites the directory bases after either event.
+
+9.2 Memory BIST
+---------------
+
+A write of BIST_CTRL starts a March C- test on all 11 SRAMs through the muxes
+in their wrappers. The sequence is as follows.
+
+1. ``drain`` rises and ``accept_enable`` falls, which stops the client
+   ports.
+2. The controller waits until slices, banks, miss slots and walker are idle
+   and no flush runs.
+3. The March C- elements up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+   down(r1,w0) and up(r0) run over addresses 0 to 255 on all macros in
+   parallel. Wrappers of smaller macros take part only at addresses inside
+   their depth. Each wrapper compares its read data one cycle after a read
+   and holds a sticky fail flag.
+4. The fail flags are captured into BIST_STATUS and ``done`` is set. A
+   ``clear_start`` pulse reruns the tag clear and clears the miss slots, the
+   walk slots, the directory-entry cache and the directory-base valid flops.
+5. ``drain`` falls once the clear has ended.
+
+The test takes 10 operations at 256 addresses, 2,560 cycles, plus the drain
+and the 256-cycle clear.
+
+10. Register ring and crossing
+==============================
+
+The ring node (``gtt_ring_node``) runs on ``ring_clk`` and forwards each
+flit one ring cycle later. Its packet format and behaviour are given in the
+Orographic-GTT Interface, section 7. The core-domain registers are in
+``gtt_regs``, and the register map is in the Orographic-GTT Interface,
+section 6.
+
+A consumed access enters a two-entry request FIFO in the ring domain and
+crosses by a four-phase handshake. The ring side raises ``cross_request`` with
+``cross_write``, ``cross_address`` and ``cross_write_data`` held stable from
+the FIFO head. The core side synchronizes the request in ``gtt_sync``,
+performs the access, drives ``cross_read_data``, then raises ``cross_ack`` and
+holds both until ``cross_request`` falls. The ring side synchronizes
+``cross_ack``, captures the read data, pops the FIFO, queues the answer
+packet and drops ``cross_request``, and waits for ``cross_ack`` to fall before
+the next access.
+
+The crossing data buses are stable for at least two cycles of the capturing
+clock before the synchronized flag that qualifies them. Each of them is therefore
+constrained with a maximum datapath delay of one period of the capturing
+clock instead of being left unconstrained. The flags and the reset
+crossings pass through two-stage synchronizers only.
+
+An access takes about 8 ring cycles from its last flit to the first flit of
+its answer, with this node alone on the ring.
+
+11. Memories
+============
+
+Each SRAM is behind a wrapper (``gtt_sram`` or ``gtt_regfile``) that adds
+the BIST mux and a clock gate on its clock pin. Read data is valid in the
+cycle after the read edge. The table lists the 11 macros for 4 banks.
+
+=====================  ======================  =====  =============  ==========  ==================
+Use                    Macro                   Count  Size (um)      Area (um2)  Enabled for
+=====================  ======================  =====  =============  ==========  ==================
+Bank tags              ``fakeram_256x128``     4      16.72 x 84.00  5,617.9     Lookup, RMW, clear
+Bank PTEs              ``fakeram_256x128``     4      16.72 x 84.00  5,617.9     Lookup, fill
+Miss slots             ``fakeregfile_64x64``   1      8.36 x 28.00   234.1       Miss write, walk
+Directory-entry cache  ``fakeram7_128x64``     1      16.72 x 21.60  361.2       Walk
+Directory bases        ``fakeram7_64x28``      1      14.63 x 6.00   87.8        Walk, register
+Total                                          11                    11,918.9
+=====================  ======================  =====  =============  ==========  ==================
+
+Entries use the words as follows: a tag way 25 of 32 bits, a directory-entry
+cache word 46 of 64 bits (context, VPN[27:16], table page), a miss slot 40 of
+64 bits (VPN, context, ID) and a directory base 28 of 28 bits.
+
+The project writes its own simulation model for each macro, because the
+kit's models are missing, have other ports or OR their writes. The macros have
+a typical timing view only, so their paths carry a 10% derate, and the
+figures that rest on them are estimates.
+
+12. Floorplan
+=============
+
+12.1 Outline
+------------
+
+The outline is a rectangle of about 2:1 with the long edge south. The area
+estimate is about 7,000 um2 of standard cells after scan and 11,919 um2 of
+macros. At 53% utilization that is about 35,700 um2, which gives about
+266 x 133 um. That outline holds 35,378 um2 and comes to 53.5%.
+
+The chosen outline is set from the first synthesis and fixed at RTL freeze
+from the measured netlist. Note that the estimate assumed six buffer entries
+a slice where the request table of section 4.4 has eight, and the
+standard-cell area may come out above it.
+
+12.2 Pins
+---------
+
+All client ports and the AXI4 port are on the south edge, in the memory hub's
+pin order given in the Orographic-GTT Interface, section 2. The 1,676 south
+pins are placed on M5 and M7 (the vertical signal layers above M3), which
+across 266 um offer about 5,500 M5 and 4,150 M7 tracks. Each client's 96 pins
+take about 15 um. The ring, reset and test pins are on the west edge, and the
+two clock pins at the middle of the north edge.
+
+12.3 Placement
+--------------
+
+The client slices stand in pin order along the south edge, each about 15 um
+wide, with the walker's AXI logic at the east end. The arbiter and crossbar
+row lies above the slices. The four arbiters sit side by side in the middle
+of that row, so the arbitration loop of section 3 reaches no farther than
+about 125 um each way. Each bank's crossbar is an AND-OR tree in the row,
+registered at the bank input register in the bank's channel.
+
+The four bank columns lie along the north edge, bank 0 to 3 from west to
+east. Each column holds its tag SRAM mirrored so that its pins face east, a
+logic channel of 22 um, and its PTE SRAM unmirrored with pins facing west.
+The macros keep a 1.5 um halo. The walker's three SRAMs sit at the east end
+above the AXI pins, and the ring node, registers, crossing and BIST controller
+at the west end beside the ring pins. The table gives the planned macro origins
+for the 266 x 133 um core. They are recomputed from the outline chosen at RTL
+freeze, and the script finds each macro by its master and instance name.
+
+=========================  ======  ============  ========================
+Macro                      Orient  Pins face     Lower left (um)
+=========================  ======  ============  ========================
+Tag SRAM, bank *b*         MY      East          (17.62 + 58.44 b, 47.00)
+PTE SRAM, bank *b*         R0      West          (56.34 + 58.44 b, 47.00)
+Directory-entry cache      R0      West          (247.78, 2.00)
+Directory bases            R0      West          (249.87, 25.60)
+Miss-slot register file    R0      West          (255.64, 34.00)
+=========================  ======  ============  ========================
+
+The bank row spans 230.76 um and is centred, which puts the gap between
+banks 1 and 2 at the middle of the north edge, where the clocks enter.
+
+12.4 Power grid and routing layers
+----------------------------------
+
+Signals route on M1 to M7. M8 and M9 carry only power, from bumps on a 50 um
+pitch for each rail over the block. Because the bumps land on the block's own
+mesh, no upper grid lies between them and the cells, and the whole IR limit
+applies to this grid. The table gives the starting grid. Widths and pitches
+are then set against the IR analysis and routing congestion.
+
+=====  ==========  ===============================  ==========  ===========
+Layer  Direction   Use                              Width (um)  Pitch (um)
+=====  ==========  ===============================  ==========  ===========
+M1     Along rows  Rails on every row               0.018       0.54
+M2     Along rows  Rails on every row               0.018       0.54
+M5     Vertical    Straps, also over macros (M4)    0.12        2.16
+M6     Horizontal  Straps                           0.288       4.32
+M7     Vertical    Straps                           0.32        10.8
+M8     Horizontal  Mesh, rails alternate            2.0         25
+M9     Vertical    Mesh under the bumps             2.0         25
+=====  ==========  ===============================  ==========  ===========
+
+Each rail repeats every 50 um on M8 and M9, in line with its bumps. The
+static IR analysis places one source per rail at each bump site. The kit
+gives no resistance for M8 or M9, so the grid's IR margin is not derived by
+hand and rests on that analysis.
+
+13. Budgets
+===========
+
+13.1 Stage timing
+-----------------
+
+The table gives the timing budget of a stage at SS. Flop figures are for LVT
+cells at moderate load, and the SRAM clock-to-output is the typical view's
+218 ps plus the 10% derate.
+
+======================================================  =========
+Item                                                    Value
+======================================================  =========
+Period                                                  1,176 ps
+Setup uncertainty                                       30 ps
+Available                                               1,146 ps
+Flop clock to output                                    75 ps
+Flop setup                                              25 ps
+Logic and wire, flop to flop, after 5% OCV              996 ps
+Design target, flop to flop (about 25 gate levels)      900 ps
+SRAM clock to output (218 ps + 10%)                     240 ps
+SRAM address and enable setup (50 ps + 10%)             55 ps
+SRAM output to result register (E4 to E5), after OCV    839 ps
+Bank input register to SRAM (E3 to E4), after OCV       968 ps
+Client input to first flop or gate enable, after OCV    496 ps
+Client output flop to pin, after OCV                    449 ps
+AXI input to first flop, after OCV                      668 ps
+AXI output flop to pin, after OCV                       620 ps
+Ring input to first flop, after OCV                     5,662 ps
+Arbitration loop, E1 to E2 (estimate)                   800 ps
+======================================================  =========
+
+Each line after OCV is the available time less the launch and capture terms,
+divided by 1.05. The port delays are those of the Orographic-GTT Interface,
+section 1. Input ports go straight to a flop or a clock-gate enable,
+and outputs come straight from a flop, apart from the AND with the
+synchronized reset on the ready and ``axi_arvalid`` outputs. LVT is the main
+flavour, and SLVT is held to 25% of cells. SRAM hold at FF is met with delay
+cells on the macro inputs.
+
+13.2 Load definitions
+---------------------
+
+Power, IR and the throughput figure use the loads defined in the table
+below. Each load starts after the reset clear, with the fences and
+directory bases written.
+
+===============  ==============================================================
+Load             Definition
+===============  ==============================================================
+Full load        All 16 clients issue every cycle, spread evenly over all
+                 banks, with 1% of lookups missing. AXI reads take 32 to 80
+                 cycles
+Idle             No client request, no ring access, no AXI read. Clocks run
+Display only     Clients 14 and 15 each issue one request every 6 cycles,
+                 client 14 through a linear surface and client 15 through an
+                 X-tiled one. The other clients are idle
+===============  ==============================================================
+
+The display rate comes from display bandwidth. Two panels of 7680 x 4320 at
+60 Hz and 4 bytes a pixel read 8.0 GB/s each, which at one 64-byte line a
+request is 124 million requests a second, or 0.15 a cycle at 850 MHz. Each
+display client therefore issues one request every 6 cycles. At one request a
+cycle the two displays alone would use half of the banks, and the ratio could
+not reach 30%.
+
+13.3 Power and IR
+-----------------
+
+The table gives the power and IR limits.
+
+==================================================  ==============================
+Quantity                                            Limit
+==================================================  ==============================
+Standard-cell power, idle                           At most 15% of full load
+Standard-cell power, display only                   At most 30% of full load
+Flops behind clock gates                            At least 90%
+SRAMs enabled, idle                                 None
+SRAMs enabled, display only                         Addressed banks, and on a miss
+                                                    the miss slots and walker
+Static IR drop per rail at 1.25 x full load         Under 3%
+Static IR drop per rail at full load                2.4% (16.8 mV at 0.70 V)
+==================================================  ==============================
+
+Macro power for IR is taken with all macros accessed in each cycle, which
+bounds full load from above: 4.0 mW for each 256x128, 1.5 mW for the 128x64,
+2.0 mW for the 64x64 and 0.8 mW for the 64x28, 36.3 mW in all. A disabled
+macro takes 0.05 mW. Standard-cell power comes from the activity of the
+routed netlist in the matching run.
+
+13.4 Figures
+------------
+
+The testbench prints three figures, as the table gives them.
+
+==========================  ========  =====================================================
+Figure                      Limit     Measurement
+==========================  ========  =====================================================
+``grant_pct``               >= 95     Run ``workload``. Responses at the ports per cycle,
+                                      divided by the number of banks, in percent, over a
+                                      window of at least 10,000 cycles that starts once
+                                      every client has had a response
+``hit_latency_cycles``      <= 8      Run ``latency``. Edges from E0 to the edge at which
+                                      the response is sampled, for hits with one request
+                                      outstanding in the block. The largest is printed
+``flush_cycles``            <= 1,500  Run ``flush``. Core cycles from the first flit of
+                                      the FLUSH write to the last flit of the first
+                                      FLUSH read answer that shows busy clear, with reads
+                                      of FLUSH sent back to back
+==========================  ========  =====================================================
+
+``grant_pct`` is a lower bound on the share of bank cycles that grant a
+lookup, because each response stands for at least one lookup grant, and
+retries and fills take bank cycles that produce no response. The workload
+therefore makes no request that faults on its fence, and no flush, which
+takes half of the bank cycles while it runs. Each fill takes two bank
+cycles, so at 1% misses about 2% of bank cycles cannot grant a lookup.
+
+``flush_cycles`` is an upper bound on the flush time, because it also holds
+the ring transit, the crossing and the polling interval. With this node alone
+on the testbench ring these add up to about 25 ring cycles, about 220 core
+cycles. About 1,280 cycles are therefore expected under full load.
+
+13.5 Figures from the first synthesis
+-------------------------------------
+
+The figures below come from runs not yet made.
+
+* Standard-cell count and area after scan: set from the first synthesis.
+* Flop count and gated share: set from the first synthesis.
+* Placed worst slack in each mode and corner: set from the first placement.
+* Chosen outline and utilization: set from the first synthesis and fixed at
+  RTL freeze.
+
+14. Verification
+================
+
+14.1 Testbench runs
+-------------------
+
+The self-checking testbench drives all clients, the AXI memory and the ring,
+and checks each response against a reference model. The table lists its
+runs.
+
+===============  ==============================================================
+Run              Traffic and checks
+===============  ==============================================================
+``workload``     Full load. Prints ``grant_pct`` and gives activity for power.
+                 Asserts at most one response per client per cycle, that each
+                 bank result finds its entry INFLIGHT, and that no miss FIFO
+                 exceeds eight entries
+``latency``      Uncontended hits, prints ``hit_latency_cycles``. Also one
+                 client streaming hits into one bank, which must reach one
+                 response a cycle
+``flush``        Flushes under full load with fills and walks of the context
+                 at each point of the sweep, with ``axi_arready`` held low for
+                 2,000 cycles, and a FLUSH write while a flush runs. Prints
+                 ``flush_cycles``
+``reset_core``   Core reset alone in mid-traffic, with reads outstanding and a
+                 read address waiting, and an access in the first cycle after
+                 the reset ends
+``reset_ring``   Ring reset alone in mid-packet and mid-crossing, and an access
+                 in the first cycle after the reset ends
+``fences``       X and Y detiling at every legal pitch, bounds, and a fence
+                 rewritten under traffic
+``faults``       Each fault code, repeated faults, and no merge from a fault
+``ring``         Back-to-back writes, a read between other nodes' packets,
+                 packets passed on unconsumed, all registers and reset values
+``bist``         BIST started in mid-traffic, and with one macro model made
+                 to fail
+``idle``         Idle load, gives activity and counts SRAM enables
+``display``      Display-only load, gives activity and counts SRAM enables
+``miss_stress``  Cold start of all clients on new pages, two clients missing
+                 on one page with AXI reads counted, all four miss slots of a
+                 client busy, and misses of other contexts during a flush
+===============  ==============================================================
+
+14.2 Protocol models
+--------------------
+
+Two Murphi models check the ordering of fills, flushes and walks at the
+smallest size at which requests collide. ``messages.m`` models the messages
+between slices, miss slots, walk slots, the directory-entry cache and the
+banks, and treats a message that a state does not expect as an error.
+``pipeline.m`` models one bank's pipeline cycle by cycle, with the request
+table, the RMW slot, the flush sweep and fills, and only the stalls and
+bypasses stated here. Both check ownership, data, order and deadlock. Their
+results, the decisions they required and what each leaves out are recorded
+here once they have run.
