@@ -1,0 +1,25 @@
+# ==============================================================================
+# tools.mk : synthesis, layout, simulation and equivalence commands
+# ==============================================================================
+
+THREADS ?= 8
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+SYNTHESIS   := gatesyn
+LAYOUT      := laypnr
+SIMULATOR   := poppy
+EQUIVALENCE := eqcheck
+
+# ------------------------------------------------------------------------------
+# Command lines
+# ------------------------------------------------------------------------------
+# synthesis: output folder, SDC, RTL files
+SYNTHESIS_RUN   = $(SYNTHESIS) tools/synth.tcl
+# layout: one stage script
+LAYOUT_RUN      = $(LAYOUT) -threads $(THREADS) -exit
+# reference for equivalence: output file, RTL files
+REFERENCE_RUN   = $(SYNTHESIS) ref --top gtt --threads $(THREADS) $(addprefix --lib ,$(REFERENCE_LIBS)) -o
+# equivalence: job file
+EQUIVALENCE_RUN = $(EQUIVALENCE) --config
