@@ -1,0 +1,140 @@
+# ==============================================================================
+# Makefile : synthesis through global placement and its checks
+# ==============================================================================
+
+include tools/tools.mk
+
+SHELL   := /bin/bash
+BUILD   := build
+FLOW    := $(BUILD)/flow
+LOGS    := $(FLOW)/logs
+RTL     := rtl/gtt_pkg.sv $(filter-out rtl/gtt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC     := constraints/gtt_func.sdc
+NETLIST := $(FLOW)/synth/gtt.v
+
+export FLOW_HOME
+export FLOW_DIR     := flow
+export FLOW_RESULTS := $(FLOW)
+export FLOW_SDC     := $(SDC)
+export FLOW_NETLIST := $(NETLIST)
+
+.PHONY: synth floorplan place ci-flow checks early equiv image FORCE
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stage depends on a stamp that holds the hashes of its inputs. The stamp is
+# rewritten only when a hash changes, so a stage reruns on new content and
+# never on a new date alone.
+define stamp
+	@mkdir -p $(dir $1)
+	@sha256sum $2 > $1.$$$$.new; if cmp -s $1.$$$$.new $1; then rm -f $1.$$$$.new; else mv $1.$$$$.new $1; fi
+endef
+
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "layout: $1"
+	@$(LAYOUT_RUN) flow/$1.tcl > $(LOGS)/$1.log 2>&1 || { tail -20 $(LOGS)/$1.log; exit 1; }
+endef
+
+LAYOUT_COMMON := flow/setup.tcl $(SDC) tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+synth: $(NETLIST)
+
+$(FLOW)/synth.sum: FORCE
+	$(call stamp,$@,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk)
+
+$(NETLIST): $(FLOW)/synth.sum
+	@mkdir -p $(FLOW)/synth $(LOGS)
+	@rm -rf $(FLOW)/synth/stages $(FLOW)/synth/hints
+	@echo "synthesis"
+	@$(SYNTHESIS_RUN) $(FLOW)/synth $(SDC) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(LOGS)/synth.log || true
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+floorplan: $(FLOW)/2_6_scan.odb
+
+$(FLOW)/2_1_floorplan.sum: $(NETLIST) FORCE
+	$(call stamp,$@,flow/floorplan.tcl $(LAYOUT_COMMON) $(NETLIST))
+$(FLOW)/2_1_floorplan.odb: $(FLOW)/2_1_floorplan.sum
+	$(call run_stage,floorplan)
+
+$(FLOW)/2_2_pins.sum: $(FLOW)/2_1_floorplan.odb FORCE
+	$(call stamp,$@,flow/pins.tcl flow/pin_order.txt $(LAYOUT_COMMON) $<)
+$(FLOW)/2_2_pins.odb: $(FLOW)/2_2_pins.sum
+	$(call run_stage,pins)
+
+$(FLOW)/2_3_macros.sum: $(FLOW)/2_2_pins.odb FORCE
+	$(call stamp,$@,flow/macros.tcl $(LAYOUT_COMMON) $<)
+$(FLOW)/2_3_macros.odb: $(FLOW)/2_3_macros.sum
+	$(call run_stage,macros)
+
+$(FLOW)/2_4_tapcell.sum: $(FLOW)/2_3_macros.odb FORCE
+	$(call stamp,$@,flow/tapcell.tcl $(LAYOUT_COMMON) $<)
+$(FLOW)/2_4_tapcell.odb: $(FLOW)/2_4_tapcell.sum
+	$(call run_stage,tapcell)
+
+$(FLOW)/2_5_pdn.sum: $(FLOW)/2_4_tapcell.odb FORCE
+	$(call stamp,$@,flow/pdn.tcl $(LAYOUT_COMMON) $<)
+$(FLOW)/2_5_pdn.odb: $(FLOW)/2_5_pdn.sum
+	$(call run_stage,pdn)
+
+$(FLOW)/2_6_scan.sum: $(FLOW)/2_5_pdn.odb FORCE
+	$(call stamp,$@,flow/scan.tcl $(LAYOUT_COMMON) $<)
+$(FLOW)/2_6_scan.odb: $(FLOW)/2_6_scan.sum
+	$(call run_stage,scan)
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+place: $(FLOW)/3_1_place.odb
+
+$(FLOW)/3_1_place.sum: $(FLOW)/2_6_scan.odb FORCE
+	$(call stamp,$@,flow/place.tcl $(LAYOUT_COMMON) $<)
+$(FLOW)/3_1_place.odb: $(FLOW)/3_1_place.sum
+	$(call run_stage,place)
+	@cat $(FLOW)/reports/place_wns.txt $(FLOW)/reports/place_tns.txt
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+checks: $(FLOW)/3_1_place.odb
+	$(call run_stage,checks)
+	@grep "^checks:" $(LOGS)/checks.log
+	@openroad -no_init -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || { grep -E "^(FAIL|check)" $(LOGS)/check_floorplan.log; exit 1; }
+	@grep -E "^(FAIL|check)" $(LOGS)/check_floorplan.log
+
+early: $(FLOW)/3_1_place.odb
+	signoff run signoff/gtt.toml --early $(FLOW)/3_1_place.def --out $(FLOW)/signoff/early
+
+ci-flow: checks early
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ------------------------------------------------------------------------------
+EQUIV      := $(FLOW)/equiv
+LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+              $(foreach group,INVBUF_LVT_SS_nldm_220122 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120 SIMPLE_LVT_SS_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
+REFERENCE_LIBS := $(EQUIV_LIBS) $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
+
+equiv: $(FLOW)/3_1_place.odb
+	@rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in
+	@$(REFERENCE_RUN) $(EQUIV)/in/ref.v $(RTL) > $(LOGS)/reference.log 2>&1 || { tail -20 $(LOGS)/reference.log; exit 1; }
+	@$(LAYOUT_RUN) flow/netlist.tcl > $(LOGS)/netlist.log 2>&1 || { tail -20 $(LOGS)/netlist.log; exit 1; }
+	@cp -r $(FLOW)/synth/hints $(EQUIV)/in/hints
+	@for lib in $(REFERENCE_LIBS); do zcat -f $$lib > $(EQUIV)/in/$$(basename $$lib .gz); done
+	@sed "s|@LIBS@|$(foreach lib,$(REFERENCE_LIBS),'in/$(notdir $(lib:.gz=))',)|; s|,\]|]|" tools/equiv.yaml > $(EQUIV)/job.yaml
+	@cd $$(realpath $(EQUIV)) && $(EQUIVALENCE_RUN) job.yaml > ../logs/equiv.log 2>&1; status=$$?; tail -5 ../logs/equiv.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+image: $(FLOW)/3_1_place.odb
+	@mkdir -p doc
+	@QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }

@@ -1,0 +1,61 @@
+# ==============================================================================
+# floorplan.tcl : outline, rows and tracks
+# ==============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_verilog $::env(FLOW_NETLIST)
+link_design gtt
+read_sdc $sdc_file
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The core holds the netlist as it will be after the scan swap, so each flop
+# counts at the size of its scan twin.
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFF([HL])QNx([123])_(ASAP7_75t_L)$} [$master getName] -> edge size suffix]} {
+    set master [$db findMaster SDF${edge}x${size}_$suffix]
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set utilization 0.53
+set aspect      2.0
+set site_width  0.054
+set row_height  0.270
+set core_margin 2.16
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+
+# ------------------------------------------------------------------------------
+# Tracks
+# ------------------------------------------------------------------------------
+source $platform/openRoad/make_tracks.tcl
+set_layout_rules
+
+save_stage 2_1_floorplan

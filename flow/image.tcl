@@ -1,0 +1,19 @@
+# ==============================================================================
+# image.tcl : picture of the placed layout
+# ==============================================================================
+
+set platform    $::env(FLOW_HOME)/platforms/asap7
+set results_dir $::env(FLOW_RESULTS)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $results_dir/3_1_place.def
+
+# Supply wires hide the cells, so only the lower layers are drawn.
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  doc/layout_placed.png

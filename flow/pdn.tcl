@@ -1,0 +1,53 @@
+# ==============================================================================
+# pdn.tcl : rails, straps, bump mesh and macro grids
+# ==============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 2_4_tapcell
+set_layout_rules
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+# The M8 and M9 mesh lies under the bumps, which stand 50 um apart on each
+# rail, with the two rails 25 um apart.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 11.7
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 11.7
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays break the kit's V6 and V8 spacing, so the cuts
+# between these straps are spread out.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Macro grids
+# ------------------------------------------------------------------------------
+# The SRAM supply pins run on M4 and meet the core grid's M5 straps.
+define_pdn_grid -name macros -voltage_domains CORE -macro -halo {2.0 2.0 2.0 2.0} \
+  -orient {R0 R180 MX MY} -cells {fakeram_256x128 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+save_stage 2_5_pdn

@@ -1,0 +1,186 @@
+# ==============================================================================
+# check_floorplan.tcl : placed design and settings against floorplan targets
+# ==============================================================================
+# Run in openroad from the project root. CHECK_DEF and CHECK_FLOW name the
+# placed DEF and the folder of the flow scripts.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/3_1_place.def"}]
+set flow_dir [expr {[info exists ::env(CHECK_FLOW)] ? $::env(CHECK_FLOW) : "flow"}]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set failures {}
+
+proc microns {value} { expr {$value / double([[ord::get_db_block] getDefUnits])} }
+proc check {condition message} {
+  if {![uplevel 1 [list expr $condition]]} { lappend ::failures $message }
+}
+
+# ------------------------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------------------------
+# Starting utilization counts the cells of the netlist and the macros, not the
+# taps or the buffers that placement added.
+set core_width  [microns [$core dx]]
+set core_height [microns [$core dy]]
+set cell_area   0.0
+set macro_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$inst getSourceType] ni {TIMING DIST} && ![string match TAPCELL* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set aspect [expr {$core_width / $core_height}]
+puts [format "check: core %.2f x %.2f um, aspect %.2f, starting utilization %.1f%%" $core_width $core_height $aspect $utilization]
+check {abs($utilization - 53.0) <= 2.0} [format "starting utilization %.1f%% is outside 53 +- 2" $utilization]
+check {$aspect >= 1.9 && $aspect <= 2.1} [format "aspect %.2f is not about 2:1" $aspect]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# Tag SRAMs are mirrored (pins east), PTE SRAMs and the walker memories are
+# upright (pins west), every macro has a halo, and no row runs under one.
+set columns {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set name   [$inst getName]
+  set orient [$inst getOrient]
+  set box    [$inst getBBox]
+  check {[$inst getHalo] ne "NULL"} "$name has no halo"
+  if {[string match *u_tag_sram* $name]} {
+    check {$orient eq "MY"} "$name is $orient, not MY"
+    regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank
+    dict set columns $bank tag [microns [$box xMin]]
+    check {[$core yMax] - [$box yMax] < 0.5 * $dbu} "$name is not on the north edge"
+  } elseif {[string match *u_pte_sram* $name]} {
+    check {$orient eq "R0"} "$name is $orient, not R0"
+    regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank
+    dict set columns $bank pte [microns [$box xMin]]
+    check {[$core yMax] - [$box yMax] < 0.5 * $dbu} "$name is not on the north edge"
+  } else {
+    check {$orient eq "R0"} "$name is $orient, not R0"
+    check {[$core xMax] - [$box xMax] < 0.5 * $dbu} "$name is not at the east edge"
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < [$box xMax] && [$box xMin] < [$row_box xMax] &&
+        [$row_box yMin] < [$box yMax] && [$box yMin] < [$row_box yMax]} {
+      lappend failures "a row runs under $name"
+      break
+    }
+  }
+}
+set previous -1
+foreach bank [lsort -integer [dict keys $columns]] {
+  set tag [dict get $columns $bank tag]
+  set pte [dict get $columns $bank pte]
+  set channel [expr {$pte - $tag - 16.72}]
+  check {abs($channel - 22.0) < 2.0} [format "bank %d channel is %.1f um" $bank $channel]
+  check {$tag > $previous} "bank $bank is not east of bank [expr {$bank - 1}]"
+  set previous $pte
+}
+check {[dict size $columns] == 4} "found [dict size $columns] bank columns, not 4"
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+proc pin_box {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { return {} }
+  set bpin [lindex [$bterm getBPins] 0]
+  if {$bpin eq ""} { return {} }
+  return [$bpin getBBox]
+}
+
+set order_file [open $flow_dir/pin_order.txt]
+set south_pins {}
+foreach line [split [read $order_file] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lappend south_pins $line
+}
+close $order_file
+check {[llength $south_pins] == 1676} "pin_order.txt holds [llength $south_pins] pins, not 1676"
+
+set previous -1
+set out_of_order 0
+foreach name $south_pins {
+  set box [pin_box $name]
+  if {$box eq ""} { lappend failures "$name is not placed"; continue }
+  check {[$box yMin] == [$die yMin]} "$name is not on the south edge"
+  if {[$box xMin] <= $previous} { incr out_of_order }
+  set previous [$box xMin]
+}
+check {$out_of_order == 0} "$out_of_order south pins break the order of pin_order.txt"
+
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [pin_box $name]
+  if {$box eq ""} { lappend failures "$name is not placed"; continue }
+  if {$name in {clk ring_clk}} {
+    check {[$box yMax] == [$die yMax]} "$name is not on the north edge"
+    check {abs([$box xMin] - [$die xMax] / 2.0) < 0.05 * [$die dx]} "$name is not at the middle of the north edge"
+  } elseif {[regexp {^(ring_|rst_n|scan_|test_mode)} $name]} {
+    check {[$box xMin] == [$die xMin]} "$name is not on the west edge"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+# Signals stay on M1 to M7, in the settings and in the pins.
+set layer_settings {}
+foreach script [glob $flow_dir/*.tcl] {
+  set handle [open $script]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*set_routing_layers\s+(.*)$} $line -> words]} {
+      lappend layer_settings $words
+    }
+  }
+  close $handle
+}
+check {[llength $layer_settings] > 0} "no set_routing_layers in the flow settings"
+foreach words $layer_settings {
+  foreach {option range} $words {
+    regexp {M(\d+)-M(\d+)} $range -> low high
+    check {$high <= 7} "routing layers $option $range go above M7"
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      check {$level <= 7} "[$bterm getName] has a pin on [[$box getTechLayer] getName]"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  puts "check: floorplan FAILED ([llength $failures])"
+  exit 1
+}
+puts "check: floorplan passed"
