@@ -346,6 +346,7 @@ module gtt
     .clk                (clk),
     .rst_n              (core_rst_n),
     .ring_rst_n         (ring_rst_in_core_n),
+    .scan_en            (scan_en),
     .cross_request      (cross_request),
     .cross_write        (cross_write),
     .cross_address      (cross_address),

@@ -7,6 +7,7 @@ module gtt_arbiter
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Requests
   input  logic [NUM_CLIENTS-1:0] want,
@@ -92,7 +93,24 @@ module gtt_arbiter
   // ---------------------------------------------------------------------------
   // Grant registers
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  // These registers need a reset value, which keeps synthesis from gating
+  // them. Their own gate is open in reset and while a grant is made or still
+  // held here.
+  logic grant_active;
+  logic grant_clk;
+
+  assign grant_active = ~rst_n
+                      | (|{grant, grant_clear, grant_fill, grant_flush})
+                      | (|{grant_q, grant_clear_q, grant_fill_q, grant_flush_q, rmw_age_q});
+
+  gtt_clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (grant_active),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
     if (!rst_n) begin
       grant_q       <= '0;
       grant_clear_q <= 1'b0;
@@ -108,7 +126,8 @@ module gtt_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Client 0 is first after reset
+  always_ff @(posedge grant_clk) begin
     if (!rst_n) begin
       after_last_q <= '0;
     end else if (|grant) begin

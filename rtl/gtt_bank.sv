@@ -79,6 +79,7 @@ module gtt_bank
   gtt_arbiter u_arbiter (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .want          (want),
     .client_enable (client_enable),
     .clear_request (clear_issue),
@@ -97,11 +98,27 @@ module gtt_bank
   assign fill_ready = grant_fill;
 
   // ---------------------------------------------------------------------------
+  // Control clock
+  // ---------------------------------------------------------------------------
+  // Registers that need a reset value are clocked through this gate, which is
+  // open in reset and whenever one of them can change. Synthesis gates no
+  // register whose enable is overridden by the synchronous reset.
+  logic control_active;
+  logic control_clk;
+
+  gtt_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_active),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Clear engine
   // ---------------------------------------------------------------------------
   logic [SET_W-1:0] clear_set;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       clear_issue <= 1'b1;
       clear_set   <= '0;
@@ -122,26 +139,29 @@ module gtt_bank
   logic [SET_W-1:0] flush_set;
   logic [CTX_W-1:0] flush_ctx_q;
   logic             flush_accept;
+  logic             flush_step;
 
   assign flush_accept = flush_start & ~flush_busy;
+  assign flush_step   = flush_accept | grant_flush;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       flush_issue <= 1'b0;
-      flush_set   <= '0;
     end else if (flush_accept) begin
       flush_issue <= 1'b1;
-      flush_set   <= '0;
     end else if (grant_flush) begin
       flush_issue <= flush_set != SET_W'(LAST_SET);
-      flush_set   <= flush_set + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_ctx_q <= '0;
-    end else if (flush_accept) begin
+    if (flush_step) begin
+      flush_set <= flush_accept ? '0 : flush_set + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_accept) begin
       flush_ctx_q <= flush_ctx;
     end
   end
@@ -158,9 +178,7 @@ module gtt_bank
   logic [ATTR_W-1:0] fill_attr_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      internal_set_q <= '0;
-    end else if (grant_clear) begin
+    if (grant_clear) begin
       internal_set_q <= clear_set;
     end else if (grant_fill) begin
       internal_set_q <= fill.vpn[SET_LSB +: SET_W];
@@ -170,12 +188,7 @@ module gtt_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_tag_q  <= '0;
-      fill_ctx_q  <= '0;
-      fill_page_q <= '0;
-      fill_attr_q <= '0;
-    end else if (grant_fill) begin
+    if (grant_fill) begin
       fill_tag_q  <= fill.vpn[TAG_LSB +: TAG_W];
       fill_ctx_q  <= fill.ctx;
       fill_page_q <= fill.page;
@@ -231,19 +244,7 @@ module gtt_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p3_op <= OP_NONE;
-    end else begin
-      p3_op <= p3_op_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p3_client <= '0;
-      p3_entry  <= '0;
-      p3_lookup <= '0;
-    end else if (client_granted_q) begin
+    if (client_granted_q) begin
       p3_client <= crossbar_client;
       p3_entry  <= crossbar_entry;
       p3_lookup <= crossbar_lookup;
@@ -251,9 +252,7 @@ module gtt_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p3_set <= '0;
-    end else if (client_granted_q) begin
+    if (client_granted_q) begin
       p3_set <= crossbar_lookup.vpn[SET_LSB +: SET_W];
     end else if (p3_op_next != OP_NONE) begin
       p3_set <= internal_set_q;
@@ -325,23 +324,8 @@ module gtt_bank
   lookup_t             p4_lookup;
   logic [SET_W-1:0]    p4_set;
 
-  // A clear only writes, so it ends at P3
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p4_op <= OP_NONE;
-    end else if (p3_op == OP_CLEAR) begin
-      p4_op <= OP_NONE;
-    end else begin
-      p4_op <= p3_op;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p4_client <= '0;
-      p4_entry  <= '0;
-      p4_lookup <= '0;
-    end else if (p3_op == OP_LOOKUP) begin
+    if (p3_op == OP_LOOKUP) begin
       p4_client <= p3_client;
       p4_entry  <= p3_entry;
       p4_lookup <= p3_lookup;
@@ -349,9 +333,7 @@ module gtt_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p4_set <= '0;
-    end else if (p3_op == OP_FILL || p3_op == OP_FLUSH) begin
+    if (p3_op == OP_FILL || p3_op == OP_FLUSH) begin
       p4_set <= p3_set;
     end
   end
@@ -396,6 +378,8 @@ module gtt_bank
   logic [ATTR_W-1:0] hit_attr;
   logic              lookup_hit;
   logic              lookup_push;
+  logic              result_valid;
+  bank_result_t      result_data;
 
   always_comb begin
     hit_page = '0;
@@ -412,42 +396,29 @@ module gtt_bank
   assign lookup_push = (p4_op == OP_LOOKUP) & ~lookup_hit & ~miss_busy[p4_client];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result.valid <= 1'b0;
-      miss_push    <= 1'b0;
-    end else begin
-      result.valid <= p4_op == OP_LOOKUP;
-      miss_push    <= lookup_push;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result.kind   <= RESULT_HIT;
-      result.client <= '0;
-      result.entry  <= '0;
-      result.page   <= '0;
-      result.attr   <= '0;
-    end else if (p4_op == OP_LOOKUP) begin
+    if (p4_op == OP_LOOKUP) begin
       if (lookup_hit) begin
-        result.kind <= RESULT_HIT;
+        result_data.kind <= RESULT_HIT;
       end else if (miss_busy[p4_client]) begin
-        result.kind <= RESULT_RETRY;
+        result_data.kind <= RESULT_RETRY;
       end else begin
-        result.kind <= RESULT_MISS;
+        result_data.kind <= RESULT_MISS;
       end
-      result.client <= p4_client;
-      result.entry  <= p4_entry;
-      result.page   <= hit_page;
-      result.attr   <= hit_attr;
+      result_data.client <= p4_client;
+      result_data.entry  <= p4_entry;
+      result_data.page   <= hit_page;
+      result_data.attr   <= hit_attr;
     end
   end
 
+  // Valid from the control clock
+  always_comb begin
+    result       = result_data;
+    result.valid = result_valid;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      miss_push_client <= '0;
-      miss_push_data   <= '0;
-    end else if (lookup_push) begin
+    if (lookup_push) begin
       miss_push_client <= p4_client;
       miss_push_data   <= miss_t'(p4_lookup);
     end
@@ -458,6 +429,7 @@ module gtt_bank
   // ---------------------------------------------------------------------------
   logic [1:0]        victim_q;
   logic              use_victim;
+  logic              victim_step;
   logic [WAYS-1:0]   fill_way;
   logic [LINE_W-1:0] fill_tag_line;
   logic [LINE_W-1:0] fill_pte_line;
@@ -492,10 +464,12 @@ module gtt_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign victim_step = (p4_op == OP_FILL) & use_victim;
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       victim_q <= '0;
-    end else if (p4_op == OP_FILL && use_victim) begin
+    end else if (victim_step) begin
       victim_q <= victim_q + 1'b1;
     end
   end
@@ -504,22 +478,7 @@ module gtt_bank
   // RMW write stage
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-      write_fill  <= 1'b0;
-      fill_done   <= 1'b0;
-    end else begin
-      write_valid <= (p4_op == OP_FILL) | (p4_op == OP_FLUSH);
-      write_fill  <= p4_op == OP_FILL;
-      fill_done   <= write_valid & write_fill;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_set  <= '0;
-      tag_line_q <= '0;
-    end else if (p4_op == OP_FILL) begin
+    if (p4_op == OP_FILL) begin
       write_set  <= p4_set;
       tag_line_q <= fill_tag_line;
     end else if (p4_op == OP_FLUSH) begin
@@ -529,10 +488,46 @@ module gtt_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pte_line_q <= '0;
-    end else if (p4_op == OP_FILL) begin
+    if (p4_op == OP_FILL) begin
       pte_line_q <= fill_pte_line;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Operation valids
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      p3_op <= OP_NONE;
+    end else begin
+      p3_op <= p3_op_next;
+    end
+  end
+
+  // A clear only writes, so it ends at P3
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      p4_op <= OP_NONE;
+    end else if (p3_op == OP_CLEAR) begin
+      p4_op <= OP_NONE;
+    end else begin
+      p4_op <= p3_op;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      miss_push    <= 1'b0;
+      write_valid  <= 1'b0;
+      write_fill   <= 1'b0;
+      fill_done    <= 1'b0;
+    end else begin
+      result_valid <= p4_op == OP_LOOKUP;
+      miss_push    <= lookup_push;
+      write_valid  <= (p4_op == OP_FILL) | (p4_op == OP_FLUSH);
+      write_fill   <= p4_op == OP_FILL;
+      fill_done    <= write_valid & write_fill;
     end
   end
 
@@ -546,7 +541,7 @@ module gtt_bank
   assign clear_last_write = (p3_op == OP_CLEAR) & (p3_set == SET_W'(LAST_SET));
   assign flush_last_write = write_valid & ~write_fill & (write_set == SET_W'(LAST_SET));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       clear_busy <= 1'b1;
     end else if (clear_start) begin
@@ -556,7 +551,7 @@ module gtt_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       flush_busy <= 1'b0;
     end else if (flush_accept) begin
@@ -566,9 +561,14 @@ module gtt_bank
     end
   end
 
+  // Every load condition of the registers above, and reset
+  assign control_active = ~rst_n | clear_start | grant_clear | flush_accept | grant_flush
+                        | (p3_op_next != OP_NONE) | (p3_op != OP_NONE) | (p4_op != OP_NONE)
+                        | write_valid | result_valid | miss_push | fill_done;
+
   assign idle = ~client_granted_q & ~grant_clear_q & ~grant_fill_q & ~grant_flush_q
               & (p3_op == OP_NONE) & (p4_op == OP_NONE) & ~write_valid
-              & ~result.valid & ~miss_push & ~fill_done
+              & ~result_valid & ~miss_push & ~fill_done
               & ~flush_busy & ~clear_busy;
 
   // ---------------------------------------------------------------------------

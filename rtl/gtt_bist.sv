@@ -50,6 +50,7 @@ module gtt_bist
   logic        element_single;
   logic        leave_drain;
   logic        capture;
+  logic        clearing;
 
   // ---------------------------------------------------------------------------
   // March C- sequence
@@ -71,11 +72,10 @@ module gtt_bist
   assign leave_drain = state == BIST_DRAIN && core_idle_q;
   assign capture     = state == BIST_SETTLE && count == 9'(SETTLE_CYCLES - 1);
 
+  // Sequence counters have no reset. They are cleared in the drain state
+  // before the March reads them and stop with the clock gate when idle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      element <= 3'd0;
-      phase   <= 1'b0;
-    end else if (state == BIST_DRAIN) begin
+    if (state == BIST_DRAIN) begin
       element <= 3'd0;
       phase   <= 1'b0;
     end else if (step) begin
@@ -92,9 +92,7 @@ module gtt_bist
 
   // Address in the March, then the settle and recovery timer
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else if (state == BIST_DRAIN) begin
+    if (state == BIST_DRAIN) begin
       count <= '0;
     end else if (step) begin
       if (element_single || phase) begin
@@ -173,11 +171,16 @@ module gtt_bist
     end
   end
 
+  // Result and write strobe clear through their enable from a registered
+  // copy of the reset. Synthesis gives no clock gate to an enable that reads
+  // the reset port itself, which is under a timing exception.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result <= '0;
-    end else if (capture) begin
-      result <= fail;
+    clearing <= ~rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture || clearing) begin
+      result <= fail & {MACROS{~clearing}};
     end
   end
 
@@ -208,12 +211,13 @@ module gtt_bist
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bist.write   <= 1'b0;
-      bist.address <= '0;
-      bist.data    <= 1'b0;
-    end else if (step) begin
-      bist.write   <= step_write;
+    if (step || clearing) begin
+      bist.write <= step_write & ~clearing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
       bist.address <= step_address;
       bist.data    <= step_data;
     end

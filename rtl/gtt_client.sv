@@ -66,10 +66,12 @@ module gtt_client
   logic [1:0][CTX_W-1:0] ingress_ctx_q;
   logic [1:0][ID_W-1:0]  ingress_id_q;
   logic [1:0]            ingress_tiled_q;
+  logic                  ingress_open;
   logic                  ingress_push;
   logic                  ingress_pop;
 
-  assign req_ready    = rst_n & accept_enable & ~(&ingress_valid_q);
+  assign ingress_open = accept_enable & ~(&ingress_valid_q);
+  assign req_ready    = rst_n & ingress_open;
   assign ingress_push = req_valid & req_ready;
 
   always_ff @(posedge clk) begin
@@ -92,15 +94,12 @@ module gtt_client
   for (genvar s = 0; s < 2; s++) begin : g_ingress
     logic slot_load;
 
-    assign slot_load = ingress_push && (ingress_write_q == 1'(s));
+    // The slot load leaves out rst_n to keep the reset off the clock gate of
+    // the data. A slot written in reset is never marked valid.
+    assign slot_load = req_valid && ingress_open && (ingress_write_q == 1'(s));
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        ingress_va_q[s]    <= '0;
-        ingress_ctx_q[s]   <= '0;
-        ingress_id_q[s]    <= '0;
-        ingress_tiled_q[s] <= 1'b0;
-      end else if (slot_load) begin
+      if (slot_load) begin
         ingress_va_q[s]    <= req_va;
         ingress_ctx_q[s]   <= req_ctx;
         ingress_id_q[s]    <= req_id;
@@ -198,19 +197,27 @@ module gtt_client
 
   assign ingress_pop = ingress_valid_q[ingress_read_q] & (|free);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      age_q <= '0;
-    end else if (ingress_pop) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        for (int j = i + 1; j < ENTRIES; j++) begin
-          if (allocate[j]) begin
-            age_q[i][j] <= 1'b1;
-          end else if (allocate[i]) begin
-            age_q[i][j] <= 1'b0;
-          end
+  // The age matrix has no reset. Every allocation writes the new entry's row
+  // and column, so the order between two entries in use is always defined,
+  // and the order against a FREE entry is never read.
+  logic [ENTRIES-1:0][ENTRIES-1:0] age_next;
+
+  always_comb begin
+    age_next = age_q;
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        if (allocate[j]) begin
+          age_next[i][j] = 1'b1;
+        end else if (allocate[i]) begin
+          age_next[i][j] = 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ingress_pop) begin
+      age_q <= age_next;
     end
   end
 
@@ -218,10 +225,10 @@ module gtt_client
   // P2: presentation to the bank arbiters
   // ===========================================================================
   // want and the presented entry come from flops alone. The grant returns
-  // late in the cycle, so it only gates the state and index loads.
+  // late in the cycle, so it only reaches the state loads.
   logic [NUM_BANKS-1:0][ENTRIES-1:0] present;
   logic [NUM_BANKS-1:0][ENTRY_W-1:0] present_index;
-  logic [NUM_BANKS-1:0][ENTRY_W-1:0] granted_entry_q;
+  logic [NUM_BANKS-1:0][ENTRIES-1:0] granted_q;
 
   always_comb begin
     present_index = '0;
@@ -236,19 +243,29 @@ module gtt_client
     end
   end
 
+  // The presented entries are taken, one-hot, in every cycle that some entry
+  // waits. That covers every granted cycle and keeps the late grant off the
+  // clock gate. Between grants the register may change, but a bank reads it
+  // only in the cycle after its grant.
+  always_ff @(posedge clk) begin
+    if (|want) begin
+      granted_q <= present;
+    end
+  end
+
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_granted
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        granted_entry_q[b] <= '0;
-      end else if (grant[b]) begin
-        granted_entry_q[b] <= present_index[b];
+    always_comb begin
+      granted_entry[b]  = '0;
+      granted_lookup[b] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (granted_q[b][i]) begin
+          granted_entry[b]      = granted_entry[b] | ENTRY_W'(i);
+          granted_lookup[b].vpn = granted_lookup[b].vpn | address_q[i];
+          granted_lookup[b].ctx = granted_lookup[b].ctx | ctx_q[i];
+          granted_lookup[b].id  = granted_lookup[b].id | id_q[i];
+        end
       end
     end
-
-    assign granted_entry[b]      = granted_entry_q[b];
-    assign granted_lookup[b].vpn = address_q[granted_entry_q[b]];
-    assign granted_lookup[b].ctx = ctx_q[granted_entry_q[b]];
-    assign granted_lookup[b].id  = id_q[granted_entry_q[b]];
   end
 
   // ===========================================================================
@@ -283,9 +300,7 @@ module gtt_client
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      miss_q <= '0;
-    end else if (miss_load) begin
+    if (miss_load) begin
       miss_q <= miss_rsp;
     end
   end
@@ -421,12 +436,10 @@ module gtt_client
       end
     end
 
+    // Entry fields have no reset. They are read only in states that follow
+    // the allocation which loads them.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        ctx_q[i]   <= '0;
-        id_q[i]    <= '0;
-        fault_q[i] <= 1'b0;
-      end else if (allocate[i]) begin
+      if (allocate[i]) begin
         ctx_q[i]   <= ingress_ctx_q[ingress_read_q];
         id_q[i]    <= ingress_id_q[ingress_read_q];
         fault_q[i] <= head_fault;
@@ -434,10 +447,7 @@ module gtt_client
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        address_q[i] <= '0;
-        attr_q[i]    <= '0;
-      end else if (allocate[i] || answer_load[i]) begin
+      if (allocate[i] || answer_load[i]) begin
         address_q[i] <= address_next;
         attr_q[i]    <= attr_next;
       end
@@ -481,12 +491,7 @@ module gtt_client
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rsp_page  <= '0;
-      rsp_attr  <= '0;
-      rsp_fault <= '0;
-      rsp_id    <= '0;
-    end else if (rsp_load) begin
+    if (rsp_load) begin
       rsp_page  <= rsp_page_next;
       rsp_attr  <= rsp_attr_next;
       rsp_fault <= rsp_fault_next;

@@ -115,39 +115,60 @@ module gtt_missq
   end
 
   // ---------------------------------------------------------------------------
-  // Slot flags
+  // Slot flags, one group of clients per bank
   // ---------------------------------------------------------------------------
-  logic [MISS_SLOTS-1:0] busy_q;
-  logic [MISS_SLOTS-1:0] busy_set;
-  logic [MISS_SLOTS-1:0] pending_q;
-  logic [MISS_SLOTS-1:0] answer_mask;
-  logic [MISS_SLOTS-1:0] write_mask;
+  // Reset and clear are written into the data and the enable, because a reset
+  // chosen ahead of the enable would keep synthesis from gating these flops.
+  logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0] busy_q;
+  logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0] pending_q;
+  logic [NUM_CLIENTS-1:0]                answer_clients;
+  logic [CLIENT_W-1:0]                   write_client;
 
-  always_comb begin
-    busy_set = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (push[b]) begin
-        busy_set[{push_client[b], BANK_W'(b)}] = 1'b1;
+  assign answer_clients = NUM_CLIENTS'(1) << answer_slot[MISS_SLOT_W-1:BANK_W];
+  assign write_client   = write_slot[MISS_SLOT_W-1:BANK_W];
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_flags
+    logic                   answer_here;
+    logic                   busy_enable;
+    logic                   pending_enable;
+    logic [NUM_CLIENTS-1:0] busy_next;
+    logic [NUM_CLIENTS-1:0] pending_next;
+    logic [NUM_CLIENTS-1:0] push_mask;
+    logic [NUM_CLIENTS-1:0] write_mask;
+    logic [NUM_CLIENTS-1:0] answer_mask;
+
+    assign answer_here    = answer && answer_slot[BANK_W-1:0] == BANK_W'(b);
+    assign push_mask      = push[b] ? NUM_CLIENTS'(1) << push_client[b] : '0;
+    assign write_mask     = pop[b] ? NUM_CLIENTS'(1) << write_client : '0;
+    assign answer_mask    = answer_here ? answer_clients : '0;
+
+    assign busy_enable    = push[b] || answer_here || clear;
+    assign pending_enable = pop[b] || answer_here || clear;
+    assign busy_next      = (busy_q[b] | push_mask) & ~answer_mask & {NUM_CLIENTS{!clear}};
+    assign pending_next   = (pending_q[b] | write_mask) & ~answer_mask & {NUM_CLIENTS{!clear}};
+
+    always_ff @(posedge clk) begin
+      if (busy_enable || !rst_n) begin
+        busy_q[b] <= busy_next & {NUM_CLIENTS{rst_n}};
       end
     end
-  end
 
-  assign answer_mask = answer ? MISS_SLOTS'(1) << answer_slot : '0;
-  assign write_mask  = write_found ? MISS_SLOTS'(1) << write_slot : '0;
+    always_ff @(posedge clk) begin
+      if (pending_enable || !rst_n) begin
+        pending_q[b] <= pending_next & {NUM_CLIENTS{rst_n}};
+      end
+    end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      busy_q    <= '0;
-      pending_q <= '0;
-    end else begin
-      busy_q    <= (busy_q | busy_set) & ~answer_mask;
-      pending_q <= (pending_q | write_mask) & ~answer_mask;
+    // A push is one cycle ahead of its busy flop, so the bank's next lookup
+    // must see it as busy too, or a second miss of that client would be
+    // taken into the same slot.
+    for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_out
+      assign busy[c][b]                 = busy_q[b][c] | push_mask[c];
+      assign pending[c * NUM_BANKS + b] = pending_q[b][c];
     end
   end
 
-  assign busy    = busy_q;
-  assign pending = pending_q;
-  assign idle    = ~|busy_q;
+  assign idle = ~|busy_q & ~|push;
 
   // ---------------------------------------------------------------------------
   // Miss register file
@@ -178,13 +199,13 @@ module gtt_missq
       push[b] |-> fifo_count[b] < (FIFO_PTR_W + 1)'(FIFO_DEPTH));
 
     a_busy_set_once : assert property (@(posedge clk) disable iff (!rst_n)
-      push[b] |-> !busy_q[{push_client[b], BANK_W'(b)}]);
+      push[b] |-> !busy_q[b][push_client[b]]);
   end
 
   a_read_pending : assert property (@(posedge clk) disable iff (!rst_n)
-    read |-> pending_q[read_slot]);
+    read |-> pending[read_slot]);
 
   a_answer_pending : assert property (@(posedge clk) disable iff (!rst_n)
-    answer |-> pending_q[answer_slot]);
+    answer |-> pending[answer_slot]);
 
 endmodule

@@ -8,6 +8,7 @@ module gtt_regs
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     ring_rst_n,
+  input  logic                     scan_en,
 
   // Crossing from the ring domain
   input  logic                     cross_request,
@@ -62,8 +63,9 @@ module gtt_regs
   localparam logic [1:0] FIELD_LIMIT = 2'd1;
   localparam logic [1:0] FIELD_CTRL  = 2'd2;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     CROSS_IDLE,
+    CROSS_DECODE,
     CROSS_DIRBASE,
     CROSS_RAISE,
     CROSS_HOLD
@@ -75,6 +77,13 @@ module gtt_regs
   logic                             crossing_rst_n;
   logic                             request_sync;
   cross_state_t                     cross_state;
+  logic                             clearing;
+
+  logic                             held_write;
+  logic [23:0]                      held_address;
+  logic [31:0]                      held_data;
+  logic                             hold_payload;
+  logic                             load_read_data;
 
   logic                             fence_hit;
   logic [CLIENT_W-1:0]              fence_client;
@@ -93,15 +102,44 @@ module gtt_regs
   logic [NUM_CLIENTS-1:0][VPN_W-1:0] fence_limit_shadow;
 
   // ---------------------------------------------------------------------------
+  // Register clear
+  // ---------------------------------------------------------------------------
+
+  // Registers with a reset value of 0 clear from a registered copy of the
+  // reset, so the clear lands one cycle late at both ends of the reset. No
+  // access can reach the registers within three cycles of the release.
+  always_ff @(posedge clk) begin
+    clearing <= ~rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Held crossing payload
+  // ---------------------------------------------------------------------------
+
+  // The payload is taken into the core domain once the synchronized request
+  // is seen, so every enable below is decoded from core flops. Enables decoded
+  // straight from the ring flops would lie on the crossing exception and get
+  // no clock gate.
+  assign hold_payload = (cross_state == CROSS_IDLE) & request_sync;
+
+  always_ff @(posedge clk) begin
+    if (hold_payload) begin
+      held_write   <= cross_write;
+      held_address <= cross_address;
+      held_data    <= cross_write_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Address decode
   // ---------------------------------------------------------------------------
-  assign fence_client  = cross_address[7:4];
-  assign fence_field   = cross_address[3:2];
-  assign fence_hit     = cross_address[23:8] == 16'h0000 && fence_field != 2'd3 && cross_address[1:0] == 2'd0;
-  assign dirbase_hit   = cross_address[23:8] == 16'h0010 && cross_address[1:0] == 2'd0;
-  assign flush_hit     = cross_address == ADDRESS_FLUSH;
-  assign bist_ctrl_hit = cross_address == ADDRESS_BIST_CTRL;
-  assign walk_attr_hit = cross_address == ADDRESS_WALK_ATTR;
+  assign fence_client  = held_address[7:4];
+  assign fence_field   = held_address[3:2];
+  assign fence_hit     = held_address[23:8] == 16'h0000 && fence_field != 2'd3 && held_address[1:0] == 2'd0;
+  assign dirbase_hit   = held_address[23:8] == 16'h0010 && held_address[1:0] == 2'd0;
+  assign flush_hit     = held_address == ADDRESS_FLUSH;
+  assign bist_ctrl_hit = held_address == ADDRESS_BIST_CTRL;
+  assign walk_attr_hit = held_address == ADDRESS_WALK_ATTR;
 
   // ---------------------------------------------------------------------------
   // Crossing, core side
@@ -118,11 +156,11 @@ module gtt_regs
   // A flush write waits for the running flush to end. Flush writes and
   // directory base accesses also wait out a BIST run, because the March
   // test owns the tag and directory base macros meanwhile.
-  assign flush_blocked   = flush_hit & cross_write & (flush_busy | flush_start | bist_busy);
+  assign flush_blocked   = flush_hit & held_write & (flush_busy | flush_start | bist_busy);
   assign dirbase_blocked = dirbase_hit & bist_busy;
 
-  assign access       = (cross_state == CROSS_IDLE) & request_sync & ~dirbase_request & ~flush_blocked & ~dirbase_blocked;
-  assign write_access = access & cross_write;
+  assign access       = (cross_state == CROSS_DECODE) & request_sync & ~dirbase_request & ~flush_blocked & ~dirbase_blocked;
+  assign write_access = access & held_write;
 
   always_ff @(posedge clk) begin
     if (!crossing_rst_n) begin
@@ -131,7 +169,14 @@ module gtt_regs
     end else begin
       case (cross_state)
         CROSS_IDLE: begin
-          if (access) begin
+          if (hold_payload) begin
+            cross_state <= CROSS_DECODE;
+          end
+        end
+        CROSS_DECODE: begin
+          if (!request_sync) begin
+            cross_state <= CROSS_IDLE;
+          end else if (access) begin
             cross_state <= dirbase_hit ? CROSS_DIRBASE : CROSS_RAISE;
           end
         end
@@ -155,13 +200,11 @@ module gtt_regs
   end
 
   // Read data settles one cycle ahead of the acknowledge
+  assign load_read_data = (access & ~held_write & ~dirbase_hit) | (cross_state == CROSS_DIRBASE & dirbase_ack & ~dirbase_write);
+
   always_ff @(posedge clk) begin
-    if (!crossing_rst_n) begin
-      cross_read_data <= '0;
-    end else if (access && !cross_write && !dirbase_hit) begin
-      cross_read_data <= read_value;
-    end else if (cross_state == CROSS_DIRBASE && dirbase_ack && !dirbase_write) begin
-      cross_read_data <= {dirbase_read_valid, 3'd0, dirbase_read_data};
+    if (load_read_data) begin
+      cross_read_data <= (cross_state == CROSS_DIRBASE) ? {dirbase_read_valid, 3'd0, dirbase_read_data} : read_value;
     end
   end
 
@@ -177,7 +220,7 @@ module gtt_regs
         default:     read_value[5:0]       = {fence[fence_client].pitch_log2, fence[fence_client].y_tile, fence[fence_client].enable};
       endcase
     end else begin
-      case (cross_address)
+      case (held_address)
         ADDRESS_FLUSH:       read_value = {flush_busy | flush_start, 25'd0, flush_ctx};
         ADDRESS_BIST_CTRL:   read_value = {30'd0, bist_done, bist_busy};
         ADDRESS_BIST_STATUS: read_value = {21'd0, bist_result};
@@ -195,41 +238,70 @@ module gtt_regs
 
   // Base and limit take effect together with the control word
   for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_fence
-    logic write_base;
-    logic write_limit;
-    logic write_ctrl;
+    logic   write_base;
+    logic   write_limit;
+    logic   write_ctrl;
+    fence_t fence_next;
 
     assign write_base  = write_access & fence_hit & (fence_client == c[CLIENT_W-1:0]) & (fence_field == FIELD_BASE);
     assign write_limit = write_access & fence_hit & (fence_client == c[CLIENT_W-1:0]) & (fence_field == FIELD_LIMIT);
     assign write_ctrl  = write_access & fence_hit & (fence_client == c[CLIENT_W-1:0]) & (fence_field == FIELD_CTRL);
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        fence_base_shadow[c] <= '0;
-      end else if (write_base) begin
-        fence_base_shadow[c] <= cross_write_data[VPN_W-1:0];
-      end
+    // Synthesis does not gate a register whose reset is written into its
+    // enable, so each fence register gets a gate of its own that the write or
+    // the reset opens.
+    logic             base_clk;
+    logic             limit_clk;
+    logic             ctrl_clk;
+    logic [VPN_W-1:0] base_q;
+    logic [VPN_W-1:0] limit_q;
+    fence_t           fence_q;
+
+    gtt_clock_gate u_base_gate (
+      .clk         (clk),
+      .enable      (write_base | clearing),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
+
+    gtt_clock_gate u_limit_gate (
+      .clk         (clk),
+      .enable      (write_limit | clearing),
+      .test_enable (scan_en),
+      .gated_clk   (limit_clk)
+    );
+
+    gtt_clock_gate u_ctrl_gate (
+      .clk         (clk),
+      .enable      (write_ctrl | clearing),
+      .test_enable (scan_en),
+      .gated_clk   (ctrl_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      base_q <= held_data[VPN_W-1:0] & {VPN_W{~clearing}};
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        fence_limit_shadow[c] <= '0;
-      end else if (write_limit) begin
-        fence_limit_shadow[c] <= cross_write_data[VPN_W-1:0];
-      end
+    always_ff @(posedge limit_clk) begin
+      limit_q <= held_data[VPN_W-1:0] & {VPN_W{~clearing}};
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        fence[c] <= '0;
-      end else if (write_ctrl) begin
-        fence[c].enable     <= cross_write_data[0];
-        fence[c].y_tile     <= cross_write_data[1];
-        fence[c].pitch_log2 <= cross_write_data[5:2];
-        fence[c].base       <= fence_base_shadow[c];
-        fence[c].limit      <= fence_limit_shadow[c];
-      end
+    assign fence_base_shadow[c]  = base_q;
+    assign fence_limit_shadow[c] = limit_q;
+
+    always_comb begin
+      fence_next.enable     = held_data[0];
+      fence_next.y_tile     = held_data[1];
+      fence_next.pitch_log2 = held_data[5:2];
+      fence_next.base       = fence_base_shadow[c];
+      fence_next.limit      = fence_limit_shadow[c];
     end
+
+    always_ff @(posedge ctrl_clk) begin
+      fence_q <= fence_next & {$bits(fence_t){~clearing}};
+    end
+
+    assign fence[c] = fence_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -248,15 +320,12 @@ module gtt_regs
     end
   end
 
+  // Payload only, read by the walker under dirbase_request
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dirbase_write      <= 1'b0;
-      dirbase_ctx        <= '0;
-      dirbase_write_data <= '0;
-    end else if (access && dirbase_hit) begin
-      dirbase_write      <= cross_write;
-      dirbase_ctx        <= cross_address[7:2];
-      dirbase_write_data <= cross_write_data[PAGE_W-1:0];
+    if (access && dirbase_hit) begin
+      dirbase_write      <= held_write;
+      dirbase_ctx        <= held_address[7:2];
+      dirbase_write_data <= held_data[PAGE_W-1:0];
     end
   end
 
@@ -269,27 +338,19 @@ module gtt_regs
       bist_start  <= 1'b0;
     end else begin
       flush_start <= write_access & flush_hit;
-      bist_start  <= write_access & bist_ctrl_hit & cross_write_data[0];
+      bist_start  <= write_access & bist_ctrl_hit & held_data[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_ctx <= '0;
-    end else if (write_access && flush_hit) begin
-      flush_ctx <= cross_write_data[CTX_W-1:0];
+    if ((write_access && flush_hit) || clearing) begin
+      flush_ctx <= held_data[CTX_W-1:0] & {CTX_W{~clearing}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walk_cache <= '0;
-      walk_prot  <= '0;
-      walk_qos   <= '0;
-    end else if (write_access && walk_attr_hit) begin
-      walk_cache <= cross_write_data[3:0];
-      walk_prot  <= cross_write_data[6:4];
-      walk_qos   <= cross_write_data[10:7];
+    if ((write_access && walk_attr_hit) || clearing) begin
+      {walk_qos, walk_prot, walk_cache} <= held_data[10:0] & {11{~clearing}};
     end
   end
 

@@ -32,7 +32,22 @@ module gtt_reset_sync (
     .QN     (stage2_n)
   );
 
-  // Tester owns the reset in test mode
-  assign rst_n_sync = test_mode ? rst_n : stage2_n;
+  logic functional;
+
+  // Tester owns the reset in test mode. The bypass is built from cells so
+  // that case analysis on test_mode cuts the raw reset from the core, which a
+  // synthesized hazard-free mux would not allow.
+  INVx1_ASAP7_75t_L u_mode_inverter (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (stage2_n),
+    .A2 (functional),
+    .B1 (rst_n),
+    .B2 (test_mode),
+    .Y  (rst_n_sync)
+  );
 
 endmodule

@@ -69,7 +69,9 @@ module gtt_ring_node #(
 
   // Crossing
   cross_state_t     cross_state;
+  logic             cross_start;
   logic             ack_sync;
+  logic             clearing;
 
   // Response
   logic             response_pending;
@@ -170,25 +172,34 @@ module gtt_ring_node #(
 
   // Entry fields, written flit by flit into the tail entry
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    logic load;
+    logic [3:0] load;
 
-    assign load = capture & (fifo_tail == e[0]);
+    for (genvar f = 0; f < 4; f++) begin : g_flit
+      assign load[f] = capture & (fifo_tail == e[0]) & (capture_index == f[1:0]);
+    end
 
     always_ff @(posedge ring_clk) begin
-      if (!rst_n) begin
-        entry_write[e]   <= 1'b0;
-        entry_address[e] <= '0;
-        entry_data[e]    <= '0;
-      end else if (load) begin
-        case (capture_index)
-          2'd0: begin
-            entry_write[e]          <= in_data[15:12] == OP_WRITE;
-            entry_address[e][23:16] <= in_data[7:0];
-          end
-          2'd1: entry_address[e][15:0] <= in_data;
-          2'd2: entry_data[e][15:0]    <= in_data;
-          default: entry_data[e][31:16] <= in_data;
-        endcase
+      if (load[0]) begin
+        entry_write[e]          <= in_data[15:12] == OP_WRITE;
+        entry_address[e][23:16] <= in_data[7:0];
+      end
+    end
+
+    always_ff @(posedge ring_clk) begin
+      if (load[1]) begin
+        entry_address[e][15:0] <= in_data;
+      end
+    end
+
+    always_ff @(posedge ring_clk) begin
+      if (load[2]) begin
+        entry_data[e][15:0] <= in_data;
+      end
+    end
+
+    always_ff @(posedge ring_clk) begin
+      if (load[3]) begin
+        entry_data[e][31:16] <= in_data;
       end
     end
   end
@@ -197,11 +208,18 @@ module gtt_ring_node #(
   // Crossing, ring side
   // ---------------------------------------------------------------------------
 
-  // The head entry is written only while it is free, so these stay put for
-  // the whole handshake and the core side samples them unsynchronized.
-  assign cross_write      = entry_write[fifo_head];
-  assign cross_address    = entry_address[fifo_head];
-  assign cross_write_data = entry_data[fifo_head];
+  assign cross_start = (cross_state == CROSS_IDLE) & fifo_valid[fifo_head] & ~response_pending & core_rst_n;
+
+  // Held payload, loaded on the edge that raises cross_request and kept for
+  // the whole handshake. The core side takes it only after the synchronized
+  // request, so it crosses from flops with no logic in between.
+  always_ff @(posedge ring_clk) begin
+    if (cross_start) begin
+      cross_write      <= entry_write[fifo_head];
+      cross_address    <= entry_address[fifo_head];
+      cross_write_data <= entry_data[fifo_head];
+    end
+  end
 
   gtt_sync u_ack_sync (
     .clk   (ring_clk),
@@ -219,7 +237,7 @@ module gtt_ring_node #(
     end else begin
       case (cross_state)
         CROSS_IDLE: begin
-          if (fifo_valid[fifo_head] && !response_pending && core_rst_n) begin
+          if (cross_start) begin
             cross_request <= 1'b1;
             cross_state   <= CROSS_REQUEST;
           end
@@ -253,14 +271,10 @@ module gtt_ring_node #(
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!rst_n) begin
-      response_read    <= 1'b0;
-      response_address <= '0;
-      response_data    <= '0;
-    end else if (fifo_pop) begin
-      response_read    <= ~entry_write[fifo_head];
-      response_address <= entry_address[fifo_head];
-      response_data    <= entry_write[fifo_head] ? 32'd0 : cross_read_data;
+    if (fifo_pop) begin
+      response_read    <= ~cross_write;
+      response_address <= cross_address;
+      response_data    <= cross_write ? 32'd0 : cross_read_data;
     end
   end
 
@@ -320,9 +334,7 @@ module gtt_ring_node #(
 
   for (genvar e = 0; e < 4; e++) begin : g_bypass
     always_ff @(posedge ring_clk) begin
-      if (!rst_n) begin
-        bypass_entry[e] <= '0;
-      end else if (bypass_push && bypass_write == e[1:0]) begin
+      if (bypass_push && bypass_write == e[1:0]) begin
         bypass_entry[e] <= {in_first, in_data};
       end
     end
@@ -359,11 +371,16 @@ module gtt_ring_node #(
     end
   end
 
+  // Output data is cleared through its enable from a registered copy of the
+  // reset, so it is known from reset on and still takes a clock gate. A flit has priority over the clear, since forwarding restarts
+  // on the first edge after the release.
   always_ff @(posedge ring_clk) begin
-    if (!rst_n) begin
-      out_data <= '0;
-    end else if (next_valid) begin
-      out_data <= next_data;
+    clearing <= ~rst_n;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (next_valid || clearing) begin
+      out_data <= next_data & {16{next_valid}};
     end
   end
 
@@ -393,7 +410,12 @@ module gtt_ring_node #(
 
   cross_payload_stable : assert property (
     @(posedge ring_clk) disable iff (!rst_n)
-    cross_request |-> $stable({cross_write, cross_address, cross_write_data})
+    cross_request && $past(cross_request) |-> $stable({cross_write, cross_address, cross_write_data})
+  );
+
+  cross_payload_loaded : assert property (
+    @(posedge ring_clk) disable iff (!rst_n)
+    $rose(cross_request) |-> $past(cross_start)
   );
 
 endmodule

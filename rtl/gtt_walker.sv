@@ -163,6 +163,10 @@ module gtt_walker
   // Miss scan
   // ---------------------------------------------------------------------------
   scan_state_t            scan_state;
+  scan_state_t            scan_state_next;
+  logic                   scan_enable;
+  logic                   scan_live;
+  logic [MISS_SLOT_W-1:0] scan_turn_next;
   logic [MISS_SLOT_W-1:0] scan_slot;
   logic [MISS_SLOT_W-1:0] scan_turn;
   miss_t                  scan_miss;
@@ -174,6 +178,9 @@ module gtt_walker
   logic [MISS_SLOT_W-1:0] pick;
   logic                   scan_go;
   logic                   parked_clear;
+  logic                   parked_enable;
+  logic [MISS_SLOTS-1:0]  parked_set;
+  logic [MISS_SLOTS-1:0]  parked_next;
 
   always_comb begin
     in_process = '0;
@@ -192,18 +199,6 @@ module gtt_walker
   assign candidates_ahead = candidates & ({MISS_SLOTS{1'b1}} << scan_turn);
   assign pick             = lowest_miss(|candidates_ahead ? candidates_ahead : candidates);
   assign scan_go          = scan_state == SCAN_IDLE && |candidates && |(slot_free | slot_answered);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      scan_turn <= '0;
-      miss_read <= 1'b0;
-    end else begin
-      miss_read <= scan_go;
-      if (scan_go) begin
-        scan_turn <= pick + 1'b1;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (scan_go) begin
@@ -273,13 +268,14 @@ module gtt_walker
   end
 
   // A parked miss waits for a walk to end, so any answer or flush wakes all
-  assign parked_clear = clear || flush_start || |rsp_grant;
+  assign parked_clear  = clear || flush_start || |rsp_grant;
+  assign parked_enable = decide_park || parked_clear;
+  assign parked_set    = decide_park ? MISS_SLOTS'(1) << scan_slot : '0;
+  assign parked_next   = (parked | parked_set) & {MISS_SLOTS{!parked_clear}};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || parked_clear) begin
-      parked <= '0;
-    end else if (decide_park) begin
-      parked[scan_slot] <= 1'b1;
+    if (parked_enable || !rst_n) begin
+      parked <= parked_next & {MISS_SLOTS{rst_n}};
     end
   end
 
@@ -337,41 +333,55 @@ module gtt_walker
   assign entry_hit = entry_valid && !slot_stale[scan_walk]
                      && entry_ctx == scan_miss.ctx && entry_tag == scan_miss.vpn[VPN_W-1:16];
 
+  // Scan sequencing
+  always_comb begin
+    scan_state_next = scan_state;
+    unique case (scan_state)
+      SCAN_IDLE : begin
+        if (scan_go) begin
+          scan_state_next = SCAN_READ;
+        end
+      end
+      SCAN_READ : begin
+        scan_state_next = SCAN_DATA;
+      end
+      SCAN_DATA : begin
+        scan_state_next = SCAN_DECIDE;
+      end
+      SCAN_DECIDE : begin
+        if (decide_start) begin
+          scan_state_next = SCAN_BASE;
+        end else if (decide_park || decide_drop || merge_grant) begin
+          scan_state_next = SCAN_IDLE;
+        end
+      end
+      SCAN_BASE : begin
+        if (lookup_grant) begin
+          scan_state_next = SCAN_LOOKUP;
+        end
+      end
+      SCAN_LOOKUP : begin
+        scan_state_next = SCAN_IDLE;
+      end
+      default : begin
+        scan_state_next = SCAN_IDLE;
+      end
+    endcase
+    if (clear) begin
+      scan_state_next = SCAN_IDLE;
+    end
+  end
+
+  // Clocked only while the scan runs; reset and clear load the idle values
+  assign scan_enable    = scan_go || scan_state != SCAN_IDLE || clear;
+  assign scan_live      = rst_n && !clear;
+  assign scan_turn_next = scan_go ? pick + 1'b1 : scan_turn;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      scan_state <= SCAN_IDLE;
-    end else begin
-      unique case (scan_state)
-        SCAN_IDLE : begin
-          if (scan_go) begin
-            scan_state <= SCAN_READ;
-          end
-        end
-        SCAN_READ : begin
-          scan_state <= SCAN_DATA;
-        end
-        SCAN_DATA : begin
-          scan_state <= SCAN_DECIDE;
-        end
-        SCAN_DECIDE : begin
-          if (decide_start) begin
-            scan_state <= SCAN_BASE;
-          end else if (decide_park || decide_drop || merge_grant) begin
-            scan_state <= SCAN_IDLE;
-          end
-        end
-        SCAN_BASE : begin
-          if (lookup_grant) begin
-            scan_state <= SCAN_LOOKUP;
-          end
-        end
-        SCAN_LOOKUP : begin
-          scan_state <= SCAN_IDLE;
-        end
-        default : begin
-          scan_state <= SCAN_IDLE;
-        end
-      endcase
+    if (scan_enable || !rst_n) begin
+      scan_state <= scan_state_t'(scan_state_next & {$bits(scan_state_t){rst_n}});
+      scan_turn  <= scan_turn_next & {MISS_SLOT_W{scan_live}};
+      miss_read  <= scan_go && scan_live;
     end
   end
 
@@ -385,6 +395,8 @@ module gtt_walker
   logic                  ar_found;
   logic                  ar_load;
   logic                  ar_valid_q;
+  logic                  ar_valid_next;
+  logic                  ar_enable;
   logic [ADDR_W-1:0]     ar_address;
   logic [PAGE_W-1:0]     ar_page;
   logic [VPN_W-1:0]      ar_vpn;
@@ -419,22 +431,14 @@ module gtt_walker
     end
   end
 
-  // Held until arready, so clear leaves it alone
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ar_valid_q <= 1'b0;
-    end else if (ar_valid_q) begin
-      ar_valid_q <= !axi_arready;
-    end else begin
-      ar_valid_q <= ar_load;
-    end
-  end
+  // The address is held until arready, so clear leaves arvalid alone
+  assign ar_enable     = ar_load || ar_valid_q || clear;
+  assign ar_valid_next = ar_valid_q ? !axi_arready : ar_load;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      ar_turn <= '0;
-    end else if (ar_load) begin
-      ar_turn <= ar_pick + 1'b1;
+    if (ar_enable || !rst_n) begin
+      ar_valid_q <= ar_valid_next && rst_n;
+      ar_turn    <= (ar_load ? ar_pick + 1'b1 : ar_turn) & {SLOT_W{rst_n && !clear}};
     end
   end
 
@@ -490,6 +494,10 @@ module gtt_walker
   // Fill handshake, one fill at a time on the shared bus
   // ---------------------------------------------------------------------------
   fill_state_t           fill_state;
+  fill_state_t           fill_state_next;
+  logic [NUM_BANKS-1:0]  fill_valid_next;
+  logic                  fill_enable;
+  logic                  fill_live;
   logic [SLOT_W-1:0]     fill_slot;
   logic [WALK_SLOTS-1:0] fill_want;
   logic [SLOT_W-1:0]     fill_pick;
@@ -510,37 +518,44 @@ module gtt_walker
   assign fill_withdraw = fill_state == FILL_OFFER && !fill_granted && flush_start && fill.ctx == flush_ctx;
   assign fill_end      = (fill_state == FILL_WAIT && |(fill_done & fill_bank)) || fill_withdraw;
 
+  always_comb begin
+    fill_state_next = fill_state;
+    fill_valid_next = fill_valid;
+    unique case (fill_state)
+      FILL_IDLE : begin
+        if (fill_take) begin
+          fill_state_next = FILL_OFFER;
+          fill_valid_next = NUM_BANKS'(1) << slot_vpn[fill_pick][BANK_W-1:0];
+        end
+      end
+      FILL_OFFER : begin
+        if (fill_granted) begin
+          fill_state_next = FILL_WAIT;
+          fill_valid_next = '0;
+        end else if (fill_withdraw) begin
+          fill_state_next = FILL_IDLE;
+          fill_valid_next = '0;
+        end
+      end
+      FILL_WAIT : begin
+        if (fill_end) begin
+          fill_state_next = FILL_IDLE;
+        end
+      end
+      default : begin
+        fill_state_next = FILL_IDLE;
+        fill_valid_next = '0;
+      end
+    endcase
+  end
+
+  assign fill_enable = fill_take || fill_state != FILL_IDLE || clear;
+  assign fill_live   = rst_n && !clear;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      fill_state <= FILL_IDLE;
-      fill_valid <= '0;
-    end else begin
-      unique case (fill_state)
-        FILL_IDLE : begin
-          if (fill_take) begin
-            fill_state <= FILL_OFFER;
-            fill_valid <= NUM_BANKS'(1) << slot_vpn[fill_pick][BANK_W-1:0];
-          end
-        end
-        FILL_OFFER : begin
-          if (fill_granted) begin
-            fill_state <= FILL_WAIT;
-            fill_valid <= '0;
-          end else if (fill_withdraw) begin
-            fill_state <= FILL_IDLE;
-            fill_valid <= '0;
-          end
-        end
-        FILL_WAIT : begin
-          if (fill_end) begin
-            fill_state <= FILL_IDLE;
-          end
-        end
-        default : begin
-          fill_state <= FILL_IDLE;
-          fill_valid <= '0;
-        end
-      endcase
+    if (fill_enable || !rst_n) begin
+      fill_state <= fill_state_t'(fill_state_next & {$bits(fill_state_t){fill_live}});
+      fill_valid <= fill_valid_next & {NUM_BANKS{fill_live}};
     end
   end
 
@@ -561,6 +576,8 @@ module gtt_walker
   response_t              rsp_next;
   logic [MISS_SLOT_W-1:0] rsp_origin;
   logic                   rsp_faulted;
+  logic                   rsp_enable;
+  logic                   rsp_live;
 
   // The slice register fills at the edge after rsp_valid, so skip that client once
   assign rsp_free = rsp_ready & ~rsp_valid;
@@ -591,13 +608,13 @@ module gtt_walker
     end
   end
 
+  assign rsp_enable = rsp_send || miss_answer || clear;
+  assign rsp_live   = rsp_send && rst_n && !clear;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      rsp_valid   <= '0;
-      miss_answer <= 1'b0;
-    end else begin
-      rsp_valid   <= rsp_send ? NUM_CLIENTS'(1) << rsp_origin[MISS_SLOT_W-1:BANK_W] : '0;
-      miss_answer <= rsp_send;
+    if (rsp_enable || !rst_n) begin
+      rsp_valid   <= rsp_live ? NUM_CLIENTS'(1) << rsp_origin[MISS_SLOT_W-1:BANK_W] : '0;
+      miss_answer <= rsp_live;
     end
   end
 
@@ -711,21 +728,22 @@ module gtt_walker
   end
 
   for (genvar w = 0; w < WALK_SLOTS; w++) begin : g_slot
+    logic state_enable;
+    logic state_live;
+
+    assign state_enable = state_next[w] != slot_state[w] || clear;
+    assign state_live   = rst_n && !clear;
+
     always_ff @(posedge clk) begin
-      if (!rst_n || clear) begin
-        slot_state[w] <= SLOT_FREE;
-      end else begin
-        slot_state[w] <= state_next[w];
+      if (state_enable || !rst_n) begin
+        slot_state[w] <= slot_state_t'(state_next[w] & {$bits(slot_state_t){state_live}});
       end
     end
 
+    // Loaded when the walk starts, and read only while the slot is in use
     always_ff @(posedge clk) begin
-      if (!rst_n || clear) begin
-        slot_stale[w] <= 1'b0;
-      end else if (start_load[w]) begin
-        slot_stale[w] <= start_stale;
-      end else if (slot_flush_hit[w]) begin
-        slot_stale[w] <= 1'b1;
+      if (start_load[w] || slot_flush_hit[w]) begin
+        slot_stale[w] <= start_load[w] ? start_stale : 1'b1;
       end
     end
 

@@ -58,6 +58,9 @@ module gtt_walker_dir
   logic                base_write;
   logic [CTX_W-1:0]    base_address;
   logic [CONTEXTS-1:0] base_valid_q;
+  logic                base_valid_enable;
+  logic [CONTEXTS-1:0] base_valid_set;
+  logic [CONTEXTS-1:0] base_valid_next;
 
   assign register_go  = dirbase_request && !dirbase_ack;
   assign lookup_grant = lookup_request && !register_go && !entry_write;
@@ -84,11 +87,15 @@ module gtt_walker_dir
 
   assign dirbase_read_data = base_page;
 
+  // Reset and clear are written into the data and the enable, because a reset
+  // chosen ahead of the enable would keep synthesis from gating these flops.
+  assign base_valid_enable = base_write || clear;
+  assign base_valid_set    = base_write ? CONTEXTS'(1) << dirbase_ctx : '0;
+  assign base_valid_next   = (base_valid_q | base_valid_set) & {CONTEXTS{!clear}};
+
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      base_valid_q <= '0;
-    end else if (base_write) begin
-      base_valid_q[dirbase_ctx] <= 1'b1;
+    if (base_valid_enable || !rst_n) begin
+      base_valid_q <= base_valid_next & {CONTEXTS{rst_n}};
     end
   end
 
@@ -101,18 +108,15 @@ module gtt_walker_dir
     end
   end
 
+  // Both are read only with the acknowledge or the lookup that loaded them
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dirbase_read_valid <= 1'b0;
-    end else if (register_go) begin
+    if (register_go) begin
       dirbase_read_valid <= base_valid_q[dirbase_ctx];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      base_valid <= 1'b0;
-    end else if (lookup_grant) begin
+    if (lookup_grant) begin
       base_valid <= base_valid_q[lookup_ctx];
     end
   end
@@ -125,6 +129,10 @@ module gtt_walker_dir
   logic [WORD_W-1:0]    cache_write_data;
   logic [WORD_W-1:0]    cache_read_data;
   logic [PDE_SETS-1:0]  cache_valid_q;
+  logic                 cache_drop;
+  logic                 cache_valid_enable;
+  logic [PDE_SETS-1:0]  cache_valid_set;
+  logic [PDE_SETS-1:0]  cache_valid_next;
 
   assign cache_enable     = entry_write || (lookup_grant && lookup_cached);
   assign cache_address    = entry_write ? entry_write_set : lookup_set;
@@ -149,18 +157,19 @@ module gtt_walker_dir
   assign {entry_ctx, entry_tag, entry_page} = cache_read_data[USED_W-1:0];
 
   // A flush drops every line, whatever its context
+  assign cache_drop         = clear || flush_start;
+  assign cache_valid_enable = entry_write || cache_drop;
+  assign cache_valid_set    = entry_write ? PDE_SETS'(1) << entry_write_set : '0;
+  assign cache_valid_next   = (cache_valid_q | cache_valid_set) & {PDE_SETS{!cache_drop}};
+
   always_ff @(posedge clk) begin
-    if (!rst_n || clear || flush_start) begin
-      cache_valid_q <= '0;
-    end else if (entry_write) begin
-      cache_valid_q[entry_write_set] <= 1'b1;
+    if (cache_valid_enable || !rst_n) begin
+      cache_valid_q <= cache_valid_next & {PDE_SETS{rst_n}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= 1'b0;
-    end else if (lookup_grant) begin
+    if (lookup_grant) begin
       entry_valid <= lookup_cached && cache_valid_q[lookup_set];
     end
   end
