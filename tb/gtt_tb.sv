@@ -1,0 +1,2205 @@
+// =============================================================================
+// gtt_tb.sv : top-level self-checking testbench
+// =============================================================================
+
+module gtt_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import gtt_pkg::*;
+  import gtt_ref_model::*;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+  real  period_ns;
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    $display("NOTE: core clock period %0.3f ns", period_ns);
+    clk = 1'b0;
+    // The period comes from the command line, so the delay is not a constant
+    /* verilator lint_off ZERODLY */
+    forever #(period_ns / 2.0) clk = ~clk;
+    /* verilator lint_on ZERODLY */
+  end
+
+  // Ring clock, asynchronous to the core clock and started out of phase
+  initial begin
+    ring_clk = 1'b0;
+    #3.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+  logic [NUM_CLIENTS-1:0]               req_valid;
+  logic [NUM_CLIENTS-1:0][VA_W-1:0]     req_va;
+  logic [NUM_CLIENTS-1:0][CTX_W-1:0]    req_ctx;
+  logic [NUM_CLIENTS-1:0][ID_W-1:0]     req_id;
+  logic [NUM_CLIENTS-1:0]               req_tiled;
+  logic [NUM_CLIENTS-1:0]               cl_req_ready;
+  logic [NUM_CLIENTS-1:0]               cl_rsp_valid;
+  logic [NUM_CLIENTS-1:0][PAGE_W-1:0]   cl_rsp_page;
+  logic [NUM_CLIENTS-1:0][ATTR_W-1:0]   cl_rsp_attr;
+  logic [NUM_CLIENTS-1:0][FAULT_W-1:0]  cl_rsp_fault;
+  logic [NUM_CLIENTS-1:0][ID_W-1:0]     cl_rsp_id;
+
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [39:0] axi_araddr;
+  logic [1:0]  axi_arid;
+  logic [7:0]  axi_arlen;
+  logic [2:0]  axi_arsize;
+  logic [1:0]  axi_arburst;
+  logic        axi_arlock;
+  logic [3:0]  axi_arcache;
+  logic [2:0]  axi_arprot;
+  logic [3:0]  axi_arqos;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [63:0] axi_rdata;
+  logic [1:0]  axi_rid;
+  logic [1:0]  axi_rresp;
+  logic        axi_rlast;
+
+  logic        ring_in_valid;
+  logic        ring_in_first;
+  logic [15:0] ring_in_data;
+  logic        ring_out_valid;
+  logic        ring_out_first;
+  logic [15:0] ring_out_data;
+
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  gtt dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out),
+    .cl_req_valid  (req_valid),
+    .cl_req_ready  (cl_req_ready),
+    .cl_req_va     (req_va),
+    .cl_req_ctx    (req_ctx),
+    .cl_req_id     (req_id),
+    .cl_req_tiled  (req_tiled),
+    .cl_rsp_valid  (cl_rsp_valid),
+    .cl_rsp_page   (cl_rsp_page),
+    .cl_rsp_attr   (cl_rsp_attr),
+    .cl_rsp_fault  (cl_rsp_fault),
+    .cl_rsp_id     (cl_rsp_id),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_arid      (axi_arid),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .axi_arlock    (axi_arlock),
+    .axi_arcache   (axi_arcache),
+    .axi_arprot    (axi_arprot),
+    .axi_arqos     (axi_arqos),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rid       (axi_rid),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_first (ring_in_first),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_first(ring_out_first),
+    .ring_out_data (ring_out_data)
+  );
+
+  // ===========================================================================
+  // Memory hub
+  // ===========================================================================
+  int unsigned seed;
+  logic        hold_arready;
+  logic [10:0] attr_expect;
+  logic [10:0] attr_alternate;
+  logic        attr_alternate_valid;
+
+  gtt_tb_axi_memory u_memory (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .seed                 (seed),
+    .hold_arready         (hold_arready),
+    .attr_expect          (attr_expect),
+    .attr_alternate       (attr_alternate),
+    .attr_alternate_valid (attr_alternate_valid),
+    .axi_arvalid          (axi_arvalid),
+    .axi_arready          (axi_arready),
+    .axi_araddr           (axi_araddr),
+    .axi_arid             (axi_arid),
+    .axi_arlen            (axi_arlen),
+    .axi_arsize           (axi_arsize),
+    .axi_arburst          (axi_arburst),
+    .axi_arlock           (axi_arlock),
+    .axi_arcache          (axi_arcache),
+    .axi_arprot           (axi_arprot),
+    .axi_arqos            (axi_arqos),
+    .axi_rvalid           (axi_rvalid),
+    .axi_rready           (axi_rready),
+    .axi_rdata            (axi_rdata),
+    .axi_rid              (axi_rid),
+    .axi_rresp            (axi_rresp),
+    .axi_rlast            (axi_rlast)
+  );
+
+  // ===========================================================================
+  // Errors and random numbers
+  // ===========================================================================
+  longint      cycle;
+  longint      ring_cycle;
+  int          errors;
+  bit          trace;
+  string       test_name;
+  int unsigned random_state;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR: cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("NOTE: cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  // ===========================================================================
+  // Client model state
+  // ===========================================================================
+  localparam int TRAFFIC_OFF      = 0;
+  localparam int TRAFFIC_STREAM   = 1;
+  localparam int TRAFFIC_PERIODIC = 2;
+
+  localparam int SOURCE_WORKING   = 0;
+  localparam int SOURCE_SEQUENCE  = 1;
+
+  localparam int MAX_CHOICES      = 4;
+  localparam int IDS              = 1 << ID_W;
+
+  // Loop bounds held in variables keep the simulator from unrolling loops
+  // whose bodies call the reference model
+  int client_count = NUM_CLIENTS;
+  int id_count     = IDS;
+
+  typedef struct {
+    logic [VA_W-1:0]  va;
+    logic [CTX_W-1:0] ctx;
+    logic             tiled;
+    int               tag;
+    bit               new_page;
+  } request_t;
+
+  typedef struct {
+    bit               valid;
+    bit               accepted;
+    request_t         request;
+    translation_t     choice [MAX_CHOICES];
+    int               choices;
+    longint           accept_cycle;
+  } pending_t;
+
+  // Traffic
+  int          traffic_mode      [NUM_CLIENTS];
+  int          traffic_period    [NUM_CLIENTS];
+  int          traffic_wait      [NUM_CLIENTS];
+  int          traffic_source    [NUM_CLIENTS];
+  int          new_page_permille [NUM_CLIENTS];
+  int          outstanding_limit [NUM_CLIENTS];
+  request_t    directed          [NUM_CLIENTS][$];
+  request_t    working_set       [NUM_CLIENTS][$];
+  int          client_contexts   [NUM_CLIENTS][$];
+  logic [VA_W-1:0] sequence_va   [NUM_CLIENTS];
+  logic [VA_W-1:0] sequence_start[NUM_CLIENTS];
+  logic [VA_W-1:0] sequence_end  [NUM_CLIENTS];
+  logic [VA_W-1:0] sequence_stride[NUM_CLIENTS];
+  logic            sequence_tiled[NUM_CLIENTS];
+  int              sequence_ctx  [NUM_CLIENTS];
+
+  // Presented request and scoreboard
+  bit          presenting        [NUM_CLIENTS];
+  int          next_id           [NUM_CLIENTS];
+  pending_t    pending           [NUM_CLIENTS][IDS];
+  int          outstanding       [NUM_CLIENTS];
+
+  // Fences as the model sees them, with the value a pending write will load
+  fence_t      fence_model       [NUM_CLIENTS];
+  fence_t      fence_alternate   [NUM_CLIENTS];
+  bit          fence_alternate_valid [NUM_CLIENTS];
+
+  // Context whose tables changed ahead of a flush, -1 when none
+  int          table_window_ctx;
+
+  // Counters and measurements
+  longint      accepted_total;
+  longint      responses_total;
+  longint      responses_window;
+  longint      window_cycles;
+  bit          measuring;
+  longint      client_responses  [NUM_CLIENTS];
+  longint      client_accepts    [NUM_CLIENTS];
+  int          latency_last;
+  int          next_tag;
+  longint      tag_answer_cycle  [int];
+  translation_t tag_result       [int];
+  longint      reset_fall_cycle;
+  bit          ready_seen        [NUM_CLIENTS];
+  longint      first_ready_cycle;
+  bit          watch_ready;
+
+  // ===========================================================================
+  // Traffic setup helpers
+  // ===========================================================================
+  function automatic void traffic_off_all();
+    for (int c = 0; c < client_count; c++) begin
+      traffic_mode[c] = TRAFFIC_OFF;
+    end
+  endfunction
+
+  function automatic void set_stream(input int c, input int permille = 0, input int limit = IDS - 8);
+    traffic_mode[c]      = TRAFFIC_STREAM;
+    traffic_source[c]    = SOURCE_WORKING;
+    new_page_permille[c] = permille;
+    outstanding_limit[c] = limit;
+  endfunction
+
+  function automatic void set_periodic(input int c, input int period, input int limit = IDS - 8);
+    traffic_mode[c]      = TRAFFIC_PERIODIC;
+    traffic_period[c]    = period;
+    traffic_wait[c]      = 0;
+    outstanding_limit[c] = limit;
+  endfunction
+
+  function automatic void set_sequence(input int c, input logic [VA_W-1:0] start, input logic [VA_W-1:0] stop,
+                                       input logic [VA_W-1:0] stride, input int ctx, input logic tiled);
+    traffic_source[c]  = SOURCE_SEQUENCE;
+    sequence_start[c]  = start;
+    sequence_va[c]     = start;
+    sequence_end[c]    = stop;
+    sequence_stride[c] = stride;
+    sequence_ctx[c]    = ctx;
+    sequence_tiled[c]  = tiled;
+  endfunction
+
+  function automatic request_t make_request(input logic [VA_W-1:0] va, input int ctx, input logic tiled = 1'b0);
+    request_t r;
+    r.va    = va;
+    r.ctx   = CTX_W'(ctx);
+    r.tiled    = tiled;
+    r.tag      = -1;
+    r.new_page = 1'b0;
+    return r;
+  endfunction
+
+  function automatic logic [VA_W-1:0] page_va(input logic [VPN_W-1:0] vpn);
+    return {vpn, 12'(random_below(4096))};
+  endfunction
+
+  // Fresh page of a context in one of a few directory regions
+  function automatic logic [VPN_W-1:0] fresh_vpn(input int ctx, input int bank = -1);
+    logic [VPN_W-1:0] vpn;
+    do begin
+      vpn        = 28'(random32());
+      vpn[27:11] = 17'(ctx * 8 + random_below(4));
+      if (bank >= 0) begin
+        vpn[1:0] = 2'(bank);
+      end
+    end while (page_mapped(ctx, vpn));
+    return vpn;
+  endfunction
+
+  function automatic logic [VPN_W-1:0] new_mapped_page(input int ctx, input int bank = -1);
+    logic [VPN_W-1:0] vpn;
+    vpn = fresh_vpn(ctx, bank);
+    map_page(ctx, vpn);
+    return vpn;
+  endfunction
+
+  function automatic void add_working_page(input int c, input int ctx, input logic [VPN_W-1:0] vpn);
+    working_set[c].push_back(make_request({vpn, 12'h000}, ctx));
+  endfunction
+
+  // Shared pages of each context in use, spread over the banks
+  function automatic void seed_working_sets(input int pages);
+    bit seen [int];
+    for (int c = 0; c < client_count; c++) begin
+      foreach (client_contexts[c][i]) begin
+        seen[client_contexts[c][i]] = 1'b1;
+      end
+    end
+    foreach (seen[ctx]) begin
+      for (int k = 0; k < pages; k++) begin
+        logic [VPN_W-1:0] vpn;
+        vpn = new_mapped_page(ctx, k % NUM_BANKS);
+        for (int c = 0; c < client_count; c++) begin
+          foreach (client_contexts[c][i]) begin
+            if (client_contexts[c][i] == ctx) begin
+              add_working_page(c, ctx, vpn);
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Directed request, answered with its tag recorded
+  function automatic int issue(input int c, input logic [VA_W-1:0] va, input int ctx, input logic tiled = 1'b0);
+    request_t r;
+    r     = make_request(va, ctx, tiled);
+    r.tag = next_tag++;
+    directed[c].push_back(r);
+    return r.tag;
+  endfunction
+
+  function automatic bit answered(input int tag);
+    return tag_answer_cycle.exists(tag);
+  endfunction
+
+  // ===========================================================================
+  // Scoreboard
+  // ===========================================================================
+  function automatic translation_t expected_now(input int c, input request_t r, input bit old_tables = 1'b0);
+    return translate(fence_model[c], r.va, int'(r.ctx), r.tiled, old_tables);
+  endfunction
+
+  function automatic void add_choice(input int c, input int id, input translation_t t);
+    for (int k = 0; k < pending[c][id].choices; k++) begin
+      if (pending[c][id].choice[k] == t) begin
+        return;
+      end
+    end
+    if (pending[c][id].choices < MAX_CHOICES) begin
+      pending[c][id].choice[pending[c][id].choices] = t;
+      pending[c][id].choices++;
+    end
+  endfunction
+
+  // Requests in flight when a fence control write is sent may see either fence
+  function automatic void open_fence_window(input int c, input fence_t fence);
+    fence_alternate[c]       = fence;
+    fence_alternate_valid[c] = 1'b1;
+    for (int id = 0; id < id_count; id++) begin
+      if (pending[c][id].valid && pending[c][id].accepted) begin
+        add_choice(c, id, translate(fence, pending[c][id].request.va, int'(pending[c][id].request.ctx),
+                                    pending[c][id].request.tiled));
+      end
+    end
+  endfunction
+
+  function automatic void close_fence_window(input int c);
+    fence_model[c]           = fence_alternate[c];
+    fence_alternate_valid[c] = 1'b0;
+  endfunction
+
+  // Tables of a context changed: requests in flight may see old or new tables
+  function automatic void open_table_window(input int ctx);
+    table_window_ctx = ctx;
+    for (int c = 0; c < client_count; c++) begin
+      for (int id = 0; id < id_count; id++) begin
+        if (pending[c][id].valid && pending[c][id].accepted && int'(pending[c][id].request.ctx) == ctx) begin
+          add_choice(c, id, expected_now(c, pending[c][id].request));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void accept_request(input int c, input int id);
+    request_t r;
+    r = pending[c][id].request;
+    pending[c][id].accepted     = 1'b1;
+    pending[c][id].accept_cycle = cycle;
+    pending[c][id].choices      = 1;
+    pending[c][id].choice[0]    = expected_now(c, r);
+    if (fence_alternate_valid[c]) begin
+      add_choice(c, id, translate(fence_alternate[c], r.va, int'(r.ctx), r.tiled));
+    end
+    if (table_window_ctx == int'(r.ctx)) begin
+      add_choice(c, id, expected_now(c, r, 1'b1));
+    end
+    if (trace && r.tag >= 0) begin
+      $display("TRACE: cycle %0d: client %0d accepts tag %0d id %0d va %010h ctx %0d", cycle, c, r.tag, id, r.va, r.ctx);
+    end
+    outstanding[c]++;
+    accepted_total++;
+    client_accepts[c]++;
+  endfunction
+
+  function automatic void check_response(input int c);
+    int           id;
+    translation_t got;
+    bit           match;
+    id        = int'(cl_rsp_id[c]);
+    got.page  = cl_rsp_page[c];
+    got.attr  = cl_rsp_attr[c];
+    got.fault = cl_rsp_fault[c];
+
+    responses_total++;
+    client_responses[c]++;
+    if (measuring) begin
+      responses_window++;
+    end
+
+    if (!pending[c][id].valid || !pending[c][id].accepted) begin
+      fail($sformatf("client %0d response id %0d with no request outstanding (%s)", c, id, image(got)));
+      return;
+    end
+
+    match = 1'b0;
+    for (int k = 0; k < pending[c][id].choices; k++) begin
+      if (pending[c][id].choice[k] == got) begin
+        match = 1'b1;
+      end
+    end
+    if (!match) begin
+      fail($sformatf("client %0d id %0d va %010h ctx %0d tiled %0d: got %s, expected %s%s",
+                     c, id, pending[c][id].request.va, pending[c][id].request.ctx,
+                     pending[c][id].request.tiled, image(got), image(pending[c][id].choice[0]),
+                     pending[c][id].choices > 1 ? $sformatf(" or %s", image(pending[c][id].choice[1])) : ""));
+    end
+
+    if (pending[c][id].request.new_page) begin
+      add_working_page(c, int'(pending[c][id].request.ctx), pending[c][id].request.va[39:12]);
+    end
+    latency_last = int'(cycle - pending[c][id].accept_cycle);
+    if (trace && pending[c][id].request.tag >= 0) begin
+      $display("TRACE: cycle %0d: client %0d answers tag %0d with %s", cycle, c, pending[c][id].request.tag, image(got));
+    end
+    if (pending[c][id].request.tag >= 0) begin
+      tag_answer_cycle[pending[c][id].request.tag] = cycle;
+      tag_result[pending[c][id].request.tag]       = got;
+    end
+    pending[c][id].valid = 1'b0;
+    outstanding[c]--;
+  endfunction
+
+  // Next request of a client, or none
+  function automatic bit next_request(input int c, output request_t r);
+    if (directed[c].size() > 0) begin
+      r = directed[c].pop_front();
+      return 1'b1;
+    end
+    if (traffic_mode[c] == TRAFFIC_OFF || outstanding[c] >= outstanding_limit[c]) begin
+      return 1'b0;
+    end
+    if (traffic_mode[c] == TRAFFIC_PERIODIC) begin
+      if (traffic_wait[c] > 0) begin
+        traffic_wait[c]--;
+        return 1'b0;
+      end
+      traffic_wait[c] = traffic_period[c] - 1;
+    end
+    if (traffic_source[c] == SOURCE_SEQUENCE) begin
+      r = make_request(sequence_va[c], sequence_ctx[c], sequence_tiled[c]);
+      sequence_va[c] += sequence_stride[c];
+      if (sequence_va[c] >= sequence_end[c]) begin
+        sequence_va[c] = sequence_start[c];
+      end
+      return 1'b1;
+    end
+    // A new page joins the working set once its miss is answered, so that
+    // the share of misses stays at the rate asked for
+    if (working_set[c].size() == 0 || random_below(1000) < new_page_permille[c]) begin
+      int ctx;
+      ctx        = client_contexts[c][random_below(client_contexts[c].size())];
+      r          = make_request({new_mapped_page(ctx), 12'h000}, ctx);
+      r.new_page = 1'b1;
+    end else begin
+      r = working_set[c][random_below(working_set[c].size())];
+    end
+    r.va[11:0] = 12'(random_below(4096));
+    return 1'b1;
+  endfunction
+
+  function automatic bit find_free_id(input int c, output int id);
+    for (int k = 0; k < id_count; k++) begin
+      id = (next_id[c] + k) % IDS;
+      if (!pending[c][id].valid) begin
+        next_id[c] = (id + 1) % IDS;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void present_now(input int c);
+    request_t r;
+    int       id;
+    if (!presenting[c] && find_free_id(c, id) && next_request(c, r)) begin
+      pending[c][id].valid    = 1'b1;
+      pending[c][id].accepted = 1'b0;
+      pending[c][id].request  = r;
+      presenting[c]           = 1'b1;
+      req_va[c]               = r.va;
+      req_ctx[c]              = r.ctx;
+      req_id[c]               = ID_W'(id);
+      req_tiled[c]            = r.tiled;
+      req_valid[c]            = 1'b1;
+    end
+  endfunction
+
+  function automatic void reset_clients();
+    for (int c = 0; c < client_count; c++) begin
+      for (int id = 0; id < id_count; id++) begin
+        pending[c][id].valid = 1'b0;
+      end
+      outstanding[c] = 0;
+      presenting[c]  = 1'b0;
+    end
+  endfunction
+
+  // ===========================================================================
+  // Core-clock monitor: handshakes, responses, reset checks
+  // ===========================================================================
+  always @(posedge clk) begin
+    cycle++;
+
+    if (!rst_n) begin
+      // Reset quiet ports: nothing accepted while rst_n is low
+      if (cl_req_ready != '0) begin
+        fail($sformatf("cl_req_ready %04h while rst_n is low", cl_req_ready));
+      end
+      if (axi_rready) begin
+        fail("axi_rready high while rst_n is low");
+      end
+      if (axi_arvalid) begin
+        fail("axi_arvalid high while rst_n is low");
+      end
+      reset_clients();
+      req_valid <= '0;
+    end else begin
+      if (measuring) begin
+        window_cycles++;
+      end
+
+      // Responses: at most one a client a cycle by construction of the port
+      for (int c = 0; c < client_count; c++) begin
+        if (cl_rsp_valid[c]) begin
+          check_response(c);
+        end
+      end
+
+      // Ready watch for the BIST drain check
+      if (watch_ready && cl_req_ready != '0 && first_ready_cycle < 0) begin
+        first_ready_cycle = cycle;
+        clear_dir_bases();
+      end
+
+      // Request handshakes and the next request
+      for (int c = 0; c < client_count; c++) begin
+        if (presenting[c] && req_valid[c] && cl_req_ready[c]) begin
+          accept_request(c, int'(req_id[c]));
+          presenting[c] = 1'b0;
+        end
+        if (!presenting[c]) begin
+          request_t r;
+          int       id;
+          if (find_free_id(c, id) && next_request(c, r)) begin
+            pending[c][id].valid    = 1'b1;
+            pending[c][id].accepted = 1'b0;
+            pending[c][id].request  = r;
+            presenting[c]           = 1'b1;
+            req_va[c]              <= r.va;
+            req_ctx[c]             <= r.ctx;
+            req_id[c]              <= ID_W'(id);
+            req_tiled[c]           <= r.tiled;
+          end
+        end
+        req_valid[c] <= presenting[c];
+      end
+    end
+  end
+
+  // Ports drop in the same cycle the reset falls
+  always @(negedge rst_n) begin
+    reset_fall_cycle = cycle;
+    #0.05;
+    if (cl_req_ready != '0 || axi_rready || axi_arvalid) begin
+      fail($sformatf("ports still open just after rst_n fell: ready %04h rready %0d arvalid %0d",
+                     cl_req_ready, axi_rready, axi_arvalid));
+    end
+  end
+
+  // ===========================================================================
+  // Ring master
+  // ===========================================================================
+  localparam int ACCESS_QUEUED = 0;
+  localparam int ACCESS_SENT   = 1;
+  localparam int ACCESS_DONE   = 2;
+  localparam int ACCESS_LOST   = 3;
+
+  typedef struct {
+    logic [3:0]  op;
+    logic [3:0]  node;
+    logic [23:0] address;
+    logic [31:0] data;
+    int          access;
+  } packet_t;
+
+  typedef struct {
+    logic [3:0]  op;
+    logic [23:0] address;
+    logic [31:0] data;
+    int          state;
+    logic [31:0] read_data;
+    longint      sent_ring_cycle;
+    longint      sent_core_cycle;
+    longint      done_core_cycle;
+    int          refusals;
+    bit          may_be_lost;
+    bit          listed;
+  } access_t;
+
+  access_t     accesses [int];
+  int          active_accesses [$];
+  int          next_access;
+  packet_t     send_queue [$];
+  packet_t     foreign_expected [$];
+  packet_t     tx_packet;
+  int          tx_flit;
+  int          tx_gap;
+  int          ring_gap;
+  int          idle_run;
+  logic [15:0] rx_flits [4];
+  int          rx_count;
+  longint      ring_reset_release;
+  longint      core_reset_release_ring;
+  int          refused_total;
+  int          foreign_seen;
+  int          answer_timeout;
+  int          lost_timeout;
+
+  function automatic logic [15:0] flit_of(input packet_t p, input int index);
+    case (index)
+      0:       return {p.op, p.node, p.address[23:16]};
+      1:       return p.address[15:0];
+      2:       return p.data[15:0];
+      default: return p.data[31:16];
+    endcase
+  endfunction
+
+  function automatic int ring_post(input logic [3:0] op, input logic [23:0] address, input logic [31:0] data);
+    packet_t p;
+    int      n;
+    n = next_access++;
+    accesses[n].op          = op;
+    accesses[n].address     = address;
+    accesses[n].data        = (op == OP_READ) ? 32'd0 : data;
+    accesses[n].state       = ACCESS_QUEUED;
+    accesses[n].refusals    = 0;
+    accesses[n].may_be_lost = 1'b0;
+    accesses[n].listed      = 1'b0;
+    p.op      = op;
+    p.node    = GTT_NODE;
+    p.address = address;
+    p.data    = accesses[n].data;
+    p.access  = n;
+    send_queue.push_back(p);
+    return n;
+  endfunction
+
+  function automatic void ring_post_foreign(input logic [3:0] op, input logic [3:0] node,
+                                            input logic [23:0] address, input logic [31:0] data);
+    packet_t p;
+    p.op      = op;
+    p.node    = node;
+    p.address = address;
+    p.data    = data;
+    p.access  = -1;
+    send_queue.push_back(p);
+  endfunction
+
+  function automatic void ring_receive(input logic [15:0] f0, input logic [15:0] f1,
+                                       input logic [15:0] f2, input logic [15:0] f3);
+    logic [3:0]  op;
+    logic [3:0]  node;
+    logic [23:0] address;
+    logic [31:0] data;
+    int          found;
+    op      = f0[15:12];
+    node    = f0[11:8];
+    address = {f0[7:0], f1};
+    data    = {f3, f2};
+
+    // Own access passed on unconsumed: send it again
+    if (node == GTT_NODE && (op == OP_WRITE || op == OP_READ)) begin
+      found = -1;
+      foreach (active_accesses[k]) begin
+        int n;
+        n = active_accesses[k];
+        if (found < 0 && accesses[n].state == ACCESS_SENT && accesses[n].op == op
+            && accesses[n].address == address && accesses[n].data == data) begin
+          found = n;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("ring: packet op %0d address %06h came back with no access sent", op, address));
+      end else begin
+        packet_t p;
+        accesses[found].state = ACCESS_QUEUED;
+        accesses[found].refusals++;
+        refused_total++;
+        p.op      = op;
+        p.node    = GTT_NODE;
+        p.address = address;
+        p.data    = data;
+        p.access  = found;
+        send_queue.push_front(p);
+      end
+      return;
+    end
+
+    // Answer to an access, matched by operation and address, oldest first
+    if (node == MASTER_NODE && (op == OP_READ_RESPONSE || op == OP_WRITE_ACK)) begin
+      found = -1;
+      foreach (active_accesses[k]) begin
+        int n;
+        n = active_accesses[k];
+        if (found < 0 && accesses[n].state == ACCESS_SENT && accesses[n].address == address
+            && ((op == OP_READ_RESPONSE && accesses[n].op == OP_READ)
+                || (op == OP_WRITE_ACK && accesses[n].op == OP_WRITE))) begin
+          found = n;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("ring: answer op %0d address %06h data %08h matches no access", op, address, data));
+        return;
+      end
+      if (op == OP_WRITE_ACK && data != 32'd0) begin
+        fail($sformatf("ring: write acknowledge for %06h carries data %08h", address, data));
+      end
+      accesses[found].state           = ACCESS_DONE;
+      accesses[found].read_data       = data;
+      accesses[found].done_core_cycle = cycle;
+      return;
+    end
+
+    // Another node's packet must pass unchanged and in order
+    foreign_seen++;
+    if (foreign_expected.size() == 0) begin
+      fail($sformatf("ring: unexpected packet op %0d node %0d address %06h", op, node, address));
+    end else begin
+      packet_t e;
+      e = foreign_expected.pop_front();
+      if (e.op != op || e.node != node || e.address != address || e.data != data) begin
+        fail($sformatf("ring: packet op %0d node %0d address %06h data %08h, expected op %0d node %0d address %06h data %08h",
+                       op, node, address, data, e.op, e.node, e.address, e.data));
+      end
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+
+    if (!ring_rst_n) begin
+      // Ring reset: the half-sent packet is sent again, accesses in the node are gone
+      if (tx_flit > 0 && tx_packet.access >= 0) begin
+        accesses[tx_packet.access].state = ACCESS_QUEUED;
+        send_queue.push_front(tx_packet);
+      end
+      tx_flit = 0;
+      foreach (active_accesses[k]) begin
+        if (accesses[active_accesses[k]].state == ACCESS_SENT) begin
+          accesses[active_accesses[k]].state = ACCESS_LOST;
+        end
+      end
+      foreign_expected.delete();
+      rx_count           = 0;
+      ring_reset_release = ring_cycle;
+      ring_in_valid     <= 1'b0;
+      ring_in_first     <= 1'b0;
+      ring_in_data      <= '0;
+    end else begin
+
+      // Receive
+      if (ring_out_valid) begin
+        if (ring_out_first) begin
+          if (rx_count != 0) begin
+            fail("ring: packet cut short by a new first flit");
+          end
+          rx_flits[0] = ring_out_data;
+          rx_count    = 1;
+        end else if (rx_count == 0) begin
+          fail("ring: flit outside a packet");
+        end else begin
+          rx_flits[rx_count] = ring_out_data;
+          rx_count++;
+          if (rx_count == 4) begin
+            ring_receive(rx_flits[0], rx_flits[1], rx_flits[2], rx_flits[3]);
+            rx_count = 0;
+          end
+        end
+      end else if (rx_count != 0) begin
+        fail("ring: idle cycle inside a packet");
+        rx_count = 0;
+      end
+
+      // Transmit
+      if (tx_flit > 0) begin
+        ring_in_valid <= 1'b1;
+        ring_in_first <= 1'b0;
+        ring_in_data  <= flit_of(tx_packet, tx_flit);
+        tx_flit        = (tx_flit + 1) % 4;
+        if (tx_flit == 0) begin
+          tx_gap = ring_gap;
+        end
+      end else if (tx_gap > 0 || send_queue.size() == 0 || (send_queue[0].access >= 0
+                   && accesses[send_queue[0].access].refusals > 0 && idle_run < 2)) begin
+        // A refused packet goes out again after two idle cycles, as it would
+        // after its trip around the ring, so the node can send its answers
+        ring_in_valid <= 1'b0;
+        ring_in_first <= 1'b0;
+        idle_run++;
+        if (tx_gap > 0) begin
+          tx_gap--;
+        end
+      end else begin
+        idle_run  = 0;
+        tx_packet = send_queue.pop_front();
+        if (tx_packet.access >= 0) begin
+          int n;
+          n = tx_packet.access;
+          if (!accesses[n].listed) begin
+            active_accesses.push_back(n);
+            accesses[n].listed = 1'b1;
+          end
+          accesses[n].state           = ACCESS_SENT;
+          accesses[n].sent_ring_cycle = ring_cycle;
+          accesses[n].sent_core_cycle = cycle;
+          // Flits in the node's reset release window can be ignored by it
+          accesses[n].may_be_lost     = ring_cycle - ring_reset_release <= 3
+                                        || !rst_n || ring_cycle - core_reset_release_ring <= 3;
+        end else begin
+          foreign_expected.push_back(tx_packet);
+        end
+        ring_in_valid <= 1'b1;
+        ring_in_first <= 1'b1;
+        ring_in_data  <= flit_of(tx_packet, 0);
+        tx_flit        = 1;
+      end
+
+      // Answer timeouts
+      for (int k = active_accesses.size() - 1; k >= 0; k--) begin
+        int n;
+        n = active_accesses[k];
+        if (accesses[n].state == ACCESS_SENT) begin
+          if (accesses[n].may_be_lost && ring_cycle - accesses[n].sent_ring_cycle > longint'(lost_timeout)) begin
+            accesses[n].state = ACCESS_LOST;
+          end else if (ring_cycle - accesses[n].sent_ring_cycle > longint'(answer_timeout)) begin
+            fail($sformatf("ring: access op %0d address %06h not answered in %0d ring cycles",
+                           accesses[n].op, accesses[n].address, answer_timeout));
+            accesses[n].state = ACCESS_LOST;
+          end
+        end
+        if (accesses[n].state == ACCESS_DONE || accesses[n].state == ACCESS_LOST) begin
+          active_accesses.delete(k);
+        end
+      end
+    end
+  end
+
+  // Core reset seen from the ring: accesses in the node may be dropped
+  always @(negedge rst_n) begin
+    foreach (active_accesses[k]) begin
+      accesses[active_accesses[k]].may_be_lost = 1'b1;
+    end
+  end
+
+  always @(posedge rst_n) begin
+    core_reset_release_ring = ring_cycle;
+  end
+
+  // ===========================================================================
+  // Ring access tasks
+  // ===========================================================================
+  task automatic ring_wait(input int n);
+    while (accesses[n].state == ACCESS_QUEUED || accesses[n].state == ACCESS_SENT) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  // Accesses dropped by the node in a reset window are sent again
+  task automatic ring_read(input logic [23:0] address, output logic [31:0] data);
+    int n;
+    int tries;
+    tries = 0;
+    do begin
+      n = ring_post(OP_READ, address, 32'd0);
+      ring_wait(n);
+      tries++;
+      if (accesses[n].state == ACCESS_LOST) begin
+        note($sformatf("ring read of %06h dropped in a reset window, sent again", address));
+      end
+    end while (accesses[n].state == ACCESS_LOST && tries < 4);
+    if (accesses[n].state != ACCESS_DONE) begin
+      fail($sformatf("ring read of %06h never answered", address));
+    end
+    data = accesses[n].read_data;
+  endtask
+
+  task automatic ring_write(input logic [23:0] address, input logic [31:0] data);
+    int n;
+    int tries;
+    tries = 0;
+    do begin
+      n = ring_post(OP_WRITE, address, data);
+      ring_wait(n);
+      tries++;
+      if (accesses[n].state == ACCESS_LOST) begin
+        note($sformatf("ring write of %06h dropped in a reset window, sent again", address));
+      end
+    end while (accesses[n].state == ACCESS_LOST && tries < 4);
+    if (accesses[n].state != ACCESS_DONE) begin
+      fail($sformatf("ring write of %06h not acknowledged", address));
+    end
+  endtask
+
+  task automatic ring_expect(input logic [23:0] address, input logic [31:0] mask, input logic [31:0] value,
+                             input string what);
+    logic [31:0] data;
+    ring_read(address, data);
+    if ((data & mask) != value) begin
+      fail($sformatf("%s: register %06h read %08h, expected %08h under mask %08h", what, address, data, value, mask));
+    end
+  endtask
+
+  // ===========================================================================
+  // Sequencing helpers
+  // ===========================================================================
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_tag(input int tag, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!answered(tag) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!answered(tag)) begin
+      fail($sformatf("%s: no response within %0d cycles", what, limit));
+    end
+  endtask
+
+  function automatic int total_outstanding();
+    int total;
+    total = 0;
+    for (int c = 0; c < client_count; c++) begin
+      total += outstanding[c] + directed[c].size() + int'(presenting[c]);
+    end
+    return total;
+  endfunction
+
+  // Stop traffic and wait until every accepted request is answered
+  task automatic drain(input int limit, input string what);
+    int waited;
+    traffic_off_all();
+    waited = 0;
+    while (total_outstanding() > 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (total_outstanding() > 0) begin
+      for (int c = 0; c < client_count; c++) begin
+        for (int id = 0; id < id_count; id++) begin
+          if (pending[c][id].valid && pending[c][id].accepted) begin
+            fail($sformatf("%s: client %0d id %0d va %010h ctx %0d never answered", what, c, id,
+                           pending[c][id].request.va, pending[c][id].request.ctx));
+          end
+        end
+      end
+      fail($sformatf("%s: %0d requests still outstanding after %0d cycles", what, total_outstanding(), limit));
+    end
+  endtask
+
+  task automatic wait_walker_quiet(input int cycles);
+    int quiet;
+    quiet = 0;
+    while (quiet < cycles) begin
+      @(posedge clk);
+      quiet = (axi_arvalid || u_memory.occupancy > 0) ? 0 : quiet + 1;
+    end
+  endtask
+
+  // ===========================================================================
+  // Programming
+  // ===========================================================================
+  task automatic program_dir_base(input int ctx);
+    ring_write(dir_base_register(ctx), {4'd0, default_dir_base(ctx)});
+    set_dir_base(ctx, default_dir_base(ctx));
+  endtask
+
+  // Base and limit go to the shadows first, the control word loads all three
+  task automatic program_fence(input int c, input fence_t fence);
+    ring_write(fence_register(c, REG_FENCE_BASE), {4'd0, fence.base});
+    ring_write(fence_register(c, REG_FENCE_LIMIT), {4'd0, fence.limit});
+    open_fence_window(c, fence);
+    ring_write(fence_register(c, REG_FENCE_CTRL), fence_ctrl_word(fence));
+    close_fence_window(c);
+  endtask
+
+  task automatic program_walk_attr(input logic [10:0] attr);
+    attr_alternate       = attr;
+    attr_alternate_valid = 1'b1;
+    ring_write(REG_WALK_ATTR, {21'd0, attr});
+    attr_expect          = attr;
+    do begin
+      @(posedge clk);
+    end while (axi_arvalid);
+    attr_alternate_valid = 1'b0;
+  endtask
+
+  task automatic core_reset_hold(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(cycles);
+  endtask
+
+  // Release, with queued requests on the ports in the same cycle
+  task automatic core_reset_release();
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int c = 0; c < client_count; c++) begin
+      present_now(c);
+    end
+    clear_dir_bases();
+    for (int c = 0; c < client_count; c++) begin
+      fence_model[c]           = '0;
+      fence_alternate_valid[c] = 1'b0;
+    end
+    attr_expect = '0;
+  endtask
+
+  task automatic wait_init_done();
+    logic [31:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      ring_read(REG_STATUS, data);
+      polls++;
+    end while (!data[0] && polls < 40);
+    if (!data[0]) begin
+      fail("STATUS never showed init done");
+    end
+  endtask
+
+  // Reset both domains, check identity and bring the block up
+  task automatic start_up(input int contexts_low, input int contexts_high);
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_cycles(20);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_init_done();
+    ring_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "identity");
+    for (int ctx = contexts_low; ctx <= contexts_high; ctx++) begin
+      program_dir_base(ctx);
+    end
+  endtask
+
+  // Requests of a set of pages, one client each, all answered
+  task automatic touch_pages(input int c, input int ctx, input logic [VPN_W-1:0] vpns [$], input int limit);
+    int tags [$];
+    foreach (vpns[k]) begin
+      tags.push_back(issue(c, page_va(vpns[k]), ctx));
+    end
+    foreach (tags[k]) begin
+      wait_tag(tags[k], limit, "warm-up");
+    end
+  endtask
+
+  // Flush with completion found by polling FLUSH busy over the ring. The count
+  // runs from the write's first flit to the answer of the first poll showing
+  // idle, so it bounds the core's own count from above.
+  task automatic flush_context(input int ctx, output longint cycles, output longint busy_seen_send,
+                               output longint done_seen);
+    logic [31:0] data;
+    longint      start;
+    int          n;
+    int          polls;
+    n = ring_post(OP_WRITE, REG_FLUSH, 32'(ctx));
+    while (accesses[n].state == ACCESS_QUEUED) begin
+      @(posedge ring_clk);
+    end
+    start = accesses[n].sent_core_cycle;
+    ring_wait(n);
+    busy_seen_send = -1;
+    polls          = 0;
+    do begin
+      int m;
+      m = ring_post(OP_READ, REG_FLUSH, 32'd0);
+      ring_wait(m);
+      data = accesses[m].read_data;
+      if (data[31]) begin
+        busy_seen_send = accesses[m].sent_core_cycle;
+      end
+      if (data[5:0] != 6'(ctx)) begin
+        fail($sformatf("FLUSH read shows context %0d, expected %0d", data[5:0], ctx));
+      end
+      polls++;
+    end while (data[31] && polls < 200);
+    done_seen = cycle;
+    cycles    = done_seen - start;
+    if (data[31]) begin
+      fail("flush never completed");
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: workload
+  // ===========================================================================
+  task automatic run_workload();
+    int     pct;
+    int     permille;
+    longint stalled;
+    if (!$value$plusargs("miss_permille=%d", permille)) begin
+      permille = 10;
+    end
+    start_up(1, 4);
+    for (int c = 0; c < client_count; c++) begin
+      client_contexts[c].push_back(1 + c % 4);
+    end
+    // Shared working set of each context, every bank
+    for (int ctx = 1; ctx <= 4; ctx++) begin
+      for (int k = 0; k < 12; k++) begin
+        logic [VPN_W-1:0] vpn;
+        vpn = new_mapped_page(ctx, k % 4);
+        for (int c = 0; c < client_count; c++) begin
+          if (1 + c % 4 == ctx) begin
+            add_working_page(c, ctx, vpn);
+          end
+        end
+      end
+    end
+    for (int c = 0; c < client_count; c++) begin
+      set_stream(c, permille);
+    end
+    wait_cycles(1500);
+    responses_window = 0;
+    window_cycles    = 0;
+    measuring        = 1'b1;
+    stalled          = 0;
+    repeat (2500) begin
+      @(posedge clk);
+      stalled += $countones(req_valid & ~cl_req_ready);
+    end
+    measuring        = 1'b0;
+    $display("NOTE: %0d client cycles waiting for ready in the window", stalled);
+    pct = int'((responses_window * 100) / (window_cycles * NUM_BANKS));
+    $display("NOTE: %0d responses in %0d cycles, %0d accepted in all", responses_window, window_cycles, accepted_total);
+    $display("FIGURE grant_pct %0d", pct);
+    drain(3000, "workload");
+  endtask
+
+  // ===========================================================================
+  // Run: latency
+  // ===========================================================================
+  task automatic run_latency();
+    int worst;
+    int first;
+    int clients [2] = '{0, 15};
+    start_up(1, 1);
+    worst = 0;
+    first = -1;
+    foreach (clients[i]) begin
+      int c;
+      c = clients[i];
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        logic [VPN_W-1:0] vpn;
+        int               tag;
+        vpn = new_mapped_page(1, b);
+        tag = issue(c, page_va(vpn), 1);
+        wait_tag(tag, 500, "latency warm-up");
+        wait_cycles(40);
+        tag = issue(c, page_va(vpn), 1);
+        wait_tag(tag, 100, "latency probe");
+        if (tag_result[tag].fault != FAULT_NONE) begin
+          fail("latency probe faulted");
+        end
+        $display("NOTE: client %0d bank %0d hit latency %0d", c, b, latency_last);
+        if (first < 0) begin
+          first = latency_last;
+        end else if (latency_last != first) begin
+          fail($sformatf("hit latency %0d on client %0d bank %0d differs from %0d", latency_last, c, b, first));
+        end
+        if (latency_last > worst) begin
+          worst = latency_last;
+        end
+        wait_cycles(20);
+      end
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    drain(500, "latency");
+  endtask
+
+  // ===========================================================================
+  // Run: flush
+  // ===========================================================================
+  localparam int FLUSH_CTX = 5;
+
+  task automatic run_flush();
+    logic [VPN_W-1:0] flushed_pages [$];
+    logic [VPN_W-1:0] reuse_page;
+    logic [VPN_W-1:0] cached_region_page;
+    logic [VPN_W-1:0] slow_page;
+    logic [VPN_W-1:0] slow_region_page;
+    logic [39:0]      slow_pde;
+    longint           cycles_a;
+    longint           cycles_b;
+    longint           busy_send;
+    longint           done_seen;
+    int               tags_after [$];
+    int               other_tags [$];
+    int               tag;
+
+    start_up(1, FLUSH_CTX);
+    for (int c = 0; c < client_count; c++) begin
+      client_contexts[c].push_back(1 + c % 4);
+    end
+    for (int ctx = 1; ctx <= 4; ctx++) begin
+      for (int k = 0; k < 8; k++) begin
+        logic [VPN_W-1:0] vpn;
+        vpn = new_mapped_page(ctx, k % 4);
+        for (int c = 0; c < client_count; c++) begin
+          if (1 + c % 4 == ctx) begin
+            add_working_page(c, ctx, vpn);
+          end
+        end
+      end
+    end
+    // Pages of the flushed context are requested only by directed requests,
+    // so that the walker holds no other page of it when the flush starts
+    for (int k = 0; k < 8; k++) begin
+      flushed_pages.push_back(new_mapped_page(FLUSH_CTX, k % 4));
+    end
+    cached_region_page = flushed_pages[0];
+    touch_pages(2, FLUSH_CTX, flushed_pages, 1500);
+
+    for (int c = 0; c < client_count; c++) begin
+      set_stream(c, 0, 24);
+    end
+    wait_cycles(1200);
+
+    // Walk slot left holding a page of the flushed context
+    reuse_page = new_mapped_page(FLUSH_CTX, 1);
+    tag = issue(3, page_va(reuse_page), FLUSH_CTX);
+    wait_tag(tag, 600, "reuse page walk");
+
+    // A walk whose directory read is still in flight when the flush starts
+    slow_page        = 28'(FLUSH_CTX * 2048 + 5 * 512 + 9);
+    slow_region_page = slow_page + 28'd4;
+    map_page(FLUSH_CTX, slow_page);
+    map_page(FLUSH_CTX, slow_region_page);
+    slow_pde = directory_address(dir_base[FLUSH_CTX], slow_page);
+    bus_delay[slow_pde] = 400;
+    tag = issue(7, page_va(slow_page), FLUSH_CTX);
+    for (int waited = 0; waited < 1000 && !u_memory.reads_at.exists(slow_pde); waited++) begin
+      @(posedge clk);
+    end
+    if (!u_memory.reads_at.exists(slow_pde)) begin
+      fail("directory read of the slow walk never issued");
+    end
+
+    // New tables: two directory entries point at new table pages, and
+    // every page is mapped again to a new physical page
+    take_copy();
+    replace_directory_entry(FLUSH_CTX, cached_region_page, 1'b1);
+    replace_directory_entry(FLUSH_CTX, slow_page, 1'b1);
+    foreach (flushed_pages[k]) begin
+      map_page(FLUSH_CTX, flushed_pages[k], 1);
+    end
+    map_page(FLUSH_CTX, reuse_page, 1);
+    map_page(FLUSH_CTX, slow_page, 1);
+    map_page(FLUSH_CTX, slow_region_page, 1);
+    open_table_window(FLUSH_CTX);
+
+    // First flush: the hub stalls for longer than the whole sweep, so the
+    // flush can only complete if it does not wait for walks
+    hold_arready = 1'b1;
+    flush_context(FLUSH_CTX, cycles_a, busy_send, done_seen);
+    $display("NOTE: flush with arready held low took at most %0d cycles", cycles_a);
+    hold_arready = 1'b0;
+    table_window_ctx = -1;
+    bus_delay.delete(slow_pde);
+
+    // After completion only the new tables may answer
+    tags_after.push_back(issue(3, page_va(reuse_page), FLUSH_CTX));
+    tags_after.push_back(issue(4, page_va(slow_region_page), FLUSH_CTX));
+    tags_after.push_back(issue(5, page_va(cached_region_page), FLUSH_CTX));
+    foreach (flushed_pages[k]) begin
+      tags_after.push_back(issue(8 + k % 8, page_va(flushed_pages[k]), FLUSH_CTX));
+    end
+    foreach (tags_after[k]) begin
+      wait_tag(tags_after[k], 1500, "request after flush");
+    end
+    wait_tag(tag, 1500, "walk in flight across the flush");
+
+    // Second flush: walks, fills and other contexts' misses across the sweep
+    take_copy();
+    foreach (flushed_pages[k]) begin
+      map_page(FLUSH_CTX, flushed_pages[k], 2);
+    end
+    open_table_window(FLUSH_CTX);
+    fork
+      begin
+        flush_context(FLUSH_CTX, cycles_b, busy_send, done_seen);
+      end
+      begin
+        int points [4] = '{0, 60, 450, 900};
+        int elapsed;
+        elapsed = 0;
+        foreach (points[i]) begin
+          wait_cycles(points[i] - elapsed);
+          elapsed = points[i];
+          for (int k = 0; k < 3; k++) begin
+            logic [VPN_W-1:0] vpn;
+            vpn = new_mapped_page(FLUSH_CTX, (i + k) % 4);
+            void'(issue(3, page_va(vpn), FLUSH_CTX));
+            void'(issue(7, page_va(flushed_pages[(i * 3 + k) % 8]), FLUSH_CTX));
+            void'(issue(2 + 8 * (k % 2), page_va(flushed_pages[(i * 5 + k) % 8]), FLUSH_CTX));
+            // Same client, same bank, another context
+            vpn = new_mapped_page(4, (i + k) % 4);
+            other_tags.push_back(issue(3, page_va(vpn), 4));
+          end
+        end
+      end
+    join
+    table_window_ctx = -1;
+    $display("NOTE: flush under walks took at most %0d cycles", cycles_b);
+    foreach (other_tags[k]) begin
+      if (k < 9 && (!answered(other_tags[k]) || tag_answer_cycle[other_tags[k]] >= busy_send)) begin
+        fail($sformatf("miss %0d of another context in the flushing client not answered during the flush", k));
+      end
+    end
+    $display("FIGURE flush_cycles %0d", cycles_a > cycles_b ? cycles_a : cycles_b);
+
+    tags_after.delete();
+    foreach (flushed_pages[k]) begin
+      tags_after.push_back(issue(2, page_va(flushed_pages[k]), FLUSH_CTX));
+    end
+    wait_cycles(200);
+    drain(3000, "flush");
+  endtask
+
+  // ===========================================================================
+  // Run: reset_core
+  // ===========================================================================
+  task automatic run_reset_core();
+    int          tag_untiled;
+    int          tag_tiled;
+    int          ring_n;
+    int          waited;
+    fence_t      fence;
+    logic [31:0] data;
+
+    start_up(1, 4);
+    for (int c = 0; c < client_count; c++) begin
+      client_contexts[c].push_back(1 + c % 4);
+    end
+    seed_working_sets(8);
+    for (int c = 0; c < client_count; c++) begin
+      set_stream(c, 60, 24);
+    end
+    wait_cycles(600);
+
+    // Hold an address waiting for arready with other reads outstanding
+    waited = 0;
+    while (!(axi_arvalid && !axi_arready && u_memory.occupancy > 0) && waited < 3000) begin
+      hold_arready = u_memory.occupancy > 0;
+      @(posedge clk);
+      waited++;
+    end
+    hold_arready = 1'b1;
+    wait_cycles(3);
+    if (!axi_arvalid || u_memory.occupancy == 0) begin
+      fail("no read outstanding with an address waiting before the core reset");
+    end
+    $display("NOTE: core reset with %0d reads outstanding and an address held", u_memory.occupancy);
+
+    // Core reset alone, the ring keeps running and is refused meanwhile
+    fork
+      core_reset_hold(100);
+      begin
+        wait_cycles(40);
+        ring_n = ring_post(OP_READ, REG_ID, 32'd0);
+      end
+    join
+    hold_arready = 1'b0;
+
+    // Requests in the first cycle after the reset ends
+    traffic_off_all();
+    tag_untiled = issue(0, {28'(1 * 2048 + 77), 12'h040}, 1);
+    tag_tiled   = issue(1, {28'h0000100, 12'h000}, 2, 1'b1);
+    core_reset_release();
+    ring_wait(ring_n);
+    if (accesses[ring_n].state != ACCESS_DONE || accesses[ring_n].read_data != ID_VALUE) begin
+      fail("ring read sent during the core reset not answered correctly");
+    end
+    if (accesses[ring_n].refusals == 0) begin
+      fail("ring read sent during the core reset was not refused");
+    end
+    wait_tag(tag_untiled, 1000, "untiled request after core reset");
+    wait_tag(tag_tiled, 1000, "tiled request after core reset");
+    if (u_memory.dropped_count == 0) begin
+      fail("hub had no reads to drop at the core reset");
+    end
+
+    // Bring the block back and check translation
+    wait_init_done();
+    for (int ctx = 1; ctx <= 4; ctx++) begin
+      program_dir_base(ctx);
+    end
+    fence        = '0;
+    fence.enable = 1'b1;
+    fence.pitch_log2 = 4'd12;
+    fence.base   = 28'h0000100;
+    fence.limit  = 28'h000011F;
+    for (int vpn = 'h100; vpn <= 'h11F; vpn++) begin
+      map_page(2, 28'(vpn));
+    end
+    program_fence(1, fence);
+    void'(issue(1, {28'h0000104, 12'h9A0}, 2, 1'b1));
+    for (int c = 0; c < client_count; c++) begin
+      set_stream(c, 20, 24);
+    end
+    wait_cycles(1500);
+    ring_read(REG_STATUS, data);
+    drain(3000, "reset_core");
+  endtask
+
+  // ===========================================================================
+  // Run: reset_ring
+  // ===========================================================================
+  task automatic run_reset_ring();
+    int          n_crossing;
+    int          n_cut;
+    longint      responses_before;
+    logic [31:0] data;
+    fence_t      fence;
+
+    start_up(1, 4);
+    program_walk_attr(11'h0A5);
+    for (int c = 0; c < client_count; c++) begin
+      client_contexts[c].push_back(1 + c % 4);
+    end
+    seed_working_sets(8);
+    for (int c = 0; c < client_count; c++) begin
+      set_stream(c, 20, 24);
+    end
+    wait_cycles(500);
+
+    // One access crossing, the next cut after two flits
+    attr_alternate       = 11'h35A;
+    attr_alternate_valid = 1'b1;
+    ring_gap   = 0;
+    n_crossing = ring_post(OP_WRITE, REG_WALK_ATTR, 32'h35A);
+    n_cut      = ring_post(OP_WRITE, fence_register(3, REG_FENCE_BASE), 32'h0000123);
+    while (!(tx_flit == 2 && tx_packet.access == n_cut)) begin
+      @(posedge ring_clk);
+    end
+    #2.0;
+    responses_before = responses_total;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b1;
+    ring_gap   = 1;
+
+    // Access in the first ring cycle after the reset
+    ring_read(REG_ID, data);
+    if (data != ID_VALUE) begin
+      fail($sformatf("ID read after the ring reset gave %08h", data));
+    end
+    if (responses_total == responses_before) begin
+      fail("translation stopped during the ring reset");
+    end
+    ring_wait(n_cut);
+    if (accesses[n_cut].state == ACCESS_LOST) begin
+      note("write sent in the first ring cycle after the reset was dropped, sent again");
+      ring_write(fence_register(3, REG_FENCE_BASE), 32'h0000123);
+    end
+    if (accesses[n_crossing].state == ACCESS_DONE) begin
+      fail("access crossing at the ring reset was still answered");
+    end
+
+    // The crossing write may or may not have been done, never half done
+    ring_read(REG_WALK_ATTR, data);
+    if (data[10:0] != 11'h0A5 && data[10:0] != 11'h35A) begin
+      fail($sformatf("WALK_ATTR %03h after the ring reset is neither value", data[10:0]));
+    end
+    attr_expect          = data[10:0];
+    attr_alternate_valid = 1'b0;
+    ring_expect(fence_register(3, REG_FENCE_BASE), 32'h0FFF_FFFF, 32'h0000123, "cut write sent again");
+
+    // Ring and crossing fully usable again
+    program_walk_attr(11'h1C3);
+    fence            = '0;
+    fence.enable     = 1'b1;
+    fence.y_tile     = 1'b1;
+    fence.pitch_log2 = 4'd10;
+    fence.base       = 28'h0000200;
+    fence.limit      = 28'h000023F;
+    for (int vpn = 'h200; vpn <= 'h23F; vpn++) begin
+      map_page(4, 28'(vpn));
+    end
+    program_fence(3, fence);
+    for (int k = 0; k < 6; k++) begin
+      void'(issue(3, {28'h0000200 + 28'(random_below(64)), 12'(random_below(4096))}, 4, 1'b1));
+    end
+    wait_cycles(800);
+    drain(3000, "reset_ring");
+  endtask
+
+  // ===========================================================================
+  // Run: fences
+  // ===========================================================================
+  function automatic fence_t surface(input logic [VPN_W-1:0] base, input int pages, input bit y_tile,
+                                     input int pitch_log2);
+    fence_t f;
+    f.enable     = 1'b1;
+    f.y_tile     = y_tile;
+    f.pitch_log2 = 4'(pitch_log2);
+    f.base       = base;
+    f.limit      = base + 28'(pages - 1);
+    return f;
+  endfunction
+
+  // Random tiled address in a fence, sometimes one page outside it
+  function automatic logic [VA_W-1:0] fence_va(input fence_t f, input int outside_permille);
+    logic [VPN_W-1:0] vpn;
+    int               roll;
+    roll = random_below(1000);
+    if (roll < outside_permille / 2) begin
+      vpn = f.base - 28'd1;
+    end else if (roll < outside_permille) begin
+      vpn = f.limit + 28'd1;
+    end else begin
+      vpn = f.base + 28'(random_below(int'(32'(f.limit) - 32'(f.base)) + 1));
+    end
+    return {vpn, 12'(random_below(4096))};
+  endfunction
+
+  task automatic run_fences();
+    fence_t fences [8];
+    fence_t moved;
+    int     ctx;
+    int     tag;
+
+    start_up(1, 8);
+    // X and Y tiles at several pitches, each surface aligned to its tile row
+    fences[0] = surface(28'h0010000, 16,  1'b0, 9);
+    fences[1] = surface(28'h0020000, 32,  1'b0, 12);
+    fences[2] = surface(28'h0030000, 64,  1'b0, 15);
+    fences[3] = surface(28'h0040000, 16,  1'b1, 9);
+    fences[4] = surface(28'h0050000, 32,  1'b1, 11);
+    fences[5] = surface(28'h0060000, 128, 1'b1, 14);
+    fences[6] = surface(28'h0070000, 16,  1'b0, 12);
+    fences[6].enable = 1'b0;
+    fences[7] = surface(28'h0080000, 16,  1'b0, 8);
+    for (int c = 0; c < 8; c++) begin
+      ctx = 1 + c;
+      for (logic [VPN_W-1:0] vpn = fences[c].base - 28'd1; vpn <= fences[c].limit + 28'd1; vpn++) begin
+        map_page(ctx, vpn);
+      end
+      program_fence(c, fences[c]);
+    end
+
+    // Bounds exactly: first and last page pass, one outside faults
+    for (int c = 0; c < 8; c++) begin
+      ctx = 1 + c;
+      void'(issue(c, {fences[c].base, 12'h000}, ctx, 1'b1));
+      void'(issue(c, {fences[c].limit, 12'hFFF}, ctx, 1'b1));
+      void'(issue(c, {fences[c].base - 28'd1, 12'hFFF}, ctx, 1'b1));
+      void'(issue(c, {fences[c].limit + 28'd1, 12'h000}, ctx, 1'b1));
+      void'(issue(c, {fences[c].base - 28'd1, 12'h123}, ctx, 1'b0));
+    end
+    drain(2000, "fence bounds");
+
+    // Random tiled traffic
+    for (int c = 0; c < 8; c++) begin
+      for (int k = 0; k < 40; k++) begin
+        void'(issue(c, fence_va(fences[c], 100), 1 + c, random_below(8) != 0));
+      end
+    end
+    drain(4000, "tiled traffic");
+
+    // Fence moved under traffic. Pages between the two surfaces pass only a
+    // fence made of the old base and the new limit, so they must always fault.
+    moved = surface(28'h0010040, 16, 1'b1, 10);
+    for (logic [VPN_W-1:0] vpn = 28'h0010000; vpn <= 28'h0010050; vpn++) begin
+      if (!page_mapped(1, vpn)) begin
+        map_page(1, vpn);
+      end
+    end
+    for (int k = 0; k < 60; k++) begin
+      request_t r;
+      r = make_request({28'h0010000 + 28'(random_below(80)), 12'(random_below(4096))}, 1, 1'b1);
+      working_set[0].push_back(r);
+    end
+    client_contexts[0].push_back(1);
+    set_stream(0, 0, 16);
+    wait_cycles(100);
+    program_fence(0, moved);
+    wait_cycles(200);
+    program_fence(0, fences[0]);
+    wait_cycles(200);
+    drain(2000, "fence rewrite");
+    tag = issue(0, {28'h0010020, 12'h000}, 1, 1'b1);
+    wait_tag(tag, 200, "page between the fences");
+    if (tag_result[tag].fault != FAULT_FENCE) begin
+      fail("page between the old and new fence did not fault");
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: faults
+  // ===========================================================================
+  task automatic run_faults();
+    logic [VPN_W-1:0] no_base_page;
+    logic [VPN_W-1:0] no_directory_page;
+    logic [VPN_W-1:0] no_entry_page;
+    logic [VPN_W-1:0] directory_error_page;
+    logic [VPN_W-1:0] entry_error_page;
+    logic [39:0]      directory_error_address;
+    logic [39:0]      entry_error_address;
+    int               tags [5];
+    int               retry [$];
+    logic [1:0]       want [5] = '{FAULT_NOT_PRESENT, FAULT_NOT_PRESENT, FAULT_NOT_PRESENT, FAULT_BUS, FAULT_BUS};
+
+    start_up(1, 2);
+    program_dir_base(11);
+
+    // Directory base missing, directory entry missing, page entry missing
+    no_base_page      = 28'(9 * 2048 + 3);
+    no_directory_page = 28'(1 * 2048 + 1024 + 6);
+    no_entry_page     = new_mapped_page(2, 1);
+    no_entry_page     = no_entry_page ^ 28'h10;
+
+    // Errors on the directory read and on the page entry read
+    directory_error_page    = 28'(11 * 2048 + 40);
+    directory_error_address = directory_address(dir_base[11], directory_error_page);
+    bus_error[directory_error_address] = 1'b1;
+    entry_error_page        = new_mapped_page(2, 3);
+    entry_error_address     = page_entry_address(table_page_of(2, entry_error_page), entry_error_page);
+    bus_error[entry_error_address] = 1'b1;
+
+    tags[0] = issue(0, page_va(no_base_page), 9);
+    tags[1] = issue(1, page_va(no_directory_page), 1);
+    tags[2] = issue(2, page_va(no_entry_page), 2);
+    tags[3] = issue(3, page_va(directory_error_page), 11);
+    tags[4] = issue(4, page_va(entry_error_page), 2);
+    foreach (tags[k]) begin
+      wait_tag(tags[k], 1000, "fault");
+      if (answered(tags[k]) && tag_result[tags[k]].fault != want[k]) begin
+        fail($sformatf("fault case %0d answered with fault %0d, expected %0d", k, tag_result[tags[k]].fault, want[k]));
+      end
+    end
+
+    // Mapped at once, retried from two clients: faults are never reused
+    program_dir_base(9);
+    map_page(9, no_base_page);
+    map_page(1, no_directory_page);
+    map_page(2, no_entry_page);
+    bus_error.delete(directory_error_address);
+    map_page(11, directory_error_page);
+    bus_error.delete(entry_error_address);
+    retry.push_back(issue(0, page_va(no_base_page), 9));
+    retry.push_back(issue(5, page_va(no_directory_page), 1));
+    retry.push_back(issue(2, page_va(no_entry_page), 2));
+    retry.push_back(issue(6, page_va(no_entry_page), 2));
+    retry.push_back(issue(3, page_va(directory_error_page), 11));
+    retry.push_back(issue(4, page_va(entry_error_page), 2));
+    retry.push_back(issue(7, page_va(entry_error_page), 2));
+    foreach (retry[k]) begin
+      wait_tag(retry[k], 1000, "retry after mapping");
+      if (answered(retry[k]) && tag_result[retry[k]].fault != FAULT_NONE) begin
+        fail($sformatf("retry %0d still faulted with %0d", k, tag_result[retry[k]].fault));
+      end
+    end
+
+    // Errors under traffic
+    for (int c = 8; c < client_count; c++) begin
+      client_contexts[c].push_back(1 + c % 2);
+    end
+    seed_working_sets(8);
+    for (int c = 8; c < client_count; c++) begin
+      set_stream(c, 40, 16);
+    end
+    for (int k = 0; k < 6; k++) begin
+      logic [VPN_W-1:0] vpn;
+      vpn = new_mapped_page(1, k % 4);
+      bus_error[page_entry_address(table_page_of(1, vpn), vpn)] = 1'b1;
+      void'(issue(k, page_va(vpn), 1));
+    end
+    wait_cycles(1200);
+    drain(3000, "faults");
+  endtask
+
+  // ===========================================================================
+  // Run: ring
+  // ===========================================================================
+  task automatic run_ring();
+    int          writes [$];
+    logic [31:0] data;
+    logic [31:0] values [8];
+    fence_t      fence;
+
+    start_up(1, 3);
+    for (int c = 0; c < client_count; c++) begin
+      client_contexts[c].push_back(1 + c % 3);
+    end
+    seed_working_sets(8);
+    for (int c = 0; c < client_count; c++) begin
+      set_stream(c, 10, 16);
+    end
+
+    // Back-to-back writes without waiting: refused ones come around again
+    ring_gap = 0;
+    for (int k = 0; k < 8; k++) begin
+      values[k] = 32'h0ABC000 + 32'(k * 17);
+      writes.push_back(ring_post(OP_WRITE, fence_register(8 + k, REG_FENCE_BASE), values[k]));
+    end
+    foreach (writes[k]) begin
+      ring_wait(writes[k]);
+      if (accesses[writes[k]].state != ACCESS_DONE) begin
+        fail($sformatf("burst write %0d not acknowledged", k));
+      end
+    end
+    ring_gap = 1;
+    if (refused_total == 0) begin
+      fail("no packet of the burst was refused, so retry was not exercised");
+    end
+    $display("NOTE: %0d packets refused and sent again", refused_total);
+    for (int k = 0; k < 8; k++) begin
+      ring_expect(fence_register(8 + k, REG_FENCE_BASE), 32'hFFFF_FFFF, values[k] & 32'h0FFF_FFFF, "burst read-back");
+    end
+
+    // Reads and writes among other nodes' packets, with and without gaps
+    for (int k = 0; k < 24; k++) begin
+      int roll;
+      roll = random_below(6);
+      ring_gap = random_below(3);
+      case (roll)
+        0: ring_post_foreign(OP_WRITE, 4'd2, 24'(random32()), random32());
+        1: ring_post_foreign(OP_READ, 4'd7, 24'(random32()), random32());
+        2: ring_post_foreign(OP_READ_RESPONSE, GTT_NODE, 24'(random32()), random32());
+        3: ring_post_foreign(OP_WRITE_ACK, 4'd3, 24'(random32()), random32());
+        4: begin
+          int n;
+          n = ring_post(OP_READ, REG_ID, 32'd0);
+        end
+        default: begin
+          int n;
+          n = ring_post(OP_READ, REG_STATUS, 32'd0);
+        end
+      endcase
+    end
+    while (send_queue.size() > 0 || active_accesses.size() > 0) begin
+      @(posedge ring_clk);
+    end
+    repeat (20) @(posedge ring_clk);
+    ring_gap = 1;
+    foreach (accesses[n]) begin
+      if (accesses[n].op == OP_READ && accesses[n].state == ACCESS_DONE) begin
+        if (accesses[n].address == REG_ID && accesses[n].read_data != ID_VALUE) begin
+          fail($sformatf("ID read gave %08h", accesses[n].read_data));
+        end
+        if (accesses[n].address == REG_STATUS && !accesses[n].read_data[0]) begin
+          fail($sformatf("STATUS read gave %08h without init done", accesses[n].read_data));
+        end
+      end
+    end
+    if (foreign_expected.size() != 0) begin
+      fail($sformatf("%0d packets of other nodes never came out", foreign_expected.size()));
+    end
+
+    // Dependent writes, each sent after the previous answer, behind reads that
+    // fill the node's queue so that the first of them is likely refused
+    fence = surface(28'h0009000, 16, 1'b0, 11);
+    for (logic [VPN_W-1:0] vpn = 28'h0009000; vpn <= 28'h000900F; vpn++) begin
+      map_page(2, vpn);
+    end
+    ring_gap = 0;
+    for (int k = 0; k < 4; k++) begin
+      void'(ring_post(OP_READ, REG_ID, 32'd0));
+    end
+    begin
+      int refused;
+      refused = refused_total;
+      program_fence(4, fence);
+      $display("NOTE: %0d refusals while the dependent fence writes were sent", refused_total - refused);
+    end
+    ring_gap = 1;
+    for (int k = 0; k < 16; k++) begin
+      void'(issue(4, fence_va(fence, 200), 2, 1'b1));
+    end
+
+    // Register read-back
+    ring_expect(fence_register(4, REG_FENCE_BASE),  32'hFFFF_FFFF, 32'h0009000, "fence base");
+    ring_expect(fence_register(4, REG_FENCE_LIMIT), 32'hFFFF_FFFF, 32'h000900F, "fence limit");
+    ring_expect(fence_register(4, REG_FENCE_CTRL),  32'hFFFF_FFFF, fence_ctrl_word(fence), "fence control");
+    ring_expect(dir_base_register(2), 32'hFFFF_FFFF, {1'b1, 3'd0, default_dir_base(2)}, "directory base");
+    ring_expect(dir_base_register(40), 32'h8000_0000, 32'd0, "unwritten directory base");
+    ring_expect(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'd0, "BIST status after reset");
+    ring_expect(REG_STATUS, 32'h0000_0007, 32'h0000_0001, "status");
+    program_walk_attr(11'h7FF);
+    ring_expect(REG_WALK_ATTR, 32'hFFFF_FFFF, 32'h7FF, "walk attributes");
+    program_walk_attr(11'h000);
+    ring_write(24'h00300C, 32'hFFFF_FFFF);
+    ring_expect(24'h00300C, 32'hFFFF_FFFF, 32'd0, "unmapped address");
+    ring_expect(REG_FLUSH, 32'h8000_0000, 32'd0, "flush idle");
+    wait_cycles(300);
+    drain(3000, "ring");
+  endtask
+
+  // ===========================================================================
+  // Run: bist
+  // ===========================================================================
+  task automatic run_bist();
+    logic [31:0] data;
+    int          n;
+    int          polls;
+    longint      ack_cycle;
+    int          tag;
+
+    start_up(1, 4);
+    for (int c = 0; c < client_count; c++) begin
+      client_contexts[c].push_back(1 + c % 4);
+    end
+    seed_working_sets(8);
+    for (int c = 0; c < client_count; c++) begin
+      set_stream(c, 30, 16);
+    end
+    wait_cycles(800);
+
+    // Start in mid-traffic; every port must close until the test and clear end
+    n = ring_post(OP_WRITE, REG_BIST_CTRL, 32'd1);
+    ring_wait(n);
+    ack_cycle         = cycle;
+    first_ready_cycle = -1;
+    watch_ready       = 1'b1;
+    for (int c = 0; c < client_count; c++) begin
+      new_page_permille[c] = 0;
+    end
+    polls = 0;
+    do begin
+      ring_read(REG_BIST_CTRL, data);
+      polls++;
+    end while (data[0] && polls < 400);
+    watch_ready = 1'b0;
+    if (data[1:0] != 2'b10) begin
+      fail($sformatf("BIST_CTRL reads %08h after the test, expected done and not busy", data));
+    end
+    if (first_ready_cycle < 0) begin
+      fail("ports never reopened after BIST");
+    end else begin
+      $display("NOTE: ports closed for %0d cycles during BIST", first_ready_cycle - ack_cycle);
+      if (first_ready_cycle - ack_cycle < 2500) begin
+        fail($sformatf("ports reopened %0d cycles after the BIST start, before the March test could end",
+                       first_ready_cycle - ack_cycle));
+      end
+    end
+
+    // Directory bases were cleared with the test: requests since then fault
+    ring_expect(REG_BIST_STATUS, 32'h0000_07FF, 32'd0, "every macro passes");
+    ring_expect(REG_STATUS, 32'h0000_0004, 32'd0, "BIST not busy");
+    ring_expect(dir_base_register(1), 32'h8000_0000, 32'd0, "directory base invalid after BIST");
+    drain(3000, "bist");
+    tag = issue(0, page_va(working_set[0][0].va[39:12]), 1);
+    wait_tag(tag, 500, "request before the bases are rewritten");
+    if (answered(tag) && tag_result[tag].fault != FAULT_NOT_PRESENT) begin
+      fail("request after BIST with no directory base did not fault");
+    end
+
+    // Rewrite the bases and resume
+    for (int ctx = 1; ctx <= 4; ctx++) begin
+      program_dir_base(ctx);
+    end
+    for (int c = 0; c < client_count; c++) begin
+      set_stream(c, 20, 16);
+    end
+    wait_cycles(1200);
+    drain(3000, "after BIST");
+  endtask
+
+  // ===========================================================================
+  // Run: idle
+  // ===========================================================================
+  task automatic run_idle();
+    int          reads;
+    longint      responses;
+    logic [31:0] data;
+    start_up(1, 4);
+    for (int c = 0; c < client_count; c++) begin
+      fence_t f;
+      f = surface(28'h0100000 + 28'(c * 64), 64, c % 2 == 1, 9 + c % 6);
+      program_fence(c, f);
+    end
+    wait_cycles(50);
+    reads     = u_memory.read_count;
+    responses = responses_total;
+    wait_cycles(3000);
+    if (u_memory.read_count != reads || responses_total != responses) begin
+      fail("activity while every client was idle");
+    end
+    ring_expect(REG_STATUS, 32'h0000_000F, 32'h0000_0009, "idle status");
+  endtask
+
+  // ===========================================================================
+  // Run: display
+  // ===========================================================================
+  task automatic run_display();
+    fence_t fence;
+    start_up(1, 2);
+
+    // Linear surface on client 14, X-tiled surface on client 15
+    for (int vpn = 0; vpn < 16; vpn++) begin
+      map_page(1, 28'h0020000 + 28'(vpn));
+    end
+    fence = surface(28'h0030000, 32, 1'b0, 13);
+    for (int vpn = 0; vpn < 32; vpn++) begin
+      map_page(2, 28'h0030000 + 28'(vpn));
+    end
+    program_fence(15, fence);
+
+    set_periodic(14, 6);
+    set_sequence(14, {28'h0020000, 12'h000}, {28'h0020010, 12'h000}, 40'd64, 1, 1'b0);
+    set_periodic(15, 6);
+    set_sequence(15, {28'h0030000, 12'h000}, {28'h0030020, 12'h000}, 40'd64, 2, 1'b1);
+    wait_cycles(4000);
+    drain(1000, "display");
+  endtask
+
+  // ===========================================================================
+  // Run: miss_stress
+  // ===========================================================================
+  task automatic run_miss_stress();
+    int               tags [$];
+    logic [VPN_W-1:0] shared;
+    logic [39:0]      entry_address;
+    logic [VPN_W-1:0] stream_pages [$];
+    longint           start;
+    int               tag_a;
+    int               tag_b;
+
+    start_up(1, 4);
+
+    // Cold start: every client on new pages in every bank at once
+    for (int c = 0; c < client_count; c++) begin
+      for (int k = 0; k < 6; k++) begin
+        tags.push_back(issue(c, page_va(new_mapped_page(1 + c % 4, k % 4)), 1 + c % 4));
+      end
+    end
+    foreach (tags[k]) begin
+      wait_tag(tags[k], 4000, "cold start");
+    end
+    tags.delete();
+
+    // All four miss slots of a client busy, more misses behind them
+    hold_arready = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      tags.push_back(issue(5, page_va(new_mapped_page(2, k % 4)), 2));
+    end
+    wait_cycles(300);
+    hold_arready = 1'b0;
+    foreach (tags[k]) begin
+      wait_tag(tags[k], 3000, "misses behind busy slots");
+    end
+    tags.delete();
+
+    // Two clients missing on one page: one walk
+    wait_walker_quiet(20);
+    for (int k = 0; k < 3; k++) begin
+      shared        = new_mapped_page(3, k);
+      entry_address = page_entry_address(table_page_of(3, shared), shared);
+      tag_a = issue(8, page_va(shared), 3);
+      if (k == 0) begin
+        tag_b = issue(9, page_va(shared), 3);
+      end else if (k == 1) begin
+        wait_cycles(45);
+        tag_b = issue(9, page_va(shared), 3);
+      end else begin
+        wait_tag(tag_a, 500, "first of two misses");
+        tag_b = issue(9, page_va(shared), 3);
+      end
+      wait_tag(tag_a, 500, "shared page");
+      wait_tag(tag_b, 500, "shared page");
+      if (!u_memory.reads_at.exists(entry_address) || u_memory.reads_at[entry_address] != 1) begin
+        fail($sformatf("shared page case %0d read its page entry %0d times",
+                       k, u_memory.reads_at.exists(entry_address) ? u_memory.reads_at[entry_address] : 0));
+      end
+      wait_walker_quiet(20);
+    end
+
+    // One client streaming hits into one bank
+    for (int k = 0; k < 8; k++) begin
+      stream_pages.push_back(new_mapped_page(4, 2));
+    end
+    touch_pages(4, 4, stream_pages, 1000);
+    client_contexts[4].push_back(4);
+    foreach (stream_pages[k]) begin
+      add_working_page(4, 4, stream_pages[k]);
+    end
+    set_stream(4, 0);
+    wait_cycles(50);
+    start = client_responses[4];
+    wait_cycles(500);
+    $display("NOTE: one client into one bank: %0d responses in 500 cycles", client_responses[4] - start);
+    if (client_responses[4] - start < 475) begin
+      fail($sformatf("one client streaming into one bank got %0d responses in 500 cycles",
+                     client_responses[4] - start));
+    end
+    drain(2000, "miss_stress");
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+  bit started = 1'b0;
+
+  initial begin
+    errors                  = 0;
+    cycle                   = 0;
+    ring_cycle              = 0;
+    next_tag                = 0;
+    next_access             = 0;
+    tx_flit                 = 0;
+    tx_gap                  = 0;
+    ring_gap                = 1;
+    idle_run                = 0;
+    rx_count                = 0;
+    refused_total           = 0;
+    foreign_seen            = 0;
+    answer_timeout          = 400;
+    lost_timeout            = 60;
+    ring_reset_release      = -100;
+    core_reset_release_ring = -100;
+    table_window_ctx        = -1;
+    measuring               = 1'b0;
+    watch_ready             = 1'b0;
+    first_ready_cycle       = -1;
+    accepted_total          = 0;
+    responses_total         = 0;
+    hold_arready            = 1'b0;
+    attr_expect             = '0;
+    attr_alternate          = '0;
+    attr_alternate_valid    = 1'b0;
+    req_valid               = '0;
+    req_va                  = '0;
+    req_ctx                 = '0;
+    req_id                  = '0;
+    req_tiled               = '0;
+    ring_in_valid           = 1'b0;
+    ring_in_first           = 1'b0;
+    ring_in_data            = '0;
+    rst_n                   = 1'b0;
+    ring_rst_n              = 1'b0;
+    for (int c = 0; c < client_count; c++) begin
+      traffic_mode[c]          = TRAFFIC_OFF;
+      traffic_source[c]        = SOURCE_WORKING;
+      outstanding_limit[c]     = IDS - 8;
+      new_page_permille[c]     = 0;
+      next_id[c]               = 0;
+      fence_model[c]           = '0;
+      fence_alternate_valid[c] = 1'b0;
+      client_responses[c]      = 0;
+      client_accepts[c]        = 0;
+    end
+    reset_clients();
+
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = seed * 32'h9E3779B9 + 32'h1;
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    $display("NOTE: test %s seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload", "latency", "flush", "reset_core", "reset_ring", "fences",
+      "faults", "ring", "bist", "idle", "display", "miss_stress": started = 1'b1;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL (%0d errors)", errors);
+        $finish;
+      end
+    endcase
+  end
+
+  task automatic finish_run();
+    if (u_memory.error_count > 0) begin
+      errors += u_memory.error_count;
+    end
+    if (active_accesses.size() != 0 || send_queue.size() != 0) begin
+      fail($sformatf("%0d ring accesses left unanswered", active_accesses.size() + send_queue.size()));
+    end
+    $display("NOTE: %0d requests accepted, %0d responses, %0d AXI reads, %0d ring accesses, %0d cycles",
+             accepted_total, responses_total, u_memory.read_count, next_access, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
+  // One process a run keeps each one's code apart
+  initial begin wait (started); if (test_name == "workload")    begin run_workload();    finish_run(); end end
+  initial begin wait (started); if (test_name == "latency")     begin run_latency();     finish_run(); end end
+  initial begin wait (started); if (test_name == "flush")       begin run_flush();       finish_run(); end end
+  initial begin wait (started); if (test_name == "reset_core")  begin run_reset_core();  finish_run(); end end
+  initial begin wait (started); if (test_name == "reset_ring")  begin run_reset_ring();  finish_run(); end end
+  initial begin wait (started); if (test_name == "fences")      begin run_fences();      finish_run(); end end
+  initial begin wait (started); if (test_name == "faults")      begin run_faults();      finish_run(); end end
+  initial begin wait (started); if (test_name == "ring")        begin run_ring();        finish_run(); end end
+  initial begin wait (started); if (test_name == "bist")        begin run_bist();        finish_run(); end end
+  initial begin wait (started); if (test_name == "idle")        begin run_idle();        finish_run(); end end
+  initial begin wait (started); if (test_name == "display")     begin run_display();     finish_run(); end end
+  initial begin wait (started); if (test_name == "miss_stress") begin run_miss_stress(); finish_run(); end end
+
+  // Watchdog
+  initial begin
+    longint limit;
+    limit = 40000;
+    wait (cycle >= limit);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
+    $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
