@@ -10,9 +10,11 @@ requirements by reviewers who had no part in it. They worked concrete cases
 through it and reported only faults they could show. Findings R1 to R13 come
 from that review, the Orographic-GTT Architecture Review. Cases C1 to C5 were
 found later by working the plan and the requirements through case by case,
-and they led to the architecture change A1. The fixes stated here are those
-of the Orographic-GTT Specification. Bench runs and models are those of its
-section 14.
+and they led to the architecture change A1. M1 and M2 come from the runs of
+the Orographic-GTT protocol models, and D1 and D2 from the first testbench
+and synthesis runs of the RTL. The fixes stated here are those of the
+Orographic-GTT Specification. Bench runs are those of its section 14, and
+model runs are named as in the Orographic-GTT protocol models, section 2.
 
 The table gives each case, its severity, the fix and what covers it.
 
@@ -32,7 +34,7 @@ The table gives each case, its severity, the fix and what covers it.
      - Serious
      - No credits. A miss enters its slot only when the slot is free,
        otherwise the request returns to its slice and is issued again.
-     - ``latency``, ``miss_stress``, ``pipeline.m``
+     - ``latency``, ``miss_stress``, ``pipeline`` model
    * - R2
      - With one entry a client presented to the arbiters, full load granted
        in 90.6% of bank cycles.
@@ -62,14 +64,14 @@ The table gives each case, its severity, the fix and what covers it.
      - Serious
      - Walks and fills of X become stale at the flush start and fill
        nothing. The directory-entry cache is cleared at the flush start.
-     - ``flush``, ``messages.m``
+     - ``flush``, ``messages`` model
    * - R6
      - At one set in flight a set took six cycles, 1,536 in all, and waiting
        for walks made the flush depend on ``axi_arready``.
      - Serious
-     - One read-modify-write every fourth cycle, about 1,030 cycles. The
-       flush ends with the sweep and waits for no walk.
-     - ``flush`` (``flush_cycles``), ``pipeline.m``
+     - One read-modify-write every fourth cycle (Specification, section 8).
+       The flush ends with the sweep and waits for no walk.
+     - ``flush`` (``flush_cycles``), ``pipeline`` model
    * - R7
      - A read issued before a core reset returned after it under a reused
        ID, and the ready outputs stayed high for two edges.
@@ -121,7 +123,7 @@ The table gives each case, its severity, the fix and what covers it.
      - Serious
      - Eight-entry request table. A returned request stays BLOCKED in its
        entry.
-     - ``workload``, ``miss_stress``, ``pipeline.m``
+     - ``workload``, ``miss_stress``, ``pipeline`` model
    * - C2
      - A slot that answered page P of X can answer a request made after a
        flush of X with the old page, and a slot that answered with a fault
@@ -129,14 +131,14 @@ The table gives each case, its severity, the fix and what covers it.
      - Serious
      - Slots of X become stale at the flush start and are not merged. A
        slot that answered with a fault is not merged.
-     - ``flush``, ``faults``, ``messages.m``
+     - ``flush``, ``faults``, ``messages`` model
    * - C3
      - A walk of X in flight at the flush start can write its old directory
        entry into the cache after the flush has cleared it.
      - Serious
      - A stale walk writes neither the bank nor the cache. The whole cache
        is cleared at the flush start.
-     - ``flush``, ``messages.m``
+     - ``flush``, ``messages`` model
    * - C4
      - A write refused by a full FIFO goes round the ring while the next,
        dependent write is accepted, so they are performed out of order.
@@ -152,7 +154,7 @@ The table gives each case, its severity, the fix and what covers it.
      - Walks of X may start during the flush but start stale, bypass the
        cache and fill nothing. Miss slots are one per client and bank and
        are served in any order.
-     - ``miss_stress``, ``flush``, ``messages.m``
+     - ``miss_stress``, ``flush``, ``messages`` model
    * - A1
      - Architecture change: request table in place of the lookup buffer,
        retry register and response queue; miss slots one per client and
@@ -162,5 +164,45 @@ The table gives each case, its severity, the fix and what covers it.
      - Made for C1, C5 and the set conflicts between fills and the sweep.
        It needs the same review as the plan, by working concrete cases
        through the changed design, and C1 to C5 are the cases worked so far.
-     - ``messages.m``, ``pipeline.m``, ``workload``, ``flush``,
+     - ``messages`` model, ``pipeline`` model, ``workload``, ``flush``,
        ``miss_stress``
+   * - M1
+     - A walk slot that became stale after its fill was granted answered at
+       once. The bank still wrote the fill and pulsed ``fill_done``, which
+       the walker handed to the next slot waiting on that bank, so that slot
+       answered before its own fill was written.
+     - Serious
+     - A walk whose fill was granted waits for its ``fill_done`` even when
+       stale. One fill is offered at a time (Specification, section 7.2).
+     - ``messages`` and ``pipeline`` models, and ``messages_as_written`` and
+       ``pipeline_as_written``, which must fail. ``flush``, which does not
+       yet aim a flush at a granted fill
+   * - M2
+     - A walk of X starting in the cycle of ``flush_start`` saw
+       ``flush_busy`` low and started non-stale. The models found no stale
+       value from it, but nothing excluded one.
+     - Minor
+     - A walk of X also starts stale in the cycle of ``flush_start``, and a
+       slot of X is excluded from merging from that cycle on (Specification,
+       section 7.3).
+     - ``flush``, which does not aim a walk start at that cycle. Not
+       model-checked, because the models have no walker timing
+   * - D1
+     - The busy flop of a miss slot was set one edge after the bank's push,
+       so the bank's next lookup of the same client could push a second miss
+       into that slot. The assertion on pushes into a busy slot failed in the
+       ``workload`` run.
+     - Serious
+     - The slot reports busy while its push is in flight (Specification,
+       section 6).
+     - ``workload``, ``miss_stress`` and the assertion
+   * - D2
+     - The first trial synthesis of the whole block gated 11.6% of the flops,
+       because a flop whose enable lies under a synchronous reset keeps an
+       enable multiplexer and gets no gate.
+     - Serious
+     - Data flops have no reset, control flops keep it, and the bank and
+       fence registers that need a reset have gates in the RTL
+       (Specification, sections 2.1, 2.2 and 13.5).
+     - The whole-block synthesis after the clock-gating rework, 93.7%. Every
+       testbench run, for behaviour at the ports

@@ -25,6 +25,13 @@ Scan data          both          not budgeted  not budgeted  shift
 The limits give no budget for ``scan_in`` and ``scan_out``. They are timed in
 the shift mode against the 10 ns period.
 
+Control outputs (``cl_req_ready``, ``cl_rsp_valid``, ``axi_arvalid``,
+``axi_rready``, ``ring_out_valid`` and ``ring_out_first``) are defined from
+the first edge of their clock in reset. Data outputs (``cl_rsp_page``,
+``cl_rsp_attr``, ``cl_rsp_fault``, ``cl_rsp_id``, the read address and its
+attributes, and ``ring_out_data``) are undefined while their valid is low and
+must be ignored then.
+
 1.1 Clocks, resets and test
 ---------------------------
 
@@ -95,9 +102,9 @@ Signal             Width  Dir   Value or use
 ``axi_arsize``     3      out   3, eight bytes
 ``axi_arburst``    2      out   1, INCR
 ``axi_arlock``     1      out   0
-``axi_arcache``    4      out   ``WALK_ATTR.CACHE``
-``axi_arprot``     3      out   ``WALK_ATTR.PROT``
-``axi_arqos``      4      out   ``WALK_ATTR.QOS``
+``axi_arcache``    4      out   ``WALK_ATTR.CACHE`` when the address was loaded
+``axi_arprot``     3      out   ``WALK_ATTR.PROT`` when the address was loaded
+``axi_arqos``      4      out   ``WALK_ATTR.QOS`` when the address was loaded
 =================  =====  ====  ==================================================
 
 1.5 AXI4 read data
@@ -168,13 +175,28 @@ first. A response is a single cycle of ``cl_rsp_valid`` with its fields. A
 client always accepts it, and the block returns at most one response
 to a client in one cycle. Responses to one client may return in any order,
 and the ID tells them apart, so a client that needs to match them must not
-reuse an ID until its response has arrived. An uncontended hit takes 7
-cycles, counted as in the Orographic-GTT Specification, section 3. A miss
-takes as long as its walk.
+reuse an ID until its response has arrived. Latency is counted as in the
+Orographic-GTT Specification, section 3, which gives that of an uncontended
+hit. A request that faults on its fence is answered in 3 cycles when the
+output register is free, and a miss takes as long as its walk.
 
 A tiled request is checked and detiled by its client's fence (Orographic-GTT
 Specification, sections 4.2 and 4.3). An untiled request is translated as
-given.
+given. The response carries only the physical page. The client forms the
+byte address itself from that page and the in-page offset, bits [11:0] of the
+detiled address, which for a tiled request differ from VA[11:0]. The table
+gives those bits for each pitch code *p*.
+
+=====  ================================  =========================================
+*p*    X tile, lin[11:0]                 Y tile, lin[11:0]
+=====  ================================  =========================================
+9      VA[11:0]                          {VA[6:4], VA[13:12], VA[11:9], VA[3:0]}
+10     {VA[10:9], VA[12], VA[8:0]}       {VA[5:4], VA[14:12], VA[11:9], VA[3:0]}
+11     {VA[9], VA[13:12], VA[8:0]}       {VA[4], VA[15:12], VA[11:9], VA[3:0]}
+12-15  {VA[14:12], VA[8:0]}              {VA[16:12], VA[11:9], VA[3:0]}
+=====  ================================  =========================================
+
+Each entry is a concatenation from bit 11 down to bit 0.
 
 4. Fault codes
 ==============
@@ -243,11 +265,12 @@ entry.
 6.1 Register map
 ----------------
 
-Registers are 32 bits wide at byte addresses in a 24-bit space. A write to an
-address not in the map is acknowledged and ignored, and a read of one returns
-0. Reserved bits read 0. All registers are reset by the core reset, and none
-by the ring reset. The map is given in the table below, where c is the client
-0 to 15 and ctx the context 0 to 63.
+Registers are 32 bits wide at byte addresses in a 24-bit space. An address
+matches only exactly, with bits [1:0] zero, and offset 0xC of each fence
+block is not mapped. A write to an address not in the map is acknowledged and
+ignored, and a read of one returns 0. Reserved bits read 0. Registers are
+reset by the core reset, and none by the ring reset. The map is given in the
+table below, where c is the client 0 to 15 and ctx the context 0 to 63.
 
 =====================  ===============  ======  ==========  ===================
 Address                Name             Access  Reset       Section
@@ -255,7 +278,7 @@ Address                Name             Access  Reset       Section
 0x000000 + 0x10 * c    FENCE_BASE c     RW      0           6.2
 0x000004 + 0x10 * c    FENCE_LIMIT c    RW      0           6.2
 0x000008 + 0x10 * c    FENCE_CTRL c     RW      0           6.2
-0x001000 + 0x4 * ctx   DIR_BASE ctx     RW      0           6.3
+0x001000 + 0x4 * ctx   DIR_BASE ctx     RW      VALID 0     6.3
 0x002000               FLUSH            RW      0           6.4
 0x002004               BIST_CTRL        RW      0           6.5
 0x002008               BIST_STATUS      RO      0           6.5
@@ -270,7 +293,8 @@ Address                Name             Access  Reset       Section
 Each client's fence has the fields in the table below. FENCE_BASE and
 FENCE_LIMIT are shadow copies. A write of FENCE_CTRL loads both shadows and
 the written control into the active fence in one cycle, so no request sees
-half of an update. A read returns the value last written.
+half of an update. FENCE_BASE and FENCE_LIMIT read the shadows, which may
+differ from the active bounds, and FENCE_CTRL reads the active fields.
 
 =============  =======  ============  ==============================================
 Register       Bits     Field         Meaning
@@ -279,7 +303,8 @@ FENCE_BASE     [27:0]   BASE          First page of the surface, inclusive
 FENCE_LIMIT    [27:0]   LIMIT         Last page of the surface, inclusive
 FENCE_CTRL     [0]      ENABLE        Fence enabled
 FENCE_CTRL     [1]      Y_TILE        1 for Y tiles, 0 for X tiles
-FENCE_CTRL     [5:2]    PITCH_LOG2    Pitch is 2^PITCH_LOG2 bytes, legal 9 to 15
+FENCE_CTRL     [5:2]    PITCH_LOG2    Pitch is 2^PITCH_LOG2 bytes, legal 9 to 15.
+                                      Codes 0 to 8 give fault 1
 =============  =======  ============  ==============================================
 
 The detiling bit maps are given in the Orographic-GTT Specification,
@@ -293,9 +318,13 @@ Each context has one DIR_BASE register with the fields in the table below.
 =======  =======  ======  ===============================================
 Bits     Field    Access  Meaning
 =======  =======  ======  ===============================================
-[27:0]   BASE     RW      Page of the directory
+[27:0]   BASE     RW      Page of the directory. A read gives the stored
+                          value even while VALID is 0, and that value is
+                          undefined after a core reset
 [31]     VALID    RO      Set by a write, cleared by core reset and BIST
 =======  =======  ======  ===============================================
+
+A DIR_BASE read or write waits in the crossing while BIST is busy.
 
 6.4 Flush
 ---------
@@ -306,9 +335,12 @@ FLUSH has the fields in the table below.
 Bits     Field    Access  Meaning
 =======  =======  ======  ===============================================
 [5:0]    CTX      RW      Write starts a flush of this context. Read gives
-                          the context last written
-[31]     BUSY     RO      Flush running
+                          the context of the last flush started
+[31]     BUSY     RO      Flush running, from the cycle in which it starts
 =======  =======  ======  ===============================================
+
+A FLUSH write waits in the crossing while BIST is busy. A FLUSH write while
+a flush runs is treated in section 8.
 
 6.5 BIST
 --------
@@ -320,6 +352,7 @@ Register       Bits     Access  Meaning
 =============  =======  ======  =========================================
 BIST_CTRL      [0]      W       Writing 1 starts BIST. Ignored while busy
 BIST_CTRL      [0]      R       BUSY, from start to the end of the clear
+                                (Orographic-GTT Specification, section 9.2)
 BIST_CTRL      [1]      R       DONE, a test has ended since the last start
 BIST_STATUS    [10:0]   R       FAIL, one bit per macro
 =============  =======  ======  =========================================
@@ -363,11 +396,8 @@ Software must follow these rules.
   After BIST, rewrite the directory bases.
 * After changing page tables or a directory base of a context, flush that
   context. A DIR_BASE write touches neither the banks nor the
-  directory-entry cache.
-* Do not write FLUSH or DIR_BASE while BIST is busy.
-* An access that is never answered (section 7.3) is reissued after a timeout
-  of the ring master. Reissuing any write is safe. A repeated FLUSH or BIST
-  start repeats its action.
+  directory-entry cache, which keep translations from the old tables until
+  the flush.
 
 7. Ring
 =======
@@ -428,14 +458,28 @@ answered, so accesses to this node complete in ring order.
 
 An access is dropped without an answer in these cases.
 
-* A core reset arrives while it waits in the request FIFO or the crossing,
-  or the node consumed it in the two ring cycles before it saw the core
-  reset.
+* The node sees a core reset while it receives the packet, while the access
+  waits in the request FIFO or while it is in the crossing. The node sees a
+  core reset two ring cycles after the core does, so an access consumed in
+  those two cycles is dropped too. The rest of a packet cut short this way is
+  still taken off the ring.
 * A ring reset arrives while it is in the node or the crossing. Flits that
-  reach the node during a ring reset, or after it before the next flit with
-  ``first`` high, are lost.
+  reach the node during a ring reset, in the two ring cycles after
+  ``ring_rst_n`` rises, or after that before the next flit with ``first``
+  high, are lost.
+* A flit with ``first`` high arrives inside a consumed packet. The packet is
+  abandoned.
 
 If the core performed a dropped access before the reset, its effect stays.
+
+The ring master must follow these rules.
+
+* After a ring reset, send no flit to the node before the third ring cycle
+  after ``ring_rst_n`` rises.
+* Time out and reissue an access that is never answered. The timeout must be
+  longer than the longest legal wait, a FLUSH or DIR_BASE access held while
+  BIST runs (the drain and then about 340 ring cycles). Reissuing any write
+  is safe, and a repeated FLUSH or BIST start repeats its action.
 
 8. Requests that meet on one address or resource
 ================================================
@@ -490,14 +534,16 @@ the order is free. X is a context, P a page of it and S a set of a bank.
    * - Fence rewrite under traffic
      - A request uses the active fence of the cycle in which it leaves the
        ingress FIFO, old or new as a whole. A request accepted after the
-       WRITE_ACK of the FENCE_CTRL write uses the new fence.
+       WRITE_ACK of the FENCE_CTRL write uses the new fence, and so may a
+       request accepted before it that was still in the ingress FIFO.
    * - DIR_BASE write during a walk of its context
      - The walk uses whichever base it read. The order is free.
    * - Two writes to one register
      - Performed in ring order, because the master waits for each answer.
    * - FLUSH write while a flush runs
      - Waits in the crossing until the running flush ends, then starts.
-       Its WRITE_ACK follows the start, up to about 130 ring cycles later.
+       Its WRITE_ACK follows the start, so the wait can last a whole flush
+       (Orographic-GTT Specification, section 8).
    * - BIST start while a flush runs or misses wait
      - BIST stops the client ports and waits until the block is idle and
        the flush has ended.
