@@ -285,6 +285,9 @@ Address                Name             Access  Reset       Section
 0x00200C               WALK_ATTR        RW      0           6.6
 0x002010               STATUS           RO      live        6.6
 0x002014               ID               RO      0x47545401  6.6
+0x002018               PERF_CTRL        RW      0           6.6
+0x00201C               PERF_CYCLES      RO      undefined   6.6
+0x002020               PERF_GRANTS      RO      undefined   6.6
 =====================  ===============  ======  ==========  ===================
 
 6.2 Fences
@@ -385,7 +388,18 @@ STATUS         [1]      FLUSH_BUSY      Flush running
 STATUS         [2]      BIST_BUSY       BIST running
 STATUS         [3]      WALKER_IDLE     No walk, read or response pending
 ID             [31:0]   ID              0x47545401
+PERF_CTRL      [0]      RUN             Write 1 clears both counters and
+                                        starts them, write 0 stops them
+PERF_CYCLES    [31:0]   CYCLES          Core cycles counted while RUN is 1
+PERF_GRANTS    [31:0]   GRANTS          Sum over the banks of the cycles in
+                                        which a bank granted any requester
+                                        (client, fill, flush or clear),
+                                        counted while RUN is 1
 =============  =======  ==============  =====================================
+
+The two counters are undefined from reset until the first start, and they
+wrap at 2^32. A bank's grant is counted in the cycle after the arbitration
+that made it.
 
 6.7 Programming rules
 ---------------------

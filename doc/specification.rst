@@ -808,11 +808,11 @@ The testbench prints three figures, as the table gives them.
 ==========================  ========  =====================================================
 Figure                      Limit     Measurement
 ==========================  ========  =====================================================
-``grant_pct``               >= 95     Run ``workload``. Responses at the ports in a window
-                                      of 2,500 cycles, divided by the window times the
-                                      number of banks, in percent rounded down. The window
-                                      opens 1,500 cycles after all 16 clients start
-                                      streaming
+``grant_pct``               >= 95     Run ``workload``. PERF_GRANTS divided by four times
+                                      PERF_CYCLES over a window of at least 2,500 cycles
+                                      in steady state at full load and 1% misses, in
+                                      percent rounded down. The counters are started and
+                                      read over the ring
 ``hit_latency_cycles``      <= 8      Run ``latency``. Edges from E0 to the edge at which
                                       the response is sampled, for a hit that is alone in
                                       the block, on clients 0 and 15 into each bank. Every
@@ -827,12 +827,14 @@ Figure                      Limit     Measurement
                                       the context across the sweep. The larger is printed
 ==========================  ========  =====================================================
 
-``grant_pct`` is a lower bound on the share of bank cycles that grant a
-lookup, because each response stands for at least one lookup grant, and
-retries and fills take bank cycles that produce no response. The workload
-therefore makes no request that faults on its fence, and no flush, which
-takes half of the bank cycles while it runs. Each fill takes two bank
-cycles, so at 1% misses about 2% of bank cycles cannot grant a lookup.
+``grant_pct`` is the share of bank cycles in which the bank granted a
+requester, measured by the counters of the Orographic-GTT Interface, section
+6.6. The workload run also prints, as a note, the responses per cycle at the
+ports divided by the number of banks, which is a lower bound on the same
+share, because retries and fills take bank cycles that produce no response.
+Each fill takes two bank cycles and grants in only one of them, so at 1%
+misses about 1% of bank cycles cannot grant. The workload makes no request
+that faults on its fence and no flush.
 
 ``flush_cycles`` is an upper bound on the flush time, because it also holds
 the ring transit, the crossing and the polling interval. With this node alone

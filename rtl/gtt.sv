@@ -147,6 +147,7 @@ module gtt
   logic                                             clear_start;
   logic [NUM_BANKS-1:0]                             bank_clear_busy;
   logic [NUM_BANKS-1:0]                             bank_idle;
+  logic [NUM_BANKS-1:0]                             bank_granted;
   logic                                             walker_idle;
 
   fence_t [NUM_CLIENTS-1:0]                         fence;
@@ -237,6 +238,7 @@ module gtt
       .granted_lookup   (lookup_by_bank[b]),
       .granted_entry    (entry_by_bank[b]),
       .result           (result[b]),
+      .granted          (bank_granted[b]),
       .miss_busy        (miss_busy_by_bank[b]),
       .miss_hold        (miss_hold[b]),
       .miss_push        (miss_push[b]),
@@ -372,7 +374,8 @@ module gtt
     .walk_prot          (walk_prot),
     .walk_qos           (walk_qos),
     .init_done          (init_done),
-    .walker_idle        (walker_idle)
+    .walker_idle        (walker_idle),
+    .bank_granted       (bank_granted)
   );
 
   // ---------------------------------------------------------------------------

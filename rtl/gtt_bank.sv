@@ -23,6 +23,7 @@ module gtt_bank
   // Miss queue
   input  logic [NUM_CLIENTS-1:0]              miss_busy,
   input  logic                                miss_hold,
+  output logic                                granted,
   output logic                                miss_push,
   output logic [CLIENT_W-1:0]                 miss_push_client,
   output miss_t                               miss_push_data,
@@ -96,6 +97,9 @@ module gtt_bank
   );
 
   assign fill_ready = grant_fill;
+
+  // Grant of any requester, from the registered grants
+  assign granted = |grant_q | grant_clear_q | grant_fill_q | grant_flush_q;
 
   // ---------------------------------------------------------------------------
   // Control clock

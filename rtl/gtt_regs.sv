@@ -48,7 +48,10 @@ module gtt_regs
 
   // Status
   input  logic                     init_done,
-  input  logic                     walker_idle
+  input  logic                     walker_idle,
+
+  // Performance counters
+  input  logic [NUM_BANKS-1:0]     bank_granted
 );
 
   localparam logic [23:0] ADDRESS_FLUSH       = 24'h002000;
@@ -57,6 +60,9 @@ module gtt_regs
   localparam logic [23:0] ADDRESS_WALK_ATTR   = 24'h00200C;
   localparam logic [23:0] ADDRESS_STATUS      = 24'h002010;
   localparam logic [23:0] ADDRESS_ID          = 24'h002014;
+  localparam logic [23:0] ADDRESS_PERF_CTRL   = 24'h002018;
+  localparam logic [23:0] ADDRESS_PERF_CYCLES = 24'h00201C;
+  localparam logic [23:0] ADDRESS_PERF_GRANTS = 24'h002020;
   localparam logic [31:0] ID_VALUE            = 32'h47545401;
 
   localparam logic [1:0] FIELD_BASE  = 2'd0;
@@ -92,6 +98,12 @@ module gtt_regs
   logic                             flush_hit;
   logic                             bist_ctrl_hit;
   logic                             walk_attr_hit;
+  logic                             perf_ctrl_hit;
+  logic                             perf_running;
+  logic                             perf_start;
+  logic [31:0]                      perf_cycles;
+  logic [31:0]                      perf_grants;
+  logic [2:0]                       perf_grant_count;
   logic                             flush_blocked;
   logic                             dirbase_blocked;
   logic                             access;
@@ -140,6 +152,7 @@ module gtt_regs
   assign flush_hit     = held_address == ADDRESS_FLUSH;
   assign bist_ctrl_hit = held_address == ADDRESS_BIST_CTRL;
   assign walk_attr_hit = held_address == ADDRESS_WALK_ATTR;
+  assign perf_ctrl_hit = held_address == ADDRESS_PERF_CTRL;
 
   // ---------------------------------------------------------------------------
   // Crossing, core side
@@ -227,6 +240,9 @@ module gtt_regs
         ADDRESS_WALK_ATTR:   read_value = {21'd0, walk_qos, walk_prot, walk_cache};
         ADDRESS_STATUS:      read_value = {28'd0, walker_idle, bist_busy, flush_busy, init_done};
         ADDRESS_ID:          read_value = ID_VALUE;
+        ADDRESS_PERF_CTRL:   read_value = {31'd0, perf_running};
+        ADDRESS_PERF_CYCLES: read_value = perf_cycles;
+        ADDRESS_PERF_GRANTS: read_value = perf_grants;
         default:             read_value = '0;
       endcase
     end
@@ -351,6 +367,38 @@ module gtt_regs
   always_ff @(posedge clk) begin
     if ((write_access && walk_attr_hit) || clearing) begin
       {walk_qos, walk_prot, walk_cache} <= held_data[10:0] & {11{~clearing}};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Performance counters
+  // ---------------------------------------------------------------------------
+  // A write of 1 to PERF_CTRL clears both counters and starts them, a write of
+  // 0 stops them. PERF_GRANTS adds the banks that granted in each cycle.
+  assign perf_start = write_access & perf_ctrl_hit & held_data[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      perf_running <= 1'b0;
+    end else if (write_access && perf_ctrl_hit) begin
+      perf_running <= held_data[0];
+    end
+  end
+
+  always_comb begin
+    perf_grant_count = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      perf_grant_count = perf_grant_count + 3'(bank_granted[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (perf_start) begin
+      perf_cycles <= '0;
+      perf_grants <= '0;
+    end else if (perf_running) begin
+      perf_cycles <= perf_cycles + 32'd1;
+      perf_grants <= perf_grants + 32'(perf_grant_count);
     end
   end
 
