@@ -85,15 +85,17 @@ set_output_delay {*}$ring_outside -min 0    [get_ports {ring_out_valid ring_out_
 # ==============================================================================
 # Resets
 # ==============================================================================
-# rst_n is asynchronous. It reaches the core reset synchronizer and, through
-# the hazard-free test bypass that case analysis cannot cut, the logic behind
-# it. Bound it to one core period and drop the hold check, which a
-# synchronizer does not need.
+# rst_n is asynchronous. With test_mode held low it reaches only the clear and
+# set pins of the core reset synchronizer and the bypass gate, whose path into
+# the core the case analysis cuts. Bound it to one core period, so that an
+# assertion drops the ready and valid outputs within a cycle of the pin. The
+# removal and hold checks are dropped because a release near an edge can upset
+# only the first stage, which the second stage retimes.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# ring_rst_n is asynchronous in the same way on the ring side. Bound it to the
-# ring port budget and drop the hold check.
+# ring_rst_n reaches the ring reset synchronizer in the same way. Bound it to
+# the ring port budget and drop the removal and hold checks.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 

@@ -97,6 +97,69 @@ foreach net {VDD VSS} {
 }
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Every flop is a scan flop, apart from the set/reset stages of the reset
+# synchronizers, and every clock gate, inferred or instantiated, opens on
+# scan_en. Placement buffers scan_en with buffers and inverter pairs, so a test
+# enable is traced back to the port and must arrive uninverted.
+proc scan_enable_polarity {net} {
+  global polarity
+  set name [$net getName]
+  if {[info exists polarity($name)]} { return $polarity($name) }
+  set polarity($name) -1
+  if {$name eq "scan_en" && [llength [$net getBTerms]]} {
+    set polarity($name) 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} continue
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    set upstream [scan_enable_polarity $input]
+    if {$upstream >= 0} {
+      set polarity($name) [expr {[string match *INV $kind] ? 1 - $upstream : $upstream}]
+    }
+  }
+  return $polarity($name)
+}
+
+set scan_flops 0
+set sync_flops 0
+set gates 0
+set scan_faults 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name   [$inst getName]
+  set fault  ""
+  if {[string match SDF* $master] || [string match ICG* $master]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || [scan_enable_polarity $net] != 0} {
+      set fault "test enable not on scan_en: $name"
+    } elseif {[string match SDF* $master]} {
+      incr scan_flops
+    } else {
+      incr gates
+    }
+  } elseif {[string match DFFASRHQN* $master]} {
+    if {[regexp {reset_sync\.u_stage[12]$} $name]} {
+      incr sync_flops
+    } else {
+      set fault "set/reset flop outside a reset synchronizer: $name"
+    }
+  } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master]} {
+    set fault "flop without a scan twin: $name"
+  }
+  if {$fault ne ""} {
+    incr scan_faults
+    if {$scan_faults <= 10} { lappend failures $fault }
+  }
+}
+puts "checks: $scan_flops scan flops and $gates clock gates on scan_en, $sync_flops synchronizer flops left off scan, $scan_faults faults"
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 foreach failure $failures {

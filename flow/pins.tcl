@@ -1,5 +1,5 @@
 # ==============================================================================
-# pins.tcl : south edge in hub order, ring and test west, clocks north
+# pins.tcl : hub order south, ring and test west, clk north
 # ==============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -39,10 +39,11 @@ foreach pin $south_pins {
 # ------------------------------------------------------------------------------
 # West edge
 # ------------------------------------------------------------------------------
-# Ring, resets, test and scan pins on M4 tracks (pitch 0.048, offset 0.012),
-# about 1 um apart round the middle of the edge.
+# Ring clock, ring, resets, test and scan pins from north to south on M4
+# tracks (pitch 0.048, offset 0.012), about 1 um apart round the middle of the
+# edge. The ring clock enters here beside the ring node it clocks.
 set west_pins {}
-foreach pattern {ring_in_valid ring_in_first ring_in_data* ring_out_valid ring_out_first ring_out_data*
+foreach pattern {ring_clk ring_in_valid ring_in_first ring_in_data* ring_out_valid ring_out_first ring_out_data*
                  rst_n ring_rst_n test_mode scan_en scan_in* scan_out*} {
   foreach port [lsort -dictionary [get_ports $pattern]] {
     lappend west_pins [get_full_name $port]
@@ -50,20 +51,19 @@ foreach pattern {ring_in_valid ring_in_first ring_in_data* ring_out_valid ring_o
 }
 
 set spacing 0.96
-set y [expr {$die_height / 2 - $spacing * ([llength $west_pins] - 1) / 2}]
+set y [expr {$die_height / 2 + $spacing * ([llength $west_pins] - 1) / 2}]
 foreach pin $west_pins {
   set track_y [expr {0.012 + 0.048 * round(($y - 0.012) / 0.048)}]
   place_pin -pin_name $pin -layer M4 -location [list 0 $track_y] -pin_size {0.192 0.024} -force_to_die_boundary
-  set y [expr {$y + $spacing}]
+  set y [expr {$y - $spacing}]
 }
 
 # ------------------------------------------------------------------------------
 # North edge
 # ------------------------------------------------------------------------------
-# Both clocks enter at the middle of the edge, in the gap between the second
-# and third bank columns.
+# The core clock enters at the middle of the edge, in the gap between the
+# second and third bank columns.
 set x [expr {0.012 + 0.048 * round(($die_width / 2 - 1.0 - 0.012) / 0.048)}]
-place_pin -pin_name clk      -layer M5 -location [list $x $die_height] -pin_size {0.024 0.192} -force_to_die_boundary
-place_pin -pin_name ring_clk -layer M5 -location [list [expr {$x + 2.016}] $die_height] -pin_size {0.024 0.192} -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list $x $die_height] -pin_size {0.024 0.192} -force_to_die_boundary
 
 save_stage 2_2_pins

@@ -8,6 +8,34 @@ set_layout_rules
 set_dont_use $dont_use_cells
 
 # ------------------------------------------------------------------------------
+# Ring region
+# ------------------------------------------------------------------------------
+# The ring node and its reset synchronizer are held in the west zone beside
+# the ring pins. Left free, placement drew them to the walker at the east end,
+# and the register read path across the crossing then missed by 96 ps at
+# global routing. The region is made here, after the scan swap, because a
+# swapped flop is a new instance and would drop out of its group. Other cells
+# may share the region.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+set ring_width  20.0
+set ring_height 40.0
+set ring_left   [$core xMin]
+set ring_bottom [expr {round(([$core yMin] + [$core yMax]) / 2.0 - $ring_height / 2 * $dbu)}]
+set region [odb::dbRegion_create $block ring]
+odb::dbBox_create $region $ring_left $ring_bottom [expr {$ring_left + round($ring_width * $dbu)}] [expr {$ring_bottom + round($ring_height * $dbu)}]
+set group [odb::dbGroup_create $region ring]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_ring_node|u_ring_reset_sync)\.} [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "place: $members cells in the ring region"
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 # Timing comes from the mode's SDC as read: SS 0.63 V 100 C, 5% derates, 10% on

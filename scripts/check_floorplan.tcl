@@ -98,6 +98,33 @@ foreach bank [lsort -integer [dict keys $columns]] {
 check {[dict size $columns] == 4} "found [dict size $columns] bank columns, not 4"
 
 # ------------------------------------------------------------------------------
+# Ring node
+# ------------------------------------------------------------------------------
+# The ring node stands in its region, inside the 24 um west zone beside the
+# ring pins.
+set ring_box {}
+foreach region [$block getRegions] {
+  if {[$region getName] eq "ring"} { set ring_box [lindex [$region getBoundaries] 0] }
+}
+check {$ring_box ne ""} "no ring region"
+set ring_cells 0
+set ring_outside 0
+foreach inst [$block getInsts] {
+  if {![string match u_ring_node.* [$inst getName]]} continue
+  incr ring_cells
+  set box [$inst getBBox]
+  if {$ring_box eq "" || [$box xMin] < [$ring_box xMin] || [$box xMax] > [$ring_box xMax] ||
+      [$box yMin] < [$ring_box yMin] || [$box yMax] > [$ring_box yMax]} {
+    incr ring_outside
+  }
+}
+if {$ring_box ne ""} {
+  check {[$ring_box xMax] <= [$core xMin] + 24.0 * $dbu} "the ring region reaches past the west zone"
+}
+check {$ring_cells > 0} "no ring node cells found"
+check {$ring_outside == 0} "$ring_outside of $ring_cells ring node cells lie outside the ring region"
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 proc pin_box {name} {
@@ -129,18 +156,42 @@ foreach name $south_pins {
 }
 check {$out_of_order == 0} "$out_of_order south pins break the order of pin_order.txt"
 
+# The west edge holds these groups from north to south, ring_clk among the
+# ring pins. clk alone enters at the middle of the north edge.
+set west_groups {ring_clk ring_in_valid ring_in_first ring_in_data* ring_out_valid ring_out_first ring_out_data*
+                 rst_n ring_rst_n test_mode scan_en scan_in* scan_out*}
+set west_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $south_pins} continue
   set box [pin_box $name]
   if {$box eq ""} { lappend failures "$name is not placed"; continue }
-  if {$name in {clk ring_clk}} {
+  set group -1
+  foreach pattern $west_groups {
+    if {[string match $pattern $name]} {
+      set group [lsearch -exact $west_groups $pattern]
+      break
+    }
+  }
+  if {$name eq "clk"} {
     check {[$box yMax] == [$die yMax]} "$name is not on the north edge"
     check {abs([$box xMin] - [$die xMax] / 2.0) < 0.05 * [$die dx]} "$name is not at the middle of the north edge"
-  } elseif {[regexp {^(ring_|rst_n|scan_|test_mode)} $name]} {
+  } elseif {$group >= 0} {
     check {[$box xMin] == [$die xMin]} "$name is not on the west edge"
+    lappend west_pins [list [$box yMin] $group $name]
+  } else {
+    lappend failures "$name has no place in the pin plan"
   }
 }
+
+set previous_group -1
+set out_of_order 0
+foreach pin [lsort -real -decreasing -index 0 $west_pins] {
+  lassign $pin y group name
+  if {$group < $previous_group} { incr out_of_order }
+  set previous_group $group
+}
+check {$out_of_order == 0} "$out_of_order west pins break the north to south order"
 
 # ------------------------------------------------------------------------------
 # Routing layers

@@ -105,6 +105,44 @@ stage  = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after placement"
 
 # ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = [
+  "cl_req_va[0]", "cl_req_va[1]", "cl_req_va[2]", "cl_req_va[3]", "cl_req_va[40]", "cl_req_va[41]", "cl_req_va[42]", "cl_req_va[43]",
+  "cl_req_va[80]", "cl_req_va[81]", "cl_req_va[82]", "cl_req_va[83]", "cl_req_va[120]", "cl_req_va[121]", "cl_req_va[122]", "cl_req_va[123]",
+  "cl_req_va[160]", "cl_req_va[161]", "cl_req_va[162]", "cl_req_va[163]", "cl_req_va[200]", "cl_req_va[201]", "cl_req_va[202]", "cl_req_va[203]",
+  "cl_req_va[240]", "cl_req_va[241]", "cl_req_va[242]", "cl_req_va[243]", "cl_req_va[280]", "cl_req_va[281]", "cl_req_va[282]", "cl_req_va[283]",
+  "cl_req_va[320]", "cl_req_va[321]", "cl_req_va[322]", "cl_req_va[323]", "cl_req_va[360]", "cl_req_va[361]", "cl_req_va[362]", "cl_req_va[363]",
+  "cl_req_va[400]", "cl_req_va[401]", "cl_req_va[402]", "cl_req_va[403]", "cl_req_va[440]", "cl_req_va[441]", "cl_req_va[442]", "cl_req_va[443]",
+  "cl_req_va[480]", "cl_req_va[481]", "cl_req_va[482]", "cl_req_va[483]", "cl_req_va[520]", "cl_req_va[521]", "cl_req_va[522]", "cl_req_va[523]",
+  "cl_req_va[560]", "cl_req_va[561]", "cl_req_va[562]", "cl_req_va[563]", "cl_req_va[600]", "cl_req_va[601]", "cl_req_va[602]", "cl_req_va[603]",
+]
+reason = "VA[3:0] of each client lies below the page and neither detiling map moves it into the VPN (Orographic-GTT Specification, section 4.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "axi_rdata[5]", "axi_rdata[6]", "axi_rdata[7]", "axi_rdata[8]", "axi_rdata[9]", "axi_rdata[10]", "axi_rdata[11]",
+  "axi_rdata[40]", "axi_rdata[41]", "axi_rdata[42]", "axi_rdata[43]", "axi_rdata[44]", "axi_rdata[45]", "axi_rdata[46]",
+  "axi_rdata[47]", "axi_rdata[48]", "axi_rdata[49]", "axi_rdata[50]", "axi_rdata[51]", "axi_rdata[52]", "axi_rdata[53]",
+  "axi_rdata[54]", "axi_rdata[55]", "axi_rdata[56]", "axi_rdata[57]", "axi_rdata[58]", "axi_rdata[59]", "axi_rdata[60]",
+  "axi_rdata[61]", "axi_rdata[62]", "axi_rdata[63]",
+]
+reason = "directory and page entries use bits [4:0] and [39:12] alone, and the other bits are ignored (Orographic-GTT Interface, section 5.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rlast"]
+reason = "every read is a single beat, so the last flag carries nothing (Orographic-GTT Interface, section 1.5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in"]
+reason = "the scan inputs drive nothing until the chains are stitched after global placement, when this entry is removed"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 # One feed point for each bump, on the M9 mesh where it crosses the M8 strap of
