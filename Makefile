@@ -18,7 +18,7 @@ export FLOW_RESULTS := $(FLOW)
 export FLOW_SDC     := $(SDC)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: synth floorplan place ci-flow checks early equiv image FORCE
+.PHONY: synth floorplan place checks floorplan-check early equiv image FORCE
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -106,13 +106,13 @@ $(FLOW)/3_1_place.odb: $(FLOW)/3_1_place.sum
 checks: $(FLOW)/3_1_place.odb
 	$(call run_stage,checks)
 	@grep "^checks:" $(LOGS)/checks.log
+
+floorplan-check: $(FLOW)/3_1_place.odb
 	@openroad -no_init -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || { grep -E "^(FAIL|check)" $(LOGS)/check_floorplan.log; exit 1; }
 	@grep -E "^(FAIL|check)" $(LOGS)/check_floorplan.log
 
 early: $(FLOW)/3_1_place.odb
-	signoff run signoff/gtt.toml --early $(FLOW)/3_1_place.def --out $(FLOW)/signoff/early
-
-ci-flow: checks early
+	signoff run signoff/gtt.toml -j $(THREADS) --early $(FLOW)/3_1_place.def --out $(FLOW)/signoff/early
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist
@@ -138,3 +138,33 @@ equiv: $(FLOW)/3_1_place.odb
 image: $(FLOW)/3_1_place.odb
 	@mkdir -p doc
 	@QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ------------------------------------------------------------------------------
+include model/model.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+CI_OUT      := $(BUILD)/ci
+CI_COMMANDS := signoff verilator openroad $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE)
+
+.PHONY: ci ci-packages ci-function ci-flow ci-equivalence ci-early ci-floorplan
+
+ci-packages:
+	@for command in $(CI_COMMANDS); do command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; done
+
+ci-function:
+	signoff run signoff/gtt.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+ci-flow: checks
+
+ci-equivalence: equiv
+
+ci-early: early
+
+ci-floorplan: floorplan-check
+
+ci:
+	bash .ci/run
