@@ -172,6 +172,7 @@ package gtt_ref_model;
   logic [63:0]       memory        [logic [39:0]];
   bit                bus_error     [logic [39:0]];
   int                bus_delay     [logic [39:0]];
+  longint            bus_due       [logic [39:0]];
   logic [PAGE_W-1:0] dir_base      [CONTEXTS];
   bit                dir_base_valid[CONTEXTS];
   logic [PAGE_W-1:0] next_table_page = 28'h0200000;

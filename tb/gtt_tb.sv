@@ -1018,6 +1018,31 @@ module gtt_tb;
     return total;
   endfunction
 
+  // Four walks in flight finish about one every WALK_INTERVAL cycles. A wait
+  // allows twice that for each walk ahead of it, plus one lone walk of two
+  // reads at the hub's longest latency with the bank pipeline and fill.
+  localparam int WALK_INTERVAL = 25;
+  localparam int LONE_WALK     = 200;
+
+  function automatic int walk_bound(input int walks);
+    return 2 * WALK_INTERVAL * walks + LONE_WALK;
+  endfunction
+
+  // Requests that may need a walk: directed ones and new pages
+  function automatic int possible_walks();
+    int total;
+    total = 0;
+    for (int c = 0; c < client_count; c++) begin
+      total += directed[c].size();
+      for (int id = 0; id < id_count; id++) begin
+        if (pending[c][id].valid && (pending[c][id].request.new_page || pending[c][id].request.tag >= 0)) begin
+          total++;
+        end
+      end
+    end
+    return total;
+  endfunction
+
   // Stop traffic and wait until every accepted request is answered
   task automatic drain(input int limit, input string what);
     int waited;
@@ -1141,6 +1166,14 @@ module gtt_tb;
   // Flush with completion found by polling FLUSH busy over the ring. The count
   // runs from the write's first flit to the answer of the first poll showing
   // idle, so it bounds the core's own count from above.
+  longint flush_write_sent = -1;
+
+  function automatic int ring_to_core(input int ring_cycles);
+    return int'($floor(real'(ring_cycles) * 10.0 / period_ns));
+  endfunction
+
+  longint flush_write_acked = -1;
+
   task automatic flush_context(input int ctx, output longint cycles, output longint busy_seen_send,
                                output longint done_seen);
     logic [31:0] data;
@@ -1149,10 +1182,12 @@ module gtt_tb;
     int          polls;
     n = ring_post(OP_WRITE, REG_FLUSH, 32'(ctx));
     while (accesses[n].state == ACCESS_QUEUED) begin
-      @(posedge ring_clk);
+      @(posedge clk);
     end
-    start = accesses[n].sent_core_cycle;
+    start            = accesses[n].sent_core_cycle;
+    flush_write_sent = start;
     ring_wait(n);
+    flush_write_acked = accesses[n].done_core_cycle;
     busy_seen_send = -1;
     polls          = 0;
     do begin
@@ -1182,6 +1217,7 @@ module gtt_tb;
     int     pct;
     int     permille;
     longint stalled;
+    int     warm_tags [$];
     if (!$value$plusargs("miss_permille=%d", permille)) begin
       permille = 10;
     end
@@ -1194,6 +1230,7 @@ module gtt_tb;
       for (int k = 0; k < 12; k++) begin
         logic [VPN_W-1:0] vpn;
         vpn = new_mapped_page(ctx, k % 4);
+        warm_tags.push_back(issue(ctx - 1, page_va(vpn), ctx));
         for (int c = 0; c < client_count; c++) begin
           if (1 + c % 4 == ctx) begin
             add_working_page(c, ctx, vpn);
@@ -1201,6 +1238,15 @@ module gtt_tb;
         end
       end
     end
+
+    // Warm-up. Streams started cold would leave 48 pages of misses queued
+    // at the walker well into the window, so every working page is walked
+    // once and the walker is idle before the streams start.
+    foreach (warm_tags[k]) begin
+      wait_tag(warm_tags[k], walk_bound(warm_tags.size()), "workload warm-up");
+    end
+    wait_walker_quiet(20);
+
     for (int c = 0; c < client_count; c++) begin
       set_stream(c, permille);
     end
@@ -1218,7 +1264,7 @@ module gtt_tb;
     pct = int'((responses_window * 100) / (window_cycles * NUM_BANKS));
     $display("NOTE: %0d responses in %0d cycles, %0d accepted in all", responses_window, window_cycles, accepted_total);
     $display("FIGURE grant_pct %0d", pct);
-    drain(3000, "workload");
+    drain(walk_bound(possible_walks()), "workload");
   endtask
 
   // ===========================================================================
@@ -1280,16 +1326,20 @@ module gtt_tb;
     longint           done_seen;
     int               tags_after [$];
     int               other_tags [$];
+    int               warm_tags [$];
     int               tag;
 
     start_up(1, FLUSH_CTX);
     for (int c = 0; c < client_count; c++) begin
       client_contexts[c].push_back(1 + c % 4);
     end
+
+    // Working pages are walked once by clients 4 to 7 ahead of the streams
     for (int ctx = 1; ctx <= 4; ctx++) begin
       for (int k = 0; k < 8; k++) begin
         logic [VPN_W-1:0] vpn;
         vpn = new_mapped_page(ctx, k % 4);
+        warm_tags.push_back(issue(3 + ctx, page_va(vpn), ctx));
         for (int c = 0; c < client_count; c++) begin
           if (1 + c % 4 == ctx) begin
             add_working_page(c, ctx, vpn);
@@ -1297,23 +1347,29 @@ module gtt_tb;
         end
       end
     end
+
     // Pages of the flushed context are requested only by directed requests,
     // so that the walker holds no other page of it when the flush starts
     for (int k = 0; k < 8; k++) begin
       flushed_pages.push_back(new_mapped_page(FLUSH_CTX, k % 4));
+      warm_tags.push_back(issue(2, page_va(flushed_pages[k]), FLUSH_CTX));
     end
     cached_region_page = flushed_pages[0];
-    touch_pages(2, FLUSH_CTX, flushed_pages, 1500);
 
+    // Warm-up, so that the walker is idle under the hit streams
+    foreach (warm_tags[k]) begin
+      wait_tag(warm_tags[k], walk_bound(warm_tags.size()), "warm-up");
+    end
+    wait_walker_quiet(20);
     for (int c = 0; c < client_count; c++) begin
       set_stream(c, 0, 24);
     end
-    wait_cycles(1200);
+    wait_cycles(300);
 
     // Walk slot left holding a page of the flushed context
     reuse_page = new_mapped_page(FLUSH_CTX, 1);
     tag = issue(3, page_va(reuse_page), FLUSH_CTX);
-    wait_tag(tag, 600, "reuse page walk");
+    wait_tag(tag, walk_bound(1), "reuse page walk");
 
     // A walk whose directory read is still in flight when the flush starts
     slow_page        = 28'(FLUSH_CTX * 2048 + 5 * 512 + 9);
@@ -1323,7 +1379,7 @@ module gtt_tb;
     slow_pde = directory_address(dir_base[FLUSH_CTX], slow_page);
     bus_delay[slow_pde] = 400;
     tag = issue(7, page_va(slow_page), FLUSH_CTX);
-    for (int waited = 0; waited < 1000 && !u_memory.reads_at.exists(slow_pde); waited++) begin
+    for (int waited = 0; waited < walk_bound(1) && !u_memory.reads_at.exists(slow_pde); waited++) begin
       @(posedge clk);
     end
     if (!u_memory.reads_at.exists(slow_pde)) begin
@@ -1359,10 +1415,12 @@ module gtt_tb;
     foreach (flushed_pages[k]) begin
       tags_after.push_back(issue(8 + k % 8, page_va(flushed_pages[k]), FLUSH_CTX));
     end
+    // These walks and the slow one, whose directory read is held 400 cycles
     foreach (tags_after[k]) begin
-      wait_tag(tags_after[k], 1500, "request after flush");
+      wait_tag(tags_after[k], walk_bound(tags_after.size() + 1) + 400, "request after flush");
     end
-    wait_tag(tag, 1500, "walk in flight across the flush");
+    wait_tag(tag, walk_bound(1) + 400, "walk in flight across the flush");
+    wait_walker_quiet(20);
 
     // Second flush: walks, fills and other contexts' misses across the sweep
     take_copy();
@@ -1398,7 +1456,9 @@ module gtt_tb;
     $display("NOTE: flush under walks took at most %0d cycles", cycles_b);
     foreach (other_tags[k]) begin
       if (k < 9 && (!answered(other_tags[k]) || tag_answer_cycle[other_tags[k]] >= busy_send)) begin
-        fail($sformatf("miss %0d of another context in the flushing client not answered during the flush", k));
+        fail($sformatf("miss %0d of another context in the flushing client not answered during the flush (%s, last busy poll sent at %0d)",
+                       k, answered(other_tags[k]) ? $sformatf("answered at %0d", tag_answer_cycle[other_tags[k]])
+                                                  : "not answered", busy_send));
       end
     end
     $display("FIGURE flush_cycles %0d", cycles_a > cycles_b ? cycles_a : cycles_b);
@@ -1408,7 +1468,195 @@ module gtt_tb;
       tags_after.push_back(issue(2, page_va(flushed_pages[k]), FLUSH_CTX));
     end
     wait_cycles(200);
-    drain(3000, "flush");
+    drain(walk_bound(possible_walks()), "flush");
+
+    flush_against_fill(1'b0);
+    flush_against_fill(1'b1);
+  endtask
+
+  // ===========================================================================
+  // Run: flush, against a granted fill
+  // ===========================================================================
+  localparam int FILL_CTX  = 0;
+  localparam int OTHER_CTX = 4;
+  localparam int FILL_BANK = 1;
+
+  longint hub_offset;
+
+  // Answer a read at a testbench cycle, given in the hub's own count
+  function automatic void answer_read_at(input logic [39:0] address, input longint at);
+    bus_due[address] = at + hub_offset;
+  endfunction
+
+  function automatic void hold_read(input logic [39:0] address);
+    bus_due[address] = u_memory.cycle + 64'd1_000_000;
+  endfunction
+
+  function automatic logic [39:0] entry_of(input int ctx, input logic [VPN_W-1:0] vpn);
+    return page_entry_address(table_page_of(ctx, vpn), vpn);
+  endfunction
+
+  task automatic wait_read_issued(input logic [39:0] address, input string what);
+    for (int waited = 0; waited < walk_bound(1) && !u_memory.reads_at.exists(address); waited++) begin
+      @(posedge clk);
+    end
+    if (!u_memory.reads_at.exists(address)) begin
+      fail($sformatf("%s: page entry read never issued", what));
+    end
+  endtask
+
+  // One flush of FILL_CTX against a walk of it in FILL_BANK. The fill is not
+  // seen at the ports, so the walk's page-entry read is held in the hub and
+  // answered offset cycles after the first flit of the FLUSH write. With
+  // second_client, client 1 misses on a page of another context in the same
+  // bank, answered two cycles later, and must find that page filled when its
+  // answer arrives.
+  task automatic fill_case(input bit second_client, input int offset, output int response_delay);
+    logic [VPN_W-1:0] page;
+    logic [VPN_W-1:0] other_page;
+    logic [39:0]      page_entry;
+    logic [39:0]      other_entry;
+    longint           cycles;
+    longint           busy_send;
+    longint           done_seen;
+    int               tag;
+    int               other_tag;
+    int               check_tag;
+
+    page       = new_mapped_page(FILL_CTX, FILL_BANK);
+    page_entry = entry_of(FILL_CTX, page);
+    hold_read(page_entry);
+    tag = issue(0, page_va(page), FILL_CTX);
+    if (second_client) begin
+      other_page  = new_mapped_page(OTHER_CTX, FILL_BANK);
+      other_entry = entry_of(OTHER_CTX, other_page);
+      hold_read(other_entry);
+      other_tag = issue(1, page_va(other_page), OTHER_CTX);
+      wait_read_issued(other_entry, "second client");
+    end
+    wait_read_issued(page_entry, "flush against fill");
+
+    // New frame before the FLUSH write
+    take_copy();
+    map_page(FILL_CTX, page, 1);
+    open_table_window(FILL_CTX);
+
+    flush_write_sent = -1;
+    check_tag        = -1;
+    fork
+      flush_context(FILL_CTX, cycles, busy_send, done_seen);
+      begin
+        wait (flush_write_sent >= 0);
+        answer_read_at(page_entry, flush_write_sent + offset);
+        if (second_client) begin
+          answer_read_at(other_entry, flush_write_sent + offset + 2);
+        end
+      end
+      if (second_client) begin
+        for (int waited = 0; waited < walk_bound(1) + offset && !answered(other_tag); waited++) begin
+          @(posedge clk);
+        end
+        check_tag = issue(1, page_va(other_page), OTHER_CTX);
+      end
+    join
+    table_window_ctx = -1;
+
+    wait_tag(tag, walk_bound(1), $sformatf("miss at offset %0d", offset));
+    response_delay = answered(tag) ? int'(tag_answer_cycle[tag] - flush_write_sent - offset) : -1;
+    tag = issue(2, page_va(page), FILL_CTX);
+    wait_tag(tag, walk_bound(1), $sformatf("request after the flush at offset %0d", offset));
+    if (second_client) begin
+      wait_tag(other_tag, walk_bound(1), $sformatf("second client at offset %0d", offset));
+      wait_tag(check_tag, walk_bound(1), $sformatf("second client again at offset %0d", offset));
+      if (u_memory.reads_at[other_entry] != 1) begin
+        fail($sformatf("offset %0d: second client's page walked %0d times, not filled when answered",
+                       offset, u_memory.reads_at[other_entry]));
+      end
+      bus_due.delete(other_entry);
+    end
+    bus_due.delete(page_entry);
+    wait_cycles(20);
+  endtask
+
+  // Flush against a granted fill. A stale walk whose fill was granted waits
+  // for the fill, so its response comes as late after the data as that of an
+  // unflushed walk, and one whose fill was not granted answers sooner. The
+  // offset at which the response delay drops is found by bisection and the
+  // cases around it put flush start from about six cycles before to six
+  // after the fill grant.
+  task automatic flush_against_fill(input bit second_client);
+    logic [VPN_W-1:0] page;
+    logic [39:0]      page_entry;
+    longint           cycles;
+    longint           busy_send;
+    longint           done_seen;
+    longint           answer_at;
+    int               filled_delay;
+    int               low;
+    int               high;
+    int               middle;
+    int               delay;
+    int               tag;
+    string            delays;
+
+    program_dir_base(FILL_CTX);
+    @(negedge clk);
+    hub_offset = u_memory.cycle - cycle;
+
+    // Calibration: a lone walk from its page-entry data to its response
+    page       = new_mapped_page(FILL_CTX, FILL_BANK);
+    page_entry = entry_of(FILL_CTX, page);
+    hold_read(page_entry);
+    tag = issue(0, page_va(page), FILL_CTX);
+    wait_read_issued(page_entry, "calibration");
+    answer_at = cycle + 40;
+    answer_read_at(page_entry, answer_at);
+    wait_tag(tag, walk_bound(1), "calibration walk");
+    filled_delay = int'(tag_answer_cycle[tag] - answer_at);
+    bus_due.delete(page_entry);
+
+    // Calibration: FLUSH write to its acknowledge, block idle
+    flush_context(FILL_CTX, cycles, busy_send, done_seen);
+
+    // Search range. The flush starts after the write's four flits and
+    // ahead of the four of its acknowledge, and the fill is granted after
+    // its data and ahead of the response.
+    low  = ring_to_core(4) - filled_delay - 4;
+    high = int'(flush_write_acked - flush_write_sent) - ring_to_core(4) + 2;
+    if (low < 4) begin
+      low = 4;
+    end
+    $display("NOTE: flush against fill, %0d clients: data to response %0d, FLUSH write to acknowledge %0d, search %0d to %0d",
+             second_client ? 2 : 1, filled_delay, flush_write_acked - flush_write_sent, low, high);
+
+    fill_case(second_client, low, delay);
+    delays = $sformatf(" %0d:%0d", low, delay);
+    if (delay != filled_delay) begin
+      fail($sformatf("flush against fill: response at offset %0d came %0d cycles after its data, expected %0d",
+                     low, delay, filled_delay));
+    end
+    fill_case(second_client, high, delay);
+    delays = {delays, $sformatf(" %0d:%0d", high, delay)};
+    if (delay >= filled_delay || delay < 0) begin
+      fail($sformatf("flush against fill: response at offset %0d came %0d cycles after its data, expected fewer than %0d",
+                     high, delay, filled_delay));
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      fill_case(second_client, middle, delay);
+      delays = {delays, $sformatf(" %0d:%0d", middle, delay)};
+      if (delay == filled_delay) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+
+    for (int offset = low - 6; offset <= high + 6; offset++) begin
+      fill_case(second_client, offset, delay);
+      delays = {delays, $sformatf(" %0d:%0d", offset, delay)};
+    end
+    $display("NOTE: offset:delay%s", delays);
   endtask
 
   // ===========================================================================
@@ -1614,6 +1862,7 @@ module gtt_tb;
     fence_t moved;
     int     ctx;
     int     tag;
+    bit     walked_pages [logic [35:0]];
 
     start_up(1, 8);
     // X and Y tiles at several pitches, each surface aligned to its tile row
@@ -1643,15 +1892,24 @@ module gtt_tb;
       void'(issue(c, {fences[c].limit + 28'd1, 12'h000}, ctx, 1'b1));
       void'(issue(c, {fences[c].base - 28'd1, 12'h123}, ctx, 1'b0));
     end
-    drain(2000, "fence bounds");
+    drain(walk_bound(possible_walks()), "fence bounds");
 
-    // Random tiled traffic
+    // Random tiled traffic. Nearly every request of the larger surfaces is a
+    // new page, so the drain is bounded by the pages that can walk.
     for (int c = 0; c < 8; c++) begin
       for (int k = 0; k < 40; k++) begin
-        void'(issue(c, fence_va(fences[c], 100), 1 + c, random_below(8) != 0));
+        logic [VA_W-1:0] va;
+        logic            tiled;
+        va    = fence_va(fences[c], 100);
+        tiled = random_below(8) != 0;
+        void'(issue(c, va, 1 + c, tiled));
+        if (!tiled || fence_pass(fences[c], va)) begin
+          walked_pages[{8'(1 + c), vpn_of(linear_address(fences[c], va, tiled))}] = 1'b1;
+        end
       end
     end
-    drain(4000, "tiled traffic");
+    $display("NOTE: tiled traffic on %0d pages", walked_pages.size());
+    drain(walk_bound(walked_pages.size()), "tiled traffic");
 
     // Fence moved under traffic. Pages between the two surfaces pass only a
     // fence made of the old base and the new limit, so they must always fault.
@@ -1673,7 +1931,7 @@ module gtt_tb;
     wait_cycles(200);
     program_fence(0, fences[0]);
     wait_cycles(200);
-    drain(2000, "fence rewrite");
+    drain(walk_bound(total_outstanding()), "fence rewrite");
     tag = issue(0, {28'h0010020, 12'h000}, 1, 1'b1);
     wait_tag(tag, 200, "page between the fences");
     if (tag_result[tag].fault != FAULT_FENCE) begin
@@ -2195,7 +2453,8 @@ module gtt_tb;
   // Watchdog
   initial begin
     longint limit;
-    limit = 40000;
+    // The flush run carries two sweeps of about 25 flushes each
+    limit = (test_name == "flush") ? 120000 : 40000;
     wait (cycle >= limit);
     fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
     $display("BENCH FAIL (%0d errors)", errors);

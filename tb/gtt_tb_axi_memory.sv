@@ -79,6 +79,15 @@ module gtt_tb_axi_memory
     return random_state;
   endfunction
 
+  // A read listed in bus_due is answered at that cycle, whenever it was
+  // issued, so a directed case can move its data after the address is seen
+  function automatic bit due_now(input read_t read);
+    if (bus_due.exists(read.address)) begin
+      return bus_due[read.address] <= cycle;
+    end
+    return read.due <= cycle;
+  endfunction
+
   function automatic void report(input string message);
     error_count++;
     $display("ERROR: cycle %0d: axi memory: %s", cycle, message);
@@ -208,14 +217,14 @@ module gtt_tb_axi_memory
         int choice;
         candidates = 0;
         for (int i = 0; i < DEPTH; i++) begin
-          if (reads[i].valid && reads[i].due <= cycle) begin
+          if (reads[i].valid && due_now(reads[i])) begin
             candidates++;
           end
         end
         if (candidates > 0) begin
           choice = int'(next_random() % candidates);
           for (int i = 0; i < DEPTH; i++) begin
-            if (reads[i].valid && reads[i].due <= cycle) begin
+            if (reads[i].valid && due_now(reads[i])) begin
               if (choice == 0) begin
                 serving = i;
               end
