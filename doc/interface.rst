@@ -156,10 +156,10 @@ each bus runs from bit 0 upward, west to east. The south edge carries 1,676
 pins: 55 for each client request, 41 for each client response, 69 for the read
 address channel and 71 for the read data channel.
 
-The ring, reset and test pins lie on the west edge, in the order ``ring_in_*``,
-``ring_out_*``, ``rst_n``, ``ring_rst_n``, ``test_mode``, ``scan_en``,
-``scan_in``, ``scan_out`` from north to south. ``clk`` and ``ring_clk`` lie at
-the middle of the north edge.
+The ring clock, ring, reset and test pins lie on the west edge, in the order
+``ring_clk``, ``ring_in_*``, ``ring_out_*``, ``rst_n``, ``ring_rst_n``,
+``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` from north to south.
+``clk`` lies at the middle of the north edge.
 
 3. Client protocol
 ==================

@@ -650,7 +650,8 @@ pin order given in the Orographic-GTT Interface, section 2. The 1,676 south
 pins are placed on M5 and M7 (the vertical signal layers above M3), which
 across the first estimate's 266 um offer about 5,500 M5 and 4,150 M7 tracks.
 Each client's 96 pins take about 15 um. The ring, reset and test pins are on
-the west edge, and the two clock pins at the middle of the north edge.
+the west edge with ``ring_clk``, which clocks only the ring node there.
+``clk`` enters at the middle of the north edge.
 
 12.3 Placement
 --------------
@@ -665,7 +666,7 @@ registered at the bank input register in the bank's channel.
 The four bank columns lie along the north edge, bank 0 to 3 from west to
 east. Each column holds its tag SRAM mirrored so that its pins face east, a
 logic channel of 22 um, and its PTE SRAM unmirrored with pins facing west.
-The macros keep a 1.5 um halo. The walker's three SRAMs sit at the east end
+The macros keep a 2 um halo. The walker's three SRAMs sit at the east end
 above the AXI pins, and the ring node, registers, crossing and BIST controller
 at the west end beside the ring pins. The table gives the planned macro origins
 for the 266 x 133 um core. They are recomputed from the outline chosen at RTL
@@ -682,7 +683,10 @@ Miss-slot register file    R0      West          (255.64, 34.00)
 =========================  ======  ============  ========================
 
 The bank row spans 230.76 um and is centred, which puts the gap between
-banks 1 and 2 at the middle of the north edge, where the clocks enter.
+banks 1 and 2 at the middle of the north edge, where ``clk`` enters. A
+placement region in the west zone holds the ring node beside its pins,
+because the placer otherwise pulled it and the register file toward the
+walker at the east end, 260 um from the ring pins.
 
 12.4 Power grid and routing layers
 ----------------------------------
