@@ -19,6 +19,9 @@ package gtt_ref_model;
   localparam logic [23:0] REG_WALK_ATTR   = 24'h00200C;
   localparam logic [23:0] REG_STATUS      = 24'h002010;
   localparam logic [23:0] REG_ID          = 24'h002014;
+  localparam logic [23:0] REG_PERF_CTRL   = 24'h002018;
+  localparam logic [23:0] REG_PERF_CYCLES = 24'h00201C;
+  localparam logic [23:0] REG_PERF_GRANTS = 24'h002020;
 
   localparam logic [31:0] ID_VALUE        = 32'h47545401;
 

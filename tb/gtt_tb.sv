@@ -1213,11 +1213,35 @@ module gtt_tb;
   // ===========================================================================
   // Run: workload
   // ===========================================================================
+  localparam int GRANT_WINDOW = 2500;
+
+  // Counter control write, with the core cycles of its first flit and answer
+  task automatic perf_write(input logic [31:0] data, output longint sent, output longint acked);
+    int n;
+    n = ring_post(OP_WRITE, REG_PERF_CTRL, data);
+    ring_wait(n);
+    if (accesses[n].state != ACCESS_DONE) begin
+      fail($sformatf("PERF_CTRL write of %0d not acknowledged", data));
+    end
+    sent  = accesses[n].sent_core_cycle;
+    acked = accesses[n].done_core_cycle;
+  endtask
+
   task automatic run_workload();
-    int     pct;
-    int     permille;
-    longint stalled;
-    int     warm_tags [$];
+    int          pct;
+    int          port_pct;
+    int          permille;
+    longint      stalled;
+    int          warm_tags [$];
+    longint      start_sent;
+    longint      start_acked;
+    longint      stop_sent;
+    longint      stop_acked;
+    longint      shortest;
+    longint      longest;
+    logic [31:0] perf_cycles;
+    logic [31:0] perf_grants;
+    logic [31:0] cycles_again;
     if (!$value$plusargs("miss_permille=%d", permille)) begin
       permille = 10;
     end
@@ -1251,19 +1275,55 @@ module gtt_tb;
       set_stream(c, permille);
     end
     wait_cycles(1500);
+
+    // Bank counters and port responses
+    perf_write(32'd1, start_sent, start_acked);
     responses_window = 0;
     window_cycles    = 0;
     measuring        = 1'b1;
     stalled          = 0;
-    repeat (2500) begin
+    repeat (GRANT_WINDOW) begin
       @(posedge clk);
       stalled += $countones(req_valid & ~cl_req_ready);
     end
-    measuring        = 1'b0;
+    measuring = 1'b0;
+    perf_write(32'd0, stop_sent, stop_acked);
+
+    ring_read(REG_PERF_CYCLES, perf_cycles);
+    ring_read(REG_PERF_GRANTS, perf_grants);
+    ring_read(REG_PERF_CYCLES, cycles_again);
     $display("NOTE: %0d client cycles waiting for ready in the window", stalled);
-    pct = int'((responses_window * 100) / (window_cycles * NUM_BANKS));
     $display("NOTE: %0d responses in %0d cycles, %0d accepted in all", responses_window, window_cycles, accepted_total);
-    $display("FIGURE grant_pct %0d", pct);
+    port_pct = int'((responses_window * 100) / (window_cycles * NUM_BANKS));
+    $display("NOTE: port responses give a grant_pct of at least %0d", port_pct);
+
+    // The core performs each write between its first flit and its
+    // acknowledge, which brackets the counted window. Two cycles more allow
+    // for the grant counted one cycle late and the sampling of both ends.
+    shortest = stop_sent - start_acked - 2;
+    longest  = stop_acked - start_sent + 2;
+    $display("NOTE: PERF_CYCLES %0d, PERF_GRANTS %0d, window from the ring %0d to %0d cycles",
+             perf_cycles, perf_grants, shortest, longest);
+    if (cycles_again != perf_cycles) begin
+      fail($sformatf("PERF_CYCLES moved from %0d to %0d after the stop", perf_cycles, cycles_again));
+    end
+    if (longint'(perf_cycles) < longint'(GRANT_WINDOW) || longint'(perf_cycles) < shortest
+        || longint'(perf_cycles) > longest) begin
+      fail($sformatf("PERF_CYCLES %0d outside the window of %0d to %0d cycles (at least %0d)",
+                     perf_cycles, shortest, longest, GRANT_WINDOW));
+    end
+    if (longint'(perf_grants) > 4 * longint'(perf_cycles)) begin
+      fail($sformatf("PERF_GRANTS %0d exceeds four grants a cycle over %0d cycles", perf_grants, perf_cycles));
+    end
+    if (longint'(perf_grants) < responses_window) begin
+      fail($sformatf("PERF_GRANTS %0d below the %0d responses of a shorter window", perf_grants, responses_window));
+    end
+    if (perf_cycles == 0) begin
+      fail("PERF_CYCLES read 0, no grant_pct");
+    end else begin
+      pct = int'((longint'(perf_grants) * 100) / (longint'(perf_cycles) * NUM_BANKS));
+      $display("FIGURE grant_pct %0d", pct);
+    end
     drain(walk_bound(possible_walks()), "workload");
   endtask
 
@@ -1324,6 +1384,7 @@ module gtt_tb;
     longint           cycles_b;
     longint           busy_send;
     longint           done_seen;
+    longint           slack;
     int               tags_after [$];
     int               other_tags [$];
     int               warm_tags [$];
@@ -1435,17 +1496,18 @@ module gtt_tb;
       begin
         int points [4] = '{0, 60, 450, 900};
         int elapsed;
+        logic [VPN_W-1:0] vpn;
         elapsed = 0;
         foreach (points[i]) begin
           wait_cycles(points[i] - elapsed);
           elapsed = points[i];
+          // At 0.04 walks a cycle the walker ends 18 walks by the 450 point and 20 after it, so own walks stay at two a point, 15 in all by 450
+          vpn = new_mapped_page(FLUSH_CTX, i % 4);
+          void'(issue(3, page_va(vpn), FLUSH_CTX));
+          void'(issue((i % 2 == 0) ? 7 : 2 + 8 * (i / 2), page_va(flushed_pages[(i * 3) % 8]), FLUSH_CTX));
+
+          // Another context in the same client, the first in the same bank
           for (int k = 0; k < 3; k++) begin
-            logic [VPN_W-1:0] vpn;
-            vpn = new_mapped_page(FLUSH_CTX, (i + k) % 4);
-            void'(issue(3, page_va(vpn), FLUSH_CTX));
-            void'(issue(7, page_va(flushed_pages[(i * 3 + k) % 8]), FLUSH_CTX));
-            void'(issue(2 + 8 * (k % 2), page_va(flushed_pages[(i * 5 + k) % 8]), FLUSH_CTX));
-            // Same client, same bank, another context
             vpn = new_mapped_page(4, (i + k) % 4);
             other_tags.push_back(issue(3, page_va(vpn), 4));
           end
@@ -1454,13 +1516,17 @@ module gtt_tb;
     join
     table_window_ctx = -1;
     $display("NOTE: flush under walks took at most %0d cycles", cycles_b);
+    slack = busy_send;
     foreach (other_tags[k]) begin
       if (k < 9 && (!answered(other_tags[k]) || tag_answer_cycle[other_tags[k]] >= busy_send)) begin
         fail($sformatf("miss %0d of another context in the flushing client not answered during the flush (%s, last busy poll sent at %0d)",
                        k, answered(other_tags[k]) ? $sformatf("answered at %0d", tag_answer_cycle[other_tags[k]])
                                                   : "not answered", busy_send));
+      end else if (k < 9 && busy_send - tag_answer_cycle[other_tags[k]] < slack) begin
+        slack = busy_send - tag_answer_cycle[other_tags[k]];
       end
     end
+    $display("NOTE: other context's misses answered at least %0d cycles before the last busy poll", slack);
     $display("FIGURE flush_cycles %0d", cycles_a > cycles_b ? cycles_a : cycles_b);
 
     tags_after.delete();
