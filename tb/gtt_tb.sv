@@ -500,6 +500,31 @@ module gtt_tb;
     outstanding[c]--;
   endfunction
 
+  // Bank with the fewest pages in a client's working set, new pages in flight counted, ties at random
+  function automatic int sparest_bank(input int c);
+    int count [NUM_BANKS];
+    int fewest [$];
+    foreach (count[b]) begin
+      count[b] = 0;
+    end
+    foreach (working_set[c][k]) begin
+      count[int'(working_set[c][k].va[13:12])]++;
+    end
+    for (int id = 0; id < IDS; id++) begin
+      if (pending[c][id].valid && pending[c][id].request.new_page) begin
+        count[int'(pending[c][id].request.va[13:12])]++;
+      end
+    end
+    foreach (count[b]) begin
+      if (fewest.size() == 0 || count[b] < count[fewest[0]]) begin
+        fewest = {b};
+      end else if (count[b] == count[fewest[0]]) begin
+        fewest.push_back(b);
+      end
+    end
+    return fewest[random_below(fewest.size())];
+  endfunction
+
   // Next request of a client, or none
   function automatic bit next_request(input int c, output request_t r);
     if (directed[c].size() > 0) begin
@@ -529,7 +554,8 @@ module gtt_tb;
     if (working_set[c].size() == 0 || random_below(1000) < new_page_permille[c]) begin
       int ctx;
       ctx        = client_contexts[c][random_below(client_contexts[c].size())];
-      r          = make_request({new_mapped_page(ctx), 12'h000}, ctx);
+      // Each new page goes to the client's sparest bank so its load stays even across the banks
+      r          = make_request({new_mapped_page(ctx, sparest_bank(c)), 12'h000}, ctx);
       r.new_page = 1'b1;
     end else begin
       r = working_set[c][random_below(working_set[c].size())];
@@ -1227,6 +1253,25 @@ module gtt_tb;
     acked = accesses[n].done_core_cycle;
   endtask
 
+  // Largest spread of working-set pages across the banks over the clients
+  function automatic int working_set_spread();
+    int worst;
+    worst = 0;
+    for (int c = 0; c < client_count; c++) begin
+      int count [NUM_BANKS];
+      foreach (count[b]) begin
+        count[b] = 0;
+      end
+      foreach (working_set[c][k]) begin
+        count[int'(working_set[c][k].va[13:12])]++;
+      end
+      if (count.max()[0] - count.min()[0] > worst) begin
+        worst = count.max()[0] - count.min()[0];
+      end
+    end
+    return worst;
+  endfunction
+
   task automatic run_workload();
     int          pct;
     int          port_pct;
@@ -1277,6 +1322,7 @@ module gtt_tb;
     wait_cycles(1500);
 
     // Bank counters and port responses
+    $display("NOTE: working-set pages per bank differ by at most %0d in a client at the window start", working_set_spread());
     perf_write(32'd1, start_sent, start_acked);
     responses_window = 0;
     window_cycles    = 0;
@@ -1287,6 +1333,7 @@ module gtt_tb;
       stalled += $countones(req_valid & ~cl_req_ready);
     end
     measuring = 1'b0;
+    $display("NOTE: working-set pages per bank differ by at most %0d in a client at the window end", working_set_spread());
     perf_write(32'd0, stop_sent, stop_acked);
 
     ring_read(REG_PERF_CYCLES, perf_cycles);
