@@ -42,7 +42,7 @@ file's default is given in the second column.
    pipeline_as_written      STALE_WAITS_FILL=0, no liveness      100,868      1 s        fails
    ======================== ==================================== ============ ========== ========
 
-The whole target takes about 2 min 45 s. The two ``as_written`` runs keep the
+The whole target takes about 3 min 10 s. The two ``as_written`` runs keep the
 counterexample of section 5 and must fail with ``fill_done with no fill
 waiting``; the target fails if they pass or fail for another reason.
 
@@ -202,3 +202,114 @@ ordering or was cut to keep a run under five minutes.
   PAGES=1) passed 12.4 million states without an error but did not finish in
   180 s on one thread, so it is not run. P8 was not proved at cycle level: the
   liveness proof of the run above needed more than 300 s.
+
+7. Traffic model of the arbitration
+===================================
+
+``model/arbitration.py`` is a cycle-level traffic model, in Python 3 with the
+standard library only, of the 16 client slices, the four bank arbiters, the
+miss slots and the walker. It is written from the Orographic-GTT
+Specification, sections 3 to 7 and 13, and the micro-architecture contract,
+sections 1 to 4, and shares no code with the RTL. It gives the share of bank
+cycles that grant under the loads of the Orographic-GTT Specification,
+section 13.2. The ``model`` target runs it after the Murphi runs, with seed 1,
+and fails when the full-load grant share is below 96% (``MODEL_GRANT``). The
+log is placed in ``build/model/arbitration.log``.
+
+The model holds the following:
+
+* Per client: a request offered in each cycle of the load, a two-entry ingress
+  FIFO that moves one request a cycle into the lowest free entry of an
+  eight-entry request table (FREE, WAIT, INFLIGHT, BLOCKED, DONE), and the
+  oldest WAIT entry of each bank presented to that bank.
+* Per bank: round robin over the 16 clients from client 0, the fill above the
+  clients, and the RMW rule: a fill granted at *g* blocks the slot at
+  *g*\ +2 and any RMW at *g*\ +1. Bank is VPN[1:0].
+* Pipeline: grant at E2, compare at E5, output register at E6, loaded from
+  the miss-response register, else the oldest DONE entry, else a bypass hit
+  (lowest bank). One response a client a cycle. An uncontended hit holds its
+  entry from E1 to E6.
+* Misses: each request misses with a probability of 1%, drawn once, so a
+  retried lookup misses again. The miss slot of each client and bank is busy
+  from the compare to the answer. A miss on a busy slot returns RETRY, and
+  the entry waits BLOCKED until the slot is free.
+* Miss FIFOs: one per bank, ``miss_hold`` at four entries from the registered
+  count, and one FIFO head a cycle written to the register file, round robin.
+* Walker: four walk slots, one walk start per 6 scan cycles, 8 cycles of fixed
+  walk steps and one AXI read of 32 to 80 cycles (uniform), one fill offered
+  at a time across the banks, ``fill_done`` 5 cycles after the fill grant,
+  and the answer in the next cycle into an empty miss-response register, one
+  a cycle. The answer frees the walk slot and the miss slot.
+
+The model leaves out the following:
+
+* Tag contents. Hit or miss is drawn per request; a fill changes no later
+  lookup, and there is no eviction or set conflict.
+* Pages and contexts. Only the bank of a request is drawn, so misses never
+  share a page: merging, parked misses and fault codes are not modelled, and
+  pending misses are walked in order of writing instead of by the
+  round-robin scan.
+* Directory-entry cache misses (each walk makes one AXI read), the one read
+  address at a time, and ``axi_arready``, taken as always high.
+* Fences and detiling; every request is untiled.
+* Flush, clear, BIST, reset and the register ring. A run starts from an empty
+  block, and 5,000 warm-up cycles replace the tag clear.
+
+Each case below is measured over 50,000 cycles after the warm-up. The
+``full_seq`` case is full load with each client's pages in sequence, so that
+its banks follow 0, 1, 2, 3; the other full-load case draws each bank at
+random.
+
+.. table:: Traffic model results, seed 1
+
+   ============  =============  ========  ========  ===========  ========  =========
+   Case          Load           Grants a  Grant     Client       Resp. a   Entries
+                                cycle     share     grant share  cycle     held, max
+   ============  =============  ========  ========  ===========  ========  =========
+   full          Full load,     3.887     97.18%    96.19%       3.845     8
+                 random banks
+   full_seq      Full load,     3.959     98.98%    98.01%       3.918     8
+                 sequential
+   display       Clients 14     0.337     8.44%     8.34%        0.333     3
+                 and 15, one
+                 in 6 cycles
+   stream        Client 0,      1.000     25.00%    25.00%       1.000     5
+                 bank 0, hits
+   ============  =============  ========  ========  ===========  ========  =========
+
+The bank cycles without a grant at full load, random banks, fall into the
+causes given in the table below.
+
+.. table:: Bank cycles without a grant, full load, random banks
+
+   ============================================  ========
+   Cause                                         Share
+   ============================================  ========
+   RMW write slot (*g*\ +2 of a fill)            0.99%
+   No WAIT entry for the bank in any slice       1.83%
+   ``miss_hold``                                 0.00%
+   ============================================  ========
+
+Seeds 1 to 5 give a full-load grant share of 97.18% to 97.76%. Retries take
+0.06% of bank cycles, and 2.8 of the four walk slots are busy on average.
+
+Two rules limit the grant share:
+
+* Each fill costs its bank one cycle, the RMW write slot, which is 1% of bank
+  cycles at 1% misses, as the Orographic-GTT Specification, section 13.4,
+  states.
+* The request table bounds the requests waiting in a slice. At full load
+  every table is full (7.76 entries held on average), and with random banks
+  the number of waiting requests for each bank drifts: when the tables and
+  ingress FIFOs hold requests for the other banks only, a bank idles. This
+  costs 1.83% of bank cycles, and 0.05% with sequential pages. The loss falls
+  with the table depth: 6, 8, 10 and 16 entries give 96.73%, 97.18%, 97.57%
+  and 98.29% (30,000 cycles for 6, 10 and 16). The two WAIT entries a bank in
+  each slice of the Orographic-GTT Specification, section 4.4, hold on
+  average only.
+
+The streaming case holds five entries and gives one grant and one response a
+cycle, above the 475 responses in 500 cycles of the ``miss_stress`` run.
+
+The four cases take 22 s on one core, which adds as much to the ``model``
+target.

@@ -1,5 +1,5 @@
 # =============================================================================
-# model.mk : builds and runs the Murphi protocol models
+# model.mk : builds and runs the protocol and traffic models
 # =============================================================================
 
 MODEL_SOURCE  ?= model
@@ -8,6 +8,8 @@ MODEL_SECONDS ?= 300
 MODEL_THREADS ?= 2
 
 RUMUR         ?= rumur
+MODEL_PYTHON  ?= python3
+MODEL_GRANT   ?= 96
 MODEL_CC      ?= cc
 MODEL_CFLAGS  ?= -O2 -mcx16
 RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection stuck \
@@ -59,6 +61,10 @@ model: model-tool
 	      { echo "model: $$name failed for another reason"; exit 1; }; \
 	  fi; \
 	done
+	@echo "model: arbitration, expected grant share >= $(MODEL_GRANT)%"; \
+	log=$(MODEL_BUILD)/arbitration.log; \
+	if $(MODEL_PYTHON) $(MODEL_SOURCE)/arbitration.py --min-grant $(MODEL_GRANT) > $$log 2>&1; \
+	then cat $$log; else cat $$log; echo "model: arbitration failed, see $$log"; exit 1; fi
 
 model-tool:
 	@mkdir -p $(MODEL_BUILD)
