@@ -2050,6 +2050,104 @@ module gtt_tb;
     if (tag_result[tag].fault != FAULT_FENCE) begin
       fail("page between the old and new fence did not fault");
     end
+
+    unaligned_registers();
+    pitch_sweep();
+  endtask
+
+  // Writes posted together and all waited for
+  task automatic ring_write_all(input logic [23:0] addresses [$], input logic [31:0] values [$]);
+    int posted [$];
+    foreach (addresses[k]) begin
+      posted.push_back(ring_post(OP_WRITE, addresses[k], values[k]));
+    end
+    foreach (posted[k]) begin
+      ring_wait(posted[k]);
+      if (accesses[posted[k]].state != ACCESS_DONE) begin
+        fail($sformatf("ring write of %06h not acknowledged", addresses[k]));
+      end
+    end
+  endtask
+
+  // An address matches only with bits [1:0] zero, others are unmapped
+  task automatic unaligned_registers();
+    logic [23:0] targets [5];
+    logic [31:0] values  [5];
+    logic [31:0] mask    [5];
+    targets[0] = fence_register(5, REG_FENCE_BASE);
+    targets[1] = fence_register(9, REG_FENCE_LIMIT);
+    targets[2] = fence_register(13, REG_FENCE_BASE);
+    targets[3] = fence_register(2, REG_FENCE_LIMIT);
+    targets[4] = dir_base_register(50);
+    foreach (targets[k]) begin
+      values[k] = 32'h0A5_C3E1 + 32'(k * 32'h0111_0000);
+      mask[k]   = 32'h0FFF_FFFF;
+      ring_write(targets[k], values[k] & mask[k]);
+    end
+    foreach (targets[k]) begin
+      for (int off = 1; off < 4; off++) begin
+        ring_write(targets[k] + 24'(off), 32'h0FED_0000 | 32'(off * 16 + k));
+      end
+    end
+    foreach (targets[k]) begin
+      ring_expect(targets[k], mask[k], values[k] & mask[k], "register after unaligned writes");
+      for (int off = 1; off < 4; off++) begin
+        ring_expect(targets[k] + 24'(off), 32'hFFFF_FFFF, 32'd0, $sformatf("unaligned read at +%0d", off));
+      end
+    end
+    for (int off = 1; off < 4; off++) begin
+      ring_expect(REG_ID + 24'(off), 32'hFFFF_FFFF, 32'd0, $sformatf("unaligned ID read at +%0d", off));
+      ring_expect(REG_STATUS + 24'(off), 32'hFFFF_FFFF, 32'd0, $sformatf("unaligned STATUS read at +%0d", off));
+    end
+  endtask
+
+  // Every client on every legal pitch code in both tile modes
+  task automatic pitch_sweep();
+    logic [23:0] addresses [$];
+    logic [31:0] values    [$];
+    fence_t      f [NUM_CLIENTS];
+    int          walks;
+    for (int r = 0; r < 14; r++) begin
+      addresses.delete();
+      values.delete();
+      for (int c = 0; c < client_count; c++) begin
+        // Surfaces 256 pages apart, aligned to the largest tile row
+        f[c] = surface(28'h0400000 + 28'(c * 256), 256, r >= 7, 9 + r % 7);
+        if (r == 0) begin
+          addresses.push_back(fence_register(c, REG_FENCE_BASE));
+          values.push_back({4'd0, f[c].base});
+          addresses.push_back(fence_register(c, REG_FENCE_LIMIT));
+          values.push_back({4'd0, f[c].limit});
+        end
+        addresses.push_back(fence_register(c, REG_FENCE_CTRL));
+        values.push_back(fence_ctrl_word(f[c]));
+      end
+      ring_write_all(addresses, values);
+      for (int c = 0; c < client_count; c++) begin
+        fence_model[c] = f[c];
+      end
+      walks = 0;
+      for (int c = 0; c < client_count; c++) begin
+        for (int k = 0; k < 2; k++) begin
+          logic [VA_W-1:0]  va;
+          logic [VPN_W-1:0] lin;
+          // Prefer an address whose page the map moves
+          for (int t = 0; t < 8; t++) begin
+            va  = fence_va(f[c], 0);
+            lin = vpn_of(linear_address(f[c], va, 1'b1));
+            if (lin != vpn_of(va)) begin
+              break;
+            end
+          end
+          if (!page_mapped(1 + c % 8, lin)) begin
+            map_page(1 + c % 8, lin);
+          end
+          void'(issue(c, va, 1 + c % 8, 1'b1));
+          walks++;
+        end
+      end
+      drain(walk_bound(walks), $sformatf("pitch sweep %s tile pitch code %0d", r >= 7 ? "Y" : "X", 9 + r % 7));
+    end
   endtask
 
   // ===========================================================================
@@ -2384,6 +2482,7 @@ module gtt_tb;
     int               tag_b;
 
     start_up(1, 4);
+    victim_choice(3, 8'h5A);
 
     // Cold start: every client on new pages in every bank at once
     for (int c = 0; c < client_count; c++) begin
@@ -2451,6 +2550,166 @@ module gtt_tb;
                      client_responses[4] - start));
     end
     drain(2000, "miss_stress");
+    every_miss_slot();
+    done_pressure();
+  endtask
+
+  // One fresh page of a context in a bank, never in the given set of that bank
+  function automatic logic [VPN_W-1:0] page_outside(input int ctx, input int bank, input int avoid_bank,
+                                                   input int avoid_set);
+    logic [VPN_W-1:0] vpn;
+    do begin
+      vpn = fresh_vpn(ctx, bank);
+    end while (bank == avoid_bank && set_of(vpn) == avoid_set);
+    map_page(ctx, vpn);
+    return vpn;
+  endfunction
+
+  function automatic int entry_reads(input int ctx, input logic [VPN_W-1:0] vpn);
+    logic [39:0] address;
+    address = page_entry_address(table_page_of(ctx, vpn), vpn);
+    return u_memory.reads_at.exists(address) ? u_memory.reads_at[address] : 0;
+  endfunction
+
+  // Fill way choice in one set: the way holding the page, else the lowest
+  // invalid way, else the bank's victim counter, which then advances. The
+  // hit or miss of each request is read from the page-entry reads.
+  task automatic victim_choice(input int bank, input logic [7:0] set);
+    logic [VPN_W-1:0] pool [6];
+    logic [VPN_W-1:0] ways [4];
+    bit               way_valid [4];
+    int               victim;
+    int               steps [$];
+    int               used_sets [int];
+    int               tags [$];
+    int               tag;
+    int               reads_before;
+    int               hit_way;
+    int               fill_way;
+    int               evictions;
+    logic [VPN_W-1:0] noise;
+    evictions = 0;
+    for (int k = 0; k < 6; k++) begin
+      pool[k] = {17'(3 * 8 + k % 4), 1'(k / 4), set, 2'(bank)};
+      map_page(3, pool[k]);
+    end
+    foreach (way_valid[w]) begin
+      way_valid[w] = 1'b0;
+    end
+    victim = 0;
+    steps  = {0, 1, 2, 3, 4, 0, 1, 2, 3, 5, 4, 2, 0, 5, 1, 3, 4, 0, 2, 5, 1, 4, 3, 0};
+    used_sets[int'(set)] = 1;
+    // Hits of another set of the bank all along, at a period that drifts
+    // against the walks, which must not move the counter
+    noise = page_outside(4, bank, bank, int'(set));
+    used_sets[set_of(noise)] = 1;
+    tag = issue(3, page_va(noise), 4);
+    wait_tag(tag, walk_bound(1), "victim test, noise page");
+    add_working_page(3, 4, noise);
+    set_periodic(3, 3, 4);
+    foreach (steps[n]) begin
+      logic [VPN_W-1:0] page;
+      page = pool[steps[n]];
+      // Four walks at once take every walk slot, so no answer of an
+      // earlier walk of this page can be reused
+      tags.delete();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        logic [VPN_W-1:0] other;
+        do begin
+          other = page_outside(4, b, bank, int'(set));
+        end while (b == bank && used_sets.exists(set_of(other)));
+        if (b == bank) begin
+          used_sets[set_of(other)] = 1;
+        end
+        tags.push_back(issue(1, page_va(other), 4));
+      end
+      foreach (tags[k]) begin
+        wait_tag(tags[k], walk_bound(4), "victim test, other pages");
+      end
+      // A hit on a page of the full set, which must not move the counter
+      if (way_valid[0] && way_valid[1] && way_valid[2] && way_valid[3]) begin
+        int w;
+        w   = n % 4;
+        tag = issue(2, page_va(ways[w]), 3);
+        wait_tag(tag, 200, "victim test, hit in the full set");
+      end
+      reads_before = entry_reads(3, page);
+      hit_way = -1;
+      foreach (ways[w]) begin
+        if (way_valid[w] && ways[w] == page) begin
+          hit_way = w;
+        end
+      end
+      tag = issue(2, page_va(page), 3);
+      wait_tag(tag, walk_bound(1), "victim test");
+      if (hit_way < 0) begin
+        fill_way = -1;
+        for (int w = 3; w >= 0; w--) begin
+          if (!way_valid[w]) begin
+            fill_way = w;
+          end
+        end
+        if (fill_way < 0) begin
+          fill_way = victim;
+          victim   = (victim + 1) % 4;
+          evictions++;
+        end
+        ways[fill_way]      = page;
+        way_valid[fill_way] = 1'b1;
+      end
+      if (entry_reads(3, page) - reads_before != (hit_way < 0 ? 1 : 0)) begin
+        fail($sformatf("victim test step %0d: page %0d of bank %0d set %02h read its page entry %0d times, expected %0d (%s)",
+                       n, steps[n], bank, set, entry_reads(3, page) - reads_before, hit_way < 0 ? 1 : 0,
+                       hit_way < 0 ? "a miss" : $sformatf("held in way %0d", hit_way)));
+      end
+    end
+    drain(500, "victim test");
+    working_set[3].delete();
+    $display("NOTE: victim test: %0d evictions in bank %0d set %02h, counter at %0d", evictions, bank, set, victim);
+  endtask
+
+  // A miss of every client in every bank at once, each answered
+  task automatic every_miss_slot();
+    int tags [$];
+    for (int c = 0; c < client_count; c++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        tags.push_back(issue(c, page_va(new_mapped_page(1 + (c + b) % 4, (b + c) % 4)), 1 + (c + b) % 4));
+      end
+    end
+    foreach (tags[k]) begin
+      wait_tag(tags[k], walk_bound(tags.size()), $sformatf("miss slot %0d", (k / 4) * 4 + (k % 4 + k / 4) % 4));
+    end
+  endtask
+
+  // Every client: hits of all four banks mixed with fence faults, which
+  // enter the table done, and misses whose responses take the output
+  // register first, so hits and faults wait as DONE entries
+  task automatic done_pressure();
+    logic [VPN_W-1:0] hot [NUM_CLIENTS][NUM_BANKS];
+    int               tags [$];
+    for (int c = 0; c < client_count; c++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        hot[c][b] = new_mapped_page(1 + c % 4, b);
+        tags.push_back(issue(c, page_va(hot[c][b]), 1 + c % 4));
+      end
+    end
+    foreach (tags[k]) begin
+      wait_tag(tags[k], walk_bound(tags.size()), "hot pages");
+    end
+    for (int c = 0; c < client_count; c++) begin
+      for (int k = 0; k < 120; k++) begin
+        int ctx;
+        ctx = 1 + c % 4;
+        if (k % 15 == 3) begin
+          void'(issue(c, page_va(new_mapped_page(ctx, (k / 15 + c) % 4)), ctx));
+        end else if (k % 3 == 1) begin
+          void'(issue(c, page_va(hot[c][(k + c) % 4]), ctx, 1'b1));
+        end else begin
+          void'(issue(c, page_va(hot[c][(k + c) % 4]), ctx));
+        end
+      end
+    end
+    drain(walk_bound(possible_walks()), "done pressure");
   endtask
 
   // ===========================================================================
@@ -2567,7 +2826,7 @@ module gtt_tb;
   initial begin
     longint limit;
     // The flush run carries two sweeps of about 25 flushes each
-    limit = (test_name == "flush") ? 120000 : 40000;
+    limit = (test_name == "flush") ? 120000 : (test_name == "fences" || test_name == "miss_stress") ? 80000 : 40000;
     wait (cycle >= limit);
     fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
     $display("BENCH FAIL (%0d errors)", errors);
