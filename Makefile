@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile : synthesis through global placement and its checks
+# Makefile : synthesis to GDS, its checks and the sign-off run
 # ==============================================================================
 
 include tools/tools.mk
@@ -18,7 +18,7 @@ export FLOW_RESULTS := $(FLOW)
 export FLOW_SDC     := $(SDC)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: synth floorplan place checks floorplan-check early equiv image FORCE
+.PHONY: synth floorplan place checks floorplan-check early equiv image cts route gds signoff FORCE
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -31,13 +31,19 @@ define stamp
 	@sha256sum $2 > $1.$$$$.new; if cmp -s $1.$$$$.new $1; then rm -f $1.$$$$.new; else mv $1.$$$$.new $1; fi
 endef
 
+# A stage runs with the functional SDC unless a second argument names another.
 define run_stage
 	@mkdir -p $(LOGS)
 	@echo "layout: $1"
-	@$(LAYOUT_RUN) flow/$1.tcl > $(LOGS)/$1.log 2>&1 || { tail -20 $(LOGS)/$1.log; exit 1; }
+	@start=$$(date +%s); FLOW_SDC=$(or $2,$(SDC)) $(LAYOUT_RUN) flow/$1.tcl > $(LOGS)/$1.log 2>&1 || { tail -20 $(LOGS)/$1.log; exit 1; }; \
+	  echo "layout: $1 took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.log
 endef
 
 LAYOUT_COMMON := flow/setup.tcl $(SDC) tools/tools.mk
+
+# From the clock tree on, the stages read both corners and the layout SDC.
+ROUTE_SDC    := constraints/gtt_flow.sdc
+ROUTE_COMMON := flow/corners.tcl $(ROUTE_SDC) $(SDC) tools/tools.mk
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -101,6 +107,71 @@ $(FLOW)/3_1_place.odb: $(FLOW)/3_1_place.sum
 	@cat $(FLOW)/reports/place_wns.txt $(FLOW)/reports/place_tns.txt
 
 # ------------------------------------------------------------------------------
+# Scan chains and clock tree
+# ------------------------------------------------------------------------------
+cts: $(FLOW)/4_1_cts.odb
+
+$(FLOW)/3_2_stitch.sum: $(FLOW)/3_1_place.odb FORCE
+	$(call stamp,$@,flow/stitch.tcl $(LAYOUT_COMMON) $<)
+$(FLOW)/3_2_stitch.odb: $(FLOW)/3_2_stitch.sum
+	$(call run_stage,stitch)
+	@cat $(FLOW)/reports/scan_chains.txt
+
+$(FLOW)/4_1_cts.sum: $(FLOW)/3_2_stitch.odb FORCE
+	$(call stamp,$@,flow/cts.tcl $(ROUTE_COMMON) $<)
+$(FLOW)/4_1_cts.odb: $(FLOW)/4_1_cts.sum
+	$(call run_stage,cts,$(ROUTE_SDC))
+	@cat $(FLOW)/reports/cts_summary.txt
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+route: $(FLOW)/reports/final_summary.txt
+
+$(FLOW)/5_1_grt.sum: $(FLOW)/4_1_cts.odb FORCE
+	$(call stamp,$@,flow/global_route.tcl $(ROUTE_COMMON) $<)
+$(FLOW)/5_1_grt.odb: $(FLOW)/5_1_grt.sum
+	$(call run_stage,global_route,$(ROUTE_SDC))
+	@cat $(FLOW)/reports/grt_summary.txt
+
+$(FLOW)/5_2_route.sum: $(FLOW)/5_1_grt.odb FORCE
+	$(call stamp,$@,flow/detail_route.tcl $(ROUTE_COMMON) $<)
+$(FLOW)/5_2_route.odb: $(FLOW)/5_2_route.sum
+	$(call run_stage,detail_route,$(ROUTE_SDC))
+
+$(FLOW)/6_final.sum: $(FLOW)/5_2_route.odb FORCE
+	$(call stamp,$@,flow/fill.tcl $(ROUTE_COMMON) $<)
+$(FLOW)/6_final.odb: $(FLOW)/6_final.sum
+	$(call run_stage,fill,$(ROUTE_SDC))
+
+$(FLOW)/reports/final_summary.txt: $(FLOW)/6_final.odb flow/final_report.tcl
+	$(call run_stage,final_report,$(ROUTE_SDC))
+	@cat $@
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+MACROS := fakeram_256x128 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64
+
+gds: $(FLOW)/6_final.gds doc/layout_routed.png
+
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb flow/gds.py
+	@echo "gds"
+	@klayout -zz -rd def_file=$(FLOW)/6_final.def -rd gds_file=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -rd macros="$(MACROS)" -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
+
+doc/layout_routed.png: $(FLOW)/6_final.odb flow/image_routed.tcl
+	@QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image_routed.tcl > $(LOGS)/image_routed.log 2>&1 || { tail -20 $(LOGS)/image_routed.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# One whole run at a time: it takes about half an hour and up to 36 GB.
+signoff: $(FLOW)/6_final.gds $(FLOW)/reports/final_summary.txt
+	signoff run signoff/gtt.toml -j $(THREADS) --out $(FLOW)/signoff/full
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 checks: $(FLOW)/3_1_place.odb
@@ -156,7 +227,7 @@ ci-packages:
 	@for command in $(CI_COMMANDS); do command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; done
 
 ci-function:
-	signoff run signoff/gtt.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/gtt.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/function
 
 ci-flow: checks
 
