@@ -144,7 +144,7 @@ $(FLOW)/6_final.sum: $(FLOW)/5_2_route.odb FORCE
 $(FLOW)/6_final.odb: $(FLOW)/6_final.sum
 	$(call run_stage,fill,$(ROUTE_SDC))
 
-$(FLOW)/reports/final_summary.txt: $(FLOW)/6_final.odb flow/final_report.tcl
+$(FLOW)/reports/final_summary.txt: $(FLOW)/6_final.odb flow/final_report.tcl $(ROUTE_COMMON)
 	$(call run_stage,final_report,$(ROUTE_SDC))
 	@cat $@
 

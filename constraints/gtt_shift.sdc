@@ -68,10 +68,14 @@ set_output_delay {*}$core_outside -min 0   $axi_outputs
 # ==============================================================================
 # Core clock: scan ports
 # ==============================================================================
-set_input_delay  {*}$core_outside -max 420 [get_ports scan_in]
-set_input_delay  {*}$core_outside -min 0   [get_ports scan_in]
-set_output_delay {*}$core_outside -max 420 [get_ports scan_out]
-set_output_delay {*}$core_outside -min 0   [get_ports scan_out]
+# Chains 1 to 7 hold the core domain.
+set core_scan_inputs  [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
+set_input_delay  {*}$core_outside -max 420 $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
+set_output_delay {*}$core_outside -max 420 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0   $core_scan_outputs
 
 # ==============================================================================
 # Ring clock: register ring
@@ -82,6 +86,13 @@ set_input_delay  {*}$ring_outside -max 4000 [get_ports {ring_in_valid ring_in_fi
 set_input_delay  {*}$ring_outside -min 0    [get_ports {ring_in_valid ring_in_first ring_in_data}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_first ring_out_data}]
 set_output_delay {*}$ring_outside -min 0    [get_ports {ring_out_valid ring_out_first ring_out_data}]
+
+# Chain 0 holds the ring domain and shifts on the ring clock, with the scan
+# budget of the other chains.
+set_input_delay  {*}$ring_outside -max 420 [get_ports {scan_in[0]}]
+set_input_delay  {*}$ring_outside -min 0   [get_ports {scan_in[0]}]
+set_output_delay {*}$ring_outside -max 420 [get_ports {scan_out[0]}]
+set_output_delay {*}$ring_outside -min 0   [get_ports {scan_out[0]}]
 
 # ==============================================================================
 # Resets

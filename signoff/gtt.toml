@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/gtt.v"
-def   = "build/flow/3_1_place.def"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -29,6 +30,14 @@ sdc  = ["constraints/gtt_shift.sdc"]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# The scan ports keep the AXI budget in function too, where the chains are
+# still wired to them. Chain 0 is timed on the ring clock with the ring budget.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.420]
 
 # Shift keeps the functional port delays, all at least the AXI budget.
 [[timing.port]]
@@ -137,10 +146,13 @@ what   = "unread_input"
 names  = ["axi_rlast"]
 reason = "every read is a single beat, so the last flag carries nothing (Orographic-GTT Interface, section 1.5)"
 
+# ------------------------------------------------------------------------------
+# Constant outputs
+# ------------------------------------------------------------------------------
 [[allow]]
-what   = "unread_input"
-names  = ["scan_in"]
-reason = "the scan inputs drive nothing until the chains are stitched after global placement, when this entry is removed"
+what   = "constant_output"
+names  = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock"]
+reason = "every walk read is one eight-byte INCR beat without a lock, so these fields are fixed (Orographic-GTT Interface, section 1.4)"
 
 # ------------------------------------------------------------------------------
 # Power
