@@ -840,6 +840,14 @@ Each fill takes two bank cycles and grants in only one of them, so at 1%
 misses about 1% of bank cycles cannot grant. The workload makes no request
 that faults on its fence and no flush.
 
+The workload run reads 98 on its default seed. Seeds 2 to 5 of the same run
+read 94, 97, 97 and 97, so one window in five fell short of the limit. With
+a random bank for each request, a bank can find no waiting request in any
+table, and the arbitration model of the Orographic-GTT protocol models,
+section 7, puts that loss at 1.8% of bank cycles beside 1.0% for fill write
+slots. This margin is a listed weakness. A deeper request table reduces it
+(97.6% modelled at 10 entries against 97.2% at 8).
+
 ``flush_cycles`` is an upper bound on the flush time, because it also holds
 the ring transit, the crossing and the polling interval. With this node alone
 on the testbench ring these add up to about 25 ring cycles, about 220 core
