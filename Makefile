@@ -18,7 +18,7 @@ export FLOW_RESULTS := $(FLOW)
 export FLOW_SDC     := $(SDC)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: synth floorplan place checks floorplan-check early equiv image cts route gds signoff FORCE
+.PHONY: synth floorplan place checks floorplan-check cell-check early equiv image cts route gds signoff FORCE
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -170,6 +170,7 @@ doc/layout_routed.png: $(FLOW)/6_final.odb flow/image_routed.tcl
 # One whole run at a time: it takes about half an hour and up to 36 GB.
 signoff: $(FLOW)/6_final.gds $(FLOW)/reports/final_summary.txt
 	signoff run signoff/gtt.toml -j $(THREADS) --out $(FLOW)/signoff/full
+	@$(MAKE) --no-print-directory cell-check
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -181,6 +182,14 @@ checks: $(FLOW)/3_1_place.odb
 floorplan-check: $(FLOW)/3_1_place.odb
 	@openroad -no_init -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || { grep -E "^(FAIL|check)" $(LOGS)/check_floorplan.log; exit 1; }
 	@grep -E "^(FAIL|check)" $(LOGS)/check_floorplan.log
+
+# Gated-flop and SLVT shares of the routed netlist, which the flow keeps as
+# a database alone; the netlist is written from it first.
+$(FLOW)/6_final.v: $(FLOW)/6_final.odb flow/final_netlist.tcl
+	$(call run_stage,final_netlist)
+
+cell-check: $(FLOW)/6_final.v
+	@python3 scripts/check_cells.py $<
 
 early: $(FLOW)/3_1_place.odb
 	signoff run signoff/gtt.toml -j $(THREADS) --early $(FLOW)/3_1_place.def --out $(FLOW)/signoff/early

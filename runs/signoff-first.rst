@@ -308,3 +308,15 @@ by the crossing bounds alone.
   ``make route`` runs again from stitching. Run route-82k held the
   detailed router to a time limit of 45 minutes, and run route-82k-b to 30
   iterations, a bound that any OpenROAD build takes.
+
+10. Own checks
+==============
+
+``make cell-check`` (``scripts/check_cells.py``) measures two targets that
+the sign-off command does not, on the routed netlist of run route-82k-b
+(``build/flow/6_final.v``, written from ``6_final.odb``). 93.7% of flops sit
+behind clock gates (16,334 of 17,426, against at least 90%); the other
+1,092 take the root clocks, 1,060 ``clk`` and 32 ``ring_clk``. SLVT cells
+are 0% of the standard cells (0 of 112,680, against at most 25%). The
+synthesized netlist (``build/flow/synth/gtt.v``) gives the same 93.7% and
+0 of 81,886 cells.
