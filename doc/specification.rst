@@ -639,8 +639,18 @@ of section 11. The first estimate, about 7,000 um2 of standard cells, gave a
 core of about 266 x 133 um, and the figures of sections 12.2 and 12.3 were
 planned for it. The netlist of section 13.5 has about 12,330 um2 of standard
 cells, so the outline is recomputed from that netlist by the floorplan run
-and fixed at RTL freeze. The width, height and utilization of the frozen
-outline are entered here from that run.
+and fixed at RTL freeze, which has not been declared yet. The latest run
+(route-82k, 81,897 cells at scan-flop size) gives the figures in the table
+below.
+
+==========================  ====================
+Item                        Value
+==========================  ====================
+Core                        312.12 x 156.06 um
+Die                         316.44 x 160.38 um
+Starting utilization        53.0%
+Utilization after routing   59.5%
+==========================  ====================
 
 12.2 Pins
 ---------
