@@ -276,7 +276,7 @@ module gtt_tb;
   bit          watch_ready;
 
   // ===========================================================================
-  // Traffic setup helpers
+  // Traffic setup
   // ===========================================================================
   function automatic void traffic_off_all();
     for (int c = 0; c < client_count; c++) begin
@@ -1017,7 +1017,7 @@ module gtt_tb;
   endtask
 
   // ===========================================================================
-  // Sequencing helpers
+  // Sequencing tasks
   // ===========================================================================
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge clk);
