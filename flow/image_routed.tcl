@@ -13,7 +13,7 @@ foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64}
 read_def $results_dir/6_final.def
 
 # Supply wires and fillers hide the signal routing, so both are left out.
-save_image -resolution 0.1 \
+save_image -resolution 0.4 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {{Instances/Physical/Fill cell} false} \
