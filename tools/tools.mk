@@ -23,3 +23,5 @@ LAYOUT_RUN      = $(LAYOUT) -threads $(THREADS) -exit
 REFERENCE_RUN   = $(SYNTHESIS) ref --top gtt --threads $(THREADS) $(addprefix --lib ,$(REFERENCE_LIBS)) -o
 # equivalence: job file
 EQUIVALENCE_RUN = $(EQUIVALENCE) --config
+# netlist simulation in four states, cells untimed: top, files
+SIM_RUN         = $(SIMULATOR) sim -nospecify --threads $(THREADS) --top
