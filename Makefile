@@ -18,7 +18,7 @@ export FLOW_RESULTS := $(FLOW)
 export FLOW_SDC     := $(SDC)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: synth floorplan place checks floorplan-check cell-check early equiv image cts route gds signoff FORCE
+.PHONY: synth floorplan place checks floorplan-check cell-check reset-x-check early equiv image cts route gds signoff FORCE
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -171,6 +171,7 @@ doc/layout_routed.png: $(FLOW)/6_final.odb flow/image_routed.tcl
 signoff: $(FLOW)/6_final.gds $(FLOW)/reports/final_summary.txt
 	signoff run signoff/gtt.toml -j $(THREADS) --out $(FLOW)/signoff/full
 	@$(MAKE) --no-print-directory cell-check
+	@$(MAKE) --no-print-directory reset-x-check
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -190,6 +191,21 @@ $(FLOW)/6_final.v: $(FLOW)/6_final.odb flow/final_netlist.tcl
 
 cell-check: $(FLOW)/6_final.v
 	@python3 scripts/check_cells.py $<
+
+# No control output unknown after reset, on the routed netlist from X. The
+# kit models RVT cells only: LVT wrappers are written into the build folder.
+RESET_X         := $(BUILD)/reset_x
+RESET_X_NETLIST ?= $(FLOW)/6_final.v
+CELL_MODEL_DIR  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS     := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)
+
+reset-x-check: $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv scripts/lvt_models.py
+	@mkdir -p $(RESET_X)
+	@python3 scripts/lvt_models.py $(RESET_X)/lvt_cells.v $(CELL_MODELS) $(CELL_MODEL_DIR)/empty.v
+	@$(SIM_RUN) reset_x_tb $(CELL_MODELS) $(RESET_X)/lvt_cells.v $(wildcard tb/macros/*.sv) \
+	  $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv > $(RESET_X)/sim.log 2>&1; status=$$?; \
+	  grep "^reset_x:" $(RESET_X)/sim.log || tail -20 $(RESET_X)/sim.log; \
+	  [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $(RESET_X)/sim.log
 
 early: $(FLOW)/3_1_place.odb
 	signoff run signoff/gtt.toml -j $(THREADS) --early $(FLOW)/3_1_place.def --out $(FLOW)/signoff/early

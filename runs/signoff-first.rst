@@ -320,3 +320,14 @@ behind clock gates (16,334 of 17,426, against at least 90%); the other
 are 0% of the standard cells (0 of 112,680, against at most 25%). The
 synthesized netlist (``build/flow/synth/gtt.v``) gives the same 93.7% and
 0 of 81,886 cells.
+
+``make reset-x-check`` (``tests/cases/reset_x_tb.sv``) runs the same routed
+netlist of run route-82k-b in four states from X, with the kit's cell models
+(through LVT wrappers written into ``build/reset_x``), the SRAM models of
+``tb/macros`` and no timing. It passes: from the first edge in reset of
+each clock to 400 core cycles after release, no control output
+(``cl_req_ready``, ``cl_rsp_valid``, ``axi_arvalid``, ``axi_rready``,
+``ring_out_valid``, ``ring_out_first``) is X or Z, and all 16
+``cl_req_ready`` rise at the 260th core edge after the core reset is
+released and stay at 1. A copy of the netlist whose 16 client
+``cl_rsp_valid`` flops lose their reset fails at the first core edge.
