@@ -32,15 +32,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.53
-set aspect      2.0
-set site_width  0.054
-set row_height  0.270
+# The outline was fixed at RTL freeze from the frozen netlist, 2:1 at 53%
+# starting utilization. Later netlists keep it, and the utilization printed
+# here shows how far they have moved.
+set core_width  312.12
+set core_height 156.06
 set core_margin 2.16
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

@@ -50,6 +50,13 @@ puts [format "check: core %.2f x %.2f um, aspect %.2f, starting utilization %.1f
 check {abs($utilization - 53.0) <= 2.0} [format "starting utilization %.1f%% is outside 53 +- 2" $utilization]
 check {$aspect >= 1.9 && $aspect <= 2.1} [format "aspect %.2f is not about 2:1" $aspect]
 
+# Die outline fixed at RTL freeze
+set die_width  [microns [$die dx]]
+set die_height [microns [$die dy]]
+puts [format "check: die %.2f x %.2f um" $die_width $die_height]
+check {abs($die_width - 316.44) < 0.001 && abs($die_height - 160.38) < 0.001} \
+  [format "die %.2f x %.2f um is not the frozen 316.44 x 160.38 um" $die_width $die_height]
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
