@@ -252,7 +252,7 @@ ci-packages:
 	@for command in $(CI_COMMANDS); do command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; done
 
 ci-function:
-	signoff run signoff/gtt.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/gtt.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-flow: checks
 
