@@ -83,6 +83,17 @@ clocked through gates instantiated in the RTL. The ingress clock gates of the
 client slices sit at the leaf level next to their pins, because their enables
 come from ``cl_req_valid`` with about half the period spent (section 13.1).
 
+Each client slice and the miss queue also have a gate ahead of all of these
+(``u_slice_gate`` and ``u_queue_gate``), which stops the whole branch of the
+clock tree below it. A slice gate is open while the slice holds a request, a
+walker answer or a response, and in every cycle in which its ``cl_req_valid``
+or its walker response valid is asserted or the reset is active. The queue
+gate is open while a miss FIFO holds an entry and in every cycle with a push,
+an answer, a clear or the reset. The miss register file keeps the free clock,
+because its macro has a gate of its own. When the block is idle, the clock
+therefore runs only up to these gates and in the banks, the walker and the
+register side.
+
 2.2 Resets
 ----------
 
@@ -638,18 +649,22 @@ The outline is a rectangle of about 2:1 with the long edge south, sized for
 of section 11. The first estimate, about 7,000 um2 of standard cells, gave a
 core of about 266 x 133 um, and the figures of sections 12.2 and 12.3 were
 planned for it. The netlist of section 13.5 has about 12,330 um2 of standard
-cells, so the outline is recomputed from that netlist by the floorplan run
-and fixed at RTL freeze, which has not been declared yet. The latest run
-(route-82k, 81,897 cells at scan-flop size) gives the figures in the table
-below.
+cells, so the outline was recomputed from it.
+
+The outline was fixed at RTL freeze (section 14.4) from the frozen netlist
+of 81,897 cells, in which the flops count at the size of their scan twins.
+The floorplan script now sets it as a constant, and the floorplan check
+fails on any other die. The table gives the frozen outline.
 
 ==========================  ====================
 Item                        Value
 ==========================  ====================
 Core                        312.12 x 156.06 um
+Core margin                 2.16 um
 Die                         316.44 x 160.38 um
+Standard cells at freeze    13,898 um2
+Macros                      11,919 um2
 Starting utilization        53.0%
-Utilization after routing   59.5%
 ==========================  ====================
 
 12.2 Pins

@@ -189,6 +189,7 @@ module gtt
     ) u_client (
       .clk            (clk),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .accept_enable  (accept_enable),
       .req_valid      (cl_req_valid[c]),
       .req_ready      (cl_req_ready[c]),

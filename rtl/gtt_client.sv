@@ -9,6 +9,7 @@ module gtt_client
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              accept_enable,
 
   // Client request
@@ -57,6 +58,25 @@ module gtt_client
   localparam logic [CLIENT_W-1:0] CLIENT_ID = CLIENT_W'(CLIENT);
 
   // ===========================================================================
+  // Slice clock gate
+  // ===========================================================================
+  // An idle slice changes state only on a request, a walker response or a
+  // reset, so its whole clock tree stops otherwise. The request valid comes
+  // straight from the port, because the edge that takes the request must
+  // already be enabled.
+  logic slice_enable;
+  logic slice_clk;
+
+  assign slice_enable = ~idle | req_valid | miss_rsp_valid | ~rst_n;
+
+  gtt_clock_gate u_slice_gate (
+    .clk         (clk),
+    .enable      (slice_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slice_clk)
+  );
+
+  // ===========================================================================
   // Ingress buffer
   // ===========================================================================
   logic [1:0]            ingress_valid_q;
@@ -74,7 +94,7 @@ module gtt_client
   assign req_ready    = rst_n & ingress_open;
   assign ingress_push = req_valid & req_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slice_clk) begin
     if (!rst_n) begin
       ingress_valid_q <= '0;
       ingress_write_q <= 1'b0;
@@ -98,7 +118,7 @@ module gtt_client
     // the data. A slot written in reset is never marked valid.
     assign slot_load = req_valid && ingress_open && (ingress_write_q == 1'(s));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slice_clk) begin
       if (slot_load) begin
         ingress_va_q[s]    <= req_va;
         ingress_ctx_q[s]   <= req_ctx;
@@ -215,7 +235,7 @@ module gtt_client
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slice_clk) begin
     if (ingress_pop) begin
       age_q <= age_next;
     end
@@ -247,7 +267,7 @@ module gtt_client
   // waits. That covers every granted cycle and keeps the late grant off the
   // clock gate. Between grants the register may change, but a bank reads it
   // only in the cycle after its grant.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slice_clk) begin
     if (|want) begin
       granted_q <= present;
     end
@@ -291,7 +311,7 @@ module gtt_client
 
   // A full register always drains into the output register, so it is full for
   // one cycle at a time.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slice_clk) begin
     if (!rst_n) begin
       miss_full_q <= 1'b0;
     end else begin
@@ -299,7 +319,7 @@ module gtt_client
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slice_clk) begin
     if (miss_load) begin
       miss_q <= miss_rsp;
     end
@@ -428,7 +448,7 @@ module gtt_client
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slice_clk) begin
       if (!rst_n) begin
         state_q[i] <= FREE;
       end else if (state_load[i]) begin
@@ -438,7 +458,7 @@ module gtt_client
 
     // Entry fields have no reset. They are read only in states that follow
     // the allocation which loads them.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slice_clk) begin
       if (allocate[i]) begin
         ctx_q[i]   <= ingress_ctx_q[ingress_read_q];
         id_q[i]    <= ingress_id_q[ingress_read_q];
@@ -446,7 +466,7 @@ module gtt_client
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slice_clk) begin
       if (allocate[i] || answer_load[i]) begin
         address_q[i] <= address_next;
         attr_q[i]    <= attr_next;
@@ -482,7 +502,7 @@ module gtt_client
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slice_clk) begin
     if (!rst_n) begin
       rsp_valid_q <= 1'b0;
     end else begin
@@ -490,7 +510,7 @@ module gtt_client
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slice_clk) begin
     if (rsp_load) begin
       rsp_page  <= rsp_page_next;
       rsp_attr  <= rsp_attr_next;

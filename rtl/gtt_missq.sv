@@ -45,19 +45,36 @@ module gtt_missq
   logic [NUM_BANKS-1:0]                        fifo_nonempty;
   logic [NUM_BANKS-1:0]                        pop;
 
+  // ---------------------------------------------------------------------------
+  // Queue clock gate
+  // ---------------------------------------------------------------------------
+  // FIFOs and slot flags change only on a push, a pop, an answer, a clear or
+  // a reset. The register file keeps the free clock for its own gate.
+  logic queue_enable;
+  logic queue_clk;
+
+  assign queue_enable = (|push) | (|fifo_nonempty) | answer | clear | ~rst_n;
+
+  gtt_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_fifo
     assign fifo_nonempty[b] = fifo_count[b] != '0;
     assign hold[b]          = fifo_count[b] >= (FIFO_PTR_W + 1)'(HOLD_LEVEL);
 
     for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
-      always_ff @(posedge clk) begin
+      always_ff @(posedge queue_clk) begin
         if (push[b] && fifo_tail[b] == FIFO_PTR_W'(e)) begin
           fifo_entry[b][e] <= '{client: push_client[b], miss: push_data[b]};
         end
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge queue_clk) begin
       if (!rst_n || clear) begin
         fifo_head[b]  <= '0;
         fifo_tail[b]  <= '0;
@@ -106,7 +123,7 @@ module gtt_missq
   assign write_entry = fifo_entry[write_bank][fifo_head[write_bank]];
   assign write_slot  = {write_entry.client, write_bank};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n || clear) begin
       write_turn <= '0;
     end else if (write_found) begin
@@ -147,13 +164,13 @@ module gtt_missq
     assign busy_next      = (busy_q[b] | push_mask) & ~answer_mask & {NUM_CLIENTS{!clear}};
     assign pending_next   = (pending_q[b] | write_mask) & ~answer_mask & {NUM_CLIENTS{!clear}};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge queue_clk) begin
       if (busy_enable || !rst_n) begin
         busy_q[b] <= busy_next & {NUM_CLIENTS{rst_n}};
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge queue_clk) begin
       if (pending_enable || !rst_n) begin
         pending_q[b] <= pending_next & {NUM_CLIENTS{rst_n}};
       end
