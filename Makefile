@@ -139,7 +139,13 @@ $(FLOW)/5_2_route.sum: $(FLOW)/5_1_grt.odb FORCE
 $(FLOW)/5_2_route.odb: $(FLOW)/5_2_route.sum
 	$(call run_stage,detail_route,$(ROUTE_SDC))
 
-$(FLOW)/6_final.sum: $(FLOW)/5_2_route.odb FORCE
+$(FLOW)/5_3_eco.sum: $(FLOW)/5_2_route.odb FORCE
+	$(call stamp,$@,flow/eco.tcl $(ROUTE_COMMON) $<)
+$(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.sum
+	$(call run_stage,eco,$(ROUTE_SDC))
+	@cat $(FLOW)/reports/eco_before_summary.txt
+
+$(FLOW)/6_final.sum: $(FLOW)/5_3_eco.odb FORCE
 	$(call stamp,$@,flow/fill.tcl $(ROUTE_COMMON) $<)
 $(FLOW)/6_final.odb: $(FLOW)/6_final.sum
 	$(call run_stage,fill,$(ROUTE_SDC))

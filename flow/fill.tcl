@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route
+load_stage 5_3_eco
 set_layout_rules
 
 # Fillers take every free site. The taps are fixed cells and stay where they
