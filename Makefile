@@ -18,7 +18,7 @@ export FLOW_RESULTS := $(FLOW)
 export FLOW_SDC     := $(SDC)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: synth floorplan place checks floorplan-check cell-check reset-x-check early equiv image cts route gds signoff FORCE
+.PHONY: synth floorplan place checks floorplan-check cell-check reset-x-check own-checks early equiv image cts route gds signoff FORCE
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -173,11 +173,18 @@ doc/layout_routed.png: $(FLOW)/6_final.odb flow/image_routed.tcl
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# One whole run at a time: it takes about half an hour and up to 36 GB.
+# The project's own checks of what the sign-off command does not measure run
+# first, and each one runs even when another fails. One whole sign-off run at
+# a time: it takes up to 36 GB.
+OWN_CHECKS := floorplan-check cell-check reset-x-check scan-check bist-check
+
+own-checks: $(FLOW)/6_final.v
+	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
+
 signoff: $(FLOW)/6_final.gds $(FLOW)/reports/final_summary.txt
-	signoff run signoff/gtt.toml -j $(THREADS) --out $(FLOW)/signoff/full
-	@$(MAKE) --no-print-directory cell-check
-	@$(MAKE) --no-print-directory reset-x-check
+	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	  signoff run signoff/gtt.toml -j $(THREADS) --out $(FLOW)/signoff/full || status=1; exit $$status
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -212,6 +219,8 @@ reset-x-check: $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv scripts/lvt_models.p
 	  $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv > $(RESET_X)/sim.log 2>&1; status=$$?; \
 	  grep "^reset_x:" $(RESET_X)/sim.log || tail -20 $(RESET_X)/sim.log; \
 	  [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $(RESET_X)/sim.log
+
+include mk/scan_check.mk mk/bist_check.mk
 
 early: $(FLOW)/3_1_place.odb
 	signoff run signoff/gtt.toml -j $(THREADS) --early $(FLOW)/3_1_place.def --out $(FLOW)/signoff/early
