@@ -176,7 +176,7 @@ doc/layout_routed.png: $(FLOW)/6_final.odb flow/image_routed.tcl
 # The project's own checks of what the sign-off command does not measure run
 # first, and each one runs even when another fails. One whole sign-off run at
 # a time: it takes up to 36 GB.
-OWN_CHECKS := floorplan-check cell-check reset-x-check scan-check bist-check
+OWN_CHECKS := floorplan-check cell-check reset-x-check scan-check bist-check activity-check
 
 own-checks: $(FLOW)/6_final.v
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -220,7 +220,7 @@ reset-x-check: $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv scripts/lvt_models.p
 	  grep "^reset_x:" $(RESET_X)/sim.log || tail -20 $(RESET_X)/sim.log; \
 	  [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $(RESET_X)/sim.log
 
-include mk/scan_check.mk mk/bist_check.mk
+include mk/scan_check.mk mk/bist_check.mk mk/activity_check.mk
 
 early: $(FLOW)/3_1_place.odb
 	signoff run signoff/gtt.toml -j $(THREADS) --early $(FLOW)/3_1_place.def --out $(FLOW)/signoff/early
@@ -259,9 +259,9 @@ include model/model.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 CI_OUT      := $(BUILD)/ci
-CI_COMMANDS := signoff verilator openroad $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE)
+CI_COMMANDS := signoff verilator openroad sta python3 timeout $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE)
 
-.PHONY: ci ci-packages ci-function ci-flow ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-packages ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-netlist
 
 ci-packages:
 	@for command in $(CI_COMMANDS); do command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; done
@@ -276,6 +276,13 @@ ci-equivalence: equiv
 ci-early: early
 
 ci-floorplan: floorplan-check
+
+# Routing, the own checks of the routed netlist, and each check once more on
+# the bad input that it must fail on
+ci-netlist:
+	@$(MAKE) --no-print-directory route
+	@$(MAKE) --no-print-directory own-checks
+	@$(MAKE) --no-print-directory scan-check-bad bist-check-bad activity-check-bad
 
 ci:
 	bash .ci/run
