@@ -179,7 +179,7 @@ doc/layout_routed.png: $(FLOW)/6_final.odb flow/image_routed.tcl
 OWN_CHECKS := floorplan-check cell-check reset-x-check scan-check bist-check activity-check
 
 own-checks: $(FLOW)/6_final.v
-	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -j 3 $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
 
 signoff: $(FLOW)/6_final.gds $(FLOW)/reports/final_summary.txt
