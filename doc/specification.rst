@@ -652,7 +652,7 @@ planned for it. The netlist of section 13.5 has about 12,330 um2 of standard
 cells, so the outline was recomputed from it.
 
 The outline was fixed at RTL freeze (section 14.4) from the frozen netlist
-of 81,897 cells, in which the flops count at the size of their scan twins.
+of 81,944 cells, in which the flops count at the size of their scan twins.
 The floorplan script now sets it as a constant, and the floorplan check
 fails on any other die. The table gives the frozen outline.
 
@@ -662,9 +662,9 @@ Item                        Value
 Core                        312.12 x 156.06 um
 Core margin                 2.16 um
 Die                         316.44 x 160.38 um
-Standard cells at freeze    13,898 um2
+Standard cells at freeze    13,939 um2
 Macros                      11,919 um2
-Starting utilization        53.0%
+Starting utilization        53.1%
 ==========================  ====================
 
 12.2 Pins
@@ -965,3 +965,63 @@ they leave out are given in the Orographic-GTT protocol models. Both pass
 with the rule of section 7.2 for a stale walk whose fill was granted, and
 without it both find the counterexample of that document, section 5. The
 other decisions they required are stated in sections 6 to 8.
+
+14.3 Checks of the routed netlist
+---------------------------------
+
+The sign-off command does not trace scan chains, run BIST on a netlist or
+measure the power ratios of section 13.3, so the project checks these with
+its own scripts on the routed netlist. ``make signoff`` runs all of them
+ahead of the sign-off command, and each fails when it cannot run. Each was
+seen to fail on the bad input named in the table, and the targets ending in
+``-bad`` repeat that where the input can be made from the netlist.
+
+=====================  ==========================================  ===================================
+Target                 Check                                       Bad input that fails it
+=====================  ==========================================  ===================================
+``floorplan-check``    Outline, starting utilization (53 +- 2%),   A DEF with a 640 x 320 um die
+                       pin sides, macro orientation and halos,
+                       chains and routing layers of the placement
+``cell-check``         At least 90% of flops behind clock gates    A netlist with most gate outputs
+                       and at most 25% SLVT cells                  tied to the root clock
+``reset-x-check``      No control output unknown after reset, in   A netlist whose response-valid
+                       four states from X                          flops lose their reset
+``scan-check``         Each chain returns its input after exactly  Two chains' inputs swapped, a chain
+                       its length at 100 MHz in test mode          held low halfway, a length off by 2
+``bist-check``         BIST over the ring reads FAIL 000 with the  The faulty model expected at 000
+                       models and 040 with a stuck cell in bank
+                       2's PTE SRAM model
+``activity-check``     SRAM enables in the idle and display        The full-load dump given as the
+                       windows, and standard-cell power of each    idle one
+                       window against full load
+=====================  ==========================================  ===================================
+
+The activity check runs the ``workload``, ``idle`` and ``display`` runs of
+the testbench on the routed netlist from a random two-state start, counts
+the enabled clock edges of each SRAM over a window of 2,500 cycles of steady
+load, and dumps the same window. Power comes from that dump with the routed
+parasitics at the typical corner, and standard-cell power is the total less
+the macros. In the idle window no SRAM may be enabled. In the display window
+only the SRAMs of banks that a display request addressed may be enabled,
+and the miss-slot file and the walker's SRAMs only when a display request
+missed.
+
+14.4 RTL freeze
+---------------
+
+The RTL was frozen with the slice and queue clock gates of section 2.1, the
+last change that a report called for. From the frozen netlist the outline of
+section 12.1 was fixed. Its figures at freeze are given in the table below.
+
+==================================  ==============
+Figure                              At freeze
+==================================  ==============
+Cells after synthesis               81,944
+Registers                           17,426
+Starting utilization                53.1%
+Line and branch coverage            97.2%, 97.3%
+Mutants caught, all and control     86.7%, 90.0%
+==================================  ==============
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test, and the run record that follows it names that reason.

@@ -84,8 +84,8 @@ end only at scan inputs, so shift paths carry two fifths of the repair.
 
 The DRC deck ran on a sample of 109 windows out of 544, as the sign-off
 command draws them, and LVS traced metal and vias to the cell pins with no
-device extraction, because the kit has no LVS deck. The mutant survivors are
-listed in the specification, section 14.
+device extraction, because the kit has no LVS deck. The mutant survivors of
+the RTL that followed are listed in the record of run route-82k-d.
 
 The project's own power check (section 14.3 of the specification) ran on
 this netlist and read an idle standard-cell power of about 30% of full load
