@@ -104,7 +104,8 @@ The table gives each case, its severity, the fix and what covers it.
      - Serious
      - Display load taken from display bandwidth, one request every 6
        cycles.
-     - ``display``, the power run on the routed netlist (not yet run)
+     - ``display``, and the activity check of the routed netlist of run
+       route-82k-d: 17.4% of full load
    * - R12
      - Counted from handshake to sampling edge a hit takes 7 cycles, so two
        repeater stages would give 9.
@@ -204,5 +205,6 @@ The table gives each case, its severity, the fix and what covers it.
      - Data flops have no reset, control flops keep it, and the bank and
        fence registers that need a reset have gates in the RTL
        (Specification, sections 2.1, 2.2 and 13.5).
-     - The whole-block synthesis after the clock-gating rework, 93.7%. Every
+     - The whole-block synthesis after the clock-gating rework, 93.7%, and
+       97.5% with the slice and queue gates (cell check, run route-82k-d). Every
        testbench run, for behaviour at the ports
