@@ -69,7 +69,8 @@ failing test, named in the run record that follows them.
 ===========
 
 The whole sign-off ran with ``--record`` on this layout in 78 minutes on
-eight threads and ended in ``SIGNOFF PASS`` with 28 checks passed. The
+eight threads and ended in ``SIGNOFF PASS`` with 28 checks passed, so the
+pending list is empty and ``signoff/pending`` does not exist. The
 figures are given in the table below, beside those of route-82k-c. Those
 that involve the SRAMs rest on their typical-only views and are estimates.
 
