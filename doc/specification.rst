@@ -576,7 +576,10 @@ in their wrappers. The sequence is as follows.
    tag clear has ended.
 
 The March C- takes 10 operations at 256 addresses, 2,560 step cycles, so
-``busy`` falls about 2,826 cycles after the block has become idle.
+``busy`` falls about 2,826 cycles after the block has become idle. On a block
+that is already idle, the client ports stay closed for exactly 2,825 cycles:
+two drain cycles that sample the idle signal, the 2,560 steps, three settle
+cycles and the 260 cycles of the clear.
 
 10. Register ring and crossing
 ==============================
@@ -932,8 +935,9 @@ Run              Traffic and checks
 ``faults``       Each fault code, repeated faults, and no merge from a fault
 ``ring``         Back-to-back writes, a read between other nodes' packets,
                  packets passed on unconsumed, all registers and reset values
-``bist``         BIST started in mid-traffic, and with one macro model made
-                 to fail
+``bist``         BIST started in mid-traffic, then again on the idle block,
+                 where the ports must stay closed for 2,825 cycles. A failing
+                 macro is shown by the BIST check of section 14.3
 ``idle``         Idle load, gives activity and counts SRAM enables
 ``display``      Display-only load, gives activity and counts SRAM enables
 ``miss_stress``  Cold start of all clients on new pages, two clients missing

@@ -147,9 +147,16 @@ Directory bases              104         0       10
 * The DRC deck runs on a sample of the die's windows, and LVS traces metal
   to cell pins without device extraction, as the sign-off command does on
   this kit.
-* Four of 30 mutants survive over all modules and two of 20 in control
-  logic. They are listed below as the report names them, and each still
-  needs a sharper test.
+* Four of 30 mutants survived over all modules and two of 20 in control
+  logic. They are listed below as the report names them. After the run the
+  ``bist`` run gained a second BIST on the idle block, timed at the ports,
+  which kills mutant 107 (the ports reopen two cycles early). A mutant check
+  with that bench (``--only lock,design,bench,coverage,mutants``) read 86.7%
+  of all and 95% of control. Mutants 2 and 21 are equivalent: the settle
+  count only takes the values 0 to 2, where bit 6 is always 0. The mutated
+  DONE compare only moves that entry's state load to the default arm, which
+  loads the same next state (FREE when drained, else the state it holds).
+  Mutants 18, 20 and 103 have not been examined yet.
 
   ====  =========  ================================================================
   No.   Set        Mutant

@@ -274,6 +274,8 @@ module gtt_tb;
   bit          ready_seen        [NUM_CLIENTS];
   longint      first_ready_cycle;
   bit          watch_ready;
+  longint      first_closed_cycle;
+  bit          watch_closed;
 
   // ===========================================================================
   // Traffic setup
@@ -636,6 +638,9 @@ module gtt_tb;
       if (watch_ready && cl_req_ready != '0 && first_ready_cycle < 0) begin
         first_ready_cycle = cycle;
         clear_dir_bases();
+      end
+      if (watch_closed && !(&cl_req_ready) && first_closed_cycle < 0) begin
+        first_closed_cycle = cycle;
       end
 
       // Request handshakes and the next request
@@ -2354,6 +2359,10 @@ module gtt_tb;
   // ===========================================================================
   // Run: bist
   // ===========================================================================
+  // An idle block keeps its ports closed for the two drain cycles that sample
+  // idle, the 2,560 March steps, three settle cycles and the 260-cycle recovery
+  localparam int BIST_CLOSED_CYCLES = 2 + 2560 + 3 + 260;
+
   task automatic run_bist();
     logic [31:0] data;
     int          n;
@@ -2419,6 +2428,45 @@ module gtt_tb;
     end
     wait_cycles(1200);
     drain(3000, "after BIST");
+
+    // Second test on an idle block, timed at the ports
+    wait_walker_quiet(100);
+    first_closed_cycle = -1;
+    watch_closed       = 1'b1;
+    n = ring_post(OP_WRITE, REG_BIST_CTRL, 32'd1);
+    ring_wait(n);
+    watch_closed      = 1'b0;
+    first_ready_cycle = -1;
+    watch_ready       = 1'b1;
+    polls = 0;
+    do begin
+      ring_read(REG_BIST_CTRL, data);
+      polls++;
+    end while (data[0] && polls < 400);
+    watch_ready = 1'b0;
+    if (data[1:0] != 2'b10) begin
+      fail($sformatf("BIST_CTRL reads %08h after the idle test, expected done and not busy", data));
+    end
+    if (first_closed_cycle < 0 || first_ready_cycle < 0) begin
+      fail($sformatf("idle BIST: ports closed at cycle %0d and reopened at cycle %0d",
+                     first_closed_cycle, first_ready_cycle));
+    end else begin
+      $display("NOTE: ports closed for %0d cycles during the idle BIST", first_ready_cycle - first_closed_cycle);
+      if (first_ready_cycle - first_closed_cycle != BIST_CLOSED_CYCLES) begin
+        fail($sformatf("idle BIST closed the ports for %0d cycles, expected %0d",
+                       first_ready_cycle - first_closed_cycle, BIST_CLOSED_CYCLES));
+      end
+    end
+    ring_expect(REG_BIST_STATUS, 32'h0000_07FF, 32'd0, "every macro passes the idle test");
+
+    for (int ctx = 1; ctx <= 4; ctx++) begin
+      program_dir_base(ctx);
+    end
+    for (int c = 0; c < client_count; c++) begin
+      set_stream(c, 20, 16);
+    end
+    wait_cycles(600);
+    drain(3000, "after the idle BIST");
   endtask
 
   // ===========================================================================
@@ -2738,6 +2786,8 @@ module gtt_tb;
     measuring               = 1'b0;
     watch_ready             = 1'b0;
     first_ready_cycle       = -1;
+    watch_closed            = 1'b0;
+    first_closed_cycle      = -1;
     accepted_total          = 0;
     responses_total         = 0;
     hold_arready            = 1'b0;
