@@ -205,17 +205,23 @@ $(FLOW)/6_final.v: $(FLOW)/6_final.odb flow/final_netlist.tcl
 cell-check: $(FLOW)/6_final.v
 	@python3 scripts/check_cells.py $<
 
-# No control output unknown after reset, on the routed netlist from X. The
-# kit models RVT cells only: LVT wrappers are written into the build folder.
-RESET_X         := $(BUILD)/reset_x
-RESET_X_NETLIST ?= $(FLOW)/6_final.v
+# Cell models for every netlist simulation. The kit models RVT cells only:
+# LVT wrappers are written into the build folder once for all of them.
 CELL_MODEL_DIR  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS     := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)
+LVT_CELLS       := $(BUILD)/lvt_cells.v
 
-reset-x-check: $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv scripts/lvt_models.py
+$(LVT_CELLS): scripts/lvt_models.py $(CELL_MODELS)
+	@mkdir -p $(dir $@)
+	@python3 scripts/lvt_models.py $@ $(CELL_MODELS) $(CELL_MODEL_DIR)/empty.v > /dev/null
+
+# No control output unknown after reset, on the routed netlist from X
+RESET_X         := $(BUILD)/reset_x
+RESET_X_NETLIST ?= $(FLOW)/6_final.v
+
+reset-x-check: $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv $(LVT_CELLS)
 	@mkdir -p $(RESET_X)
-	@python3 scripts/lvt_models.py $(RESET_X)/lvt_cells.v $(CELL_MODELS) $(CELL_MODEL_DIR)/empty.v
-	@$(SIM_RUN) reset_x_tb $(CELL_MODELS) $(RESET_X)/lvt_cells.v $(wildcard tb/macros/*.sv) \
+	@$(SIM_RUN) reset_x_tb $(CELL_MODELS) $(LVT_CELLS) $(wildcard tb/macros/*.sv) \
 	  $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv > $(RESET_X)/sim.log 2>&1; status=$$?; \
 	  grep "^reset_x:" $(RESET_X)/sim.log || tail -20 $(RESET_X)/sim.log; \
 	  [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $(RESET_X)/sim.log

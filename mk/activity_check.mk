@@ -24,16 +24,13 @@ ACTIVITY_SCRIPTS  := scripts/check_activity.py scripts/activity_power.tcl constr
 # ------------------------------------------------------------------------------
 # $1 folder, $2 netlist, $3 parasitics (empty only for the development run)
 define activity_rules
-$1/lvt_cells.v: scripts/lvt_models.py
-	@mkdir -p $1
-	@python3 scripts/lvt_models.py $$@ $$(CELL_MODELS) $$(CELL_MODEL_DIR)/empty.v > /dev/null
-
-$1/%.log: $2 $1/lvt_cells.v $(ACTIVITY_BENCH) $(ACTIVITY_MACROS)
+$1/%.log: $2 $(LVT_CELLS) $(ACTIVITY_BENCH) $(ACTIVITY_MACROS)
 	@[ -n "$$(SIM_RANDOM_RUN)" ] || { echo "activity: FAIL no two-state simulation command (SIM_RANDOM_RUN)"; exit 1; }
+	@mkdir -p $1
 	@echo "activity: simulating $$*"
 	@rm -f $1/$$*.vcd
 	@sha256sum $2 > $1/$$*.netlist.sha256.part
-	@start=$$$$(date +%s); $$(SIM_RANDOM_RUN) activity_tb $$(CELL_MODELS) $1/lvt_cells.v $(ACTIVITY_MACROS) \
+	@start=$$$$(date +%s); $$(SIM_RANDOM_RUN) activity_tb $$(CELL_MODELS) $(LVT_CELLS) $(ACTIVITY_MACROS) \
 	  rtl/gtt_pkg.sv $2 $(filter-out rtl/gtt_pkg.sv,$(ACTIVITY_BENCH)) +test=$$* +activity_vcd=$1/$$*.vcd \
 	  > $$@.part 2>&1; status=$$$$?; \
 	  echo "activity: $$* simulation took $$$$(( $$$$(date +%s) - start )) s"; \

@@ -20,7 +20,7 @@ BIST_GOOD_MACROS    := $(wildcard tb/macros/*.sv)
 BIST_FAULTY_MACROS  := $(filter-out tb/macros/fakeram_256x128.sv,$(BIST_GOOD_MACROS)) \
                        tests/macros/fakeram_256x128_faulty.sv
 BIST_INPUTS         := $(BIST_NETLIST) $(BIST_TB) $(BIST_GOOD_MACROS) $(BIST_FAULTY_MACROS) \
-                       scripts/lvt_models.py
+                       $(LVT_CELLS)
 
 # ------------------------------------------------------------------------------
 # One simulation: run name, macro models, plusargs
@@ -29,7 +29,7 @@ BIST_INPUTS         := $(BIST_NETLIST) $(BIST_TB) $(BIST_GOOD_MACROS) $(BIST_FAU
 # counts as a failure, whatever the status.
 define bist_run
 	@start=$$(date +%s); \
-	  timeout $(BIST_WALL_S) $(SIM_RUN) bist_tb $(CELL_MODELS) $(BIST_CHECK)/lvt_cells.v $2 \
+	  timeout $(BIST_WALL_S) $(SIM_RUN) bist_tb $(CELL_MODELS) $(LVT_CELLS) $2 \
 	    $(BIST_NETLIST) $(BIST_TB) '+bist_expect=$3' $(foreach arg,$4,'$(arg)') > $(BIST_CHECK)/$1.log 2>&1; \
 	  echo "$$? $$(( $$(date +%s) - start ))" > $(BIST_CHECK)/$1.status; \
 	  read status seconds < $(BIST_CHECK)/$1.status; \
@@ -39,14 +39,11 @@ endef
 
 bist_passed = [ "$$(cut -d' ' -f1 $(BIST_CHECK)/$1.status)" = 0 ] && grep -q "^bist: PASS" $(BIST_CHECK)/$1.log
 
-$(BIST_CHECK)/lvt_cells.v: scripts/lvt_models.py $(CELL_MODELS)
-	@mkdir -p $(BIST_CHECK)
-	@python3 scripts/lvt_models.py $@ $(CELL_MODELS) $(CELL_MODEL_DIR)/empty.v
-
 # ------------------------------------------------------------------------------
 # Good models pass, the faulty model fails its own bit alone
 # ------------------------------------------------------------------------------
-bist-check: $(BIST_INPUTS) $(BIST_CHECK)/lvt_cells.v
+bist-check: $(BIST_INPUTS)
+	@mkdir -p $(BIST_CHECK)
 	@rm -f $(BIST_CHECK)/good.* $(BIST_CHECK)/faulty.*
 	@echo "bist-check: $(BIST_NETLIST)"
 	$(call bist_run,good,$(BIST_GOOD_MACROS),000)
@@ -61,7 +58,8 @@ bist-check: $(BIST_INPUTS) $(BIST_CHECK)/lvt_cells.v
 # ------------------------------------------------------------------------------
 # The check itself must fail when the faulty model is expected to pass
 # ------------------------------------------------------------------------------
-bist-check-bad: $(BIST_INPUTS) $(BIST_CHECK)/lvt_cells.v
+bist-check-bad: $(BIST_INPUTS)
+	@mkdir -p $(BIST_CHECK)
 	@rm -f $(BIST_CHECK)/bad.*
 	@echo "bist-check-bad: $(BIST_NETLIST)"
 	$(call bist_run,bad,$(BIST_FAULTY_MACROS),000,$(BIST_FAULT))

@@ -9,7 +9,7 @@ SCAN_NETLIST ?= $(FLOW)/6_final.v
 SCAN_REPORT  ?= $(FLOW)/reports/scan_chains.txt
 SCAN_TIMEOUT ?= 3600
 SCAN_TB      := tests/cases/scan_shift_tb.sv
-SCAN_SCRIPTS := scripts/scan_chains.py scripts/lvt_models.py $(SCAN_TB)
+SCAN_SCRIPTS := scripts/scan_chains.py $(LVT_CELLS) $(SCAN_TB)
 
 # ------------------------------------------------------------------------------
 # Shift simulation
@@ -21,10 +21,9 @@ SCAN_SCRIPTS := scripts/scan_chains.py scripts/lvt_models.py $(SCAN_TB)
 define scan_shift
 	@mkdir -p $1
 	@python3 scripts/scan_chains.py $3 $1/scan_chains_pkg.sv
-	@python3 scripts/lvt_models.py $1/lvt_cells.v $(CELL_MODELS) $(CELL_MODEL_DIR)/empty.v > /dev/null
 	@echo "scan_shift: $2"
 	@start=$$(date +%s); \
-	  timeout $(SCAN_TIMEOUT) $(SIM_RUN) scan_shift_tb $(CELL_MODELS) $1/lvt_cells.v $(wildcard tb/macros/*.sv) \
+	  timeout $(SCAN_TIMEOUT) $(SIM_RUN) scan_shift_tb $(CELL_MODELS) $(LVT_CELLS) $(wildcard tb/macros/*.sv) \
 	    $2 $1/scan_chains_pkg.sv $(SCAN_TB) > $1/sim.log 2>&1; \
 	  echo $$? > $1/sim.status; \
 	  echo "scan_shift: simulation took $$(( $$(date +%s) - start )) s, exit $$(cat $1/sim.status)" | tee -a $1/sim.log
