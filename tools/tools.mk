@@ -25,5 +25,6 @@ REFERENCE_RUN   = $(SYNTHESIS) ref --top gtt --threads $(THREADS) $(addprefix --
 EQUIVALENCE_RUN = $(EQUIVALENCE) --config
 # netlist simulation in four states, cells untimed: top, files
 SIM_RUN         = $(SIMULATOR) sim -nospecify --threads $(THREADS) --top
-# netlist simulation in two states from a random start (seed 1), cells untimed: top, files
-SIM_RANDOM_RUN  = $(SIMULATOR) sim -nospecify --two-state=random:1 --two-state-module gtt --threads $(THREADS) --top
+# netlist simulation in two states from a random start, cells untimed: top, files
+RANDOM_START   ?= 1
+SIM_RANDOM_RUN  = $(SIMULATOR) sim -nospecify --two-state=random:$(RANDOM_START) --two-state-module gtt --threads $(THREADS) --top
