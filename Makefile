@@ -10,6 +10,7 @@ FLOW    := $(BUILD)/flow
 LOGS    := $(FLOW)/logs
 RTL     := rtl/gtt_pkg.sv $(filter-out rtl/gtt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC     := constraints/gtt_func.sdc
+SDC_ALL := $(SDC) constraints/gtt_ports.sdc
 NETLIST := $(FLOW)/synth/gtt.v
 
 export FLOW_HOME
@@ -39,11 +40,11 @@ define run_stage
 	  echo "layout: $1 took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.log
 endef
 
-LAYOUT_COMMON := flow/setup.tcl $(SDC) tools/tools.mk
+LAYOUT_COMMON := flow/setup.tcl $(SDC_ALL) tools/tools.mk
 
 # From the clock tree on, the stages read both corners and the layout SDC.
 ROUTE_SDC    := constraints/gtt_flow.sdc
-ROUTE_COMMON := flow/corners.tcl $(ROUTE_SDC) $(SDC) tools/tools.mk
+ROUTE_COMMON := flow/corners.tcl $(ROUTE_SDC) $(SDC_ALL) tools/tools.mk
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -51,7 +52,7 @@ ROUTE_COMMON := flow/corners.tcl $(ROUTE_SDC) $(SDC) tools/tools.mk
 synth: $(NETLIST)
 
 $(FLOW)/synth.sum: FORCE
-	$(call stamp,$@,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk)
+	$(call stamp,$@,$(RTL) $(SDC_ALL) tools/synth.tcl tools/tools.mk)
 
 $(NETLIST): $(FLOW)/synth.sum
 	@mkdir -p $(FLOW)/synth $(LOGS)
