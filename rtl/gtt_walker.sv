@@ -803,4 +803,9 @@ module gtt_walker
   a_fill_single : assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(fill_valid));
 
+  // A fill_done with no fill waiting would answer the next slot on that bank
+  // before its own fill is written.
+  a_fill_done_waited : assert property (@(posedge clk) disable iff (!rst_n)
+    |fill_done |-> fill_state == FILL_WAIT && fill_done == fill_bank);
+
 endmodule
