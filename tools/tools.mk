@@ -17,6 +17,8 @@ EQUIVALENCE := eqcheck
 # ------------------------------------------------------------------------------
 # synthesis: output folder, SDC, RTL files
 SYNTHESIS_RUN   = $(SYNTHESIS) tools/synth.tcl
+# synthesis with the units kept, for their cell counts: output folder, SDC, RTL files
+UNIT_SYNTHESIS_RUN = $(SYNTHESIS) tools/synth_units.tcl
 # layout: one stage script
 LAYOUT_RUN      = $(LAYOUT) -threads $(THREADS) -exit
 # reference for equivalence: output file, RTL files
