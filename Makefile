@@ -175,17 +175,31 @@ doc/layout_routed.png: $(FLOW)/6_final.odb flow/image_routed.tcl
 # Sign-off
 # ------------------------------------------------------------------------------
 # The project's own checks of what the sign-off command does not measure run
-# first, and each one runs even when another fails. One whole sign-off run at
-# a time: it takes up to 36 GB.
-OWN_CHECKS := floorplan-check cell-check reset-x-check scan-check bist-check activity-check
+# first, each one also on a bad input that it must fail on, and each one runs
+# even when another fails. The hand-off views follow, which the sign-off
+# compares with the committed ones, then the whole sign-off.
+# One whole sign-off run at a time: it takes up to 36 GB.
+OWN_CHECKS     := floorplan-check cell-check reset-x-check scan-check bist-check activity-check
+OWN_CHECKS_BAD := scan-check-bad bist-check-bad activity-check-bad
+SIGNOFF_FLAGS  ?= --record
+
+.PHONY: own-checks own-checks-bad
 
 own-checks: $(FLOW)/6_final.v
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -j 3 $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
 
+own-checks-bad: $(FLOW)/6_final.v
+	@failed=""; for check in $(OWN_CHECKS_BAD); do $(MAKE) --no-print-directory -j 3 $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks on bad inputs failed:$$failed"; exit 1; fi; echo "own checks on bad inputs: all failed as they must"
+
 signoff: $(FLOW)/6_final.gds $(FLOW)/reports/final_summary.txt
-	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	  signoff run signoff/gtt.toml -j $(THREADS) --out $(FLOW)/signoff/full || status=1; exit $$status
+	@status=0; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory own-checks-bad || status=1; \
+	  $(MAKE) --no-print-directory handoff || status=1; \
+	  signoff run signoff/gtt.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	  exit $$status
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -220,14 +234,17 @@ $(LVT_CELLS): scripts/lvt_models.py $(CELL_MODELS)
 RESET_X         := $(BUILD)/reset_x
 RESET_X_NETLIST ?= $(FLOW)/6_final.v
 
-reset-x-check: $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv $(LVT_CELLS)
+reset-x-check: $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv tests/cases/gtt_dut.svh $(LVT_CELLS)
 	@mkdir -p $(RESET_X)
 	@$(SIM_RUN) reset_x_tb $(CELL_MODELS) $(LVT_CELLS) $(wildcard tb/macros/*.sv) \
 	  $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv > $(RESET_X)/sim.log 2>&1; status=$$?; \
 	  grep "^reset_x:" $(RESET_X)/sim.log || tail -20 $(RESET_X)/sim.log; \
 	  [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $(RESET_X)/sim.log
 
-include mk/scan_check.mk mk/bist_check.mk mk/activity_check.mk
+include mk/scan_check.mk mk/bist_check.mk mk/activity_check.mk mk/handoff.mk
+
+# Studies outside the sign-off
+include mk/grant_seeds.mk mk/unit_cells.mk
 
 early: $(FLOW)/3_1_place.odb
 	signoff run signoff/gtt.toml -j $(THREADS) --early $(FLOW)/3_1_place.def --out $(FLOW)/signoff/early
@@ -268,7 +285,7 @@ include model/model.mk
 CI_OUT      := $(BUILD)/ci
 CI_COMMANDS := signoff verilator openroad sta python3 timeout $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE)
 
-.PHONY: ci ci-packages ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-netlist
+.PHONY: ci ci-packages ci-function ci-flow ci-equivalence ci-early ci-floorplan
 
 ci-packages:
 	@for command in $(CI_COMMANDS); do command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; done
@@ -283,13 +300,6 @@ ci-equivalence: equiv
 ci-early: early
 
 ci-floorplan: floorplan-check
-
-# Routing, the own checks of the routed netlist, and each check once more on
-# the bad input that it must fail on
-ci-netlist:
-	@$(MAKE) --no-print-directory route
-	@$(MAKE) --no-print-directory own-checks
-	@$(MAKE) --no-print-directory scan-check-bad bist-check-bad activity-check-bad
 
 ci:
 	bash .ci/run
