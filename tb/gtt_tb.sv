@@ -527,8 +527,14 @@ module gtt_tb;
     return fewest[random_below(fewest.size())];
   endfunction
 
+  // Workload streams draw the bank first and then a page of it, so that each
+  // bank is asked a quarter of the time however the working set is spread
+  bit bank_first [NUM_CLIENTS];
+
   // Next request of a client, or none
   function automatic bit next_request(input int c, output request_t r);
+    int bank;
+    int pages [$];
     if (directed[c].size() > 0) begin
       r = directed[c].pop_front();
       return 1'b1;
@@ -551,14 +557,26 @@ module gtt_tb;
       end
       return 1'b1;
     end
+    if (bank_first[c]) begin
+      bank = random_below(NUM_BANKS);
+      foreach (working_set[c][k]) begin
+        if (int'(working_set[c][k].va[13:12]) == bank) begin
+          pages.push_back(k);
+        end
+      end
+    end
+
     // A new page joins the working set once its miss is answered, so that
     // the share of misses stays at the rate asked for
-    if (working_set[c].size() == 0 || random_below(1000) < new_page_permille[c]) begin
+    if (working_set[c].size() == 0 || random_below(1000) < new_page_permille[c]
+        || (bank_first[c] && pages.size() == 0)) begin
       int ctx;
       ctx        = client_contexts[c][random_below(client_contexts[c].size())];
-      // Each new page goes to the client's sparest bank so its load stays even across the banks
-      r          = make_request({new_mapped_page(ctx, sparest_bank(c)), 12'h000}, ctx);
+      // Other streams put each new page in the client's sparest bank
+      r          = make_request({new_mapped_page(ctx, bank_first[c] ? bank : sparest_bank(c)), 12'h000}, ctx);
       r.new_page = 1'b1;
+    end else if (bank_first[c]) begin
+      r = working_set[c][pages[random_below(pages.size())]];
     end else begin
       r = working_set[c][random_below(working_set[c].size())];
     end
@@ -1277,6 +1295,20 @@ module gtt_tb;
     return worst;
   endfunction
 
+  // Fresh page in one of the 16 directory entries of a context that
+  // fresh_vpn draws from (entry 0 to 15), in a given bank
+  function automatic logic [VPN_W-1:0] page_in_entry(input int ctx, input int entry, input int bank);
+    logic [VPN_W-1:0] vpn;
+    do begin
+      vpn        = 28'(random32());
+      vpn[27:11] = 17'(ctx * 8 + entry / 4);
+      vpn[10:9]  = 2'(entry % 4);
+      vpn[1:0]   = 2'(bank);
+    end while (page_mapped(ctx, vpn));
+    map_page(ctx, vpn);
+    return vpn;
+  endfunction
+
   task automatic run_workload();
     int          pct;
     int          port_pct;
@@ -1299,11 +1331,12 @@ module gtt_tb;
     for (int c = 0; c < client_count; c++) begin
       client_contexts[c].push_back(1 + c % 4);
     end
-    // Shared working set of each context, every bank
+    // Shared working set of each context, one page in every directory entry
+    // that new pages can take, and every bank
     for (int ctx = 1; ctx <= 4; ctx++) begin
-      for (int k = 0; k < 12; k++) begin
+      for (int k = 0; k < 16; k++) begin
         logic [VPN_W-1:0] vpn;
-        vpn = new_mapped_page(ctx, k % 4);
+        vpn = page_in_entry(ctx, k, k % 4);
         warm_tags.push_back(issue(ctx - 1, page_va(vpn), ctx));
         for (int c = 0; c < client_count; c++) begin
           if (1 + c % 4 == ctx) begin
@@ -1313,15 +1346,18 @@ module gtt_tb;
       end
     end
 
-    // Warm-up. Streams started cold would leave 48 pages of misses queued
+    // Warm-up. Streams started cold would leave 64 pages of misses queued
     // at the walker well into the window, so every working page is walked
-    // once and the walker is idle before the streams start.
+    // once and the walker is idle before the streams start. The walks also
+    // fill the directory-entry cache, so a new page in the window walks its
+    // page entry alone.
     foreach (warm_tags[k]) begin
       wait_tag(warm_tags[k], walk_bound(warm_tags.size()), "workload warm-up");
     end
     wait_walker_quiet(20);
 
     for (int c = 0; c < client_count; c++) begin
+      bank_first[c] = 1'b1;
       set_stream(c, permille);
     end
     wait_cycles(1500);
@@ -1599,7 +1635,16 @@ module gtt_tb;
   localparam int OTHER_CTX = 4;
   localparam int FILL_BANK = 1;
 
+  // Ring edge phase window for the FLUSH write, in core periods
+  localparam real FLUSH_PHASE_LOW  = 0.25;
+  localparam real FLUSH_PHASE_HIGH = 0.28;
+
   longint hub_offset;
+  real    clk_rise_ns;
+
+  always @(posedge clk) begin
+    clk_rise_ns = $realtime;
+  end
 
   // Answer a read at a testbench cycle, given in the hub's own count
   function automatic void answer_read_at(input logic [39:0] address, input longint at);
@@ -1623,25 +1668,54 @@ module gtt_tb;
     end
   endtask
 
-  // One flush of FILL_CTX against a walk of it in FILL_BANK. The fill is not
-  // seen at the ports, so the walk's page-entry read is held in the hub and
-  // answered offset cycles after the first flit of the FLUSH write. With
+  // The FLUSH write reaches flush_start a whole number of core cycles after
+  // its first flit, and that number moves by one with the place of the ring
+  // edge in the core period. The first flit is therefore held for a ring edge
+  // inside one narrow phase window, so that every case sees the same count.
+  task automatic align_ring_edge();
+    real phase;
+    do begin
+      @(negedge ring_clk);
+      phase = ($realtime + 5.0 - clk_rise_ns) / period_ns;
+      phase = phase - $floor(phase);
+    end while (phase < FLUSH_PHASE_LOW || phase >= FLUSH_PHASE_HIGH
+               || send_queue.size() != 0 || tx_flit != 0 || tx_gap != 0);
+  endtask
+
+  // One flush of FILL_CTX against a walk of it in FILL_BANK. The walk's
+  // page-entry read is held in the hub, which took frame A when it accepted
+  // the read, and is answered offset cycles after the first flit of the
+  // FLUSH write. The tables map the page to frame B before that write. With
   // second_client, client 1 misses on a page of another context in the same
-  // bank, answered two cycles later, and must find that page filled when its
-  // answer arrives.
-  task automatic fill_case(input bit second_client, input int offset, output int response_delay);
+  // bank, answered two cycles later, and must wait for its own fill.
+  //
+  // Client 0 asks for the page again as soon as its answer arrives. The page
+  // lies in the upper half of the sets, which the sweep reaches more than 500
+  // cycles after flush_start, so that request hits exactly when the fill was
+  // written. That shows at the ports whether the fill was granted, without
+  // relying on where the offset puts the grant.
+  task automatic fill_case(input bit second_client, input int offset, input int filled_delay,
+                           output int response_delay, output bit filled);
     logic [VPN_W-1:0] page;
     logic [VPN_W-1:0] other_page;
     logic [39:0]      page_entry;
     logic [39:0]      other_entry;
+    translation_t     frame_a;
+    translation_t     frame_b;
     longint           cycles;
     longint           busy_send;
     longint           done_seen;
     int               tag;
     int               other_tag;
     int               check_tag;
+    int               other_delay;
+    int               again_tag;
+    int               after_tags [$];
 
-    page       = new_mapped_page(FILL_CTX, FILL_BANK);
+    do begin
+      page = fresh_vpn(FILL_CTX, FILL_BANK);
+    end while (set_of(page) < SETS / 2);
+    map_page(FILL_CTX, page);
     page_entry = entry_of(FILL_CTX, page);
     hold_read(page_entry);
     tag = issue(0, page_va(page), FILL_CTX);
@@ -1654,13 +1728,17 @@ module gtt_tb;
     end
     wait_read_issued(page_entry, "flush against fill");
 
-    // New frame before the FLUSH write
+    // Frame B before the FLUSH write
+    frame_a = walk(FILL_CTX, page);
     take_copy();
     map_page(FILL_CTX, page, 1);
+    frame_b = walk(FILL_CTX, page);
     open_table_window(FILL_CTX);
 
+    align_ring_edge();
     flush_write_sent = -1;
     check_tag        = -1;
+    again_tag        = -1;
     fork
       flush_context(FILL_CTX, cycles, busy_send, done_seen);
       begin
@@ -1669,6 +1747,12 @@ module gtt_tb;
         if (second_client) begin
           answer_read_at(other_entry, flush_write_sent + offset + 2);
         end
+      end
+      begin
+        for (int waited = 0; waited < walk_bound(1) + offset && !answered(tag); waited++) begin
+          @(posedge clk);
+        end
+        again_tag = issue(0, page_va(page), FILL_CTX);
       end
       if (second_client) begin
         for (int waited = 0; waited < walk_bound(1) + offset && !answered(other_tag); waited++) begin
@@ -1679,13 +1763,44 @@ module gtt_tb;
     join
     table_window_ctx = -1;
 
+    // The walk read its page entry before the change, so frame A
     wait_tag(tag, walk_bound(1), $sformatf("miss at offset %0d", offset));
     response_delay = answered(tag) ? int'(tag_answer_cycle[tag] - flush_write_sent - offset) : -1;
-    tag = issue(2, page_va(page), FILL_CTX);
-    wait_tag(tag, walk_bound(1), $sformatf("request after the flush at offset %0d", offset));
+    if (answered(tag) && tag_result[tag] != frame_a) begin
+      fail($sformatf("offset %0d: miss answered with %s, expected frame A %s", offset,
+                     image(tag_result[tag]), image(frame_a)));
+    end
+
+    // A written fill means a granted one, which the answer must wait for
+    wait_tag(again_tag, walk_bound(2), $sformatf("request again at offset %0d", offset));
+    filled = u_memory.reads_at[page_entry] == 1;
+    if (filled && response_delay < filled_delay) begin
+      fail($sformatf("offset %0d: miss answered %0d cycles after its data, before its granted fill (%0d)",
+                     offset, response_delay, filled_delay));
+    end else if (!filled && response_delay >= filled_delay) begin
+      fail($sformatf("offset %0d: miss answered %0d cycles after its data as if filled, but the page was not in the bank",
+                     offset, response_delay));
+    end
+
+    // Accepted after FLUSH read idle, so frame B alone
+    after_tags.push_back(issue(0, page_va(page), FILL_CTX));
+    after_tags.push_back(issue(2, page_va(page), FILL_CTX));
+    foreach (after_tags[k]) begin
+      wait_tag(after_tags[k], walk_bound(2), $sformatf("request after the flush at offset %0d", offset));
+      if (answered(after_tags[k]) && tag_result[after_tags[k]] != frame_b) begin
+        fail($sformatf("offset %0d: request after the flush answered with %s, expected frame B %s", offset,
+                       image(tag_result[after_tags[k]]), image(frame_b)));
+      end
+    end
+
     if (second_client) begin
       wait_tag(other_tag, walk_bound(1), $sformatf("second client at offset %0d", offset));
       wait_tag(check_tag, walk_bound(1), $sformatf("second client again at offset %0d", offset));
+      other_delay = int'(tag_answer_cycle[other_tag] - flush_write_sent - offset - 2);
+      if (other_delay < filled_delay) begin
+        fail($sformatf("offset %0d: second client answered %0d cycles after its data, before its own fill (%0d)",
+                       offset, other_delay, filled_delay));
+      end
       if (u_memory.reads_at[other_entry] != 1) begin
         fail($sformatf("offset %0d: second client's page walked %0d times, not filled when answered",
                        offset, u_memory.reads_at[other_entry]));
@@ -1696,12 +1811,12 @@ module gtt_tb;
     wait_cycles(20);
   endtask
 
-  // Flush against a granted fill. A stale walk whose fill was granted waits
-  // for the fill, so its response comes as late after the data as that of an
-  // unflushed walk, and one whose fill was not granted answers sooner. The
-  // offset at which the response delay drops is found by bisection and the
-  // cases around it put flush start from about six cycles before to six
-  // after the fill grant.
+  // Flush against a granted fill. A stale walk whose fill was granted in or
+  // before the cycle of flush_start waits for the fill, so its response comes
+  // as long after its data as that of an unflushed walk. One whose fill was
+  // not yet granted answers sooner. The last offset that still waits is found
+  // by bisection, and there the grant and flush_start share a cycle. Seven
+  // cases then put flush_start from two cycles before the grant to four after.
   task automatic flush_against_fill(input bit second_client);
     logic [VPN_W-1:0] page;
     logic [39:0]      page_entry;
@@ -1714,6 +1829,7 @@ module gtt_tb;
     int               high;
     int               middle;
     int               delay;
+    bit               filled;
     int               tag;
     string            delays;
 
@@ -1734,6 +1850,7 @@ module gtt_tb;
     bus_due.delete(page_entry);
 
     // Calibration: FLUSH write to its acknowledge, block idle
+    align_ring_edge();
     flush_context(FILL_CTX, cycles, busy_send, done_seen);
 
     // Search range. The flush starts after the write's four flits and
@@ -1747,22 +1864,19 @@ module gtt_tb;
     $display("NOTE: flush against fill, %0d clients: data to response %0d, FLUSH write to acknowledge %0d, search %0d to %0d",
              second_client ? 2 : 1, filled_delay, flush_write_acked - flush_write_sent, low, high);
 
-    fill_case(second_client, low, delay);
-    delays = $sformatf(" %0d:%0d", low, delay);
+    fill_case(second_client, low, filled_delay, delay, filled);
     if (delay != filled_delay) begin
       fail($sformatf("flush against fill: response at offset %0d came %0d cycles after its data, expected %0d",
                      low, delay, filled_delay));
     end
-    fill_case(second_client, high, delay);
-    delays = {delays, $sformatf(" %0d:%0d", high, delay)};
+    fill_case(second_client, high, filled_delay, delay, filled);
     if (delay >= filled_delay || delay < 0) begin
       fail($sformatf("flush against fill: response at offset %0d came %0d cycles after its data, expected fewer than %0d",
                      high, delay, filled_delay));
     end
     while (high - low > 1) begin
       middle = (low + high) / 2;
-      fill_case(second_client, middle, delay);
-      delays = {delays, $sformatf(" %0d:%0d", middle, delay)};
+      fill_case(second_client, middle, filled_delay, delay, filled);
       if (delay == filled_delay) begin
         low = middle;
       end else begin
@@ -1770,11 +1884,20 @@ module gtt_tb;
       end
     end
 
-    for (int offset = low - 6; offset <= high + 6; offset++) begin
-      fill_case(second_client, offset, delay);
-      delays = {delays, $sformatf(" %0d:%0d", offset, delay)};
+    // Distance from the grant to flush_start, positive when the flush is later
+    delays = "";
+    for (int distance = -2; distance <= 4; distance++) begin
+      fill_case(second_client, low - distance, filled_delay, delay, filled);
+      delays = {delays, $sformatf(" %0d:%0d%s", distance, delay, string'(filled ? "" : "u"))};
+      if (distance >= 0 && (delay != filled_delay || !filled)) begin
+        fail($sformatf("flush %0d cycles after the fill grant: response %0d cycles after its data, %s, expected %0d and filled",
+                       distance, delay, string'(filled ? "filled" : "not filled"), filled_delay));
+      end else if (distance < 0 && (delay < 0 || delay >= filled_delay || filled)) begin
+        fail($sformatf("flush %0d cycles before the fill grant: response %0d cycles after its data, %s, expected fewer than %0d and no fill",
+                       -distance, delay, string'(filled ? "filled" : "not filled"), filled_delay));
+      end
     end
-    $display("NOTE: offset:delay%s", delays);
+    $display("NOTE: flush against fill at offset %0d from the FLUSH write, distance:delay (u unfilled)%s", low, delays);
   endtask
 
   // ===========================================================================
@@ -2599,6 +2722,7 @@ module gtt_tb;
     end
     drain(2000, "miss_stress");
     every_miss_slot();
+    misses_beside_held_walk();
     done_pressure();
   endtask
 
@@ -2727,6 +2851,48 @@ module gtt_tb;
     foreach (tags[k]) begin
       wait_tag(tags[k], walk_bound(tags.size()), $sformatf("miss slot %0d", (k / 4) * 4 + (k % 4 + k / 4) % 4));
     end
+  endtask
+
+  // Misses of every client and bank while walk slot 3 is held. Walks take
+  // the lowest free slot, so four walks started one after another fill
+  // slots 0 to 3. The first three are let go and the last is held until
+  // every other miss is answered. Client 0 keeps bank 3 out, because its
+  // miss slot there belongs to the held walk.
+  task automatic misses_beside_held_walk();
+    logic [VPN_W-1:0] page;
+    logic [39:0]      entries [4];
+    int               held [4];
+    int               tags [$];
+
+    wait_walker_quiet(20);
+    for (int w = 0; w < 4; w++) begin
+      page       = new_mapped_page(1, w);
+      entries[w] = entry_of(1, page);
+      hold_read(entries[w]);
+      held[w] = issue(0, page_va(page), 1);
+      wait_read_issued(entries[w], "held walk");
+    end
+    for (int w = 0; w < 3; w++) begin
+      bus_due.delete(entries[w]);
+      wait_tag(held[w], walk_bound(1), "walk let go");
+    end
+
+    for (int c = 0; c < client_count; c++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (c != 0 || b != 3) begin
+          tags.push_back(issue(c, page_va(new_mapped_page(1 + c % 4, b)), 1 + c % 4));
+        end
+      end
+    end
+    foreach (tags[k]) begin
+      wait_tag(tags[k], walk_bound(tags.size()), "miss beside a held walk");
+    end
+    if (answered(held[3])) begin
+      fail("held walk answered before its data");
+    end
+
+    bus_due.delete(entries[3]);
+    wait_tag(held[3], walk_bound(1), "held walk");
   endtask
 
   // Every client: hits of all four banks mixed with fence faults, which
@@ -2875,7 +3041,7 @@ module gtt_tb;
   // Watchdog
   initial begin
     longint limit;
-    // The flush run carries two sweeps of about 25 flushes each
+    // The flush run ends with two sets of about 16 flushes each
     limit = (test_name == "flush") ? 120000 : (test_name == "fences" || test_name == "miss_stress") ? 80000 : 40000;
     wait (cycle >= limit);
     fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
