@@ -40,12 +40,18 @@ Parameter          Value  Meaning
 ``SCAN_CHAINS``    8      Scan chains
 =================  =====  ===================================================
 
-``NUM_BANKS`` stays 4 after the first synthesis of the whole block. The cell
-count is dominated by the sixteen client slices, about 3,400 cells each, whose
-cost does not follow the bank count. Two banks would therefore not bring the
-block near 50,000 cells, and they would halve the peak throughput. The count
-of section 13.5 stays inside the locked ceiling of 100,000 cells. The RTL is
-written for 4 banks only.
+``NUM_BANKS`` stays 4 after the first synthesis of the whole block, because
+two banks would halve the peak throughput and the translations held. They
+would save about 30% of the cells, not enough to reach the planned 50,000.
+With ``NUM_BANKS`` = 2 the whole-block synthesis gives 57,118 cells against
+81,955 with four banks. The client slices give nearly two thirds of that
+saving, because each slice builds its grant, lookup and result paths once for
+every bank, and a slice falls from about 3,600 to 2,650 cells. Section 13.5
+gives the cells of each unit. The count stays inside the locked ceiling of
+100,000 cells. The two-bank figure comes from synthesis alone, on a copy of
+the RTL in which ``BANK_W``, ``TAG_W``, ``MISS_SLOT_W``, ``MACROS`` and the tag
+word layout follow the bank count. Only the four-bank configuration is
+simulated.
 
 Pages are 4 KB and the VPN is VA[39:12]. Each tag SRAM word holds four
 32-bit ways, way *w* at bits [32w+31:32w], with the valid bit at [24], the
@@ -868,13 +874,54 @@ Each fill takes two bank cycles and grants in only one of them, so at 1%
 misses about 1% of bank cycles cannot grant. The workload makes no request
 that faults on its fence and no flush.
 
-The workload run reads 98 on its default seed. Seeds 2 to 5 of the same run
-read 94, 97, 97 and 97, so one window in five fell short of the limit. With
-a random bank for each request, a bank can find no waiting request in any
-table, and the arbitration model of the Orographic-GTT protocol models,
-section 7, puts that loss at 1.8% of bank cycles beside 1.0% for fill write
-slots. This margin is a listed weakness. A deeper request table reduces it
-(97.6% modelled at 10 entries against 97.2% at 8).
+In the workload each request of a client first draws one of the four banks
+with equal chance, and then a page of its working set in that bank. One
+request in a hundred takes a new page of the drawn bank instead, which misses
+and joins the working set once it is answered. Before the streams start,
+every context walks one page in each of the 16 directory entries that its
+new pages can fall in, so a miss in the window reads its page entry alone.
+Over seeds 1 to 30 a window held 78 to 116 walks, no eviction and no
+directory-entry miss. An earlier stimulus, in which a client drew a page first
+and placed new pages in its sparest bank, left the bank shares between 23.5%
+and 26.2% at the window start and missed the directory-entry cache on 6 to 14
+walks a window. It was not the full load of section 13.2, and it read 94 on
+seed 2.
+
+The table gives the bank cycles without a grant by cause, as a share of all
+bank cycles in the window over seeds 1 to 10 (``make grant-seeds``).
+
+================================================  ======  ================
+Cause                                             Mean    Range
+================================================  ======  ================
+No waiting request for the bank in any slice      1.34%   0.37% to 2.30%
+Fill write slot                                   1.00%   0.91% to 1.11%
+Entry for the bank blocked for a retry            0.04%   0 to 0.20%
+``miss_hold``, clear or flush, other              0       0
+================================================  ======  ================
+
+The fill share follows the miss rate, because each fill takes two bank cycles
+and grants in one. The loss with no waiting request comes from the random bank
+of each request. Over a stretch of the window one bank can be asked for more
+than its quarter (up to 26.3% over a whole window in seeds 1 to 30). Its
+backlog then takes all eight entries of each slice's request table, and the
+other banks find no request waiting. The arbitration model of the
+Orographic-GTT protocol models, section 7, gives a mean of 97.18% for this
+load.
+
+The table gives ``grant_pct`` over two sets of seeds.
+
+============  =====  ======  =======  ============
+Seeds         Mean   Lowest  Highest  Seeds at 95
+============  =====  ======  =======  ============
+1 to 10       97.2   96      98       0
+11 to 30      97.15  95      98       1
+============  =====  ======  =======  ============
+
+No seed reads below the limit, but the lowest window reads exactly 95, so the
+margin on a single window is small. The request table stays at eight entries.
+A ten-entry table was measured at a mean of 97.3 (95 to 98) over 60 seeds with
+the earlier stimulus. It left the lowest window at 95 and would add about
+2,000 flops.
 
 ``flush_cycles`` is an upper bound on the flush time, because it also holds
 the ring transit, the crossing and the polling interval. With this node alone
@@ -906,6 +953,37 @@ Area, including the macros of section 11         24,250 um2
 The placed worst slack in each mode and corner is entered from the first
 placement run of this netlist.
 
+The frozen RTL gives 81,955 cells and 17,426 flops in the whole-block
+synthesis. Its cells by unit are counted by a second synthesis that keeps each
+unit as a module of its own (``make unit-cells``). Logic is not optimized
+across unit boundaries there, so that run gives 84,607 cells, 2,652 (3.2%)
+more than the whole-block synthesis, with the same flops. Most of the
+difference is inverters and two-input gates at the boundaries. The table
+gives the cells by unit, and in its last column the same run on a copy of the
+RTL with ``NUM_BANKS`` = 2. The arbiters are counted apart from the banks that
+contain them, and the top level holds the reset synchronizers and the glue
+between units.
+
+=================  =========  ======  =========  =====  =========
+Unit               Instances  Cells   Registers  Share  Two banks
+=================  =========  ======  =========  =====  =========
+Client slices      16         57,554  10,048     68.0%  42,407
+Banks              4          10,906  2,272      12.9%  5,438
+Arbiters           4          1,060   148        1.3%   515
+Miss queue         1          3,433   1,581      4.1%   1,807
+Page walker        1          5,173   894        6.1%   4,498
+Registers          1          5,270   2,100      6.2%   5,236
+Ring node          1          790     328        0.9%   802
+Memory BIST        1          201     47         0.2%   190
+Top level          1          220     8          0.3%   135
+Total                         84,607  17,426     100%   61,028
+=================  =========  ======  =========  =====  =========
+
+With two banks the whole-block synthesis gives 57,118 cells, 15,128 flops and
+15,486 um2 with four SRAM macros fewer. Halving only the banks and arbiters of
+the table would predict about 78,600 cells, because that misses the per-bank
+paths inside the client slices.
+
 14. Verification
 ================
 
@@ -923,8 +1001,8 @@ Run              Traffic and checks
 ``latency``      Uncontended hits, prints ``hit_latency_cycles``
 ``flush``        Flushes under hit traffic with walks and fills of the
                  context across the sweep, one with ``axi_arready`` held low
-                 throughout, and a FLUSH write while a flush runs. Prints
-                 ``flush_cycles``
+                 throughout, a FLUSH write while a flush runs, and the flush
+                 against a granted fill. Prints ``flush_cycles``
 ``reset_core``   Core reset alone in mid-traffic, with reads outstanding and a
                  read address waiting, and an access in the first cycle after
                  the reset ends
@@ -949,15 +1027,28 @@ Run              Traffic and checks
 
 The RTL carries assertions that every run checks, among them a bank result
 only for an INFLIGHT entry, no push into a busy miss slot, no overflow of a
-miss FIFO, one RMW in flight per bank and one walker response at a time.
+miss FIFO, one RMW in flight per bank and one walker response at a time. The
+walker also asserts that a bank pulses ``fill_done`` only while the walker's
+fill waits for that bank. On a copy of the walker that withdraws a granted
+fill at the flush, the fault of the Orographic-GTT protocol models, section 5,
+this assertion fires in the ``flush`` run.
 The testbench drives the block's inputs from its own flops or at the falling
 edge, because an input that changes at the rising edge races the gated clocks
 in simulation.
 
-The flush against a granted fill, the test case given in the Orographic-GTT
-protocol models, section 5, is not yet a directed case of the ``flush`` run,
-and the walker has no assertion yet for a ``fill_done`` that no walk slot
-waits for.
+The ``flush`` run ends with the flush against a granted fill of the
+Orographic-GTT protocol models, section 5, once for client 0 alone and once
+with client 1 missing on a page of another context in the same bank. The
+memory holds the page-entry data of the walk and releases it a chosen number
+of cycles after the first flit of the FLUSH write, which is sent at one phase
+of the core clock so that the count to ``flush_start`` does not move. The
+offset at which the stale walk stops waiting for its fill is found by
+bisection, and seven cases then place ``flush_start`` from two cycles before
+to four cycles after the fill grant. In every case the miss must return the
+frame read before the page was remapped, exactly once, and a second request
+sent as it arrives must hit exactly when the response waited for the fill.
+Client 1 must not be answered before its own fill, the flush must complete,
+and requests accepted after it must return the new frame.
 
 14.2 Protocol models
 --------------------
