@@ -10,6 +10,7 @@
 BIST_CHECK          := $(BUILD)/bist_check
 BIST_NETLIST        ?= $(FLOW)/6_final.v
 BIST_TB             := tests/cases/bist_tb.sv
+BIST_TB_INCLUDES    := tests/cases/gtt_dut.svh
 BIST_WALL_S         ?= 1800
 
 # One stuck cell in the PTE SRAM of bank 2, which owns BIST_STATUS bit 6
@@ -18,8 +19,8 @@ BIST_FAULT_MASK     := 040
 
 BIST_GOOD_MACROS    := $(wildcard tb/macros/*.sv)
 BIST_FAULTY_MACROS  := $(filter-out tb/macros/fakeram_256x128.sv,$(BIST_GOOD_MACROS)) \
-                       tests/macros/fakeram_256x128_faulty.sv
-BIST_INPUTS         := $(BIST_NETLIST) $(BIST_TB) $(BIST_GOOD_MACROS) $(BIST_FAULTY_MACROS) \
+                       tests/cases/fakeram_256x128_faulty.sv
+BIST_INPUTS         := $(BIST_NETLIST) $(BIST_TB) $(BIST_TB_INCLUDES) $(BIST_GOOD_MACROS) $(BIST_FAULTY_MACROS) \
                        $(LVT_CELLS)
 
 # ------------------------------------------------------------------------------

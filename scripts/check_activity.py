@@ -6,7 +6,7 @@
 from the workload, idle and display runs of tests/cases/activity_tb.sv.
 
 usage: check_activity.py power --folder DIR --run RUN --netlist FILE (--spef FILE | --no-parasitics)
-       check_activity.py check --folder DIR [--no-parasitics]
+       check_activity.py check --folder DIR [--start N] [--no-parasitics]
 """
 
 import argparse
@@ -27,6 +27,17 @@ DISPLAY_CLIENTS = (14, 15)
 CLIENTS = 16
 BANKS = 4
 SCOPE = "activity_tb/bench/dut"
+
+# Edges from the request handshake (E0) to the SRAM read (E4), and from the
+# SRAM read to the edge at which the client samples the response (E7)
+LOOKUP_LEAD = 4
+LOOKUP_TRAIL = 3
+
+# A flush sweep, or BIST and the clear after it, may enable bank SRAMs for
+# this many cycles after its register write, and the reset clear for this
+# many after the reset is released
+MAINTENANCE_CYCLES = 3200
+RESET_CLEAR_CYCLES = 300
 STA_TIMEOUT_S = 4 * 3600
 
 MACROS = [f"g_bank[{b}].u_bank.u_{kind}_sram.g_256x128.u_macro" for b in range(BANKS) for kind in ("tag", "pte")]
@@ -67,7 +78,8 @@ def read_log(folder, run):
     if not os.path.isfile(path):
         raise CheckError(f"{run}: no simulation log {path}")
     log = {"bench_pass": False, "errors": [], "window": None, "clients": {}, "banks": {},
-           "ports": None, "misses": None, "srams": {}}
+           "ports": None, "misses": None, "srams": {}, "start": None, "edges": None,
+           "maintenance": None, "requests": [], "enabled_at": {}}
     with open(path, errors="replace") as handle:
         for line in handle:
             line = line.rstrip("\n")
@@ -79,7 +91,7 @@ def read_log(folder, run):
                 parse_activity(line, log, run)
     if log["window"] is None:
         raise CheckError(f"{run}: no activity window in {path}")
-    missing = [name for name in ("ports", "misses") if log[name] is None]
+    missing = [name for name in ("ports", "misses", "start", "edges", "maintenance") if log[name] is None]
     if missing or len(log["clients"]) != CLIENTS or len(log["banks"]) != BANKS:
         raise CheckError(f"{run}: incomplete port counts in {path}")
     return log
@@ -93,6 +105,12 @@ LOG_LINES = {
     "ports":  re.compile(r"ACTIVITY ports responses (\d+) axi_reads (\d+) axi_beats (\d+) ring_flits (\d+)"),
     "misses": re.compile(r"ACTIVITY misses reads_around (\d+) before (\d+) after (\d+) complete (\d+)"),
     "sram":   re.compile(r"ACTIVITY sram (.+) enabled (\d+) edges (\d+)"),
+    "start":  re.compile(r"ACTIVITY start (-?\d+)"),
+    "edges":  re.compile(r"ACTIVITY edges first (\d+) last (\d+)"),
+    "maintenance": re.compile(r"ACTIVITY maintenance flush_writes (\d+) bist_writes (\d+) "
+                              r"write_age (-?\d+) reset_age (-?\d+)"),
+    "request": re.compile(r"ACTIVITY request client (\d+) id (\d+) bank (\d+) accepted (\d+) answered (-?\d+)"),
+    "enabled_at": re.compile(r"ACTIVITY enabled_at (.+) edges (none|\d+-\d+(?:,\d+-\d+)*)"),
 }
 
 
@@ -118,6 +136,23 @@ def parse_activity(line, log, run):
             log["ports"] = dict(zip(("responses", "axi_reads", "axi_beats", "ring_flits"), map(int, values)))
         elif kind == "misses":
             log["misses"] = dict(zip(("reads_around", "before", "after", "complete"), map(int, values)))
+        elif kind == "start":
+            log["start"] = int(values[0])
+        elif kind == "edges":
+            log["edges"] = (int(values[0]), int(values[1]))
+        elif kind == "maintenance":
+            log["maintenance"] = dict(zip(("flush_writes", "bist_writes", "write_age", "reset_age"), map(int, values)))
+        elif kind == "request":
+            log["requests"].append(dict(zip(("client", "id", "bank", "accepted", "answered"), map(int, values))))
+        elif kind == "enabled_at":
+            name, probe = macro_name(values[0])
+            ranges = [] if values[1] == "none" else [tuple(map(int, part.split("-"))) for part in values[1].split(",")]
+            if any(first > last for first, last in ranges):
+                raise CheckError(f"{run}: unparsed line '{line}' (range ends before it starts)")
+            entry = log["enabled_at"].setdefault(name, {})
+            if probe in entry:
+                raise CheckError(f"{run}: enabled edges of macro {name} listed twice")
+            entry[probe] = ranges
         else:
             name, probe = macro_name(values[0])
             entry = log["srams"].setdefault(name, {})
@@ -390,7 +425,40 @@ def enables(log):
     return {name: sum(log["srams"].get(name, {}).values()) for name in MACROS}
 
 
-def check_log(run, log, failures):
+def given_edges(log):
+    """Edges of the window at which each bank may read or write its SRAMs.
+
+    A non-faulted request gives its bank the edges from its SRAM read after
+    the handshake to its SRAM read before the response (E4 to E7 - 3), which
+    covers its retries and, after a miss, the fill of its walk, because the
+    walker answers only after fill_done.
+    """
+    first, last = log["edges"]
+    given = [[False] * (last - first + 1) for _ in range(BANKS)]
+    for request in log["requests"]:
+        answered = request["answered"] if request["answered"] >= 0 else last + LOOKUP_TRAIL
+        low = max(first, request["accepted"] + LOOKUP_LEAD)
+        high = min(last, answered - LOOKUP_TRAIL)
+        for edge in range(low, high + 1):
+            given[request["bank"]][edge - first] = True
+    return given
+
+
+def ungiven_enables(log):
+    """Enabled edges of each bank SRAM at which its bank was given nothing."""
+    first, last = log["edges"]
+    given = given_edges(log)
+    result = {}
+    for bank in range(BANKS):
+        for kind in ("tag", "pte"):
+            name = f"g_bank[{bank}].u_bank.u_{kind}_sram.g_256x128.u_macro"
+            edges = [edge for low, high in log["enabled_at"].get(name, {}).get("u_activity_probe", [])
+                     for edge in range(low, high + 1)]
+            result[name] = [edge for edge in edges if not first <= edge <= last or not given[bank][edge - first]]
+    return result
+
+
+def check_log(run, log, failures, start):
     window = log["window"]
     if not log["bench_pass"]:
         failures.append(f"{run}: no BENCH PASS")
@@ -410,6 +478,20 @@ def check_log(run, log, failures):
             failures.append(f"{run}: macro {name} has probes {probes[name]}")
     if not log["misses"].get("complete"):
         failures.append(f"{run}: the run ended inside the margin after the window")
+    if start is not None and log["start"] != start:
+        failures.append(f"{run}: simulated from random start {log['start']}, not {start}")
+    first, last = log["edges"]
+    if last - first + 1 != window["cycles"]:
+        failures.append(f"{run}: window edges {first} to {last} against {window['cycles']} cycles")
+
+    # The listed enabled edges must agree with the counts
+    for name, entry in log["srams"].items():
+        for probe, count in entry.items():
+            ranges = log["enabled_at"].get(name, {}).get(probe)
+            if ranges is None:
+                failures.append(f"{run}: no enabled edges listed for {name} {probe}")
+            elif sum(high - low + 1 for low, high in ranges) != count:
+                failures.append(f"{run}: {name} {probe} lists other edges than its count of {count}")
 
 
 def check_load(run, log, failures):
@@ -436,17 +518,32 @@ def check_load(run, log, failures):
         if ports["ring_flits"]:
             failures.append(f"display: {ports['ring_flits']} ring flits in the window")
 
+        # No flush, BIST or reset clear may reach into the window, because the
+        # bank rule below counts lookups and fills alone
+        maintenance = log["maintenance"]
+        writes = maintenance["flush_writes"] + maintenance["bist_writes"]
+        if writes and 0 <= maintenance["write_age"] < window_length(log) + MAINTENANCE_CYCLES:
+            failures.append(f"display: FLUSH or BIST_CTRL written {maintenance['write_age']} cycles "
+                            f"before the window end")
+        if not maintenance["reset_age"] >= RESET_CLEAR_CYCLES:
+            failures.append(f"display: reset released {maintenance['reset_age']} cycles before the window, "
+                            f"at least {RESET_CLEAR_CYCLES} wanted")
+
+
+def window_length(log):
+    first, last = log["edges"]
+    return last - first + 1
+
 
 def check_enables(run, log, failures):
     """Section 13.3 allows no SRAM enable when idle, and under display only
     the addressed banks' SRAMs and, on a miss, the miss slots' and walker's.
 
-    A bank is addressed when a request accepted in the window, or in the
-    margin before it, looks up that bank (VPN[1:0] of its detiled address,
-    fence faults excluded), because a lookup reaches its SRAMs a few cycles
-    after the handshake and a request blocked behind a walk may look up
-    again long after. A miss is taken as a read address on AXI from the
-    margin before the window to the margin after it: every walk reads at
+    Under display every enabled edge of a bank SRAM must fall on an edge at
+    which a request to that bank (VPN[1:0] of its detiled address, fence
+    faults excluded) was between its lookup and its response, as
+    given_edges() lays out. A miss is taken as a read address on AXI from
+    the margin before the window to the margin after it: every walk reads at
     least its page entry, and the two display clients use different contexts,
     so no display miss is merged into another client's walk.
     """
@@ -456,12 +553,11 @@ def check_enables(run, log, failures):
             if count:
                 failures.append(f"idle: {name} enabled on {count} edges")
     elif run == "display":
-        for bank in range(BANKS):
-            addressed = log["banks"][bank]["lookups"] > 0 or log["banks"][bank]["recent"] > 0
-            for kind in ("tag", "pte"):
-                name = f"g_bank[{bank}].u_bank.u_{kind}_sram.g_256x128.u_macro"
-                if counts[name] and not addressed:
-                    failures.append(f"display: {name} enabled on {counts[name]} edges, bank {bank} not addressed")
+        for name, edges in ungiven_enables(log).items():
+            if edges:
+                bank = int(re.search(r"g_bank\[(\d)\]", name).group(1))
+                failures.append(f"display: {name} enabled on {len(edges)} edges at which bank {bank} "
+                                f"was given no access, first at edge {edges[0]}")
         if log["misses"]["reads_around"] == 0:
             for name in WALKER_MACROS:
                 if counts[name]:
@@ -533,6 +629,17 @@ def print_tables(logs, reports, ratios):
           f"AXI reads {display['ports']['axi_reads']} in the window and {display['misses']['reads_around']} "
           f"with the margins")
 
+    print("")
+    print("Bank  Edges given  Tag enabled  PTE enabled  Enabled, not given (workload, display)")
+    print("----  -----------  -----------  -----------  --------------------------------------")
+    given = given_edges(display)
+    outside = {run: ungiven_enables(logs[run]) for run in ("workload", "display")}
+    for bank in range(BANKS):
+        names = [f"g_bank[{bank}].u_bank.u_{kind}_sram.g_256x128.u_macro" for kind in ("tag", "pte")]
+        print(f"{bank:>4}  {sum(given[bank]):>11}  {counts['display'][names[0]]:>11}  {counts['display'][names[1]]:>11}  "
+              + ", ".join(str(sum(len(outside[run][name]) for name in names)) for run in ("workload", "display")))
+    print(f"Display window of {window_length(display)} edges. The last column counts tag and PTE edges together.")
+
     for run in ("idle", "display"):
         report = reports[run]
         print("")
@@ -559,7 +666,7 @@ def check(args):
         return fail(str(error))
 
     for run in RUNS:
-        check_log(run, logs[run], failures)
+        check_log(run, logs[run], failures, args.start)
         check_load(run, logs[run], failures)
         check_enables(run, logs[run], failures)
         check_power(run, logs[run], reports[run], not args.no_parasitics, failures)
@@ -601,6 +708,7 @@ def main(argv):
     one.add_argument("--no-parasitics", action="store_true")
     every = commands.add_parser("check")
     every.add_argument("--folder", required=True)
+    every.add_argument("--start", type=int)
     every.add_argument("--no-parasitics", action="store_true")
     args = parser.parse_args(argv[1:])
     try:

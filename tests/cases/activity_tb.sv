@@ -13,18 +13,32 @@ module activity_probe (
 
   longint edges   = 0;
   longint enabled = 0;
+  longint first   = -1;
+  longint last    = -1;
+  string  ranges  = "";
 
   // An unknown enable counts as enabled, so that X never hides an access
   always @(posedge clk) begin
     if (activity_tb.window_open) begin
       edges++;
       if (enable !== 1'b0) begin
+        longint edge_number;
         enabled++;
+        edge_number = activity_tb.edge_number($realtime);
+        if (edge_number != last + 1) begin
+          if (first >= 0) ranges = {ranges, $sformatf("%0d-%0d,", first, last)};
+          first = edge_number;
+        end
+        last = edge_number;
       end
     end
   end
 
-  final $display("ACTIVITY sram %m enabled %0d edges %0d", enabled, edges);
+  final begin
+    if (first >= 0) ranges = {ranges, $sformatf("%0d-%0d", first, last)};
+    $display("ACTIVITY sram %m enabled %0d edges %0d", enabled, edges);
+    $display("ACTIVITY enabled_at %m edges %s", ranges == "" ? "none" : ranges);
+  end
 
 endmodule
 
@@ -45,6 +59,14 @@ module activity_tb;
   localparam int MARGIN_BEFORE  = 500;   // longer than a walk at the hub's longest latency
   localparam int MARGIN_AFTER   = 100;   // miss push to its read address
 
+  typedef struct {
+    int     client;
+    int     id;
+    int     bank;
+    longint accepted;
+    longint answered;
+  } request_t;
+
   gtt_tb bench ();
 
   // Window state
@@ -57,6 +79,11 @@ module activity_tb;
   realtime window_end    = 0;
   longint  window_cycles = 0;
   longint  cycle         = 0;
+  realtime cycle_time    = 0;
+  longint  first_edge    = 0;
+  longint  last_edge     = 0;
+  longint  reset_release = -1;
+  int      random_start  = -1;
 
   // Port events in the window
   longint  accepted     [NUM_CLIENTS];
@@ -70,6 +97,15 @@ module activity_tb;
   longint  ring_flits   = 0;
   longint  reads_around = 0;
   longint  read_cycles  [$];
+
+  // Requests by client and ID from handshake to response
+  request_t open_requests [int][$];
+  request_t answered      [$];
+
+  // Maintenance writes over the ring up to the window end
+  int      flush_writes  = 0;
+  int      bist_writes   = 0;
+  longint  write_age     = -1;
 
   initial begin
     foreach (accepted[c]) begin
@@ -88,23 +124,46 @@ module activity_tb;
   // ---------------------------------------------------------------------------
   // Handshakes are sampled at the falling edge, where valid and ready are
   // settled for the rising edge that completes them.
+  // The edge numbers below count rising edges of the core clock: a handshake
+  // seen here completes at edge cycle + 1 (E0), and a response seen here is
+  // sampled by its client at edge cycle + 1 (E7).
   always @(negedge bench.clk) begin
     if (bench.rst_n) begin
       for (int c = 0; c < NUM_CLIENTS; c++) begin
+        if (bench.cl_rsp_valid[c]) begin
+          int key;
+          key = c * 1024 + int'(bench.cl_rsp_id[c]);
+          if (!open_requests.exists(key) || open_requests[key].size() == 0) begin
+            $display("ACTIVITY error client %0d answered ID %0d that it never sent", c, bench.cl_rsp_id[c]);
+          end else begin
+            request_t request;
+            request          = open_requests[key].pop_front();
+            request.answered = cycle + 1;
+            if ((window_open || window_done) && request.bank >= 0) answered.push_back(request);
+          end
+          if (window_open) responses++;
+        end
         if (bench.req_valid[c] && bench.cl_req_ready[c]) begin
           fence_t      fence;
           logic [39:0] linear;
-          fence = bench.fence_model[c];
+          request_t    request;
+          fence            = bench.fence_model[c];
+          request.client   = c;
+          request.id       = int'(bench.req_id[c]);
+          request.bank     = -1;
+          request.accepted = cycle + 1;
+          request.answered = -1;
           if (bench.req_tiled[c] && !fence_pass(fence, bench.req_va[c])) begin
             if (window_open) faulted[c]++;
           end else begin
-            linear = linear_address(fence, bench.req_va[c], bench.req_tiled[c]);
-            bank_last[bank_of(vpn_of(linear))] = cycle;
-            if (window_open) bank_lookups[bank_of(vpn_of(linear))]++;
+            linear       = linear_address(fence, bench.req_va[c], bench.req_tiled[c]);
+            request.bank = bank_of(vpn_of(linear));
+            bank_last[request.bank] = cycle;
+            if (window_open) bank_lookups[request.bank]++;
           end
+          open_requests[c * 1024 + request.id].push_back(request);
           if (window_open) accepted[c]++;
         end
-        if (window_open && bench.cl_rsp_valid[c]) responses++;
       end
       if (bench.axi_arvalid && bench.axi_arready) begin
         read_cycles.push_back(cycle);
@@ -121,8 +180,36 @@ module activity_tb;
 
   always @(posedge bench.clk) begin
     cycle++;
+    cycle_time = $realtime;
     if (window_open) window_cycles++;
   end
+
+  always @(posedge bench.rst_n) begin
+    reset_release = cycle;
+  end
+
+  // Number of the core edge at time now. A macro clock edge comes through
+  // the clock tree some delta cycles after the core edge, but the count may
+  // not have moved yet, so the time of the last count decides.
+  function automatic longint edge_number(input realtime now);
+    return (now - cycle_time < bench.period_ns / 2.0) ? cycle : cycle + 1;
+  endfunction
+
+  // FLUSH and BIST_CTRL writes that the testbench sent, and the cycles from
+  // the last one to the window end
+  task automatic count_writes();
+    longint last_sent;
+    last_sent = -1;
+    foreach (bench.accesses[n]) begin
+      if (bench.accesses[n].op == OP_WRITE
+          && (bench.accesses[n].address == REG_FLUSH || bench.accesses[n].address == REG_BIST_CTRL)) begin
+        if (bench.accesses[n].address == REG_FLUSH) flush_writes++;
+        else bist_writes++;
+        if (bench.accesses[n].sent_core_cycle > last_sent) last_sent = bench.accesses[n].sent_core_cycle;
+      end
+    end
+    write_age = last_sent < 0 ? -1 : bench.cycle - last_sent;
+  endtask
 
   // ---------------------------------------------------------------------------
   // Window start of each run
@@ -162,6 +249,7 @@ module activity_tb;
   initial begin
     if (!$value$plusargs("test=%s", run)) run = "workload";
     if (!$value$plusargs("activity_vcd=%s", vcd_file)) vcd_file = "activity.vcd";
+    void'($value$plusargs("random_start=%d", random_start));
     case (run)
       "workload": wait (bench.measuring);
       "idle":     wait_idle();
@@ -181,6 +269,7 @@ module activity_tb;
       if (cycle - read_cycles[k] > MARGIN_BEFORE) reads_around--;
     end
     window_start = $realtime;
+    first_edge   = cycle + 1;
 
     // Two levels: the netlist's nets and the ports of its cells, because the
     // power analysis takes activity by pin, not by net
@@ -192,7 +281,9 @@ module activity_tb;
     #(bench.period_ns / 4.0);
     window_open = 1'b0;
     window_end  = $realtime;
+    last_edge   = cycle;
     window_done = 1'b1;
+    count_writes();
     $dumpoff;
     $dumpflush;
 
@@ -210,6 +301,8 @@ module activity_tb;
       $display("ACTIVITY window run %s start_ns %0.3f end_ns %0.3f cycles %0d period_ns %0.3f",
                run, window_start, window_end, window_cycles, bench.period_ns);
       $display("ACTIVITY vcd %s", vcd_file);
+      $display("ACTIVITY start %0d", random_start);
+      $display("ACTIVITY edges first %0d last %0d", first_edge, last_edge);
       for (int c = 0; c < NUM_CLIENTS; c++) begin
         $display("ACTIVITY client %0d accepted %0d faulted %0d", c, accepted[c], faulted[c]);
       end
@@ -220,6 +313,21 @@ module activity_tb;
                responses, axi_reads, axi_beats, ring_flits);
       $display("ACTIVITY misses reads_around %0d before %0d after %0d complete %0d",
                reads_around, MARGIN_BEFORE, MARGIN_AFTER, after_done);
+      $display("ACTIVITY maintenance flush_writes %0d bist_writes %0d write_age %0d reset_age %0d",
+               flush_writes, bist_writes, write_age, reset_release < 0 ? -1 : first_edge - reset_release);
+
+      // Requests open in the window, unanswered ones with answered -1
+      foreach (open_requests[key]) begin
+        foreach (open_requests[key][k]) begin
+          if (open_requests[key][k].bank >= 0) answered.push_back(open_requests[key][k]);
+        end
+      end
+      foreach (answered[k]) begin
+        if (answered[k].accepted <= last_edge) begin
+          $display("ACTIVITY request client %0d id %0d bank %0d accepted %0d answered %0d", answered[k].client,
+                   answered[k].id, answered[k].bank, answered[k].accepted, answered[k].answered);
+        end
+      end
     end
   end
 
