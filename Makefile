@@ -151,7 +151,7 @@ $(FLOW)/6_final.sum: $(FLOW)/5_3_eco.odb FORCE
 $(FLOW)/6_final.odb: $(FLOW)/6_final.sum
 	$(call run_stage,fill,$(ROUTE_SDC))
 
-$(FLOW)/reports/final_summary.txt: $(FLOW)/6_final.odb flow/final_report.tcl $(ROUTE_COMMON)
+$(FLOW)/reports/final_summary.txt: $(FLOW)/6_final.odb flow/final_report.tcl flow/hold_buffers.tcl $(ROUTE_COMMON)
 	$(call run_stage,final_report,$(ROUTE_SDC))
 	@cat $@
 
@@ -160,7 +160,7 @@ $(FLOW)/reports/final_summary.txt: $(FLOW)/6_final.odb flow/final_report.tcl $(R
 # ------------------------------------------------------------------------------
 MACROS := fakeram_256x128 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64
 
-gds: $(FLOW)/6_final.gds doc/layout_routed.png
+gds: $(FLOW)/6_final.gds doc/layout_routed.png doc/layout_floorplan.png
 
 $(FLOW)/6_final.gds: $(FLOW)/6_final.odb flow/gds.py
 	@echo "gds"
@@ -270,9 +270,16 @@ equiv: $(FLOW)/3_1_place.odb
 # ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
-image: $(FLOW)/3_1_place.odb
+image: $(FLOW)/3_1_place.odb doc/layout_floorplan.png
 	@mkdir -p doc
 	@QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
+
+# Floorplan picture for the README: units coloured by their registers,
+# macros and pins, without wires
+doc/layout_floorplan.png: $(FLOW)/3_1_place.odb scripts/floorplan_picture.py
+	@klayout -zz -r scripts/floorplan_picture.py -rd def_file=$(FLOW)/3_1_place.def \
+	  -rd lef_dir=$(FLOW_HOME)/platforms/asap7/lef -rd png_file=$@ > $(LOGS)/image_floorplan.log 2>&1 \
+	  || { tail -20 $(LOGS)/image_floorplan.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Protocol models (outside CI)

@@ -56,6 +56,26 @@ proc set_layout_rules {} {
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* ICG*}
 
+# The kit's hold cells fall under the weak-cell pattern. Hold repair alone may
+# use them: each gives about three buffers' delay in one cell.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {args} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::hold_cells
+}
+
+# The SPEF is read back into each corner, since one extraction annotated the
+# slow corner alone and left the fast one with pin loads only.
+proc extract_corners {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::results_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::results_dir/$name.spef
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------

@@ -73,6 +73,389 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Earlier taps
+# ------------------------------------------------------------------------------
+# A clock pin moves up its tree through buffers alone, never past a clock gate,
+# so every register keeps its gated clock. It stops at the first level that
+# gives the shift asked for at the fast corner, or at the last one whose shift
+# at the slow corner stays within the cap.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc arrival {iterm corner} {
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+    [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+}
+
+proc fast_arrival {iterm} {
+  arrival $iterm fast
+}
+
+# Each tree net takes at most eight moved pins, so that the added load does not
+# make the net's other sinks late.
+proc move_clock_pin {iterm shift slow_cap} {
+  global moved_onto
+  set fast_start [arrival $iterm fast]
+  set slow_start [arrival $iterm slow]
+  set net    [$iterm getNet]
+  set target $net
+  set gained {0.0 0.0}
+  while 1 {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set input [[$driver getInst] findITerm A]
+    set fast_earlier [expr {$fast_start - [arrival $input fast]}]
+    set slow_earlier [expr {$slow_start - [arrival $input slow]}]
+    if {$slow_earlier > $slow_cap} break
+    set net [$input getNet]
+    if {[dict exists $moved_onto [$net getName]] && [dict get $moved_onto [$net getName]] >= 8} break
+    set target $net
+    set gained [list $fast_earlier $slow_earlier]
+    if {$fast_earlier >= $shift} break
+  }
+  if {$target ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $target
+    dict incr moved_onto [$target getName]
+  }
+  return $gained
+}
+set moved_onto {}
+
+proc worst_hold {iterms} {
+  set worst 1e9
+  foreach iterm $iterms {
+    set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_min]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc worst_setup {iterms} {
+  set worst 1e9
+  foreach iterm $iterms {
+    set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+file mkdir $results_dir/reports
+set taps [open $results_dir/reports/cts_taps.txt w]
+puts $taps [format "%-60s %8s %8s %8s %8s" "clock pin" need "slow cap" fast slow]
+
+# SRAM gates. Each SRAM's own hold time asks about 50 ps at its inputs, so its
+# gate is tapped that much ahead of the registers that write it. The wire to
+# the earlier tap gives some of the shift back, so 10 ps more is asked. Setup
+# at the inputs pays the shift at the slow corner, which caps it.
+set hold_in_hand   3.0
+set sram_allowance 10.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inputs {}
+  set gates {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[string match *clk [[$iterm getMTerm] getName]]} {
+      set gate [[clock_driver [$iterm getNet]] getInst]
+      dict set gates [$gate getName] $gate
+    } else {
+      lappend inputs $iterm
+    }
+  }
+  set need [expr {$hold_in_hand + $sram_allowance - [worst_hold $inputs]}]
+  set cap  [expr {min(150.0, max(0.0, [worst_setup $inputs] - 20.0))}]
+  if {$need <= $sram_allowance} continue
+  foreach name [lsort [dict keys $gates]] {
+    set gate [dict get $gates $name]
+    set moved [move_clock_pin [$gate findITerm CLK] $need $cap]
+    puts $taps [format "%-60s %8.1f %8.1f %8.1f %8.1f" [$gate getName]/CLK $need $cap {*}$moved]
+  }
+}
+
+# Port registers. A minimum input delay of zero at the mean arrival leaves the
+# port path its input buffer alone against hold, uncertainty and the clock's
+# early and late derates, so the gates of the input registers are tapped
+# ahead of the mean, by as much as keeps each register within 35 ps of the
+# mean at the slow corner. The port skew window is 58.8 ps, and the rest is
+# left for the change of the mean and the extraction.
+proc is_timing_endpoint {master} {
+  expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}
+}
+
+set port_flops {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(cl_|axi_|ring_in_)} [$bterm getName]]} continue
+  set nets [list [$bterm getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_timing_endpoint [$inst getMaster]]} {
+        if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+          dict lappend port_flops [$inst getName] $iterm
+        }
+        continue
+      }
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+}
+
+# The pin that moves is the register's clock gate, or its own clock pin when
+# it hangs on the free tree.
+set port_groups {}
+dict for {name data_pins} $port_flops {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set mover $clock_pin
+  set net [$clock_pin getNet]
+  while 1 {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set mover [$cell findITerm CLK]
+      break
+    }
+    if {![string match BUF* [[$cell getMaster] getName]]} break
+    set net [[$cell findITerm A] getNet]
+  }
+  dict lappend port_groups $mover {*}$data_pins
+}
+set slow_sum 0.0
+set slow_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set slow_sum [expr {$slow_sum + [arrival [$inst findITerm CLK] slow]}]
+    incr slow_count
+  }
+}
+set slow_mean [expr {$slow_sum / $slow_count}]
+set port_lead 35.0
+
+dict for {mover data_pins} $port_groups {
+  set need [expr {$hold_in_hand - [worst_hold $data_pins]}]
+  if {$need <= 0} continue
+  set earliest 1e9
+  foreach pin $data_pins {
+    set earliest [expr {min($earliest, [arrival [[$pin getInst] findITerm CLK] slow])}]
+  }
+  set cap [expr {$earliest - ($slow_mean - $port_lead)}]
+  if {$cap <= 0} continue
+  set moved [move_clock_pin $mover $need $cap]
+  puts $taps [format "%-60s %8.1f %8.1f %8.1f %8.1f" [[$mover getInst] getName]/[[$mover getMTerm] getName] $need $cap {*}$moved]
+}
+close $taps
+puts "cts: [dict size $port_flops] port registers behind [dict size $port_groups] clock pins"
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Scan order by clock arrival
+# ------------------------------------------------------------------------------
+# Each chain keeps its flops but is stitched again in the order of the clock
+# tree: the flops of one leaf net together, the leaves in depth-first order of
+# the tree, and siblings from the latest arrival to the earliest. Most hops
+# then share their clock path down to the leaf, and the others to a near
+# branch point, so that little of the path is open to the early and late
+# derates. Within a leaf the chain runs through bands of rows, turning at each
+# band's end. A synchronizer pair stays one unit, first stage then second.
+proc tree_key {net} {
+  global tree_keys
+  if {[dict exists $tree_keys $net]} { return [dict get $tree_keys $net] }
+  set driver [clock_driver $net]
+  set key ""
+  if {$driver ne "NULL"} {
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    set input "NULL"
+    if {[string match ICG* $master]} {
+      set input [$cell findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set input [$cell findITerm A]
+    }
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set arrival [get_property [get_pins "[$cell getName]/[[$driver getMTerm] getName]"] arrival_min_rise]
+      set key "[tree_key [$input getNet]]/[format %07.1f [expr {9999.0 - $arrival}]]:[$net getId]"
+    }
+  }
+  dict set tree_keys $net $key
+  return $key
+}
+set tree_keys {}
+set band_height 3.24
+set dbu [$block getDefUnits]
+
+# Repair may have put buffers between a flop and the next scan input, so the
+# chain is traced through them.
+proc scan_next {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+proc chain_flops {index} {
+  global block
+  set head [$block findNet "scan_in\[$index\]"]
+  set flops {}
+  for {set inst [scan_next $head]} {$inst ne "NULL"} {set inst [scan_next [[$inst findITerm QN] getNet]]} {
+    lappend flops $inst
+  }
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+  list $head $flops
+}
+
+set chain_lengths {}
+set stitched [open $results_dir/reports/scan_chains.txt]
+foreach line [lrange [split [read $stitched] \n] 1 end] {
+  if {[llength $line] >= 3} { dict set chain_lengths [lindex $line 0] [lindex $line 2] }
+}
+close $stitched
+
+set order [open $results_dir/reports/scan_order.txt w]
+puts $order [format "%-6s %-9s %7s  %-8s  %-50s %s" chain domain flops out_cell first last]
+set hops [open $results_dir/reports/scan_hops.txt w]
+puts $hops [format "%-6s %7s %7s %12s %12s %12s %12s %12s" chain flops leaves "fast hops" "fast ps" "slow hops" "slow ps" "wire um"]
+for {set index 0} {$index < 8} {incr index} {
+  lassign [chain_flops $index] head_net flops
+  if {[llength $flops] != [dict get $chain_lengths $index]} {
+    error "cts: chain $index traced with [llength $flops] flops, stitched with [dict get $chain_lengths $index]"
+  }
+
+  # The last flop feeds the scan_out cell, through repair buffers and the
+  # port buffer. The pin that moves is the first one on that path, and the
+  # inverters on it give the polarity.
+  set port_pin NULL
+  set out_cell NULL
+  set paths {}
+  foreach iterm [[[[lindex $flops end] findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend paths [list $iterm [$iterm getInst] {}]
+    }
+  }
+  for {set depth 0} {$depth < 8 && $port_pin eq "NULL" && [llength $paths]} {incr depth} {
+    set next_paths {}
+    foreach path $paths {
+      lassign $path first cell inverters
+      set master [[$cell getMaster] getName]
+      if {[string match INV* $master]} { lappend inverters [lindex [split $master _] 0] }
+      set out [[$cell findITerm Y] getNet]
+      if {[llength [$out getBTerms]] && [string match "scan_out*" [[lindex [$out getBTerms] 0] getName]]} {
+        set port_pin $first
+        set out_cell [expr {[llength $inverters] % 2 ? [lindex $inverters 0] : "BUFx2"}]
+        break
+      }
+      foreach load [$out getITerms] {
+        if {[$load isInputSignal] && [regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} {
+          lappend next_paths [list $first [$load getInst] $inverters]
+        }
+      }
+    }
+    set paths $next_paths
+  }
+  if {$port_pin eq "NULL"} { error "cts: chain $index has no scan_out cell" }
+
+  set units {}
+  for {set position 0} {$position < [llength $flops]} {incr position} {
+    set inst [lindex $flops $position]
+    set members [list $inst]
+    if {[regexp {\.stage1(\[\d+\])?\$} [$inst getName]]} {
+      incr position
+      lappend members [lindex $flops $position]
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set clock_pin [get_pins "[$inst getName]/CLK"]
+    set fast [get_property $clock_pin arrival_min_rise]
+    set slow [get_property $clock_pin arrival_max_rise]
+    lappend units [list [tree_key [[$inst findITerm CLK] getNet]] [expr {int($y / $band_height)}] $x $members [list $fast $slow]]
+  }
+
+  set ordered {}
+  set leaves {}
+  foreach unit $units { dict lappend leaves [lindex $unit 0] $unit }
+  foreach leaf [lsort [dict keys $leaves]] {
+    set bands {}
+    foreach unit [dict get $leaves $leaf] { dict lappend bands [lindex $unit 1] $unit }
+    set turn 0
+    foreach band [lsort -integer [dict keys $bands]] {
+      set row [lsort -real -index 2 [dict get $bands $band]]
+      if {$turn} { set row [lreverse $row] }
+      lappend ordered {*}$row
+      set turn [expr {!$turn}]
+    }
+  }
+
+  set previous $head_net
+  set previous_arrival {1e9 1e9}
+  set previous_xy {}
+  set late_hops {0 0}
+  set worst {0.0 0.0}
+  set wire 0.0
+  set chain {}
+  foreach unit $ordered {
+    foreach inst [lindex $unit 3] {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      lappend chain $inst
+    }
+    set arrival [lindex $unit 4]
+    foreach corner {0 1} {
+      set later [expr {[lindex $arrival $corner] - [lindex $previous_arrival $corner]}]
+      if {$later > 0} {
+        lset late_hops $corner [expr {[lindex $late_hops $corner] + 1}]
+        lset worst $corner [expr {max([lindex $worst $corner], $later)}]
+      }
+    }
+    if {[llength $previous_xy]} {
+      set wire [expr {$wire + abs([lindex $unit 2] - [lindex $previous_xy 0]) + abs([lindex $unit 1] - [lindex $previous_xy 1]) * $band_height}]
+    }
+    set previous_arrival $arrival
+    set previous_xy [list [lindex $unit 2] [lindex $unit 1]]
+  }
+  $port_pin disconnect
+  $port_pin connect $previous
+
+  set domain [expr {$index == 0 ? "ring_clk" : "clk"}]
+  puts $order [format "%-6d %-9s %7d  %-8s  %-50s %s" $index $domain [llength $chain] \
+    $out_cell [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+  puts $hops [format "%-6d %7d %7d %12d %12.1f %12d %12.1f %12.0f" $index [llength $chain] [dict size $leaves] \
+    [lindex $late_hops 0] [lindex $worst 0] [lindex $late_hops 1] [lindex $worst 1] $wire]
+  puts "cts: chain $index stitched again, [llength $chain] flops, later clock at $late_hops hops (fast, slow), worst [format "%.1f %.1f" {*}$worst] ps"
+}
+close $order
+close $hops
+
+# The taps moved the mean arrival a little, so the budgets are read again.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_stage cts_built
 report_checks -path_delay min -slack_max 0 -group_path_count 100000 -format end -digits 1 \
   > $results_dir/reports/cts_built_hold_violations.txt
@@ -80,10 +463,11 @@ report_checks -path_delay min -slack_max 0 -group_path_count 100000 -format end 
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# Hold is repaired with 15 ps in hand at the fast corner, the worst one for
-# hold. The SRAM inputs' own hold times come from their views.
+# Hold is repaired at the fast corner, the worst one for hold, with 3 ps in
+# hand: the flow's extraction read about 2 ps more hold slack than sign-off's.
+# The SRAM inputs' own hold times come from their views.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_hold -hold_margin $hold_in_hand
 detailed_placement
 check_placement
 

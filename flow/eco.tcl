@@ -14,20 +14,15 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Extracted timing
 # ------------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results_dir/5_2_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results_dir/5_2_route.spef
-}
+extract_corners 5_2_route
 report_stage eco_before
 
 # ------------------------------------------------------------------------------
 # Hold repair
 # ------------------------------------------------------------------------------
 # Global routing estimates some long port and scan wires short, so a few
-# endpoints lose up to 13 ps of hold in detailed routing. Only the endpoints
-# under 8 ps are repaired, which covers the sign-off extraction's 2 ps, and
-# the others keep the padding of the earlier stages.
+# endpoints lose hold in detailed routing. Only the endpoints under 3 ps are
+# repaired, which covers the 2 ps by which sign-off's extraction reads less.
 set locations {}
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
@@ -35,7 +30,7 @@ foreach inst [$block getInsts] {
 
 global_route
 global_route -start_incremental
-repair_timing -hold -hold_margin 8 -hold_missed_only
+repair_hold -hold_margin 3 -hold_missed_only
 detailed_placement
 check_placement
 

@@ -12,12 +12,11 @@ set_layout_rules
 # Extraction
 # ------------------------------------------------------------------------------
 # The database is saved before extraction, which drops the router's patches.
-# The SPEF is read back into each corner, since one extraction annotated the
-# slow corner alone and left the fast one with pin loads only.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results_dir/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results_dir/6_final.spef
-}
-
+extract_corners 6_final
 report_stage final
+
+# ------------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------------
+source $::env(FLOW_DIR)/hold_buffers.tcl
+report_hold_buffers $results_dir/reports/hold_buffers.txt

@@ -25,8 +25,9 @@ report_stage grt_first
 # ------------------------------------------------------------------------------
 global_route -start_incremental
 repair_design
+# Hold keeps the 3 ps that the flow's extraction reads above sign-off's.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 3
 detailed_placement
 global_route -end_incremental
 

@@ -45,8 +45,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------------------
 # The SRAM supply pins run on M4 and meet the core grid's M5 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -halo {2.0 2.0 2.0 2.0} \
-  -orient {R0 R180 MX MY} -cells {fakeram_256x128 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64}
+  -orient {R0 R180 MX MY} -cells {fakeram_256x128}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# The walker and miss queue memories are 8 to 17 um wide and draw up to three
+# times the bank SRAMs' power for their area, but the 5.4 um strap pitch gives
+# each of their M4 pins one or two vias a rail. Their own M5 straps at a
+# quarter of that pitch, joined to M6, feed the pins at four times as many
+# points.
+define_pdn_grid -name narrow_macros -voltage_domains CORE -macro -halo {2.0 2.0 2.0 2.0} \
+  -orient {R0 R180 MX MY} -cells {fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64}
+add_pdn_stripe -grid narrow_macros -layer M5 -width 0.12 -spacing 0.552 -pitch 1.35 -offset 0.3
+add_pdn_connect -grid narrow_macros -layers {M4 M5}
+add_pdn_connect -grid narrow_macros -layers {M5 M6}
 
 pdngen
 

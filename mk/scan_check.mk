@@ -6,7 +6,7 @@
 
 SCAN_CHECK   := $(BUILD)/scan_check
 SCAN_NETLIST ?= $(FLOW)/6_final.v
-SCAN_REPORT  ?= $(FLOW)/reports/scan_chains.txt
+SCAN_REPORT  ?= $(FLOW)/reports/scan_order.txt
 SCAN_TIMEOUT ?= 3600
 SCAN_TB      := tests/cases/scan_shift_tb.sv
 SCAN_SCRIPTS := scripts/scan_chains.py $(LVT_CELLS) $(SCAN_TB) tests/cases/gtt_dut.svh
