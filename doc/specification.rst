@@ -177,10 +177,21 @@ Mode       ``scan_en``  ``test_mode``  Clocks
 ``shift``  1            1              Both at 100 MHz
 =========  ===========  =============  ======================================
 
-Full scan is inserted after synthesis into eight chains, stitched by location
-after the first global placement. The scan ports stand in the RTL with
-``scan_out`` tied low until insertion. SRAM macros are not scanned. They are
-tested by the memory BIST of section 9.2.
+Full scan is inserted after synthesis into eight chains. They are first
+stitched by location after the first global placement and stitched again in
+the order of the clock tree once it is built (section 12.5). The scan ports
+stand in the RTL with ``scan_out`` tied low until insertion. SRAM macros are
+not scanned. They are tested by the memory BIST of section 9.2. The table
+gives the chains of the frozen netlist.
+
+=============  ============  =====  ============================================
+Chain          Clock         Flops  Contents
+=============  ============  =====  ============================================
+0              ``ring_clk``  330    Ring node and the ring side of the crossing
+1, 3, 4, 5, 7  ``clk``       2,442  Core, one of seven columns of equal flop count
+2, 6           ``clk``       2,441  Core, one of seven columns of equal flop count
+=============  ============  =====  ============================================
+
 
 3. Data flow and pipeline
 =========================
@@ -728,25 +739,72 @@ walker at the east end, 260 um from the ring pins.
 Signals route on M1 to M7. M8 and M9 carry only power, from bumps on a 50 um
 pitch for each rail over the block. Because the bumps land on the block's own
 mesh, no upper grid lies between them and the cells, and the whole IR limit
-applies to this grid. The table gives the starting grid. Widths and pitches
-are then set against the IR analysis and routing congestion.
+applies to this grid. The table gives the grid as built.
 
-=====  ==========  ===============================  ==========  ===========
-Layer  Direction   Use                              Width (um)  Pitch (um)
-=====  ==========  ===============================  ==========  ===========
-M1     Along rows  Rails on every row               0.018       0.54
-M2     Along rows  Rails on every row               0.018       0.54
-M5     Vertical    Straps, also over macros (M4)    0.12        2.16
-M6     Horizontal  Straps                           0.288       4.32
-M7     Vertical    Straps                           0.32        10.8
-M8     Horizontal  Mesh, rails alternate            2.0         25
-M9     Vertical    Mesh under the bumps             2.0         25
-=====  ==========  ===============================  ==========  ===========
+=====  ==========  ====================================  ==========  ===========
+Layer  Direction   Use                                   Width (um)  Pitch (um)
+=====  ==========  ====================================  ==========  ===========
+M1     Along rows  Rails on every row                    0.018       0.54
+M2     Along rows  Rails on every row                    0.018       0.54
+M5     Vertical    Straps, also over the bank SRAMs (M4)  0.12        5.4
+M5     Vertical    Straps over the walker and miss-queue  0.12        1.35
+                   SRAMs
+M6     Horizontal  Straps                                0.288       5.4
+M7     Vertical    Straps                                0.544       10.8
+M8     Horizontal  Mesh, rails 25 um apart               1.6         50
+M9     Vertical    Mesh under the bumps                  1.6         50
+=====  ==========  ====================================  ==========  ===========
 
-Each rail repeats every 50 um on M8 and M9, in line with its bumps. The
+Each rail repeats every 50 um on M8 and M9, in line with its bumps, and the
+pitch of each row gives the distance between two straps of one rail. The
 static IR analysis places one source per rail at each bump site. The kit
 gives no resistance for M8 or M9, so the grid's IR margin is not derived by
 hand and rests on that analysis.
+
+The worst drop of the first whole sign-off runs lay at the east end, on the
+pins of the miss-queue register file (x = 310, y = 64 um), with the two
+walker SRAMs next. These memories are 8 to 17 um wide and draw up to three
+times the bank SRAMs' power for their area, while the 5.4 um strap pitch gave
+each of their M4 supply pins one or two vias a rail. VSS, whose bump stands
+right above the register file, dropped as much as VDD, whose nearest bump is
+21 um away, so the cause was local to the macro grid. Their own M5 straps at
+a quarter of the pitch, joined to M6, took the worst drop from 2.33% (run
+route-82k-d) to 2.10% (run route-82k-e3). The worst point of VDD is still the register file, which now lies at
+the far end of the VDD bumps' last column, and that of VSS moved to the
+north edge above bank 1.
+
+12.5 Clock tree and hold
+-----------------------
+
+The tree builder balances the register clocks, and every hold path it
+leaves short is padded by hold repair. Three groups of paths would take most
+of that padding, so the flow first moves their clocks, after the tree is
+built and before repair. A clock pin moves up its own tree through buffers
+only, never past a clock gate, so that every register keeps its gated clock.
+
+* SRAMs. An SRAM input needs about 50 ps of hold at FF, and the SRAM's clock
+  gate hung on the register tree one gate delay behind the registers that
+  write it. Each SRAM's gate now takes its clock from the tree level that
+  clocks the SRAM ahead of those registers by its worst input's hold need
+  plus 10 ps, up to the setup slack of its inputs at SS. The read path out of
+  the SRAM gains the same time.
+* Port inputs. A minimum input delay of 0 at the mean clock arrival leaves an
+  input path its port buffer alone against the flop's hold time, the 8 ps of
+  uncertainty and the early and late derates of the unshared clock path,
+  about 35 ps in all at FF. The port registers were found at the mean, not
+  later. Their clock gates move up the tree as far as keeps each port
+  register within 35 ps of the mean at SS, inside the port skew window of
+  58.8 ps, and no tree net takes more than eight moved pins.
+* Scan shift. Each chain is stitched again in the order of the clock tree:
+  the flops of one leaf net together, the leaves in depth-first order of the
+  tree, siblings from the latest arrival to the earliest. Most hops then
+  share their clock path down to the leaf.
+
+Hold repair keeps 3 ps in hand at each stage, from the measured gap between
+the flow's extraction and the sign-off's (about 2 ps), and may use the kit's
+hold cells (``HB1xp67`` to ``HB4xp67``), which the rest of the flow does not.
+The flow counts the hold cells of the routed layout by the endpoint they pad
+(``reports/hold_buffers.txt``).
 
 13. Budgets
 ===========
@@ -785,8 +843,8 @@ divided by 1.05. The port delays are those of the Orographic-GTT Interface,
 section 1. Input ports go straight to a flop or a clock-gate enable,
 and outputs come straight from a flop, apart from the AND with the
 synchronized reset on the ready and ``axi_arvalid`` outputs. LVT is the main
-flavour, and SLVT is held to 25% of cells. SRAM hold at FF is met with delay
-cells on the macro inputs.
+flavour, and SLVT is held to 25% of cells. SRAM hold at FF is met by clocking
+each SRAM ahead of the registers that write it (section 12.5).
 
 13.2 Load definitions
 ---------------------
@@ -1087,19 +1145,24 @@ Target                 Check                                       Bad input tha
                        models and 040 with a stuck cell in bank
                        2's PTE SRAM model
 ``activity-check``     SRAM enables in the idle and display        The full-load dump given as the
-                       windows, and standard-cell power of each    idle one
-                       window against full load
+                       windows, and standard-cell power of each    idle one, an idle SRAM enabled, a
+                       window against full load                    bank SRAM enabled on every display
+                                                                   edge, and one carrying another
+                                                                   bank's enables
 =====================  ==========================================  ===================================
 
 The activity check runs the ``workload``, ``idle`` and ``display`` runs of
-the testbench on the routed netlist from a random two-state start, counts
-the enabled clock edges of each SRAM over a window of 2,500 cycles of steady
-load, and dumps the same window. Power comes from that dump with the routed
-parasitics at the typical corner, and standard-cell power is the total less
-the macros. In the idle window no SRAM may be enabled. In the display window
-only the SRAMs of banks that a display request addressed may be enabled,
-and the miss-slot file and the walker's SRAMs only when a display request
-missed.
+the testbench on the routed netlist from random two-state starts 1 and 2,
+counts the enabled clock edges of each SRAM over a window of 2,500 cycles of
+steady load, and dumps the same window. Power comes from that dump with the
+routed parasitics at the typical corner, and standard-cell power is the total
+less the macros. In the idle window no SRAM may be enabled. In the display
+window every enabled edge of a bank's SRAMs must fall between edge E0 + 4
+and the response edge less 3 of a request to that bank, with requests and
+responses taken at the ports, and the miss-slot file and the walker's SRAMs
+may be enabled only when a display request missed. No FLUSH or BIST write
+may fall within 3,200 cycles of the window and no reset within 300, because
+those accesses are not modelled edge by edge.
 
 14.4 RTL freeze
 ---------------
