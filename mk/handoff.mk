@@ -8,7 +8,7 @@ HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_LOGS    := $(HANDOFF_WORK)/logs
 HANDOFF_DB      := $(FLOW)/6_final.odb
 HANDOFF_GDS     := $(FLOW)/6_final.gds
-HANDOFF_VCD     := $(BUILD)/activity_check/workload.window.vcd
+HANDOFF_VCD     := $(ACTIVITY_FIRST)/workload.window.vcd
 HANDOFF_VIEWS   := gtt.lef gtt_slow.lib gtt_fast.lib gtt_func.sdc gtt_shift.sdc gtt_pins.txt
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow fast
@@ -119,7 +119,7 @@ $(HANDOFF)/gtt_pins.txt: $(HANDOFF_WORK)/pins.txt flow/pin_order.txt $(HANDOFF_S
 # always fail.
 $(HANDOFF_REPORTS)/power.txt: FORCE
 	@mkdir -p $(HANDOFF_REPORTS)
-	@python3 $(HANDOFF_SCRIPT) power $(BUILD)/activity_check $(HANDOFF_REPORTS)
+	@python3 $(HANDOFF_SCRIPT) power $(ACTIVITY_FIRST) $(HANDOFF_REPORTS)
 
 $(HANDOFF_REPORTS)/ir_drop.txt $(HANDOFF_REPORTS)/ir_VDD.png $(HANDOFF_REPORTS)/ir_VSS.png &: \
     $(HANDOFF_WORK)/VDD.voltage.csv $(HANDOFF_WORK)/VSS.voltage.csv $(HANDOFF_WORK)/pins.txt $(HANDOFF_SCRIPT)
