@@ -182,9 +182,9 @@ foreach inst [$block getInsts] {
 # Port registers. A minimum input delay of zero at the mean arrival leaves the
 # port path its input buffer alone against hold, uncertainty and the clock's
 # early and late derates, so the gates of the input registers are tapped
-# ahead of the mean, by as much as keeps each register within 35 ps of the
-# mean at the slow corner. The port skew window is 58.8 ps, and the rest is
-# left for the change of the mean and the extraction.
+# ahead of the mean, by as much as keeps each register within 25 ps of the
+# mean at the slow corner. The port skew window is 58.8 ps, but the estimate
+# here read port registers 20 ps less early than the extracted layout did.
 proc is_timing_endpoint {master} {
   expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}
 }
@@ -243,7 +243,7 @@ foreach inst [$block getInsts] {
   }
 }
 set slow_mean [expr {$slow_sum / $slow_count}]
-set port_lead 35.0
+set port_lead 25.0
 
 dict for {mover data_pins} $port_groups {
   set need [expr {$hold_in_hand - [worst_hold $data_pins]}]
