@@ -155,6 +155,27 @@ names  = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock"]
 reason = "every walk read is one eight-byte INCR beat without a lock, so these fields are fixed (Orographic-GTT Interface, section 1.4)"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# make handoff builds them from the routed database; make handoff-views copies
+# them into views/.
+[[rebuilt]]
+committed = "views/gtt.lef"
+built     = "build/handoff/gtt.lef"
+
+[[rebuilt]]
+committed = "views/gtt_*.lib"
+built     = "build/handoff/gtt_*.lib"
+
+[[rebuilt]]
+committed = "views/gtt_*.sdc"
+built     = "build/handoff/gtt_*.sdc"
+
+[[rebuilt]]
+committed = "views/gtt_pins.txt"
+built     = "build/handoff/gtt_pins.txt"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 # One feed point for each bump, on the M9 mesh where it crosses the M8 strap of
