@@ -5,3 +5,10 @@ route-82k,2026-12-20,signoff,97.2,0.0,5.0,0,0,28992,81897,fresh synthesis; route
 route-82k-b,2026-12-20,route,42.3,0.0,4.9,0,0,29110,81897,scan_in[0] and scan_out[0] on ring_clk and scan_* func budget; flow figures with extracted SPEF; placement draw read +44.2 ps; crossings rechecked alone and sdc in an early run on the stitched placement: both pass
 route-82k-c,2026-12-20,signoff,51.5,0.0,2.8,0,0,29110,81886,clean rebuild of route-82k-b with the outline fixed; whole sign-off with --record: SIGNOFF PASS (28 checks); IR 2.31%; idle power 30% of full load by the own activity check
 route-82k-d,2026-12-20,signoff,69.4,0.0,11.0,0,0,29327,81944,RTL freeze: slice and queue clock gates; hold repair stage on the routed database (1 buffer); whole sign-off with --record: SIGNOFF PASS (28 checks); IR 2.33%; idle 10.8% and display 17.4% of full load by the own activity check
+route-82k-e1,2026-12-20,route,60.2,0.0,6.6,0,0,28319,81955,SRAM gates and port register gates on earlier taps; scan chains stitched again by binned clock arrival; hold margin 3 ps at every stage; 8218 hold cells
+route-82k-e2,2026-12-20,route,98.0,0.0,6.0,0,0,28330,81955,scan order by fast and slow arrival together; 8193 hold cells (SRAM 1634 input 2463 scan 3476 other 620 by the final count)
+route-82k-e3,2026-12-20,route,91.8,0.0,8.1,0,0,28122,81955,scan order by clock tree leaves; narrow macro grid; 5181 hold cells; sign-off --only ir: 2.10% (VDD 2.08%) against 2.33%; --only slack: setup +102 ps hold +6.1 ps
+route-82k-e4,2026-12-20,route,64.6,0.0,7.9,0,0,28185,81955,SRAM taps ask 10 ps more; both regfile gates moved; 5501 hold cells (input 3980); some port registers 60 ps ahead of the mean at SS
+route-82k-e5,2026-12-20,route,33.8,0.0,5.3,0,0,,81955,port taps capped 35 ps from the mean at SS and four pins a net: few moved; 6378 hold cells (input 5264)
+route-82k-e6,2026-12-20,route,73.1,0.0,9.2,0,0,27991,81955,hold cells (HB) for hold repair only; eight pins a net; 4231 hold cells (SRAM 713 input 2818 scan 143 other 557); client 7 input registers 55.6 ps ahead of the mean at SS
+route-82k-e7,2026-12-20,route,40.2,0.0,5.0,0,0,28062,81955,port taps within 25 ps of the mean at SS: two AXI registers moved; client input registers 8 ps ahead to 12 ps behind the mean at SS; 4248 hold cells (SRAM 664 input 2942 output 3 scan 119 other 520); layout of release 1.0
