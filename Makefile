@@ -177,7 +177,9 @@ doc/layout_routed.png: $(FLOW)/6_final.odb flow/image_routed.tcl
 # The project's own checks of what the sign-off command does not measure run
 # first, each one also on a bad input that it must fail on, and each one runs
 # even when another fails. The hand-off views follow, which the sign-off
-# compares with the committed ones, then the whole sign-off.
+# compares with the committed ones, then the whole sign-off. It records its
+# figures by default; a release compares with a record committed before it
+# (SIGNOFF_FLAGS=--release), since one run cannot do both.
 # One whole sign-off run at a time: it takes up to 36 GB.
 OWN_CHECKS     := floorplan-check cell-check reset-x-check scan-check bist-check activity-check
 OWN_CHECKS_BAD := scan-check-bad bist-check-bad activity-check-bad
