@@ -93,10 +93,6 @@ proc arrival {iterm corner} {
     [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
 }
 
-proc fast_arrival {iterm} {
-  arrival $iterm fast
-}
-
 # Each tree net takes at most eight moved pins, so that the added load does not
 # make the net's other sinks late.
 proc move_clock_pin {iterm shift slow_cap} {
