@@ -341,38 +341,51 @@ for {set index 0} {$index < 8} {incr index} {
     error "cts: chain $index traced with [llength $flops] flops, stitched with [dict get $chain_lengths $index]"
   }
 
-  # The last flop feeds the scan_out cell, through repair buffers and the
-  # port buffer. The pin that moves is the first one on that path, and the
-  # inverters on it give the polarity.
+  # The last flop feeds the scan_out port through the port cell, the port
+  # buffer and perhaps repair buffers. Only the cells that serve the port
+  # alone are taken over by the new last flop: the pin that moves is the
+  # input of the first such cell, walking back from the port, whose input net
+  # has other loads or is not driven by a buffer. Buffers shared with the old
+  # last flop's functional loads stay where they are.
   set port_pin NULL
-  set out_cell NULL
-  set paths {}
-  foreach iterm [[[[lindex $flops end] findITerm QN] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend paths [list $iterm [$iterm getInst] {}]
+  set inverters {}
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  while 1 {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} break
+    set cell   [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} break
+    if {[string match INV* $master]} { lappend inverters [lindex [split $master _] 0] }
+    set input     [$cell findITerm A]
+    set input_net [$input getNet]
+    set loads 0
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
     }
-  }
-  for {set depth 0} {$depth < 8 && $port_pin eq "NULL" && [llength $paths]} {incr depth} {
-    set next_paths {}
-    foreach path $paths {
-      lassign $path first cell inverters
-      set master [[$cell getMaster] getName]
-      if {[string match INV* $master]} { lappend inverters [lindex [split $master _] 0] }
-      set out [[$cell findITerm Y] getNet]
-      if {[llength [$out getBTerms]] && [string match "scan_out*" [[lindex [$out getBTerms] 0] getName]]} {
-        set port_pin $first
-        set out_cell [expr {[llength $inverters] % 2 ? [lindex $inverters 0] : "BUFx2"}]
-        break
-      }
-      foreach load [$out getITerms] {
-        if {[$load isInputSignal] && [regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} {
-          lappend next_paths [list $first [$load getInst] $inverters]
-        }
-      }
+    set source [clock_driver $input_net]
+    if {$loads > 1 || $source eq "NULL" || ![regexp {^(BUF|INV)} [[[$source getInst] getMaster] getName]]} {
+      set port_pin $input
+      break
     }
-    set paths $next_paths
+    set net $input_net
   }
   if {$port_pin eq "NULL"} { error "cts: chain $index has no scan_out cell" }
+
+  # Between the old last flop and that pin, only buffers may stand, so that
+  # the chain keeps its polarity once they are left out.
+  set net [$port_pin getNet]
+  while 1 {
+    set source [clock_driver $net]
+    if {$source eq "NULL"} { error "cts: chain $index: no driver behind its scan_out cell" }
+    set cell [$source getInst]
+    if {$cell eq [lindex $flops end]} break
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      error "cts: chain $index: [$cell getName] stands between its last flop and scan_out"
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  set out_cell [expr {[llength $inverters] % 2 ? [lindex $inverters 0] : "BUFx2"}]
 
   set units {}
   for {set position 0} {$position < [llength $flops]} {incr position} {
