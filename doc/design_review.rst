@@ -41,7 +41,9 @@ The table gives each case, its severity, the fix and what covers it.
      - Serious
      - Each slice presents its oldest waiting entry for every bank and can
        take a grant from each bank in one cycle.
-     - ``workload`` (``grant_pct``)
+     - ``workload`` (``grant_pct``), and ``make grant-seeds`` over seeds 1
+       to 10: 96 to 98, with the idle bank cycles by cause (Specification,
+       section 13.4)
    * - R3
      - A client crossing into a new page started four walks for one page,
        the response could overtake its fill, and no memory latency was
@@ -105,7 +107,8 @@ The table gives each case, its severity, the fix and what covers it.
      - Display load taken from display bandwidth, one request every 6
        cycles.
      - ``display``, and the activity check of the routed netlist of run
-       route-82k-d: 17.4% of full load
+       release-1.0 at two random starts: 17.9% of full load, and
+       no bank SRAM enabled on an edge that no request gave
    * - R12
      - Counted from handshake to sampling edge a hit takes 7 cycles, so two
        repeater stages would give 9.
@@ -176,8 +179,10 @@ The table gives each case, its severity, the fix and what covers it.
      - A walk whose fill was granted waits for its ``fill_done`` even when
        stale. One fill is offered at a time (Specification, section 7.2).
      - ``messages`` and ``pipeline`` models, and ``messages_as_written`` and
-       ``pipeline_as_written``, which must fail. ``flush``, which does not
-       yet aim a flush at a granted fill
+       ``pipeline_as_written``, which must fail. ``flush``, whose directed
+       case puts ``flush_start`` from two cycles before to four after the
+       fill grant, and the walker's assertion ``a_fill_done_waited``, which
+       fires on a walker copy that withdraws a granted fill
    * - M2
      - A walk of X starting in the cycle of ``flush_start`` saw
        ``flush_busy`` low and started non-stale. The models found no stale
@@ -206,5 +211,5 @@ The table gives each case, its severity, the fix and what covers it.
        fence registers that need a reset have gates in the RTL
        (Specification, sections 2.1, 2.2 and 13.5).
      - The whole-block synthesis after the clock-gating rework, 93.7%, and
-       97.5% with the slice and queue gates (cell check, run route-82k-d). Every
+       97.5% with the slice and queue gates (cell check, run release-1.0). Every
        testbench run, for behaviour at the ports

@@ -741,19 +741,19 @@ pitch for each rail over the block. Because the bumps land on the block's own
 mesh, no upper grid lies between them and the cells, and the whole IR limit
 applies to this grid. The table gives the grid as built.
 
-=====  ==========  ====================================  ==========  ===========
-Layer  Direction   Use                                   Width (um)  Pitch (um)
-=====  ==========  ====================================  ==========  ===========
-M1     Along rows  Rails on every row                    0.018       0.54
-M2     Along rows  Rails on every row                    0.018       0.54
-M5     Vertical    Straps, also over the bank SRAMs (M4)  0.12        5.4
-M5     Vertical    Straps over the walker and miss-queue  0.12        1.35
+=====  ==========  ======================================  ==========  ===========
+Layer  Direction   Use                                     Width (um)  Pitch (um)
+=====  ==========  ======================================  ==========  ===========
+M1     Along rows  Rails on every row                      0.018       0.54
+M2     Along rows  Rails on every row                      0.018       0.54
+M5     Vertical    Straps, over the bank SRAMs too (M4)    0.12        5.4
+M5     Vertical    Straps over the walker and miss-queue   0.12        1.35
                    SRAMs
-M6     Horizontal  Straps                                0.288       5.4
-M7     Vertical    Straps                                0.544       10.8
-M8     Horizontal  Mesh, rails 25 um apart               1.6         50
-M9     Vertical    Mesh under the bumps                  1.6         50
-=====  ==========  ====================================  ==========  ===========
+M6     Horizontal  Straps                                  0.288       5.4
+M7     Vertical    Straps                                  0.544       10.8
+M8     Horizontal  Mesh, rails 25 um apart                 1.6         50
+M9     Vertical    Mesh under the bumps                    1.6         50
+=====  ==========  ======================================  ==========  ===========
 
 Each rail repeats every 50 um on M8 and M9, in line with its bumps, and the
 pitch of each row gives the distance between two straps of one rail. The
@@ -774,7 +774,7 @@ the far end of the VDD bumps' last column, and that of VSS moved to the
 north edge above bank 1.
 
 12.5 Clock tree and hold
------------------------
+------------------------
 
 The tree builder balances the register clocks, and every hold path it
 leaves short is padded by hold repair. Three groups of paths would take most

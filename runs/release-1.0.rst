@@ -1,0 +1,381 @@
+..
+   ============================================================================
+   release-1.0.rst : record of the release run and of the closure before it
+   ============================================================================
+
+======================================
+Orographic-GTT release 1.0, run record
+======================================
+
+1. Run
+======
+
+Release 1.0 was built from a clean checkout of commit ``4e9ed52`` with an
+empty build folder. ``make signoff`` synthesized the frozen RTL, built every
+layout stage to GDS, ran the project's own checks and each of them on its bad
+input, and built the hand-off views, in 32 minutes. Its sign-off step was
+asked for ``--release --record`` and stopped at once: the sign-off command
+compares a release with the record and will not write both in one run
+(``SIGNOFF ERROR: CI and releases compare figures with the record``). A
+sign-off run of its own with ``--record`` (checks bench, size, placement,
+routing, power and slack, 43 minutes) then wrote the layout's figures to
+``runs/signoff.csv``, which commit ``d3781b9`` holds. The same checkout,
+moved to ``d3781b9`` (which changes no input of the build, only the record,
+the documents and a Makefile comment), ran the whole sign-off with
+``--release`` on the build just made, from 21:25. The Makefile now
+records by default and takes ``SIGNOFF_FLAGS=--release`` for a release.
+
+The layout is that of closure run route-82k-e7. The routed DEF of the clean
+build is byte for byte that of the working build folder (SHA-256
+``2311dea645efba4b...``), as ``runs/rebuild.rst`` found for the placement.
+
+The release run was not SIGNOFF PASS: three checks failed on one fault of
+the flow (section 2). Its constraint audits, which feed the clocks, sdc,
+constrained and exceptions checks and so the goals and record checks, were
+still running 80 minutes after its start, when this record was written and
+the run had to be stopped. Their verdicts are not known.
+
+2. The release run's misses
+===========================
+
+Three checks failed, all on one fault of the flow:
+
+::
+
+    FAIL  equiv        5 of 6 items passed, 889 s
+            fail macros: 1 of 1367 macro inputs differ from the synthesised netlist:
+              g_bank[3].u_bank.u_pte_sram.g_256x128.u_macro/wd_in[88]
+    FAIL  gatesim      22 of 24 items passed, 1269 s
+            fail final/test=fences: fails from seed1, seed2, seed3, ones: BENCH FAIL (1 errors),
+              after: ERROR: cycle 9167: client 1 id 45 va 002001179e ctx 2 tiled 1:
+              got page a479ccd attr 1 fault 0, expected page a579ccd attr 1 fault 0
+            fail final/test=miss_stress: fails from seed1, seed2, seed3, ones: BENCH FAIL (4 errors)
+    FAIL  rtl          4 of 6 items passed, 1588 s
+            error registers: 109 of 17438 registers' next states are undecided, with
+              differences elsewhere: g_bank[0].u_bank.p3_lookup[0], ...
+            fail macros: 1 of 1367 macro inputs differ from the RTL:
+              g_bank[3].u_bank.u_pte_sram.g_256x128.u_macro/wd_in[88]
+
+When the chains are stitched again after the tree, the new last flop of each
+chain must take over the cells that carry the old last flop's bit to
+``scan_out``. The stage took the first buffer or inverter on the path from
+the old last flop. On chain 7 that was a repair buffer that also drove the
+old last flop's functional loads, ``g_bank[3].u_bank.pte_line_q[88]`` towards
+bit 88 of bank 3's PTE SRAM, so that bit was written from another flop. The
+bench runs on the RTL and the synthesized netlist, the own checks, and the
+shift check of the chains could not see it, because the chains still shifted
+correctly, and the equivalence check of CI compares the placed netlist, which
+comes before the stitching again.
+
+The stage now walks back from the ``scan_out`` port and moves the input of
+the first cell whose input net has other loads or is not driven by a buffer,
+and it stops if anything but buffers stands between that pin and the old last
+flop (commit ``0ca46fa``). Its layout, run route-82k-e8, keeps 3,688 hold
+cells, and the sign-off checks that failed were run on it alone:
+equivalence (6 of 6 items), the match with the RTL (6 of 6), the bench on the synthesized and final netlists (24 of 24) and slack in both modes at all corners (42 of 42) passed. No whole sign-off run of the corrected layout has been
+made, so release 1.0 is not signed off, and the three misses stand in
+``signoff/pending``.
+
+3. Closure before the release
+=============================
+
+3.1 Hold
+--------
+
+Run route-82k-d carried 19,503 hold buffers. They were counted by the
+endpoint each pads, with the script the flow now keeps
+(``flow/hold_buffers.tcl``, ``reports/hold_buffers.txt``), on a rebuild of
+that run from its commit, which gave the same layout. Each class had its own
+cause:
+
+* SRAM inputs (8,170). The SRAM gates hung on the register tree one gate
+  delay behind the write registers, while the macros ask about 50 ps of hold.
+  After the tree is built, each SRAM's gate now takes its clock from the tree
+  level that leads those registers by the SRAM's worst hold need plus 10 ps,
+  capped by its inputs' setup slack at SS. The bank SRAMs moved 57 to 71 ps
+  ahead at FF (119 to 150 ps at SS). The miss-queue register file stopped at
+  23 ps, because its write data has 78 ps of setup slack at SS.
+* Scan inputs (7,339). The chains ran by location through flops of many
+  gated branches, and repair kept 15 ps in hand at every hop. Each chain is
+  now stitched again after the tree in the tree's order: flops of one leaf
+  net together, leaves depth first, siblings latest first. The chains keep
+  their flops and lengths, and their wire grew from about 30 to about 76 mm.
+  No lock-up latch was added: the 119 hold cells left on scan paths pad hops
+  between leaves of different branches, one cell each.
+* Port inputs (3,334). The port registers were not late: they sat within
+  2 ps of the mean arrival at FF. A minimum input delay of 0 at the mean
+  leaves an input path its port buffer alone against the flop's hold time,
+  8 ps of uncertainty and the early and late derates of the unshared clock
+  path, about 35 ps at FF. Their gates may move up the tree as far as keeps
+  each port register within 25 ps of the mean at SS, inside the port skew
+  window of 58.8 ps, at most eight moved pins a tree net. Moving them further
+  put registers 60 ps (run route-82k-e4) and 55.6 ps (run route-82k-e6) ahead
+  of the mean at SS on the extracted layout, about 20 ps more than the
+  estimate before routing, and without the limit on pins a net the
+  registers left behind came out 46 ps late. One tree level is 25 to 45 ps
+  at SS, so at 25 ps only two AXI input registers moved, and the class is
+  padded by hold cells: 2,942 on the release layout.
+* Margin. Repair kept 15, 10 and 8 ps in hand at the tree, global routing
+  and the routed ECO. The flow's extraction reads about 2 ps more hold slack
+  than the sign-off's (route-82k-c: +4.9 against +2.8 ps; route-82k-e3:
+  +8.1 against +6.1 ps), so every stage now keeps 3 ps.
+* Hold cells. The kit's hold cells (``HB1xp67`` to ``HB4xp67``) fell under
+  the flow's bar on weak cells. Hold repair alone may now use them, and one
+  gives the delay of about three buffers.
+
+The table gives the hold cells by class on the routed layout of each run.
+
+=============  ===========  ============  ============  ============  ============
+Class          route-82k-d  route-82k-e3  route-82k-e4  route-82k-e6  route-82k-e7
+=============  ===========  ============  ============  ============  ============
+SRAM input     8,170        763           617           713           664
+Input port     3,334        3,149         3,980         2,818         2,942
+Output port    240          (with input)  34            0             3
+Scan input     7,339        282           193           143           119
+Other          420          987           677           557           520
+Total          19,503       5,181         5,501         4,231         4,248
+Area (um2)     1,619        429           455           292           290
+=============  ===========  ============  ============  ============  ============
+
+Runs route-82k-e3 and e4 used buffers alone, and runs e6 and e7 the hold
+cells as well. The corrected layout route-82k-e8 (section 2) keeps 3,688
+hold cells: SRAM 563, input ports 2,506, output ports 7, scan 114 and other
+498. Run route-82k-e3 counted input and output ports together.
+The release layout (route-82k-e7) carries 21.8% of the hold cells of run
+route-82k-d. The input ports hold two thirds of what is left,
+for the cause above, which the locked port budget and the port skew window
+bound. SRAM inputs keep one or two cells on some data pins, where the wire to
+the earlier tap gave back part of the shift, and the miss-queue register file
+stays short of its need for setup. The other class pads paths between
+registers on different gated branches.
+
+3.2 Bank grant share
+--------------------
+
+``grant_pct`` read 94 on seed 2. The idle bank cycles were counted by cause
+on seeds 1 to 10 by an observer bound into the block (``make grant-seeds``).
+Only the cycles with no waiting request varied between seeds, and the bench's
+workload was not the specified load: new pages went to a client's sparest
+bank, which left the bank shares between 23.5% and 26.2% at the window
+start, and the warm-up skipped a quarter of the directory entries, so 6 to 14
+walks a window also missed the directory-entry cache. The workload now draws
+each request's bank with equal chance and warms every directory entry. Seeds
+1 to 10 read 96 to 98 and seeds 11 to 30 read 95 to 98, and the RTL is
+unchanged. A ten-entry request table was measured on a copy of the RTL at a
+mean of 97.3 over 60 seeds with the old stimulus and would add about 2,000
+flops, so it was not taken. The specification, section 13.4, gives the
+causes and the spread.
+
+3.3 Checks that can fail
+------------------------
+
+* The display rule of the activity check now compares every enabled edge of
+  a bank's SRAMs with the edges that requests to that bank were given,
+  observed at the ports. It fails on a bank SRAM enabled on every display
+  edge (2,147 edges without an access) and on one carrying another bank's
+  enables (228 edges). The idle and display windows run from random starts 1
+  and 2.
+* Mutant 20 (walk slot 3 left out of the scan of miss slot 35) is killed by a
+  new ``miss_stress`` case that holds a walk in slot 3 and misses every
+  client in every bank beside it. Mutants 18 and 103 are equivalent, for the
+  reasons below, and survive.
+* The flush against a granted fill of the protocol models is a directed case
+  of the ``flush`` run, with ``flush_start`` from two cycles before to four
+  after the fill grant. The walker asserts that ``fill_done`` comes only
+  while its fill waits for that bank. On walker copies that answer a stale
+  slot before its granted fill, or withdraw a granted fill, the case and the
+  assertion fail.
+
+Mutant 18, ``rtl/gtt_client.sv:401``, makes ``answer_load`` load the result
+page and attributes into an entry whose hit goes straight to the output
+register. That entry becomes FREE in the same cycle and can only be used
+again through allocation, which reloads both fields. Every reader of the
+fields is gated by a state reached only through allocation, and the grant
+path reads them only in the cycle after a grant, when the entry is in flight
+and unchanged. No port sees the written values.
+
+Mutant 103, ``rtl/gtt_walker.sv:552``, inverts ``clear`` in the load enable
+of the fill machine. The two differ only while the machine is idle and
+takes no fill, where the mutant loads the idle state and a zero ``fill_valid``
+instead of holding them, or holds where the original loads zeros. In every
+reachable state ``fill_valid`` is zero while the machine is idle, so the
+registers take the same values in both.
+
+3.4 Rebuild, IR drop and size
+-----------------------------
+
+Two placements from clean build folders, a third at 4 threads and the
+incremental build gave byte-identical DEFs (``runs/rebuild.rst``).
+
+The worst IR point lay on the miss-queue register file at the east end, with
+the walker SRAMs next. VSS, whose bump lies right above it, dropped as much
+as VDD, so the cause was local: the 5.4 um strap pitch gave each supply pin
+of these narrow memories one or two vias a rail. Their own M5 straps at a
+quarter of the pitch took the drop from 2.33% to 2.10% (run route-82k-e3),
+and the release run read 2.10%.
+
+The cells of each unit come from a synthesis with the units kept
+(``make unit-cells``): the client slices hold 68% of them. The whole-block
+synthesis of the RTL with two banks gives 57,118 cells, so two banks would
+not reach the planned 50,000 either (specification, sections 1 and 13.5).
+
+3.5 CI
+------
+
+CI runs the function, flow, equivalence, early and floorplan steps and
+prints the time of each. The routed checks and their bad inputs run in
+``make signoff``. A dry run of CI from a clean clone took 1,210 s for its six steps, of which the function step took 545 s and the early sign-off 517 s.
+
+4. Results
+==========
+
+The table compares the release run with run route-82k-d, the last whole
+sign-off before it.
+
+=====================================  ===========  ======================
+Figure                                 route-82k-d  release-1.0
+=====================================  ===========  ======================
+Hold cells                             19,503       4,248
+Cell area (um2)                        17,172       15,907
+Setup slack, func SS (ps)              +69.4        +51.0
+Setup slack, shift SS (ps)             +904.9       +891.7
+Hold slack, func FF (ps)               +11.0        +4.0
+Hold slack, shift FF (ps)              +11.0        +4.0
+IR drop, worst rail                    2.33%        2.10%
+Power, full load (mW)                  65.4         64.0
+Idle, share of full load               10.8%        11.3%
+Display, share of full load            17.4%        17.9%
+``grant_pct``, seeds 1 to 10           94 to 98     96 to 98
+Mutants, all and control               86.7%, 95%   90%, 95%
+=====================================  ===========  ======================
+
+The release run printed these check lines, in the order in which the checks
+ended (its log, ``build/signoff/full``):
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 9 s
+    PASS  design       14 of 14 items passed, 85 s
+    PASS  size         2 of 2 items passed, 94 s
+    PASS  structure    7 of 7 items passed, 140 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        16 of 16 items passed, 206 s
+    PASS  placement    4 of 4 items passed, 243 s
+    PASS  grid         7 of 7 items passed, 356 s
+    PASS  crossings    7 of 7 items passed, 373 s
+    PASS  coverage     3 of 3 items passed, 437 s
+    FAIL  equiv        5 of 6 items passed, 889 s
+    PASS  lvs          7 of 7 items passed, 1119 s
+    FAIL  gatesim      22 of 24 items passed, 1269 s
+    PASS  mutants      2 of 2 items passed, 1324 s
+    PASS  macros       19 of 19 items passed, 1473 s
+    FAIL  rtl          4 of 6 items passed, 1588 s
+    PASS  drc          3 of 3 items passed, 1888 s
+    PASS  electrical   13 of 13 items passed, 1915 s
+    PASS  parasitics   3 of 3 items passed, 1924 s
+    PASS  corners      11 of 11 items passed, 1928 s
+    PASS  slack        42 of 42 items passed, 1930 s
+    PASS  power        4 of 4 items passed, 2650 s
+    PASS  ir           2 of 2 items passed, 3209 s
+    PASS  routing      6 of 6 items passed, 3539 s
+
+The checks clocks, sdc, constrained, exceptions, goals and record had not
+ended when the run was stopped. frozen, antenna, levels and faults have
+nothing to judge in this configuration.
+
+
+5. Own checks
+=============
+
+``make signoff`` ran the project's own checks on the routed netlist of the
+clean build, and then each of them on its bad input. The table gives the
+result lines.
+
+======================  ===================================================================
+Check                   Result
+======================  ===================================================================
+``floorplan-check``     die 316.44 x 160.38 um, starting utilization 53.1%: passed
+``cell-check``          97.5% of flops gated (16,984 of 17,426), 0% SLVT: PASS
+``reset-x-check``       PASS, 400 core cycles after release
+``scan-check``          PASS, 8 chains of 330 to 2,442 flops, 2,698 shift clocks,
+                        4,170 bits compared
+``bist-check``          PASS, 000 with the models, 040 with a stuck cell in bank 2's PTE
+                        SRAM model
+``activity-check``      PASS at starts 1 and 2: idle 11.3%, display 17.9% of 24.500 mW
+                        (24.509 mW at start 2), no idle enable, no display enable off a
+                        given edge
+``scan-check-bad``      swapped, broken and mislengthed chains each failed as they must
+``bist-check-bad``      the faulty model expected at 000 failed on ``BIST_STATUS`` 040
+``activity-check-bad``  swapped window, enabled idle SRAM, stuck and crossed display
+                        enables each failed as they must
+======================  ===================================================================
+
+Under display the bank SRAMs were enabled on 109 to 324 of the 2,500 window
+edges, all of them on edges that requests to the bank were given (453, 353,
+388 and 480 edges given to banks 0 to 3).
+
+
+6. Hand-off
+===========
+
+``make handoff`` built 31 files in ``build/handoff`` in the same run. The
+manifest gives commit ``4e9ed52``, whose inputs are those of the release.
+The lines below are the views that are also committed in ``views/``, which
+the ``rebuilt`` check compares.
+
+::
+
+    # sha256                                                                 bytes  file
+    87f7440a9a339a01338b2298a3098c9c2a92c23bf226ece8c70797ed72848d71        943449  gtt.lef
+    7cb2f6fabc2a7362794858ccc7958ce71db829ea9a4e2595a405c55730b3fc28       4381101  gtt_slow.lib
+    b71838e57cc2bae473028cf2dce1d30f878166f54ea0a369d37a921b7b8fdf69       4337707  gtt_fast.lib
+    3a2abf6c95da9c405a63a92890c3ab1d4b90692d78c043298f9b908adc502f4d        837081  gtt_func.sdc
+    a9fc551528643f318b335fae22daea8bef8fd49fbbda7d8cf29cacbce6437d82        837043  gtt_shift.sdc
+    ffdf8d8487ebf804ea8d3d6732bcdd1c0992448c815c23d1ef94a0d13b1a9937        119986  gtt_pins.txt
+
+The other files are the database (383,449,857 bytes), the GDS (215,290,738),
+the netlists without and with physical cells, SPEF of each corner, and the
+reports. The hand-off's own IR analysis of the full-load window of the
+activity check (44.5 mW at TT) read 1.51% on VDD and 2.10% on VSS, the worst
+point of VSS at (183.0, 157.1) um on the north edge.
+
+
+7. What failed or went unchecked
+================================
+
+* The own checks and their bad inputs ran in ``make signoff`` of commit
+  ``4e9ed52``, and the whole sign-off with ``--release`` in a run of its own
+  on the same build, for the reason of section 1. The record was written by
+  a partial run, so the figures of the constraint audits (exceptions,
+  excepted and timed endpoints) in ``runs/signoff.csv`` are those of run
+  route-82k-d.
+* Hold at FF reads +4.0 ps, because repair now keeps 3 ps in
+  hand. The flow's own extraction read +5.0 ps on this layout.
+* DRC was run by the sign-off command on a sample of windows, and LVS traced
+  metal and vias to the cell pins with no device extraction, because the kit
+  has no LVS deck.
+* Figures that involve the SRAMs rest on their typical-only timing views
+  under the 10% derate, so they are estimates.
+* The hand-off views were read back by the layout tool and a static timer,
+  but not used at a top: no placement, flat timing or LVS with
+  ``gtt_lvs.v``. The kit has one set of extraction rules, so the SPEF of the
+  two corners are the same extraction. The model writer leaves out
+  exceptions with ``-through`` or ``-to``, so the Liberty models may be
+  tighter than the block.
+* ``grant_pct`` reads 95 on seed 16, the lowest of seeds 1 to 30, so a single
+  window has no margin to spare.
+* Mutants 18 and 103 survive and are argued equivalent above, without a
+  proof by the sign-off command. Mutants 2 and 21 were shown equivalent in
+  the record of run route-82k-d.
+* The two-bank synthesis was not simulated or routed.
+* Input ports hold 2,942 of the 4,248 hold cells. Their cause is the locked
+  minimum input delay of 0 at the mean arrival, and the port skew window
+  bounds the clock taps that could take it.
+* The activity check ran from two random starts. The ring data pins on the
+  west edge are not in numerical order (Orographic-GTT Integration, section
+  3.4).
+* The CI dry run ran from a clone outside the project folder, where the lock
+  check had nothing to compare with.
+
