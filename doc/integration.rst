@@ -51,18 +51,20 @@ Each clock drives its own tree from its pin. Arrival is taken as the sign-off
 takes it, midway between the early and the late arrival at a register's
 clock pin with the 5% derates of the functional constraints. Clock gates and
 SRAMs are not counted. The table gives the mean arrival over all registers
-of each domain on the layout of run release-1.0, measured with the flow's
-extraction. The clock check of the release run's sign-off had not finished
-when this was written, so its own means, skews and clock slew are not given
-here. The sign-off of run route-82k-d read means about 3 ps later than the
-flow's extraction.
+of each domain, from the sign-off of run release-1.0.
 
 ============  =========  =======  =======  =======
 Clock         Registers  SS (ps)  TT (ps)  FF (ps)
 ============  =========  =======  =======  =======
-``clk``       17,094     343.4    250.2    197.0
-``ring_clk``  332        131.7    96.6     76.3
+``clk``       17,094     344.7    251.7    198.4
+``ring_clk``  332        131.4    96.5     76.2
 ============  =========  =======  =======  =======
+
+The same sign-off reads a clock skew of 39.2 ps over the whole ``clk`` tree,
+a port skew of 20.5 ps against its window of 58.8 ps (at
+``u_walker.ar_valid_q``, one of the two registers moved to an earlier tap)
+and a clock slew of 24.5 ps. The flow's own extraction reads the means
+about 1.5 ps earlier.
 
 2.3 Early taps
 --------------

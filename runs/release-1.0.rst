@@ -22,23 +22,25 @@ routing, power and slack, 43 minutes) then wrote the layout's figures to
 ``runs/signoff.csv``, which commit ``d3781b9`` holds. The same checkout,
 moved to ``d3781b9`` (which changes no input of the build, only the record,
 the documents and a Makefile comment), ran the whole sign-off with
-``--release`` on the build just made, from 21:25. The Makefile now
+``--release`` on the build just made. The Makefile now
 records by default and takes ``SIGNOFF_FLAGS=--release`` for a release.
 
 The layout is that of closure run route-82k-e7. The routed DEF of the clean
 build is byte for byte that of the working build folder (SHA-256
 ``2311dea645efba4b...``), as ``runs/rebuild.rst`` found for the placement.
 
-The release run was not SIGNOFF PASS: three checks failed on one fault of
-the flow (section 2). Its constraint audits, which feed the clocks, sdc,
-constrained and exceptions checks and so the goals and record checks, were
-still running 80 minutes after its start, when this record was written and
-the run had to be stopped. Their verdicts are not known.
+The release run took 5,376 s and ended ``SIGNOFF FAIL gtt (not signed off):
+26 passed; failed: gatesim, equiv, rtl, record``. The first three failed on
+one fault of the flow (section 2). The record check failed on one figure:
+the run read 16 exceptions against the 20 of the record, because the record
+run before it left out the exceptions check and so kept the figure of run
+route-82k-d. The cause of the changed count was not examined; both mode
+files still hold eight exceptions each.
 
 2. The release run's misses
 ===========================
 
-Three checks failed, all on one fault of the flow:
+Three checks failed on one fault of the flow:
 
 ::
 
@@ -73,7 +75,7 @@ and it stops if anything but buffers stands between that pin and the old last
 flop (commit ``0ca46fa``). Its layout, run route-82k-e8, keeps 3,688 hold
 cells, and the sign-off checks that failed were run on it alone:
 equivalence (6 of 6 items), the match with the RTL (6 of 6), the bench on the synthesized and final netlists (24 of 24) and slack in both modes at all corners (42 of 42) passed. No whole sign-off run of the corrected layout has been
-made, so release 1.0 is not signed off, and the three misses stand in
+made, so release 1.0 is not signed off, and the misses stand in
 ``signoff/pending``.
 
 3. Closure before the release
@@ -250,7 +252,7 @@ Mutants, all and control               86.7%, 95%   90%, 95%
 =====================================  ===========  ======================
 
 The release run printed these check lines, in the order in which the checks
-ended (its log, ``build/signoff/full``):
+ended:
 
 ::
 
@@ -280,11 +282,19 @@ ended (its log, ``build/signoff/full``):
     PASS  power        4 of 4 items passed, 2650 s
     PASS  ir           2 of 2 items passed, 3209 s
     PASS  routing      6 of 6 items passed, 3539 s
+    PASS  exceptions   3 of 3 items passed, 5342 s
+    PASS  clocks       16 of 16 items passed, 5344 s
+    PASS  constrained  19 of 19 items passed, 5344 s
+    PASS  sdc          21 of 21 items passed, 5346 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       17 of 18 items passed, 0 s
+    SIGNOFF FAIL gtt (not signed off): 26 passed; failed: gatesim, equiv, rtl, record; not applicable: frozen, antenna, levels, faults
 
-The checks clocks, sdc, constrained, exceptions, goals and record had not
-ended when the run was stopped. frozen, antenna, levels and faults have
-nothing to judge in this configuration.
-
+The record check read the exceptions figure against a record that did not
+renew it (section 1). frozen, antenna, levels and faults had nothing to
+judge in this configuration.
 
 5. Own checks
 =============
@@ -350,7 +360,8 @@ point of VSS at (183.0, 157.1) um on the north edge.
   on the same build, for the reason of section 1. The record was written by
   a partial run, so the figures of the constraint audits (exceptions,
   excepted and timed endpoints) in ``runs/signoff.csv`` are those of run
-  route-82k-d.
+  route-82k-d, and the record check failed on the exceptions figure (16
+  read, 20 recorded).
 * Hold at FF reads +4.0 ps, because repair now keeps 3 ps in
   hand. The flow's own extraction read +5.0 ps on this layout.
 * DRC was run by the sign-off command on a sample of windows, and LVS traced

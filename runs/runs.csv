@@ -12,5 +12,5 @@ route-82k-e4,2026-12-20,route,64.6,0.0,7.9,0,0,28185,81955,SRAM taps ask 10 ps m
 route-82k-e5,2026-12-20,route,33.8,0.0,5.3,0,0,,81955,port taps capped 35 ps from the mean at SS and four pins a net: few moved; 6378 hold cells (input 5264)
 route-82k-e6,2026-12-20,route,73.1,0.0,9.2,0,0,27991,81955,hold cells (HB) for hold repair only; eight pins a net; 4231 hold cells (SRAM 713 input 2818 scan 143 other 557); client 7 input registers 55.6 ps ahead of the mean at SS
 route-82k-e7,2026-12-20,route,40.2,0.0,5.0,0,0,28062,81955,port taps within 25 ps of the mean at SS: two AXI registers moved; client input registers 8 ps ahead to 12 ps behind the mean at SS; 4248 hold cells (SRAM 664 input 2942 output 3 scan 119 other 520); layout of release 1.0
-release-1.0,2026-12-20,signoff,51.0,0.0,4.0,0,0,28062,81955,clean checkout of 4e9ed52 (layout route-82k-e7); own checks and bad inputs pass; record run of its own then whole sign-off with --release at d3781b9: FAIL equiv rtl gatesim (bank 3 PTE SRAM wd_in[88]: scan_out cell search moved a shared repair buffer); stopped before the constraint audits ended (clocks sdc constrained exceptions goals record not judged)
+release-1.0,2026-12-20,signoff,51.0,0.0,4.0,0,0,28062,81955,clean checkout of 4e9ed52 (layout route-82k-e7); own checks and bad inputs pass; record run of its own then whole sign-off with --release at d3781b9: FAIL equiv rtl gatesim (bank 3 PTE SRAM wd_in[88]: scan_out cell search moved a shared repair buffer); 26 passed; record failed on exceptions 16 against 20 (partial record run); 5376 s
 route-82k-e8,2026-12-20,route,72.7,0.0,9.1,0,0,27958,81955,scan_out fix; 3688 hold cells (SRAM 563 input 2506 output 7 scan 114 other 498); sign-off --only equiv rtl gatesim slack: all pass
