@@ -113,13 +113,13 @@ $(FLOW)/3_1_place.odb: $(FLOW)/3_1_place.sum
 cts: $(FLOW)/4_1_cts.odb
 
 $(FLOW)/3_2_stitch.sum: $(FLOW)/3_1_place.odb FORCE
-	$(call stamp,$@,flow/stitch.tcl $(LAYOUT_COMMON) $<)
+	$(call stamp,$@,flow/stitch.tcl flow/serpentine.tcl $(LAYOUT_COMMON) $<)
 $(FLOW)/3_2_stitch.odb: $(FLOW)/3_2_stitch.sum
 	$(call run_stage,stitch)
 	@cat $(FLOW)/reports/scan_chains.txt
 
 $(FLOW)/4_1_cts.sum: $(FLOW)/3_2_stitch.odb FORCE
-	$(call stamp,$@,flow/cts.tcl $(ROUTE_COMMON) $<)
+	$(call stamp,$@,flow/cts.tcl flow/serpentine.tcl $(ROUTE_COMMON) $<)
 $(FLOW)/4_1_cts.odb: $(FLOW)/4_1_cts.sum
 	$(call run_stage,cts,$(ROUTE_SDC))
 	@cat $(FLOW)/reports/cts_summary.txt

@@ -77,6 +77,27 @@ proc extract_corners {name} {
 }
 
 # ------------------------------------------------------------------------------
+# Netlist helpers
+# ------------------------------------------------------------------------------
+# A timing endpoint is an SRAM, a register, a latch or a clock gate.
+proc is_timing_endpoint {master} {
+  expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}
+}
+
+# The pin that drives a net, or NULL.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# The timer's pin for a pin of the database.
+proc sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 proc report_stage {stage} {

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/serpentine.tcl
 load_stage 3_2_stitch
 set_layout_rules
 set_dont_use $dont_use_cells
@@ -81,16 +82,8 @@ estimate_parasitics -placement
 # so every register keeps its gated clock. It stops at the first level that
 # gives the shift asked for at the fast corner, or at the last one whose shift
 # at the slow corner stays within the cap.
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
-}
-
 proc arrival {iterm corner} {
-  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
-    [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+  get_property [sta_pin $iterm] [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
 }
 
 # Each tree net takes at most eight moved pins, so that the added load does not
@@ -103,7 +96,7 @@ proc move_clock_pin {iterm shift slow_cap} {
   set target $net
   set gained {0.0 0.0}
   while 1 {
-    set driver [clock_driver $net]
+    set driver [net_driver $net]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set input [[$driver getInst] findITerm A]
     set fast_earlier [expr {$fast_start - [arrival $input fast]}]
@@ -124,22 +117,13 @@ proc move_clock_pin {iterm shift slow_cap} {
 }
 set moved_onto {}
 
-proc worst_hold {iterms} {
-  set worst 1e9
+# The least hold (slack_min) or setup (slack_max) slack over some pins.
+proc least_slack {iterms property} {
+  set least 1e9
   foreach iterm $iterms {
-    set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_min]
-    if {$slack < $worst} { set worst $slack }
+    set least [expr {min($least, [get_property [sta_pin $iterm] $property])}]
   }
-  return $worst
-}
-
-proc worst_setup {iterms} {
-  set worst 1e9
-  foreach iterm $iterms {
-    set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
-    if {$slack < $worst} { set worst $slack }
-  }
-  return $worst
+  return $least
 }
 
 file mkdir $results_dir/reports
@@ -159,14 +143,14 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     if {[string match *clk [[$iterm getMTerm] getName]]} {
-      set gate [[clock_driver [$iterm getNet]] getInst]
+      set gate [[net_driver [$iterm getNet]] getInst]
       dict set gates [$gate getName] $gate
     } else {
       lappend inputs $iterm
     }
   }
-  set need [expr {$hold_in_hand + $sram_allowance - [worst_hold $inputs]}]
-  set cap  [expr {min(150.0, max(0.0, [worst_setup $inputs] - 20.0))}]
+  set need [expr {$hold_in_hand + $sram_allowance - [least_slack $inputs slack_min]}]
+  set cap  [expr {min(150.0, max(0.0, [least_slack $inputs slack_max] - 20.0))}]
   if {$need <= $sram_allowance} continue
   foreach name [lsort [dict keys $gates]] {
     set gate [dict get $gates $name]
@@ -181,10 +165,6 @@ foreach inst [$block getInsts] {
 # ahead of the mean, by as much as keeps each register within 25 ps of the
 # mean at the slow corner. The port skew window is 58.8 ps, but the estimate
 # here read port registers 20 ps less early than the extracted layout did.
-proc is_timing_endpoint {master} {
-  expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}
-}
-
 set port_flops {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || ![regexp {^(cl_|axi_|ring_in_)} [$bterm getName]]} continue
@@ -218,7 +198,7 @@ dict for {name data_pins} $port_flops {
   set mover $clock_pin
   set net [$clock_pin getNet]
   while 1 {
-    set driver [clock_driver $net]
+    set driver [net_driver $net]
     if {$driver eq "NULL"} break
     set cell [$driver getInst]
     if {[string match ICG* [[$cell getMaster] getName]]} {
@@ -242,7 +222,7 @@ set slow_mean [expr {$slow_sum / $slow_count}]
 set port_lead 25.0
 
 dict for {mover data_pins} $port_groups {
-  set need [expr {$hold_in_hand - [worst_hold $data_pins]}]
+  set need [expr {$hold_in_hand - [least_slack $data_pins slack_min]}]
   if {$need <= 0} continue
   set earliest 1e9
   foreach pin $data_pins {
@@ -271,7 +251,7 @@ estimate_parasitics -placement
 proc tree_key {net} {
   global tree_keys
   if {[dict exists $tree_keys $net]} { return [dict get $tree_keys $net] }
-  set driver [clock_driver $net]
+  set driver [net_driver $net]
   set key ""
   if {$driver ne "NULL"} {
     set cell [$driver getInst]
@@ -283,7 +263,7 @@ proc tree_key {net} {
       set input [$cell findITerm A]
     }
     if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-      set arrival [get_property [get_pins "[$cell getName]/[[$driver getMTerm] getName]"] arrival_min_rise]
+      set arrival [arrival $driver fast]
       set key "[tree_key [$input getNet]]/[format %07.1f [expr {9999.0 - $arrival}]]:[$net getId]"
     }
   }
@@ -351,7 +331,7 @@ for {set index 0} {$index < 8} {incr index} {
   set inverters {}
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   while 1 {
-    set driver [clock_driver $net]
+    set driver [net_driver $net]
     if {$driver eq "NULL"} break
     set cell   [$driver getInst]
     set master [[$cell getMaster] getName]
@@ -363,7 +343,7 @@ for {set index 0} {$index < 8} {incr index} {
     foreach iterm [$input_net getITerms] {
       if {[$iterm isInputSignal]} { incr loads }
     }
-    set source [clock_driver $input_net]
+    set source [net_driver $input_net]
     if {$loads > 1 || $source eq "NULL" || ![regexp {^(BUF|INV)} [[[$source getInst] getMaster] getName]]} {
       set port_pin $input
       break
@@ -376,7 +356,7 @@ for {set index 0} {$index < 8} {incr index} {
   # the chain keeps its polarity once they are left out.
   set net [$port_pin getNet]
   while 1 {
-    set source [clock_driver $net]
+    set source [net_driver $net]
     if {$source eq "NULL"} { error "cts: chain $index: no driver behind its scan_out cell" }
     set cell [$source getInst]
     if {$cell eq [lindex $flops end]} break
@@ -398,25 +378,17 @@ for {set index 0} {$index < 8} {incr index} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set clock_pin [get_pins "[$inst getName]/CLK"]
-    set fast [get_property $clock_pin arrival_min_rise]
-    set slow [get_property $clock_pin arrival_max_rise]
-    lappend units [list [tree_key [[$inst findITerm CLK] getNet]] [expr {int($y / $band_height)}] $x $members [list $fast $slow]]
+    set clock_pin [$inst findITerm CLK]
+    set fast [arrival $clock_pin fast]
+    set slow [arrival $clock_pin slow]
+    lappend units [list [tree_key [$clock_pin getNet]] $x $y $members [list $fast $slow]]
   }
 
   set ordered {}
   set leaves {}
   foreach unit $units { dict lappend leaves [lindex $unit 0] $unit }
   foreach leaf [lsort [dict keys $leaves]] {
-    set bands {}
-    foreach unit [dict get $leaves $leaf] { dict lappend bands [lindex $unit 1] $unit }
-    set turn 0
-    foreach band [lsort -integer [dict keys $bands]] {
-      set row [lsort -real -index 2 [dict get $bands $band]]
-      if {$turn} { set row [lreverse $row] }
-      lappend ordered {*}$row
-      set turn [expr {!$turn}]
-    }
+    lappend ordered {*}[serpentine [dict get $leaves $leaf] 1 2 $band_height]
   }
 
   set previous $head_net
@@ -442,11 +414,12 @@ for {set index 0} {$index < 8} {incr index} {
         lset worst $corner [expr {max([lindex $worst $corner], $later)}]
       }
     }
+    set band [expr {int([lindex $unit 2] / $band_height)}]
     if {[llength $previous_xy]} {
-      set wire [expr {$wire + abs([lindex $unit 2] - [lindex $previous_xy 0]) + abs([lindex $unit 1] - [lindex $previous_xy 1]) * $band_height}]
+      set wire [expr {$wire + abs([lindex $unit 1] - [lindex $previous_xy 0]) + abs($band - [lindex $previous_xy 1]) * $band_height}]
     }
     set previous_arrival $arrival
-    set previous_xy [list [lindex $unit 2] [lindex $unit 1]]
+    set previous_xy [list [lindex $unit 1] $band]
   }
   $port_pin disconnect
   $port_pin connect $previous

@@ -10,17 +10,14 @@
 #   output   an output port
 #   scan     a scan input (SI) or a scan output port
 #   other    everything else
-proc is_endpoint_cell {master} {
-  expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}
-}
-
+# It is sourced after corners.tcl, whose netlist helpers it uses.
 proc hold_buffer_sinks {net seen_name} {
   upvar $seen_name seen
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[is_endpoint_cell [$inst getMaster]]} {
+    if {[is_timing_endpoint [$inst getMaster]]} {
       lappend sinks $iterm
       continue
     }
@@ -43,11 +40,9 @@ proc hold_buffer_source {net} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { return port }
     }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
+    set driver [net_driver $net]
     if {$driver eq "NULL"} { return none }
+    set driver [$driver getInst]
     set name [$driver getName]
     if {![string match hold* $name] && ![string match input* $name]} { return cell }
     set net "NULL"
@@ -82,7 +77,7 @@ proc report_hold_buffers {file} {
       if {[string match *dbBTerm* $sink]} {
         set pin [get_ports [$sink getName]]
       } else {
-        set pin [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+        set pin [sta_pin $sink]
       }
       set slack [get_property $pin slack_min]
       if {$slack ne "" && $slack < $worst_slack} {

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/serpentine.tcl
 load_stage 3_1_place
 set_layout_rules
 
@@ -117,23 +118,6 @@ set clk_chains  7
 
 proc unit_size {unit} { llength [lindex $unit 3] }
 
-proc serpentine {units} {
-  global band_height
-  set ordered {}
-  set bands {}
-  foreach unit $units {
-    dict lappend bands [expr {int([lindex $unit 2] / $band_height)}] $unit
-  }
-  set turn 0
-  foreach band [lsort -integer [dict keys $bands]] {
-    set row [lsort -real -index 1 [dict get $bands $band]]
-    if {$turn} { set row [lreverse $row] }
-    lappend ordered {*}$row
-    set turn [expr {!$turn}]
-  }
-  return $ordered
-}
-
 set ring_units {}
 set clk_units  {}
 foreach unit $units {
@@ -144,7 +128,7 @@ foreach unit $units {
   }
 }
 
-set chains [list [serpentine $ring_units]]
+set chains [list [serpentine $ring_units 1 2 $band_height]]
 
 set clk_flops 0
 foreach unit $clk_units { incr clk_flops [unit_size $unit] }
@@ -158,13 +142,13 @@ foreach unit [lsort -real -index 1 $clk_units] {
   incr placed_flops [unit_size $unit]
   set target [expr {round(double($clk_flops) * ($column_index + 1) / $clk_chains)}]
   if {$placed_flops >= $target && $column_index < $clk_chains - 1} {
-    lappend chains [serpentine $column]
+    lappend chains [serpentine $column 1 2 $band_height]
     set column {}
     set column_flops 0
     incr column_index
   }
 }
-lappend chains [serpentine $column]
+lappend chains [serpentine $column 1 2 $band_height]
 
 # ------------------------------------------------------------------------------
 # Stitching
