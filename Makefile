@@ -244,6 +244,7 @@ reset-x-check: $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv tests/cases/gtt_dut.
 	  [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $(RESET_X)/sim.log
 
 include mk/scan_check.mk mk/bist_check.mk mk/activity_check.mk mk/handoff.mk
+include mk/port_arrivals.mk
 
 # Studies outside the sign-off
 include mk/grant_seeds.mk mk/unit_cells.mk
