@@ -5,6 +5,10 @@
 include = "signoff/gtt.limits.toml"
 design  = "design.json"
 
+# The constraint audit of the functional mode at SS runs for about an hour on
+# this block, past three times the base time-out under a loaded machine.
+patience = 6
+
 [files]
 synth = "build/flow/synth/gtt.v"
 def   = "build/flow/6_final.def"
