@@ -55,3 +55,27 @@ and positions, and the placer takes no seed, so no stage depends on time or on
 the order of objects in memory. The release run builds from a clean checkout,
 and its routed DEF is compared with that of the working folder in the run
 record of release 1.0.
+
+4. Routed layout
+================
+
+The routed layout of run route-82k-e8 was built three more times at 8
+threads: from clean checkouts of commits ``038fd0c`` and ``9b06c56`` with
+empty build folders, and in the working folder after the flow's helper
+procedures were merged (commit ``f3ca7ff``, which changes the stitch and
+clock-tree scripts without changing their behaviour). The table gives the
+SHA-256 of the routed DEF after fill.
+
+=============================  =======  ==================
+Build folder                   Threads  ``6_final.def``
+=============================  =======  ==================
+Working, route-82k-e8          8        ``4fc92e8a``
+Clean checkout of ``038fd0c``  8        ``4fc92e8a``
+Working, after ``f3ca7ff``     8        ``4fc92e8a``
+Clean checkout of ``9b06c56``  8        ``4fc92e8a``
+=============================  =======  ==================
+
+The four are identical. After ``f3ca7ff`` the stitch, clock-tree, global
+route and ECO DEFs of the working folder and its scan order, clock tap and
+hold-cell reports were also compared with those of route-82k-e8 and were
+identical.
