@@ -107,7 +107,7 @@ The table gives each case, its severity, the fix and what covers it.
      - Display load taken from display bandwidth, one request every 6
        cycles.
      - ``display``, and the activity check of the routed netlist of run
-       release-1.0 at two random starts: 17.9% of full load, and
+       release-1.0-r2 at two random starts: 18.4% of full load, and
        no bank SRAM enabled on an edge that no request gave
    * - R12
      - Counted from handshake to sampling edge a hit takes 7 cycles, so two
@@ -211,5 +211,5 @@ The table gives each case, its severity, the fix and what covers it.
        fence registers that need a reset have gates in the RTL
        (Specification, sections 2.1, 2.2 and 13.5).
      - The whole-block synthesis after the clock-gating rework, 93.7%, and
-       97.5% with the slice and queue gates (cell check, run release-1.0). Every
+       97.5% with the slice and queue gates (cell check, run release-1.0-r2). Every
        testbench run, for behaviour at the ports

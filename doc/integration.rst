@@ -12,11 +12,12 @@ client and AXI4 pins lie along the south edge in the memory hub's order, the
 ring, reset and test pins on the west edge, and ``clk`` on the north edge.
 Ports, registers and protocols are given in the Orographic-GTT Interface.
 
-The layout figures are those of run release-1.0, the layout of release 1.0,
-and each table names its source. The clock arrivals at the port registers
-and at the clock gates that port inputs reach (section 2.4), the pins and the
-power grid were measured on the routed layout of that run for this document,
-the arrivals with the flow's own extraction. The other figures come from the
+The layout figures are those of run release-1.0-r2, the release run of
+release 1.0 on layout route-82k-e8, and each table names its source. The
+clock arrivals at the port registers and at the clock gates that port inputs
+reach (section 2.4) come from the hand-off's arrival report of that layout,
+with the flow's own extraction, and the pins and the power grid were read
+from its routed database for this document. The other figures come from the
 release sign-off and from the checks of the routed netlist that run ahead of
 it.
 
@@ -27,7 +28,7 @@ it.
 --------------
 
 The two clock pins are given in the table below, from the routed layout of
-run release-1.0. Positions are the centre of the pin shape in die
+run release-1.0-r2. Positions are the centre of the pin shape in die
 coordinates, and each shape is 0.024 x 0.192 um.
 
 ============  =====  =====  ==============  ===========  ============  ======================================
@@ -51,20 +52,20 @@ Each clock drives its own tree from its pin. Arrival is taken as the sign-off
 takes it, midway between the early and the late arrival at a register's
 clock pin with the 5% derates of the functional constraints. Clock gates and
 SRAMs are not counted. The table gives the mean arrival over all registers
-of each domain, from the sign-off of run release-1.0.
+of each domain, from the sign-off of run release-1.0-r2.
 
 ============  =========  =======  =======  =======
 Clock         Registers  SS (ps)  TT (ps)  FF (ps)
 ============  =========  =======  =======  =======
-``clk``       17,094     344.7    251.7    198.4
-``ring_clk``  332        131.4    96.5     76.2
+``clk``       17,094     343.4    250.7    197.8
+``ring_clk``  332        131.4    96.4     76.2
 ============  =========  =======  =======  =======
 
-The same sign-off reads a clock skew of 39.2 ps over the whole ``clk`` tree,
-a port skew of 20.5 ps against its window of 58.8 ps (at
+The same sign-off reads a clock skew of 36.0 ps over the whole ``clk`` tree,
+a port skew of 20.1 ps against its window of 58.8 ps (at
 ``u_walker.ar_valid_q``, one of the two registers moved to an earlier tap)
-and a clock slew of 24.5 ps. The flow's own extraction reads the means
-about 1.5 ps earlier.
+and a clock slew of 23.2 ps. The flow's own extraction reads the means
+about 1 ps earlier.
 
 2.3 Early taps
 --------------
@@ -86,7 +87,7 @@ A minimum input delay of 0 at the mean leaves an input path only its port
 buffer against the flop's hold time, the hold uncertainty and the derates
 of the unshared clock path, about 35 ps in all at FF, and a lead gives part
 of that back on the clock side. One tree level is 25 to 45 ps at SS, so on
-the layout of run release-1.0 the port taps moved only two AXI input
+the layout of run release-1.0-r2 the port taps moved only two AXI input
 registers, ``u_walker.ar_valid_q`` and ``u_walker.r_valid_q`` (section 2.4),
 and the other input paths are padded with hold cells. The budgets of
 section 3.1 and the balancing of section 2.5 do not change.
@@ -95,40 +96,44 @@ section 3.1 and the balancing of section 2.5 do not change.
 ------------------
 
 The port registers are the flops that a port input reaches, or a port output
-comes from, through logic alone. They were found by tracing the routed
-netlist from each port of an interface, and their clock arrival was measured
-at each corner on the layout of run release-1.0, with the functional
-constraints and the SPEF of the flow's extraction. Arrival is taken as in
-section 2.2. The table gives the lowest, highest and mean arrival of each
-interface and the spread between the lowest and the highest.
+comes from, through logic alone. ``make port-arrivals`` finds them by
+tracing the routed netlist from each port of an interface and measures their
+clock arrival at each corner, one corner a session, with the functional
+constraints and the SPEF of the flow's extraction, into
+``reports/port_arrivals_SS.txt`` and its TT and FF twins of the hand-off.
+Arrival is taken as in section 2.2. The figures below are those of the
+release layout (run route-82k-e8). The table gives the lowest, highest and
+mean arrival of each interface and the spread between the lowest and the
+highest. The second stage of the core reset synchronizer also drives client
+and AXI outputs through logic and is not counted.
 
 ======  ==============  ============  =====  ===========  ============  =========  ===========
 Corner  Interface       Clock         Flops  Lowest (ps)  Highest (ps)  Mean (ps)  Spread (ps)
 ======  ==============  ============  =====  ===========  ============  =========  ===========
-SS      Client inputs   ``clk``       1,616  335.5        355.0         343.2      19.5
-SS      Client outputs  ``clk``       694    336.8        358.2         343.1      21.4
-SS      AXI inputs      ``clk``       38     322.0        337.5         336.2      15.5
-SS      AXI outputs     ``clk``       55     322.0        358.2         336.5      36.2
-SS      Ring inputs     ``ring_clk``  210    127.4        149.7         131.4      22.3
-SS      Ring outputs    ``ring_clk``  18     130.5        132.4         131.6      1.9
-TT      Client inputs   ``clk``       1,616  243.6        260.6         250.0      17.0
-TT      Client outputs  ``clk``       694    243.6        260.9         249.6      17.3
-TT      AXI inputs      ``clk``       38     236.6        247.5         246.7      10.9
-TT      AXI outputs     ``clk``       55     236.6        257.3         247.0      20.7
-TT      Ring inputs     ``ring_clk``  210    93.6         108.6         96.4       15.0
-TT      Ring outputs    ``ring_clk``  18     95.8         96.9          96.3       1.1
-FF      Client inputs   ``clk``       1,616  189.0        206.1         197.0      17.1
-FF      Client outputs  ``clk``       694    189.0        205.9         196.4      16.9
-FF      AXI inputs      ``clk``       38     187.5        195.7         195.1      8.2
-FF      AXI outputs     ``clk``       55     187.5        200.2         195.4      12.7
-FF      Ring inputs     ``ring_clk``  210    74.1         85.3          76.2       11.2
-FF      Ring outputs    ``ring_clk``  18     75.4         76.5          75.9       1.1
+SS      Client inputs   ``clk``       1,616  334.6        354.4         342.6      19.8
+SS      Client outputs  ``clk``       693    335.9        354.4         342.5      18.5
+SS      AXI inputs      ``clk``       38     321.3        336.5         335.2      15.2
+SS      AXI outputs     ``clk``       54     321.3        338.1         335.1      16.8
+SS      Ring inputs     ``ring_clk``  210    127.5        150.0         131.4      22.5
+SS      Ring outputs    ``ring_clk``  18     130.4        132.0         131.4      1.6
+TT      Client inputs   ``clk``       1,616  243.7        258.9         249.8      15.2
+TT      Client outputs  ``clk``       693    243.4        259.3         249.4      15.9
+TT      AXI inputs      ``clk``       38     236.3        247.0         246.2      10.7
+TT      AXI outputs     ``clk``       54     236.3        248.4         246.3      12.1
+TT      Ring inputs     ``ring_clk``  210    93.7         108.7         96.4       15.0
+TT      Ring outputs    ``ring_clk``  18     95.5         96.5          96.1       1.0
+FF      Client inputs   ``clk``       1,616  189.8        204.9         196.9      15.1
+FF      Client outputs  ``clk``       693    189.6        204.9         196.3      15.2
+FF      AXI inputs      ``clk``       38     187.4        195.5         194.9      8.1
+FF      AXI outputs     ``clk``       54     187.4        197.1         195.1      9.7
+FF      Ring inputs     ``ring_clk``  210    74.0         85.3          76.1       11.4
+FF      Ring outputs    ``ring_clk``  18     75.1         76.4          75.6       1.3
 ======  ==============  ============  =====  ===========  ============  =========  ===========
 
 The spread within an interface is covered by the block's own sign-off
-(section 2.5). At SS the client input registers lie between 7.9 ps ahead of
-and 11.6 ps behind the mean of the same extraction, and the client output
-registers between 6.6 ps ahead and 14.8 ps behind. The earliest port
+(section 2.5). At SS the client input registers lie between 8.2 ps ahead of
+and 11.7 ps behind the mean of the same extraction, and the client output
+registers between 6.8 ps ahead and 11.7 ps behind. The earliest port
 registers are the two that the port taps moved (section 2.3). The table
 gives their lead on the mean at each corner. ``u_walker.ar_valid_q`` also
 drives an AXI output and is the earliest of the AXI inputs and of the AXI
@@ -137,12 +142,12 @@ outputs at every corner.
 =========================  =========  =========  =========
 Register                   SS (ps)    TT (ps)    FF (ps)
 =========================  =========  =========  =========
-``u_walker.ar_valid_q``    21.4       13.6       9.5
-``u_walker.r_valid_q``     20.7       12.9       8.7
+``u_walker.ar_valid_q``    21.5       13.6       9.5
+``u_walker.r_valid_q``     21.0       13.1       8.9
 =========================  =========  =========  =========
 
 Every port register lies within 25 ps of the mean at every corner. The
-latest, a ring input register, trails the ``ring_clk`` mean by 18.0 ps at SS.
+latest, a ring input register, trails the ``ring_clk`` mean by 18.3 ps at SS.
 
 Some inputs also reach the enables of clock gates, whose clocks arrive
 earlier than the flops'. The slice gates and the ingress gates of each
@@ -152,25 +157,25 @@ at these gates, measured in the same way.
 ======  ================  =====  ===========  ============  =========
 Corner  Clock gates       Gates  Lowest (ps)  Highest (ps)  Mean (ps)
 ======  ================  =====  ===========  ============  =========
-SS      Slice gates       16     159.3        195.7         176.9
-SS      Ingress gates     224    288.7        302.6         295.3
-SS      AXI input gates   6      290.4        290.7         290.6
-SS      Ring input gates  35     80.7         103.1         83.3
-TT      Slice gates       16     114.0        143.9         129.5
-TT      Ingress gates     224    209.6        223.1         215.7
-TT      AXI input gates   6      213.8        214.1         213.9
-TT      Ring input gates  35     59.5         76.6          61.8
-FF      Slice gates       16     88.2         114.5         102.4
-FF      Ingress gates     224    162.7        178.0         170.4
-FF      AXI input gates   6      169.5        169.8         169.7
-FF      Ring input gates  35     47.0         61.0          49.2
+SS      Slice gates       16     159.3        194.9         176.5
+SS      Ingress gates     224    287.7        301.7         294.8
+SS      AXI input gates   6      289.4        289.7         289.5
+SS      Ring input gates  35     80.7         102.9         83.2
+TT      Slice gates       16     114.1        143.6         129.4
+TT      Ingress gates     224    209.6        222.5         215.5
+TT      AXI input gates   6      213.3        213.6         213.4
+TT      Ring input gates  35     59.6         76.4          61.6
+FF      Slice gates       16     88.4         114.4         102.4
+FF      Ingress gates     224    162.7        177.5         170.3
+FF      AXI input gates   6      169.2        169.6         169.4
+FF      Ring input gates  35     47.2         60.9          49.0
 ======  ================  =====  ===========  ============  =========
 
 The enables of these gates are timed against the gates' own arrivals within
 the budgets of section 3.1. On the same extraction the mean over all
-registers of ``clk`` was 343.4 ps at SS, 250.2 ps at TT and 197.0 ps at FF,
-and that of ``ring_clk`` 131.7, 96.6 and 76.3 ps. The ``clk`` tree thus
-arrives 25.1 ps later at SS than in the layout of run route-82k-d (318.3 ps),
+registers of ``clk`` is 342.8 ps at SS, 249.9 ps at TT and 196.9 ps at FF,
+and that of ``ring_clk`` 131.7, 96.5 and 76.2 ps. The ``clk`` tree thus
+arrives 24.5 ps later at SS than in the layout of run route-82k-d (318.3 ps),
 and the top must balance against the new mean. The sign-off's own
 extraction gives the means of section 2.2.
 
@@ -246,7 +251,7 @@ The 1,676 client and AXI pins lie on M5 along the south edge, west to east
 in the memory hub's order (Orographic-GTT Interface, section 2), from
 x = 3.996 um to x = 312.444 um. They stand on the M5 track grid (0.048 um
 pitch, offset 0.012 um), 0.144 to 0.192 um apart. The table gives the span of
-each group in the routed layout of run release-1.0, and the pin file of
+each group in the routed layout of run release-1.0-r2, and the pin file of
 section 9 gives every pin.
 
 ==============  ====================  =====================
@@ -281,7 +286,7 @@ The 57 west pins lie on M4, 0.96 um apart, from ``ring_clk`` at
 y = 107.052 um down to ``scan_out[7]`` at y = 53.292 um. The groups follow
 the order of the Orographic-GTT Interface, section 2. The bits of the two ring
 data buses are not in numerical order, and the top must connect them as
-placed. The table gives the order from north to south in run release-1.0.
+placed. The table gives the order from north to south in run release-1.0-r2.
 
 =====================  ======================================================
 Group                  Pins from north to south
@@ -455,7 +460,7 @@ once it is built: the flops of one leaf net together, the leaves in
 depth-first order of the tree, and siblings from the latest arrival to the
 earliest (Orographic-GTT Specification, sections 2.3 and 12.5). The order of
 the flops along a chain therefore differs from that of earlier layouts, and
-test patterns must be generated from the netlist of run release-1.0. The
+test patterns must be generated from the netlist of run release-1.0-r2. The
 table gives the lengths, which the second stitch keeps.
 
 =====  ============  =====  =================================
@@ -476,10 +481,10 @@ are left off, and the SRAMs are tested by the memory BIST of section 6.3
 instead. Each flop inverts, so flop *k* of a chain, counted from 0 at
 ``scan_in``, holds the shifted bit inverted *k* times. The port cell at
 ``scan_out`` restores the polarity, and each chain returns its input
-uninverted after exactly its length. The scan check of run release-1.0
+uninverted after exactly its length. The scan check of run release-1.0-r2
 shifts every chain this way on the routed netlist (PASS, 2,698 shift clocks
 and 4,170 bits compared), and
-the shift mode's setup slack at SS is +891.7 ps.
+the shift mode's setup slack at SS is +902.8 ps.
 
 6.3 Memory BIST
 ---------------
@@ -513,7 +518,7 @@ several bits.
 400                         Directory bases
 ==========================  ==========================================
 
-The BIST check of run release-1.0 reads 000 on the routed
+The BIST check of run release-1.0-r2 reads 000 on the routed
 netlist with the SRAM models and 040 with a stuck cell in the
 model of bank 2's PTE SRAM. It must read 000 and 040.
 
@@ -526,7 +531,7 @@ model of bank 2's PTE SRAM. It must read 000 and 040.
 The block has one supply, VDD and VSS, at 0.70 V, with no switched domain.
 Signals route no higher than M7, and M8 and M9 carry only the power mesh,
 onto which the chip's bumps land directly. The table gives the mesh of run
-release-1.0.
+release-1.0-r2.
 
 =====  ==========  ==========  =================  ===================================  ===================================
 Layer  Direction   Width (um)  Pitch of a rail    VSS strap centres (um)               VDD strap centres (um)
@@ -543,7 +548,7 @@ The sign-off's IR analysis feeds the grid at the 18 VDD sites (x = 38.86 to
 bumps on these sites.
 
 Below the mesh the grid carries the supply to the cells and to the SRAMs'
-M4 pins, as the table gives for run release-1.0 (Orographic-GTT
+M4 pins, as the table gives for run release-1.0-r2 (Orographic-GTT
 Specification, section 12.4). The pitch is the distance between two straps
 of one rail.
 
@@ -569,7 +574,7 @@ gave each of their M4 supply pins only one or two vias a rail.
 
 The table gives the power of the three loads of the Orographic-GTT
 Specification, section 13.2, at TT over a window of 2,500 cycles, from the
-activity check of run release-1.0 on the routed netlist and its extracted
+activity check of run release-1.0-r2 on the routed netlist and its extracted
 parasitics. The check runs each load from the random starts 1 and 2, and the
 table gives start 1, as the power report of the hand-off
 (``reports/power.txt``) does. Macro power is that of the SRAMs' typical
@@ -578,13 +583,13 @@ views.
 =============  =====================  ======================  =====================  =====================
 Window         Standard cells (mW)    Macros (mW)             Total (mW)             Cells, share of full
 =============  =====================  ======================  =====================  =====================
-Full load      24.50                  20.04                   44.54                  100%
-Idle           2.78                   1.42                    4.20                   11.3%
-Display only   4.40                   3.07                    7.46                   17.9%
+Full load      23.67                  20.04                   43.71                  100%
+Idle           2.77                   1.42                    4.19                   11.7%
+Display only   4.37                   3.07                    7.43                   18.4%
 =============  =====================  ======================  =====================  =====================
 
 The limits are 15% for the idle window and 30% for the display window. The
-whole sign-off of the same layout reads 64.0 mW at TT on its own
+whole sign-off of the same layout reads 63.6 mW at TT on its own
 full-load workload, of which 48.9 mW is macro power from
 the SRAMs' views and the upper-bound macro figures of the locked limits, and
 its IR analysis used that power.
@@ -593,7 +598,7 @@ its IR analysis used that power.
 -----------
 
 The static IR drop of the block at full load is given in the table below,
-from the sign-off of run release-1.0, with ideal supplies at the bump sites
+from the sign-off of run release-1.0-r2, with ideal supplies at the bump sites
 of section 7.1.
 
 =====  ================  ================  ==========================================
@@ -615,7 +620,7 @@ block's limit of 2.4% at full load is its 3% at 1.25 times full load.
 ------------------
 
 The block's layers are given in the table below, as the layout of run
-release-1.0 uses them.
+release-1.0-r2 uses them.
 
 =====  ===========================================  ====================
 Layer  Use in the block                             Pins
@@ -674,6 +679,9 @@ File                                  Content
 ``reports/``                          Setup and hold by mode and corner, timing and port timing
                                       by mode, the power of the full-load, idle and display
                                       windows, and the IR drop of each rail with its maps
+``reports/port_arrivals_*.txt``       Clock arrival at the port registers and at the clock gates
+                                      that inputs reach at SS, TT and FF (section 2.4), built
+                                      by ``make port-arrivals``
 ``manifest.txt``                      Every file of the hand-off with its checksum
 ====================================  ===========================================================
 
@@ -684,11 +692,11 @@ and the sign-off compares them with the ones just built.
 10. Open items and known limits
 ===============================
 
-The open points of run release-1.0 and the limits that bear on integration
+The open points of run release-1.0-r2 and the limits that bear on integration
 are listed below.
 
-* Paths from input ports take the largest class of hold cells, 2,942 of the
-  4,248 in the layout by the flow's count, because the minimum input delay
+* Paths from input ports take the largest class of hold cells, 2,506 of the
+  3,688 in the layout by the flow's count, because the minimum input delay
   of 0 at the mean arrival leaves each input path about 35 ps short against
   the derates (section 2.3).
 * ``grant_pct`` holds its limit of 95 on every seed from 1 to 30, but its

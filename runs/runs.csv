@@ -14,3 +14,6 @@ route-82k-e6,2026-12-20,route,73.1,0.0,9.2,0,0,27991,81955,hold cells (HB) for h
 route-82k-e7,2026-12-20,route,40.2,0.0,5.0,0,0,28062,81955,port taps within 25 ps of the mean at SS: two AXI registers moved; client input registers 8 ps ahead to 12 ps behind the mean at SS; 4248 hold cells (SRAM 664 input 2942 output 3 scan 119 other 520); layout of release 1.0
 release-1.0,2026-12-20,signoff,51.0,0.0,4.0,0,0,28062,81955,clean checkout of 4e9ed52 (layout route-82k-e7); own checks and bad inputs pass; record run of its own then whole sign-off with --release at d3781b9: FAIL equiv rtl gatesim (bank 3 PTE SRAM wd_in[88]: scan_out cell search moved a shared repair buffer); 26 passed; record failed on exceptions 16 against 20 (partial record run); 5376 s
 route-82k-e8,2026-12-20,route,72.7,0.0,9.1,0,0,27958,81955,scan_out fix; 3688 hold cells (SRAM 563 input 2506 output 7 scan 114 other 498); sign-off --only equiv rtl gatesim slack: all pass
+record-e8,2026-12-21,signoff,83.6,0.0,9.0,0,0,27958,81955,clean checkout of 038fd0c (layout route-82k-e8; same routed DEF); make signoff with --record: own checks and bad inputs pass; 22 passed; equiv rtl gatesim and record failed only on void pending rows; func SS constraint audit stopped at the 60-minute time-out so clocks constrained exceptions and sdc ended in errors; 12 figures recorded; 5707 s
+audits-e8,2026-12-21,signoff,,,,,,,,exceptions clocks constrained and sdc alone with --record on the build of record-e8: all pass; 16 exceptions; 3056 excepted and 78322 timed endpoints; 5178 s
+release-1.0-r2,2026-12-21,signoff,83.6,0.0,9.0,0,0,27958,81955,release 1.0: clean checkout of 9b06c56 (layout route-82k-e8; routed DEF identical to record-e8) built with own checks bad inputs and hand-off in 35 min; whole sign-off with --release at 427b007: SIGNOFF PASS 30 passed none open; 5804 s
