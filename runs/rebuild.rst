@@ -61,7 +61,7 @@ record of release 1.0.
 
 The routed layout of run route-82k-e8 was built three more times at 8
 threads: from clean checkouts of commits ``038fd0c`` and ``9b06c56`` with
-empty build folders, and in the working folder after the flow's helper
+empty build folders, and in the working folder after the flow's shared
 procedures were merged (commit ``f3ca7ff``, which changes the stitch and
 clock-tree scripts without changing their behaviour). The table gives the
 SHA-256 of the routed DEF after fill.
