@@ -128,7 +128,9 @@ proc stop_kind {master} {
   return ""
 }
 
-proc trace_forward {bterm} {
+# Forward from an input port, a stop is reached through one of its inputs
+# other than the clock. Backward from an output port, through its output.
+proc trace {bterm direction} {
   set found {}
   set seen {}
   set nets [list [$bterm getNet]]
@@ -136,7 +138,7 @@ proc trace_forward {bterm} {
     set nets [lassign $nets net]
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set kind [stop_kind [$inst getMaster]]
       if {$kind ne ""} {
@@ -148,35 +150,8 @@ proc trace_forward {bterm} {
       }
       if {[dict exists $seen [$inst getName]]} continue
       dict set seen [$inst getName] 1
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal]} { lappend nets [$out getNet] }
-      }
-    }
-  }
-  return $found
-}
-
-proc trace_backward {bterm} {
-  set found {}
-  set seen {}
-  set nets [list [$bterm getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[dict exists $seen [$inst getName]]} continue
-      dict set seen [$inst getName] 1
-      set kind [stop_kind [$inst getMaster]]
-      if {$kind ne ""} {
-        if {$kind ne "other"} {
-          dict set found $kind [sta_name $inst] [[$iterm getMTerm] getName] 1
-        }
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} { lappend nets [$input getNet] }
+      foreach next [$inst getITerms] {
+        if {$direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]} { lappend nets [$next getNet] }
       }
     }
   }
@@ -206,12 +181,12 @@ foreach {interface direction prefix clock} $interfaces {
     if {[$bterm getIoType] ne $direction || ![string match $prefix* [$bterm getName]]} continue
     incr ports
     if {$direction eq "INPUT"} {
-      set found [trace_forward $bterm]
+      set found [trace $bterm forward]
       if {[dict exists $found gate]} {
         dict set gates_of_port [$bterm getName] [dict keys [dict get $found gate]]
       }
     } else {
-      set found [trace_backward $bterm]
+      set found [trace $bterm backward]
     }
     if {[dict exists $found flop]} {
       foreach name [dict keys [dict get $found flop]] { dict set flops $name 1 }
