@@ -5,8 +5,9 @@
 include = "signoff/gtt.limits.toml"
 design  = "design.json"
 
-# The constraint audit of the functional mode at SS runs for about an hour on
-# this block, past three times the base time-out under a loaded machine.
+# The constraint audit of each mode at SS runs single-threaded for about an
+# hour on this block, alone or not, which reaches three times the base
+# time-out.
 patience = 6
 
 [files]
