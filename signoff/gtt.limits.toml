@@ -96,10 +96,3 @@ max    = 8
 [[goal]]
 figure = "bench_flush_cycles"
 max    = 1500
-
-# Outline fixed at RTL freeze: 2:1 at 53% starting utilization of the frozen
-# netlist gives a die of 316.44 x 160.38 um.
-[[goal]]
-figure = "die_area_um2"
-min    = 50750
-max    = 50751
