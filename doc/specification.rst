@@ -9,17 +9,23 @@ Orographic-GTT is the graphics translation table of an integrated laptop GPU.
 It translates 40-bit surface virtual addresses from sixteen engine clients
 into 28-bit physical page numbers of 4 KB pages. A request passes through its
 client slice, where a fence bounds and detiles tiled surfaces, and then
-through a per-bank arbiter and crossbar into one of four address-interleaved
-translation banks of 4 ways by 256 sets. A miss is queued for a page walker
-with four walks outstanding, which reads a two-level table over a 64-bit
-AXI4 read port and fills the bank before it answers. Fences, directory bases,
-flushes and memory BIST are reached over a daisy-chained register ring.
+through a per-bank arbiter and crossbar into one of two address-interleaved
+translation banks. Each bank has two halves of 4 ways by 256 sets and makes
+one lookup a cycle, so the block holds 4,096 translations and peaks at two
+hits a cycle. A miss is queued for a page walker with four walks outstanding,
+which reads a two-level table over a 64-bit AXI4 read port and fills the bank
+before it answers. Fences, directory bases, flushes and memory BIST are
+reached over a daisy-chained register ring.
 
-The block is one flat level, module ``gtt``, on ASAP7 at 850 MHz. It was
+The block is one flat level, module ``gtt``, on ASAP7 at 850 MHz. It is
 planned at about 50,000 standard cells and has 11 SRAM macros, with one supply
-(VDD, VSS) and no switched domain. The synthesized size is given in section
-13.5. Ports, registers and packet formats are given in the Orographic-GTT
-Interface.
+(VDD, VSS) and no switched domain. Ports, registers and packet formats are
+given in the Orographic-GTT Interface.
+
+This is the specification of the two-bank revision. Release 1.0, with four
+banks of 4 ways by 256 sets, remains the signed-off design until the revision
+is signed off. Its figures are kept in this document where they still serve,
+and each is marked as release 1.0's.
 
 The main parameters are listed in the table below. They are set in the
 package ``gtt_pkg``.
@@ -28,36 +34,52 @@ package ``gtt_pkg``.
 Parameter          Value  Meaning
 =================  =====  ===================================================
 ``NUM_CLIENTS``    16     Client ports and slices
-``NUM_BANKS``      4      Translation banks, interleaved on VPN[1:0]
+``NUM_BANKS``      2      Translation banks, interleaved on VPN[0]
+``HALVES``         2      Halves per bank, chosen by VPN[1]
+``UNITS``          4      Storage units, one per half of a bank
 ``WAYS``           4      Ways per set
-``SETS``           256    Sets per bank, indexed by VPN[9:2]
+``SETS``           256    Sets per half, indexed by VPN[9:2]
 ``TAG_W``          18     Tag, VPN[27:10], stored with the 6-bit context
 ``CONTEXTS``       64     Contexts, each with a directory base
 ``ENTRIES``        8      Request table entries per client slice
-``MISS_SLOTS``     64     Miss slots, one per client and bank
+``MISS_SLOTS``     64     Miss slots, one per client and storage unit
 ``WALK_SLOTS``     4      Walks outstanding, one AXI ID each
 ``PDE_SETS``       128    Directory-entry cache entries, direct-mapped
+``MACROS``         11     SRAM macros
 ``SCAN_CHAINS``    8      Scan chains
 =================  =====  ===================================================
 
-``NUM_BANKS`` stays 4 after the first synthesis of the whole block, because
-two banks would halve the peak throughput and the translations held. They
-would save about 30% of the cells, not enough to reach the planned 50,000.
-With ``NUM_BANKS`` = 2 the whole-block synthesis gives 57,118 cells against
-81,955 with four banks. The client slices give nearly two thirds of that
-saving, because each slice builds its grant, lookup and result paths once for
-every bank, and a slice falls from about 3,600 to 2,650 cells. Section 13.5
-gives the cells of each unit. The count stays inside the locked ceiling of
-100,000 cells. The two-bank figure comes from synthesis alone, on a copy of
-the RTL in which ``BANK_W``, ``TAG_W``, ``MISS_SLOT_W``, ``MACROS`` and the tag
-word layout follow the bank count. Only the four-bank configuration is
-simulated.
+Pages are 4 KB and the VPN is VA[39:12]. A lookup splits the VPN into the
+fields given in the table below.
 
-Pages are 4 KB and the VPN is VA[39:12]. Each tag SRAM word holds four
-32-bit ways, way *w* at bits [32w+31:32w], with the valid bit at [24], the
-context at [23:18], the tag at [17:0] and bits [31:25] zero. Each PTE SRAM
-word holds four 32-bit entries with the page at [31:4] and the attributes at
-[3:0].
+=============  ========  ==================================================
+Field          VPN bits  Use
+=============  ========  ==================================================
+Bank *b*       [0]       Arbiter, pipeline and miss FIFO
+Half *h*       [1]       Tag and PTE SRAMs within the bank
+Storage unit   [1:0]     *u* = 2\ *h* + *b*, numbers the miss slot, the BIST
+                         fail bits and the SRAM wrappers
+Set            [9:2]     Line within the half
+Tag            [27:10]   Stored with the context in the way entry
+=============  ========  ==================================================
+
+Storage unit *u* holds exactly the sets, ways, word layout and victim counter
+that bank *u* held in release 1.0, so a page lies in the same unit, set and
+way position in both designs. Each tag SRAM word holds four 32-bit ways, way
+*w* at bits [32w+31:32w], with the valid bit at [24], the context at [23:18],
+the tag at [17:0] and bits [31:25] zero. Each PTE SRAM word holds four 32-bit
+entries with the page at [31:4] and the attributes at [3:0].
+
+Release 1.0 kept four banks after its first synthesis, because the trial
+with two banks then halved the translations held as well as the peak. With
+capacity and macros held, two banks hold the same translations, and only the
+peak falls from four hits a cycle to two. The whole-block synthesis of that
+trial gave 57,118 cells against 81,955 with four banks, which is the nearer to
+the planned 50,000. The client slices give nearly two thirds of the saving,
+because each slice builds its grant, lookup and result paths once for every
+bank, and a slice falls from about 3,600 to 2,650 cells. Section 13.5 gives
+the cells of each unit in both builds, and section 13.6 the planned figures
+of the revision, which holds the capacity that the trial gave up.
 
 2. Clocks, resets and modes
 ===========================
@@ -137,7 +159,7 @@ A core reset alone (``rst_n`` low, ``ring_rst_n`` high) does the following.
 * ``rst_n`` is also the reset of the AXI port. The memory hub drops the
   reads outstanding at its assertion, and AXI IDs are reused freely after it.
 * SRAM contents are kept but are not trusted. After release the banks clear
-  all tag lines (256 cycles), and ``cl_req_ready`` stays low until the clear
+  the tag lines of both halves at once (256 cycles), and ``cl_req_ready`` stays low until the clear
   has ended. The PTE SRAMs are not cleared, because the tags decide validity.
 * The ring keeps running. Packets for this node are forwarded unconsumed while
   the node sees the core in reset, and an access waiting in the request FIFO
@@ -182,7 +204,7 @@ stitched by location after the first global placement and stitched again in
 the order of the clock tree once it is built (section 12.5). The scan ports
 stand in the RTL with ``scan_out`` tied low until insertion. SRAM macros are
 not scanned. They are tested by the memory BIST of section 9.2. The table
-gives the chains of the frozen netlist.
+gives the chains of the frozen netlist of release 1.0.
 
 =============  ============  =====  ============================================
 Chain          Clock         Flops  Contents
@@ -208,7 +230,7 @@ E0    Slice       Request in the two-entry ingress FIFO
 E1    Slice       Fence check and detiling done, request in a free table entry
 E2    Arbiter     Grant (``grant_q``). The slice marks the entry in flight
 E3    Bank        Bank input register, the crossbar mux of 16 slices by grant
-E4    Bank        Tag and PTE SRAMs read
+E4    Bank        Tag and PTE SRAMs of the addressed half read
 E5    Bank        Compare, way select, miss detection, result register
 E6    Slice       Output register at the pins, loaded from the result bus
 E7    Client      Client samples ``cl_rsp_*``
@@ -299,10 +321,10 @@ in the table below.
 State         Meaning
 ============  ===========================================================
 FREE          Unused
-WAIT          Wants the bank given by VPN[1:0]
+WAIT          Wants the bank given by VPN[0]
 INFLIGHT      Granted, result not yet back
-BLOCKED       Returned by its bank because the client's miss slot for that
-              bank is busy. Becomes WAIT when the slot is answered
+BLOCKED       Returned by its bank because the client's miss slot for its
+              storage unit is busy. Becomes WAIT when the slot is answered
 DONE          Result held, waiting for the output register
 ============  ===========================================================
 
@@ -313,7 +335,7 @@ cycle the slice drives the entry's lookup to the crossbar, where it stays
 stable because INFLIGHT entries do not change. A slice can take one grant
 from each bank in a cycle.
 
-In each cycle the slice examines the four result buses. A hit for one of its
+In each cycle the slice examines the two result buses. A hit for one of its
 entries makes the entry DONE, a miss frees it (the miss now waits in its miss
 slot), and a retry makes it BLOCKED.
 
@@ -328,105 +350,131 @@ cycle. The walker offers a response only while the miss-response register is
 empty, and the register drains before it can take the next, so a slice takes
 at most one walker response every two cycles.
 
-The table depth is derived as follows. An entry is allocated at E1 and, for
-an uncontended hit, freed at E6 when its result is loaded into the output
+The table depth is derived as follows. An entry is allocated at E1 and, for an
+uncontended hit, freed at E6 when its result is loaded into the output
 register, which makes five cycles. A client streaming one hit a cycle into one
 bank therefore holds five entries. The other three hold results that must wait
-for the output register, because a miss response takes it first and up to
-four banks can return results for one client in one cycle, and requests
-BLOCKED on a busy miss slot. Under full load the eight
-entries leave about two WAIT entries a bank in each slice, so that a bank
-seldom idles while a request for it waits behind a request for another bank.
-When the table is full the ingress FIFO holds its requests and
-``cl_req_ready`` falls.
+for the output register, because a miss response takes it first and both banks
+can return results for one client in one cycle, and requests BLOCKED on a busy
+miss slot. Under full load a slice is granted about once in eight cycles, so
+nearly all eight entries wait, three or four for each bank, and a bank seldom
+idles while a request for it waits behind a request for the other bank. The
+depth of release 1.0 is kept. When the table is full the ingress FIFO holds
+its requests and ``cl_req_ready`` falls.
 
 5. Banks
 ========
 
+Each bank (``gtt_bank``) serves the pages whose VPN[0] is its number. It has
+one arbiter, one pipeline and two halves (``g_half[0]`` and ``g_half[1]``),
+each a storage unit of one tag SRAM, one PTE SRAM and a victim counter of its
+own. The bank starts at most one operation a cycle. A lookup or a fill uses
+the half given by VPN[1] and leaves the other half's SRAMs disabled, while a
+flush window or a clear step uses the same set in both halves.
+
 5.1 Arbitration
 ---------------
 
-Each bank (``gtt_bank``) has a round-robin arbiter over the 16 client
-``want`` lines, starting from client 0 after reset, and three internal
-requesters with fixed priority above them:
-CLEAR, then FILL, then FLUSH, then the clients. Clients are not granted while
-the bank's ``miss_hold`` is high or while CLEAR runs. The grant to the slices
-is combinational in the arbitration cycle, and the registered one-hot
-``grant_q`` selects the crossbar into the bank input register.
+Each bank has a round-robin arbiter over the 16 client ``want`` lines,
+starting from client 0 after reset, and three internal requesters with fixed
+priority above them: CLEAR, then FILL, then FLUSH, then the clients. Clients
+are not granted while the bank's ``miss_hold`` is high or while CLEAR runs.
+The arbiter does not look at the half, so the lookups of both halves share
+the bank's one grant a cycle. The grant to the slices is combinational in the
+arbitration cycle, and the registered one-hot ``grant_q`` selects the
+crossbar into the bank input register.
 
 5.2 Read-modify-write slot
 --------------------------
 
-A fill or flush is a read-modify-write (RMW) of one set. An RMW granted at
-edge *g* reads the set at SRAM edge *g*\ +2, registers the new lines at
-*g*\ +3 and writes them at SRAM edge *g*\ +4, which is the SRAM slot of a grant
-at *g*\ +2. The arbiter therefore grants nothing at *g*\ +2 and no other RMW at
-*g*\ +1. One RMW is in flight per bank at a time, which also removes all set
-conflicts between fills and the flush sweep.
+A fill or flush is a read-modify-write (RMW) of one set. A fill reads and
+writes its set in one half. A flush RMW reads and rewrites the same set in the
+tag SRAMs of both halves. An RMW granted at edge *g* reads the set at SRAM
+edge *g*\ +2, registers the new lines at *g*\ +3 and writes them at SRAM edge
+*g*\ +4, which is the SRAM slot of a grant at *g*\ +2. The arbiter therefore
+grants nothing at *g*\ +2 and no other RMW at *g*\ +1.
+
+The RMW rules of release 1.0 hold per bank, over both halves together.
+
+* One RMW is in flight in the bank at a time, which also removes all set
+  conflicts between fills and the flush sweep.
+* Nothing is granted in the write slot of an RMW.
+* A fill is granted ahead of the flush (section 5.1).
+* No fill of the flushed context is granted from the flush start on
+  (section 7.3).
+
+Because nothing is granted in the write slot, a read of one half never shares
+a cycle with a write of the other.
 
 5.3 Lookup, fill, flush and clear
 ---------------------------------
 
 The SRAM chip enables are high only for a valid operation. The table gives
-what each operation does.
+what each operation does. A half that the operation does not name keeps its
+SRAMs disabled.
 
 ==========  ==============  ==============  ========================================
 Operation   Tag SRAM        PTE SRAM        Work at E5
 ==========  ==============  ==============  ========================================
-LOOKUP      Read            Read            Hit if a way is valid with equal context
+LOOKUP      Read, VPN[1]    Read, VPN[1]    Hit if a way is valid with equal context
                                             and tag. On a miss, push to the miss slot
                                             if it is free (result MISS), else RETRY
-FILL        Read, write     Read, write     Choose the way, write both lines at the
-                                            RMW slot
-FLUSH       Read, write     Not enabled     Clear valid in each way of the context
-CLEAR       Write zero      Not enabled     None, one set a cycle
+FILL        Read, write,    Read, write,    Choose the way, write both lines at the
+            VPN[1]          VPN[1]          RMW slot
+FLUSH       Read, write,    Not enabled     Clear valid in each way of the context,
+            both halves                     in both lines
+CLEAR       Write zero,     Not enabled     None, one set a cycle
+            both halves
 ==========  ==============  ==============  ========================================
 
 A fill uses the way that already holds its context and tag if there is one,
-else the lowest invalid way, else the bank's 2-bit victim counter, which then
-increments and is not reset by a clear. ``fill_done`` pulses in the cycle
+else the lowest invalid way, else the 2-bit victim counter of its half, which
+then increments and is not reset by a clear. ``fill_done`` pulses in the cycle
 after the write edge. Faults are answered without a fill.
 
-A flush engine in each bank sweeps sets 0 to 255 with one RMW a set. It
-requests every other slot: after a flush RMW granted at *g* its next request
-is at *g*\ +4, so slots *g*\ +1 and *g*\ +3 go to clients and *g*\ +2 is its
-write. Lookups of other contexts go on in the client slots. A
+A flush engine in each bank sweeps sets 0 to 255 with one RMW window a set,
+256 windows in all, each reading and rewriting that set in the tag SRAMs of
+both halves. It requests every other slot: after a flush RMW granted at *g*
+its next request is at *g*\ +4, so slots *g*\ +1 and *g*\ +3 go to clients and
+*g*\ +2 is its write. Lookups of other contexts go on in the client slots. A
 ``flush_start`` during a sweep is ignored, because the register block never
 sends one.
 
-The clear engine writes zero lines to all 256 tag sets, one a cycle, after a
-core reset and at the end of BIST. It starts once no RMW is in flight, and a
-``clear_start`` during a clear restarts it at set 0. Its busy output is high
-out of reset for 258 cycles and falls at the edge of the last write, and
-``init_done`` is low meanwhile.
+The clear engine writes zero lines to all 256 sets of the tag SRAMs of both
+halves at once, one set a cycle, after a core reset and at the end of BIST. It
+starts once no RMW is in flight, and a ``clear_start`` during a clear restarts
+it at set 0. Its busy output is high out of reset for 258 cycles and falls at
+the edge of the last write, and ``init_done`` is low meanwhile.
 
 6. Miss slots and miss FIFOs
 ============================
 
-The miss queue (``gtt_missq``) has 64 miss slots, one per client and bank,
-numbered client x 4 + bank. A client therefore has at most one outstanding miss
-per bank, four in all. A bank's push is registered at E5 and sets the slot's
-busy flop at the next edge, and the walker's answer clears it. The slot
-already reports busy while the push is in flight, to keep the bank's next
-lookup of that client from pushing a second miss into the slot. A lookup that
-misses while its slot is busy returns RETRY, and its entry waits BLOCKED.
-This includes a miss that reaches E5 on the edge at which its slot is
-answered.
+The miss queue (``gtt_missq``) has 64 miss slots, one per client and storage
+unit, numbered client x 4 + VPN[1:0]. A client therefore has at most one
+outstanding miss per storage unit, two per bank and four in all, as in release
+1.0. A bank's push is registered at E5 and sets the slot's busy flop at the
+next edge, and the walker's answer clears it. The slot already reports busy
+while the push is in flight, to keep the bank's next lookup of that client
+from pushing a second miss into the slot. A lookup that misses while its slot
+is busy returns RETRY, and its entry waits BLOCKED. This includes a miss that
+reaches E5 on the edge at which its slot is answered.
 
-Each bank pushes its misses into its own eight-entry FIFO of flops. One FIFO
-head a cycle, chosen round-robin, is written into the 64x64 register file at
-the slot's address, which marks the slot pending for the walker. The
-register file therefore never overflows, and the FIFOs only cover the single
-write port.
+Each bank pushes the misses of both its halves into its own eight-entry FIFO
+of flops. One head of the two FIFOs a cycle, chosen round-robin, is written
+into the 64x64 register file at the address of its slot, client x 4 +
+VPN[1:0], which marks the slot pending for the walker. The register file
+therefore never overflows, and the FIFOs only cover the single write port.
 
-A bank's ``miss_hold`` is high while its FIFO holds four or more entries,
-from a registered count, and stops client grants. The depth is derived from
-the lookups in flight. A lookup granted at E2 pushes its miss at E5, so when
-the count first reaches four, the grants made in the three cycles before the
+A bank's ``miss_hold`` is high while its FIFO holds four or more entries, from
+a registered count, and stops client grants. The depth is derived from the
+lookups in flight. A lookup granted at E2 pushes its miss at E5, so when the
+count first reaches four, the grants made in the three cycles before the
 arbiter saw it can still push three misses. Without any drain the FIFO then
-holds at most seven entries, and the eighth is margin. On a cold cache all
-four banks miss every cycle against one register-file write a cycle. The
-banks then slow down to about one grant in four cycles, and no request is lost.
+holds at most seven entries, and the eighth is margin. The count does not
+depend on the number of halves, because a bank has at most one lookup a cycle.
+On a cold cache both banks miss every cycle against one register-file write a
+cycle. The banks then slow down to about one grant in two cycles, and no
+request is lost.
 
 7. Walker
 =========
@@ -472,16 +520,16 @@ The entry formats and addresses are given in the Orographic-GTT Interface,
 section 5. A register access to the directory bases has priority over walks
 for the SRAM port.
 
-A walk that is neither faulted nor stale requests a fill from the bank given
-by VPN[1:0], waits for ``fill_done`` and then answers. One fill is offered at
-a time across all banks, and the next is offered only after the last one's
+A walk that is neither faulted nor stale requests a fill from bank VPN[0], for
+half VPN[1], waits for ``fill_done`` and then answers. One fill is offered at
+a time across both banks, and the next is offered only after the last one's
 ``fill_done``. A faulted walk, and a walk that is stale before its fill is
 granted, answers at once without a fill. A walk whose fill has been granted
 waits for its ``fill_done`` even when it has become stale since, because
 ``fill_done`` carries no slot number and would otherwise be taken by the next
-fill (the counterexample of the Orographic-GTT protocol models, section 5).
-An answer sends the response to the origin client's miss-response register
-(one response a cycle for the walker) and clears the miss slot. The slot then
+fill (the counterexample of the Orographic-GTT protocol models, section 5). An
+answer sends the response to the origin client's miss-response register (one
+response a cycle for the walker) and clears the miss slot. The slot then
 becomes ANSWERED.
 
 7.3 Stale slots and flushes
@@ -504,9 +552,9 @@ cache.
 --------------------------
 
 The walker issues one read address at a time and accepts read data for all
-four slots in any order by ID. Full load has 4 lookups a cycle with 1% misses,
-or 0.04 walks a cycle, and four slots carry that rate only if a mean walk
-takes at most 100 cycles. The table gives the estimated cycles of a walk whose
+four slots in any order by ID. Full load has 2 lookups a cycle with 1% misses,
+or 0.02 walks a cycle, and four slots carry that rate if a mean walk takes at
+most 200 cycles. The table gives the estimated cycles of a walk whose
 directory entry is cached.
 
 ========================================  ==========
@@ -524,37 +572,43 @@ Response to the slice                     1
 Total                                     L + 17
 ========================================  ==========
 
-Full load therefore assumes a mean AXI read latency of at most 80 cycles with
-the directory entry cached. The testbench memory answers in 32 to 80 cycles.
-A cache miss adds one read. Right after a flush all directory entries miss,
-because the cache is cleared as a whole.
+Release 1.0, at 0.04 walks a cycle, needed a mean walk of at most 100 cycles,
+so full load assumes a mean AXI read latency of at most 80 cycles with the
+directory entry cached. The revision keeps that assumption, which leaves the
+walker about twice the rate that two banks need. The testbench memory answers
+in 32 to 80 cycles. A cache miss adds one read. Right after a flush all
+directory entries miss, because the cache is cleared as a whole.
 
 8. Flush
 ========
 
-A flush of context X is started by a write of FLUSH. It starts in all banks
+A flush of context X is started by a write of FLUSH. It starts in both banks
 at once with ``flush_start``, and ``flush_busy`` is high from the next cycle
-until the edge of the last sweep write in the last bank. The flush counts as
+until the edge of the last sweep write in the later bank. The flush counts as
 complete at that edge. Lookups of all contexts, and walks and fills under the
-rules of section 7.3, go on meanwhile. Lookups of X are not held, and one
-that reads a set before the sweep may still hit the old entry.
+rules of section 7.3, go on meanwhile. Lookups of X are not held, and one that
+reads a set before the sweep may still hit the old entry.
 
 The outcomes seen at the ports, for requests of X and for a FLUSH write
 while a flush runs, are given in the Orographic-GTT Interface, section 8.
 
-With no fill the sweep takes 256 sets at one RMW every 4 cycles, 1,025
-cycles from ``flush_start`` to the last write. A fill has priority over the
-flush, and each fill granted in a bank during its sweep takes a whole RMW
-window and delays that bank by 4 cycles. A bank that takes *f* fills a cycle
-therefore sweeps in about 1,025 / (1 - 4\ *f*) cycles. Full load gives about
-0.01 fills a cycle in each bank and about 1,070 cycles. Because the walker
-offers one fill at a time, a fill can take at most every other RMW window of
-a bank, which bounds the sweep at about 2,050 cycles. The condition under
-which the limit on ``flush_cycles`` holds is given in section 13.4.
+With no fill the sweep takes 256 windows at one RMW every 4 cycles, 1,025
+cycles from ``flush_start`` to the last write. Each window reads and rewrites
+one set in the tag SRAMs of both halves, so the count is that of release 1.0.
+A fill has priority over the flush, and each fill granted in a bank during its
+sweep takes a whole RMW window and delays that bank by 4 cycles. A bank that
+takes *f* fills a cycle therefore sweeps in about 1,025 / (1 - 4\ *f*) cycles.
+Full load gives 0.02 walks a cycle, about 0.01 fills a cycle in each bank, and
+about 1,070 cycles. Because the walker offers one fill at a time, a fill can
+take at most every other RMW window of a bank, which bounds the sweep at about
+2,050 cycles. The condition under which the limit on ``flush_cycles`` holds is
+given in section 13.4.
 
 A fill of X granted in the cycle of ``flush_start`` is written at *g*\ +4,
 before the sweep's first read, because one RMW is in flight per bank, and the
-sweep clears it. No fill of X is granted after that cycle.
+sweep clears it in its half. No fill of X is granted after that cycle. A
+fill of another context into one half during the sweep takes a whole RMW
+window of the bank, so it never overlaps a sweep window on either half.
 
 9. Reset clear and BIST
 =======================
@@ -563,10 +617,11 @@ sweep clears it. No fill of X is granted after that cycle.
 ---------------
 
 The reset clear runs after a core reset and at the end of BIST. The banks
-clear their tag lines (section 5.3), and the directory-entry cache valid
-flops and the directory-base valid flops are cleared. The directory bases are
-stored in the 64x28 SRAM with one valid flop each, which a DIR_BASE write
-sets. Software rewrites the directory bases after either event.
+clear the tag lines of both halves at once in 256 cycles (section 5.3), and
+the directory-entry cache valid flops and the directory-base valid flops are
+cleared. The directory bases are stored in the 64x28 SRAM with one valid flop
+each, which a DIR_BASE write sets. Software rewrites the directory bases after
+either event.
 
 9.2 Memory BIST
 ---------------
@@ -636,18 +691,36 @@ its answer, with this node alone on the ring.
 
 Each SRAM is behind a wrapper (``gtt_sram`` or ``gtt_regfile``) that adds
 the BIST mux and a clock gate on its clock pin. Read data is valid in the
-cycle after the read edge. The table lists the 11 macros for 4 banks.
+cycle after the read edge. The table lists the 11 macros, which are the same
+as in release 1.0.
 
-=====================  ======================  =====  =============  ==========  ==================
+=====================  ======================  =====  =============  ==========  ======================
 Use                    Macro                   Count  Size (um)      Area (um2)  Enabled for
-=====================  ======================  =====  =============  ==========  ==================
-Bank tags              ``fakeram_256x128``     4      16.72 x 84.00  5,617.9     Lookup, RMW, clear
-Bank PTEs              ``fakeram_256x128``     4      16.72 x 84.00  5,617.9     Lookup, fill
+=====================  ======================  =====  =============  ==========  ======================
+Bank tags              ``fakeram_256x128``     4      16.72 x 84.00  5,617.9     Lookup and fill of its
+                                                                                 half, flush, clear
+Bank PTEs              ``fakeram_256x128``     4      16.72 x 84.00  5,617.9     Lookup and fill of its
+                                                                                 half
 Miss slots             ``fakeregfile_64x64``   1      8.36 x 28.00   234.1       Miss write, walk
 Directory-entry cache  ``fakeram7_128x64``     1      16.72 x 21.60  361.2       Walk
 Directory bases        ``fakeram7_64x28``      1      14.63 x 6.00   87.8        Walk, register
 Total                                          11                    11,918.9
-=====================  ======================  =====  =============  ==========  ==================
+=====================  ======================  =====  =============  ==========  ======================
+
+Each macro is found by its wrapper instance, which the table gives with the
+macro's bit in BIST_STATUS. Storage unit *u* = 2\ *h* + *b* is half *h* of bank
+*b* (section 1). The bits are those of release 1.0, in which storage unit *u*
+was bank *u*.
+
+=============================================  ============  ==============
+Wrapper instance                               Storage unit  BIST fail bit
+=============================================  ============  ==============
+``g_bank[b].u_bank.g_half[h].u_tag_sram``      *u*           *u*
+``g_bank[b].u_bank.g_half[h].u_pte_sram``      *u*           4 + *u*
+``u_missq.u_regfile``                          none          8
+``u_walker.u_dir.u_cache_sram``                none          9
+``u_walker.u_dir.u_base_sram``                 none          10
+=============================================  ============  ==============
 
 Entries use the words as follows: a tag way 25 of 32 bits, a directory-entry
 cache word 46 of 64 bits (context, VPN[27:16], table page), a miss slot 40 of
