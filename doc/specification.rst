@@ -111,16 +111,59 @@ clocked through gates instantiated in the RTL. The ingress clock gates of the
 client slices sit at the leaf level next to their pins, because their enables
 come from ``cl_req_valid`` with about half the period spent (section 13.1).
 
-Each client slice and the miss queue also have a gate ahead of all of these
-(``u_slice_gate`` and ``u_queue_gate``), which stops the whole branch of the
-clock tree below it. A slice gate is open while the slice holds a request, a
-walker answer or a response, and in every cycle in which its ``cl_req_valid``
-or its walker response valid is asserted or the reset is active. The queue
-gate is open while a miss FIFO holds an entry and in every cycle with a push,
-an answer, a clear or the reset. The miss register file keeps the free clock,
-because its macro has a gate of its own. When the block is idle, the clock
-therefore runs only up to these gates and in the banks, the walker and the
-register side.
+Each client slice has a gate ahead of all of these (``u_slice_gate``), which
+stops the whole branch of the clock tree below it. A slice gate is open while
+the slice holds a request, a walker answer or a response, the valid of its
+output register included, and in every cycle in which its ``cl_req_valid`` or
+its walker response valid is asserted or the synchronized core reset is
+active. The slice gates are those of release 1.0. The slice registers clear
+from the synchronized reset alone, so these gates need no delayed copy of it.
+The miss register file keeps the free clock, because its macro has a gate of
+its own.
+
+In release 1.0 the miss queue has a gate of the same kind (``u_queue_gate``),
+and in an idle block the clock runs only up to these gates and in the banks,
+the walker and the register side. Two banks halve the peak throughput, and
+with it much of the full-load power, while the clock that runs in idle shrinks
+only with the flop count. The idle ratio of section 13.3 therefore needs about
+0.5 mW less in the branches that run in idle, at two-bank scale. The revision
+gives each bank, the walker and the register side a unit gate ahead of their
+leaf gates, and the queue gate becomes the unit gate of the miss queue. A unit
+gate is open in every cycle in which any of the following holds.
+
+* The unit's own registered busy state is set.
+* A registered signal that hands the unit work is asserted.
+* The synchronized core reset, or its copy one cycle behind it, is active.
+* BIST is active, or ``clear_start`` is asserted.
+
+The table gives the busy state and the work signals of each unit gate.
+
+=============  ======================================  ========================================
+Unit           Busy while                              Work handed to the unit
+=============  ======================================  ========================================
+Bank           An operation is in the pipeline, an     A grant in the grant register (client,
+               RMW is in flight, or the flush or       fill, flush or clear), ``flush_start``
+               clear engine runs
+Miss queue     A miss FIFO holds an entry              A miss push from a bank, a walker
+                                                       answer
+Walker         A walk is in progress, a read address   A pending miss slot, ``flush_start``,
+               waits or a response or fill is offered  a directory-base access
+Register side  An access is in the core side of the    The synchronized crossing request, the
+               crossing, or PERF_CTRL.RUN is set       walker's directory-base answer, the
+                                                       end of BIST
+=============  ======================================  ========================================
+
+The register side counts as busy while PERF_CTRL.RUN is set, because the
+performance counters count every cycle. The delayed reset copy is in the
+enable because the registers that software reads back with a reset value
+clear from it (section 2.2). BIST and the clear start are in the enable
+because the BIST drain waits until the units are idle, which would otherwise
+close the gates of the SRAM wrappers before the March test.
+
+A bank's arbiter and grant register stay ahead of its unit gate, on the clock
+that runs in idle. The gate opens from the grant register, so a hit keeps the
+7 cycles of section 3. The crossing synchronizer of the core domain stays on
+the free clock, so that a ring access can open the gate of the register side.
 
 2.2 Resets
 ----------
@@ -639,7 +682,9 @@ in their wrappers. The sequence is as follows.
    down(r1,w0) and up(r0) run over addresses 0 to 255 on all macros in
    parallel. Wrappers of smaller macros take part only at addresses inside
    their depth. Each wrapper compares its read data one cycle after a read
-   and holds a sticky fail flag.
+   and holds a sticky fail flag. BIST active holds every unit gate open
+   (section 2.1), so the test reaches every macro although the units are
+   idle.
 4. Three cycles after the last read the fail flags are captured into
    BIST_STATUS, and ``done`` rises together with a ``clear_start`` pulse. The
    pulse reruns the tag clear and clears the miss slots, the walk slots, the
