@@ -784,18 +784,18 @@ figures that rest on them are estimates.
 
 The outline is a rectangle of about 2:1 with the long edge south, sized for
 53% utilization from the standard-cell area of the netlist and the macro area
-of section 11. The first estimate, about 7,000 um2 of standard cells, gave a
-core of about 266 x 133 um, and the figures of sections 12.2 and 12.3 were
-planned for it. The netlist of section 13.5 has about 12,330 um2 of standard
-cells, so the outline was recomputed from it.
+of section 11. The two-bank revision is planned from about 10,700 um2 of
+standard cells after scan, with the capacity held, and 11,919 um2 of macros.
+At 53% these need a core of about 42,700 um2, which at 2:1 is about
+292 x 146 um. The outline is fixed again at the revision's RTL freeze from its
+measured netlist, in which the flops count at the size of their scan twins,
+and the floorplan check then holds the layout to it.
 
-The outline was fixed at RTL freeze (section 14.4) from the frozen netlist
-of 81,944 cells, in which the flops count at the size of their scan twins.
-The floorplan script now sets it as a constant, and the floorplan check
-fails on any other die. The table gives the frozen outline.
+The outline of release 1.0 was fixed at its RTL freeze (section 14.4) from the
+frozen netlist of 81,944 cells. The table gives it.
 
 ==========================  ====================
-Item                        Value
+Item                        Release 1.0
 ==========================  ====================
 Core                        312.12 x 156.06 um
 Core margin                 2.16 um
@@ -811,45 +811,60 @@ Starting utilization        53.1%
 All client ports and the AXI4 port are on the south edge, in the memory hub's
 pin order given in the Orographic-GTT Interface, section 2. The 1,676 south
 pins are placed on M5 and M7 (the vertical signal layers above M3), which
-across the first estimate's 266 um offer about 5,500 M5 and 4,150 M7 tracks.
-Each client's 96 pins take about 15 um. The ring, reset and test pins are on
-the west edge with ``ring_clk``, which clocks only the ring node there.
-``clk`` enters at the middle of the north edge.
+across the planned 292 um offer about 6,080 M5 and 4,560 M7 tracks at their
+48 and 64 nm pitches. Each client's 96 pins take about 16.7 um. The ring,
+reset and test pins are on the west edge with ``ring_clk``, which clocks only
+the ring node there. ``clk`` enters at the middle of the north edge.
 
 12.3 Placement
 --------------
 
-The client slices stand in pin order along the south edge, each about 15 um
+The client slices stand in pin order along the south edge, each about 16.7 um
 wide, with the walker's AXI logic at the east end. The arbiter and crossbar
-row lies above the slices. The four arbiters sit side by side in the middle
-of that row, so the arbitration loop of section 3 reaches no farther than
-about 125 um each way. Each bank's crossbar is an AND-OR tree in the row,
-registered at the bank input register in the bank's channel.
+row lies above the slices. Both arbiters sit together in the middle of that
+row, below the point where ``clk`` enters, so the arbitration loop of section
+3 reaches no farther than about 140 um each way (about 125 um with the four
+arbiters of release 1.0). The registered grant drives each bank's crossbar,
+an AND-OR tree that runs towards the bank input register below the bank's two
+columns.
 
-The four bank columns lie along the north edge, bank 0 to 3 from west to
-east. Each column holds its tag SRAM mirrored so that its pins face east, a
-logic channel of 22 um, and its PTE SRAM unmirrored with pins facing west.
-The macros keep a 2 um halo. The walker's three SRAMs sit at the east end
-above the AXI pins, and the ring node, registers, crossing and BIST controller
-at the west end beside the ring pins. The table gives the planned macro origins
-for the 266 x 133 um core. They are recomputed from the outline chosen at RTL
-freeze, and the script finds each macro by its master and instance name.
+The four storage-unit columns lie along the north edge. Bank 0 takes the two
+western columns and bank 1 the two eastern ones, with half 0 to the west of
+half 1 in each bank. The table gives the columns from west to east.
 
-=========================  ======  ============  ========================
-Macro                      Orient  Pins face     Lower left (um)
-=========================  ======  ============  ========================
-Tag SRAM, bank *b*         MY      East          (17.62 + 58.44 b, 47.00)
-PTE SRAM, bank *b*         R0      West          (56.34 + 58.44 b, 47.00)
-Directory-entry cache      R0      West          (247.78, 2.00)
-Directory bases            R0      West          (249.87, 25.60)
-Miss-slot register file    R0      West          (255.64, 34.00)
-=========================  ======  ============  ========================
+======  ============  ====  ====  ==========================================
+Column  Storage unit  Bank  Half  Tag and PTE wrappers under
+======  ============  ====  ====  ==========================================
+0       0             0     0     ``g_bank[0].u_bank.g_half[0]``
+1       2             0     1     ``g_bank[0].u_bank.g_half[1]``
+2       1             1     0     ``g_bank[1].u_bank.g_half[0]``
+3       3             1     1     ``g_bank[1].u_bank.g_half[1]``
+======  ============  ====  ====  ==========================================
 
-The bank row spans 230.76 um and is centred, which puts the gap between
-banks 1 and 2 at the middle of the north edge, where ``clk`` enters. A
-placement region in the west zone holds the ring node beside its pins,
-because the placer otherwise pulled it and the register file toward the
-walker at the east end, 260 um from the ring pins.
+Each column holds its tag SRAM mirrored so that its pins face east, a logic
+channel of 22 um, and its PTE SRAM unmirrored with pins facing west. The
+walker's three SRAMs sit at the east end above the AXI pins, with pins facing
+west, and the ring node, registers, crossing and BIST controller at the west
+end beside the ring pins. The macros keep a 2 um halo. The floorplan script
+computes every macro origin from the outline and finds each macro by its
+master and instance name. The table gives the orientations.
+
+=================================================  ======  =========
+Macro                                              Orient  Pins face
+=================================================  ======  =========
+Tag SRAM                                           MY      East
+PTE SRAM                                           R0      West
+Directory-entry cache, directory bases, miss-slot  R0      West
+register file
+=================================================  ======  =========
+
+The bank row spans 230.76 um, four columns at a pitch of 58.44 um, and is
+centred. In the planned 292 um core it leaves about 30 um at each end, for the
+walker's SRAMs in the east and the ring zone in the west, and it puts the gap
+between the two banks, between columns 1 and 2, at the middle of the north
+edge, where ``clk`` enters. A placement region in the west zone holds the ring
+node beside its pins, because in release 1.0 the placer otherwise pulled it and
+the register file toward the walker at the east end, 260 um from the ring pins.
 
 12.4 Power grid and routing layers
 ----------------------------------
@@ -857,7 +872,9 @@ walker at the east end, 260 um from the ring pins.
 Signals route on M1 to M7. M8 and M9 carry only power, from bumps on a 50 um
 pitch for each rail over the block. Because the bumps land on the block's own
 mesh, no upper grid lies between them and the cells, and the whole IR limit
-applies to this grid. The table gives the grid as built.
+applies to this grid. The table gives the grid as built for release 1.0. The
+revision keeps it, because its pitches follow the layers and the bumps, not
+the outline.
 
 =====  ==========  ======================================  ==========  ===========
 Layer  Direction   Use                                     Width (um)  Pitch (um)
@@ -879,17 +896,17 @@ static IR analysis places one source per rail at each bump site. The kit
 gives no resistance for M8 or M9, so the grid's IR margin is not derived by
 hand and rests on that analysis.
 
-The worst drop of the first whole sign-off runs lay at the east end, on the
-pins of the miss-queue register file (x = 310, y = 64 um), with the two
-walker SRAMs next. These memories are 8 to 17 um wide and draw up to three
-times the bank SRAMs' power for their area, while the 5.4 um strap pitch gave
-each of their M4 supply pins one or two vias a rail. VSS, whose bump stands
-right above the register file, dropped as much as VDD, whose nearest bump is
-21 um away, so the cause was local to the macro grid. Their own M5 straps at
-a quarter of the pitch, joined to M6, took the worst drop from 2.33% (run
-route-82k-d) to 2.10% (run route-82k-e3). The worst point of VDD is still the register file, which now lies at
-the far end of the VDD bumps' last column, and that of VSS moved to the
-north edge above bank 1.
+The worst drop of the first whole sign-off runs of release 1.0 lay at the east
+end, on the pins of the miss-queue register file (x = 310, y = 64 um), with
+the two walker SRAMs next. These memories are 8 to 17 um wide and draw up to
+three times the bank SRAMs' power for their area, while the 5.4 um strap pitch
+gave each of their M4 supply pins one or two vias a rail. VSS, whose bump
+stands right above the register file, dropped as much as VDD, whose nearest
+bump is 21 um away, so the cause was local to the macro grid. Their own M5
+straps at a quarter of the pitch, joined to M6, took the worst drop from 2.33%
+(run route-82k-d) to 2.10% (run route-82k-e3). In that layout the worst point
+of VDD stayed at the register file, which lies at the far end of the VDD
+bumps' last column, and that of VSS moved to the north edge above bank 1.
 
 12.5 Clock tree and hold
 ------------------------
@@ -913,7 +930,7 @@ only, never past a clock gate, so that every register keeps its gated clock.
   later. Their clock gates may move up the tree as far as keeps each port
   register within 25 ps of the mean at SS, inside the port skew window of
   58.8 ps, and no tree net takes more than eight moved pins. One tree level
-  is 25 to 45 ps at SS, so on the release layout only two AXI input
+  is 25 to 45 ps at SS, so on the release 1.0 layout only two AXI input
   registers moved, and the input paths are padded by hold cells.
 * Scan shift. Each chain is stitched again in the order of the clock tree:
   the flops of one leaf net together, the leaves in depth-first order of the
