@@ -983,6 +983,11 @@ synchronized reset on the ready and ``axi_arvalid`` outputs. LVT is the main
 flavour, and SLVT is held to 25% of cells. SRAM hold at FF is met by clocking
 each SRAM ahead of the registers that write it (section 12.5).
 
+The arbitration loop is estimated for the reach of about 125 um in release
+1.0. With the two arbiters of the revision the loop reaches about 140 um
+(section 12.3), and the placement timing of the revision's floorplan must
+show that it still closes at SS.
+
 13.2 Load definitions
 ---------------------
 
@@ -993,9 +998,9 @@ directory bases written.
 ===============  ==============================================================
 Load             Definition
 ===============  ==============================================================
-Full load        All 16 clients issue every cycle, spread evenly over all
-                 banks, with 1% of lookups missing. AXI reads take 32 to 80
-                 cycles
+Full load        All 16 clients issue every cycle, spread evenly over the four
+                 storage units, with 1% of lookups missing. AXI reads take 32
+                 to 80 cycles
 Idle             No client request, no ring access, no AXI read. Clocks run
 Display only     Clients 14 and 15 each issue one request every 6 cycles,
                  client 14 through a linear surface and client 15 through an
@@ -1006,8 +1011,8 @@ The display rate comes from display bandwidth. Two panels of 7680 x 4320 at
 60 Hz and 4 bytes a pixel read 8.0 GB/s each, which at one 64-byte line a
 request is 124 million requests a second, or 0.15 a cycle at 850 MHz. Each
 display client therefore issues one request every 6 cycles. At one request a
-cycle the two displays alone would use half of the banks, and the ratio could
-not reach 30%.
+cycle the two displays alone would take the whole capacity of the two banks
+(half of the four in release 1.0), and the ratio could not reach 30%.
 
 13.3 Power and IR
 -----------------
@@ -1041,16 +1046,16 @@ The testbench prints three figures, as the table gives them.
 ==========================  ========  =====================================================
 Figure                      Limit     Measurement
 ==========================  ========  =====================================================
-``grant_pct``               >= 95     Run ``workload``. PERF_GRANTS divided by four times
+``grant_pct``               >= 95     Run ``workload``. PERF_GRANTS divided by two times
                                       PERF_CYCLES over a window of at least 2,500 cycles
                                       in steady state at full load and 1% misses, in
                                       percent rounded down. The counters are started and
                                       read over the ring
 ``hit_latency_cycles``      <= 8      Run ``latency``. Edges from E0 to the edge at which
                                       the response is sampled, for a hit that is alone in
-                                      the block, on clients 0 and 15 into each bank. Every
-                                      probe must give the same count, and the largest is
-                                      printed
+                                      the block, on clients 0 and 15 into each half of
+                                      each bank. Every probe must give the same count,
+                                      and the largest is printed
 ``flush_cycles``            <= 1,500  Run ``flush``. Core cycles from the first flit of
                                       the FLUSH write to the answer of the first FLUSH
                                       read that shows BUSY clear, with reads of FLUSH sent
@@ -1069,21 +1074,25 @@ Each fill takes two bank cycles and grants in only one of them, so at 1%
 misses about 1% of bank cycles cannot grant. The workload makes no request
 that faults on its fence and no flush.
 
-In the workload each request of a client first draws one of the four banks
-with equal chance, and then a page of its working set in that bank. One
-request in a hundred takes a new page of the drawn bank instead, which misses
-and joins the working set once it is answered. Before the streams start,
-every context walks one page in each of the 16 directory entries that its
-new pages can fall in, so a miss in the window reads its page entry alone.
-Over seeds 1 to 30 a window held 78 to 116 walks, no eviction and no
-directory-entry miss. An earlier stimulus, in which a client drew a page first
-and placed new pages in its sparest bank, left the bank shares between 23.5%
-and 26.2% at the window start and missed the directory-entry cache on 6 to 14
-walks a window. It was not the full load of section 13.2, and it read 94 on
-seed 2.
+In the workload each request of a client first draws one of the four storage
+units (VPN[1:0]) with equal chance, and then a page of its working set in that
+unit. One request in a hundred takes a new page of the drawn unit instead,
+which misses and joins the working set once it is answered. Before the streams
+start, every context walks one page in each of the 16 directory entries that
+its new pages can fall in, so a miss in the window reads its page entry alone.
+With four banks, where a storage unit was a bank, this is the stimulus of
+release 1.0.
 
-The table gives the bank cycles without a grant by cause, as a share of all
-bank cycles in the window over seeds 1 to 10 (``make grant-seeds``).
+The rest of this section gives the measurements of release 1.0. Over seeds 1
+to 30 a window held 78 to 116 walks, no eviction and no directory-entry miss.
+An earlier stimulus, in which a client drew a page first and placed new pages
+in its sparest bank, left the bank shares between 23.5% and 26.2% at the
+window start and missed the directory-entry cache on 6 to 14 walks a window.
+It was not the full load of section 13.2, and it read 94 on seed 2.
+
+The table gives the bank cycles of release 1.0 without a grant by cause, as
+a share of all bank cycles in the window over seeds 1 to 10
+(``make grant-seeds``).
 
 ================================================  ======  ================
 Cause                                             Mean    Range
@@ -1101,9 +1110,9 @@ than its quarter (up to 26.3% over a whole window in seeds 1 to 30). Its
 backlog then takes all eight entries of each slice's request table, and the
 other banks find no request waiting. The arbitration model of the
 Orographic-GTT protocol models, section 7, gives a mean of 97.18% for this
-load.
+load at four banks.
 
-The table gives ``grant_pct`` over two sets of seeds.
+The table gives the ``grant_pct`` of release 1.0 over two sets of seeds.
 
 ============  =====  ======  =======  ============
 Seeds         Mean   Lowest  Highest  Seeds at 95
@@ -1128,13 +1137,14 @@ about 1,280 cycles, that is while fills into any one bank stay below about
 13.5 Figures from the first synthesis
 -------------------------------------
 
-The first trial synthesis of the whole block, before the clock-gating rework
-of section 2.1, gave 97,066 cells with 11.6% of the flops behind clock gates.
-The table gives the figures of the whole-block synthesis of the RTL after the
-clock-gating rework, at the slow corner before scan insertion.
+The first trial synthesis of the whole block of release 1.0, before the
+clock-gating rework of section 2.1, gave 97,066 cells with 11.6% of the flops
+behind clock gates. The table gives the figures of release 1.0's whole-block
+synthesis after the clock-gating rework, at the slow corner before scan
+insertion.
 
 ===============================================  ==============
-Figure                                           Value
+Figure                                           Release 1.0
 ===============================================  ==============
 Cells                                            81,556
 Flops                                            17,361
@@ -1145,23 +1155,22 @@ Flops behind clock gates, in all                 93.7%
 Area, including the macros of section 11         24,250 um2
 ===============================================  ==============
 
-The placed worst slack in each mode and corner is entered from the first
-placement run of this netlist.
-
-The frozen RTL gives 81,955 cells and 17,426 flops in the whole-block
-synthesis. Its cells by unit are counted by a second synthesis that keeps each
-unit as a module of its own (``make unit-cells``). Logic is not optimized
-across unit boundaries there, so that run gives 84,607 cells, 2,652 (3.2%)
-more than the whole-block synthesis, with the same flops. Most of the
-difference is inverters and two-input gates at the boundaries. The table
+The frozen RTL of release 1.0 gives 81,955 cells and 17,426 flops in the
+whole-block synthesis. Its cells by unit are counted by a second synthesis
+that keeps each unit as a module of its own (``make unit-cells``). Logic is
+not optimized across unit boundaries there, so that run gives 84,607 cells,
+2,652 (3.2%) more than the whole-block synthesis, with the same flops. Most of
+the difference is inverters and two-input gates at the boundaries. The table
 gives the cells by unit, and in its last column the same run on a copy of the
-RTL with ``NUM_BANKS`` = 2. The arbiters are counted apart from the banks that
+release RTL with ``NUM_BANKS`` = 2, in which the capacity and the macro count
+fell with the bank count. The arbiters are counted apart from the banks that
 contain them, and the top level holds the reset synchronizers and the glue
 between units.
 
-=================  =========  ======  =========  =====  =========
-Unit               Instances  Cells   Registers  Share  Two banks
-=================  =========  ======  =========  =====  =========
+=================  =========  ======  =========  =====  ==========
+Unit               Instances  Cells   Registers  Share  Trial with
+                                                        two banks
+=================  =========  ======  =========  =====  ==========
 Client slices      16         57,554  10,048     68.0%  42,407
 Banks              4          10,906  2,272      12.9%  5,438
 Arbiters           4          1,060   148        1.3%   515
@@ -1172,12 +1181,34 @@ Ring node          1          790     328        0.9%   802
 Memory BIST        1          201     47         0.2%   190
 Top level          1          220     8          0.3%   135
 Total                         84,607  17,426     100%   61,028
-=================  =========  ======  =========  =====  =========
+=================  =========  ======  =========  =====  ==========
 
-With two banks the whole-block synthesis gives 57,118 cells, 15,128 flops and
-15,486 um2 with four SRAM macros fewer. Halving only the banks and arbiters of
-the table would predict about 78,600 cells, because that misses the per-bank
-paths inside the client slices.
+In that trial the whole-block synthesis gave 57,118 cells, 15,128 flops and
+15,486 um2, with four SRAM macros fewer and half the translations. The copy of
+the RTL had ``BANK_W``, ``TAG_W``, ``MISS_SLOT_W``, ``MACROS`` and the tag
+word layout follow the bank count, and it was synthesized but not simulated.
+Halving only the banks and arbiters of the table would predict about 78,600
+cells, because that misses the per-bank paths inside the client slices.
+
+13.6 Planned figures of the two-bank revision
+---------------------------------------------
+
+The table sets the figures planned for the two-bank revision beside those
+measured for release 1.0. The cells and flops of the revision are planned
+from the trial of section 13.5 with the capacity and the macros restored.
+
+=============================  ====================  =========================
+Item                           Release 1.0           Two banks, planned
+=============================  ====================  =========================
+Cells                          81,955                about 58,000
+Flops                          17,426                about 15,100
+Peak hits a cycle              4                     2
+Hit latency                    7 cycles              7 cycles
+``grant_pct``                  96 to 98              at least 95
+Flush, no fill                 1,025 cycles          1,025 cycles
+Core                           312.12 x 156.06 um    about 292 x 146 um
+Idle and display ratios        11.7%, 18.4%          at most 15% and 30%
+=============================  ====================  =========================
 
 14. Verification
 ================
@@ -1263,8 +1294,9 @@ The sign-off command does not trace scan chains, run BIST on a netlist or
 measure the power ratios of section 13.3, so the project checks these with
 its own scripts on the routed netlist. ``make signoff`` runs all of them
 ahead of the sign-off command, and each fails when it cannot run. Each was
-seen to fail on the bad input named in the table, and the targets ending in
-``-bad`` repeat that where the input can be made from the netlist.
+seen to fail on the bad input named in the table in release 1.0, and the
+targets ending in ``-bad`` repeat that where the input can be made from the
+netlist.
 
 =====================  ==========================================  ===================================
 Target                 Check                                       Bad input that fails it
@@ -1279,44 +1311,49 @@ Target                 Check                                       Bad input tha
 ``scan-check``         Each chain returns its input after exactly  Two chains' inputs swapped, a chain
                        its length at 100 MHz in test mode          held low halfway, a length off by 2
 ``bist-check``         BIST over the ring reads FAIL 000 with the  The faulty model expected at 000
-                       models and 040 with a stuck cell in bank
-                       2's PTE SRAM model
+                       models. A stuck cell in one macro model
+                       sets that macro's bit and no other (040
+                       for the PTE SRAM of storage unit 2)
 ``activity-check``     SRAM enables in the idle and display        The full-load dump given as the
                        windows, and standard-cell power of each    idle one, an idle SRAM enabled, a
                        window against full load                    bank SRAM enabled on every display
                                                                    edge, and one carrying another
-                                                                   bank's enables
+                                                                   unit's enables
 =====================  ==========================================  ===================================
 
-The activity check runs the ``workload``, ``idle`` and ``display`` runs of
-the testbench on the routed netlist from random two-state starts 1 and 2,
-counts the enabled clock edges of each SRAM over a window of 2,500 cycles of
-steady load, and dumps the same window. Power comes from that dump with the
-routed parasitics at the typical corner, and standard-cell power is the total
-less the macros. In the idle window no SRAM may be enabled. In the display
-window every enabled edge of a bank's SRAMs must fall between edge E0 + 4
-and the response edge less 3 of a request to that bank, with requests and
+The activity check runs the ``workload``, ``idle`` and ``display`` runs of the
+testbench on the routed netlist from random two-state starts 1 and 2, counts
+the enabled clock edges of each SRAM over a window of 2,500 cycles of steady
+load, and dumps the same window. Power comes from that dump with the routed
+parasitics at the typical corner, and standard-cell power is the total less
+the macros. In the idle window no SRAM may be enabled. In the display window
+every enabled edge of a storage unit's SRAMs must fall between edge E0 + 4 and
+the response edge less 3 of a request to that unit, with requests and
 responses taken at the ports, and the miss-slot file and the walker's SRAMs
-may be enabled only when a display request missed. No FLUSH or BIST write
-may fall within 3,200 cycles of the window and no reset within 300, because
-those accesses are not modelled edge by edge.
+may be enabled only when a display request missed. No FLUSH or BIST write may
+fall within 3,200 cycles of the window and no reset within 300, because those
+accesses are not modelled edge by edge.
 
 14.4 RTL freeze
 ---------------
 
-The RTL was frozen with the slice and queue clock gates of section 2.1, the
-last change that a report called for. From the frozen netlist the outline of
-section 12.1 was fixed. Its figures at freeze are given in the table below.
+The RTL of release 1.0 was frozen with the slice and queue clock gates of
+section 2.1, the last change that a report called for. From the frozen netlist
+its outline (section 12.1) was fixed. Its figures at freeze are given in the
+table below.
 
-==================================  ==============
-Figure                              At freeze
-==================================  ==============
+==================================  ===============
+Figure                              Release 1.0 at
+                                    freeze
+==================================  ===============
 Cells after synthesis               81,944
 Registers                           17,426
 Starting utilization                53.1%
 Line and branch coverage            97.2%, 97.3%
 Mutants caught, all and control     86.7%, 90.0%
-==================================  ==============
+==================================  ===============
 
-A later RTL change needs a reason from a report, a review finding or a
-failing test, and the run record that follows it names that reason.
+The RTL of the two-bank revision is frozen in the same way, and the outline of
+the revision is fixed from its frozen netlist. After a freeze, an RTL change
+needs a reason from a report, a review finding or a failing test, and the run
+record that follows it names that reason.
