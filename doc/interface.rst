@@ -32,6 +32,11 @@ the first edge of their clock in reset. Data outputs (``cl_rsp_page``,
 attributes, and ``ring_out_data``) are undefined while their valid is low and
 must be ignored then.
 
+The two-bank revision has the ports, pin order, clocks, modes, port budgets,
+register map and ring packets of release 1.0. The bank count shows only in the
+outcomes where requests meet (section 8), the BIST_STATUS bits (section 6.5),
+PERF_GRANTS (section 6.6) and the flush time (section 6.4).
+
 1.1 Clocks, resets and test
 ---------------------------
 
@@ -342,6 +347,11 @@ Bits     Field    Access  Meaning
 [31]     BUSY     RO      Flush running, from the cycle in which it starts
 =======  =======  ======  ===============================================
 
+BUSY stays set until the sweep has ended in both banks. Each bank rewrites
+its 256 sets in both halves at once, which takes 1,025 core cycles from the
+start with no fill, as in release 1.0. Fills during the sweep lengthen it
+(Orographic-GTT Specification, section 8).
+
 A FLUSH write waits in the crossing while BIST is busy. A FLUSH write while
 a flush runs is treated in section 8.
 
@@ -360,17 +370,22 @@ BIST_CTRL      [1]      R       DONE, a test has ended since the last start
 BIST_STATUS    [10:0]   R       FAIL, one bit per macro
 =============  =======  ======  =========================================
 
-The FAIL bits are assigned to the macros as the table shows.
+The FAIL bits are assigned to the macros as the table shows. Storage unit
+*u* is half *u* / 2 of bank *u* mod 2, and holds the pages with VPN[1:0] =
+*u*.
 
 =======  ==========================================
 Bit      Macro
 =======  ==========================================
-0 to 3   Tag SRAM of bank 0 to 3
-4 to 7   PTE SRAM of bank 0 to 3
+0 to 3   Tag SRAM of storage unit 0 to 3
+4 to 7   PTE SRAM of storage unit 0 to 3
 8        Miss-slot register file
 9        Directory-entry cache
 10       Directory bases
 =======  ==========================================
+
+In release 1.0 bits 0 to 7 named banks 0 to 3, and bank *u* held the same
+pages as storage unit *u*, so each bit covers the same pages in both designs.
 
 6.6 Walker attributes, status and ID
 ------------------------------------
@@ -391,15 +406,17 @@ ID             [31:0]   ID              0x47545401
 PERF_CTRL      [0]      RUN             Write 1 clears both counters and
                                         starts them, write 0 stops them
 PERF_CYCLES    [31:0]   CYCLES          Core cycles counted while RUN is 1
-PERF_GRANTS    [31:0]   GRANTS          Sum over the banks of the cycles in
-                                        which a bank granted any requester
+PERF_GRANTS    [31:0]   GRANTS          Sum over the two banks of the cycles
+                                        in which a bank granted any requester
                                         (client, fill, flush or clear),
                                         counted while RUN is 1
 =============  =======  ==============  =====================================
 
 The two counters are undefined from reset until the first start, and they
 wrap at 2^32. A bank's grant is counted in the cycle after the arbitration
-that made it.
+that made it. PERF_GRANTS grows by at most 2 a cycle, and the share of bank
+cycles that granted is PERF_GRANTS / (2 x PERF_CYCLES). In release 1.0 the sum
+ran over four banks.
 
 6.7 Programming rules
 ---------------------
@@ -499,7 +516,8 @@ The ring master must follow these rules.
 ================================================
 
 The table gives the outcome wherever two requests can meet, or states that
-the order is free. X is a context, P a page of it and S a set of a bank.
+the order is free. X is a context and P a page of it. A storage unit is one
+half of one bank, given by VPN[1:0], and S is a set of a storage unit.
 
 .. list-table::
    :header-rows: 1
@@ -507,10 +525,24 @@ the order is free. X is a context, P a page of it and S a set of a bank.
 
    * - Case
      - Outcome
+   * - Requests of several clients for one bank in one cycle
+     - The bank grants one request a cycle, whichever half it addresses,
+       round-robin over the clients, after any fill, flush window or clear
+       of the bank. The order of the responses is free.
+   * - Requests of one client for both banks
+     - Each bank can grant one of them in the same cycle. The order of the
+       responses is free.
+   * - Results from both banks for one client in one cycle
+     - Both are delivered, one a cycle, in either order.
    * - Two requests of one client for P, the first a miss
      - One walk. The second lookup finds the client's miss slot busy and
        waits until the first is answered, then hits the filled page. The
        two responses may leave in either order.
+   * - Misses of one client on different pages
+     - The client has one miss slot per storage unit, so up to four misses
+       are outstanding, one in each unit. A miss in a unit whose slot is
+       busy waits until that slot is answered and then looks up again. The
+       order of the responses is free.
    * - Requests of two clients for P
      - One walk while the first is in flight. A miss that finds a walk of P
        in flight waits for it, and a miss that finds the answered slot of P
@@ -526,12 +558,16 @@ the order is free. X is a context, P a page of it and S a set of a bank.
        lines are written at one edge. A miss answer reaches its client only
        after its fill is written. A request made after that answer finds
        the page unless a later fill has evicted it.
+   * - Fill in one half and lookup in the other half of a bank
+     - No effect on either result. The bank grants nothing in the fill's
+       write cycle, so the lookup's read and the fill's write never fall in
+       one cycle.
    * - Fill or lookup against the flush sweep on S
-     - One read-modify-write is in flight per bank, so a fill and the sweep
-       do not overlap on S. A fill of another context is kept by the sweep. A
-       fill of X written before the sweep reaches S is cleared by it, and no
-       fill of X is granted once the flush has started. A lookup of X that
-       reads S before the sweep may hit the old entry.
+     - One read-modify-write is in flight per bank, over both halves, so a
+       fill and the sweep do not overlap on S. A fill of another context is
+       kept by the sweep. A fill of X written before the sweep reaches S is
+       cleared by it, and no fill of X is granted once the flush has started.
+       A lookup of X that reads S before the sweep may hit the old entry.
    * - Request of X and a flush of X
      - A request of X accepted before the FLUSH write may be answered with
        the translation from before the flush. A request of X accepted after
