@@ -16,6 +16,12 @@ and synthesis runs of the RTL. The fixes stated here are those of the
 Orographic-GTT Specification. Bench runs are those of its section 14, and
 model runs are named as in the Orographic-GTT protocol models, section 2.
 
+Findings RV1 to RV8 come from the review of the two-bank revision of the
+Orographic-GTT Architecture Plan, which was reviewed in the same way against
+the requirements, the plan and the specification of release 1.0. Their fixes
+belong to the revision, and the runs that cover them are made on its RTL and
+layout.
+
 The table gives each case, its severity, the fix and what covers it.
 
 .. list-table::
@@ -213,3 +219,90 @@ The table gives each case, its severity, the fix and what covers it.
      - The whole-block synthesis after the clock-gating rework, 93.7%, and
        97.5% with the slice and queue gates (cell check, run release-1.0-r2). Every
        testbench run, for behaviour at the ports
+   * - RV1
+     - With each unit gate enabled by its unit's own busy state alone, the
+       first event after an idle spell met a closed gate. A FENCE write after
+       the reset clear never crossed and was retried for ever, an isolated
+       hit left its entry INFLIGHT, an isolated miss was lost before the miss
+       queue, a FLUSH of an idle block swept nothing and read not busy, so a
+       later request of the context hit its old entry, and a DIR_BASE write
+       was lost.
+     - Serious
+     - Every registered signal that hands a unit work also opens its gate.
+       The bank's arbiter and grant register stay ahead of its gate, so a
+       hit keeps 7 cycles, and the crossing synchronizer stays on the free
+       clock (Specification, section 2.1).
+     - ``idle``, with a ring write, an isolated hit, an isolated miss, a
+       FLUSH and a DIR_BASE write, each after at least 20 idle cycles
+   * - RV2
+     - An idle block with every gate closed was held in reset for 100
+       cycles. Its gated flops, which reset only synchronously, saw no edge,
+       so the clear engine never started, the tags were not cleared, and
+       after new directory bases a lookup hit a line from before the reset.
+     - Serious
+     - Every unit gate opens on the synchronized core reset and on its copy
+       one cycle later. The slice gates open on the synchronized reset as in
+       release 1.0, because no slice register clears from the delayed copy.
+     - ``reset_core``, with a reset of an idle block followed by a lookup of
+       a page that was valid before it
+   * - RV3
+     - The BIST drain waits until the units are idle, which closes their
+       gates, so the March test reached no macro, the fail flags kept their
+       reset value and BIST_STATUS read pass with a faulty macro. The clear
+       at the end of BIST met closed bank gates as well.
+     - Serious
+     - BIST active and the clear start open every unit gate (Specification,
+       sections 2.1 and 9.2).
+     - ``bist-check``, in which a stuck bit in one macro model must set that
+       macro's fail bit and no other
+   * - RV4
+     - With the first enable list of the revision, a lone hit loaded the
+       output register at E6 and freed its entry, so the slice gate passed
+       no edge at E7. ``cl_rsp_valid`` stayed high and the client took the
+       response again in every cycle.
+     - Serious
+     - The slice gates of release 1.0 are kept, with the valid of the output
+       register in their enable.
+     - ``latency``, which checks that ``cl_rsp_valid`` is high for exactly
+       one cycle per response
+   * - RV5
+     - The power projection counted savings from slice gates that release
+       1.0 already has, because its idle window of 2.77 mW was measured with
+       the slice and queue gates closed. Scaled to two banks it gives about
+       2.40 mW idle against 12.9 mW at full load (18.7%) and 31% for the
+       display load, and it bounds neither ratio.
+     - Serious
+     - Before the RTL changes, the idle and display clock power of release
+       1.0 is split by branch from its routed database. Unit gates go only
+       where the branches that run in idle can give about 0.5 mW at
+       two-bank scale. If the ratios are not met after three well-founded
+       attempts, the revision stops with its figures recorded.
+     - ``activity-check`` on the revision's first routed layout, and the
+       clock power split by branch (Specification, section 13.3)
+   * - RV6
+     - With each arbiter placed under its own bank's columns, the
+       arbitration loop from client 0 to bank 1 was about 194 um long.
+     - Minor
+     - Both arbiters stay together in the middle of the arbiter row, about
+       140 um from the farthest slice, and the registered grant drives each
+       bank's crossbar (Specification, section 12.3).
+     - Placement timing of the revision's floorplan
+   * - RV7
+     - With scan flops and the restored capacity the standard cells come to
+       about 10,700 um2, which starts at 54.5% in the 288 x 146 um outline
+       first planned.
+     - Minor
+     - An outline of about 292 x 146 um, 16.7 um a client, fixed again at
+       RTL freeze from the measured netlist (Specification, section 12.1).
+     - The outline fixed from the measured netlist at RTL freeze
+       (``floorplan-check``)
+   * - RV8
+     - The reason given for rerunning the bank pipeline model was a read of
+       one half in the cycle of a write to the other. Under the RMW rules
+       that the revision keeps, nothing is granted in the write slot, so
+       that cycle cannot occur.
+     - Minor
+     - The model is rerun with the rules as kept, because a flush window now
+       reads and writes two macros and a fill one (Specification, section
+       5.2).
+     - ``pipeline`` model, rerun on two halves
