@@ -371,8 +371,8 @@ BIST_STATUS    [10:0]   R       FAIL, one bit per macro
 =============  =======  ======  =========================================
 
 The FAIL bits are assigned to the macros as the table shows. Storage unit
-*u* is half *u* / 2 of bank *u* mod 2, and holds the pages with VPN[1:0] =
-*u*.
+*u* = 2\ *h* + *b* is half *h* of bank *b*, and holds the pages with
+VPN[1:0] = *u*.
 
 =======  ==========================================
 Bit      Macro

@@ -63,12 +63,12 @@ Set            [9:2]     Line within the half
 Tag            [27:10]   Stored with the context in the way entry
 =============  ========  ==================================================
 
-Storage unit *u* holds exactly the sets, ways, word layout and victim counter
-that bank *u* held in release 1.0, so a page lies in the same unit, set and
-way position in both designs. Each tag SRAM word holds four 32-bit ways, way
-*w* at bits [32w+31:32w], with the valid bit at [24], the context at [23:18],
-the tag at [17:0] and bits [31:25] zero. Each PTE SRAM word holds four 32-bit
-entries with the page at [31:4] and the attributes at [3:0].
+Storage unit *u* holds the sets, ways, word layout and victim counter that
+bank *u* held in release 1.0, so a page maps to the same unit and set in both
+designs. Each tag SRAM word holds four 32-bit ways, way *w* at bits
+[32w+31:32w], with the valid bit at [24], the context at [23:18], the tag at
+[17:0] and bits [31:25] zero. Each PTE SRAM word holds four 32-bit entries
+with the page at [31:4] and the attributes at [3:0].
 
 Release 1.0 kept four banks after its first synthesis, because the trial
 with two banks then halved the translations held as well as the peak. With
@@ -452,9 +452,9 @@ a cycle with a write of the other.
 5.3 Lookup, fill, flush and clear
 ---------------------------------
 
-The SRAM chip enables are high only for a valid operation. The table gives
-what each operation does. A half that the operation does not name keeps its
-SRAMs disabled.
+The SRAM chip enables are high only for a valid operation, and a half that
+the operation does not name keeps its SRAMs disabled. The table gives what
+each operation does.
 
 ==========  ==============  ==============  ========================================
 Operation   Tag SRAM        PTE SRAM        Work at E5
