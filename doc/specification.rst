@@ -9,17 +9,23 @@ Orographic-GTT is the graphics translation table of an integrated laptop GPU.
 It translates 40-bit surface virtual addresses from sixteen engine clients
 into 28-bit physical page numbers of 4 KB pages. A request passes through its
 client slice, where a fence bounds and detiles tiled surfaces, and then
-through a per-bank arbiter and crossbar into one of four address-interleaved
-translation banks of 4 ways by 256 sets. A miss is queued for a page walker
-with four walks outstanding, which reads a two-level table over a 64-bit
-AXI4 read port and fills the bank before it answers. Fences, directory bases,
-flushes and memory BIST are reached over a daisy-chained register ring.
+through a per-bank arbiter and crossbar into one of two address-interleaved
+translation banks. Each bank has two halves of 4 ways by 256 sets and makes
+one lookup a cycle, so the block holds 4,096 translations and peaks at two
+hits a cycle. A miss is queued for a page walker with four walks outstanding,
+which reads a two-level table over a 64-bit AXI4 read port and fills the bank
+before it answers. Fences, directory bases, flushes and memory BIST are
+reached over a daisy-chained register ring.
 
-The block is one flat level, module ``gtt``, on ASAP7 at 850 MHz. It was
+The block is one flat level, module ``gtt``, on ASAP7 at 850 MHz. It is
 planned at about 50,000 standard cells and has 11 SRAM macros, with one supply
-(VDD, VSS) and no switched domain. The synthesized size is given in section
-13.5. Ports, registers and packet formats are given in the Orographic-GTT
-Interface.
+(VDD, VSS) and no switched domain. Ports, registers and packet formats are
+given in the Orographic-GTT Interface.
+
+This is the specification of the two-bank revision. Release 1.0, with four
+banks of 4 ways by 256 sets, remains the signed-off design until the revision
+is signed off. Its figures are kept in this document where they still serve,
+and each is marked as release 1.0's.
 
 The main parameters are listed in the table below. They are set in the
 package ``gtt_pkg``.
@@ -28,36 +34,52 @@ package ``gtt_pkg``.
 Parameter          Value  Meaning
 =================  =====  ===================================================
 ``NUM_CLIENTS``    16     Client ports and slices
-``NUM_BANKS``      4      Translation banks, interleaved on VPN[1:0]
+``NUM_BANKS``      2      Translation banks, interleaved on VPN[0]
+``HALVES``         2      Halves per bank, chosen by VPN[1]
+``UNITS``          4      Storage units, one per half of a bank
 ``WAYS``           4      Ways per set
-``SETS``           256    Sets per bank, indexed by VPN[9:2]
+``SETS``           256    Sets per half, indexed by VPN[9:2]
 ``TAG_W``          18     Tag, VPN[27:10], stored with the 6-bit context
 ``CONTEXTS``       64     Contexts, each with a directory base
 ``ENTRIES``        8      Request table entries per client slice
-``MISS_SLOTS``     64     Miss slots, one per client and bank
+``MISS_SLOTS``     64     Miss slots, one per client and storage unit
 ``WALK_SLOTS``     4      Walks outstanding, one AXI ID each
 ``PDE_SETS``       128    Directory-entry cache entries, direct-mapped
+``MACROS``         11     SRAM macros
 ``SCAN_CHAINS``    8      Scan chains
 =================  =====  ===================================================
 
-``NUM_BANKS`` stays 4 after the first synthesis of the whole block, because
-two banks would halve the peak throughput and the translations held. They
-would save about 30% of the cells, not enough to reach the planned 50,000.
-With ``NUM_BANKS`` = 2 the whole-block synthesis gives 57,118 cells against
-81,955 with four banks. The client slices give nearly two thirds of that
-saving, because each slice builds its grant, lookup and result paths once for
-every bank, and a slice falls from about 3,600 to 2,650 cells. Section 13.5
-gives the cells of each unit. The count stays inside the locked ceiling of
-100,000 cells. The two-bank figure comes from synthesis alone, on a copy of
-the RTL in which ``BANK_W``, ``TAG_W``, ``MISS_SLOT_W``, ``MACROS`` and the tag
-word layout follow the bank count. Only the four-bank configuration is
-simulated.
+Pages are 4 KB and the VPN is VA[39:12]. A lookup splits the VPN into the
+fields given in the table below.
 
-Pages are 4 KB and the VPN is VA[39:12]. Each tag SRAM word holds four
-32-bit ways, way *w* at bits [32w+31:32w], with the valid bit at [24], the
-context at [23:18], the tag at [17:0] and bits [31:25] zero. Each PTE SRAM
-word holds four 32-bit entries with the page at [31:4] and the attributes at
-[3:0].
+=============  ========  ==================================================
+Field          VPN bits  Use
+=============  ========  ==================================================
+Bank *b*       [0]       Arbiter, pipeline and miss FIFO
+Half *h*       [1]       Tag and PTE SRAMs within the bank
+Storage unit   [1:0]     *u* = 2\ *h* + *b*, numbers the miss slot, the BIST
+                         fail bits and the SRAM wrappers
+Set            [9:2]     Line within the half
+Tag            [27:10]   Stored with the context in the way entry
+=============  ========  ==================================================
+
+Storage unit *u* holds the sets, ways, word layout and victim counter that
+bank *u* held in release 1.0, so a page maps to the same unit and set in both
+designs. Each tag SRAM word holds four 32-bit ways, way *w* at bits
+[32w+31:32w], with the valid bit at [24], the context at [23:18], the tag at
+[17:0] and bits [31:25] zero. Each PTE SRAM word holds four 32-bit entries
+with the page at [31:4] and the attributes at [3:0].
+
+Release 1.0 kept four banks after its first synthesis, because the trial
+with two banks then halved the translations held as well as the peak. With
+capacity and macros held, two banks hold the same translations, and only the
+peak falls from four hits a cycle to two. The whole-block synthesis of that
+trial gave 57,118 cells against 81,955 with four banks, which is the nearer to
+the planned 50,000. The client slices give nearly two thirds of the saving,
+because each slice builds its grant, lookup and result paths once for every
+bank, and a slice falls from about 3,600 to 2,650 cells. Section 13.5 gives
+the cells of each unit in both builds, and section 13.6 the planned figures
+of the revision, which holds the capacity that the trial gave up.
 
 2. Clocks, resets and modes
 ===========================
@@ -89,16 +111,59 @@ clocked through gates instantiated in the RTL. The ingress clock gates of the
 client slices sit at the leaf level next to their pins, because their enables
 come from ``cl_req_valid`` with about half the period spent (section 13.1).
 
-Each client slice and the miss queue also have a gate ahead of all of these
-(``u_slice_gate`` and ``u_queue_gate``), which stops the whole branch of the
-clock tree below it. A slice gate is open while the slice holds a request, a
-walker answer or a response, and in every cycle in which its ``cl_req_valid``
-or its walker response valid is asserted or the reset is active. The queue
-gate is open while a miss FIFO holds an entry and in every cycle with a push,
-an answer, a clear or the reset. The miss register file keeps the free clock,
-because its macro has a gate of its own. When the block is idle, the clock
-therefore runs only up to these gates and in the banks, the walker and the
-register side.
+Each client slice has a gate ahead of all of these (``u_slice_gate``), which
+stops the whole branch of the clock tree below it. A slice gate is open while
+the slice holds a request, a walker answer or a response, the valid of its
+output register included, and in every cycle in which its ``cl_req_valid`` or
+its walker response valid is asserted or the synchronized core reset is
+active. The slice gates are those of release 1.0. The slice registers clear
+from the synchronized reset alone, so these gates need no delayed copy of it.
+The miss register file keeps the free clock, because its macro has a gate of
+its own.
+
+In release 1.0 the miss queue has a gate of the same kind (``u_queue_gate``),
+and in an idle block the clock runs only up to these gates and in the banks,
+the walker and the register side. Two banks halve the peak throughput, and
+with it much of the full-load power, while the clock that runs in idle shrinks
+only with the flop count. The idle ratio of section 13.3 therefore needs about
+0.5 mW less in the branches that run in idle, at two-bank scale. The revision
+gives each bank, the walker and the register side a unit gate ahead of their
+leaf gates, and the queue gate becomes the unit gate of the miss queue. A unit
+gate is open in every cycle in which any of the following holds.
+
+* The unit's own registered busy state is set.
+* A registered signal that hands the unit work is asserted.
+* The synchronized core reset, or its copy one cycle behind it, is active.
+* BIST is active, or ``clear_start`` is asserted.
+
+The table gives the busy state and the work signals of each unit gate.
+
+=============  ======================================  ========================================
+Unit           Busy while                              Work handed to the unit
+=============  ======================================  ========================================
+Bank           An operation is in the pipeline, an     A grant in the grant register (client,
+               RMW is in flight, or the flush or       fill, flush or clear), ``flush_start``
+               clear engine runs
+Miss queue     A miss FIFO holds an entry              A miss push from a bank, a walker
+                                                       answer
+Walker         A walk is in progress, a read address   A pending miss slot, ``flush_start``,
+               waits or a response or fill is offered  a directory-base access
+Register side  An access is in the core side of the    The synchronized crossing request, the
+               crossing, or PERF_CTRL.RUN is set       walker's directory-base answer, the
+                                                       end of BIST
+=============  ======================================  ========================================
+
+The register side counts as busy while PERF_CTRL.RUN is set, because the
+performance counters count every cycle. The delayed reset copy is in the
+enable because the registers that software reads back with a reset value
+clear from it (section 2.2). BIST and the clear start are in the enable
+because the BIST drain waits until the units are idle, which would otherwise
+close the gates of the SRAM wrappers before the March test.
+
+A bank's arbiter and grant register stay ahead of its unit gate, on the clock
+that runs in idle. The gate opens from the grant register, so a hit keeps the
+7 cycles of section 3. The crossing synchronizer of the core domain stays on
+the free clock, so that a ring access can open the gate of the register side.
 
 2.2 Resets
 ----------
@@ -137,7 +202,7 @@ A core reset alone (``rst_n`` low, ``ring_rst_n`` high) does the following.
 * ``rst_n`` is also the reset of the AXI port. The memory hub drops the
   reads outstanding at its assertion, and AXI IDs are reused freely after it.
 * SRAM contents are kept but are not trusted. After release the banks clear
-  all tag lines (256 cycles), and ``cl_req_ready`` stays low until the clear
+  the tag lines of both halves at once (256 cycles), and ``cl_req_ready`` stays low until the clear
   has ended. The PTE SRAMs are not cleared, because the tags decide validity.
 * The ring keeps running. Packets for this node are forwarded unconsumed while
   the node sees the core in reset, and an access waiting in the request FIFO
@@ -182,7 +247,7 @@ stitched by location after the first global placement and stitched again in
 the order of the clock tree once it is built (section 12.5). The scan ports
 stand in the RTL with ``scan_out`` tied low until insertion. SRAM macros are
 not scanned. They are tested by the memory BIST of section 9.2. The table
-gives the chains of the frozen netlist.
+gives the chains of the frozen netlist of release 1.0.
 
 =============  ============  =====  ============================================
 Chain          Clock         Flops  Contents
@@ -208,7 +273,7 @@ E0    Slice       Request in the two-entry ingress FIFO
 E1    Slice       Fence check and detiling done, request in a free table entry
 E2    Arbiter     Grant (``grant_q``). The slice marks the entry in flight
 E3    Bank        Bank input register, the crossbar mux of 16 slices by grant
-E4    Bank        Tag and PTE SRAMs read
+E4    Bank        Tag and PTE SRAMs of the addressed half read
 E5    Bank        Compare, way select, miss detection, result register
 E6    Slice       Output register at the pins, loaded from the result bus
 E7    Client      Client samples ``cl_rsp_*``
@@ -299,10 +364,10 @@ in the table below.
 State         Meaning
 ============  ===========================================================
 FREE          Unused
-WAIT          Wants the bank given by VPN[1:0]
+WAIT          Wants the bank given by VPN[0]
 INFLIGHT      Granted, result not yet back
-BLOCKED       Returned by its bank because the client's miss slot for that
-              bank is busy. Becomes WAIT when the slot is answered
+BLOCKED       Returned by its bank because the client's miss slot for its
+              storage unit is busy. Becomes WAIT when the slot is answered
 DONE          Result held, waiting for the output register
 ============  ===========================================================
 
@@ -313,7 +378,7 @@ cycle the slice drives the entry's lookup to the crossbar, where it stays
 stable because INFLIGHT entries do not change. A slice can take one grant
 from each bank in a cycle.
 
-In each cycle the slice examines the four result buses. A hit for one of its
+In each cycle the slice examines the two result buses. A hit for one of its
 entries makes the entry DONE, a miss frees it (the miss now waits in its miss
 slot), and a retry makes it BLOCKED.
 
@@ -328,105 +393,131 @@ cycle. The walker offers a response only while the miss-response register is
 empty, and the register drains before it can take the next, so a slice takes
 at most one walker response every two cycles.
 
-The table depth is derived as follows. An entry is allocated at E1 and, for
-an uncontended hit, freed at E6 when its result is loaded into the output
+The table depth is derived as follows. An entry is allocated at E1 and, for an
+uncontended hit, freed at E6 when its result is loaded into the output
 register, which makes five cycles. A client streaming one hit a cycle into one
 bank therefore holds five entries. The other three hold results that must wait
-for the output register, because a miss response takes it first and up to
-four banks can return results for one client in one cycle, and requests
-BLOCKED on a busy miss slot. Under full load the eight
-entries leave about two WAIT entries a bank in each slice, so that a bank
-seldom idles while a request for it waits behind a request for another bank.
-When the table is full the ingress FIFO holds its requests and
-``cl_req_ready`` falls.
+for the output register, because a miss response takes it first and both banks
+can return results for one client in one cycle, and requests BLOCKED on a busy
+miss slot. Under full load a slice is granted about once in eight cycles, so
+nearly all eight entries wait, three or four for each bank, and a bank seldom
+idles while a request for it waits behind a request for the other bank. The
+depth of release 1.0 is kept. When the table is full the ingress FIFO holds
+its requests and ``cl_req_ready`` falls.
 
 5. Banks
 ========
 
+Each bank (``gtt_bank``) serves the pages whose VPN[0] is its number. It has
+one arbiter, one pipeline and two halves (``g_half[0]`` and ``g_half[1]``),
+each a storage unit of one tag SRAM, one PTE SRAM and a victim counter of its
+own. The bank starts at most one operation a cycle. A lookup or a fill uses
+the half given by VPN[1] and leaves the other half's SRAMs disabled, while a
+flush window or a clear step uses the same set in both halves.
+
 5.1 Arbitration
 ---------------
 
-Each bank (``gtt_bank``) has a round-robin arbiter over the 16 client
-``want`` lines, starting from client 0 after reset, and three internal
-requesters with fixed priority above them:
-CLEAR, then FILL, then FLUSH, then the clients. Clients are not granted while
-the bank's ``miss_hold`` is high or while CLEAR runs. The grant to the slices
-is combinational in the arbitration cycle, and the registered one-hot
-``grant_q`` selects the crossbar into the bank input register.
+Each bank has a round-robin arbiter over the 16 client ``want`` lines,
+starting from client 0 after reset, and three internal requesters with fixed
+priority above them: CLEAR, then FILL, then FLUSH, then the clients. Clients
+are not granted while the bank's ``miss_hold`` is high or while CLEAR runs.
+The arbiter does not look at the half, so the lookups of both halves share
+the bank's one grant a cycle. The grant to the slices is combinational in the
+arbitration cycle, and the registered one-hot ``grant_q`` selects the
+crossbar into the bank input register.
 
 5.2 Read-modify-write slot
 --------------------------
 
-A fill or flush is a read-modify-write (RMW) of one set. An RMW granted at
-edge *g* reads the set at SRAM edge *g*\ +2, registers the new lines at
-*g*\ +3 and writes them at SRAM edge *g*\ +4, which is the SRAM slot of a grant
-at *g*\ +2. The arbiter therefore grants nothing at *g*\ +2 and no other RMW at
-*g*\ +1. One RMW is in flight per bank at a time, which also removes all set
-conflicts between fills and the flush sweep.
+A fill or flush is a read-modify-write (RMW) of one set. A fill reads and
+writes its set in one half. A flush RMW reads and rewrites the same set in the
+tag SRAMs of both halves. An RMW granted at edge *g* reads the set at SRAM
+edge *g*\ +2, registers the new lines at *g*\ +3 and writes them at SRAM edge
+*g*\ +4, which is the SRAM slot of a grant at *g*\ +2. The arbiter therefore
+grants nothing at *g*\ +2 and no other RMW at *g*\ +1.
+
+The RMW rules of release 1.0 hold per bank, over both halves together.
+
+* One RMW is in flight in the bank at a time, which also removes all set
+  conflicts between fills and the flush sweep.
+* Nothing is granted in the write slot of an RMW.
+* A fill is granted ahead of the flush (section 5.1).
+* No fill of the flushed context is granted from the flush start on
+  (section 7.3).
+
+Because nothing is granted in the write slot, a read of one half never shares
+a cycle with a write of the other.
 
 5.3 Lookup, fill, flush and clear
 ---------------------------------
 
-The SRAM chip enables are high only for a valid operation. The table gives
-what each operation does.
+The SRAM chip enables are high only for a valid operation, and a half that
+the operation does not name keeps its SRAMs disabled. The table gives what
+each operation does.
 
 ==========  ==============  ==============  ========================================
 Operation   Tag SRAM        PTE SRAM        Work at E5
 ==========  ==============  ==============  ========================================
-LOOKUP      Read            Read            Hit if a way is valid with equal context
+LOOKUP      Read, VPN[1]    Read, VPN[1]    Hit if a way is valid with equal context
                                             and tag. On a miss, push to the miss slot
                                             if it is free (result MISS), else RETRY
-FILL        Read, write     Read, write     Choose the way, write both lines at the
-                                            RMW slot
-FLUSH       Read, write     Not enabled     Clear valid in each way of the context
-CLEAR       Write zero      Not enabled     None, one set a cycle
+FILL        Read, write,    Read, write,    Choose the way, write both lines at the
+            VPN[1]          VPN[1]          RMW slot
+FLUSH       Read, write,    Not enabled     Clear valid in each way of the context,
+            both halves                     in both lines
+CLEAR       Write zero,     Not enabled     None, one set a cycle
+            both halves
 ==========  ==============  ==============  ========================================
 
 A fill uses the way that already holds its context and tag if there is one,
-else the lowest invalid way, else the bank's 2-bit victim counter, which then
-increments and is not reset by a clear. ``fill_done`` pulses in the cycle
+else the lowest invalid way, else the 2-bit victim counter of its half, which
+then increments and is not reset by a clear. ``fill_done`` pulses in the cycle
 after the write edge. Faults are answered without a fill.
 
-A flush engine in each bank sweeps sets 0 to 255 with one RMW a set. It
-requests every other slot: after a flush RMW granted at *g* its next request
-is at *g*\ +4, so slots *g*\ +1 and *g*\ +3 go to clients and *g*\ +2 is its
-write. Lookups of other contexts go on in the client slots. A
+A flush engine in each bank sweeps sets 0 to 255 with one RMW window a set,
+256 windows in all, each reading and rewriting that set in the tag SRAMs of
+both halves. It requests every other slot: after a flush RMW granted at *g*
+its next request is at *g*\ +4, so slots *g*\ +1 and *g*\ +3 go to clients and
+*g*\ +2 is its write. Lookups of other contexts go on in the client slots. A
 ``flush_start`` during a sweep is ignored, because the register block never
 sends one.
 
-The clear engine writes zero lines to all 256 tag sets, one a cycle, after a
-core reset and at the end of BIST. It starts once no RMW is in flight, and a
-``clear_start`` during a clear restarts it at set 0. Its busy output is high
-out of reset for 258 cycles and falls at the edge of the last write, and
-``init_done`` is low meanwhile.
+The clear engine writes zero lines to all 256 sets of the tag SRAMs of both
+halves at once, one set a cycle, after a core reset and at the end of BIST. It
+starts once no RMW is in flight, and a ``clear_start`` during a clear restarts
+it at set 0. Its busy output is high out of reset for 258 cycles and falls at
+the edge of the last write, and ``init_done`` is low meanwhile.
 
 6. Miss slots and miss FIFOs
 ============================
 
-The miss queue (``gtt_missq``) has 64 miss slots, one per client and bank,
-numbered client x 4 + bank. A client therefore has at most one outstanding miss
-per bank, four in all. A bank's push is registered at E5 and sets the slot's
-busy flop at the next edge, and the walker's answer clears it. The slot
-already reports busy while the push is in flight, to keep the bank's next
-lookup of that client from pushing a second miss into the slot. A lookup that
-misses while its slot is busy returns RETRY, and its entry waits BLOCKED.
-This includes a miss that reaches E5 on the edge at which its slot is
-answered.
+The miss queue (``gtt_missq``) has 64 miss slots, one per client and storage
+unit, numbered client x 4 + VPN[1:0]. A client therefore has at most one
+outstanding miss per storage unit, two per bank and four in all, as in release
+1.0. A bank's push is registered at E5 and sets the slot's busy flop at the
+next edge, and the walker's answer clears it. The slot already reports busy
+while the push is in flight, to keep the bank's next lookup of that client
+from pushing a second miss into the slot. A lookup that misses while its slot
+is busy returns RETRY, and its entry waits BLOCKED. This includes a miss that
+reaches E5 on the edge at which its slot is answered.
 
-Each bank pushes its misses into its own eight-entry FIFO of flops. One FIFO
-head a cycle, chosen round-robin, is written into the 64x64 register file at
-the slot's address, which marks the slot pending for the walker. The
-register file therefore never overflows, and the FIFOs only cover the single
-write port.
+Each bank pushes the misses of both its halves into its own eight-entry FIFO
+of flops. One head of the two FIFOs a cycle, chosen round-robin, is written
+into the 64x64 register file at the address of its slot, client x 4 +
+VPN[1:0], which marks the slot pending for the walker. The register file
+therefore never overflows, and the FIFOs only cover the single write port.
 
-A bank's ``miss_hold`` is high while its FIFO holds four or more entries,
-from a registered count, and stops client grants. The depth is derived from
-the lookups in flight. A lookup granted at E2 pushes its miss at E5, so when
-the count first reaches four, the grants made in the three cycles before the
+A bank's ``miss_hold`` is high while its FIFO holds four or more entries, from
+a registered count, and stops client grants. The depth is derived from the
+lookups in flight. A lookup granted at E2 pushes its miss at E5, so when the
+count first reaches four, the grants made in the three cycles before the
 arbiter saw it can still push three misses. Without any drain the FIFO then
-holds at most seven entries, and the eighth is margin. On a cold cache all
-four banks miss every cycle against one register-file write a cycle. The
-banks then slow down to about one grant in four cycles, and no request is lost.
+holds at most seven entries, and the eighth is margin. The count does not
+depend on the number of halves, because a bank has at most one lookup a cycle.
+On a cold cache both banks miss every cycle against one register-file write a
+cycle. The banks then slow down to about one grant in two cycles, and no
+request is lost.
 
 7. Walker
 =========
@@ -472,16 +563,16 @@ The entry formats and addresses are given in the Orographic-GTT Interface,
 section 5. A register access to the directory bases has priority over walks
 for the SRAM port.
 
-A walk that is neither faulted nor stale requests a fill from the bank given
-by VPN[1:0], waits for ``fill_done`` and then answers. One fill is offered at
-a time across all banks, and the next is offered only after the last one's
+A walk that is neither faulted nor stale requests a fill from bank VPN[0], for
+half VPN[1], waits for ``fill_done`` and then answers. One fill is offered at
+a time across both banks, and the next is offered only after the last one's
 ``fill_done``. A faulted walk, and a walk that is stale before its fill is
 granted, answers at once without a fill. A walk whose fill has been granted
 waits for its ``fill_done`` even when it has become stale since, because
 ``fill_done`` carries no slot number and would otherwise be taken by the next
-fill (the counterexample of the Orographic-GTT protocol models, section 5).
-An answer sends the response to the origin client's miss-response register
-(one response a cycle for the walker) and clears the miss slot. The slot then
+fill (the counterexample of the Orographic-GTT protocol models, section 5). An
+answer sends the response to the origin client's miss-response register (one
+response a cycle for the walker) and clears the miss slot. The slot then
 becomes ANSWERED.
 
 7.3 Stale slots and flushes
@@ -504,9 +595,9 @@ cache.
 --------------------------
 
 The walker issues one read address at a time and accepts read data for all
-four slots in any order by ID. Full load has 4 lookups a cycle with 1% misses,
-or 0.04 walks a cycle, and four slots carry that rate only if a mean walk
-takes at most 100 cycles. The table gives the estimated cycles of a walk whose
+four slots in any order by ID. Full load has 2 lookups a cycle with 1% misses,
+or 0.02 walks a cycle, and four slots carry that rate if a mean walk takes at
+most 200 cycles. The table gives the estimated cycles of a walk whose
 directory entry is cached.
 
 ========================================  ==========
@@ -524,37 +615,43 @@ Response to the slice                     1
 Total                                     L + 17
 ========================================  ==========
 
-Full load therefore assumes a mean AXI read latency of at most 80 cycles with
-the directory entry cached. The testbench memory answers in 32 to 80 cycles.
-A cache miss adds one read. Right after a flush all directory entries miss,
-because the cache is cleared as a whole.
+Release 1.0, at 0.04 walks a cycle, needed a mean walk of at most 100 cycles,
+so full load assumes a mean AXI read latency of at most 80 cycles with the
+directory entry cached. The revision keeps that assumption, which leaves the
+walker about twice the rate that two banks need. The testbench memory answers
+in 32 to 80 cycles. A cache miss adds one read. Right after a flush all
+directory entries miss, because the cache is cleared as a whole.
 
 8. Flush
 ========
 
-A flush of context X is started by a write of FLUSH. It starts in all banks
+A flush of context X is started by a write of FLUSH. It starts in both banks
 at once with ``flush_start``, and ``flush_busy`` is high from the next cycle
-until the edge of the last sweep write in the last bank. The flush counts as
+until the edge of the last sweep write in the later bank. The flush counts as
 complete at that edge. Lookups of all contexts, and walks and fills under the
-rules of section 7.3, go on meanwhile. Lookups of X are not held, and one
-that reads a set before the sweep may still hit the old entry.
+rules of section 7.3, go on meanwhile. Lookups of X are not held, and one that
+reads a set before the sweep may still hit the old entry.
 
 The outcomes seen at the ports, for requests of X and for a FLUSH write
 while a flush runs, are given in the Orographic-GTT Interface, section 8.
 
-With no fill the sweep takes 256 sets at one RMW every 4 cycles, 1,025
-cycles from ``flush_start`` to the last write. A fill has priority over the
-flush, and each fill granted in a bank during its sweep takes a whole RMW
-window and delays that bank by 4 cycles. A bank that takes *f* fills a cycle
-therefore sweeps in about 1,025 / (1 - 4\ *f*) cycles. Full load gives about
-0.01 fills a cycle in each bank and about 1,070 cycles. Because the walker
-offers one fill at a time, a fill can take at most every other RMW window of
-a bank, which bounds the sweep at about 2,050 cycles. The condition under
-which the limit on ``flush_cycles`` holds is given in section 13.4.
+With no fill the sweep takes 256 windows at one RMW every 4 cycles, 1,025
+cycles from ``flush_start`` to the last write. Each window reads and rewrites
+one set in the tag SRAMs of both halves, so the count is that of release 1.0.
+A fill has priority over the flush, and each fill granted in a bank during its
+sweep takes a whole RMW window and delays that bank by 4 cycles. A bank that
+takes *f* fills a cycle therefore sweeps in about 1,025 / (1 - 4\ *f*) cycles.
+Full load gives 0.02 walks a cycle, about 0.01 fills a cycle in each bank, and
+about 1,070 cycles. Because the walker offers one fill at a time, a fill can
+take at most every other RMW window of a bank, which bounds the sweep at about
+2,050 cycles. The condition under which the limit on ``flush_cycles`` holds is
+given in section 13.4.
 
 A fill of X granted in the cycle of ``flush_start`` is written at *g*\ +4,
 before the sweep's first read, because one RMW is in flight per bank, and the
-sweep clears it. No fill of X is granted after that cycle.
+sweep clears it in its half. No fill of X is granted after that cycle. A
+fill of another context into one half during the sweep takes a whole RMW
+window of the bank, so it never overlaps a sweep window on either half.
 
 9. Reset clear and BIST
 =======================
@@ -563,10 +660,11 @@ sweep clears it. No fill of X is granted after that cycle.
 ---------------
 
 The reset clear runs after a core reset and at the end of BIST. The banks
-clear their tag lines (section 5.3), and the directory-entry cache valid
-flops and the directory-base valid flops are cleared. The directory bases are
-stored in the 64x28 SRAM with one valid flop each, which a DIR_BASE write
-sets. Software rewrites the directory bases after either event.
+clear the tag lines of both halves at once in 256 cycles (section 5.3), and
+the directory-entry cache valid flops and the directory-base valid flops are
+cleared. The directory bases are stored in the 64x28 SRAM with one valid flop
+each, which a DIR_BASE write sets. Software rewrites the directory bases after
+either event.
 
 9.2 Memory BIST
 ---------------
@@ -584,7 +682,9 @@ in their wrappers. The sequence is as follows.
    down(r1,w0) and up(r0) run over addresses 0 to 255 on all macros in
    parallel. Wrappers of smaller macros take part only at addresses inside
    their depth. Each wrapper compares its read data one cycle after a read
-   and holds a sticky fail flag.
+   and holds a sticky fail flag. BIST active holds every unit gate open
+   (section 2.1), so the test reaches every macro although the units are
+   idle.
 4. Three cycles after the last read the fail flags are captured into
    BIST_STATUS, and ``done`` rises together with a ``clear_start`` pulse. The
    pulse reruns the tag clear and clears the miss slots, the walk slots, the
@@ -636,18 +736,36 @@ its answer, with this node alone on the ring.
 
 Each SRAM is behind a wrapper (``gtt_sram`` or ``gtt_regfile``) that adds
 the BIST mux and a clock gate on its clock pin. Read data is valid in the
-cycle after the read edge. The table lists the 11 macros for 4 banks.
+cycle after the read edge. The table lists the 11 macros, which are the same
+as in release 1.0.
 
-=====================  ======================  =====  =============  ==========  ==================
+=====================  ======================  =====  =============  ==========  ======================
 Use                    Macro                   Count  Size (um)      Area (um2)  Enabled for
-=====================  ======================  =====  =============  ==========  ==================
-Bank tags              ``fakeram_256x128``     4      16.72 x 84.00  5,617.9     Lookup, RMW, clear
-Bank PTEs              ``fakeram_256x128``     4      16.72 x 84.00  5,617.9     Lookup, fill
+=====================  ======================  =====  =============  ==========  ======================
+Bank tags              ``fakeram_256x128``     4      16.72 x 84.00  5,617.9     Lookup and fill of its
+                                                                                 half, flush, clear
+Bank PTEs              ``fakeram_256x128``     4      16.72 x 84.00  5,617.9     Lookup and fill of its
+                                                                                 half
 Miss slots             ``fakeregfile_64x64``   1      8.36 x 28.00   234.1       Miss write, walk
 Directory-entry cache  ``fakeram7_128x64``     1      16.72 x 21.60  361.2       Walk
 Directory bases        ``fakeram7_64x28``      1      14.63 x 6.00   87.8        Walk, register
 Total                                          11                    11,918.9
-=====================  ======================  =====  =============  ==========  ==================
+=====================  ======================  =====  =============  ==========  ======================
+
+Each macro is found by its wrapper instance, which the table gives with the
+macro's bit in BIST_STATUS. Storage unit *u* = 2\ *h* + *b* is half *h* of bank
+*b* (section 1). The bits are those of release 1.0, in which storage unit *u*
+was bank *u*.
+
+=============================================  ============  ==============
+Wrapper instance                               Storage unit  BIST fail bit
+=============================================  ============  ==============
+``g_bank[b].u_bank.g_half[h].u_tag_sram``      *u*           *u*
+``g_bank[b].u_bank.g_half[h].u_pte_sram``      *u*           4 + *u*
+``u_missq.u_regfile``                          none          8
+``u_walker.u_dir.u_cache_sram``                none          9
+``u_walker.u_dir.u_base_sram``                 none          10
+=============================================  ============  ==============
 
 Entries use the words as follows: a tag way 25 of 32 bits, a directory-entry
 cache word 46 of 64 bits (context, VPN[27:16], table page), a miss slot 40 of
@@ -666,18 +784,18 @@ figures that rest on them are estimates.
 
 The outline is a rectangle of about 2:1 with the long edge south, sized for
 53% utilization from the standard-cell area of the netlist and the macro area
-of section 11. The first estimate, about 7,000 um2 of standard cells, gave a
-core of about 266 x 133 um, and the figures of sections 12.2 and 12.3 were
-planned for it. The netlist of section 13.5 has about 12,330 um2 of standard
-cells, so the outline was recomputed from it.
+of section 11. The two-bank revision is planned from about 10,700 um2 of
+standard cells after scan, with the capacity held, and 11,919 um2 of macros.
+At 53% these need a core of about 42,700 um2, which at 2:1 is about
+292 x 146 um. The outline is fixed again at the revision's RTL freeze from its
+measured netlist, in which the flops count at the size of their scan twins,
+and the floorplan check then holds the layout to it.
 
-The outline was fixed at RTL freeze (section 14.4) from the frozen netlist
-of 81,944 cells, in which the flops count at the size of their scan twins.
-The floorplan script now sets it as a constant, and the floorplan check
-fails on any other die. The table gives the frozen outline.
+The outline of release 1.0 was fixed at its RTL freeze (section 14.4) from the
+frozen netlist of 81,944 cells. The table gives it.
 
 ==========================  ====================
-Item                        Value
+Item                        Release 1.0
 ==========================  ====================
 Core                        312.12 x 156.06 um
 Core margin                 2.16 um
@@ -693,45 +811,60 @@ Starting utilization        53.1%
 All client ports and the AXI4 port are on the south edge, in the memory hub's
 pin order given in the Orographic-GTT Interface, section 2. The 1,676 south
 pins are placed on M5 and M7 (the vertical signal layers above M3), which
-across the first estimate's 266 um offer about 5,500 M5 and 4,150 M7 tracks.
-Each client's 96 pins take about 15 um. The ring, reset and test pins are on
-the west edge with ``ring_clk``, which clocks only the ring node there.
-``clk`` enters at the middle of the north edge.
+across the planned 292 um offer about 6,080 M5 and 4,560 M7 tracks at their
+48 and 64 nm pitches. Each client's 96 pins take about 16.7 um. The ring,
+reset and test pins are on the west edge with ``ring_clk``, which clocks only
+the ring node there. ``clk`` enters at the middle of the north edge.
 
 12.3 Placement
 --------------
 
-The client slices stand in pin order along the south edge, each about 15 um
+The client slices stand in pin order along the south edge, each about 16.7 um
 wide, with the walker's AXI logic at the east end. The arbiter and crossbar
-row lies above the slices. The four arbiters sit side by side in the middle
-of that row, so the arbitration loop of section 3 reaches no farther than
-about 125 um each way. Each bank's crossbar is an AND-OR tree in the row,
-registered at the bank input register in the bank's channel.
+row lies above the slices. Both arbiters sit together in the middle of that
+row, below the point where ``clk`` enters, so the arbitration loop of section
+3 reaches no farther than about 140 um each way (about 125 um with the four
+arbiters of release 1.0). The registered grant drives each bank's crossbar,
+an AND-OR tree that runs towards the bank input register below the bank's two
+columns.
 
-The four bank columns lie along the north edge, bank 0 to 3 from west to
-east. Each column holds its tag SRAM mirrored so that its pins face east, a
-logic channel of 22 um, and its PTE SRAM unmirrored with pins facing west.
-The macros keep a 2 um halo. The walker's three SRAMs sit at the east end
-above the AXI pins, and the ring node, registers, crossing and BIST controller
-at the west end beside the ring pins. The table gives the planned macro origins
-for the 266 x 133 um core. They are recomputed from the outline chosen at RTL
-freeze, and the script finds each macro by its master and instance name.
+The four storage-unit columns lie along the north edge. Bank 0 takes the two
+western columns and bank 1 the two eastern ones, with half 0 to the west of
+half 1 in each bank. The table gives the columns from west to east.
 
-=========================  ======  ============  ========================
-Macro                      Orient  Pins face     Lower left (um)
-=========================  ======  ============  ========================
-Tag SRAM, bank *b*         MY      East          (17.62 + 58.44 b, 47.00)
-PTE SRAM, bank *b*         R0      West          (56.34 + 58.44 b, 47.00)
-Directory-entry cache      R0      West          (247.78, 2.00)
-Directory bases            R0      West          (249.87, 25.60)
-Miss-slot register file    R0      West          (255.64, 34.00)
-=========================  ======  ============  ========================
+======  ============  ====  ====  ==========================================
+Column  Storage unit  Bank  Half  Tag and PTE wrappers under
+======  ============  ====  ====  ==========================================
+0       0             0     0     ``g_bank[0].u_bank.g_half[0]``
+1       2             0     1     ``g_bank[0].u_bank.g_half[1]``
+2       1             1     0     ``g_bank[1].u_bank.g_half[0]``
+3       3             1     1     ``g_bank[1].u_bank.g_half[1]``
+======  ============  ====  ====  ==========================================
 
-The bank row spans 230.76 um and is centred, which puts the gap between
-banks 1 and 2 at the middle of the north edge, where ``clk`` enters. A
-placement region in the west zone holds the ring node beside its pins,
-because the placer otherwise pulled it and the register file toward the
-walker at the east end, 260 um from the ring pins.
+Each column holds its tag SRAM mirrored so that its pins face east, a logic
+channel of 22 um, and its PTE SRAM unmirrored with pins facing west. The
+walker's three SRAMs sit at the east end above the AXI pins, with pins facing
+west, and the ring node, registers, crossing and BIST controller at the west
+end beside the ring pins. The macros keep a 2 um halo. The floorplan script
+computes every macro origin from the outline and finds each macro by its
+master and instance name. The table gives the orientations.
+
+=================================================  ======  =========
+Macro                                              Orient  Pins face
+=================================================  ======  =========
+Tag SRAM                                           MY      East
+PTE SRAM                                           R0      West
+Directory-entry cache, directory bases, miss-slot  R0      West
+register file
+=================================================  ======  =========
+
+The bank row spans 230.76 um, four columns at a pitch of 58.44 um, and is
+centred. In the planned 292 um core it leaves about 30 um at each end, for the
+walker's SRAMs in the east and the ring zone in the west, and it puts the gap
+between the two banks, between columns 1 and 2, at the middle of the north
+edge, where ``clk`` enters. A placement region in the west zone holds the ring
+node beside its pins, because in release 1.0 the placer otherwise pulled it and
+the register file toward the walker at the east end, 260 um from the ring pins.
 
 12.4 Power grid and routing layers
 ----------------------------------
@@ -739,7 +872,9 @@ walker at the east end, 260 um from the ring pins.
 Signals route on M1 to M7. M8 and M9 carry only power, from bumps on a 50 um
 pitch for each rail over the block. Because the bumps land on the block's own
 mesh, no upper grid lies between them and the cells, and the whole IR limit
-applies to this grid. The table gives the grid as built.
+applies to this grid. The table gives the grid as built for release 1.0. The
+revision keeps it, because its pitches follow the layers and the bumps, not
+the outline.
 
 =====  ==========  ======================================  ==========  ===========
 Layer  Direction   Use                                     Width (um)  Pitch (um)
@@ -761,17 +896,17 @@ static IR analysis places one source per rail at each bump site. The kit
 gives no resistance for M8 or M9, so the grid's IR margin is not derived by
 hand and rests on that analysis.
 
-The worst drop of the first whole sign-off runs lay at the east end, on the
-pins of the miss-queue register file (x = 310, y = 64 um), with the two
-walker SRAMs next. These memories are 8 to 17 um wide and draw up to three
-times the bank SRAMs' power for their area, while the 5.4 um strap pitch gave
-each of their M4 supply pins one or two vias a rail. VSS, whose bump stands
-right above the register file, dropped as much as VDD, whose nearest bump is
-21 um away, so the cause was local to the macro grid. Their own M5 straps at
-a quarter of the pitch, joined to M6, took the worst drop from 2.33% (run
-route-82k-d) to 2.10% (run route-82k-e3). The worst point of VDD is still the register file, which now lies at
-the far end of the VDD bumps' last column, and that of VSS moved to the
-north edge above bank 1.
+The worst drop of the first whole sign-off runs of release 1.0 lay at the east
+end, on the pins of the miss-queue register file (x = 310, y = 64 um), with
+the two walker SRAMs next. These memories are 8 to 17 um wide and draw up to
+three times the bank SRAMs' power for their area, while the 5.4 um strap pitch
+gave each of their M4 supply pins one or two vias a rail. VSS, whose bump
+stands right above the register file, dropped as much as VDD, whose nearest
+bump is 21 um away, so the cause was local to the macro grid. Their own M5
+straps at a quarter of the pitch, joined to M6, took the worst drop from 2.33%
+(run route-82k-d) to 2.10% (run route-82k-e3). In that layout the worst point
+of VDD stayed at the register file, which lies at the far end of the VDD
+bumps' last column, and that of VSS moved to the north edge above bank 1.
 
 12.5 Clock tree and hold
 ------------------------
@@ -795,7 +930,7 @@ only, never past a clock gate, so that every register keeps its gated clock.
   later. Their clock gates may move up the tree as far as keeps each port
   register within 25 ps of the mean at SS, inside the port skew window of
   58.8 ps, and no tree net takes more than eight moved pins. One tree level
-  is 25 to 45 ps at SS, so on the release layout only two AXI input
+  is 25 to 45 ps at SS, so on the release 1.0 layout only two AXI input
   registers moved, and the input paths are padded by hold cells.
 * Scan shift. Each chain is stitched again in the order of the clock tree:
   the flops of one leaf net together, the leaves in depth-first order of the
@@ -848,6 +983,11 @@ synchronized reset on the ready and ``axi_arvalid`` outputs. LVT is the main
 flavour, and SLVT is held to 25% of cells. SRAM hold at FF is met by clocking
 each SRAM ahead of the registers that write it (section 12.5).
 
+The arbitration loop is estimated for the reach of about 125 um in release
+1.0. With the two arbiters of the revision the loop reaches about 140 um
+(section 12.3), and the placement timing of the revision's floorplan must
+show that it still closes at SS.
+
 13.2 Load definitions
 ---------------------
 
@@ -858,9 +998,9 @@ directory bases written.
 ===============  ==============================================================
 Load             Definition
 ===============  ==============================================================
-Full load        All 16 clients issue every cycle, spread evenly over all
-                 banks, with 1% of lookups missing. AXI reads take 32 to 80
-                 cycles
+Full load        All 16 clients issue every cycle, spread evenly over the four
+                 storage units, with 1% of lookups missing. AXI reads take 32
+                 to 80 cycles
 Idle             No client request, no ring access, no AXI read. Clocks run
 Display only     Clients 14 and 15 each issue one request every 6 cycles,
                  client 14 through a linear surface and client 15 through an
@@ -871,8 +1011,8 @@ The display rate comes from display bandwidth. Two panels of 7680 x 4320 at
 60 Hz and 4 bytes a pixel read 8.0 GB/s each, which at one 64-byte line a
 request is 124 million requests a second, or 0.15 a cycle at 850 MHz. Each
 display client therefore issues one request every 6 cycles. At one request a
-cycle the two displays alone would use half of the banks, and the ratio could
-not reach 30%.
+cycle the two displays alone would take the whole capacity of the two banks
+(half of the four in release 1.0), and the ratio could not reach 30%.
 
 13.3 Power and IR
 -----------------
@@ -906,16 +1046,16 @@ The testbench prints three figures, as the table gives them.
 ==========================  ========  =====================================================
 Figure                      Limit     Measurement
 ==========================  ========  =====================================================
-``grant_pct``               >= 95     Run ``workload``. PERF_GRANTS divided by four times
+``grant_pct``               >= 95     Run ``workload``. PERF_GRANTS divided by two times
                                       PERF_CYCLES over a window of at least 2,500 cycles
                                       in steady state at full load and 1% misses, in
                                       percent rounded down. The counters are started and
                                       read over the ring
 ``hit_latency_cycles``      <= 8      Run ``latency``. Edges from E0 to the edge at which
                                       the response is sampled, for a hit that is alone in
-                                      the block, on clients 0 and 15 into each bank. Every
-                                      probe must give the same count, and the largest is
-                                      printed
+                                      the block, on clients 0 and 15 into each half of
+                                      each bank. Every probe must give the same count,
+                                      and the largest is printed
 ``flush_cycles``            <= 1,500  Run ``flush``. Core cycles from the first flit of
                                       the FLUSH write to the answer of the first FLUSH
                                       read that shows BUSY clear, with reads of FLUSH sent
@@ -934,21 +1074,25 @@ Each fill takes two bank cycles and grants in only one of them, so at 1%
 misses about 1% of bank cycles cannot grant. The workload makes no request
 that faults on its fence and no flush.
 
-In the workload each request of a client first draws one of the four banks
-with equal chance, and then a page of its working set in that bank. One
-request in a hundred takes a new page of the drawn bank instead, which misses
-and joins the working set once it is answered. Before the streams start,
-every context walks one page in each of the 16 directory entries that its
-new pages can fall in, so a miss in the window reads its page entry alone.
-Over seeds 1 to 30 a window held 78 to 116 walks, no eviction and no
-directory-entry miss. An earlier stimulus, in which a client drew a page first
-and placed new pages in its sparest bank, left the bank shares between 23.5%
-and 26.2% at the window start and missed the directory-entry cache on 6 to 14
-walks a window. It was not the full load of section 13.2, and it read 94 on
-seed 2.
+In the workload each request of a client first draws one of the four storage
+units (VPN[1:0]) with equal chance, and then a page of its working set in that
+unit. One request in a hundred takes a new page of the drawn unit instead,
+which misses and joins the working set once it is answered. Before the streams
+start, every context walks one page in each of the 16 directory entries that
+its new pages can fall in, so a miss in the window reads its page entry alone.
+With four banks, where a storage unit was a bank, this is the stimulus of
+release 1.0.
 
-The table gives the bank cycles without a grant by cause, as a share of all
-bank cycles in the window over seeds 1 to 10 (``make grant-seeds``).
+The rest of this section gives the measurements of release 1.0. Over seeds 1
+to 30 a window held 78 to 116 walks, no eviction and no directory-entry miss.
+An earlier stimulus, in which a client drew a page first and placed new pages
+in its sparest bank, left the bank shares between 23.5% and 26.2% at the
+window start and missed the directory-entry cache on 6 to 14 walks a window.
+It was not the full load of section 13.2, and it read 94 on seed 2.
+
+The table gives the bank cycles of release 1.0 without a grant by cause, as
+a share of all bank cycles in the window over seeds 1 to 10
+(``make grant-seeds``).
 
 ================================================  ======  ================
 Cause                                             Mean    Range
@@ -966,9 +1110,9 @@ than its quarter (up to 26.3% over a whole window in seeds 1 to 30). Its
 backlog then takes all eight entries of each slice's request table, and the
 other banks find no request waiting. The arbitration model of the
 Orographic-GTT protocol models, section 7, gives a mean of 97.18% for this
-load.
+load at four banks.
 
-The table gives ``grant_pct`` over two sets of seeds.
+The table gives the ``grant_pct`` of release 1.0 over two sets of seeds.
 
 ============  =====  ======  =======  ============
 Seeds         Mean   Lowest  Highest  Seeds at 95
@@ -993,13 +1137,14 @@ about 1,280 cycles, that is while fills into any one bank stay below about
 13.5 Figures from the first synthesis
 -------------------------------------
 
-The first trial synthesis of the whole block, before the clock-gating rework
-of section 2.1, gave 97,066 cells with 11.6% of the flops behind clock gates.
-The table gives the figures of the whole-block synthesis of the RTL after the
-clock-gating rework, at the slow corner before scan insertion.
+The first trial synthesis of the whole block of release 1.0, before the
+clock-gating rework of section 2.1, gave 97,066 cells with 11.6% of the flops
+behind clock gates. The table gives the figures of release 1.0's whole-block
+synthesis after the clock-gating rework, at the slow corner before scan
+insertion.
 
 ===============================================  ==============
-Figure                                           Value
+Figure                                           Release 1.0
 ===============================================  ==============
 Cells                                            81,556
 Flops                                            17,361
@@ -1010,23 +1155,22 @@ Flops behind clock gates, in all                 93.7%
 Area, including the macros of section 11         24,250 um2
 ===============================================  ==============
 
-The placed worst slack in each mode and corner is entered from the first
-placement run of this netlist.
-
-The frozen RTL gives 81,955 cells and 17,426 flops in the whole-block
-synthesis. Its cells by unit are counted by a second synthesis that keeps each
-unit as a module of its own (``make unit-cells``). Logic is not optimized
-across unit boundaries there, so that run gives 84,607 cells, 2,652 (3.2%)
-more than the whole-block synthesis, with the same flops. Most of the
-difference is inverters and two-input gates at the boundaries. The table
+The frozen RTL of release 1.0 gives 81,955 cells and 17,426 flops in the
+whole-block synthesis. Its cells by unit are counted by a second synthesis
+that keeps each unit as a module of its own (``make unit-cells``). Logic is
+not optimized across unit boundaries there, so that run gives 84,607 cells,
+2,652 (3.2%) more than the whole-block synthesis, with the same flops. Most of
+the difference is inverters and two-input gates at the boundaries. The table
 gives the cells by unit, and in its last column the same run on a copy of the
-RTL with ``NUM_BANKS`` = 2. The arbiters are counted apart from the banks that
+release RTL with ``NUM_BANKS`` = 2, in which the capacity and the macro count
+fell with the bank count. The arbiters are counted apart from the banks that
 contain them, and the top level holds the reset synchronizers and the glue
 between units.
 
-=================  =========  ======  =========  =====  =========
-Unit               Instances  Cells   Registers  Share  Two banks
-=================  =========  ======  =========  =====  =========
+=================  =========  ======  =========  =====  ==========
+Unit               Instances  Cells   Registers  Share  Trial with
+                                                        two banks
+=================  =========  ======  =========  =====  ==========
 Client slices      16         57,554  10,048     68.0%  42,407
 Banks              4          10,906  2,272      12.9%  5,438
 Arbiters           4          1,060   148        1.3%   515
@@ -1037,12 +1181,34 @@ Ring node          1          790     328        0.9%   802
 Memory BIST        1          201     47         0.2%   190
 Top level          1          220     8          0.3%   135
 Total                         84,607  17,426     100%   61,028
-=================  =========  ======  =========  =====  =========
+=================  =========  ======  =========  =====  ==========
 
-With two banks the whole-block synthesis gives 57,118 cells, 15,128 flops and
-15,486 um2 with four SRAM macros fewer. Halving only the banks and arbiters of
-the table would predict about 78,600 cells, because that misses the per-bank
-paths inside the client slices.
+In that trial the whole-block synthesis gave 57,118 cells, 15,128 flops and
+15,486 um2, with four SRAM macros fewer and half the translations. The copy of
+the RTL had ``BANK_W``, ``TAG_W``, ``MISS_SLOT_W``, ``MACROS`` and the tag
+word layout follow the bank count, and it was synthesized but not simulated.
+Halving only the banks and arbiters of the table would predict about 78,600
+cells, because that misses the per-bank paths inside the client slices.
+
+13.6 Planned figures of the two-bank revision
+---------------------------------------------
+
+The table sets the figures planned for the two-bank revision beside those
+measured for release 1.0. The cells and flops of the revision are planned
+from the trial of section 13.5 with the capacity and the macros restored.
+
+=============================  ====================  =========================
+Item                           Release 1.0           Two banks, planned
+=============================  ====================  =========================
+Cells                          81,955                about 58,000
+Flops                          17,426                about 15,100
+Peak hits a cycle              4                     2
+Hit latency                    7 cycles              7 cycles
+``grant_pct``                  96 to 98              at least 95
+Flush, no fill                 1,025 cycles          1,025 cycles
+Core                           312.12 x 156.06 um    about 292 x 146 um
+Idle and display ratios        11.7%, 18.4%          at most 15% and 30%
+=============================  ====================  =========================
 
 14. Verification
 ================
@@ -1128,8 +1294,9 @@ The sign-off command does not trace scan chains, run BIST on a netlist or
 measure the power ratios of section 13.3, so the project checks these with
 its own scripts on the routed netlist. ``make signoff`` runs all of them
 ahead of the sign-off command, and each fails when it cannot run. Each was
-seen to fail on the bad input named in the table, and the targets ending in
-``-bad`` repeat that where the input can be made from the netlist.
+seen to fail on the bad input named in the table in release 1.0, and the
+targets ending in ``-bad`` repeat that where the input can be made from the
+netlist.
 
 =====================  ==========================================  ===================================
 Target                 Check                                       Bad input that fails it
@@ -1144,44 +1311,49 @@ Target                 Check                                       Bad input tha
 ``scan-check``         Each chain returns its input after exactly  Two chains' inputs swapped, a chain
                        its length at 100 MHz in test mode          held low halfway, a length off by 2
 ``bist-check``         BIST over the ring reads FAIL 000 with the  The faulty model expected at 000
-                       models and 040 with a stuck cell in bank
-                       2's PTE SRAM model
+                       models. A stuck cell in one macro model
+                       sets that macro's bit and no other (040
+                       for the PTE SRAM of storage unit 2)
 ``activity-check``     SRAM enables in the idle and display        The full-load dump given as the
                        windows, and standard-cell power of each    idle one, an idle SRAM enabled, a
                        window against full load                    bank SRAM enabled on every display
                                                                    edge, and one carrying another
-                                                                   bank's enables
+                                                                   unit's enables
 =====================  ==========================================  ===================================
 
-The activity check runs the ``workload``, ``idle`` and ``display`` runs of
-the testbench on the routed netlist from random two-state starts 1 and 2,
-counts the enabled clock edges of each SRAM over a window of 2,500 cycles of
-steady load, and dumps the same window. Power comes from that dump with the
-routed parasitics at the typical corner, and standard-cell power is the total
-less the macros. In the idle window no SRAM may be enabled. In the display
-window every enabled edge of a bank's SRAMs must fall between edge E0 + 4
-and the response edge less 3 of a request to that bank, with requests and
+The activity check runs the ``workload``, ``idle`` and ``display`` runs of the
+testbench on the routed netlist from random two-state starts 1 and 2, counts
+the enabled clock edges of each SRAM over a window of 2,500 cycles of steady
+load, and dumps the same window. Power comes from that dump with the routed
+parasitics at the typical corner, and standard-cell power is the total less
+the macros. In the idle window no SRAM may be enabled. In the display window
+every enabled edge of a storage unit's SRAMs must fall between edge E0 + 4 and
+the response edge less 3 of a request to that unit, with requests and
 responses taken at the ports, and the miss-slot file and the walker's SRAMs
-may be enabled only when a display request missed. No FLUSH or BIST write
-may fall within 3,200 cycles of the window and no reset within 300, because
-those accesses are not modelled edge by edge.
+may be enabled only when a display request missed. No FLUSH or BIST write may
+fall within 3,200 cycles of the window and no reset within 300, because those
+accesses are not modelled edge by edge.
 
 14.4 RTL freeze
 ---------------
 
-The RTL was frozen with the slice and queue clock gates of section 2.1, the
-last change that a report called for. From the frozen netlist the outline of
-section 12.1 was fixed. Its figures at freeze are given in the table below.
+The RTL of release 1.0 was frozen with the slice and queue clock gates of
+section 2.1, the last change that a report called for. From the frozen netlist
+its outline (section 12.1) was fixed. Its figures at freeze are given in the
+table below.
 
-==================================  ==============
-Figure                              At freeze
-==================================  ==============
+==================================  ===============
+Figure                              Release 1.0 at
+                                    freeze
+==================================  ===============
 Cells after synthesis               81,944
 Registers                           17,426
 Starting utilization                53.1%
 Line and branch coverage            97.2%, 97.3%
 Mutants caught, all and control     86.7%, 90.0%
-==================================  ==============
+==================================  ===============
 
-A later RTL change needs a reason from a report, a review finding or a
-failing test, and the run record that follows it names that reason.
+The RTL of the two-bank revision is frozen in the same way, and the outline of
+the revision is fixed from its frozen netlist. After a freeze, an RTL change
+needs a reason from a report, a review finding or a failing test, and the run
+record that follows it names that reason.
