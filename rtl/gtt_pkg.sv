@@ -9,8 +9,12 @@ package gtt_pkg;
   // ---------------------------------------------------------------------------
   localparam int NUM_CLIENTS   = 16;
   localparam int CLIENT_W      = 4;
-  localparam int NUM_BANKS     = 4;
-  localparam int BANK_W        = 2;
+  localparam int NUM_BANKS     = 2;
+  localparam int BANK_W        = 1;
+  localparam int HALVES        = 2;
+  localparam int HALF_W        = 1;
+  localparam int UNITS         = NUM_BANKS * HALVES;
+  localparam int UNIT_W        = BANK_W + HALF_W;
   localparam int WAYS          = 4;
   localparam int SETS          = 256;
   localparam int SET_W         = 8;
@@ -26,13 +30,41 @@ package gtt_pkg;
   localparam int ENTRY_W       = 3;
   localparam int WALK_SLOTS    = 4;
   localparam int SLOT_W        = 2;
-  localparam int MISS_SLOTS    = NUM_CLIENTS * NUM_BANKS;
+  localparam int MISS_SLOTS    = NUM_CLIENTS * UNITS;
   localparam int MISS_SLOT_W   = 6;
   localparam int PDE_SETS      = 128;
   localparam int PDE_SET_W     = 7;
   localparam int CONTEXTS      = 64;
   localparam int SCAN_CHAINS   = 8;
   localparam int MACROS        = 11;
+
+  // ---------------------------------------------------------------------------
+  // Page number fields
+  // ---------------------------------------------------------------------------
+  // The storage unit VPN[1:0] is one half of one bank, with the bank in the
+  // low bit. Set and tag lie above the unit bits.
+  localparam int SET_LSB = UNIT_W;
+  localparam int TAG_LSB = UNIT_W + SET_W;
+
+  function automatic logic [BANK_W-1:0] vpn_bank(input logic [VPN_W-1:0] vpn);
+    vpn_bank = vpn[BANK_W-1:0];
+  endfunction
+
+  function automatic logic [HALF_W-1:0] vpn_half(input logic [VPN_W-1:0] vpn);
+    vpn_half = vpn[BANK_W +: HALF_W];
+  endfunction
+
+  function automatic logic [UNIT_W-1:0] vpn_unit(input logic [VPN_W-1:0] vpn);
+    vpn_unit = vpn[UNIT_W-1:0];
+  endfunction
+
+  function automatic logic [SET_W-1:0] vpn_set(input logic [VPN_W-1:0] vpn);
+    vpn_set = vpn[SET_LSB +: SET_W];
+  endfunction
+
+  function automatic logic [TAG_W-1:0] vpn_tag(input logic [VPN_W-1:0] vpn);
+    vpn_tag = vpn[TAG_LSB +: TAG_W];
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Fault codes
