@@ -116,8 +116,8 @@ module gtt
   logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0][ENTRY_W-1:0] entry_by_bank;
   bank_result_t [NUM_BANKS-1:0]                     result;
 
-  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0]            miss_busy;
-  logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0]            miss_busy_by_bank;
+  logic [NUM_CLIENTS-1:0][UNITS-1:0]                miss_busy;
+  logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0][HALVES-1:0] miss_busy_by_bank;
   logic [NUM_BANKS-1:0]                             miss_hold;
   logic [NUM_BANKS-1:0]                             miss_push;
   logic [NUM_BANKS-1:0][CLIENT_W-1:0]               miss_push_client;
@@ -167,6 +167,8 @@ module gtt
   logic                                             bist_done;
   logic [MACROS-1:0]                                bist_result;
   logic [MACROS-1:0]                                bist_fail;
+  logic [NUM_BANKS-1:0][HALVES-1:0]                 bist_tag_fail;
+  logic [NUM_BANKS-1:0][HALVES-1:0]                 bist_pte_fail;
   bist_t                                            bist;
 
   logic                                             cross_request;
@@ -219,13 +221,22 @@ module gtt
   // ---------------------------------------------------------------------------
   // Banks, each with its arbiter and request crossbar
   // ---------------------------------------------------------------------------
+  // Storage unit VPN[1:0] is half VPN[1] of bank VPN[0]. Miss slots and BIST
+  // fail bits are numbered by storage unit.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_route
-      assign want_by_bank[b][c]      = want[c][b];
-      assign grant[c][b]             = grant_by_bank[b][c];
-      assign lookup_by_bank[b][c]    = granted_lookup[c][b];
-      assign entry_by_bank[b][c]     = granted_entry[c][b];
-      assign miss_busy_by_bank[b][c] = miss_busy[c][b];
+      assign want_by_bank[b][c]   = want[c][b];
+      assign grant[c][b]          = grant_by_bank[b][c];
+      assign lookup_by_bank[b][c] = granted_lookup[c][b];
+      assign entry_by_bank[b][c]  = granted_entry[c][b];
+      for (genvar h = 0; h < HALVES; h++) begin : g_half
+        assign miss_busy_by_bank[b][c][h] = miss_busy[c][h * NUM_BANKS + b];
+      end
+    end
+
+    for (genvar h = 0; h < HALVES; h++) begin : g_fail
+      assign bist_fail[h * NUM_BANKS + b]         = bist_tag_fail[b][h];
+      assign bist_fail[UNITS + h * NUM_BANKS + b] = bist_pte_fail[b][h];
     end
 
     gtt_bank #(
@@ -256,8 +267,8 @@ module gtt
       .clear_busy       (bank_clear_busy[b]),
       .idle             (bank_idle[b]),
       .bist             (bist),
-      .bist_tag_fail    (bist_fail[b]),
-      .bist_pte_fail    (bist_fail[NUM_BANKS + b])
+      .bist_tag_fail    (bist_tag_fail[b]),
+      .bist_pte_fail    (bist_pte_fail[b])
     );
   end
 
@@ -282,7 +293,7 @@ module gtt
     .clear            (clear_start),
     .idle             (missq_idle),
     .bist             (bist),
-    .bist_fail        (bist_fail[2 * NUM_BANKS])
+    .bist_fail        (bist_fail[2 * UNITS])
   );
 
   // ---------------------------------------------------------------------------
@@ -338,8 +349,8 @@ module gtt
     .axi_rlast          (axi_rlast),
     .idle               (walker_idle),
     .bist               (bist),
-    .bist_pde_fail      (bist_fail[2 * NUM_BANKS + 1]),
-    .bist_dirbase_fail  (bist_fail[2 * NUM_BANKS + 2])
+    .bist_pde_fail      (bist_fail[2 * UNITS + 1]),
+    .bist_dirbase_fail  (bist_fail[2 * UNITS + 2])
   );
 
   // ---------------------------------------------------------------------------

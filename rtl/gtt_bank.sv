@@ -1,5 +1,5 @@
 // =============================================================================
-// gtt_bank.sv : translation bank, lookup pipeline, fill, flush and clear
+// gtt_bank.sv : translation bank of two halves, lookup, fill, flush, clear
 // =============================================================================
 
 module gtt_bank
@@ -21,7 +21,7 @@ module gtt_bank
   output bank_result_t                        result,
 
   // Miss queue
-  input  logic [NUM_CLIENTS-1:0]              miss_busy,
+  input  logic [NUM_CLIENTS-1:0][HALVES-1:0]  miss_busy,
   input  logic                                miss_hold,
   output logic                                granted,
   output logic                                miss_push,
@@ -44,8 +44,8 @@ module gtt_bank
 
   // Memory BIST
   input  bist_t                               bist,
-  output logic                                bist_tag_fail,
-  output logic                                bist_pte_fail
+  output logic [HALVES-1:0]                   bist_tag_fail,
+  output logic [HALVES-1:0]                   bist_pte_fail
 );
 
   typedef enum logic [2:0] {
@@ -57,8 +57,6 @@ module gtt_bank
   } bank_op_e;
 
   localparam int LINE_W   = WAYS * 32;
-  localparam int SET_LSB  = BANK_W;
-  localparam int TAG_LSB  = BANK_W + SET_W;
   localparam int LAST_SET = SETS - 1;
 
   // ---------------------------------------------------------------------------
@@ -173,9 +171,10 @@ module gtt_bank
   // ---------------------------------------------------------------------------
   // Internal operation data, taken at the grant edge
   // ---------------------------------------------------------------------------
-  // The fill bus is shared by the four banks and can change after fill_ready,
-  // so the fill is captured here rather than at P3.
+  // The fill bus is shared by the banks and can change after fill_ready, so
+  // the fill is captured here rather than at P3.
   logic [SET_W-1:0]  internal_set_q;
+  logic [HALF_W-1:0] fill_half_q;
   logic [TAG_W-1:0]  fill_tag_q;
   logic [CTX_W-1:0]  fill_ctx_q;
   logic [PAGE_W-1:0] fill_page_q;
@@ -185,7 +184,7 @@ module gtt_bank
     if (grant_clear) begin
       internal_set_q <= clear_set;
     end else if (grant_fill) begin
-      internal_set_q <= fill.vpn[SET_LSB +: SET_W];
+      internal_set_q <= vpn_set(fill.vpn);
     end else if (grant_flush) begin
       internal_set_q <= flush_set;
     end
@@ -193,7 +192,8 @@ module gtt_bank
 
   always_ff @(posedge clk) begin
     if (grant_fill) begin
-      fill_tag_q  <= fill.vpn[TAG_LSB +: TAG_W];
+      fill_half_q <= vpn_half(fill.vpn);
+      fill_tag_q  <= vpn_tag(fill.vpn);
       fill_ctx_q  <= fill.ctx;
       fill_page_q <= fill.page;
       fill_attr_q <= fill.attr;
@@ -232,6 +232,7 @@ module gtt_bank
   logic [ENTRY_W-1:0]  p3_entry;
   lookup_t             p3_lookup;
   logic [SET_W-1:0]    p3_set;
+  logic [HALF_W-1:0]   p3_half;
 
   always_comb begin
     if (client_granted_q) begin
@@ -257,69 +258,101 @@ module gtt_bank
 
   always_ff @(posedge clk) begin
     if (client_granted_q) begin
-      p3_set <= crossbar_lookup.vpn[SET_LSB +: SET_W];
+      p3_set <= vpn_set(crossbar_lookup.vpn);
     end else if (p3_op_next != OP_NONE) begin
       p3_set <= internal_set_q;
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // P4 tag and PTE SRAMs
-  // ---------------------------------------------------------------------------
-  logic              write_valid;
-  logic              write_fill;
-  logic [SET_W-1:0]  write_set;
-  logic [LINE_W-1:0] tag_line_q;
-  logic [LINE_W-1:0] pte_line_q;
+  // Only a lookup or a fill reads its half alone
+  always_ff @(posedge clk) begin
+    if (client_granted_q) begin
+      p3_half <= vpn_half(crossbar_lookup.vpn);
+    end else if (p3_op_next == OP_FILL) begin
+      p3_half <= fill_half_q;
+    end
+  end
 
-  logic              tag_enable;
-  logic              tag_write;
-  logic [LINE_W-1:0] tag_write_data;
-  logic [LINE_W-1:0] tag_read_data;
-  logic              pte_enable;
-  logic              pte_write;
-  logic [LINE_W-1:0] pte_read_data;
-  logic [SET_W-1:0]  sram_address;
+  // ---------------------------------------------------------------------------
+  // P4 tag and PTE SRAMs, one pair a half
+  // ---------------------------------------------------------------------------
+  logic                           write_valid;
+  logic                           write_fill;
+  logic [HALF_W-1:0]              write_half;
+  logic [SET_W-1:0]               write_set;
+  logic [HALVES-1:0][LINE_W-1:0]  tag_line_q;
+  logic [LINE_W-1:0]              pte_line_q;
+
+  logic                           p3_single;
+  logic [HALVES-1:0]              p3_half_select;
+  logic [HALVES-1:0]              write_half_select;
+  logic [HALVES-1:0]              tag_enable;
+  logic [HALVES-1:0]              tag_write;
+  logic [HALVES-1:0]              pte_enable;
+  logic [HALVES-1:0]              pte_write;
+  logic [HALVES-1:0][LINE_W-1:0]  tag_read_data;
+  logic [HALVES-1:0][LINE_W-1:0]  pte_read_data;
+  logic [SET_W-1:0]               sram_address;
+
+  // A lookup or a fill enables its own half alone. A flush window and a
+  // clear take the same set in both halves, and a flush write goes to both.
+  assign p3_single      = (p3_op == OP_LOOKUP) | (p3_op == OP_FILL);
+  assign p3_half_select = p3_single ? HALVES'(1) << p3_half : '0;
+
+  always_comb begin
+    if (!write_valid) begin
+      write_half_select = '0;
+    end else if (write_fill) begin
+      write_half_select = HALVES'(1) << write_half;
+    end else begin
+      write_half_select = '1;
+    end
+  end
 
   // An RMW write owns its slot, since the arbiter left P3 empty for it
-  assign tag_enable     = (p3_op != OP_NONE) | write_valid;
-  assign tag_write      = (p3_op == OP_CLEAR) | write_valid;
-  assign tag_write_data = write_valid ? tag_line_q : '0;
-  assign pte_enable     = (p3_op == OP_LOOKUP) | (p3_op == OP_FILL) | (write_valid & write_fill);
-  assign pte_write      = write_valid & write_fill;
-  assign sram_address   = write_valid ? write_set : p3_set;
+  assign sram_address = write_valid ? write_set : p3_set;
 
-  gtt_sram #(
-    .DEPTH (SETS),
-    .WIDTH (LINE_W)
-  ) u_tag_sram (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .enable     (tag_enable),
-    .write      (tag_write),
-    .address    (sram_address),
-    .write_data (tag_write_data),
-    .read_data  (tag_read_data),
-    .bist       (bist),
-    .bist_fail  (bist_tag_fail)
-  );
+  for (genvar h = 0; h < HALVES; h++) begin : g_half
+    logic [LINE_W-1:0] tag_write_data;
 
-  gtt_sram #(
-    .DEPTH (SETS),
-    .WIDTH (LINE_W)
-  ) u_pte_sram (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .enable     (pte_enable),
-    .write      (pte_write),
-    .address    (sram_address),
-    .write_data (pte_line_q),
-    .read_data  (pte_read_data),
-    .bist       (bist),
-    .bist_fail  (bist_pte_fail)
-  );
+    assign tag_enable[h]  = p3_half_select[h] | (p3_op == OP_FLUSH) | (p3_op == OP_CLEAR) | write_half_select[h];
+    assign tag_write[h]   = (p3_op == OP_CLEAR) | write_half_select[h];
+    assign tag_write_data = write_valid ? tag_line_q[h] : '0;
+    assign pte_enable[h]  = p3_half_select[h] | (write_half_select[h] & write_fill);
+    assign pte_write[h]   = write_half_select[h] & write_fill;
+
+    gtt_sram #(
+      .DEPTH (SETS),
+      .WIDTH (LINE_W)
+    ) u_tag_sram (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .enable     (tag_enable[h]),
+      .write      (tag_write[h]),
+      .address    (sram_address),
+      .write_data (tag_write_data),
+      .read_data  (tag_read_data[h]),
+      .bist       (bist),
+      .bist_fail  (bist_tag_fail[h])
+    );
+
+    gtt_sram #(
+      .DEPTH (SETS),
+      .WIDTH (LINE_W)
+    ) u_pte_sram (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .enable     (pte_enable[h]),
+      .write      (pte_write[h]),
+      .address    (sram_address),
+      .write_data (pte_line_q),
+      .read_data  (pte_read_data[h]),
+      .bist       (bist),
+      .bist_fail  (bist_pte_fail[h])
+    );
+  end
 
   // Operation alongside the read data
   bank_op_e            p4_op;
@@ -327,6 +360,7 @@ module gtt_bank
   logic [ENTRY_W-1:0]  p4_entry;
   lookup_t             p4_lookup;
   logic [SET_W-1:0]    p4_set;
+  logic [HALF_W-1:0]   p4_half;
 
   always_ff @(posedge clk) begin
     if (p3_op == OP_LOOKUP) begin
@@ -342,16 +376,26 @@ module gtt_bank
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (p3_single) begin
+      p4_half <= p3_half;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // P5 way compare
   // ---------------------------------------------------------------------------
-  logic [CTX_W-1:0]  key_ctx;
-  logic [TAG_W-1:0]  key_tag;
-  logic [WAYS-1:0]   way_valid;
-  logic [WAYS-1:0]   way_ctx_match;
-  logic [WAYS-1:0]   way_hit;
-  logic [WAYS-1:0]   hit_first;
-  logic [WAYS-1:0]   invalid_first;
+  logic [CTX_W-1:0]              key_ctx;
+  logic [TAG_W-1:0]              key_tag;
+  logic [HALVES-1:0][WAYS-1:0]   half_valid;
+  logic [HALVES-1:0][WAYS-1:0]   half_ctx_match;
+  logic [LINE_W-1:0]             tag_line_read;
+  logic [LINE_W-1:0]             pte_line_read;
+  logic [WAYS-1:0]               way_valid;
+  logic [WAYS-1:0]               way_ctx_match;
+  logic [WAYS-1:0]               way_hit;
+  logic [WAYS-1:0]               hit_first;
+  logic [WAYS-1:0]               invalid_first;
 
   always_comb begin
     case (p4_op)
@@ -361,14 +405,26 @@ module gtt_bank
     endcase
   end
 
-  assign key_tag = (p4_op == OP_FILL) ? fill_tag_q : p4_lookup.vpn[TAG_LSB +: TAG_W];
+  assign key_tag = (p4_op == OP_FILL) ? fill_tag_q : vpn_tag(p4_lookup.vpn);
+
+  // Context match in both halves for the flush, tag match in the read half
+  always_comb begin
+    for (int h = 0; h < HALVES; h++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        half_valid[h][w]     = tag_read_data[h][32 * w + TAG_VALID_BIT];
+        half_ctx_match[h][w] = tag_read_data[h][32 * w + TAG_W +: CTX_W] == key_ctx;
+      end
+    end
+  end
+
+  assign tag_line_read = tag_read_data[p4_half];
+  assign pte_line_read = pte_read_data[p4_half];
+  assign way_valid     = half_valid[p4_half];
+  assign way_ctx_match = half_ctx_match[p4_half];
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      way_valid[w]     = tag_read_data[32 * w + TAG_VALID_BIT];
-      way_ctx_match[w] = tag_read_data[32 * w + TAG_W +: CTX_W] == key_ctx;
-      way_hit[w]       = way_valid[w] & way_ctx_match[w]
-                       & (tag_read_data[32 * w +: TAG_W] == key_tag);
+      way_hit[w] = way_valid[w] & way_ctx_match[w] & (tag_line_read[32 * w +: TAG_W] == key_tag);
     end
   end
 
@@ -390,20 +446,20 @@ module gtt_bank
     hit_attr = '0;
     for (int w = 0; w < WAYS; w++) begin
       if (hit_first[w]) begin
-        hit_page = hit_page | pte_read_data[32 * w + ATTR_W +: PAGE_W];
-        hit_attr = hit_attr | pte_read_data[32 * w +: ATTR_W];
+        hit_page = hit_page | pte_line_read[32 * w + ATTR_W +: PAGE_W];
+        hit_attr = hit_attr | pte_line_read[32 * w +: ATTR_W];
       end
     end
   end
 
   assign lookup_hit  = |way_hit;
-  assign lookup_push = (p4_op == OP_LOOKUP) & ~lookup_hit & ~miss_busy[p4_client];
+  assign lookup_push = (p4_op == OP_LOOKUP) & ~lookup_hit & ~miss_busy[p4_client][p4_half];
 
   always_ff @(posedge clk) begin
     if (p4_op == OP_LOOKUP) begin
       if (lookup_hit) begin
         result_data.kind <= RESULT_HIT;
-      end else if (miss_busy[p4_client]) begin
+      end else if (miss_busy[p4_client][p4_half]) begin
         result_data.kind <= RESULT_RETRY;
       end else begin
         result_data.kind <= RESULT_MISS;
@@ -431,13 +487,13 @@ module gtt_bank
   // ---------------------------------------------------------------------------
   // P5 fill and flush lines
   // ---------------------------------------------------------------------------
-  logic [1:0]        victim_q;
-  logic              use_victim;
-  logic              victim_step;
-  logic [WAYS-1:0]   fill_way;
-  logic [LINE_W-1:0] fill_tag_line;
-  logic [LINE_W-1:0] fill_pte_line;
-  logic [LINE_W-1:0] flush_tag_line;
+  logic [HALVES-1:0][1:0]        victim_q;
+  logic                          use_victim;
+  logic                          victim_step;
+  logic [WAYS-1:0]               fill_way;
+  logic [LINE_W-1:0]             fill_tag_line;
+  logic [LINE_W-1:0]             fill_pte_line;
+  logic [HALVES-1:0][LINE_W-1:0] flush_tag_line;
 
   // Reuse the way holding (ctx, tag), else the lowest invalid way
   assign use_victim = &way_valid & ~lookup_hit;
@@ -448,7 +504,7 @@ module gtt_bank
     end else if (!use_victim) begin
       fill_way = invalid_first;
     end else begin
-      fill_way = WAYS'(1) << victim_q;
+      fill_way = WAYS'(1) << victim_q[p4_half];
     end
   end
 
@@ -458,23 +514,32 @@ module gtt_bank
         fill_tag_line[32 * w +: 32] = tag_word(fill_ctx_q, fill_tag_q);
         fill_pte_line[32 * w +: 32] = pte_word(fill_page_q, fill_attr_q);
       end else begin
-        fill_tag_line[32 * w +: 32] = tag_read_data[32 * w +: 32];
-        fill_pte_line[32 * w +: 32] = pte_read_data[32 * w +: 32];
+        fill_tag_line[32 * w +: 32] = tag_line_read[32 * w +: 32];
+        fill_pte_line[32 * w +: 32] = pte_line_read[32 * w +: 32];
       end
-      flush_tag_line[32 * w +: 32] = tag_read_data[32 * w +: 32];
-      if (way_valid[w] && way_ctx_match[w]) begin
-        flush_tag_line[32 * w + TAG_VALID_BIT] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    flush_tag_line = tag_read_data;
+    for (int h = 0; h < HALVES; h++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (half_valid[h][w] && half_ctx_match[h][w]) begin
+          flush_tag_line[h][32 * w + TAG_VALID_BIT] = 1'b0;
+        end
       end
     end
   end
 
   assign victim_step = (p4_op == OP_FILL) & use_victim;
 
-  always_ff @(posedge control_clk) begin
-    if (!rst_n) begin
-      victim_q <= '0;
-    end else if (victim_step) begin
-      victim_q <= victim_q + 1'b1;
+  for (genvar h = 0; h < HALVES; h++) begin : g_victim
+    always_ff @(posedge control_clk) begin
+      if (!rst_n) begin
+        victim_q[h] <= '0;
+      end else if (victim_step && p4_half == HALF_W'(h)) begin
+        victim_q[h] <= victim_q[h] + 1'b1;
+      end
     end
   end
 
@@ -482,17 +547,25 @@ module gtt_bank
   // RMW write stage
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (p4_op == OP_FILL) begin
-      write_set  <= p4_set;
-      tag_line_q <= fill_tag_line;
-    end else if (p4_op == OP_FLUSH) begin
-      write_set  <= p4_set;
-      tag_line_q <= flush_tag_line;
+    if (p4_op == OP_FILL || p4_op == OP_FLUSH) begin
+      write_set <= p4_set;
+    end
+  end
+
+  // A fill loads the line of its own half only
+  for (genvar h = 0; h < HALVES; h++) begin : g_write_line
+    always_ff @(posedge clk) begin
+      if (p4_op == OP_FILL && p4_half == HALF_W'(h)) begin
+        tag_line_q[h] <= fill_tag_line;
+      end else if (p4_op == OP_FLUSH) begin
+        tag_line_q[h] <= flush_tag_line[h];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (p4_op == OP_FILL) begin
+      write_half <= p4_half;
       pte_line_q <= fill_pte_line;
     end
   end
@@ -598,12 +671,38 @@ module gtt_bank
 
   a_lookup_in_bank: assert property (
     @(posedge clk) disable iff (!rst_n)
-    p3_op == OP_LOOKUP |-> p3_lookup.vpn[BANK_W-1:0] == BANK_W'(BANK)
+    p3_op == OP_LOOKUP |-> vpn_bank(p3_lookup.vpn) == BANK_W'(BANK)
   );
 
   a_fill_in_bank: assert property (
     @(posedge clk) disable iff (!rst_n)
-    fill_ready |-> fill.vpn[BANK_W-1:0] == BANK_W'(BANK)
+    fill_ready |-> vpn_bank(fill.vpn) == BANK_W'(BANK)
+  );
+
+  a_lookup_one_half: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    p3_op == OP_LOOKUP |-> tag_enable == HALVES'(1) << vpn_half(p3_lookup.vpn)
+                           && pte_enable == HALVES'(1) << vpn_half(p3_lookup.vpn)
+                           && tag_write == '0 && pte_write == '0
+  );
+
+  a_fill_read_one_half: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    p3_op == OP_FILL |-> tag_enable == HALVES'(1) << p3_half
+                         && pte_enable == HALVES'(1) << p3_half
+                         && tag_write == '0 && pte_write == '0
+  );
+
+  a_fill_write_one_half: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    write_valid && write_fill |-> tag_enable == HALVES'(1) << write_half
+                                  && pte_enable == HALVES'(1) << write_half
+                                  && tag_write == tag_enable && pte_write == pte_enable
+  );
+
+  a_flush_write_tags_only: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    write_valid && !write_fill |-> tag_write == '1 && pte_enable == '0
   );
 
   a_flush_start_idle: assert property (

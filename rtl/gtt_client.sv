@@ -37,7 +37,7 @@ module gtt_client
 
   // Bank results
   input  bank_result_t [NUM_BANKS-1:0]      result,
-  input  logic [NUM_BANKS-1:0]              miss_busy,
+  input  logic [UNITS-1:0]                  miss_busy,
 
   // Walker responses
   input  logic                              miss_rsp_valid,
@@ -189,7 +189,7 @@ module gtt_client
       free[i] = state_q[i] == FREE;
       done[i] = state_q[i] == DONE;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        waiting[b][i] = (state_q[i] == WAIT) && (address_q[i][BANK_W-1:0] == BANK_W'(b));
+        waiting[b][i] = (state_q[i] == WAIT) && (vpn_bank(address_q[i]) == BANK_W'(b));
       end
     end
   end
@@ -413,7 +413,7 @@ module gtt_client
         end
 
         BLOCKED: begin
-          if (!miss_busy[address_q[i][BANK_W-1:0]]) begin
+          if (!miss_busy[vpn_unit(address_q[i])]) begin
             state_next[i] = WAIT;
             state_load[i] = 1'b1;
           end
@@ -529,7 +529,7 @@ module gtt_client
     a_grant_takes_wait : assert property (@(posedge clk) disable iff (!rst_n)
       grant[b] |-> want[b]
                    && (state_q[present_index[b]] == WAIT)
-                   && (address_q[present_index[b]][BANK_W-1:0] == BANK_W'(b)));
+                   && (vpn_bank(address_q[present_index[b]]) == BANK_W'(b)));
 
     a_result_inflight : assert property (@(posedge clk) disable iff (!rst_n)
       result_mine[b] |-> state_q[result[b].entry] == INFLIGHT);

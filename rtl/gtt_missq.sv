@@ -8,21 +8,21 @@ module gtt_missq
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  scan_en,
-  input  logic [NUM_BANKS-1:0]                  push,
-  input  logic [NUM_BANKS-1:0][CLIENT_W-1:0]    push_client,
-  input  miss_t [NUM_BANKS-1:0]                 push_data,
-  output logic [NUM_BANKS-1:0]                  hold,
-  output logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0] busy,
-  output logic [MISS_SLOTS-1:0]                 pending,
-  input  logic                                  read,
-  input  logic [MISS_SLOT_W-1:0]                read_slot,
-  output miss_t                                 read_data,
-  input  logic                                  answer,
-  input  logic [MISS_SLOT_W-1:0]                answer_slot,
-  input  logic                                  clear,
-  output logic                                  idle,
-  input  bist_t                                 bist,
-  output logic                                  bist_fail
+  input  logic [NUM_BANKS-1:0]               push,
+  input  logic [NUM_BANKS-1:0][CLIENT_W-1:0] push_client,
+  input  miss_t [NUM_BANKS-1:0]              push_data,
+  output logic [NUM_BANKS-1:0]               hold,
+  output logic [NUM_CLIENTS-1:0][UNITS-1:0]  busy,
+  output logic [MISS_SLOTS-1:0]              pending,
+  input  logic                               read,
+  input  logic [MISS_SLOT_W-1:0]             read_slot,
+  output miss_t                              read_data,
+  input  logic                               answer,
+  input  logic [MISS_SLOT_W-1:0]             answer_slot,
+  input  logic                               clear,
+  output logic                               idle,
+  input  bist_t                              bist,
+  output logic                               bist_fail
 );
 
   localparam int FIFO_DEPTH = 8;
@@ -121,7 +121,7 @@ module gtt_missq
   end
 
   assign write_entry = fifo_entry[write_bank][fifo_head[write_bank]];
-  assign write_slot  = {write_entry.client, write_bank};
+  assign write_slot  = {write_entry.client, vpn_unit(write_entry.miss.vpn)};
 
   always_ff @(posedge queue_clk) begin
     if (!rst_n || clear) begin
@@ -132,19 +132,30 @@ module gtt_missq
   end
 
   // ---------------------------------------------------------------------------
-  // Slot flags, one group of clients per bank
+  // Slot flags, one group of clients per storage unit
   // ---------------------------------------------------------------------------
   // Reset and clear are written into the data and the enable, because a reset
   // chosen ahead of the enable would keep synthesis from gating these flops.
-  logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0] busy_q;
-  logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0] pending_q;
-  logic [NUM_CLIENTS-1:0]                answer_clients;
-  logic [CLIENT_W-1:0]                   write_client;
+  logic [UNITS-1:0][NUM_CLIENTS-1:0] busy_q;
+  logic [UNITS-1:0][NUM_CLIENTS-1:0] pending_q;
+  logic [NUM_CLIENTS-1:0]            answer_clients;
+  logic [CLIENT_W-1:0]               write_client;
+  logic [UNIT_W-1:0]                 write_unit;
+  logic [NUM_BANKS-1:0][UNIT_W-1:0]  push_unit;
 
-  assign answer_clients = NUM_CLIENTS'(1) << answer_slot[MISS_SLOT_W-1:BANK_W];
-  assign write_client   = write_slot[MISS_SLOT_W-1:BANK_W];
+  assign answer_clients = NUM_CLIENTS'(1) << answer_slot[MISS_SLOT_W-1:UNIT_W];
+  assign write_client   = write_slot[MISS_SLOT_W-1:UNIT_W];
+  assign write_unit     = write_slot[UNIT_W-1:0];
 
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_flags
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_push_unit
+    assign push_unit[b] = vpn_unit(push_data[b].vpn);
+  end
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_flags
+    localparam int BANK = u % NUM_BANKS;
+
+    logic                   push_here;
+    logic                   write_here;
     logic                   answer_here;
     logic                   busy_enable;
     logic                   pending_enable;
@@ -154,25 +165,27 @@ module gtt_missq
     logic [NUM_CLIENTS-1:0] write_mask;
     logic [NUM_CLIENTS-1:0] answer_mask;
 
-    assign answer_here    = answer && answer_slot[BANK_W-1:0] == BANK_W'(b);
-    assign push_mask      = push[b] ? NUM_CLIENTS'(1) << push_client[b] : '0;
-    assign write_mask     = pop[b] ? NUM_CLIENTS'(1) << write_client : '0;
+    assign push_here      = push[BANK] && push_unit[BANK] == UNIT_W'(u);
+    assign write_here     = write_found && write_unit == UNIT_W'(u);
+    assign answer_here    = answer && answer_slot[UNIT_W-1:0] == UNIT_W'(u);
+    assign push_mask      = push_here ? NUM_CLIENTS'(1) << push_client[BANK] : '0;
+    assign write_mask     = write_here ? NUM_CLIENTS'(1) << write_client : '0;
     assign answer_mask    = answer_here ? answer_clients : '0;
 
-    assign busy_enable    = push[b] || answer_here || clear;
-    assign pending_enable = pop[b] || answer_here || clear;
-    assign busy_next      = (busy_q[b] | push_mask) & ~answer_mask & {NUM_CLIENTS{!clear}};
-    assign pending_next   = (pending_q[b] | write_mask) & ~answer_mask & {NUM_CLIENTS{!clear}};
+    assign busy_enable    = push_here || answer_here || clear;
+    assign pending_enable = write_here || answer_here || clear;
+    assign busy_next      = (busy_q[u] | push_mask) & ~answer_mask & {NUM_CLIENTS{!clear}};
+    assign pending_next   = (pending_q[u] | write_mask) & ~answer_mask & {NUM_CLIENTS{!clear}};
 
     always_ff @(posedge queue_clk) begin
       if (busy_enable || !rst_n) begin
-        busy_q[b] <= busy_next & {NUM_CLIENTS{rst_n}};
+        busy_q[u] <= busy_next & {NUM_CLIENTS{rst_n}};
       end
     end
 
     always_ff @(posedge queue_clk) begin
       if (pending_enable || !rst_n) begin
-        pending_q[b] <= pending_next & {NUM_CLIENTS{rst_n}};
+        pending_q[u] <= pending_next & {NUM_CLIENTS{rst_n}};
       end
     end
 
@@ -180,8 +193,8 @@ module gtt_missq
     // must see it as busy too, or a second miss of that client would be
     // taken into the same slot.
     for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_out
-      assign busy[c][b]                 = busy_q[b][c] | push_mask[c];
-      assign pending[c * NUM_BANKS + b] = pending_q[b][c];
+      assign busy[c][u]             = busy_q[u][c] | push_mask[c];
+      assign pending[c * UNITS + u] = pending_q[u][c];
     end
   end
 
@@ -216,7 +229,10 @@ module gtt_missq
       push[b] |-> fifo_count[b] < (FIFO_PTR_W + 1)'(FIFO_DEPTH));
 
     a_busy_set_once : assert property (@(posedge clk) disable iff (!rst_n)
-      push[b] |-> !busy_q[b][push_client[b]]);
+      push[b] |-> !busy_q[push_unit[b]][push_client[b]]);
+
+    a_push_in_bank : assert property (@(posedge clk) disable iff (!rst_n)
+      push[b] |-> vpn_bank(push_data[b].vpn) == BANK_W'(b));
   end
 
   a_read_pending : assert property (@(posedge clk) disable iff (!rst_n)

@@ -65,6 +65,8 @@ module gtt_regs
   localparam logic [23:0] ADDRESS_PERF_GRANTS = 24'h002020;
   localparam logic [31:0] ID_VALUE            = 32'h47545401;
 
+  localparam int GRANT_COUNT_W = $clog2(NUM_BANKS + 1);
+
   localparam logic [1:0] FIELD_BASE  = 2'd0;
   localparam logic [1:0] FIELD_LIMIT = 2'd1;
   localparam logic [1:0] FIELD_CTRL  = 2'd2;
@@ -103,7 +105,7 @@ module gtt_regs
   logic                             perf_start;
   logic [31:0]                      perf_cycles;
   logic [31:0]                      perf_grants;
-  logic [2:0]                       perf_grant_count;
+  logic [GRANT_COUNT_W-1:0]         perf_grant_count;
   logic                             flush_blocked;
   logic                             dirbase_blocked;
   logic                             access;
@@ -388,7 +390,7 @@ module gtt_regs
   always_comb begin
     perf_grant_count = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      perf_grant_count = perf_grant_count + 3'(bank_granted[b]);
+      perf_grant_count = perf_grant_count + GRANT_COUNT_W'(bank_granted[b]);
     end
   end
 

@@ -513,7 +513,7 @@ module gtt_walker
 
   assign fill_pick     = lowest_slot(fill_want);
   assign fill_take     = fill_state == FILL_IDLE && |fill_want;
-  assign fill_bank     = NUM_BANKS'(1) << fill.vpn[BANK_W-1:0];
+  assign fill_bank     = NUM_BANKS'(1) << vpn_bank(fill.vpn);
   assign fill_granted  = |(fill_ready & fill_valid);
   assign fill_withdraw = fill_state == FILL_OFFER && !fill_granted && flush_start && fill.ctx == flush_ctx;
   assign fill_end      = (fill_state == FILL_WAIT && |(fill_done & fill_bank)) || fill_withdraw;
@@ -525,7 +525,7 @@ module gtt_walker
       FILL_IDLE : begin
         if (fill_take) begin
           fill_state_next = FILL_OFFER;
-          fill_valid_next = NUM_BANKS'(1) << slot_vpn[fill_pick][BANK_W-1:0];
+          fill_valid_next = NUM_BANKS'(1) << vpn_bank(slot_vpn[fill_pick]);
         end
       end
       FILL_OFFER : begin
@@ -583,12 +583,12 @@ module gtt_walker
   assign rsp_free = rsp_ready & ~rsp_valid;
 
   for (genvar w = 0; w < WALK_SLOTS; w++) begin : g_rsp_want
-    assign rsp_want[w] = slot_state[w] == SLOT_RESPOND && rsp_free[slot_origin[w][MISS_SLOT_W-1:BANK_W]];
+    assign rsp_want[w] = slot_state[w] == SLOT_RESPOND && rsp_free[slot_origin[w][MISS_SLOT_W-1:UNIT_W]];
   end
 
   assign rsp_slot    = lowest_slot(rsp_want);
   assign rsp_grant   = |rsp_want ? WALK_SLOTS'(1) << rsp_slot : '0;
-  assign merge_grant = decide_merge && !(|rsp_want) && rsp_free[scan_slot[MISS_SLOT_W-1:BANK_W]];
+  assign merge_grant = decide_merge && !(|rsp_want) && rsp_free[scan_slot[MISS_SLOT_W-1:UNIT_W]];
   assign rsp_send    = |rsp_want || merge_grant;
   assign rsp_faulted = slot_fault[rsp_slot] != FAULT_NONE;
 
@@ -613,7 +613,7 @@ module gtt_walker
 
   always_ff @(posedge clk) begin
     if (rsp_enable || !rst_n) begin
-      rsp_valid   <= rsp_live ? NUM_CLIENTS'(1) << rsp_origin[MISS_SLOT_W-1:BANK_W] : '0;
+      rsp_valid   <= rsp_live ? NUM_CLIENTS'(1) << rsp_origin[MISS_SLOT_W-1:UNIT_W] : '0;
       miss_answer <= rsp_live;
     end
   end
