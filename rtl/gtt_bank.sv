@@ -100,6 +100,27 @@ module gtt_bank
   assign granted = |grant_q | grant_clear_q | grant_fill_q | grant_flush_q;
 
   // ---------------------------------------------------------------------------
+  // Unit clock
+  // ---------------------------------------------------------------------------
+  // Everything in the bank but the arbiter runs behind this gate. Its enable
+  // comes from registers only, so the grant opens it one cycle after
+  // arbitration, in time for the bank input register at E3.
+  logic reset_delay_q;
+  logic unit_active;
+  logic unit_clk;
+
+  always_ff @(posedge clk) begin
+    reset_delay_q <= ~rst_n;
+  end
+
+  gtt_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_active),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Control clock
   // ---------------------------------------------------------------------------
   // Registers that need a reset value are clocked through this gate, which is
@@ -109,7 +130,7 @@ module gtt_bank
   logic control_clk;
 
   gtt_clock_gate u_control_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (control_active),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
@@ -156,13 +177,13 @@ module gtt_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (flush_step) begin
       flush_set <= flush_accept ? '0 : flush_set + 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (flush_accept) begin
       flush_ctx_q <= flush_ctx;
     end
@@ -180,7 +201,7 @@ module gtt_bank
   logic [PAGE_W-1:0] fill_page_q;
   logic [ATTR_W-1:0] fill_attr_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (grant_clear) begin
       internal_set_q <= clear_set;
     end else if (grant_fill) begin
@@ -190,7 +211,7 @@ module gtt_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (grant_fill) begin
       fill_half_q <= vpn_half(fill.vpn);
       fill_tag_q  <= vpn_tag(fill.vpn);
@@ -248,7 +269,7 @@ module gtt_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (client_granted_q) begin
       p3_client <= crossbar_client;
       p3_entry  <= crossbar_entry;
@@ -256,7 +277,7 @@ module gtt_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (client_granted_q) begin
       p3_set <= vpn_set(crossbar_lookup.vpn);
     end else if (p3_op_next != OP_NONE) begin
@@ -265,7 +286,7 @@ module gtt_bank
   end
 
   // Only a lookup or a fill reads its half alone
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (client_granted_q) begin
       p3_half <= vpn_half(crossbar_lookup.vpn);
     end else if (p3_op_next == OP_FILL) begin
@@ -325,7 +346,7 @@ module gtt_bank
       .DEPTH (SETS),
       .WIDTH (LINE_W)
     ) u_tag_sram (
-      .clk        (clk),
+      .clk        (unit_clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .enable     (tag_enable[h]),
@@ -341,7 +362,7 @@ module gtt_bank
       .DEPTH (SETS),
       .WIDTH (LINE_W)
     ) u_pte_sram (
-      .clk        (clk),
+      .clk        (unit_clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .enable     (pte_enable[h]),
@@ -362,7 +383,7 @@ module gtt_bank
   logic [SET_W-1:0]    p4_set;
   logic [HALF_W-1:0]   p4_half;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (p3_op == OP_LOOKUP) begin
       p4_client <= p3_client;
       p4_entry  <= p3_entry;
@@ -370,13 +391,13 @@ module gtt_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (p3_op == OP_FILL || p3_op == OP_FLUSH) begin
       p4_set <= p3_set;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (p3_single) begin
       p4_half <= p3_half;
     end
@@ -455,7 +476,7 @@ module gtt_bank
   assign lookup_hit  = |way_hit;
   assign lookup_push = (p4_op == OP_LOOKUP) & ~lookup_hit & ~miss_busy[p4_client][p4_half];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (p4_op == OP_LOOKUP) begin
       if (lookup_hit) begin
         result_data.kind <= RESULT_HIT;
@@ -477,7 +498,7 @@ module gtt_bank
     result.valid = result_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (lookup_push) begin
       miss_push_client <= p4_client;
       miss_push_data   <= miss_t'(p4_lookup);
@@ -546,7 +567,7 @@ module gtt_bank
   // ---------------------------------------------------------------------------
   // RMW write stage
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (p4_op == OP_FILL || p4_op == OP_FLUSH) begin
       write_set <= p4_set;
     end
@@ -554,7 +575,7 @@ module gtt_bank
 
   // A fill loads the line of its own half only
   for (genvar h = 0; h < HALVES; h++) begin : g_write_line
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (p4_op == OP_FILL && p4_half == HALF_W'(h)) begin
         tag_line_q[h] <= fill_tag_line;
       end else if (p4_op == OP_FLUSH) begin
@@ -563,7 +584,7 @@ module gtt_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (p4_op == OP_FILL) begin
       write_half <= p4_half;
       pte_line_q <= fill_pte_line;
@@ -643,6 +664,14 @@ module gtt_bank
                         | (p3_op_next != OP_NONE) | (p3_op != OP_NONE) | (p4_op != OP_NONE)
                         | write_valid | result_valid | miss_push | fill_done;
 
+  // Reset, BIST, work handed in by the walker, the register block or the
+  // arbiter, and the bank's own sweeps and pipeline
+  assign unit_active = ~rst_n | reset_delay_q | bist.active | clear_start
+                     | flush_start | fill_valid | granted
+                     | clear_issue | flush_issue
+                     | (p3_op != OP_NONE) | (p4_op != OP_NONE) | write_valid
+                     | result_valid | miss_push | fill_done;
+
   assign idle = ~client_granted_q & ~grant_clear_q & ~grant_fill_q & ~grant_flush_q
               & (p3_op == OP_NONE) & (p4_op == OP_NONE) & ~write_valid
               & ~result_valid & ~miss_push & ~fill_done
@@ -703,6 +732,16 @@ module gtt_bank
   a_flush_write_tags_only: assert property (
     @(posedge clk) disable iff (!rst_n)
     write_valid && !write_fill |-> tag_write == '1 && pte_enable == '0
+  );
+
+  a_unit_gate_control: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    control_active |-> unit_active
+  );
+
+  a_unit_gate_grant: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (grant_clear | grant_fill | grant_flush) |-> unit_active
   );
 
   a_flush_start_idle: assert property (
