@@ -126,6 +126,28 @@ module gtt_walker
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Unit clock
+  // ---------------------------------------------------------------------------
+  // The walker, its directory SRAMs included, runs behind this gate. AXI read
+  // data, fill grants and responses come only while a slot walks, so the
+  // enable needs no port: a pending miss, a directory base access, a flush
+  // or clear start, BIST, the reset, and the walker's own state.
+  logic reset_delay_q;
+  logic unit_active;
+  logic unit_clk;
+
+  always_ff @(posedge clk) begin
+    reset_delay_q <= ~rst_n;
+  end
+
+  gtt_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_active),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Walk slots
   // ---------------------------------------------------------------------------
   slot_state_t            slot_state  [WALK_SLOTS];
@@ -200,7 +222,7 @@ module gtt_walker
   assign pick             = lowest_miss(|candidates_ahead ? candidates_ahead : candidates);
   assign scan_go          = scan_state == SCAN_IDLE && |candidates && |(slot_free | slot_answered);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (scan_go) begin
       scan_slot <= pick;
     end
@@ -208,7 +230,7 @@ module gtt_walker
 
   assign miss_read_slot = scan_slot;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (scan_state == SCAN_DATA) begin
       scan_miss <= miss_read_data;
     end
@@ -261,7 +283,7 @@ module gtt_walker
     assign start_load[w] = decide_start && start_slot == SLOT_W'(w);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (decide_start) begin
       scan_walk <= start_slot;
     end
@@ -273,7 +295,7 @@ module gtt_walker
   assign parked_set    = decide_park ? MISS_SLOTS'(1) << scan_slot : '0;
   assign parked_next   = (parked | parked_set) & {MISS_SLOTS{!parked_clear}};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (parked_enable || !rst_n) begin
       parked <= parked_next & {MISS_SLOTS{rst_n}};
     end
@@ -297,7 +319,7 @@ module gtt_walker
   gtt_walker_dir #(
     .PDE_TAG_W (PDE_TAG_W)
   ) u_dir (
-    .clk                (clk),
+    .clk                (unit_clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .clear              (clear),
@@ -377,7 +399,7 @@ module gtt_walker
   assign scan_live      = rst_n && !clear;
   assign scan_turn_next = scan_go ? pick + 1'b1 : scan_turn;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (scan_enable || !rst_n) begin
       scan_state <= scan_state_t'(scan_state_next & {$bits(scan_state_t){rst_n}});
       scan_turn  <= scan_turn_next & {MISS_SLOT_W{scan_live}};
@@ -435,14 +457,14 @@ module gtt_walker
   assign ar_enable     = ar_load || ar_valid_q || clear;
   assign ar_valid_next = ar_valid_q ? !axi_arready : ar_load;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (ar_enable || !rst_n) begin
       ar_valid_q <= ar_valid_next && rst_n;
       ar_turn    <= (ar_load ? ar_pick + 1'b1 : ar_turn) & {SLOT_W{rst_n && !clear}};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (ar_load) begin
       axi_araddr  <= ar_address;
       axi_arid    <= ar_pick;
@@ -469,7 +491,7 @@ module gtt_walker
 
   assign axi_rready = rst_n;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       r_valid_q <= 1'b0;
     end else begin
@@ -477,7 +499,7 @@ module gtt_walker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (axi_rvalid) begin
       r_id_q      <= axi_rid;
       r_error_q   <= |axi_rresp;
@@ -552,14 +574,14 @@ module gtt_walker
   assign fill_enable = fill_take || fill_state != FILL_IDLE || clear;
   assign fill_live   = rst_n && !clear;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (fill_enable || !rst_n) begin
       fill_state <= fill_state_t'(fill_state_next & {$bits(fill_state_t){fill_live}});
       fill_valid <= fill_valid_next & {NUM_BANKS{fill_live}};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (fill_take) begin
       fill_slot <= fill_pick;
       fill      <= '{vpn: slot_vpn[fill_pick], ctx: slot_ctx[fill_pick], page: slot_page[fill_pick], attr: slot_attr[fill_pick]};
@@ -611,14 +633,14 @@ module gtt_walker
   assign rsp_enable = rsp_send || miss_answer || clear;
   assign rsp_live   = rsp_send && rst_n && !clear;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rsp_enable || !rst_n) begin
       rsp_valid   <= rsp_live ? NUM_CLIENTS'(1) << rsp_origin[MISS_SLOT_W-1:UNIT_W] : '0;
       miss_answer <= rsp_live;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rsp_send) begin
       rsp              <= rsp_next;
       miss_answer_slot <= rsp_origin;
@@ -734,20 +756,20 @@ module gtt_walker
     assign state_enable = state_next[w] != slot_state[w] || clear;
     assign state_live   = rst_n && !clear;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (state_enable || !rst_n) begin
         slot_state[w] <= slot_state_t'(state_next[w] & {$bits(slot_state_t){state_live}});
       end
     end
 
     // Loaded when the walk starts, and read only while the slot is in use
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (start_load[w] || slot_flush_hit[w]) begin
         slot_stale[w] <= start_load[w] ? start_stale : 1'b1;
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (start_load[w]) begin
         slot_ctx[w]    <= scan_miss.ctx;
         slot_vpn[w]    <= scan_miss.vpn;
@@ -756,19 +778,19 @@ module gtt_walker
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (page_load[w]) begin
         slot_page[w] <= page_next[w];
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (attr_load[w]) begin
         slot_attr[w] <= r_attr_q;
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (fault_load[w]) begin
         slot_fault[w] <= fault_next[w];
       end
@@ -776,6 +798,11 @@ module gtt_walker
   end
 
   assign idle = &(slot_free | slot_answered) && scan_state == SCAN_IDLE && !miss_answer;
+
+  assign unit_active = ~rst_n | reset_delay_q | bist.active | clear | flush_start
+                     | dirbase_request | (|miss_pending)
+                     | (|slot_walking) | (scan_state != SCAN_IDLE) | miss_answer
+                     | ar_valid_q | r_valid_q;
 
   // ---------------------------------------------------------------------------
   // Assertions
@@ -787,6 +814,9 @@ module gtt_walker
                            && !(ar_valid_q && axi_arid == SLOT_W'(w))
                            && !(r_valid_q && r_id_q == SLOT_W'(w));
   end
+
+  a_unit_gate_read : assert property (@(posedge clk) disable iff (!rst_n)
+    (axi_rvalid || (|fill_done) || (|(fill_ready & fill_valid))) |-> unit_active);
 
   a_ar_stable : assert property (@(posedge clk) disable iff (!rst_n)
     axi_arvalid && !axi_arready |=> axi_arvalid && $stable({axi_araddr, axi_arid, axi_arcache, axi_arprot, axi_arqos}));
