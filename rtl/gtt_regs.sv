@@ -127,6 +127,25 @@ module gtt_regs
   end
 
   // ---------------------------------------------------------------------------
+  // Unit clock
+  // ---------------------------------------------------------------------------
+  // All registers but the clear copy and the request synchronizer run behind
+  // this gate. An access opens it from the synchronized request, and the
+  // crossing state holds it open until the request falls.
+  logic unit_active;
+  logic unit_clk;
+
+  assign unit_active = ~rst_n | clearing | request_sync | (cross_state != CROSS_IDLE)
+                     | dirbase_request | perf_running;
+
+  gtt_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_active),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Held crossing payload
   // ---------------------------------------------------------------------------
 
@@ -136,7 +155,7 @@ module gtt_regs
   // no clock gate.
   assign hold_payload = (cross_state == CROSS_IDLE) & request_sync;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (hold_payload) begin
       held_write   <= cross_write;
       held_address <= cross_address;
@@ -177,7 +196,7 @@ module gtt_regs
   assign access       = (cross_state == CROSS_DECODE) & request_sync & ~dirbase_request & ~flush_blocked & ~dirbase_blocked;
   assign write_access = access & held_write;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!crossing_rst_n) begin
       cross_state <= CROSS_IDLE;
       cross_ack   <= 1'b0;
@@ -217,7 +236,7 @@ module gtt_regs
   // Read data settles one cycle ahead of the acknowledge
   assign load_read_data = (access & ~held_write & ~dirbase_hit) | (cross_state == CROSS_DIRBASE & dirbase_ack & ~dirbase_write);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (load_read_data) begin
       cross_read_data <= (cross_state == CROSS_DIRBASE) ? {dirbase_read_valid, 3'd0, dirbase_read_data} : read_value;
     end
@@ -276,21 +295,21 @@ module gtt_regs
     fence_t           fence_q;
 
     gtt_clock_gate u_base_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (write_base | clearing),
       .test_enable (scan_en),
       .gated_clk   (base_clk)
     );
 
     gtt_clock_gate u_limit_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (write_limit | clearing),
       .test_enable (scan_en),
       .gated_clk   (limit_clk)
     );
 
     gtt_clock_gate u_ctrl_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (write_ctrl | clearing),
       .test_enable (scan_en),
       .gated_clk   (ctrl_clk)
@@ -328,7 +347,7 @@ module gtt_regs
 
   // Reset by the core reset only, so an access handed to the walker
   // completes there even when a ring reset clears the crossing.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       dirbase_request <= 1'b0;
     end else if (access && dirbase_hit) begin
@@ -339,7 +358,7 @@ module gtt_regs
   end
 
   // Payload only, read by the walker under dirbase_request
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (access && dirbase_hit) begin
       dirbase_write      <= held_write;
       dirbase_ctx        <= held_address[7:2];
@@ -350,7 +369,7 @@ module gtt_regs
   // ---------------------------------------------------------------------------
   // Flush, BIST start and walker attributes
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       flush_start <= 1'b0;
       bist_start  <= 1'b0;
@@ -360,13 +379,13 @@ module gtt_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if ((write_access && flush_hit) || clearing) begin
       flush_ctx <= held_data[CTX_W-1:0] & {CTX_W{~clearing}};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if ((write_access && walk_attr_hit) || clearing) begin
       {walk_qos, walk_prot, walk_cache} <= held_data[10:0] & {11{~clearing}};
     end
@@ -379,7 +398,7 @@ module gtt_regs
   // 0 stops them. PERF_GRANTS adds the banks that granted in each cycle.
   assign perf_start = write_access & perf_ctrl_hit & held_data[0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       perf_running <= 1'b0;
     end else if (write_access && perf_ctrl_hit) begin
@@ -394,7 +413,7 @@ module gtt_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (perf_start) begin
       perf_cycles <= '0;
       perf_grants <= '0;
