@@ -8,7 +8,7 @@ set rtl_files [lrange $argv 2 end]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 # ------------------------------------------------------------------------------
 # Libraries

@@ -2,7 +2,7 @@
 # tools.mk : synthesis, layout, simulation and equivalence commands
 # ==============================================================================
 
-THREADS ?= 8
+THREADS ?= 4
 
 # ------------------------------------------------------------------------------
 # Tools
@@ -16,7 +16,7 @@ EQUIVALENCE := eqcheck
 # Command lines
 # ------------------------------------------------------------------------------
 # synthesis: output folder, SDC, RTL files
-SYNTHESIS_RUN   = $(SYNTHESIS) tools/synth.tcl
+SYNTHESIS_RUN   = THREADS=$(THREADS) $(SYNTHESIS) tools/synth.tcl
 # synthesis with the units kept, for their cell counts: output folder, SDC, RTL files
 UNIT_SYNTHESIS_RUN = $(SYNTHESIS) tools/synth_units.tcl
 # layout: one stage script
