@@ -32,11 +32,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The outline was fixed at RTL freeze from the frozen netlist, 2:1 at 53%
-# starting utilization. Later netlists keep it, and the utilization printed
-# here shows how far they have moved.
-set core_width  312.12
-set core_height 156.06
+# The outline of the two-bank revision is sized from its first netlist that
+# compiles: 10,929 um2 of cells after the scan swap and 11,919 um2 of macros
+# at 53% give 43,109 um2, or 293.76 x 146.88 um at 2:1 on whole rows. Later
+# netlists keep it until RTL freeze, and the utilization printed here shows
+# how far they have moved.
+set core_width  293.76
+set core_height 146.88
 set core_margin 2.16
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]

@@ -1,5 +1,5 @@
 # ==============================================================================
-# macros.tcl : bank columns north, walker memories east
+# macros.tcl : storage-unit columns north, walker memories east
 # ==============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -21,38 +21,43 @@ proc macro_size {inst} {
 }
 
 # ------------------------------------------------------------------------------
-# Bank columns
+# Storage-unit columns
 # ------------------------------------------------------------------------------
-# Each column holds its tag SRAM mirrored so that the pins face east, a bank
-# logic channel, and its PTE SRAM with the pins facing west. Columns stand
-# flush with the north edge of the core, in equal slots between a west zone
-# for the ring node and registers and an east zone for the walker.
-set west_zone 24.0
-set east_zone 24.0
-set channel   22.0
+# Each column holds one half of a bank: its tag SRAM mirrored so that the pins
+# face east, a logic channel, and its PTE SRAM with the pins facing west. The
+# columns stand flush with the north edge of the core, bank 0's two halves
+# west of bank 1's, so that the gap between the banks lies at the middle of
+# the edge below the clock pin. The row is centred between the ring zone in
+# the west and the walker memories in the east.
+set channel    22.0
+set column_gap 3.0
 
-set banks {}
+set columns {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-  if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} continue
-  if {[string match *u_tag_sram* [$inst getName]]} {
-    dict set banks $bank tag $inst
-  } elseif {[string match *u_pte_sram* [$inst getName]]} {
-    dict set banks $bank pte $inst
-  }
+  if {![regexp {g_bank\\?\[(\d+)\\?\]\.u_bank\.g_half\\?\[(\d+)\\?\]\.u_(tag|pte)_sram} [$inst getName] -> bank half kind]} continue
+  dict set columns [list $bank $half] $kind $inst
+}
+if {[dict size $columns] != 4} {
+  error "macros: found [dict size $columns] storage-unit columns, not 4"
 }
 
-set bank_count [dict size $banks]
-set slot [expr {($core_right - $core_left - $west_zone - $east_zone) / $bank_count}]
-foreach bank [lsort -integer [dict keys $banks]] {
-  set tag [dict get $banks $bank tag]
-  set pte [dict get $banks $bank pte]
-  lassign [macro_size $tag] width height
-  set column_width [expr {2 * $width + $channel}]
-  set x [expr {$core_left + $west_zone + ($bank + 0.5) * $slot - $column_width / 2}]
-  set y [expr {$core_bottom + 0.27 * floor(($core_top - $height - 0.05 - $core_bottom) / 0.27)}]
+lassign [macro_size [dict get [lindex [dict values $columns] 0] tag]] width height
+set column_width [expr {2 * $width + $channel}]
+set pitch        [expr {$column_width + $column_gap}]
+set row_width    [expr {4 * $column_width + 3 * $column_gap}]
+set row_left     [expr {($core_left + $core_right - $row_width) / 2}]
+set y [expr {$core_bottom + 0.27 * floor(($core_top - $height - 0.05 - $core_bottom) / 0.27)}]
+
+set index 0
+foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $columns]]] {
+  set tag [dict get $columns $key tag]
+  set pte [dict get $columns $key pte]
+  set x [expr {$row_left + $index * $pitch}]
   place_macro -macro_name [$tag getName] -location [list $x $y] -orientation MY
   place_macro -macro_name [$pte getName] -location [list [expr {$x + $width + $channel}] $y] -orientation R0
+  puts [format "macros: bank %d half %d at x = %.2f um" {*}$key $x]
+  incr index
 }
 
 # ------------------------------------------------------------------------------

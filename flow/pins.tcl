@@ -61,8 +61,8 @@ foreach pin $west_pins {
 # ------------------------------------------------------------------------------
 # North edge
 # ------------------------------------------------------------------------------
-# The core clock enters at the middle of the edge, in the gap between the
-# second and third bank columns.
+# The core clock enters at the middle of the edge, above the gap between the
+# two banks' columns and the arbiters below it.
 set x [expr {0.012 + 0.048 * round(($die_width / 2 - 1.0 - 0.012) / 0.048)}]
 place_pin -pin_name clk -layer M5 -location [list $x $die_height] -pin_size {0.024 0.192} -force_to_die_boundary
 

@@ -36,6 +36,38 @@ foreach inst [$block getInsts] {
 puts "place: $members cells in the ring region"
 
 # ------------------------------------------------------------------------------
+# Arbiter region
+# ------------------------------------------------------------------------------
+# Both arbiters stand side by side at the middle of the arbiter row, right
+# below the gap between the banks' columns where the clock enters, so that
+# the arbitration loop reaches every slice within about half the die. Left
+# free, each arbiter's fill, flush and clear grants and its RMW age counter
+# drifted 85 um east towards the walker, and its client grants spread with the
+# slices.
+set column_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set column_bottom [expr {min($column_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set arbiter_width  24.0
+set arbiter_height 5.4
+set arbiter_top    [expr {$column_bottom - round(2.0 * $dbu)}]
+set arbiter_left   [expr {round(([$core xMin] + [$core xMax]) / 2.0 - $arbiter_width / 2 * $dbu)}]
+set region [odb::dbRegion_create $block arbiters]
+odb::dbBox_create $region $arbiter_left [expr {$arbiter_top - round($arbiter_height * $dbu)}] \
+  [expr {$arbiter_left + round($arbiter_width * $dbu)}] $arbiter_top
+set group [odb::dbGroup_create $region arbiters]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^g_bank\\?\[\d+\\?\]\.u_bank\.u_arbiter\.} [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "place: $members cells in the arbiter region"
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 # Timing comes from the mode's SDC as read: SS 0.63 V 100 C, 5% derates, 10% on

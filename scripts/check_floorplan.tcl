@@ -50,18 +50,19 @@ puts [format "check: core %.2f x %.2f um, aspect %.2f, starting utilization %.1f
 check {abs($utilization - 53.0) <= 2.0} [format "starting utilization %.1f%% is outside 53 +- 2" $utilization]
 check {$aspect >= 1.9 && $aspect <= 2.1} [format "aspect %.2f is not about 2:1" $aspect]
 
-# Die outline fixed at RTL freeze
+# Die outline of the two-bank revision, until it is fixed at RTL freeze
 set die_width  [microns [$die dx]]
 set die_height [microns [$die dy]]
 puts [format "check: die %.2f x %.2f um" $die_width $die_height]
-check {abs($die_width - 316.44) < 0.001 && abs($die_height - 160.38) < 0.001} \
-  [format "die %.2f x %.2f um is not the frozen 316.44 x 160.38 um" $die_width $die_height]
+check {abs($die_width - 298.08) < 0.001 && abs($die_height - 151.20) < 0.001} \
+  [format "die %.2f x %.2f um is not the revision's 298.08 x 151.20 um" $die_width $die_height]
 
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 # Tag SRAMs are mirrored (pins east), PTE SRAMs and the walker memories are
 # upright (pins west), every macro has a halo, and no row runs under one.
+# Each storage-unit column is one half of a bank, found by its instance name.
 set columns {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -70,17 +71,14 @@ foreach inst [$block getInsts] {
   set orient [$inst getOrient]
   set box    [$inst getBBox]
   check {[$inst getHalo] ne "NULL"} "$name has no halo"
-  if {[string match *u_tag_sram* $name]} {
-    check {$orient eq "MY"} "$name is $orient, not MY"
-    regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank
-    dict set columns $bank tag [microns [$box xMin]]
-    check {[$core yMax] - [$box yMax] < 0.5 * $dbu} "$name is not on the north edge"
-  } elseif {[string match *u_pte_sram* $name]} {
-    check {$orient eq "R0"} "$name is $orient, not R0"
-    regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank
-    dict set columns $bank pte [microns [$box xMin]]
+  if {[regexp {g_bank\\?\[(\d+)\\?\]\.u_bank\.g_half\\?\[(\d+)\\?\]\.u_(tag|pte)_sram} $name -> bank half kind]} {
+    check {[$master getName] eq "fakeram_256x128"} "$name is a [$master getName]"
+    check {$orient eq [expr {$kind eq "tag" ? "MY" : "R0"}]} "$name is $orient"
+    check {![dict exists $columns [list $bank $half] $kind]} "two $kind SRAMs in bank $bank half $half"
+    dict set columns [list $bank $half] $kind [microns [$box xMin]]
     check {[$core yMax] - [$box yMax] < 0.5 * $dbu} "$name is not on the north edge"
   } else {
+    check {![string match *u_tag_sram* $name] && ![string match *u_pte_sram* $name]} "$name is not in a bank half"
     check {$orient eq "R0"} "$name is $orient, not R0"
     check {[$core xMax] - [$box xMax] < 0.5 * $dbu} "$name is not at the east edge"
   }
@@ -93,16 +91,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Four columns, west to east bank 0 half 0, bank 0 half 1, bank 1 half 0 and
+# bank 1 half 1, so that both of bank 0's columns lie west of bank 1's.
+set expected {{0 0} {0 1} {1 0} {1 1}}
+check {[lsort [dict keys $columns]] eq $expected} "bank columns found: [lsort [dict keys $columns]], not $expected"
 set previous -1
-foreach bank [lsort -integer [dict keys $columns]] {
-  set tag [dict get $columns $bank tag]
-  set pte [dict get $columns $bank pte]
+set previous_key none
+foreach key $expected {
+  if {![dict exists $columns $key tag] || ![dict exists $columns $key pte]} {
+    lappend failures "bank [lindex $key 0] half [lindex $key 1] lacks a tag or PTE SRAM"
+    continue
+  }
+  set tag [dict get $columns $key tag]
+  set pte [dict get $columns $key pte]
   set channel [expr {$pte - $tag - 16.72}]
-  check {abs($channel - 22.0) < 2.0} [format "bank %d channel is %.1f um" $bank $channel]
-  check {$tag > $previous} "bank $bank is not east of bank [expr {$bank - 1}]"
+  check {abs($channel - 22.0) < 2.0} [format "bank %d half %d channel is %.1f um" {*}$key $channel]
+  check {$tag > $previous} "bank [lindex $key 0] half [lindex $key 1] is not east of bank [lindex $previous_key 0] half [lindex $previous_key 1]"
   set previous $pte
+  set previous_key $key
 }
-check {[dict size $columns] == 4} "found [dict size $columns] bank columns, not 4"
 
 # ------------------------------------------------------------------------------
 # Ring node
@@ -130,6 +138,45 @@ if {$ring_box ne ""} {
 }
 check {$ring_cells > 0} "no ring node cells found"
 check {$ring_outside == 0} "$ring_outside of $ring_cells ring node cells lie outside the ring region"
+
+# ------------------------------------------------------------------------------
+# Arbiters
+# ------------------------------------------------------------------------------
+# Both banks' arbiters stand in one region at the middle of the arbiter row,
+# below the gap between the banks where the clock enters.
+set arbiter_box {}
+foreach region [$block getRegions] {
+  if {[$region getName] eq "arbiters"} { set arbiter_box [lindex [$region getBoundaries] 0] }
+}
+check {$arbiter_box ne ""} "no arbiter region"
+set column_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set column_bottom [expr {min($column_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set arbiter_banks {}
+set arbiter_cells 0
+set arbiter_outside 0
+foreach inst [$block getInsts] {
+  if {![regexp {^g_bank\\?\[(\d+)\\?\]\.u_bank\.u_arbiter\.} [$inst getName] -> bank]} continue
+  dict set arbiter_banks $bank 1
+  incr arbiter_cells
+  set box [$inst getBBox]
+  if {$arbiter_box eq "" || [$box xMin] < [$arbiter_box xMin] || [$box xMax] > [$arbiter_box xMax] ||
+      [$box yMin] < [$arbiter_box yMin] || [$box yMax] > [$arbiter_box yMax]} {
+    incr arbiter_outside
+  }
+}
+check {[lsort [dict keys $arbiter_banks]] eq {0 1}} "arbiter cells found for banks [lsort [dict keys $arbiter_banks]], not 0 and 1"
+check {$arbiter_outside == 0} "$arbiter_outside of $arbiter_cells arbiter cells lie outside the arbiter region"
+if {$arbiter_box ne ""} {
+  set middle [expr {([$arbiter_box xMin] + [$arbiter_box xMax]) / 2.0}]
+  check {abs($middle - ([$die xMin] + [$die xMax]) / 2.0) < 2.0 * $dbu} \
+    [format "the arbiter region is centred at x = %.1f um, not at the middle of the die" [microns $middle]]
+  check {[$arbiter_box yMax] <= $column_bottom} "the arbiter region reaches into the bank columns"
+  check {[$arbiter_box getDX] <= 40.0 * $dbu} [format "the arbiter region is %.1f um wide" [microns [$arbiter_box getDX]]]
+}
 
 # ------------------------------------------------------------------------------
 # Pins

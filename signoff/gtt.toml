@@ -192,7 +192,7 @@ sources.VDD = [
   ["M9", 38.86, 138.86], ["M9", 88.86, 138.86], ["M9", 138.86, 138.86], ["M9", 188.86, 138.86], ["M9", 238.86, 138.86], ["M9", 288.86, 138.86],
 ]
 sources.VSS = [
-  ["M9", 13.86, 13.86], ["M9", 63.86, 13.86], ["M9", 113.86, 13.86], ["M9", 163.86, 13.86], ["M9", 213.86, 13.86], ["M9", 263.86, 13.86], ["M9", 313.86, 13.86],
-  ["M9", 13.86, 63.86], ["M9", 63.86, 63.86], ["M9", 113.86, 63.86], ["M9", 163.86, 63.86], ["M9", 213.86, 63.86], ["M9", 263.86, 63.86], ["M9", 313.86, 63.86],
-  ["M9", 13.86, 113.86], ["M9", 63.86, 113.86], ["M9", 113.86, 113.86], ["M9", 163.86, 113.86], ["M9", 213.86, 113.86], ["M9", 263.86, 113.86], ["M9", 313.86, 113.86],
+  ["M9", 13.86, 13.86], ["M9", 63.86, 13.86], ["M9", 113.86, 13.86], ["M9", 163.86, 13.86], ["M9", 213.86, 13.86], ["M9", 263.86, 13.86],
+  ["M9", 13.86, 63.86], ["M9", 63.86, 63.86], ["M9", 113.86, 63.86], ["M9", 163.86, 63.86], ["M9", 213.86, 63.86], ["M9", 263.86, 63.86],
+  ["M9", 13.86, 113.86], ["M9", 63.86, 113.86], ["M9", 113.86, 113.86], ["M9", 163.86, 113.86], ["M9", 213.86, 113.86], ["M9", 263.86, 113.86],
 ]
