@@ -151,9 +151,18 @@ $(FLOW)/6_final.sum: $(FLOW)/5_3_eco.odb FORCE
 $(FLOW)/6_final.odb: $(FLOW)/6_final.sum
 	$(call run_stage,fill,$(ROUTE_SDC))
 
-$(FLOW)/reports/final_summary.txt: $(FLOW)/6_final.odb flow/final_report.tcl flow/hold_buffers.tcl $(ROUTE_COMMON)
+# The routed design is also timed in each sign-off mode with its own SDC.
+FINAL_MODES := func shift
+
+$(FLOW)/reports/final_summary.txt: $(FLOW)/6_final.odb flow/final_report.tcl flow/final_mode.tcl flow/hold_buffers.tcl \
+                                   $(ROUTE_COMMON) constraints/gtt_shift.sdc
 	$(call run_stage,final_report,$(ROUTE_SDC))
-	@cat $@
+	@for mode in $(FINAL_MODES); do \
+	  echo "layout: final_mode $$mode"; \
+	  FINAL_MODE=$$mode $(LAYOUT_RUN) flow/final_mode.tcl > $(LOGS)/final_mode_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/final_mode_$$mode.log; exit 1; }; \
+	done
+	@cat $@ $(foreach mode,$(FINAL_MODES),$(FLOW)/reports/final_$(mode).txt)
 
 # ------------------------------------------------------------------------------
 # GDS
