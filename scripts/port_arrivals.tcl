@@ -84,8 +84,10 @@ proc sta_name {inst} {
 }
 
 set masters {}
+set insts {}
 foreach inst [$block getInsts] {
   dict set masters [sta_name $inst] [[$inst getMaster] getName]
+  dict set insts [sta_name $inst] $inst
 }
 
 # ------------------------------------------------------------------------------
@@ -283,23 +285,67 @@ foreach row $extremes {
 }
 puts $report ""
 
-# The tapped registers carry the synthesis suffix in their instance names.
-puts $report "Registers on early taps"
-puts $report [format "%-24s %-9s %10s %8s  %s" register clock arrival_ps lead_ps instance]
-set tapped {}
-foreach register {u_walker.ar_valid_q u_walker.r_valid_q} {
-  set matches {}
-  dict for {name clock} $clock_of {
-    if {[string match $register\$* $name]} { lappend matches $name }
+# The flow's tap report names every clock pin that it moved up the tree. A
+# port register is on an early tap when its own clock pin or any clock gate
+# above it moved, since a moved gate takes every register below it along.
+set taps_file [need_file $results_dir/reports/cts_taps.txt]
+set moved {}
+set handle [open $taps_file]
+gets $handle
+while {[gets $handle line] >= 0} {
+  if {[llength $line] != 5 || ![string is double -strict [lindex $line 4]]} {
+    error "port_arrivals: unparsed line in $taps_file: $line"
   }
-  if {[llength $matches] != 1} { error "port_arrivals: $register matches [llength $matches] registers" }
-  set name [lindex $matches 0]
-  set clock [dict get $clock_of $name]
-  set time [arrival $name]
-  set lead [expr {[dict get $clock_mean $clock] - $time}]
-  dict set tapped $register $lead
-  puts $report [format "%-24s %-9s %10.1f %8.1f  %s" $register $clock $time $lead $name]
+  lassign $line pin need cap fast slow
+  if {$fast != 0.0 || $slow != 0.0} {
+    dict set moved [string map {\\ {}} [file dirname $pin]] 1
+  }
 }
+close $handle
+
+# The first moved pin on the way up from a register, or nothing.
+proc moved_above {name} {
+  if {[dict exists $::moved $name]} { return $name }
+  set net [[[dict get $::insts $name] findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {[dict exists $::moved [sta_name $driver]]} { return [sta_name $driver] }
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+set tapped {}
+foreach {interface direction prefix clock} $interfaces {
+  foreach name [dict get $flops_of $interface] {
+    set mover [moved_above $name]
+    if {$mover ne ""} { dict set tapped $mover $name 1 }
+  }
+}
+
+puts $report "Port registers on early taps, by the clock pin that moved"
+puts $report [format "%-52s %-9s %6s %10s %10s %8s" "moved pin" clock flops lowest_ps highest_ps lead_ps]
+set leads {}
+foreach mover [lsort -dictionary [dict keys $tapped]] {
+  set names [dict keys [dict get $tapped $mover]]
+  set clock [dict get $clock_of [lindex $names 0]]
+  lassign [stats $names] low high
+  set lead [expr {[dict get $clock_mean $clock] - $low}]
+  lappend leads $lead
+  puts $report [format "%-52s %-9s %6d %10.1f %10.1f %8.1f" $mover/CLK $clock [llength $names] $low $high $lead]
+}
+if {![dict size $tapped]} { puts $report "none" }
 puts $report ""
 
 # The reset stages are DFF cells and stay out of the port register counts.
@@ -331,8 +377,12 @@ set summary [list]
 foreach clock $clock_names {
   lappend summary [format "%s mean %.1f ps over %d registers" $clock [dict get $clock_mean $clock] [dict get $clock_count $clock]]
 }
-foreach {register lead} $tapped {
-  lappend summary [format "%s lead %.1f ps" $register $lead]
+set tapped_flops 0
+dict for {mover names} $tapped { incr tapped_flops [dict size $names] }
+if {$tapped_flops} {
+  lappend summary [format "%d port registers on %d early taps, lead up to %.1f ps" $tapped_flops [dict size $tapped] [tcl::mathfunc::max {*}$leads]]
+} else {
+  lappend summary "no port register on an early tap"
 }
 set summary "port_arrivals: $corner [join $summary {, }]"
 puts $report ""
