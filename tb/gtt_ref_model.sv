@@ -72,16 +72,38 @@ package gtt_ref_model;
     return va[39:12];
   endfunction
 
+  // Bank, half, storage unit, set and tag as the package lays them out
   function automatic int bank_of(input logic [VPN_W-1:0] vpn);
-    return int'(vpn[1:0]);
+    return int'(vpn_bank(vpn));
+  endfunction
+
+  function automatic int half_of(input logic [VPN_W-1:0] vpn);
+    return int'(vpn_half(vpn));
+  endfunction
+
+  function automatic int unit_of(input logic [VPN_W-1:0] vpn);
+    return int'(vpn_unit(vpn));
   endfunction
 
   function automatic int set_of(input logic [VPN_W-1:0] vpn);
-    return int'(vpn[9:2]);
+    return int'(vpn_set(vpn));
   endfunction
 
   function automatic logic [TAG_W-1:0] tag_of(input logic [VPN_W-1:0] vpn);
-    return vpn[27:10];
+    return vpn_tag(vpn);
+  endfunction
+
+  // Page number moved into a storage unit, and into a set when one is given.
+  // The unit lies below SET_LSB and the set below TAG_LSB, so the other
+  // fields keep their values.
+  function automatic logic [VPN_W-1:0] in_unit(input logic [VPN_W-1:0] vpn, input int unit, input int set = -1);
+    logic [VPN_W-1:0] placed;
+    placed = vpn;
+    placed[SET_LSB-1:0] = SET_LSB'(unit);
+    if (set >= 0) begin
+      placed[SET_LSB +: SET_W] = SET_W'(set);
+    end
+    return placed;
   endfunction
 
   // ---------------------------------------------------------------------------

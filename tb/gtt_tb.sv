@@ -266,6 +266,10 @@ module gtt_tb;
   bit          measuring;
   longint      client_responses  [NUM_CLIENTS];
   longint      client_accepts    [NUM_CLIENTS];
+  longint      client_lost       [NUM_CLIENTS];
+  longint      rsp_valid_cycles  [NUM_CLIENTS];
+  logic        rsp_valid_last    [NUM_CLIENTS];
+  logic [ID_W-1:0] rsp_id_last   [NUM_CLIENTS];
   int          latency_last;
   int          next_tag;
   longint      tag_answer_cycle  [int];
@@ -326,21 +330,21 @@ module gtt_tb;
   endfunction
 
   // Fresh page of a context in one of a few directory regions
-  function automatic logic [VPN_W-1:0] fresh_vpn(input int ctx, input int bank = -1);
+  function automatic logic [VPN_W-1:0] fresh_vpn(input int ctx, input int unit = -1);
     logic [VPN_W-1:0] vpn;
     do begin
       vpn        = 28'(random32());
       vpn[27:11] = 17'(ctx * 8 + random_below(4));
-      if (bank >= 0) begin
-        vpn[1:0] = 2'(bank);
+      if (unit >= 0) begin
+        vpn = in_unit(vpn, unit);
       end
     end while (page_mapped(ctx, vpn));
     return vpn;
   endfunction
 
-  function automatic logic [VPN_W-1:0] new_mapped_page(input int ctx, input int bank = -1);
+  function automatic logic [VPN_W-1:0] new_mapped_page(input int ctx, input int unit = -1);
     logic [VPN_W-1:0] vpn;
-    vpn = fresh_vpn(ctx, bank);
+    vpn = fresh_vpn(ctx, unit);
     map_page(ctx, vpn);
     return vpn;
   endfunction
@@ -349,7 +353,7 @@ module gtt_tb;
     working_set[c].push_back(make_request({vpn, 12'h000}, ctx));
   endfunction
 
-  // Shared pages of each context in use, spread over the banks
+  // Shared pages of each context in use, spread over the storage units
   function automatic void seed_working_sets(input int pages);
     bit seen [int];
     for (int c = 0; c < client_count; c++) begin
@@ -360,7 +364,7 @@ module gtt_tb;
     foreach (seen[ctx]) begin
       for (int k = 0; k < pages; k++) begin
         logic [VPN_W-1:0] vpn;
-        vpn = new_mapped_page(ctx, k % NUM_BANKS);
+        vpn = new_mapped_page(ctx, k % UNITS);
         for (int c = 0; c < client_count; c++) begin
           foreach (client_contexts[c][i]) begin
             if (client_contexts[c][i] == ctx) begin
@@ -502,38 +506,44 @@ module gtt_tb;
     outstanding[c]--;
   endfunction
 
-  // Bank with the fewest pages in a client's working set, new pages in flight counted, ties at random
-  function automatic int sparest_bank(input int c);
-    int count [NUM_BANKS];
+  // Storage unit of a request's page
+  function automatic int request_unit(input request_t r);
+    return unit_of(vpn_of(r.va));
+  endfunction
+
+  // Storage unit with the fewest pages in a client's working set, new pages in flight counted, ties at random
+  function automatic int sparest_unit(input int c);
+    int count [UNITS];
     int fewest [$];
-    foreach (count[b]) begin
-      count[b] = 0;
+    foreach (count[u]) begin
+      count[u] = 0;
     end
     foreach (working_set[c][k]) begin
-      count[int'(working_set[c][k].va[13:12])]++;
+      count[request_unit(working_set[c][k])]++;
     end
     for (int id = 0; id < IDS; id++) begin
       if (pending[c][id].valid && pending[c][id].request.new_page) begin
-        count[int'(pending[c][id].request.va[13:12])]++;
+        count[request_unit(pending[c][id].request)]++;
       end
     end
-    foreach (count[b]) begin
-      if (fewest.size() == 0 || count[b] < count[fewest[0]]) begin
-        fewest = {b};
-      end else if (count[b] == count[fewest[0]]) begin
-        fewest.push_back(b);
+    foreach (count[u]) begin
+      if (fewest.size() == 0 || count[u] < count[fewest[0]]) begin
+        fewest = {u};
+      end else if (count[u] == count[fewest[0]]) begin
+        fewest.push_back(u);
       end
     end
     return fewest[random_below(fewest.size())];
   endfunction
 
-  // Workload streams draw the bank first and then a page of it, so that each
-  // bank is asked a quarter of the time however the working set is spread
-  bit bank_first [NUM_CLIENTS];
+  // Workload streams draw the storage unit first and then a page of it, so
+  // that each half of each bank is asked equally often however the working
+  // set is spread
+  bit unit_first [NUM_CLIENTS];
 
   // Next request of a client, or none
   function automatic bit next_request(input int c, output request_t r);
-    int bank;
+    int unit;
     int pages [$];
     if (directed[c].size() > 0) begin
       r = directed[c].pop_front();
@@ -557,10 +567,10 @@ module gtt_tb;
       end
       return 1'b1;
     end
-    if (bank_first[c]) begin
-      bank = random_below(NUM_BANKS);
+    if (unit_first[c]) begin
+      unit = random_below(UNITS);
       foreach (working_set[c][k]) begin
-        if (int'(working_set[c][k].va[13:12]) == bank) begin
+        if (request_unit(working_set[c][k]) == unit) begin
           pages.push_back(k);
         end
       end
@@ -569,13 +579,13 @@ module gtt_tb;
     // A new page joins the working set once its miss is answered, so that
     // the share of misses stays at the rate asked for
     if (working_set[c].size() == 0 || random_below(1000) < new_page_permille[c]
-        || (bank_first[c] && pages.size() == 0)) begin
+        || (unit_first[c] && pages.size() == 0)) begin
       int ctx;
       ctx        = client_contexts[c][random_below(client_contexts[c].size())];
-      // Other streams put each new page in the client's sparest bank
-      r          = make_request({new_mapped_page(ctx, bank_first[c] ? bank : sparest_bank(c)), 12'h000}, ctx);
+      // Other streams put each new page in the client's sparest unit
+      r          = make_request({new_mapped_page(ctx, unit_first[c] ? unit : sparest_unit(c)), 12'h000}, ctx);
       r.new_page = 1'b1;
-    end else if (bank_first[c]) begin
+    end else if (unit_first[c]) begin
       r = working_set[c][pages[random_below(pages.size())]];
     end else begin
       r = working_set[c][random_below(working_set[c].size())];
@@ -638,6 +648,10 @@ module gtt_tb;
       if (axi_arvalid) begin
         fail("axi_arvalid high while rst_n is low");
       end
+      for (int c = 0; c < client_count; c++) begin
+        client_lost[c]   += outstanding[c];
+        rsp_valid_last[c] = 1'b0;
+      end
       reset_clients();
       req_valid <= '0;
     end else begin
@@ -645,11 +659,19 @@ module gtt_tb;
         window_cycles++;
       end
 
-      // Responses: at most one a client a cycle by construction of the port
+      // Responses: at most one a client a cycle by construction of the port.
+      // A valid held into a second cycle with the same ID is one response
+      // taken twice.
       for (int c = 0; c < client_count; c++) begin
         if (cl_rsp_valid[c]) begin
+          rsp_valid_cycles[c]++;
+          if (rsp_valid_last[c] && cl_rsp_id[c] == rsp_id_last[c]) begin
+            fail($sformatf("client %0d: response id %0d repeated in the next cycle", c, cl_rsp_id[c]));
+          end
           check_response(c);
         end
+        rsp_valid_last[c] = cl_rsp_valid[c];
+        rsp_id_last[c]    = cl_rsp_id[c];
       end
 
       // Ready watch for the BIST drain check
@@ -1276,17 +1298,17 @@ module gtt_tb;
     acked = accesses[n].done_core_cycle;
   endtask
 
-  // Largest spread of working-set pages across the banks over the clients
+  // Largest spread of working-set pages across the storage units over the clients
   function automatic int working_set_spread();
     int worst;
     worst = 0;
     for (int c = 0; c < client_count; c++) begin
-      int count [NUM_BANKS];
-      foreach (count[b]) begin
-        count[b] = 0;
+      int count [UNITS];
+      foreach (count[u]) begin
+        count[u] = 0;
       end
       foreach (working_set[c][k]) begin
-        count[int'(working_set[c][k].va[13:12])]++;
+        count[request_unit(working_set[c][k])]++;
       end
       if (count.max()[0] - count.min()[0] > worst) begin
         worst = count.max()[0] - count.min()[0];
@@ -1296,14 +1318,14 @@ module gtt_tb;
   endfunction
 
   // Fresh page in one of the 16 directory entries of a context that
-  // fresh_vpn draws from (entry 0 to 15), in a given bank
-  function automatic logic [VPN_W-1:0] page_in_entry(input int ctx, input int entry, input int bank);
+  // fresh_vpn draws from (entry 0 to 15), in a given storage unit
+  function automatic logic [VPN_W-1:0] page_in_entry(input int ctx, input int entry, input int unit);
     logic [VPN_W-1:0] vpn;
     do begin
       vpn        = 28'(random32());
       vpn[27:11] = 17'(ctx * 8 + entry / 4);
       vpn[10:9]  = 2'(entry % 4);
-      vpn[1:0]   = 2'(bank);
+      vpn        = in_unit(vpn, unit);
     end while (page_mapped(ctx, vpn));
     map_page(ctx, vpn);
     return vpn;
@@ -1332,11 +1354,11 @@ module gtt_tb;
       client_contexts[c].push_back(1 + c % 4);
     end
     // Shared working set of each context, one page in every directory entry
-    // that new pages can take, and every bank
+    // that new pages can take, and every storage unit
     for (int ctx = 1; ctx <= 4; ctx++) begin
       for (int k = 0; k < 16; k++) begin
         logic [VPN_W-1:0] vpn;
-        vpn = page_in_entry(ctx, k, k % 4);
+        vpn = page_in_entry(ctx, k, k % UNITS);
         warm_tags.push_back(issue(ctx - 1, page_va(vpn), ctx));
         for (int c = 0; c < client_count; c++) begin
           if (1 + c % 4 == ctx) begin
@@ -1357,13 +1379,13 @@ module gtt_tb;
     wait_walker_quiet(20);
 
     for (int c = 0; c < client_count; c++) begin
-      bank_first[c] = 1'b1;
+      unit_first[c] = 1'b1;
       set_stream(c, permille);
     end
     wait_cycles(1500);
 
     // Bank counters and port responses
-    $display("NOTE: working-set pages per bank differ by at most %0d in a client at the window start", working_set_spread());
+    $display("NOTE: working-set pages per storage unit differ by at most %0d in a client at the window start", working_set_spread());
     perf_write(32'd1, start_sent, start_acked);
     responses_window = 0;
     window_cycles    = 0;
@@ -1374,7 +1396,7 @@ module gtt_tb;
       stalled += $countones(req_valid & ~cl_req_ready);
     end
     measuring = 1'b0;
-    $display("NOTE: working-set pages per bank differ by at most %0d in a client at the window end", working_set_spread());
+    $display("NOTE: working-set pages per storage unit differ by at most %0d in a client at the window end", working_set_spread());
     perf_write(32'd0, stop_sent, stop_acked);
 
     ring_read(REG_PERF_CYCLES, perf_cycles);
@@ -1400,8 +1422,8 @@ module gtt_tb;
       fail($sformatf("PERF_CYCLES %0d outside the window of %0d to %0d cycles (at least %0d)",
                      perf_cycles, shortest, longest, GRANT_WINDOW));
     end
-    if (longint'(perf_grants) > 4 * longint'(perf_cycles)) begin
-      fail($sformatf("PERF_GRANTS %0d exceeds four grants a cycle over %0d cycles", perf_grants, perf_cycles));
+    if (longint'(perf_grants) > NUM_BANKS * longint'(perf_cycles)) begin
+      fail($sformatf("PERF_GRANTS %0d exceeds %0d grants a cycle over %0d cycles", perf_grants, NUM_BANKS, perf_cycles));
     end
     if (longint'(perf_grants) < responses_window) begin
       fail($sformatf("PERF_GRANTS %0d below the %0d responses of a shorter window", perf_grants, responses_window));
@@ -1428,32 +1450,49 @@ module gtt_tb;
     foreach (clients[i]) begin
       int c;
       c = clients[i];
-      for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int u = 0; u < UNITS; u++) begin
         logic [VPN_W-1:0] vpn;
         int               tag;
-        vpn = new_mapped_page(1, b);
+        longint           valid_before;
+        vpn = new_mapped_page(1, u);
         tag = issue(c, page_va(vpn), 1);
         wait_tag(tag, 500, "latency warm-up");
         wait_cycles(40);
+        valid_before = rsp_valid_cycles[c];
         tag = issue(c, page_va(vpn), 1);
         wait_tag(tag, 100, "latency probe");
         if (tag_result[tag].fault != FAULT_NONE) begin
           fail("latency probe faulted");
         end
-        $display("NOTE: client %0d bank %0d hit latency %0d", c, b, latency_last);
+        $display("NOTE: client %0d unit %0d (bank %0d, half %0d) hit latency %0d", c, u,
+                 bank_of(vpn), half_of(vpn), latency_last);
         if (first < 0) begin
           first = latency_last;
         end else if (latency_last != first) begin
-          fail($sformatf("hit latency %0d on client %0d bank %0d differs from %0d", latency_last, c, b, first));
+          fail($sformatf("hit latency %0d on client %0d unit %0d differs from %0d", latency_last, c, u, first));
         end
         if (latency_last > worst) begin
           worst = latency_last;
         end
         wait_cycles(20);
+
+        // A lone hit raises cl_rsp_valid for one cycle alone
+        if (rsp_valid_cycles[c] - valid_before != 1) begin
+          fail($sformatf("client %0d unit %0d: cl_rsp_valid high for %0d cycles for one hit", c, u,
+                         rsp_valid_cycles[c] - valid_before));
+        end
       end
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
     drain(500, "latency");
+
+    // One valid cycle at the port for every request taken
+    foreach (clients[i]) begin
+      if (rsp_valid_cycles[clients[i]] != client_accepts[clients[i]]) begin
+        fail($sformatf("client %0d: cl_rsp_valid high for %0d cycles against %0d requests", clients[i],
+                       rsp_valid_cycles[clients[i]], client_accepts[clients[i]]));
+      end
+    end
   endtask
 
   // ===========================================================================
@@ -1477,6 +1516,8 @@ module gtt_tb;
     int               other_tags [$];
     int               warm_tags [$];
     int               tag;
+    int               grant_offset;
+    int               second_offset;
 
     start_up(1, FLUSH_CTX);
     for (int c = 0; c < client_count; c++) begin
@@ -1487,7 +1528,7 @@ module gtt_tb;
     for (int ctx = 1; ctx <= 4; ctx++) begin
       for (int k = 0; k < 8; k++) begin
         logic [VPN_W-1:0] vpn;
-        vpn = new_mapped_page(ctx, k % 4);
+        vpn = new_mapped_page(ctx, k % UNITS);
         warm_tags.push_back(issue(3 + ctx, page_va(vpn), ctx));
         for (int c = 0; c < client_count; c++) begin
           if (1 + c % 4 == ctx) begin
@@ -1500,7 +1541,7 @@ module gtt_tb;
     // Pages of the flushed context are requested only by directed requests,
     // so that the walker holds no other page of it when the flush starts
     for (int k = 0; k < 8; k++) begin
-      flushed_pages.push_back(new_mapped_page(FLUSH_CTX, k % 4));
+      flushed_pages.push_back(new_mapped_page(FLUSH_CTX, k % UNITS));
       warm_tags.push_back(issue(2, page_va(flushed_pages[k]), FLUSH_CTX));
     end
     cached_region_page = flushed_pages[0];
@@ -1590,13 +1631,13 @@ module gtt_tb;
           wait_cycles(points[i] - elapsed);
           elapsed = points[i];
           // At 0.04 walks a cycle the walker ends 18 walks by the 450 point and 20 after it, so own walks stay at two a point, 15 in all by 450
-          vpn = new_mapped_page(FLUSH_CTX, i % 4);
+          vpn = new_mapped_page(FLUSH_CTX, i % UNITS);
           void'(issue(3, page_va(vpn), FLUSH_CTX));
           void'(issue((i % 2 == 0) ? 7 : 2 + 8 * (i / 2), page_va(flushed_pages[(i * 3) % 8]), FLUSH_CTX));
 
-          // Another context in the same client, the first in the same bank
+          // Another context in the same client, the first in the same unit
           for (int k = 0; k < 3; k++) begin
-            vpn = new_mapped_page(4, (i + k) % 4);
+            vpn = new_mapped_page(4, (i + k) % UNITS);
             other_tags.push_back(issue(3, page_va(vpn), 4));
           end
         end
@@ -1624,8 +1665,11 @@ module gtt_tb;
     wait_cycles(200);
     drain(walk_bound(possible_walks()), "flush");
 
-    flush_against_fill(1'b0);
-    flush_against_fill(1'b1);
+    flush_against_fill(1'b0, grant_offset);
+    flush_against_fill(1'b1, second_offset);
+    for (int half = 0; half < HALVES; half++) begin
+      fill_beside_sweep(grant_offset, half);
+    end
   endtask
 
   // ===========================================================================
@@ -1633,7 +1677,7 @@ module gtt_tb;
   // ===========================================================================
   localparam int FILL_CTX  = 0;
   localparam int OTHER_CTX = 4;
-  localparam int FILL_BANK = 1;
+  localparam int FILL_UNIT = 1;
 
   // Ring edge phase window for the FLUSH write, in core periods
   localparam real FLUSH_PHASE_LOW  = 0.25;
@@ -1682,12 +1726,12 @@ module gtt_tb;
                || send_queue.size() != 0 || tx_flit != 0 || tx_gap != 0);
   endtask
 
-  // One flush of FILL_CTX against a walk of it in FILL_BANK. The walk's
+  // One flush of FILL_CTX against a walk of it in FILL_UNIT. The walk's
   // page-entry read is held in the hub, which took frame A when it accepted
   // the read, and is answered offset cycles after the first flit of the
   // FLUSH write. The tables map the page to frame B before that write. With
   // second_client, client 1 misses on a page of another context in the same
-  // bank, answered two cycles later, and must wait for its own fill.
+  // storage unit, answered two cycles later, and must wait for its own fill.
   //
   // Client 0 asks for the page again as soon as its answer arrives. The page
   // lies in the upper half of the sets, which the sweep reaches more than 500
@@ -1713,14 +1757,14 @@ module gtt_tb;
     int               after_tags [$];
 
     do begin
-      page = fresh_vpn(FILL_CTX, FILL_BANK);
+      page = fresh_vpn(FILL_CTX, FILL_UNIT);
     end while (set_of(page) < SETS / 2);
     map_page(FILL_CTX, page);
     page_entry = entry_of(FILL_CTX, page);
     hold_read(page_entry);
     tag = issue(0, page_va(page), FILL_CTX);
     if (second_client) begin
-      other_page  = new_mapped_page(OTHER_CTX, FILL_BANK);
+      other_page  = new_mapped_page(OTHER_CTX, FILL_UNIT);
       other_entry = entry_of(OTHER_CTX, other_page);
       hold_read(other_entry);
       other_tag = issue(1, page_va(other_page), OTHER_CTX);
@@ -1817,7 +1861,7 @@ module gtt_tb;
   // not yet granted answers sooner. The last offset that still waits is found
   // by bisection, and there the grant and flush_start share a cycle. Seven
   // cases then put flush_start from two cycles before the grant to four after.
-  task automatic flush_against_fill(input bit second_client);
+  task automatic flush_against_fill(input bit second_client, output int grant_offset);
     logic [VPN_W-1:0] page;
     logic [39:0]      page_entry;
     longint           cycles;
@@ -1838,7 +1882,7 @@ module gtt_tb;
     hub_offset = u_memory.cycle - cycle;
 
     // Calibration: a lone walk from its page-entry data to its response
-    page       = new_mapped_page(FILL_CTX, FILL_BANK);
+    page       = new_mapped_page(FILL_CTX, FILL_UNIT);
     page_entry = entry_of(FILL_CTX, page);
     hold_read(page_entry);
     tag = issue(0, page_va(page), FILL_CTX);
@@ -1898,6 +1942,117 @@ module gtt_tb;
       end
     end
     $display("NOTE: flush against fill at offset %0d from the FLUSH write, distance:delay (u unfilled)%s", low, delays);
+    grant_offset = low;
+  endtask
+
+  // ===========================================================================
+  // Run: flush, against fills in both halves of a bank
+  // ===========================================================================
+  // The sweep reads and rewrites one set in both halves of a bank in each
+  // window, while a fill writes one half. Misses of OTHER_CTX in both halves
+  // of FILL_UNIT's bank have their page-entry data released so that each
+  // fill is offered near the sweep's window of its own set, at each of the
+  // four cycles of the window. Every such fill must be kept and hit later.
+  // Misses of FILL_CTX in both halves, sent after the flush has started,
+  // must be answered without a fill and miss again after the flush.
+  localparam int SWEEP_FILLS = 4;
+
+  // Storage unit of a bank and half
+  function automatic int unit_at(input int bank, input int half);
+    for (int u = 0; u < UNITS; u++) begin
+      if (bank_of(in_unit('0, u)) == bank && half_of(in_unit('0, u)) == half) begin
+        return u;
+      end
+    end
+    fail($sformatf("no storage unit in bank %0d half %0d", bank, half));
+    return 0;
+  endfunction
+
+  task automatic fill_beside_sweep(input int grant_offset, input int first_half);
+    logic [VPN_W-1:0] kept [SWEEP_FILLS];
+    logic [39:0]      entries [SWEEP_FILLS];
+    int               offsets [SWEEP_FILLS];
+    int               kept_tags [SWEEP_FILLS];
+    logic [VPN_W-1:0] dropped [HALVES];
+    int               dropped_tags [HALVES];
+    int               bank;
+    longint           cycles;
+    longint           busy_send;
+    longint           done_seen;
+    string            delays;
+
+    bank = bank_of(in_unit('0, FILL_UNIT));
+    wait_walker_quiet(20);
+
+    // The sweep passes set s about 4 s cycles after flush_start, and each
+    // fill granted in the bank before it adds a window of 4 cycles
+    for (int k = 0; k < SWEEP_FILLS; k++) begin
+      int set;
+      set        = 32 + 40 * k;
+      kept[k]    = in_unit(fresh_vpn(OTHER_CTX), unit_at(bank, (first_half + k) % HALVES), set);
+      while (page_mapped(OTHER_CTX, kept[k])) begin
+        kept[k] = in_unit(fresh_vpn(OTHER_CTX), unit_at(bank, (first_half + k) % HALVES), set);
+      end
+      map_page(OTHER_CTX, kept[k]);
+      entries[k] = entry_of(OTHER_CTX, kept[k]);
+      offsets[k] = grant_offset + 4 * set + 4 * k + k;
+      hold_read(entries[k]);
+      kept_tags[k] = issue(8 + k, page_va(kept[k]), OTHER_CTX);
+    end
+    for (int k = 0; k < SWEEP_FILLS; k++) begin
+      wait_read_issued(entries[k], "fill beside the sweep");
+    end
+    for (int h = 0; h < HALVES; h++) begin
+      dropped[h] = in_unit(fresh_vpn(FILL_CTX), unit_at(bank, h), 8 + 8 * h);
+      while (page_mapped(FILL_CTX, dropped[h])) begin
+        dropped[h] = in_unit(fresh_vpn(FILL_CTX), unit_at(bank, h), 8 + 8 * h);
+      end
+      map_page(FILL_CTX, dropped[h]);
+    end
+
+    align_ring_edge();
+    flush_write_sent  = -1;
+    flush_write_acked = -1;
+    fork
+      flush_context(FILL_CTX, cycles, busy_send, done_seen);
+      begin
+        wait (flush_write_sent >= 0);
+        for (int k = 0; k < SWEEP_FILLS; k++) begin
+          answer_read_at(entries[k], flush_write_sent + offsets[k]);
+        end
+        wait (flush_write_acked >= 0);
+        for (int h = 0; h < HALVES; h++) begin
+          dropped_tags[h] = issue(2, page_va(dropped[h]), FILL_CTX);
+        end
+      end
+    join
+
+    // Fills answered while the flush ran, then hits
+    delays = "";
+    for (int k = 0; k < SWEEP_FILLS; k++) begin
+      wait_tag(kept_tags[k], walk_bound(SWEEP_FILLS), "fill beside the sweep");
+      if (answered(kept_tags[k])) begin
+        delays = {delays, $sformatf(" %0d", tag_answer_cycle[kept_tags[k]] - flush_write_sent - offsets[k])};
+        if (busy_send < 0 || tag_answer_cycle[kept_tags[k]] >= busy_send) begin
+          fail($sformatf("fill %0d of context %0d in unit %0d answered at cycle %0d, not while the flush ran (last busy poll sent at %0d)",
+                         k, OTHER_CTX, unit_of(kept[k]), tag_answer_cycle[kept_tags[k]], busy_send));
+        end
+      end
+      bus_due.delete(entries[k]);
+    end
+    $display("NOTE: fills beside the sweep from half %0d: data to response%s cycles, flush took at most %0d",
+             first_half, delays, cycles);
+    for (int h = 0; h < HALVES; h++) begin
+      wait_tag(dropped_tags[h], walk_bound(SWEEP_FILLS + HALVES), "miss of the flushed context in the sweep");
+    end
+    for (int k = 0; k < SWEEP_FILLS; k++) begin
+      lone_request(0, OTHER_CTX, kept[k], 1, $sformatf("fill %0d of context %0d beside the sweep, set %0d of unit %0d",
+                                                       k, OTHER_CTX, set_of(kept[k]), unit_of(kept[k])));
+    end
+    for (int h = 0; h < HALVES; h++) begin
+      lone_request(0, FILL_CTX, dropped[h], 2, $sformatf("page of the flushed context walked in the sweep, unit %0d",
+                                                         unit_of(dropped[h])));
+    end
   endtask
 
   // ===========================================================================
@@ -1984,6 +2139,35 @@ module gtt_tb;
     wait_cycles(1500);
     ring_read(REG_STATUS, data);
     drain(3000, "reset_core");
+    reset_idle_block();
+  endtask
+
+  // Core reset of a block that has been idle. A page of each storage unit is
+  // in the banks before it and mapped to a new frame under it, so a lookup
+  // that finds a line from before the reset returns the old frame and reads
+  // no page entry.
+  localparam int IDLE_RESET_CYCLES = 100;
+
+  task automatic reset_idle_block();
+    logic [VPN_W-1:0] kept [UNITS];
+    for (int u = 0; u < UNITS; u++) begin
+      kept[u] = new_mapped_page(1, u);
+      lone_request(u, 1, kept[u], 1, $sformatf("page of unit %0d before the idle reset", u));
+      lone_request(u, 1, kept[u], 1, $sformatf("hit in unit %0d before the idle reset", u));
+    end
+    idle_spell("core reset of an idle block");
+    core_reset_hold(IDLE_RESET_CYCLES);
+    core_reset_release();
+    wait_init_done();
+    for (int ctx = 1; ctx <= 4; ctx++) begin
+      program_dir_base(ctx);
+    end
+    foreach (kept[u]) begin
+      map_page(1, kept[u], 1);
+    end
+    foreach (kept[u]) begin
+      lone_request(u, 1, kept[u], 2, $sformatf("page of unit %0d after the idle reset", u));
+    end
   endtask
 
   // ===========================================================================
@@ -2354,7 +2538,7 @@ module gtt_tb;
     end
     for (int k = 0; k < 6; k++) begin
       logic [VPN_W-1:0] vpn;
-      vpn = new_mapped_page(1, k % 4);
+      vpn = new_mapped_page(1, k % UNITS);
       bus_error[page_entry_address(table_page_of(1, vpn), vpn)] = 1'b1;
       void'(issue(k, page_va(vpn), 1));
     end
@@ -2613,6 +2797,154 @@ module gtt_tb;
       fail("activity while every client was idle");
     end
     ring_expect(REG_STATUS, 32'h0000_000F, 32'h0000_0009, "idle status");
+    events_after_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Single events, each into a block that has been idle
+  // ---------------------------------------------------------------------------
+  // Each event waits until the ports have been silent for IDLE_SPELL cycles,
+  // which leaves every unit of the block idle for at least 20 of them.
+  localparam int IDLE_SPELL       = 40;
+  localparam int IDLE_SPELL_LIMIT = 5000;
+  localparam int HIT_CYCLES       = 7;
+  localparam int SWEEP_CYCLES     = 1025;
+  localparam int LONE_ACCESS_RING = 30;
+  localparam int EVENT_CTX        = 1;
+  localparam int BASE_CTX         = 5;
+  localparam int FENCE_CLIENT     = 3;
+
+  function automatic bit ports_silent();
+    return req_valid == '0 && cl_rsp_valid == '0 && !axi_arvalid && !axi_rvalid && u_memory.occupancy == 0
+           && !ring_in_valid && !ring_out_valid && send_queue.size() == 0 && active_accesses.size() == 0
+           && total_outstanding() == 0;
+  endfunction
+
+  task automatic idle_spell(input string what);
+    int quiet;
+    int waited;
+    quiet  = 0;
+    waited = 0;
+    while (quiet < IDLE_SPELL && waited < IDLE_SPELL_LIMIT) begin
+      @(posedge clk);
+      quiet = ports_silent() ? quiet + 1 : 0;
+      waited++;
+    end
+    if (quiet < IDLE_SPELL) begin
+      fail($sformatf("%s: ports never silent for %0d cycles", what, IDLE_SPELL));
+    end
+  endtask
+
+  // A register write into an idle block is taken at once and answered
+  task automatic lone_write(input logic [23:0] address, input logic [31:0] data, input string what);
+    int     n;
+    longint sent;
+    idle_spell(what);
+    n = ring_post(OP_WRITE, address, data);
+    while (accesses[n].state == ACCESS_QUEUED && accesses[n].refusals == 0) begin
+      @(posedge ring_clk);
+    end
+    sent = ring_cycle;
+    while ((accesses[n].state == ACCESS_QUEUED || accesses[n].state == ACCESS_SENT)
+           && accesses[n].refusals == 0 && ring_cycle - sent <= LONE_ACCESS_RING) begin
+      @(posedge ring_clk);
+    end
+    if (accesses[n].state != ACCESS_DONE || accesses[n].refusals != 0) begin
+      fail($sformatf("%s: write of %06h not answered within %0d ring cycles of its first flit (%0d refusals)",
+                     what, address, LONE_ACCESS_RING, accesses[n].refusals));
+      ring_wait(n);
+    end
+  endtask
+
+  // One request into an idle block, with its answer and page-entry reads
+  task automatic lone_request(input int c, input int ctx, input logic [VPN_W-1:0] vpn, input int reads_wanted,
+                              input string what);
+    int tag;
+    idle_spell(what);
+    tag = issue(c, page_va(vpn), ctx);
+    wait_tag(tag, walk_bound(1), what);
+    if (answered(tag) && tag_result[tag].fault != FAULT_NONE) begin
+      fail($sformatf("%s: answered with fault %0d", what, tag_result[tag].fault));
+    end
+    if (entry_reads(ctx, vpn) != reads_wanted) begin
+      fail($sformatf("%s: page entry read %0d times, expected %0d", what, entry_reads(ctx, vpn), reads_wanted));
+    end
+  endtask
+
+  task automatic events_after_idle();
+    logic [VPN_W-1:0] pages [UNITS];
+    logic [VPN_W-1:0] based_page;
+    logic [PAGE_W-1:0] new_base;
+    fence_t            fence;
+    longint            cycles;
+    longint            busy_send;
+    longint            done_seen;
+    int                tag;
+
+    // A miss and then a hit in every storage unit, each alone
+    for (int u = 0; u < UNITS; u++) begin
+      pages[u] = new_mapped_page(EVENT_CTX, u);
+      lone_request(u, EVENT_CTX, pages[u], 1, $sformatf("lone miss in unit %0d", u));
+      lone_request(u, EVENT_CTX, pages[u], 1, $sformatf("lone hit in unit %0d", u));
+      if (latency_last != HIT_CYCLES) begin
+        fail($sformatf("lone hit in unit %0d took %0d cycles, expected %0d", u, latency_last, HIT_CYCLES));
+      end
+    end
+
+    // Fence rewrite, each of its three writes after an idle spell, and
+    // requests inside and just outside the new bounds
+    fence = surface(28'h0090000, 16, 1'b1, 11);
+    for (logic [VPN_W-1:0] vpn = fence.base - 28'd1; vpn <= fence.limit + 28'd1; vpn++) begin
+      map_page(2, vpn);
+    end
+    lone_write(fence_register(FENCE_CLIENT, REG_FENCE_BASE), {4'd0, fence.base}, "idle fence base write");
+    lone_write(fence_register(FENCE_CLIENT, REG_FENCE_LIMIT), {4'd0, fence.limit}, "idle fence limit write");
+    open_fence_window(FENCE_CLIENT, fence);
+    lone_write(fence_register(FENCE_CLIENT, REG_FENCE_CTRL), fence_ctrl_word(fence), "idle fence control write");
+    close_fence_window(FENCE_CLIENT);
+    ring_expect(fence_register(FENCE_CLIENT, REG_FENCE_CTRL), 32'hFFFF_FFFF, fence_ctrl_word(fence),
+                "fence control written into an idle block");
+    idle_spell("tiled request after the fence write");
+    tag = issue(FENCE_CLIENT, {fence.base + 28'd5, 12'h9C4}, 2, 1'b1);
+    wait_tag(tag, walk_bound(1), "tiled request after the fence write");
+    if (answered(tag) && tag_result[tag].fault != FAULT_NONE) begin
+      fail("tiled request inside the fence written into an idle block faulted");
+    end
+    tag = issue(FENCE_CLIENT, {fence.limit + 28'd1, 12'h000}, 2, 1'b1);
+    wait_tag(tag, 200, "tiled request outside the fence");
+    if (answered(tag) && tag_result[tag].fault != FAULT_FENCE) begin
+      fail("tiled request outside the fence written into an idle block did not fault");
+    end
+
+    // Flush of an idle block: the sweep runs, and every page of the context
+    // misses after it and reads the new tables
+    foreach (pages[u]) begin
+      map_page(EVENT_CTX, pages[u], 1);
+    end
+    idle_spell("flush of an idle block");
+    flush_context(EVENT_CTX, cycles, busy_send, done_seen);
+    $display("NOTE: flush of an idle block took at most %0d cycles", cycles);
+    if (busy_send < 0 || cycles < SWEEP_CYCLES) begin
+      fail($sformatf("flush of an idle block read busy %s and ended %0d cycles after its write, under the %0d-cycle sweep",
+                     busy_send < 0 ? "never" : "at first", cycles, SWEEP_CYCLES));
+    end
+    foreach (pages[u]) begin
+      lone_request(u, EVENT_CTX, pages[u], 2, $sformatf("request after the idle flush in unit %0d", u));
+    end
+
+    // Directory base written into an idle block: the next walk reads the
+    // directory under the new base
+    program_dir_base(BASE_CTX);
+    based_page = new_mapped_page(BASE_CTX, 3 % UNITS);
+    new_base   = default_dir_base(BASE_CTX) + 28'h0000200;
+    set_dir_base(BASE_CTX, new_base);
+    map_page(BASE_CTX, based_page, 1);
+    lone_write(dir_base_register(BASE_CTX), {4'd0, new_base}, "idle directory base write");
+    ring_expect(dir_base_register(BASE_CTX), 32'hFFFF_FFFF, {1'b1, 3'd0, new_base}, "directory base written into an idle block");
+    lone_request(7, BASE_CTX, based_page, 1, "walk after the idle directory base write");
+    if (!u_memory.reads_at.exists(directory_address(new_base, based_page))) begin
+      fail("walk after the idle directory base write did not read the new directory");
+    end
   endtask
 
   // ===========================================================================
@@ -2655,10 +2987,10 @@ module gtt_tb;
     start_up(1, 4);
     victim_choice(3, 8'h5A);
 
-    // Cold start: every client on new pages in every bank at once
+    // Cold start: every client on new pages in every storage unit at once
     for (int c = 0; c < client_count; c++) begin
       for (int k = 0; k < 6; k++) begin
-        tags.push_back(issue(c, page_va(new_mapped_page(1 + c % 4, k % 4)), 1 + c % 4));
+        tags.push_back(issue(c, page_va(new_mapped_page(1 + c % 4, k % UNITS)), 1 + c % 4));
       end
     end
     foreach (tags[k]) begin
@@ -2669,7 +3001,7 @@ module gtt_tb;
     // All four miss slots of a client busy, more misses behind them
     hold_arready = 1'b1;
     for (int k = 0; k < 12; k++) begin
-      tags.push_back(issue(5, page_va(new_mapped_page(2, k % 4)), 2));
+      tags.push_back(issue(5, page_va(new_mapped_page(2, k % UNITS)), 2));
     end
     wait_cycles(300);
     hold_arready = 1'b0;
@@ -2702,7 +3034,7 @@ module gtt_tb;
       wait_walker_quiet(20);
     end
 
-    // One client streaming hits into one bank
+    // One client streaming hits into one bank, in its second half
     for (int k = 0; k < 8; k++) begin
       stream_pages.push_back(new_mapped_page(4, 2));
     end
@@ -2726,13 +3058,13 @@ module gtt_tb;
     done_pressure();
   endtask
 
-  // One fresh page of a context in a bank, never in the given set of that bank
-  function automatic logic [VPN_W-1:0] page_outside(input int ctx, input int bank, input int avoid_bank,
+  // One fresh page of a context in a storage unit, never in the given set of that unit
+  function automatic logic [VPN_W-1:0] page_outside(input int ctx, input int unit, input int avoid_unit,
                                                    input int avoid_set);
     logic [VPN_W-1:0] vpn;
     do begin
-      vpn = fresh_vpn(ctx, bank);
-    end while (bank == avoid_bank && set_of(vpn) == avoid_set);
+      vpn = fresh_vpn(ctx, unit);
+    end while (unit == avoid_unit && set_of(vpn) == avoid_set);
     map_page(ctx, vpn);
     return vpn;
   endfunction
@@ -2744,9 +3076,10 @@ module gtt_tb;
   endfunction
 
   // Fill way choice in one set: the way holding the page, else the lowest
-  // invalid way, else the bank's victim counter, which then advances. The
-  // hit or miss of each request is read from the page-entry reads.
-  task automatic victim_choice(input int bank, input logic [7:0] set);
+  // invalid way, else the victim counter of the set's storage unit, which
+  // then advances. The hit or miss of each request is read from the
+  // page-entry reads.
+  task automatic victim_choice(input int unit, input logic [7:0] set);
     logic [VPN_W-1:0] pool [6];
     logic [VPN_W-1:0] ways [4];
     bit               way_valid [4];
@@ -2762,7 +3095,7 @@ module gtt_tb;
     logic [VPN_W-1:0] noise;
     evictions = 0;
     for (int k = 0; k < 6; k++) begin
-      pool[k] = {17'(3 * 8 + k % 4), 1'(k / 4), set, 2'(bank)};
+      pool[k] = in_unit({17'(3 * 8 + k % 4), 1'(k / 4), 10'd0}, unit, int'(set));
       map_page(3, pool[k]);
     end
     foreach (way_valid[w]) begin
@@ -2771,9 +3104,9 @@ module gtt_tb;
     victim = 0;
     steps  = {0, 1, 2, 3, 4, 0, 1, 2, 3, 5, 4, 2, 0, 5, 1, 3, 4, 0, 2, 5, 1, 4, 3, 0};
     used_sets[int'(set)] = 1;
-    // Hits of another set of the bank all along, at a period that drifts
+    // Hits of another set of the unit all along, at a period that drifts
     // against the walks, which must not move the counter
-    noise = page_outside(4, bank, bank, int'(set));
+    noise = page_outside(4, unit, unit, int'(set));
     used_sets[set_of(noise)] = 1;
     tag = issue(3, page_va(noise), 4);
     wait_tag(tag, walk_bound(1), "victim test, noise page");
@@ -2785,12 +3118,12 @@ module gtt_tb;
       // Four walks at once take every walk slot, so no answer of an
       // earlier walk of this page can be reused
       tags.delete();
-      for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int u = 0; u < UNITS; u++) begin
         logic [VPN_W-1:0] other;
         do begin
-          other = page_outside(4, b, bank, int'(set));
-        end while (b == bank && used_sets.exists(set_of(other)));
-        if (b == bank) begin
+          other = page_outside(4, u, unit, int'(set));
+        end while (u == unit && used_sets.exists(set_of(other)));
+        if (u == unit) begin
           used_sets[set_of(other)] = 1;
         end
         tags.push_back(issue(1, page_va(other), 4));
@@ -2830,34 +3163,37 @@ module gtt_tb;
         way_valid[fill_way] = 1'b1;
       end
       if (entry_reads(3, page) - reads_before != (hit_way < 0 ? 1 : 0)) begin
-        fail($sformatf("victim test step %0d: page %0d of bank %0d set %02h read its page entry %0d times, expected %0d (%s)",
-                       n, steps[n], bank, set, entry_reads(3, page) - reads_before, hit_way < 0 ? 1 : 0,
+        fail($sformatf("victim test step %0d: page %0d of unit %0d set %02h read its page entry %0d times, expected %0d (%s)",
+                       n, steps[n], unit, set, entry_reads(3, page) - reads_before, hit_way < 0 ? 1 : 0,
                        hit_way < 0 ? "a miss" : $sformatf("held in way %0d", hit_way)));
       end
     end
     drain(500, "victim test");
     working_set[3].delete();
-    $display("NOTE: victim test: %0d evictions in bank %0d set %02h, counter at %0d", evictions, bank, set, victim);
+    $display("NOTE: victim test: %0d evictions in unit %0d set %02h, counter at %0d", evictions, unit, set, victim);
   endtask
 
-  // A miss of every client in every bank at once, each answered
+  // A miss of every client in every storage unit at once, each answered
   task automatic every_miss_slot();
     int tags [$];
     for (int c = 0; c < client_count; c++) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        tags.push_back(issue(c, page_va(new_mapped_page(1 + (c + b) % 4, (b + c) % 4)), 1 + (c + b) % 4));
+      for (int u = 0; u < UNITS; u++) begin
+        tags.push_back(issue(c, page_va(new_mapped_page(1 + (c + u) % 4, (u + c) % UNITS)), 1 + (c + u) % 4));
       end
     end
     foreach (tags[k]) begin
-      wait_tag(tags[k], walk_bound(tags.size()), $sformatf("miss slot %0d", (k / 4) * 4 + (k % 4 + k / 4) % 4));
+      wait_tag(tags[k], walk_bound(tags.size()),
+               $sformatf("miss slot %0d", (k / UNITS) * UNITS + (k % UNITS + k / UNITS) % UNITS));
     end
   endtask
 
-  // Misses of every client and bank while walk slot 3 is held. Walks take
-  // the lowest free slot, so four walks started one after another fill
+  // Misses of every client and storage unit while walk slot 3 is held. Walks
+  // take the lowest free slot, so four walks started one after another fill
   // slots 0 to 3. The first three are let go and the last is held until
-  // every other miss is answered. Client 0 keeps bank 3 out, because its
+  // every other miss is answered. Client 0 keeps unit 3 out, because its
   // miss slot there belongs to the held walk.
+  localparam int HELD_UNIT = 3 % UNITS;
+
   task automatic misses_beside_held_walk();
     logic [VPN_W-1:0] page;
     logic [39:0]      entries [4];
@@ -2866,7 +3202,7 @@ module gtt_tb;
 
     wait_walker_quiet(20);
     for (int w = 0; w < 4; w++) begin
-      page       = new_mapped_page(1, w);
+      page       = new_mapped_page(1, w % UNITS);
       entries[w] = entry_of(1, page);
       hold_read(entries[w]);
       held[w] = issue(0, page_va(page), 1);
@@ -2878,9 +3214,9 @@ module gtt_tb;
     end
 
     for (int c = 0; c < client_count; c++) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        if (c != 0 || b != 3) begin
-          tags.push_back(issue(c, page_va(new_mapped_page(1 + c % 4, b)), 1 + c % 4));
+      for (int u = 0; u < UNITS; u++) begin
+        if (c != 0 || u != HELD_UNIT) begin
+          tags.push_back(issue(c, page_va(new_mapped_page(1 + c % 4, u)), 1 + c % 4));
         end
       end
     end
@@ -2895,16 +3231,16 @@ module gtt_tb;
     wait_tag(held[3], walk_bound(1), "held walk");
   endtask
 
-  // Every client: hits of all four banks mixed with fence faults, which
-  // enter the table done, and misses whose responses take the output
+  // Every client: hits of all four storage units mixed with fence faults,
+  // which enter the table done, and misses whose responses take the output
   // register first, so hits and faults wait as DONE entries
   task automatic done_pressure();
-    logic [VPN_W-1:0] hot [NUM_CLIENTS][NUM_BANKS];
+    logic [VPN_W-1:0] hot [NUM_CLIENTS][UNITS];
     int               tags [$];
     for (int c = 0; c < client_count; c++) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        hot[c][b] = new_mapped_page(1 + c % 4, b);
-        tags.push_back(issue(c, page_va(hot[c][b]), 1 + c % 4));
+      for (int u = 0; u < UNITS; u++) begin
+        hot[c][u] = new_mapped_page(1 + c % 4, u);
+        tags.push_back(issue(c, page_va(hot[c][u]), 1 + c % 4));
       end
     end
     foreach (tags[k]) begin
@@ -2915,11 +3251,11 @@ module gtt_tb;
         int ctx;
         ctx = 1 + c % 4;
         if (k % 15 == 3) begin
-          void'(issue(c, page_va(new_mapped_page(ctx, (k / 15 + c) % 4)), ctx));
+          void'(issue(c, page_va(new_mapped_page(ctx, (k / 15 + c) % UNITS)), ctx));
         end else if (k % 3 == 1) begin
-          void'(issue(c, page_va(hot[c][(k + c) % 4]), ctx, 1'b1));
+          void'(issue(c, page_va(hot[c][(k + c) % UNITS]), ctx, 1'b1));
         end else begin
-          void'(issue(c, page_va(hot[c][(k + c) % 4]), ctx));
+          void'(issue(c, page_va(hot[c][(k + c) % UNITS]), ctx));
         end
       end
     end
@@ -2980,6 +3316,9 @@ module gtt_tb;
       fence_alternate_valid[c] = 1'b0;
       client_responses[c]      = 0;
       client_accepts[c]        = 0;
+      client_lost[c]           = 0;
+      rsp_valid_cycles[c]      = 0;
+      rsp_valid_last[c]        = 1'b0;
     end
     reset_clients();
 
@@ -3013,6 +3352,15 @@ module gtt_tb;
     end
     if (active_accesses.size() != 0 || send_queue.size() != 0) begin
       fail($sformatf("%0d ring accesses left unanswered", active_accesses.size() + send_queue.size()));
+    end
+
+    // Every request taken is answered once, lost in a core reset or still open
+    for (int c = 0; c < client_count; c++) begin
+      if (client_accepts[c] != client_responses[c] + client_lost[c] + longint'(outstanding[c])
+          || rsp_valid_cycles[c] != client_responses[c]) begin
+        fail($sformatf("client %0d: %0d requests taken, %0d valid cycles, %0d responses, %0d lost in reset, %0d open",
+                       c, client_accepts[c], rsp_valid_cycles[c], client_responses[c], client_lost[c], outstanding[c]));
+      end
     end
     $display("NOTE: %0d requests accepted, %0d responses, %0d AXI reads, %0d ring accesses, %0d cycles",
              accepted_total, responses_total, u_memory.read_count, next_access, cycle);
