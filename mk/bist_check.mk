@@ -13,9 +13,24 @@ BIST_TB             := tests/cases/bist_tb.sv
 BIST_TB_INCLUDES    := tests/cases/gtt_dut.svh
 BIST_WALL_S         ?= 1800
 
-# One stuck cell in the PTE SRAM of bank 2, which owns BIST_STATUS bit 6
-BIST_FAULT          := +fault_instance=g_bank[2].u_bank.u_pte_sram +fault_address=5a +fault_bit=77 +fault_value=0
-BIST_FAULT_MASK     := 040
+# One stuck cell a run, in each tag and PTE SRAM of the four storage units.
+# Storage unit u is half u / 2 of bank u % 2, and its tag and PTE SRAMs own
+# BIST_STATUS bits u and 4 + u.
+BIST_FAULT_CASES    := tag0 tag1 tag2 tag3 pte0 pte1 pte2 pte3
+BIST_PLACE_0        := g_bank[0].u_bank.g_half[0]
+BIST_PLACE_1        := g_bank[1].u_bank.g_half[0]
+BIST_PLACE_2        := g_bank[0].u_bank.g_half[1]
+BIST_PLACE_3        := g_bank[1].u_bank.g_half[1]
+BIST_MASK_tag       := 001 002 004 008
+BIST_MASK_pte       := 010 020 040 080
+bist_unit            = $(subst tag,,$(subst pte,,$1))
+bist_kind            = $(patsubst %$(call bist_unit,$1),%,$1)
+bist_mask            = $(word $(shell echo $$(( $(call bist_unit,$1) + 1 ))),$(BIST_MASK_$(call bist_kind,$1)))
+bist_fault           = +fault_instance=$(BIST_PLACE_$(call bist_unit,$1)).u_$(call bist_kind,$1)_sram \
+                       +fault_address=5a +fault_bit=77 +fault_value=0
+
+# The check of the check uses the PTE SRAM of unit 2, which owns bit 6
+BIST_BAD_CASE       := pte2
 
 BIST_GOOD_MACROS    := $(wildcard tb/macros/*.sv)
 BIST_FAULTY_MACROS  := $(filter-out tb/macros/fakeram_256x128.sv,$(BIST_GOOD_MACROS)) \
@@ -40,32 +55,42 @@ endef
 
 bist_passed = [ "$$(cut -d' ' -f1 $(BIST_CHECK)/$1.status)" = 0 ] && grep -q "^bist: PASS" $(BIST_CHECK)/$1.log
 
+# One faulty run, as a recipe line of its own
+define bist_fault_run
+$(call bist_run,$1,$(BIST_FAULTY_MACROS),$(call bist_mask,$1),$(call bist_fault,$1))
+
+endef
+
 # ------------------------------------------------------------------------------
-# Good models pass, the faulty model fails its own bit alone
+# Good models pass, each faulty model fails its own bit alone
 # ------------------------------------------------------------------------------
 bist-check: $(BIST_INPUTS)
 	@mkdir -p $(BIST_CHECK)
-	@rm -f $(BIST_CHECK)/good.* $(BIST_CHECK)/faulty.*
+	@rm -f $(BIST_CHECK)/good.* $(foreach case,$(BIST_FAULT_CASES),$(BIST_CHECK)/$(case).*)
 	@echo "bist-check: $(BIST_NETLIST)"
 	$(call bist_run,good,$(BIST_GOOD_MACROS),000)
-	$(call bist_run,faulty,$(BIST_FAULTY_MACROS),$(BIST_FAULT_MASK),$(BIST_FAULT))
-	@if $(call bist_passed,good) && $(call bist_passed,faulty); then \
-	  echo "bist-check: PASS (good models 000, stuck cell in the bank 2 PTE SRAM $(BIST_FAULT_MASK))"; \
-	else \
-	  tail -n 20 $(BIST_CHECK)/good.log $(BIST_CHECK)/faulty.log; \
-	  echo "bist-check: FAIL (see $(BIST_CHECK)/good.log and faulty.log)"; exit 1; \
-	fi
+	$(foreach case,$(BIST_FAULT_CASES),$(call bist_fault_run,$(case)))
+	@failed=""; \
+	  for run in good $(BIST_FAULT_CASES); do \
+	    if ! { [ "$$(cut -d' ' -f1 $(BIST_CHECK)/$$run.status)" = 0 ] && grep -q "^bist: PASS" $(BIST_CHECK)/$$run.log; }; then \
+	      failed="$$failed $$run"; tail -n 20 $(BIST_CHECK)/$$run.log; fi; \
+	  done; \
+	  if [ -z "$$failed" ]; then \
+	    echo "bist-check: PASS (good models 000, a stuck cell in each tag and PTE SRAM sets its own bit alone)"; \
+	  else \
+	    echo "bist-check: FAIL in$$failed (see the logs in $(BIST_CHECK))"; exit 1; \
+	  fi
 
 # ------------------------------------------------------------------------------
-# The check itself must fail when the faulty model is expected to pass
+# The check itself must fail when a faulty model is expected to pass
 # ------------------------------------------------------------------------------
 bist-check-bad: $(BIST_INPUTS)
 	@mkdir -p $(BIST_CHECK)
 	@rm -f $(BIST_CHECK)/bad.*
 	@echo "bist-check-bad: $(BIST_NETLIST)"
-	$(call bist_run,bad,$(BIST_FAULTY_MACROS),000,$(BIST_FAULT))
-	@if ! { $(call bist_passed,bad); } && grep -q "^bist: FAIL BIST_STATUS reads $(BIST_FAULT_MASK), expected 000" $(BIST_CHECK)/bad.log; then \
-	  echo "bist-check-bad: PASS (the faulty model expected at 000 failed on BIST_STATUS $(BIST_FAULT_MASK))"; \
+	$(call bist_run,bad,$(BIST_FAULTY_MACROS),000,$(call bist_fault,$(BIST_BAD_CASE)))
+	@if ! { $(call bist_passed,bad); } && grep -q "^bist: FAIL BIST_STATUS reads $(call bist_mask,$(BIST_BAD_CASE)), expected 000" $(BIST_CHECK)/bad.log; then \
+	  echo "bist-check-bad: PASS (the faulty model expected at 000 failed on BIST_STATUS $(call bist_mask,$(BIST_BAD_CASE)))"; \
 	else \
 	  tail -n 20 $(BIST_CHECK)/bad.log; \
 	  echo "bist-check-bad: FAIL (the faulty model did not fail as expected, see $(BIST_CHECK)/bad.log)"; exit 1; \

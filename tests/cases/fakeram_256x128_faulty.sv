@@ -15,8 +15,8 @@ module fakeram_256x128 (
 
   // Fault placement
   // The instance is picked by a part of its hierarchical name, such as
-  // g_bank[2].u_bank.u_pte_sram, so the same plusarg finds it in the RTL and
-  // in a flat netlist with escaped names.
+  // g_bank[0].u_bank.g_half[1].u_pte_sram, so the same plusarg finds it in
+  // the RTL and in a flat netlist with escaped names.
   string       fault_instance;
   logic [7:0]  fault_address;
   int          fault_bit;
