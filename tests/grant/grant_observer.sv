@@ -303,7 +303,11 @@ module grant_observer
       end
       $display("%s", line);
       $display("GRANT window cycles %0d grants %0d", window_cycles, window_grants);
-      $display("GRANT demand bank0 %0d bank1 %0d bank2 %0d bank3 %0d", demand[0], demand[1], demand[2], demand[3]);
+      line = "GRANT demand";
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        line = {line, $sformatf(" bank%0d %0d", b, demand[b])};
+      end
+      $display("%s", line);
       if (none_samples > 0) begin
         $display("GRANT none_tables samples %0d per_slice free %0.2f wait %0.2f inflight %0.2f blocked %0.2f done %0.2f ingress %0.2f",
                  none_samples,

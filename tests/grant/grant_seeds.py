@@ -10,13 +10,13 @@ import re
 import statistics
 import sys
 
-BANKS = 4
 REASONS = ("fill_slot", "none", "retry", "miss_hold", "clear_flush", "other")
 LOAD = ("lookups", "misses", "retries", "evictions", "misses_again", "walks", "directory_misses", "axi_reads")
 
 FIGURE = re.compile(r"^FIGURE grant_pct (\d+)$", re.M)
 COUNTERS = re.compile(r"^NOTE: PERF_CYCLES (\d+), PERF_GRANTS (\d+),", re.M)
 ALL = re.compile(r"^GRANT all cycles (\d+)((?: \w+ \d+)+)$", re.M)
+BANK = re.compile(r"^GRANT bank (\d+) cycles (\d+)", re.M)
 WINDOW = re.compile(r"^GRANT window cycles (\d+) grants (\d+)$", re.M)
 LOAD_LINE = re.compile(r"^GRANT load window((?: \w+ \d+)+)$", re.M)
 
@@ -58,7 +58,8 @@ def read_seed(folder, seed):
                       f"counters {perf_cycles} and {perf_grants}")
     bank_cycles = int(totals.group(1))
     reasons = pairs(totals.group(2))
-    if bank_cycles != BANKS * perf_cycles or sum(reasons.values()) != bank_cycles:
+    banks = len(BANK.findall(text))
+    if banks == 0 or bank_cycles != banks * perf_cycles or sum(reasons.values()) != bank_cycles:
         return None, "reason counts do not add up to the bank cycles"
     if reasons.get("granted") != perf_grants:
         return None, "granted cycles differ from PERF_GRANTS"
