@@ -73,16 +73,32 @@ activity-check-dev: $(foreach run,$(ACTIVITY_RUNS),$(ACTIVITY_DEV)/$(run).power)
 
 # The check must fail when the full-load window stands in for the idle one,
 # when an idle count shows an enabled SRAM, and under display when the PTE
-# SRAM of bank 1 is enabled on every edge of the window (stuck) or on the
-# edges of bank 0's PTE SRAM (crossed). Bank 1 is addressed in the window in
-# both cases, but not at all of these edges.
-ACTIVITY_BAD_CASES := swapped enabled stuck crossed
+# SRAM of storage unit 1 (bank 1, half 0) is enabled on every edge of the
+# window (stuck), on the edges of unit 0's PTE SRAM in the other bank
+# (crossed), or on those of unit 3's in the other half of its own bank
+# (halves). Unit 1 is addressed in the window in each case, but not at all of
+# these edges.
+ACTIVITY_BAD_CASES := swapped enabled stuck crossed halves
 ACTIVITY_BAD_LINE_swapped := the log holds the window of run workload
-ACTIVITY_BAD_LINE_enabled := idle: g_bank[2].u_bank.u_pte_sram.g_256x128.u_macro enabled on 3 edges
-ACTIVITY_BAD_LINE_stuck   := display: g_bank[1].u_bank.u_pte_sram.g_256x128.u_macro enabled on
+ACTIVITY_BAD_LINE_enabled := idle: g_bank[0].u_bank.g_half[1].u_pte_sram.g_256x128.u_macro enabled on 3 edges
+ACTIVITY_BAD_LINE_stuck   := display: g_bank[1].u_bank.g_half[0].u_pte_sram.g_256x128.u_macro enabled on
 ACTIVITY_BAD_LINE_crossed := $(ACTIVITY_BAD_LINE_stuck)
-ACTIVITY_BANK1_PTE := g_bank\[1\]\.u_bank\.u_pte_sram
-ACTIVITY_BANK0_PTE := g_bank\[0\]\.u_bank\.u_pte_sram
+ACTIVITY_BAD_LINE_halves  := $(ACTIVITY_BAD_LINE_stuck)
+ACTIVITY_UNIT2_PTE := g_bank\[0\]\.u_bank\.g_half\[1\]\.u_pte_sram
+ACTIVITY_UNIT1_PTE := g_bank\[1\]\.u_bank\.g_half\[0\]\.u_pte_sram
+ACTIVITY_UNIT0_PTE := g_bank\[0\]\.u_bank\.g_half\[0\]\.u_pte_sram
+ACTIVITY_UNIT3_PTE := g_bank\[1\]\.u_bank\.g_half\[1\]\.u_pte_sram
+
+# $1 case, $2 pattern of the PTE SRAM whose enables unit 1's take
+define activity_bad_copy
+	@cp $(ACTIVITY_FIRST)/*.log $(ACTIVITY_FIRST)/*.power $(ACTIVITY_BAD)/$1/
+	@counts=$$(sed -n 's/^ACTIVITY sram .*$2.* enabled \(.*\)$$/\1/p' $(ACTIVITY_BAD)/$1/display.log); \
+	  edges=$$(sed -n 's/^ACTIVITY enabled_at .*$2.* edges \(.*\)$$/\1/p' $(ACTIVITY_BAD)/$1/display.log); \
+	  [ -n "$$counts" ] && [ -n "$$edges" ] || { echo "activity-bad: FAIL no $2 in the display log"; exit 1; }; \
+	  sed -i -e '/^ACTIVITY sram .*$(ACTIVITY_UNIT1_PTE)/s/ enabled .*/ enabled '"$$counts"'/' \
+	    -e '/^ACTIVITY enabled_at .*$(ACTIVITY_UNIT1_PTE)/s/ edges .*/ edges '"$$edges"'/' \
+	    $(ACTIVITY_BAD)/$1/display.log
+endef
 
 activity-check-bad: $(foreach run,$(ACTIVITY_RUNS),$(ACTIVITY_FIRST)/$(run).power)
 	@rm -rf $(ACTIVITY_BAD) && mkdir -p $(foreach case,$(ACTIVITY_BAD_CASES),$(ACTIVITY_BAD)/$(case))
@@ -92,23 +108,18 @@ activity-check-bad: $(foreach run,$(ACTIVITY_RUNS),$(ACTIVITY_FIRST)/$(run).powe
 	@cp $(ACTIVITY_FIRST)/*.log $(ACTIVITY_FIRST)/*.power $(ACTIVITY_BAD)/enabled/
 	@first=$$(sed -n 's/^ACTIVITY edges first \([0-9]*\) last [0-9]*$$/\1/p' $(ACTIVITY_BAD)/enabled/idle.log); \
 	  [ -n "$$first" ] || { echo "activity-bad: FAIL no window edges in the idle log"; exit 1; }; \
-	  sed -i -e '/^ACTIVITY sram .*g_bank\[2\]\.u_bank\.u_pte_sram/s/enabled [0-9]*/enabled 3/' \
-	    -e '/^ACTIVITY enabled_at .*g_bank\[2\]\.u_bank\.u_pte_sram/s/ edges .*/ edges '$$first-$$((first + 2))'/' \
+	  sed -i -e '/^ACTIVITY sram .*$(ACTIVITY_UNIT2_PTE)/s/enabled [0-9]*/enabled 3/' \
+	    -e '/^ACTIVITY enabled_at .*$(ACTIVITY_UNIT2_PTE)/s/ edges .*/ edges '$$first-$$((first + 2))'/' \
 	    $(ACTIVITY_BAD)/enabled/idle.log
 	@cp $(ACTIVITY_FIRST)/*.log $(ACTIVITY_FIRST)/*.power $(ACTIVITY_BAD)/stuck/
 	@read first last <<< "$$(sed -n 's/^ACTIVITY edges first \([0-9]*\) last \([0-9]*\)$$/\1 \2/p' $(ACTIVITY_BAD)/stuck/display.log)"; \
 	  [ -n "$$last" ] || { echo "activity-bad: FAIL no window edges in the display log"; exit 1; }; \
 	  count=$$((last - first + 1)); \
-	  sed -i -e '/^ACTIVITY sram .*$(ACTIVITY_BANK1_PTE)/s/ enabled .*/ enabled '$$count' edges '$$count'/' \
-	    -e '/^ACTIVITY enabled_at .*$(ACTIVITY_BANK1_PTE)/s/ edges .*/ edges '$$first-$$last'/' \
+	  sed -i -e '/^ACTIVITY sram .*$(ACTIVITY_UNIT1_PTE)/s/ enabled .*/ enabled '$$count' edges '$$count'/' \
+	    -e '/^ACTIVITY enabled_at .*$(ACTIVITY_UNIT1_PTE)/s/ edges .*/ edges '$$first-$$last'/' \
 	    $(ACTIVITY_BAD)/stuck/display.log
-	@cp $(ACTIVITY_FIRST)/*.log $(ACTIVITY_FIRST)/*.power $(ACTIVITY_BAD)/crossed/
-	@counts=$$(sed -n 's/^ACTIVITY sram .*$(ACTIVITY_BANK0_PTE).* enabled \(.*\)$$/\1/p' $(ACTIVITY_BAD)/crossed/display.log); \
-	  edges=$$(sed -n 's/^ACTIVITY enabled_at .*$(ACTIVITY_BANK0_PTE).* edges \(.*\)$$/\1/p' $(ACTIVITY_BAD)/crossed/display.log); \
-	  [ -n "$$counts" ] && [ -n "$$edges" ] || { echo "activity-bad: FAIL no bank 0 PTE SRAM in the display log"; exit 1; }; \
-	  sed -i -e '/^ACTIVITY sram .*$(ACTIVITY_BANK1_PTE)/s/ enabled .*/ enabled '"$$counts"'/' \
-	    -e '/^ACTIVITY enabled_at .*$(ACTIVITY_BANK1_PTE)/s/ edges .*/ edges '"$$edges"'/' \
-	    $(ACTIVITY_BAD)/crossed/display.log
+	$(call activity_bad_copy,crossed,$(ACTIVITY_UNIT0_PTE))
+	$(call activity_bad_copy,halves,$(ACTIVITY_UNIT3_PTE))
 	@$(foreach case,$(ACTIVITY_BAD_CASES),\
 	  python3 scripts/check_activity.py check --folder $(ACTIVITY_BAD)/$(case) --start $(firstword $(ACTIVITY_STARTS)) \
 	    > $(ACTIVITY_BAD)/$(case).txt 2>&1; status=$$?; \

@@ -25,7 +25,9 @@ MIN_ANNOTATED_PCT = 95.0
 MAX_UNEXTRACTED_PCT = 0.1   # drivers without parasitics, share of standard cells
 DISPLAY_CLIENTS = (14, 15)
 CLIENTS = 16
-BANKS = 4
+BANKS = 2
+HALVES = 2
+UNITS = BANKS * HALVES
 SCOPE = "activity_tb/bench/dut"
 
 # Edges from the request handshake (E0) to the SRAM read (E4), and from the
@@ -40,11 +42,15 @@ MAINTENANCE_CYCLES = 3200
 RESET_CLEAR_CYCLES = 300
 STA_TIMEOUT_S = 4 * 3600
 
-MACROS = [f"g_bank[{b}].u_bank.u_{kind}_sram.g_256x128.u_macro" for b in range(BANKS) for kind in ("tag", "pte")]
+def bank_macro(bank, half, kind):
+    return f"g_bank[{bank}].u_bank.g_half[{half}].u_{kind}_sram.g_256x128.u_macro"
+
+
+MACROS = [bank_macro(b, h, kind) for b in range(BANKS) for h in range(HALVES) for kind in ("tag", "pte")]
 MACROS += ["u_missq.u_regfile.u_macro",
            "u_walker.u_dir.u_cache_sram.g_128x64.u_macro",
            "u_walker.u_dir.u_base_sram.g_64x28.u_macro"]
-WALKER_MACROS = MACROS[8:]
+WALKER_MACROS = MACROS[2 * UNITS:]
 POWER_GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 
 NUMBER = r"[-+]?(?:\d+\.?\d*(?:[eE][-+]?\d+)?|nan|inf)"
@@ -77,7 +83,7 @@ def read_log(folder, run):
     path = os.path.join(folder, f"{run}.log")
     if not os.path.isfile(path):
         raise CheckError(f"{run}: no simulation log {path}")
-    log = {"bench_pass": False, "errors": [], "window": None, "clients": {}, "banks": {},
+    log = {"bench_pass": False, "errors": [], "window": None, "clients": {}, "units": {},
            "ports": None, "misses": None, "srams": {}, "start": None, "edges": None,
            "maintenance": None, "requests": [], "enabled_at": {}}
     with open(path, errors="replace") as handle:
@@ -92,8 +98,11 @@ def read_log(folder, run):
     if log["window"] is None:
         raise CheckError(f"{run}: no activity window in {path}")
     missing = [name for name in ("ports", "misses", "start", "edges", "maintenance") if log[name] is None]
-    if missing or len(log["clients"]) != CLIENTS or len(log["banks"]) != BANKS:
+    if missing or len(log["clients"]) != CLIENTS or len(log["units"]) != UNITS:
         raise CheckError(f"{run}: incomplete port counts in {path}")
+    places = sorted((unit["bank"], unit["half"]) for unit in log["units"].values())
+    if places != [(b, h) for b in range(BANKS) for h in range(HALVES)]:
+        raise CheckError(f"{run}: storage units {places} are not the {HALVES} halves of {BANKS} banks")
     return log
 
 
@@ -101,7 +110,7 @@ LOG_LINES = {
     "window": re.compile(r"ACTIVITY window run (\w+) start_ns (\S+) end_ns (\S+) cycles (\d+) period_ns (\S+)"),
     "vcd":    re.compile(r"ACTIVITY vcd (\S+)"),
     "client": re.compile(r"ACTIVITY client (\d+) accepted (\d+) faulted (\d+)"),
-    "bank":   re.compile(r"ACTIVITY bank (\d+) lookups (\d+) recent (\d+)"),
+    "unit":   re.compile(r"ACTIVITY unit (\d+) bank (\d+) half (\d+) lookups (\d+) recent (\d+)"),
     "ports":  re.compile(r"ACTIVITY ports responses (\d+) axi_reads (\d+) axi_beats (\d+) ring_flits (\d+)"),
     "misses": re.compile(r"ACTIVITY misses reads_around (\d+) before (\d+) after (\d+) complete (\d+)"),
     "sram":   re.compile(r"ACTIVITY sram (.+) enabled (\d+) edges (\d+)"),
@@ -109,7 +118,7 @@ LOG_LINES = {
     "edges":  re.compile(r"ACTIVITY edges first (\d+) last (\d+)"),
     "maintenance": re.compile(r"ACTIVITY maintenance flush_writes (\d+) bist_writes (\d+) "
                               r"write_age (-?\d+) reset_age (-?\d+)"),
-    "request": re.compile(r"ACTIVITY request client (\d+) id (\d+) bank (\d+) accepted (\d+) answered (-?\d+)"),
+    "request": re.compile(r"ACTIVITY request client (\d+) id (\d+) unit (\d+) accepted (\d+) answered (-?\d+)"),
     "enabled_at": re.compile(r"ACTIVITY enabled_at (.+) edges (none|\d+-\d+(?:,\d+-\d+)*)"),
 }
 
@@ -130,8 +139,8 @@ def parse_activity(line, log, run):
             log["vcd"] = values[0]
         elif kind == "client":
             log["clients"][int(values[0])] = {"accepted": int(values[1]), "faulted": int(values[2])}
-        elif kind == "bank":
-            log["banks"][int(values[0])] = {"lookups": int(values[1]), "recent": int(values[2])}
+        elif kind == "unit":
+            log["units"][int(values[0])] = dict(zip(("bank", "half", "lookups", "recent"), map(int, values[1:])))
         elif kind == "ports":
             log["ports"] = dict(zip(("responses", "axi_reads", "axi_beats", "ring_flits"), map(int, values)))
         elif kind == "misses":
@@ -143,7 +152,7 @@ def parse_activity(line, log, run):
         elif kind == "maintenance":
             log["maintenance"] = dict(zip(("flush_writes", "bist_writes", "write_age", "reset_age"), map(int, values)))
         elif kind == "request":
-            log["requests"].append(dict(zip(("client", "id", "bank", "accepted", "answered"), map(int, values))))
+            log["requests"].append(dict(zip(("client", "id", "unit", "accepted", "answered"), map(int, values))))
         elif kind == "enabled_at":
             name, probe = macro_name(values[0])
             ranges = [] if values[1] == "none" else [tuple(map(int, part.split("-"))) for part in values[1].split(",")]
@@ -425,37 +434,46 @@ def enables(log):
     return {name: sum(log["srams"].get(name, {}).values()) for name in MACROS}
 
 
-def given_edges(log):
-    """Edges of the window at which each bank may read or write its SRAMs.
+def unit_macros(log, unit):
+    """Tag and PTE macros of a storage unit, placed by the bench's own map."""
+    place = log["units"][unit]
+    return [bank_macro(place["bank"], place["half"], kind) for kind in ("tag", "pte")]
 
-    A non-faulted request gives its bank the edges from its SRAM read after
-    the handshake to its SRAM read before the response (E4 to E7 - 3), which
-    covers its retries and, after a miss, the fill of its walk, because the
-    walker answers only after fill_done.
+
+def given_edges(log):
+    """Edges of the window at which each storage unit may read or write its SRAMs.
+
+    A non-faulted request gives its unit (VPN[1:0], one half of one bank) the
+    edges from its SRAM read after the handshake to its SRAM read before the
+    response (E4 to E7 - 3), which covers its retries and, after a miss, the
+    fill of its walk, because the walker answers only after fill_done.
     """
     first, last = log["edges"]
-    given = [[False] * (last - first + 1) for _ in range(BANKS)]
+    given = [[False] * (last - first + 1) for _ in range(UNITS)]
     for request in log["requests"]:
         answered = request["answered"] if request["answered"] >= 0 else last + LOOKUP_TRAIL
         low = max(first, request["accepted"] + LOOKUP_LEAD)
         high = min(last, answered - LOOKUP_TRAIL)
         for edge in range(low, high + 1):
-            given[request["bank"]][edge - first] = True
+            given[request["unit"]][edge - first] = True
     return given
 
 
 def ungiven_enables(log):
-    """Enabled edges of each bank SRAM at which its bank was given nothing."""
+    """Enabled edges of each bank SRAM at which its storage unit was given nothing."""
     first, last = log["edges"]
     given = given_edges(log)
     result = {}
-    for bank in range(BANKS):
-        for kind in ("tag", "pte"):
-            name = f"g_bank[{bank}].u_bank.u_{kind}_sram.g_256x128.u_macro"
+    for unit in range(UNITS):
+        for name in unit_macros(log, unit):
             edges = [edge for low, high in log["enabled_at"].get(name, {}).get("u_activity_probe", [])
                      for edge in range(low, high + 1)]
-            result[name] = [edge for edge in edges if not first <= edge <= last or not given[bank][edge - first]]
+            result[name] = [edge for edge in edges if not first <= edge <= last or not given[unit][edge - first]]
     return result
+
+
+def unit_of_macro(log, name):
+    return next(unit for unit in range(UNITS) if name in unit_macros(log, unit))
 
 
 def check_log(run, log, failures, start):
@@ -537,11 +555,11 @@ def window_length(log):
 
 def check_enables(run, log, failures):
     """Section 13.3 allows no SRAM enable when idle, and under display only
-    the addressed banks' SRAMs and, on a miss, the miss slots' and walker's.
+    the addressed halves' SRAMs and, on a miss, the miss slots' and walker's.
 
     Under display every enabled edge of a bank SRAM must fall on an edge at
-    which a request to that bank (VPN[1:0] of its detiled address, fence
-    faults excluded) was between its lookup and its response, as
+    which a request to its storage unit (VPN[1:0] of its detiled address,
+    fence faults excluded) was between its lookup and its response, as
     given_edges() lays out. A miss is taken as a read address on AXI from
     the margin before the window to the margin after it: every walk reads at
     least its page entry, and the two display clients use different contexts,
@@ -555,9 +573,8 @@ def check_enables(run, log, failures):
     elif run == "display":
         for name, edges in ungiven_enables(log).items():
             if edges:
-                bank = int(re.search(r"g_bank\[(\d)\]", name).group(1))
-                failures.append(f"display: {name} enabled on {len(edges)} edges at which bank {bank} "
-                                f"was given no access, first at edge {edges[0]}")
+                failures.append(f"display: {name} enabled on {len(edges)} edges at which unit "
+                                f"{unit_of_macro(log, name)} was given no access, first at edge {edges[0]}")
         if log["misses"]["reads_around"] == 0:
             for name in WALKER_MACROS:
                 if counts[name]:
@@ -617,26 +634,29 @@ def print_tables(logs, reports, ratios):
     print(f"Drivers without parasitics: {unextracted}.")
 
     print("")
-    print("Macro                                          " + "  ".join(f"{run:>8}" for run in RUNS))
-    print("---------------------------------------------  " + "  ".join("--------" for _ in RUNS))
+    width = max(len(name) for name in MACROS)
+    print(f"{'Macro':<{width}}  " + "  ".join(f"{run:>8}" for run in RUNS))
+    print("-" * width + "  " + "  ".join("--------" for _ in RUNS))
     counts = {run: enables(logs[run]) for run in RUNS}
     for name in MACROS:
-        print(f"{name:<45}  " + "  ".join(f"{counts[run][name]:>8}" for run in RUNS))
+        print(f"{name:<{width}}  " + "  ".join(f"{counts[run][name]:>8}" for run in RUNS))
     print("Enabled clock edges in the window (register file: read and write ports).")
     display = logs["display"]
-    print(f"display: lookups per bank {[display['banks'][b]['lookups'] for b in range(BANKS)]}, "
-          f"addressed before the window {[display['banks'][b]['recent'] for b in range(BANKS)]}, "
+    print(f"display: lookups per storage unit {[display['units'][u]['lookups'] for u in range(UNITS)]}, "
+          f"addressed before the window {[display['units'][u]['recent'] for u in range(UNITS)]}, "
           f"AXI reads {display['ports']['axi_reads']} in the window and {display['misses']['reads_around']} "
           f"with the margins")
 
     print("")
-    print("Bank  Edges given  Tag enabled  PTE enabled  Enabled, not given (workload, display)")
-    print("----  -----------  -----------  -----------  --------------------------------------")
+    print("Unit  Bank  Half  Edges given  Tag enabled  PTE enabled  Enabled, not given (workload, display)")
+    print("----  ----  ----  -----------  -----------  -----------  --------------------------------------")
     given = given_edges(display)
     outside = {run: ungiven_enables(logs[run]) for run in ("workload", "display")}
-    for bank in range(BANKS):
-        names = [f"g_bank[{bank}].u_bank.u_{kind}_sram.g_256x128.u_macro" for kind in ("tag", "pte")]
-        print(f"{bank:>4}  {sum(given[bank]):>11}  {counts['display'][names[0]]:>11}  {counts['display'][names[1]]:>11}  "
+    for unit in range(UNITS):
+        names = unit_macros(display, unit)
+        place = display["units"][unit]
+        print(f"{unit:>4}  {place['bank']:>4}  {place['half']:>4}  {sum(given[unit]):>11}  "
+              f"{counts['display'][names[0]]:>11}  {counts['display'][names[1]]:>11}  "
               + ", ".join(str(sum(len(outside[run][name]) for name in names)) for run in ("workload", "display")))
     print(f"Display window of {window_length(display)} edges. The last column counts tag and PTE edges together.")
 

@@ -62,7 +62,7 @@ module activity_tb;
   typedef struct {
     int     client;
     int     id;
-    int     bank;
+    int     unit;
     longint accepted;
     longint answered;
   } request_t;
@@ -88,9 +88,9 @@ module activity_tb;
   // Port events in the window
   longint  accepted     [NUM_CLIENTS];
   longint  faulted      [NUM_CLIENTS];
-  longint  bank_lookups [NUM_BANKS];
-  longint  bank_last    [NUM_BANKS];
-  bit      bank_recent  [NUM_BANKS];
+  longint  unit_lookups [UNITS];
+  longint  unit_last    [UNITS];
+  bit      unit_recent  [UNITS];
   longint  responses    = 0;
   longint  axi_reads    = 0;
   longint  axi_beats    = 0;
@@ -112,10 +112,10 @@ module activity_tb;
       accepted[c] = 0;
       faulted[c]  = 0;
     end
-    foreach (bank_lookups[b]) begin
-      bank_lookups[b] = 0;
-      bank_last[b]    = -1;
-      bank_recent[b]  = 1'b0;
+    foreach (unit_lookups[u]) begin
+      unit_lookups[u] = 0;
+      unit_last[u]    = -1;
+      unit_recent[u]  = 1'b0;
     end
   end
 
@@ -139,7 +139,7 @@ module activity_tb;
             request_t request;
             request          = open_requests[key].pop_front();
             request.answered = cycle + 1;
-            if ((window_open || window_done) && request.bank >= 0) answered.push_back(request);
+            if ((window_open || window_done) && request.unit >= 0) answered.push_back(request);
           end
           if (window_open) responses++;
         end
@@ -150,16 +150,16 @@ module activity_tb;
           fence            = bench.fence_model[c];
           request.client   = c;
           request.id       = int'(bench.req_id[c]);
-          request.bank     = -1;
+          request.unit     = -1;
           request.accepted = cycle + 1;
           request.answered = -1;
           if (bench.req_tiled[c] && !fence_pass(fence, bench.req_va[c])) begin
             if (window_open) faulted[c]++;
           end else begin
             linear       = linear_address(fence, bench.req_va[c], bench.req_tiled[c]);
-            request.bank = bank_of(vpn_of(linear));
-            bank_last[request.bank] = cycle;
-            if (window_open) bank_lookups[request.bank]++;
+            request.unit = unit_of(vpn_of(linear));
+            unit_last[request.unit] = cycle;
+            if (window_open) unit_lookups[request.unit]++;
           end
           open_requests[c * 1024 + request.id].push_back(request);
           if (window_open) accepted[c]++;
@@ -262,8 +262,8 @@ module activity_tb;
 
     @(posedge bench.clk);
     #(bench.period_ns / 4.0);
-    foreach (bank_recent[b]) begin
-      bank_recent[b] = bank_last[b] >= 0 && cycle - bank_last[b] <= MARGIN_BEFORE;
+    foreach (unit_recent[u]) begin
+      unit_recent[u] = unit_last[u] >= 0 && cycle - unit_last[u] <= MARGIN_BEFORE;
     end
     foreach (read_cycles[k]) begin
       if (cycle - read_cycles[k] > MARGIN_BEFORE) reads_around--;
@@ -306,8 +306,9 @@ module activity_tb;
       for (int c = 0; c < NUM_CLIENTS; c++) begin
         $display("ACTIVITY client %0d accepted %0d faulted %0d", c, accepted[c], faulted[c]);
       end
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        $display("ACTIVITY bank %0d lookups %0d recent %0d", b, bank_lookups[b], bank_recent[b]);
+      for (int u = 0; u < UNITS; u++) begin
+        $display("ACTIVITY unit %0d bank %0d half %0d lookups %0d recent %0d", u, bank_of(in_unit('0, u)),
+                 half_of(in_unit('0, u)), unit_lookups[u], unit_recent[u]);
       end
       $display("ACTIVITY ports responses %0d axi_reads %0d axi_beats %0d ring_flits %0d",
                responses, axi_reads, axi_beats, ring_flits);
@@ -319,13 +320,13 @@ module activity_tb;
       // Requests open in the window, unanswered ones with answered -1
       foreach (open_requests[key]) begin
         foreach (open_requests[key][k]) begin
-          if (open_requests[key][k].bank >= 0) answered.push_back(open_requests[key][k]);
+          if (open_requests[key][k].unit >= 0) answered.push_back(open_requests[key][k]);
         end
       end
       foreach (answered[k]) begin
         if (answered[k].accepted <= last_edge) begin
-          $display("ACTIVITY request client %0d id %0d bank %0d accepted %0d answered %0d", answered[k].client,
-                   answered[k].id, answered[k].bank, answered[k].accepted, answered[k].answered);
+          $display("ACTIVITY request client %0d id %0d unit %0d accepted %0d answered %0d", answered[k].client,
+                   answered[k].id, answered[k].unit, answered[k].accepted, answered[k].answered);
         end
       end
     end
