@@ -1051,21 +1051,28 @@ paths inside the client slices.
 -------------------
 
 The self-checking testbench drives all clients, the AXI memory and the ring,
-and checks each response against a reference model. The table lists its
+and checks each response against a reference model. The reference model
+takes the bank, half, set and tag of a page from the functions of
+``gtt_pkg``. Runs that spread their pages place them by storage unit
+(VPN[1:0]), so that both halves of both banks are used. The table lists the
 runs.
 
 ===============  ==============================================================
 Run              Traffic and checks
 ===============  ==============================================================
 ``workload``     Full load. Prints ``grant_pct`` and gives activity for power
-``latency``      Uncontended hits, prints ``hit_latency_cycles``
+``latency``      Uncontended hits on clients 0 and 15 into each storage unit,
+                 each raising ``cl_rsp_valid`` for one cycle. Prints
+                 ``hit_latency_cycles``
 ``flush``        Flushes under hit traffic with walks and fills of the
                  context across the sweep, one with ``axi_arready`` held low
-                 throughout, a FLUSH write while a flush runs, and the flush
-                 against a granted fill. Prints ``flush_cycles``
+                 throughout, a FLUSH write while a flush runs, the flush
+                 against a granted fill, and fills of another context in both
+                 halves of a bank during the sweep. Prints ``flush_cycles``
 ``reset_core``   Core reset alone in mid-traffic, with reads outstanding and a
                  read address waiting, and an access in the first cycle after
-                 the reset ends
+                 the reset ends. Then a core reset of an idle block, after
+                 which pages that were valid before it must miss
 ``reset_ring``   Ring reset alone in mid-packet and mid-crossing, and an access
                  in the first cycle after the reset ends
 ``fences``       X and Y detiling at every legal pitch, bounds, and a fence
@@ -1076,7 +1083,8 @@ Run              Traffic and checks
 ``bist``         BIST started in mid-traffic, then again on the idle block,
                  where the ports must stay closed for 2,825 cycles. A failing
                  macro is shown by the BIST check of section 14.3
-``idle``         Idle load, gives activity and counts SRAM enables
+``idle``         Idle load, gives activity and counts SRAM enables. Then
+                 single events into the idle block
 ``display``      Display-only load, gives activity and counts SRAM enables
 ``miss_stress``  Cold start of all clients on new pages, two clients missing
                  on one page with AXI reads counted, all four miss slots of a
@@ -1084,6 +1092,39 @@ Run              Traffic and checks
                  Also one client streaming hits into one bank, which must
                  give at least 475 responses in 500 cycles
 ===============  ==============================================================
+
+Every run checks that a response raises ``cl_rsp_valid`` for one cycle. A
+response ID seen in two successive cycles fails, and at the end of each run
+the requests accepted from every client must equal its responses, the
+requests lost in a core reset and those still open. The ``latency`` run also
+counts the valid cycles of each probe, which must be exactly one, and
+compares the valid cycles at each port with the requests accepted there.
+
+After its idle window the ``idle`` run sends the events of the table below,
+each after the ports have been silent for 40 cycles, so that every unit has
+been idle for at least 20 cycles when the event arrives.
+
+===========================  ==================================================
+Event                        Effect checked
+===========================  ==================================================
+Miss in each storage unit    Walked and answered, with one page-entry read
+Hit in each storage unit     Answered in 7 cycles without a page-entry read
+Fence writes of client 3     Each of the base, limit and control writes is
+                             taken at once and answered within 30 ring cycles
+                             of its first flit. The control reads back, and
+                             tiled requests inside and just outside the new
+                             bounds translate and fault
+FLUSH of that context        BUSY is read, the flush takes at least the
+                             1,025 cycles of the sweep, and each page then
+                             misses and returns its new frame
+DIR_BASE write of context 5  Answered and read back valid, and the next walk
+                             reads the directory under the new base
+===========================  ==================================================
+
+The ``reset_core`` run ends with a core reset of an idle block, held for 100
+cycles. A page of each storage unit is in the banks before the reset and is
+mapped to a new frame under it. After the directory bases are written again,
+each page must miss, read its page entry and return the new frame.
 
 The RTL carries assertions that every run checks, among them a bank result
 only for an INFLIGHT entry, no push into a busy miss slot, no overflow of a
@@ -1098,10 +1139,10 @@ in simulation.
 
 The ``flush`` run ends with the flush against a granted fill of the
 Orographic-GTT protocol models, section 5, once for client 0 alone and once
-with client 1 missing on a page of another context in the same bank. The
-memory holds the page-entry data of the walk and releases it a chosen number
-of cycles after the first flit of the FLUSH write, which is sent at one phase
-of the core clock so that the count to ``flush_start`` does not move. The
+with client 1 missing on a page of another context in the same storage unit.
+The memory holds the page-entry data of the walk and releases it a chosen
+number of cycles after the first flit of the FLUSH write, which is sent at one
+phase of the core clock so that the count to ``flush_start`` does not move. The
 offset at which the stale walk stops waiting for its fill is found by
 bisection, and seven cases then place ``flush_start`` from two cycles before
 to four cycles after the fill grant. In every case the miss must return the
@@ -1109,6 +1150,18 @@ frame read before the page was remapped, exactly once, and a second request
 sent as it arrives must hit exactly when the response waited for the fill.
 Client 1 must not be answered before its own fill, the flush must complete,
 and requests accepted after it must return the new frame.
+
+The ``flush`` run then flushes context 0 twice more against fills of
+context 4 in both halves of bank 1, in sets 32, 72, 112 and 152, the first
+fill in half 0 on one flush and in half 1 on the other. The page-entry data
+of fill *k* in set *s* is released 4\ *s* + 5\ *k* cycles after the offset at
+which a fill grant met ``flush_start``, because the sweep takes four cycles a
+set and each earlier fill delays it by one window. The four fills therefore
+meet the sweep's window of their own set, each at another of its four
+cycles. Each fill must be
+answered while the flush runs and must hit after it. Misses of context 0 in
+both halves, sent once the FLUSH write is answered, must be answered and
+must miss again after the flush.
 
 14.2 Protocol models
 --------------------
