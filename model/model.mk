@@ -5,7 +5,7 @@
 MODEL_SOURCE  ?= model
 MODEL_BUILD   ?= build/model
 MODEL_SECONDS ?= 300
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 
 RUMUR         ?= rumur
 MODEL_PYTHON  ?= python3
@@ -20,7 +20,10 @@ RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection stuck \
 MODEL_PASS := \
   messages:messages.m: \
   messages_contexts:messages.m:CONTEXTS=2,PAGES=1,WAYS=1 \
-  pipeline:pipeline.m:LIVENESS=0
+  pipeline:pipeline.m: \
+  pipeline_halves:pipeline.m:WIDE_CLIENTS=2,WRITES=0 \
+  pipeline_contexts:pipeline.m:CLIENTS=1,CONTEXTS=2,LIVENESS=0 \
+  pipeline_conflict:pipeline.m:CLIENTS=1,PAGES=4,SETS=1,WAYS=1
 
 # The walker rules as written, kept to hold the counterexample
 MODEL_FAIL := \
