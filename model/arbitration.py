@@ -17,7 +17,7 @@ import sys
 import time
 from collections import deque
 
-CLIENTS, BANKS, ENTRIES, INGRESS = 16, 4, 8, 2
+CLIENTS, BANKS, UNITS, ENTRIES, INGRESS = 16, 2, 4, 8, 2
 WALK_SLOTS = 4
 HOLD_AT = 4                 # miss FIFO count that raises miss_hold
 SCAN_CYCLES = 6             # walker scan per walk start
@@ -31,12 +31,13 @@ HIT, MISS, RETRY = range(3)
 
 
 class Model:
-    def __init__(self, offers, pick_bank, miss_rate, seed, entries=ENTRIES):
-        self.offers, self.pick_bank = offers, pick_bank
+    def __init__(self, offers, pick_unit, miss_rate, seed, entries=ENTRIES):
+        self.offers, self.pick_unit = offers, pick_unit
         self.miss_rate = miss_rate
         self.rng = random.Random(seed)
         self.seq = 0
-        # slices: entry = [state, seq, bank, miss]
+        # slices: entry = [state, seq, unit, miss]; unit is VPN[1:0] and
+        # its bank VPN[0]
         self.ingress = [deque() for _ in range(CLIENTS)]
         self.entries = [[[FREE, 0, 0, False] for _ in range(entries)]
                         for _ in range(CLIENTS)]
@@ -49,17 +50,17 @@ class Model:
         self.compare = {}               # cycle -> [(bank, client, entry)]
         self.results = {}  # cycle -> [(client, entry, kind, bank)]
         # miss queue
-        self.busy = [[False] * BANKS for _ in range(CLIENTS)]
+        self.busy = [[False] * UNITS for _ in range(CLIENTS)]
         self.fifo = [deque() for _ in range(BANKS)]
         self.fifo_rr = 0
-        self.pending = deque()          # (client, bank), written, not walked
+        self.pending = deque()          # (client, unit), written, not walked
         # walker
         self.slots = 0                  # walk slots not reusable
-        self.walks = []                 # (fill at, client, bank) walking
+        self.walks = []                 # (fill at, client, unit) walking
         self.scan_free = 0
-        self.fill = None                # [client, bank, grant cycle or None]
+        self.fill = None                # [client, unit, grant cycle or None]
         self.fill_next = 0
-        self.answers = deque()          # (ready cycle, client, bank)
+        self.answers = deque()          # (ready cycle, client, unit)
         self.reset_stats()
 
     def reset_stats(self):
@@ -71,9 +72,9 @@ class Model:
         s, rng = self.stats, self.rng
         # walker scan: one walk start per SCAN_CYCLES
         if t >= self.scan_free and self.pending and self.slots < WALK_SLOTS:
-            c, b = self.pending.popleft()
+            c, u = self.pending.popleft()
             latency = rng.randint(AXI_MIN, AXI_MAX)
-            self.walks.append((t + WALK_FRONT + latency, c, b))
+            self.walks.append((t + WALK_FRONT + latency, c, u))
             self.slots += 1
             self.scan_free = t + SCAN_CYCLES
         # miss FIFOs: hold from registered count, one head a cycle to the file
@@ -81,7 +82,7 @@ class Model:
         for k in range(BANKS):
             b = (self.fifo_rr + k) % BANKS
             if self.fifo[b]:
-                self.pending.append((self.fifo[b].popleft(), b))
+                self.pending.append(self.fifo[b].popleft())
                 self.fifo_rr = (b + 1) % BANKS
                 break
         # walker fill offer: one fill at a time across all banks
@@ -90,7 +91,7 @@ class Model:
             if ready:
                 w = min(ready)
                 self.walks.remove(w)
-                self.fill = [w[1], w[2], None]      # client, bank, grant
+                self.fill = [w[1], w[2], None]      # client, unit, grant
         # bank arbitration
         want = [[None] * BANKS for _ in range(CLIENTS)]
         for c in range(CLIENTS):
@@ -98,15 +99,16 @@ class Model:
                 continue
             for e, ent in enumerate(self.entries[c]):
                 if ent[0] == WAIT:
-                    old = want[c][ent[2]]
+                    b = ent[2] % BANKS
+                    old = want[c][b]
                     if old is None or ent[1] < self.entries[c][old][1]:
-                        want[c][ent[2]] = e
+                        want[c][b] = e
         for b in range(BANKS):
             if self.rmw_at[b] == t - 2:
                 s['idle_rmw'] += 1
                 continue
-            if (self.fill and self.fill[1] == b and self.fill[2] is None
-                    and self.rmw_at[b] != t - 1):
+            if (self.fill and self.fill[1] % BANKS == b
+                    and self.fill[2] is None and self.rmw_at[b] != t - 1):
                 self.fill[2] = t
                 self.rmw_at[b] = t
                 s['grant'] += 1
@@ -129,15 +131,16 @@ class Model:
                 s['idle_none'] += 1
         # bank compare: hit, miss push or retry
         for b, c, e in self.compare.pop(t, ()):
+            u = self.entries[c][e][2]
             if not self.entries[c][e][3]:
                 kind = HIT
-            elif self.busy[c][b]:
+            elif self.busy[c][u]:
                 kind = RETRY
                 s['retry'] += 1
             else:
                 kind = MISS
-                self.busy[c][b] = True
-                self.fifo[b].append(c)
+                self.busy[c][u] = True
+                self.fifo[b].append((c, u))
             self.results.setdefault(t + 1, []).append((c, e, kind, b))
         # walker: fill_done, then one answer a cycle
         grant = self.fill[2] if self.fill else None
@@ -145,11 +148,11 @@ class Model:
             self.answers.append((t + 1, self.fill[0], self.fill[1]))
             self.fill, self.fill_next = None, t + 1
         answer = None
-        for i, (ready, c, b) in enumerate(self.answers):
+        for i, (ready, c, u) in enumerate(self.answers):
             if ready <= t and not self.missrsp[c]:
                 answer = c
                 del self.answers[i]
-                self.busy[c][b] = False
+                self.busy[c][u] = False
                 self.slots -= 1
                 break
         # slices
@@ -207,7 +210,7 @@ class Model:
                 self.missrsp[c] = True
             # client handshake into the ingress FIFO
             if ready and offer:
-                ing.append((self.pick_bank(self.issued[c], rng),
+                ing.append((self.pick_unit(self.issued[c], rng),
                             rng.random() < self.miss_rate))
                 self.issued[c] += 1
         s['cycles'] += 1
@@ -223,15 +226,15 @@ class Model:
         return self.stats
 
 
-def random_bank(n, rng):
-    return rng.randrange(BANKS)
+def random_unit(n, rng):
+    return rng.randrange(UNITS)
 
 
-CASES = {                           # offers(client, cycle), bank, miss rate
-    'full': (lambda c, t: True, random_bank, MISS_RATE),
-    'full_seq': (lambda c, t: True, lambda n, rng: n % BANKS, MISS_RATE),
+CASES = {                           # offers(client, cycle), unit, miss rate
+    'full': (lambda c, t: True, random_unit, MISS_RATE),
+    'full_seq': (lambda c, t: True, lambda n, rng: n % UNITS, MISS_RATE),
     'display': (lambda c, t: c in (14, 15) and (t + 3 * c) % 6 == 0,
-                random_bank, MISS_RATE),
+                random_unit, MISS_RATE),
     'stream': (lambda c, t: c == 0, lambda n, rng: 0, 0.0),
 }
 
