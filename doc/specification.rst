@@ -1114,12 +1114,35 @@ and requests accepted after it must return the new frame.
 --------------------
 
 Two Murphi models check the ordering of fills, flushes and walks at the
-smallest size at which requests collide, one at the level of messages and one
-cycle by cycle in a bank's pipeline. Their runs, properties, results and what
-they leave out are given in the Orographic-GTT protocol models. Both pass
-with the rule of section 7.2 for a stale walk whose fill was granted, and
-without it both find the counterexample of that document, section 5. The
-other decisions they required are stated in sections 6 to 8.
+smallest size at which requests collide. One follows the messages of one
+storage unit, which the two-bank build leaves unchanged. The other runs one
+bank cycle by cycle with both halves' tag and PTE contents, a victim counter
+per half, the reset clear, the flush sweep and one miss slot a client in
+each half, at two sets a half and two pages that differ only in VPN[1]. Their
+runs, sizes, properties, results and what they leave out are given in the
+Orographic-GTT protocol models. Both pass with the rule of section 7.2 for a
+stale walk whose fill was granted, and without it both find the
+counterexample of that document, section 5. They found no other
+counterexample.
+
+With the rules of section 5.2 kept for the bank as a whole, the bank model
+shows that a lookup never hits a line of the other half although it has the
+same set and tag, that the clear and every flush leave no line to be removed
+in either half, that no fill of the flushed context is granted while the
+flush runs, and that neither half is read on the edge of a write. Three of
+its four runs also prove that every request is answered. The models required the decisions
+stated in sections 6 to 8 and the following ones for the two halves.
+
+#. One RMW is in flight per bank, so the next RMW after one granted at *g*
+   is granted at *g*\ +4 at the earliest, and a fill delays the sweep by one
+   window.
+#. A client has one miss slot in each half, and a lookup returns RETRY only
+   when the slot of its own half is busy.
+#. A flush window reads, and later writes, the same set of both tag macros
+   at one edge each and enables no PTE macro. A clear granted at *g* writes
+   the same set of both halves at *g*\ +2.
+#. A FLUSH write is served during the reset clear. Its sweep starts after the
+   last clear grant, because the clear has priority over the flush.
 
 14.3 Checks of the routed netlist
 ---------------------------------
