@@ -5,9 +5,9 @@
 module gtt_missq
   import gtt_pkg::*;
 (
-  input  logic                               clk,
-  input  logic                               rst_n,
-  input  logic                               scan_en,
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
   input  logic [NUM_BANKS-1:0]               push,
   input  logic [NUM_BANKS-1:0][CLIENT_W-1:0] push_client,
   input  miss_t [NUM_BANKS-1:0]              push_data,
@@ -46,27 +46,20 @@ module gtt_missq
   logic [NUM_BANKS-1:0]                        pop;
 
   // ---------------------------------------------------------------------------
-  // Unit clock
+  // Queue clock gate
   // ---------------------------------------------------------------------------
   // FIFOs and slot flags change only on a push, a pop, an answer, a clear or
-  // a reset. The register file runs behind the same gate, so a walker read
-  // and every BIST step open it too.
-  logic reset_delay_q;
-  logic unit_active;
-  logic unit_clk;
+  // a reset. The register file keeps the free clock for its own gate.
+  logic queue_enable;
+  logic queue_clk;
 
-  always_ff @(posedge clk) begin
-    reset_delay_q <= ~rst_n;
-  end
+  assign queue_enable = (|push) | (|fifo_nonempty) | answer | clear | ~rst_n;
 
-  assign unit_active = ~rst_n | reset_delay_q | bist.active | clear
-                     | (|push) | read | answer | (|fifo_nonempty);
-
-  gtt_clock_gate u_unit_gate (
+  gtt_clock_gate u_queue_gate (
     .clk         (clk),
-    .enable      (unit_active),
+    .enable      (queue_enable),
     .test_enable (scan_en),
-    .gated_clk   (unit_clk)
+    .gated_clk   (queue_clk)
   );
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_fifo
@@ -74,14 +67,14 @@ module gtt_missq
     assign hold[b]          = fifo_count[b] >= (FIFO_PTR_W + 1)'(HOLD_LEVEL);
 
     for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
-      always_ff @(posedge unit_clk) begin
+      always_ff @(posedge queue_clk) begin
         if (push[b] && fifo_tail[b] == FIFO_PTR_W'(e)) begin
           fifo_entry[b][e] <= '{client: push_client[b], miss: push_data[b]};
         end
       end
     end
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge queue_clk) begin
       if (!rst_n || clear) begin
         fifo_head[b]  <= '0;
         fifo_tail[b]  <= '0;
@@ -130,7 +123,7 @@ module gtt_missq
   assign write_entry = fifo_entry[write_bank][fifo_head[write_bank]];
   assign write_slot  = {write_entry.client, vpn_unit(write_entry.miss.vpn)};
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n || clear) begin
       write_turn <= '0;
     end else if (write_found) begin
@@ -184,13 +177,13 @@ module gtt_missq
     assign busy_next      = (busy_q[u] | push_mask) & ~answer_mask & {NUM_CLIENTS{!clear}};
     assign pending_next   = (pending_q[u] | write_mask) & ~answer_mask & {NUM_CLIENTS{!clear}};
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge queue_clk) begin
       if (busy_enable || !rst_n) begin
         busy_q[u] <= busy_next & {NUM_CLIENTS{rst_n}};
       end
     end
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge queue_clk) begin
       if (pending_enable || !rst_n) begin
         pending_q[u] <= pending_next & {NUM_CLIENTS{rst_n}};
       end
@@ -213,7 +206,7 @@ module gtt_missq
   logic [WORD_W-1:0] word_read;
 
   gtt_regfile u_regfile (
-    .clk           (unit_clk),
+    .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .read          (read),
