@@ -121,20 +121,24 @@ from the synchronized reset alone, so these gates need no delayed copy of it.
 The miss register file keeps the free clock, because its macro has a gate of
 its own.
 
-In release 1.0 the miss queue has a gate of the same kind (``u_queue_gate``),
-and in an idle block the clock runs only up to these gates and in the banks,
-the walker and the register side. Two banks halve the peak throughput, and
-with it much of the full-load power, while the clock that runs in idle shrinks
-only with the flop count. The idle ratio of section 13.3 therefore needs about
-0.5 mW less in the branches that run in idle, at two-bank scale. The revision
-gives each bank, the walker and the register side a unit gate ahead of their
-leaf gates, and the queue gate becomes the unit gate of the miss queue. A unit
-gate is open in every cycle in which any of the following holds.
+The miss queue has a gate of the same kind (``u_queue_gate``), open while a
+miss FIFO holds an entry and in every cycle with a push, an answer, a clear
+or the reset. In an idle block of release 1.0 the clock therefore ran only up
+to these gates and in the banks, the walker and the register side. Two banks
+halve the peak throughput, and with it much of the full-load power, while the
+clock that runs in idle shrinks only with the flop count. The clock power
+split of section 13.3 puts 0.71 mW of the idle clock in the walker, 0.32 mW
+in the banks at two-bank scale and 0.16 mW in the register side, and only
+0.007 mW below the queue gate. The revision therefore gives each bank, the
+walker and the register side a unit gate ahead of their leaf gates, and the
+miss queue keeps the gate of release 1.0. A unit gate is open in every cycle
+in which any of the following holds.
 
 * The unit's own registered busy state is set.
 * A registered signal that hands the unit work is asserted.
 * The synchronized core reset, or its copy one cycle behind it, is active.
-* BIST is active, or ``clear_start`` is asserted.
+* BIST is active, or ``clear_start`` is asserted, in a unit that holds SRAM
+  wrappers (the banks and the walker).
 
 The table gives the busy state and the work signals of each unit gate.
 
@@ -142,23 +146,22 @@ The table gives the busy state and the work signals of each unit gate.
 Unit           Busy while                              Work handed to the unit
 =============  ======================================  ========================================
 Bank           An operation is in the pipeline, an     A grant in the grant register (client,
-               RMW is in flight, or the flush or       fill, flush or clear), ``flush_start``
-               clear engine runs
-Miss queue     A miss FIFO holds an entry              A miss push from a bank, a walker
-                                                       answer
+               RMW is in flight, or the flush or       fill, flush or clear), ``fill_valid``,
+               clear engine runs                       ``flush_start``
 Walker         A walk is in progress, a read address   A pending miss slot, ``flush_start``,
                waits or a response or fill is offered  a directory-base access
-Register side  An access is in the core side of the    The synchronized crossing request, the
-               crossing, or PERF_CTRL.RUN is set       walker's directory-base answer, the
-                                                       end of BIST
+Register side  An access is in the core side of the    The synchronized crossing request, a
+               crossing, or PERF_CTRL.RUN is set       directory-base access in progress
 =============  ======================================  ========================================
 
 The register side counts as busy while PERF_CTRL.RUN is set, because the
 performance counters count every cycle. The delayed reset copy is in the
 enable because the registers that software reads back with a reset value
-clear from it (section 2.2). BIST and the clear start are in the enable
-because the BIST drain waits until the units are idle, which would otherwise
-close the gates of the SRAM wrappers before the March test.
+clear from it (section 2.2). BIST and the clear start are in the enable of
+the banks and the walker because the BIST drain waits until the units are
+idle, which would otherwise close the gates of the SRAM wrappers before the
+March test. The register side holds no SRAM and no register that BIST or the
+clear loads, so its enable leaves them out.
 
 A bank's arbiter and grant register stay ahead of its unit gate, on the clock
 that runs in idle. The gate opens from the grant register, so a hit keeps the
@@ -682,9 +685,9 @@ in their wrappers. The sequence is as follows.
    down(r1,w0) and up(r0) run over addresses 0 to 255 on all macros in
    parallel. Wrappers of smaller macros take part only at addresses inside
    their depth. Each wrapper compares its read data one cycle after a read
-   and holds a sticky fail flag. BIST active holds every unit gate open
-   (section 2.1), so the test reaches every macro although the units are
-   idle.
+   and holds a sticky fail flag. BIST active holds the unit gates of the
+   banks and the walker open (section 2.1), so the test reaches every macro
+   although the units are idle.
 4. Three cycles after the last read the fail flags are captured into
    BIST_STATUS, and ``done`` rises together with a ``clear_start`` pulse. The
    pulse reruns the tag clear and clears the miss slots, the walk slots, the
