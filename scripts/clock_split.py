@@ -461,7 +461,7 @@ def factors(args, rows):
     else:
         slices_two = PLAN_FLOPS_TWO_BANKS - (total - flops["slices"] - banks) - round(bank * banks)
         slice_source = (f"architecture plan, section 12.4: {PLAN_FLOPS_TWO_BANKS:,} flops in all, less "
-                        f"{total - flops['slices'] - banks:,} outside the slices and banks (unchanged) and "
+                        f"{total - flops['slices'] - banks:,} outside the slices and banks, unchanged, and "
                         f"{round(bank * banks):,} in two banks")
     slices = slices_two / flops["slices"]
     grant = HITS[1] / HITS[0]
@@ -474,6 +474,10 @@ def factors(args, rows):
         ("c", cells, f"cells {PLAN_CELLS[1]:,} of {PLAN_CELLS[0]:,}, for combinational leakage "
                      f"(architecture plan, section 12.4)"),
     ]
+    if args.units:
+        banks_two = registers["gtt_bank"] + registers["gtt_arbiter"]
+        table.append(("f", banks_two / banks, f"bank and arbiter flops {banks_two:,} of {banks:,}, "
+                                              f"for comparison only ({args.units})"))
     return dict((key, value) for key, value, _ in table), table
 
 
@@ -522,7 +526,7 @@ def projection(results, elements, f):
     return projected
 
 
-def projection_table(projected, table):
+def projection_table(projected, f, table):
     names = [LABELS[branch] for branch in BRANCHES] + ["Flops, data and leakage", "Combinational"]
     columns = ["Part"] + [f"{run} {build}" for run in WINDOWS for build in ("1.0", "two")]
     lines, totals = [], {run: [0.0, 0.0] for run in WINDOWS}
@@ -542,6 +546,11 @@ def projection_table(projected, table):
         now = 100 * totals[run][0] / totals["workload"][0]
         two = 100 * totals[run][1] / totals["workload"][1]
         out.append(f"{run} ratio: {now:.1f}% in release 1.0, {two:.1f}% with two banks, limit {LIMITS[run]:.0f}%")
+    if "f" in f:
+        banks = sum(projected["idle"][LABELS[f"bank {b}"]][0] for b in range(4))
+        idle = totals["idle"][1] + (f["f"] - f["b"]) * banks
+        out.append(f"With the banks' idle part scaled by f instead of b, idle would be {mw(idle)} mW, "
+                   f"{100 * idle / totals['workload'][1]:.1f}%.")
     return out, totals
 
 
@@ -630,7 +639,7 @@ def evaluate(args, windows, results):
     report = []
     for run in WINDOWS:
         report += split_table(run, results[run], rows[run], share if run == "idle" else None) + [""]
-    body, totals = projection_table(projected, table)
+    body, totals = projection_table(projected, f, table)
     report += body + [""] + unit_gate_table(rows["idle"], share, f, totals) + [""] + checked
     return report, failures
 

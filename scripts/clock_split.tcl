@@ -115,6 +115,7 @@ puts "==== time tree [expr {[clock seconds] - $start}]"
 # toggles no more. The duty is kept because the kit's flops select their
 # clock pin energy by the state of D, SE, SI and QN. The register file has
 # two clock pins, which both keep their activity.
+
 # All duties are read before the first change, because each change drops
 # the activities that sta has propagated.
 set by_duty [dict create]
