@@ -1,10 +1,10 @@
 # ==============================================================================
 # clock_split.mk : clock power by branch of the clock tree
 # ==============================================================================
-# Splits the clock power of the activity windows of the first random start by
-# branch, and projects it to two banks. The inputs are those of the activity
-# check and can be pointed at another build, for example
-#   make clock-split CLOCK_SPLIT_FROM=/var/cache/gtt-rel2
+# The split reads the routed netlist, parasitics and activity windows (random
+# start 1) of this build. CLOCK_SPLIT_FROM points it at the build folder of
+# another checkout, and CLOCK_SPLIT_UNITS at a units.tsv of make unit-cells
+# for the two-bank flop counts.
 
 .PHONY: clock-split clock-split-bad
 

@@ -230,7 +230,7 @@ def read_report(text, run, vcd, spef):
     nodes, sinks = parse_tree(parts.get("tree", []), run)
     pins = parse_pins(parts.get("pins", []), run)
     return {"annotation": annotation, "share": share, "parasitics": parasitics, "groups": groups,
-            "nodes": nodes, "sinks": sinks, "pins": pins, "seconds": parts["time"]}
+            "nodes": nodes, "sinks": sinks, "pins": pins}
 
 
 # ------------------------------------------------------------------------------
@@ -349,7 +349,7 @@ def tables(elements):
             row["flops"] += 1
             row["pin_w"] += element["clock_pin"]
             row["flop_w"] += total
-            row["flop_leak_w"] += element["power"][2]
+            row["flop_internal_w"] += element["power"][0]
         else:
             row["macros"] += 1
             row["macro_pin_w"] += element["clock_pin"]
@@ -377,6 +377,9 @@ def check_window(run, result, rows, check):
         if not error <= SUM_TOLERANCE:
             failures.append(f"{run}: {label} {mw(value, 4)} mW differ from {mw(reference, 4)} mW by "
                             f"{100 * error:.2f}%, more than {100 * SUM_TOLERANCE:.0f}%")
+    pins = sum(row["pin_w"] for row in rows.values())
+    internal = sum(row["flop_internal_w"] for row in rows.values())
+    lines.append(f"{run}: flop clock pins {mw(pins, 4)} mW of {mw(internal, 4)} mW flop internal power")
     cells = sum(entry["cells"] for name, entry in check["tables"]["by_name"].items() if name != "(macros)")
     unextracted = sum(result["parasitics"].values())
     if unextracted > MAX_UNEXTRACTED_PCT / 100.0 * cells:
