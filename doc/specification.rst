@@ -898,6 +898,141 @@ bounds full load from above: 4.0 mW for each 256x128, 1.5 mW for the 128x64,
 macro takes 0.05 mW. Standard-cell power comes from the activity of the
 routed netlist in the matching run.
 
+13.3.1 Clock power by branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-split`` splits the clock power of release 1.0 (layout
+route-82k-e8) by branch of its routed clock tree. It reads the design,
+parasitics and activity windows of random start 1 as the activity check of
+section 14.3 does. Each clock is followed from its port through buffers and
+clock gates to the flop and macro clock pins. A sink belongs to its unit. A
+buffer or gate belongs to the unit of all the sinks below it, or to the trunk
+when these lie in more than one unit. In this layout the ingress gates of
+each slice hang below its slice gate, so the trunk reaches the slices only at
+their 16 slice gates. The register side is ``u_regs`` with the synchronizer
+of the ring reset into the core domain, and the ring node branch is the whole
+``ring_clk`` tree.
+
+The buffers and gates make up the clock group of the power report, and their
+branches add up to it in every window (2.185 mW idle, 3.003 mW display and
+9.756 mW at full load, the figures of the activity check). The power of a
+buffer or gate includes the switching of the net that it drives, so the wire
+and pin capacitance of the tree is counted there. The internal power of the
+flops' clock pins belongs to the sequential group and is given beside it.
+sta reports power by instance, so a second pass holds every other pin of each
+flop at its duty without toggles and takes the power that is left as the
+clock pin's. In the idle window this is all of the flops' internal power
+(0.441 mW), as it must be with the data quiet. The macros' clock pins carry
+the whole access energy of the kit's SRAM views, which belongs to the macro
+group, so they are left out.
+
+The table gives the split in mW, with the buffers and gates (cells) and the
+flops' clock pins (pins) of each branch apart.
+
+================  =======  =====  ======  =====  =====  =======  =======  =========  =========
+Branch            Buffers  Gates  Flops   Idle   Idle   Display  Display  Full load  Full load
+                                          cells  pins   cells    pins     cells      pins
+================  =======  =====  ======  =====  =====  =======  =======  =========  =========
+Root and trunk    138      0      0       0.999  0      0.999    0        0.999      0
+Client slices     2,116    1,472  10,048  0.026  0.000  0.634    0.126    5.960      1.675
+Banks (4)         534      348    2,420   0.613  0.026  0.812    0.134    2.063      0.859
+Miss queue        315      227    1,581   0.004  0.003  0.011    0.005    0.086      0.027
+Walker            142      88     894     0.354  0.355  0.357    0.356    0.378      0.368
+Register side     344      76     2,102   0.162  0.032  0.162    0.032    0.242      0.098
+Ring node         70       52     332     0.020  0.004  0.020    0.004    0.020      0.004
+BIST, core reset  10       6      49      0.008  0.021  0.008    0.021    0.008      0.021
+Total             3,669    2,269  17,426  2.185  0.441  3.003    0.679    9.756      3.051
+================  =======  =====  ======  =====  =====  =======  =======  =========  =========
+
+In the idle window the clock runs in the trunk (1.00 mW in 138 buffers), the
+walker (0.71 mW), the banks (0.64 mW, 0.14 to 0.18 mW each) and the register
+side (0.19 mW). Half of the walker's share is the clock pins of 333 flops on
+the free clock, among them the 128 valid flops of the directory-entry cache,
+the 64 directory-base valid flops and the 64 flags of parked misses. These
+take the synchronous reset, so synthesis infers no gate for them (section
+2.1). The banks' share is mostly their tree up to the clock pins of their 87
+leaf gates each. Behind their closed gates the slices and the miss queue take
+0.03 and 0.01 mW.
+
+The split is projected to two banks branch by branch. The part of a window
+that the idle window also holds is scaled by the size of its branch, and the
+part above it by the load that the branch carries with two banks. The table
+gives the factors.
+
+======  =====  ==============================  ================================================
+Factor  Value  Scales                          Source
+======  =====  ==============================  ================================================
+b       0.5    Banks, and at full load also    Two banks of four, each lookup pipeline as in
+               their load                      release 1.0 (Orographic-GTT Architecture Plan,
+                                               section 12.1)
+s       0.975  Client slices                   9,792 of 10,048 slice flops, from
+                                               ``make unit-cells`` on the two-bank RTL
+g       0.5    At full load, the load below    Two hits a cycle instead of four
+               the slices' leaf gates, of the  (Orographic-GTT Architecture Plan, section 12.4)
+               miss queue and walker, and the
+               combinational logic
+c       0.708  Combinational leakage           About 58,000 of 81,955 cells (Orographic-GTT
+                                               Architecture Plan, section 12.4)
+======  =====  ==============================  ================================================
+
+The other branches are unchanged, and so is the load of the display window,
+which sends the same requests to two banks instead of four. The table gives
+the projection in mW.
+
+================  ========  ========  ========  ========  =========  =========
+Part              Idle      Idle      Display   Display   Full load  Full load
+                  1.0       two       1.0       two       1.0        two
+================  ========  ========  ========  ========  =========  =========
+Root and trunk    0.999     0.999     0.999     0.999     0.999      0.999
+Client slices     0.026     0.025     0.761     0.741     7.634      6.267
+Banks             0.638     0.319     0.946     0.611     2.922      1.461
+Miss queue        0.007     0.007     0.017     0.017     0.113      0.060
+Walker            0.710     0.710     0.713     0.713     0.746      0.730
+Register side     0.194     0.194     0.194     0.194     0.340      0.340
+Ring node, BIST   0.053     0.053     0.053     0.053     0.053      0.053
+Flops, data       0.051     0.047     0.117     0.112     1.528      0.829
+Combinational     0.094     0.067     0.565     0.539     9.337      4.684
+Standard cells    2.771     2.420     4.365     3.979     23.672     15.424
+Share of full     11.7%     15.7%     18.4%     25.8%     100%       100%
+================  ========  ========  ========  ========  =========  =========
+
+Branch rows hold the cells and clock pins, and the flops row holds the rest
+of the flops' power. With two banks the idle ratio becomes 15.7% against the
+limit of 15%, and the display ratio 25.8% against 30%. Scaled by their flops
+(1,492 of 2,420 bank and arbiter flops, 0.617) instead of their count, the
+banks would raise idle to 16.2%.
+
+A unit gate above the leaf gates of a unit stops everything below it that
+toggles in the idle window. Each bank's arbiter and grant register and the
+synchronizers of the crossing stay ahead of the gates, and so does any buffer
+that also feeds them. The table gives what each gate stops at two-bank scale,
+added in order of size, against the need of about 0.5 mW (Orographic-GTT
+Architecture Plan, section 12.3).
+
+==============  ========  =======  ==========
+Unit gate       Stops     Idle     Idle ratio
+==============  ========  =======  ==========
+None                      2.420    15.7%
+Walker          0.710     1.710    11.1%
+Both banks      0.318     1.392    9.0%
+Register side   0.163     1.228    8.0%
+Miss queue      0.007     1.222    7.9%
+==============  ========  =======  ==========
+
+The walker's gate alone stops more than the 0.5 mW needed, and the bank and
+register gates stop 0.48 mW more, which is the margin for the tree that the
+tree builder adds below each new gate. The split therefore calls for unit
+gates on the walker, the banks and the register side. A unit gate on the miss
+queue stops almost nothing in idle, because the queue gate already stops its
+branch. The trunk stays on in every case. Its buffers also reach the leaf
+gates of these units, and if the new gates took their units' inputs off it,
+it would shed up to a further 0.64 mW, shared out by the inputs that each
+unit hangs on it. In the display window the walker and register gates stop
+about as much as in idle, and the bank gates less, because the display
+requests open them. These figures are projections from the tree of release
+1.0, and the ratios are measured on the revision's first layout with a clock
+tree.
+
 13.4 Figures
 ------------
 
