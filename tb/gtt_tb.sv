@@ -3056,6 +3056,7 @@ module gtt_tb;
     every_miss_slot();
     misses_beside_held_walk();
     done_pressure();
+    done_in_every_entry();
   endtask
 
   // One fresh page of a context in a storage unit, never in the given set of that unit
@@ -3260,6 +3261,52 @@ module gtt_tb;
       end
     end
     drain(walk_bound(possible_walks()), "done pressure");
+  endtask
+
+  // Each client alone: hits and fence faults mixed at random, one a cycle,
+  // so that a hit of either bank often arrives while one fault drains and
+  // another enters DONE, and one of the two DONE entries must wait for the
+  // output register. The mix runs on an empty table and then beside misses
+  // held at the hub, one in each storage unit, with one to four more BLOCKED
+  // behind their busy slots, which moves it across the table entries. Every
+  // hit and fault must be answered while the misses are still held.
+  localparam int MIXED_REQUESTS = 48;
+
+  task automatic done_in_every_entry();
+    logic [VPN_W-1:0] hot [UNITS];
+    int               tags [$];
+    for (int c = 0; c < client_count; c++) begin
+      int ctx;
+      ctx = 1 + c % 4;
+      wait_walker_quiet(20);
+      tags.delete();
+      for (int u = 0; u < UNITS; u++) begin
+        hot[u] = new_mapped_page(ctx, u);
+        tags.push_back(issue(c, page_va(hot[u]), ctx));
+      end
+      foreach (tags[k]) begin
+        wait_tag(tags[k], walk_bound(UNITS), "mixed hits and faults, hot pages");
+      end
+
+      for (int blocked = 0; blocked <= UNITS; blocked++) begin
+        tags.delete();
+        if (blocked > 0) begin
+          hold_arready = 1'b1;
+          for (int k = 0; k < UNITS + blocked; k++) begin
+            void'(issue(c, page_va(new_mapped_page(ctx, k % UNITS)), ctx));
+          end
+          wait_cycles(60);
+        end
+        for (int k = 0; k < MIXED_REQUESTS; k++) begin
+          tags.push_back(issue(c, page_va(hot[(k + c) % UNITS]), ctx, 1'(random_below(2))));
+        end
+        foreach (tags[k]) begin
+          wait_tag(tags[k], 1000, $sformatf("client %0d, mixed hits and faults beside %0d BLOCKED entries", c, blocked));
+        end
+        hold_arready = 1'b0;
+        drain(walk_bound(possible_walks()), "mixed hits and faults");
+      end
+    end
   endtask
 
   // ===========================================================================
