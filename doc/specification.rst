@@ -1090,7 +1090,10 @@ Run              Traffic and checks
                  on one page with AXI reads counted, all four miss slots of a
                  client busy, and misses of other contexts during a flush.
                  Also one client streaming hits into one bank, which must
-                 give at least 475 responses in 500 cycles
+                 give at least 475 responses in 500 cycles, and each client
+                 alone with hits and fence faults mixed at random beside held
+                 and BLOCKED misses, so that DONE entries wait for the output
+                 register in every table entry
 ===============  ==============================================================
 
 Every run checks that a response raises ``cl_rsp_valid`` for one cycle. A
