@@ -785,28 +785,28 @@ figures that rest on them are estimates.
 12.1 Outline
 ------------
 
-The outline is a rectangle of about 2:1 with the long edge south, sized for
-53% utilization from the standard-cell area of the netlist and the macro area
-of section 11. The two-bank revision is planned from about 10,700 um2 of
-standard cells after scan, with the capacity held, and 11,919 um2 of macros.
-At 53% these need a core of about 42,700 um2, which at 2:1 is about
-292 x 146 um. The outline is fixed again at the revision's RTL freeze from its
-measured netlist, in which the flops count at the size of their scan twins,
-and the floorplan check then holds the layout to it.
+The outline is a rectangle of 2:1 with the long edge south, sized for 53%
+starting utilization from the standard-cell area of the netlist and the macro
+area of section 11. Flops count at the size of their scan twins. The
+two-bank revision was planned from about 10,700 um2 of standard cells after
+scan and 11,919 um2 of macros, which at 53% need a core of about 42,700 um2,
+or about 292 x 146 um. Its first netlist measured 10,929 um2, which gives a
+core of 293.76 x 146.88 um on the placement grid. The outline was fixed at the
+revision's RTL freeze (section 14.4) from the frozen netlist of 61,291 cells,
+which starts at 53.0% in it, and the floorplan check holds the layout to it.
 
-The outline of release 1.0 was fixed at its RTL freeze (section 14.4) from the
-frozen netlist of 81,944 cells. The table gives it.
+The table gives the outline of both designs.
 
-==========================  ====================
-Item                        Release 1.0
-==========================  ====================
-Core                        312.12 x 156.06 um
-Core margin                 2.16 um
-Die                         316.44 x 160.38 um
-Standard cells at freeze    13,939 um2
-Macros                      11,919 um2
-Starting utilization        53.1%
-==========================  ====================
+==========================  ====================  ====================
+Item                        Release 1.0           Two banks
+==========================  ====================  ====================
+Core                        312.12 x 156.06 um    293.76 x 146.88 um
+Core margin                 2.16 um               2.16 um
+Die                         316.44 x 160.38 um    298.08 x 151.20 um
+Standard cells at freeze    13,939 um2            10,930 um2
+Macros                      11,919 um2            11,919 um2
+Starting utilization        53.1%                 53.0%
+==========================  ====================  ====================
 
 12.2 Pins
 ---------
@@ -1294,32 +1294,43 @@ Area, including the macros of section 11         24,250 um2
 ===============================================  ==============
 
 The frozen RTL of release 1.0 gives 81,955 cells and 17,426 flops in the
-whole-block synthesis. Its cells by unit are counted by a second synthesis
-that keeps each unit as a module of its own (``make unit-cells``). Logic is
-not optimized across unit boundaries there, so that run gives 84,607 cells,
-2,652 (3.2%) more than the whole-block synthesis, with the same flops. Most of
-the difference is inverters and two-input gates at the boundaries. The table
-gives the cells by unit, and in its last column the same run on a copy of the
-release RTL with ``NUM_BANKS`` = 2, in which the capacity and the macro count
+whole-block synthesis. The frozen RTL of the two-bank revision gives 61,291
+cells and 15,516 flops, 99.6% of them behind clock gates (``cell-check`` on
+the routed netlist). Cells by unit are counted by a second synthesis that
+keeps each unit as a module of its own (``make unit-cells``). Logic is not
+optimized across unit boundaries there, so that run gives 84,607 cells for
+release 1.0 (3.2% above the whole-block synthesis) and 65,082 for the
+revision (6.2% above), with the same flops. Most of the difference is
+inverters and two-input gates at the boundaries. The table gives the cells
+by unit of both frozen designs, and in its last column the trial of release
+1.0's RTL with ``NUM_BANKS`` = 2, in which the capacity and the macro count
 fell with the bank count. The arbiters are counted apart from the banks that
 contain them, and the top level holds the reset synchronizers and the glue
 between units.
 
-=================  =========  ======  =========  =====  ==========
-Unit               Instances  Cells   Registers  Share  Trial with
-                                                        two banks
-=================  =========  ======  =========  =====  ==========
-Client slices      16         57,554  10,048     68.0%  42,407
-Banks              4          10,906  2,272      12.9%  5,438
-Arbiters           4          1,060   148        1.3%   515
-Miss queue         1          3,433   1,581      4.1%   1,807
-Page walker        1          5,173   894        6.1%   4,498
-Registers          1          5,270   2,100      6.2%   5,236
-Ring node          1          790     328        0.9%   802
-Memory BIST        1          201     47         0.2%   190
-Top level          1          220     8          0.3%   135
-Total                         84,607  17,426     100%   61,028
-=================  =========  ======  =========  =====  ==========
+=================  ===========  ========  ========  ==========  ==========  ==========
+Unit               Instances    Cells     Cells     Registers   Registers   Trial with
+                   (1.0, two)   1.0       two       1.0         two         two banks
+=================  ===========  ========  ========  ==========  ==========  ==========
+Client slices      16, 16       57,554    42,931    10,048      9,792       42,407
+Banks              4, 2         10,906    8,009     2,272       1,418       5,438
+Arbiters           4, 2         1,060     507       148         74          515
+Miss queue         1, 1         3,433     2,222     1,581       856         1,807
+Page walker        1, 1         5,173     4,992     894         893         4,498
+Registers          1, 1         5,270     5,267     2,100       2,100       5,236
+Ring node          1, 1         790       814       328         328         802
+Memory BIST        1, 1         201       203       47          47          190
+Top level          1, 1         220       137       8           8           135
+Total                           84,607    65,082    17,426      15,516      61,028
+=================  ===========  ========  ========  ==========  ==========  ==========
+
+The slices lose a quarter of their cells with two banks, because each slice
+builds its grant, lookup and result paths once a bank, while their request
+tables keep their flops. The two banks keep 62% of the bank flops of four,
+because each holds the pipeline state of two halves, and the miss queue
+halves with its FIFOs. The revision's whole-block count is 3,300 cells above
+the plan's 58,000, and 4,200 above the trial, which had half the
+translations.
 
 In that trial the whole-block synthesis gave 57,118 cells, 15,128 flops and
 15,486 um2, with four SRAM macros fewer and half the translations. The copy of
