@@ -1184,11 +1184,12 @@ The testbench prints three figures, as the table gives them.
 ==========================  ========  =====================================================
 Figure                      Limit     Measurement
 ==========================  ========  =====================================================
-``grant_pct``               >= 95     Run ``workload``. PERF_GRANTS divided by two times
-                                      PERF_CYCLES over a window of at least 2,500 cycles
-                                      in steady state at full load and 1% misses, in
-                                      percent rounded down. The counters are started and
-                                      read over the ring
+``grant_pct``               >= 95     Run ``workload``. PERF_GRANTS / (2 x PERF_CYCLES),
+                                      the grants of both banks over their bank cycles,
+                                      over a window of at least 2,500 cycles in steady
+                                      state at full load and 1% misses, in percent
+                                      rounded down. The counters are started and read
+                                      over the ring
 ``hit_latency_cycles``      <= 8      Run ``latency``. Edges from E0 to the edge at which
                                       the response is sampled, for a hit that is alone in
                                       the block, on clients 0 and 15 into each half of
@@ -1203,11 +1204,13 @@ Figure                      Limit     Measurement
                                       the context across the sweep. The larger is printed
 ==========================  ========  =====================================================
 
-``grant_pct`` is the share of bank cycles in which the bank granted a
+``grant_pct`` is the share of bank cycles in which a bank granted a
 requester, measured by the counters of the Orographic-GTT Interface, section
-6.6. The workload run also prints, as a note, the responses per cycle at the
-ports divided by the number of banks, which is a lower bound on the same
-share, because retries and fills take bank cycles that produce no response.
+6.6. PERF_GRANTS sums the grants of the two banks, so each core cycle counts
+as two bank cycles. The workload run also prints, as a note, the responses
+per cycle at the ports divided by the number of banks, which is a lower bound
+on the same share, because retries and fills take bank cycles that produce no
+response.
 Each fill takes two bank cycles and grants in only one of them, so at 1%
 misses about 1% of bank cycles cannot grant. The workload makes no request
 that faults on its fence and no flush.
@@ -1218,11 +1221,14 @@ unit. One request in a hundred takes a new page of the drawn unit instead,
 which misses and joins the working set once it is answered. Before the streams
 start, every context walks one page in each of the 16 directory entries that
 its new pages can fall in, so a miss in the window reads its page entry alone.
-With four banks, where a storage unit was a bank, this is the stimulus of
-release 1.0.
+Each bank therefore takes half of the requests, a quarter of all requests in
+each of its halves. In release 1.0 each storage unit was a bank of its own,
+and the same stimulus gave each of the four banks a quarter of the requests.
 
-The rest of this section gives the measurements of release 1.0. Over seeds 1
-to 30 a window held 78 to 116 walks, no eviction and no directory-entry miss.
+The rest of this section gives the measurements of release 1.0, with four
+banks. The two-bank figures are taken with the same runs and seeds. Over
+seeds 1 to 30 a release 1.0 window held 78 to 116 walks, no eviction and no
+directory-entry miss.
 An earlier stimulus, in which a client drew a page first and placed new pages
 in its sparest bank, left the bank shares between 23.5% and 26.2% at the
 window start and missed the directory-entry cache on 6 to 14 walks a window.
@@ -1243,12 +1249,12 @@ Entry for the bank blocked for a retry            0.04%   0 to 0.20%
 
 The fill share follows the miss rate, because each fill takes two bank cycles
 and grants in one. The loss with no waiting request comes from the random bank
-of each request. Over a stretch of the window one bank can be asked for more
-than its quarter (up to 26.3% over a whole window in seeds 1 to 30). Its
-backlog then takes all eight entries of each slice's request table, and the
-other banks find no request waiting. The arbitration model of the
-Orographic-GTT protocol models, section 7, gives a mean of 97.18% for this
-load at four banks.
+of each request. In release 1.0 one bank could be asked for more than its
+quarter over a stretch of the window (up to 26.3% over a whole window in seeds
+1 to 30). Its backlog then took all eight entries of each slice's request
+table, and the other three banks found no request waiting. The arbitration
+model of the Orographic-GTT protocol models, section 7, gives a mean of 97.18%
+for this load at four banks.
 
 The table gives the ``grant_pct`` of release 1.0 over two sets of seeds.
 
@@ -1259,11 +1265,11 @@ Seeds         Mean   Lowest  Highest  Seeds at 95
 11 to 30      97.15  95      98       1
 ============  =====  ======  =======  ============
 
-No seed reads below the limit, but the lowest window reads exactly 95, so the
-margin on a single window is small. The request table stays at eight entries.
-A ten-entry table was measured at a mean of 97.3 (95 to 98) over 60 seeds with
-the earlier stimulus. It left the lowest window at 95 and would add about
-2,000 flops.
+No seed of release 1.0 read below the limit, but the lowest window read
+exactly 95, so the margin on a single window was small. The request table
+stays at eight entries. A ten-entry table was measured on release 1.0 at a
+mean of 97.3 (95 to 98) over 60 seeds with the earlier stimulus. It left the
+lowest window at 95 and would add about 2,000 flops.
 
 ``flush_cycles`` is an upper bound on the flush time, because it also holds
 the ring transit, the crossing and the polling interval. With this node alone
@@ -1510,10 +1516,12 @@ stated in sections 6 to 8 and the following ones for the two halves.
 The sign-off command does not trace scan chains, run BIST on a netlist or
 measure the power ratios of section 13.3, so the project checks these with
 its own scripts on the routed netlist. ``make signoff`` runs all of them
-ahead of the sign-off command, and each fails when it cannot run. Each was
-seen to fail on the bad input named in the table in release 1.0, and the
-targets ending in ``-bad`` repeat that where the input can be made from the
-netlist.
+ahead of the sign-off command, and each fails when it cannot run. The targets
+ending in ``-bad`` run the scan, BIST and activity checks again on bad inputs
+made from the netlist, and each check must fail there. The table names the
+bad input of each check. Those of the first four checks were seen to fail in
+release 1.0. The BIST and activity inputs are those of the two-bank revision
+and were seen to fail on its synthesized netlist.
 
 =====================  ==========================================  ===================================
 Target                 Check                                       Bad input that fails it
@@ -1527,16 +1535,32 @@ Target                 Check                                       Bad input tha
                        four states from X                          flops lose their reset
 ``scan-check``         Each chain returns its input after exactly  Two chains' inputs swapped, a chain
                        its length at 100 MHz in test mode          held low halfway, a length off by 2
-``bist-check``         BIST over the ring reads FAIL 000 with the  The faulty model expected at 000
-                       models. A stuck cell in one macro model
-                       sets that macro's bit and no other (040
-                       for the PTE SRAM of storage unit 2)
-``activity-check``     SRAM enables in the idle and display        The full-load dump given as the
-                       windows, and standard-cell power of each    idle one, an idle SRAM enabled, a
-                       window against full load                    bank SRAM enabled on every display
-                                                                   edge, and one carrying another
-                                                                   unit's enables
+``bist-check``         BIST over the ring reads FAIL 000 with the  The faulty PTE SRAM of storage unit
+                       models, and a stuck cell in each bank SRAM  2 expected at 000, which reads 040
+                       sets that macro's bit alone
+``activity-check``     SRAM enables in the idle and display        Five, given at the end of this
+                       windows, judged by storage unit, and        section
+                       standard-cell power of each window against
+                       full load
 =====================  ==========================================  ===================================
+
+The BIST check first runs BIST with the SRAM models, which must read 000. It
+then runs BIST once for each of the eight bank SRAMs, with a stuck cell in
+the model of that macro alone, and each run must read that macro's bit and
+no other. The table gives the codes by storage unit (section 11).
+
+============  ====  ====  ================  ================
+Storage unit  Bank  Half  Tag SRAM (hex)    PTE SRAM (hex)
+============  ====  ====  ================  ================
+0             0     0     001               010
+1             1     0     002               020
+2             0     1     004               040
+3             1     1     008               080
+============  ====  ====  ================  ================
+
+The faulty model exists for the 256x128 macro only, so the miss-slot
+register file and the walker's two SRAMs (bits 8 to 10) are checked with
+good models alone.
 
 The activity check runs the ``workload``, ``idle`` and ``display`` runs of the
 testbench on the routed netlist from random two-state starts 1 and 2, counts
@@ -1547,9 +1571,35 @@ the macros. In the idle window no SRAM may be enabled. In the display window
 every enabled edge of a storage unit's SRAMs must fall between edge E0 + 4 and
 the response edge less 3 of a request to that unit, with requests and
 responses taken at the ports, and the miss-slot file and the walker's SRAMs
-may be enabled only when a display request missed. No FLUSH or BIST write may
-fall within 3,200 cycles of the window and no reset within 300, because those
-accesses are not modelled edge by edge.
+may be enabled only when a display request missed. The bank and half of each
+storage unit come from the testbench's own map, and the check fails unless
+the four units are the two halves of the two banks. No FLUSH or BIST write
+may fall within 3,200 cycles of the window and no reset within 300, because
+those accesses are not modelled edge by edge.
+
+The bad inputs of the activity check are made from the logs of random start
+1, as the table gives them, and each must fail on its own line. Storage unit
+1 is addressed in the display window in the last three cases, but not at
+every edge at which its PTE SRAM is then enabled.
+
+=========  ===============================================  ======================================
+Input      Made from the logs                               Must fail on
+=========  ===============================================  ======================================
+swapped    The full-load log and power given as the idle    The idle log holding the full-load
+           ones                                             window
+enabled    The idle count of storage unit 2's PTE SRAM      That SRAM enabled on 3 idle edges
+           (bank 0, half 1) set to the first 3 edges of
+           the window
+stuck      Storage unit 1's PTE SRAM (bank 1, half 0)       That SRAM enabled at edges at which
+           enabled on every edge of the display window      unit 1 was given no access
+crossed    Unit 1's PTE SRAM given the display enables of   As for ``stuck``
+           unit 0's, in the other bank
+halves     Unit 1's PTE SRAM given the display enables of   As for ``stuck``
+           unit 3's, in the other half of its own bank
+=========  ===============================================  ======================================
+
+A rule judged by bank instead of storage unit would pass the ``halves``
+input, because units 1 and 3 are the two halves of bank 1.
 
 14.4 RTL freeze
 ---------------
