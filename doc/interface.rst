@@ -370,22 +370,31 @@ BIST_CTRL      [1]      R       DONE, a test has ended since the last start
 BIST_STATUS    [10:0]   R       FAIL, one bit per macro
 =============  =======  ======  =========================================
 
-The FAIL bits are assigned to the macros as the table shows. Storage unit
-*u* = 2\ *h* + *b* is half *h* of bank *b*, and holds the pages with
-VPN[1:0] = *u*.
+The FAIL bits are assigned by storage unit, as the table gives them, and
+the code is the value that BIST_STATUS reads when that macro alone fails.
+Storage unit *u* = 2\ *h* + *b* is half *h* of bank *b*, and holds the pages
+with VPN[1:0] = *u*. Several failing macros set several bits, and 000 means
+that every macro passed.
 
-=======  ==========================================
-Bit      Macro
-=======  ==========================================
-0 to 3   Tag SRAM of storage unit 0 to 3
-4 to 7   PTE SRAM of storage unit 0 to 3
-8        Miss-slot register file
-9        Directory-entry cache
-10       Directory bases
-=======  ==========================================
+=====  =============================================  ====  ====  ===========
+Bit    Macro                                          Bank  Half  Code (hex)
+=====  =============================================  ====  ====  ===========
+0      Tag SRAM of storage unit 0                     0     0     001
+1      Tag SRAM of storage unit 1                     1     0     002
+2      Tag SRAM of storage unit 2                     0     1     004
+3      Tag SRAM of storage unit 3                     1     1     008
+4      PTE SRAM of storage unit 0                     0     0     010
+5      PTE SRAM of storage unit 1                     1     0     020
+6      PTE SRAM of storage unit 2                     0     1     040
+7      PTE SRAM of storage unit 3                     1     1     080
+8      Miss-slot register file                                    100
+9      Directory-entry cache                                      200
+10     Directory bases                                            400
+=====  =============================================  ====  ====  ===========
 
-In release 1.0 bits 0 to 7 named banks 0 to 3, and bank *u* held the same
-pages as storage unit *u*, so each bit covers the same pages in both designs.
+In release 1.0 bits 0 to 7 named the tag and PTE SRAMs of banks 0 to 3, and
+bank *u* held the same pages as storage unit *u*, so each bit covers the same
+pages in both designs.
 
 6.6 Walker attributes, status and ID
 ------------------------------------
