@@ -6,20 +6,31 @@ Orographic-GTT Integration
 ===========
 
 Orographic-GTT is placed in the GPU top level as one hard block, module
-``gtt``, with a die of 316.44 x 160.38 um. It has one supply (VDD, VSS) and
-two asynchronous clocks, ``clk`` at 850 MHz and ``ring_clk`` at 100 MHz. The
-client and AXI4 pins lie along the south edge in the memory hub's order, the
-ring, reset and test pins on the west edge, and ``clk`` on the north edge.
-Ports, registers and protocols are given in the Orographic-GTT Interface.
+``gtt``, with a die of 298.08 x 151.20 um (core 293.76 x 146.88 um). It has
+one supply (VDD, VSS) and two asynchronous clocks, ``clk`` at 850 MHz and
+``ring_clk`` at 100 MHz. The client and AXI4 pins lie along the south edge in
+the memory hub's order, the ring, reset and test pins on the west edge, and
+``clk`` on the north edge. Ports, registers and protocols are given in the
+Orographic-GTT Interface. The two-bank revision keeps the ports, pin order,
+clocks, modes and port budgets of release 1.0, and only the outline and the
+figures of the layout change.
 
-The layout figures are those of run release-1.0-r2, the release run of
-release 1.0 on layout route-82k-e8, and each table names its source. The
-clock arrivals at the port registers and at the clock gates that port inputs
-reach (section 2.4) come from the hand-off's arrival report of that layout,
-with the flow's own extraction, and the pins and the power grid were read
-from its routed database for this document. The other figures come from the
-release sign-off and from the checks of the routed netlist that run ahead of
-it.
+The layout figures of this document are those of the first two-bank layout,
+built with ``make THREADS=4 route`` from commit ``635fa60`` and named layout
+635fa60 below. The flow is deterministic at a fixed thread count, so a
+rebuild of that commit gives the same routed layout. Its pins, power grid,
+scan chains and hold cells were read from its routed database and the flow's
+reports, and its pins match the committed pin file (``views/gtt_pins.txt``)
+pin for pin. Its clock arrivals come from ``make port-arrivals`` with the
+flow's own extraction. The flow's final report gives the functional mode
++88.5 ps of setup slack at SS and +9.5 ps of hold slack at FF.
+
+The sign-off and the project's own checks of the routed netlist have not
+been run on this layout for this document. Figures that only they give (the
+sign-off's clock skew, port skew and clock slew, power, IR drop, and the
+scan and BIST simulations) are those of release 1.0 on its layout
+route-82k-e8 (run release-1.0-r2), and each table or sentence that gives one
+says so.
 
 2. Clocks
 =========
@@ -27,23 +38,24 @@ it.
 2.1 Clock pins
 --------------
 
-The two clock pins are given in the table below, from the routed layout of
-run release-1.0-r2. Positions are the centre of the pin shape in die
-coordinates, and each shape is 0.024 x 0.192 um.
+The two clock pins are given in the table below, from the routed layout
+635fa60. Positions are the centre of the pin shape in die coordinates, and
+each shape is 0.024 x 0.192 um.
 
 ============  =====  =====  ==============  ===========  ============  ======================================
 Clock         Layer  Edge   Position (um)   Period func  Period shift  Contents
 ============  =====  =====  ==============  ===========  ============  ======================================
-``clk``       M5     North  x = 157.212     1.176 ns     10 ns         Everything except the ring node
-``ring_clk``  M4     West   y = 107.052     10 ns        10 ns         Ring node and ring side of the crossing
+``clk``       M5     North  x = 148.044     1.176 ns     10 ns         Everything except the ring node
+``ring_clk``  M4     West   y = 102.492     10 ns        10 ns         Ring node and ring side of the crossing
 ============  =====  =====  ==============  ===========  ============  ======================================
 
-``clk`` enters 1 um west of the middle of the north edge, in the gap between
-bank columns 1 and 2, and ``ring_clk`` is the northernmost west pin, beside
-the ring node. No clock is divided or generated inside the block. The two
-clocks are asynchronous, and every path between them passes the register
-crossing or a reset synchronizer (Orographic-GTT Specification, section 10),
-so the top need not balance one against the other.
+``clk`` enters 1 um west of the middle of the north edge, in the 3 um gap
+between the columns of bank 0 and those of bank 1 (x = 147.54 to 150.54 um),
+and ``ring_clk`` is the northernmost west pin, beside the ring node. No clock
+is divided or generated inside the block. The two clocks are asynchronous,
+and every path between them passes the register crossing or a reset
+synchronizer (Orographic-GTT Specification, section 10), so the top need not
+balance one against the other.
 
 2.2 Insertion delay of the trees
 --------------------------------
@@ -52,20 +64,31 @@ Each clock drives its own tree from its pin. Arrival is taken as the sign-off
 takes it, midway between the early and the late arrival at a register's
 clock pin with the 5% derates of the functional constraints. Clock gates and
 SRAMs are not counted. The table gives the mean arrival over all registers
-of each domain, from the sign-off of run release-1.0-r2.
+of each domain in layout 635fa60, from ``make port-arrivals`` with the
+flow's extraction, beside the sign-off's figures of release 1.0.
 
-============  =========  =======  =======  =======
-Clock         Registers  SS (ps)  TT (ps)  FF (ps)
-============  =========  =======  =======  =======
-``clk``       17,094     343.4    250.7    197.8
-``ring_clk``  332        131.4    96.4     76.2
-============  =========  =======  =======  =======
+============  ======================  =========  =======  =======  =======
+Clock         Layout, extraction      Registers  SS (ps)  TT (ps)  FF (ps)
+============  ======================  =========  =======  =======  =======
+``clk``       635fa60, flow           15,184     351.6    256.3    201.9
+``clk``       Release 1.0, sign-off   17,094     343.4    250.7    197.8
+``ring_clk``  635fa60, flow           332        128.3    94.0     74.1
+``ring_clk``  Release 1.0, sign-off   332        131.4    96.4     76.2
+============  ======================  =========  =======  =======  =======
 
-The same sign-off reads a clock skew of 36.0 ps over the whole ``clk`` tree,
-a port skew of 20.1 ps against its window of 58.8 ps (at
-``u_walker.ar_valid_q``, one of the two registers moved to an earlier tap)
-and a clock slew of 23.2 ps. The flow's own extraction reads the means
-about 1 ps earlier.
+On the release layout the flow's extraction read every mean within 1 ps of
+the sign-off's (``clk`` 342.8 against 343.4 ps at SS). Against the flow's
+own figures of that layout, the ``clk`` tree of layout 635fa60 arrives 8.8 ps
+later at SS, 6.4 ps at TT and 5.0 ps at FF, and ``ring_clk`` 3.4, 2.5 and
+2.1 ps earlier. The top must balance against the new means, and against the
+sign-off's once it has run on the two-bank layout.
+
+The sign-off of release 1.0 read a clock skew of 36.0 ps over the whole
+``clk`` tree, a port skew of 20.1 ps against its window of 58.8 ps and a
+clock slew of 23.2 ps. These three have not been measured on layout
+635fa60. The flow's extraction places the port register farthest from the
+``clk`` mean 22.5 ps ahead of it at SS (section 2.4), which is the distance
+that the sign-off's port skew measures against its window.
 
 2.3 Early taps
 --------------
@@ -73,7 +96,8 @@ about 1 ps earlier.
 The tree builder balances the register clocks. Before hold repair the flow
 then moves the clocks of two groups of clock gates up their own tree, through
 buffers only and never past another clock gate, so that every register keeps
-its gated clock (Orographic-GTT Specification, section 12.5).
+its gated clock (Orographic-GTT Specification, section 12.5). A moved gate
+takes every register below it along.
 
 * The clock gate of each SRAM takes its clock from the tree level that
   clocks the SRAM ahead of the registers that write it, by the hold time
@@ -86,11 +110,19 @@ its gated clock (Orographic-GTT Specification, section 12.5).
 A minimum input delay of 0 at the mean leaves an input path only its port
 buffer against the flop's hold time, the hold uncertainty and the derates
 of the unshared clock path, about 35 ps in all at FF, and a lead gives part
-of that back on the clock side. One tree level is 25 to 45 ps at SS, so on
-the layout of run release-1.0-r2 the port taps moved only two AXI input
-registers, ``u_walker.ar_valid_q`` and ``u_walker.r_valid_q`` (section 2.4),
-and the other input paths are padded with hold cells. The budgets of
-section 3.1 and the balancing of section 2.5 do not change.
+of that back on the clock side. The budgets of section 3.1 and the
+balancing of section 2.5 do not change.
+
+In layout 635fa60 the SRAM taps clock the bank SRAMs 39 to 68 ps ahead at FF
+(80 to 143 ps at SS), the miss-slot register file 51 and 55 ps (read and
+write gates) and the walker's two SRAMs 47 and 48 ps, as the flow's tap
+report (``reports/cts_taps.txt``) estimates them before routing. The port
+taps moved ten gates one tree level, 18 to 31 ps at SS: the slice gates of
+clients 2 to 9 and 14, and the walker's unit gate (``u_walker.u_unit_gate``),
+which clocks every register of the walker. They take 1,369 port registers
+along, 142 in each of the nine slices and all 91 AXI port registers. In
+release 1.0 one tree level was 25 to 45 ps at SS, and the port taps moved
+only two AXI input registers.
 
 2.4 Port registers
 ------------------
@@ -101,53 +133,67 @@ tracing the routed netlist from each port of an interface and measures their
 clock arrival at each corner, one corner a session, with the functional
 constraints and the SPEF of the flow's extraction, into
 ``reports/port_arrivals_SS.txt`` and its TT and FF twins of the hand-off.
-Arrival is taken as in section 2.2. The figures below are those of the
-release layout (run route-82k-e8). The table gives the lowest, highest and
-mean arrival of each interface and the spread between the lowest and the
-highest. The second stage of the core reset synchronizer also drives client
-and AXI outputs through logic and is not counted.
+Arrival is taken as in section 2.2. The figures below are those of layout
+635fa60. The table gives the lowest, highest and mean arrival of each
+interface and the spread between the lowest and the highest. The second
+stage of the core reset synchronizer also drives client and AXI outputs
+through logic and is not counted.
 
 ======  ==============  ============  =====  ===========  ============  =========  ===========
 Corner  Interface       Clock         Flops  Lowest (ps)  Highest (ps)  Mean (ps)  Spread (ps)
 ======  ==============  ============  =====  ===========  ============  =========  ===========
-SS      Client inputs   ``clk``       1,616  334.6        354.4         342.6      19.8
-SS      Client outputs  ``clk``       693    335.9        354.4         342.5      18.5
-SS      AXI inputs      ``clk``       38     321.3        336.5         335.2      15.2
-SS      AXI outputs     ``clk``       54     321.3        338.1         335.1      16.8
-SS      Ring inputs     ``ring_clk``  210    127.5        150.0         131.4      22.5
-SS      Ring outputs    ``ring_clk``  18     130.4        132.0         131.4      1.6
-TT      Client inputs   ``clk``       1,616  243.7        258.9         249.8      15.2
-TT      Client outputs  ``clk``       693    243.4        259.3         249.4      15.9
-TT      AXI inputs      ``clk``       38     236.3        247.0         246.2      10.7
-TT      AXI outputs     ``clk``       54     236.3        248.4         246.3      12.1
-TT      Ring inputs     ``ring_clk``  210    93.7         108.7         96.4       15.0
-TT      Ring outputs    ``ring_clk``  18     95.5         96.5          96.1       1.0
-FF      Client inputs   ``clk``       1,616  189.8        204.9         196.9      15.1
-FF      Client outputs  ``clk``       693    189.6        204.9         196.3      15.2
-FF      AXI inputs      ``clk``       38     187.4        195.5         194.9      8.1
-FF      AXI outputs     ``clk``       54     187.4        197.1         195.1      9.7
-FF      Ring inputs     ``ring_clk``  210    74.0         85.3          76.1       11.4
-FF      Ring outputs    ``ring_clk``  18     75.1         76.4          75.6       1.3
+SS      Client inputs   ``clk``       1,616  331.2        367.2         346.9      36.0
+SS      Client outputs  ``clk``       691    329.1        367.8         347.4      38.7
+SS      AXI inputs      ``clk``       38     334.8        341.7         340.5      7.0
+SS      AXI outputs     ``clk``       54     334.8        349.0         345.3      14.2
+SS      Ring inputs     ``ring_clk``  210    125.3        131.2         128.1      5.9
+SS      Ring outputs    ``ring_clk``  18     125.8        129.5         127.3      3.7
+TT      Client inputs   ``clk``       1,616  240.4        269.9         253.1      29.6
+TT      Client outputs  ``clk``       691    238.2        268.8         253.2      30.6
+TT      AXI inputs      ``clk``       38     245.4        250.2         249.2      4.8
+TT      AXI outputs     ``clk``       54     245.4        256.0         252.8      10.6
+TT      Ring inputs     ``ring_clk``  210    91.6         96.5          93.9       4.9
+TT      Ring outputs    ``ring_clk``  18     92.4         94.5          93.4       2.1
+FF      Client inputs   ``clk``       1,616  188.5        214.0         199.5      25.5
+FF      Client outputs  ``clk``       691    186.6        213.0         199.4      26.4
+FF      AXI inputs      ``clk``       38     194.2        198.3         197.5      4.1
+FF      AXI outputs     ``clk``       54     194.2        202.9         200.1      8.8
+FF      Ring inputs     ``ring_clk``  210    71.9         76.5          74.1       4.5
+FF      Ring outputs    ``ring_clk``  18     73.0         75.3          73.8       2.2
 ======  ==============  ============  =====  ===========  ============  =========  ===========
 
 The spread within an interface is covered by the block's own sign-off
-(section 2.5). At SS the client input registers lie between 8.2 ps ahead of
-and 11.7 ps behind the mean of the same extraction, and the client output
-registers between 6.8 ps ahead and 11.7 ps behind. The earliest port
-registers are the two that the port taps moved (section 2.3). The table
-gives their lead on the mean at each corner. ``u_walker.ar_valid_q`` also
-drives an AXI output and is the earliest of the AXI inputs and of the AXI
-outputs at every corner.
+(section 2.5). The client interfaces spread about twice as far as in release
+1.0, mostly because the moved slice gates put nine slices ahead of the
+others. At SS the client input registers lie between 20.4 ps ahead of and
+15.6 ps behind the ``clk`` mean, and the client output registers between
+22.5 ps ahead and 16.2 ps behind. The earliest port register, ``rsp_id[1]`` of client 5, sits
+22.5 ps ahead at SS, 18.1 ps at TT and 15.3 ps at FF. The latest, at SS
+``g_bank[1].u_bank.clear_busy`` (which reaches ``cl_req_ready``) and at TT
+and FF an ingress register of client 12, trails the mean by 16.2, 13.7 and
+12.1 ps. Every port register lies within 25 ps of the mean at every corner.
+The ring port registers lie within 3 ps of the ``ring_clk`` mean.
 
-=========================  =========  =========  =========
-Register                   SS (ps)    TT (ps)    FF (ps)
-=========================  =========  =========  =========
-``u_walker.ar_valid_q``    21.5       13.6       9.5
-``u_walker.r_valid_q``     21.0       13.1       8.9
-=========================  =========  =========  =========
+The table gives the port registers behind each moved gate of section 2.3,
+and the lead of the earliest of them on the ``clk`` mean at each corner.
 
-Every port register lies within 25 ps of the mean at every corner. The
-latest, a ring input register, trails the ``ring_clk`` mean by 18.3 ps at SS.
+==============================  ==========  =======  =======  =======
+Moved gate                      Port flops  SS (ps)  TT (ps)  FF (ps)
+==============================  ==========  =======  =======  =======
+Slice gate, client 2            142         13.3     9.6      7.8
+Slice gate, client 3            142         19.7     14.7     11.8
+Slice gate, client 4            142         10.0     8.3      7.5
+Slice gate, client 5            142         22.5     18.1     15.3
+Slice gate, client 6            142         11.7     10.8     9.9
+Slice gate, client 7            142         7.2      7.2      7.1
+Slice gate, client 8            142         14.4     11.9     10.2
+Slice gate, client 9            142         13.5     8.6      6.1
+Slice gate, client 14           142         18.8     13.9     10.9
+``u_walker.u_unit_gate``        91          16.8     10.9     7.7
+==============================  ==========  =======  =======  =======
+
+``u_walker.ar_valid_q``, which also drives an AXI output, is the earliest
+of the AXI inputs and of the AXI outputs at every corner.
 
 Some inputs also reach the enables of clock gates, whose clocks arrive
 earlier than the flops'. The slice gates and the ingress gates of each
@@ -157,27 +203,22 @@ at these gates, measured in the same way.
 ======  ================  =====  ===========  ============  =========
 Corner  Clock gates       Gates  Lowest (ps)  Highest (ps)  Mean (ps)
 ======  ================  =====  ===========  ============  =========
-SS      Slice gates       16     159.3        194.9         176.5
-SS      Ingress gates     224    287.7        301.7         294.8
-SS      AXI input gates   6      289.4        289.7         289.5
-SS      Ring input gates  35     80.7         102.9         83.2
-TT      Slice gates       16     114.1        143.6         129.4
-TT      Ingress gates     224    209.6        222.5         215.5
-TT      AXI input gates   6      213.3        213.6         213.4
-TT      Ring input gates  35     59.6         76.4          61.6
-FF      Slice gates       16     88.4         114.4         102.4
-FF      Ingress gates     224    162.7        177.5         170.3
-FF      AXI input gates   6      169.2        169.6         169.4
-FF      Ring input gates  35     47.2         60.9          49.0
+SS      Slice gates       16     155.2        210.6         188.5
+SS      Ingress gates     224    283.0        312.3         298.8
+SS      AXI input gates   6      292.2        293.3         292.8
+SS      Ring input gates  35     78.6         82.1          80.2
+TT      Slice gates       16     113.1        154.1         138.3
+TT      Ingress gates     224    205.7        229.8         218.6
+TT      AXI input gates   6      214.6        215.7         215.2
+TT      Ring input gates  35     57.8         61.3          59.3
+FF      Slice gates       16     89.0         121.7         109.4
+FF      Ingress gates     224    161.7        183.0         172.7
+FF      AXI input gates   6      170.5        171.7         171.2
+FF      Ring input gates  35     45.6         49.1          47.1
 ======  ================  =====  ===========  ============  =========
 
 The enables of these gates are timed against the gates' own arrivals within
-the budgets of section 3.1. On the same extraction the mean over all
-registers of ``clk`` is 342.8 ps at SS, 249.9 ps at TT and 196.9 ps at FF,
-and that of ``ring_clk`` 131.7, 96.5 and 76.2 ps. The ``clk`` tree thus
-arrives 24.5 ps later at SS than in the layout of run route-82k-d (318.3 ps),
-and the top must balance against the new mean. The sign-off's own
-extraction gives the means of section 2.2.
+the budgets of section 3.1.
 
 2.5 Balancing at the top
 ------------------------
@@ -249,44 +290,46 @@ driver to each input.
 
 The 1,676 client and AXI pins lie on M5 along the south edge, west to east
 in the memory hub's order (Orographic-GTT Interface, section 2), from
-x = 3.996 um to x = 312.444 um. They stand on the M5 track grid (0.048 um
+x = 3.996 um to x = 294.060 um. They stand on the M5 track grid (0.048 um
 pitch, offset 0.012 um), 0.144 to 0.192 um apart. The table gives the span of
-each group in the routed layout of run release-1.0-r2, and the pin file of
-section 9 gives every pin.
+each group in the routed layout 635fa60, and the pin file of section 9 gives
+every pin.
 
 ==============  ====================  =====================
 Client          Request, x (um)       Response, x (um)
 ==============  ====================  =====================
-0               3.996 to 13.932       14.124 to 21.516
-1               21.660 to 31.644      31.788 to 39.180
-2               39.372 to 49.308      49.500 to 56.844
-3               57.036 to 66.972      67.164 to 74.508
-4               74.700 to 84.636      84.828 to 92.220
-5               92.412 to 102.348     102.540 to 109.884
-6               110.076 to 120.012    120.204 to 127.548
-7               127.740 to 137.676    137.868 to 145.260
-8               145.404 to 155.388    155.532 to 162.924
-9               163.116 to 173.052    173.244 to 180.588
-10              180.780 to 190.716    190.908 to 198.252
-11              198.444 to 208.380    208.572 to 215.964
-12              216.156 to 226.092    226.284 to 233.628
-13              233.820 to 243.756    243.948 to 251.292
-14              251.484 to 261.420    261.612 to 269.004
-15              269.148 to 279.132    279.276 to 286.668
+0               3.996 to 13.356       13.548 to 20.460
+1               20.604 to 29.964      30.156 to 37.068
+2               37.260 to 46.620      46.764 to 53.724
+3               53.868 to 63.228      63.420 to 70.332
+4               70.524 to 79.836      80.028 to 86.940
+5               87.132 to 96.492      96.636 to 103.596
+6               103.740 to 113.100    113.292 to 120.204
+7               120.396 to 129.708    129.900 to 136.812
+8               137.004 to 146.364    146.508 to 153.468
+9               153.612 to 162.972    163.164 to 170.076
+10              170.268 to 179.628    179.772 to 186.684
+11              186.876 to 196.236    196.428 to 203.340
+12              203.484 to 212.844    213.036 to 219.948
+13              220.140 to 229.500    229.644 to 236.604
+14              236.748 to 246.108    246.300 to 253.212
+15              253.404 to 262.716    262.908 to 269.820
 ==============  ====================  =====================
 
-The AXI read address channel follows from x = 286.860 to 299.388 um and the
-read data channel from x = 299.532 to 312.444 um. A request group holds 55
+The AXI read address channel follows from x = 270.012 to 281.772 um and the
+read data channel from x = 281.964 to 294.060 um. A request group holds 55
 pins, a response group 41, the address channel 69 and the data channel 71.
+A client takes 16.6 um of the edge, against 17.7 um in release 1.0.
 
 3.4 West edge
 -------------
 
 The 57 west pins lie on M4, 0.96 um apart, from ``ring_clk`` at
-y = 107.052 um down to ``scan_out[7]`` at y = 53.292 um. The groups follow
+y = 102.492 um down to ``scan_out[7]`` at y = 48.732 um. The groups follow
 the order of the Orographic-GTT Interface, section 2. The bits of the two ring
 data buses are not in numerical order, and the top must connect them as
-placed. The table gives the order from north to south in run release-1.0-r2.
+placed. The table gives the order from north to south in layout 635fa60,
+which is that of release 1.0.
 
 =====================  ======================================================
 Group                  Pins from north to south
@@ -459,32 +502,35 @@ the first global placement and stitched again in the order of the clock tree
 once it is built: the flops of one leaf net together, the leaves in
 depth-first order of the tree, and siblings from the latest arrival to the
 earliest (Orographic-GTT Specification, sections 2.3 and 12.5). The order of
-the flops along a chain therefore differs from that of earlier layouts, and
-test patterns must be generated from the netlist of run release-1.0-r2. The
-table gives the lengths, which the second stitch keeps.
+the flops along a chain therefore differs from one layout to the next, and
+test patterns must be generated from the netlist of the layout that is
+handed off, whose manifest names its commit. The table gives the lengths in
+layout 635fa60, from the flow's stitch report, which the second stitch
+keeps.
 
 =====  ============  =====  =================================
 Chain  Shift clock   Flops  Ports
 =====  ============  =====  =================================
 0      ``ring_clk``  330    ``scan_in[0]``, ``scan_out[0]``
-1      ``clk``       2,442  ``scan_in[1]``, ``scan_out[1]``
-2      ``clk``       2,441  ``scan_in[2]``, ``scan_out[2]``
-3      ``clk``       2,442  ``scan_in[3]``, ``scan_out[3]``
-4      ``clk``       2,442  ``scan_in[4]``, ``scan_out[4]``
-5      ``clk``       2,442  ``scan_in[5]``, ``scan_out[5]``
-6      ``clk``       2,441  ``scan_in[6]``, ``scan_out[6]``
-7      ``clk``       2,442  ``scan_in[7]``, ``scan_out[7]``
+1      ``clk``       2,169  ``scan_in[1]``, ``scan_out[1]``
+2      ``clk``       2,169  ``scan_in[2]``, ``scan_out[2]``
+3      ``clk``       2,169  ``scan_in[3]``, ``scan_out[3]``
+4      ``clk``       2,168  ``scan_in[4]``, ``scan_out[4]``
+5      ``clk``       2,169  ``scan_in[5]``, ``scan_out[5]``
+6      ``clk``       2,169  ``scan_in[6]``, ``scan_out[6]``
+7      ``clk``       2,169  ``scan_in[7]``, ``scan_out[7]``
 =====  ============  =====  =================================
 
-The chains hold 17,422 flops. The four flops of the two reset synchronizers
-are left off, and the SRAMs are tested by the memory BIST of section 6.3
-instead. Each flop inverts, so flop *k* of a chain, counted from 0 at
-``scan_in``, holds the shifted bit inverted *k* times. The port cell at
-``scan_out`` restores the polarity, and each chain returns its input
-uninverted after exactly its length. The scan check of run release-1.0-r2
-shifts every chain this way on the routed netlist (PASS, 2,698 shift clocks
-and 4,170 bits compared), and
-the shift mode's setup slack at SS is +902.8 ps.
+The chains hold 15,512 flops, against 17,422 in release 1.0. The four flops
+of the two reset synchronizers are left off, and the SRAMs are tested by the
+memory BIST of section 6.3 instead. Each flop inverts, so flop *k* of a
+chain, counted from 0 at ``scan_in``, holds the shifted bit inverted *k*
+times. The port cell at ``scan_out`` restores the polarity, and each chain
+returns its input uninverted after exactly its length. The flow's final
+report of layout 635fa60 gives the shift mode a setup slack of +944.7 ps at
+SS and a hold slack of +9.5 ps at FF. The scan check, which shifts every
+chain this way on the routed netlist, has not been run on this layout. On
+release 1.0 it passed with 2,698 shift clocks and 4,170 bits compared.
 
 6.3 Memory BIST
 ---------------
@@ -504,23 +550,17 @@ The March C- test of all 11 SRAMs is run over the ring as follows
 5. Rewrite the directory bases, which the clear at the end of BIST
    invalidates. The fences are kept.
 
-The result codes are given in the table below. Several failing macros set
-several bits.
+A failing macro sets its own bit, and several failing macros set several
+bits. The eight bank SRAMs own bits 0 to 7 by storage unit, tag SRAM *u* at
+bit *u* and PTE SRAM *u* at bit 4 + *u*, and the Orographic-GTT Interface,
+section 6.5, gives the code of every macro with its bank and half.
 
-==========================  ==========================================
-``BIST_STATUS`` (hex)       Failing macro
-==========================  ==========================================
-000                         None
-001, 002, 004, 008          Tag SRAM of bank 0, 1, 2, 3
-010, 020, 040, 080          PTE SRAM of bank 0, 1, 2, 3
-100                         Miss-slot register file
-200                         Directory-entry cache
-400                         Directory bases
-==========================  ==========================================
-
-The BIST check of run release-1.0-r2 reads 000 on the routed
-netlist with the SRAM models and 040 with a stuck cell in the
-model of bank 2's PTE SRAM. It must read 000 and 040.
+The BIST check runs BIST on the routed netlist with the SRAM models, where it
+must read 000, and once with a stuck cell in each of the eight bank SRAMs,
+where it must read that macro's code alone (Orographic-GTT Specification,
+section 14.3). It has not been run on layout 635fa60. On release 1.0 it read
+000, and 040 with a stuck cell in bank 2's PTE SRAM, whose pages storage
+unit 2's PTE SRAM now holds.
 
 7. Power
 ========
@@ -530,25 +570,26 @@ model of bank 2's PTE SRAM. It must read 000 and 040.
 
 The block has one supply, VDD and VSS, at 0.70 V, with no switched domain.
 Signals route no higher than M7, and M8 and M9 carry only the power mesh,
-onto which the chip's bumps land directly. The table gives the mesh of run
-release-1.0-r2.
+onto which the chip's bumps land directly. The table gives the mesh of
+layout 635fa60, read from its routed database.
 
 =====  ==========  ==========  =================  ===================================  ===================================
 Layer  Direction   Width (um)  Pitch of a rail    VSS strap centres (um)               VDD strap centres (um)
 =====  ==========  ==========  =================  ===================================  ===================================
 M8     Horizontal  1.6         50 um              y = 13.86, 63.86, 113.86             y = 38.86, 88.86, 138.86
-M9     Vertical    1.6         50 um              x = 13.86 + 50 k, k = 0 to 6         x = 38.86 + 50 k, k = 0 to 5
+M9     Vertical    1.6         50 um              x = 13.86 + 50 k, k = 0 to 5         x = 38.86 + 50 k, k = 0 to 5
 =====  ==========  ==========  =================  ===================================  ===================================
 
 The two rails alternate 25 um apart on both layers. Each rail's bump sites
 stand on a 50 um pitch both ways, where its M9 strap crosses its M8 strap.
-The sign-off's IR analysis feeds the grid at the 18 VDD sites (x = 38.86 to
-288.86 um, y = 38.86 to 138.86 um) and the 21 VSS sites (x = 13.86 to
-313.86 um, y = 13.86 to 113.86 um), and the chip's bump map must place its
-bumps on these sites.
+The sign-off's IR analysis feeds the grid at these sites, the 18 VDD sites
+(x = 38.86 to 288.86 um, y = 38.86 to 138.86 um) and the 18 VSS sites
+(x = 13.86 to 263.86 um, y = 13.86 to 113.86 um), and the chip's bump map
+must place its bumps on them. The narrower die has three VSS sites fewer
+than release 1.0, which had a seventh VSS column at x = 313.86 um.
 
 Below the mesh the grid carries the supply to the cells and to the SRAMs'
-M4 pins, as the table gives for run release-1.0-r2 (Orographic-GTT
+M4 pins, as the table gives for layout 635fa60 (Orographic-GTT
 Specification, section 12.4). The pitch is the distance between two straps
 of one rail.
 
@@ -565,20 +606,23 @@ M7     Vertical    Straps                                              0.544    
 =====  ==========  ==================================================  ==========  ==========
 
 The narrow straps cover the three memories at the east end, from
-x = 297.9 to 314.1 um, and are joined to the M6 straps. These memories draw
+x = 279.5 to 295.8 um, and are joined to the M6 straps. These memories draw
 up to three times the bank SRAMs' power for their area, and the 5.4 um pitch
 gave each of their M4 supply pins only one or two vias a rail.
 
 7.2 Power of each window
 ------------------------
 
-The table gives the power of the three loads of the Orographic-GTT
-Specification, section 13.2, at TT over a window of 2,500 cycles, from the
-activity check of run release-1.0-r2 on the routed netlist and its extracted
-parasitics. The check runs each load from the random starts 1 and 2, and the
-table gives start 1, as the power report of the hand-off
-(``reports/power.txt``) does. Macro power is that of the SRAMs' typical
-views.
+The power of layout 635fa60 has not been measured for this document. The
+activity check and the sign-off of the two-bank layout give it, and the
+Orographic-GTT Specification, section 13.3.1, projects the standard-cell
+power of release 1.0 to two banks. The table gives release 1.0's power of
+the three loads of the Orographic-GTT Specification, section 13.2, at TT over
+a window of 2,500 cycles, from the activity check of run release-1.0-r2 on
+its routed netlist and extracted parasitics. The check runs each load from
+the random starts 1 and 2, and the table gives start 1, as the power report
+of the hand-off (``reports/power.txt``) does. Macro power is that of the
+SRAMs' typical views.
 
 =============  =====================  ======================  =====================  =====================
 Window         Standard cells (mW)    Macros (mW)             Total (mW)             Cells, share of full
@@ -589,23 +633,26 @@ Display only   4.37                   3.07                    7.43              
 =============  =====================  ======================  =====================  =====================
 
 The limits are 15% for the idle window and 30% for the display window. The
-whole sign-off of the same layout reads 63.6 mW at TT on its own
-full-load workload, of which 48.9 mW is macro power from
-the SRAMs' views and the upper-bound macro figures of the locked limits, and
-its IR analysis used that power.
+whole sign-off of release 1.0 read 63.6 mW at TT on its own full-load
+workload, of which 48.9 mW is macro power from the SRAMs' views and the
+upper-bound macro figures of the locked limits, and its IR analysis used
+that power. The two-bank layout keeps the 11 macros, so the upper-bound
+macro figures do not change.
 
 7.3 IR drop
 -----------
 
-The static IR drop of the block at full load is given in the table below,
-from the sign-off of run release-1.0-r2, with ideal supplies at the bump sites
-of section 7.1.
+The static IR drop of layout 635fa60 has not been analysed. The table gives
+the drop of release 1.0 at full load, from the sign-off of run
+release-1.0-r2, with ideal supplies at the bump sites of its mesh. Its worst
+points are given in release 1.0's die coordinates, at the east memories,
+which the two-bank layout keeps at the east end.
 
 =====  ================  ================  ==========================================
-Rail   Drop              Limit             Worst point
+Rail   Drop              Limit             Worst point in release 1.0
 =====  ================  ================  ==========================================
-VDD    2.08% (14.6 mV)    2.4% (16.8 mV)    Miss-slot register file pins, (310.1, 63.7) um
-VSS    2.10% (14.7 mV)    2.4% (16.8 mV)    Directory-base SRAM pins, (307.0, 42.5) um
+VDD    2.08% (14.6 mV)   2.4% (16.8 mV)    Miss-slot register file pins, (310.1, 63.7) um
+VSS    2.10% (14.7 mV)   2.4% (16.8 mV)    Directory-base SRAM pins, (307.0, 42.5) um
 =====  ================  ================  ==========================================
 
 This is the drop from the bumps to the cells alone, the block's own share of
@@ -619,8 +666,9 @@ block's limit of 2.4% at full load is its 3% at 1.25 times full load.
 8.1 Routing layers
 ------------------
 
-The block's layers are given in the table below, as the layout of run
-release-1.0-r2 uses them.
+The block's layers are given in the table below, as layout 635fa60 uses
+them. Its signal wires lie on M2 to M7, and M1 holds only rails and the
+vias to cell pins.
 
 =====  ===========================================  ====================
 Layer  Use in the block                             Pins
@@ -692,16 +740,25 @@ and the sign-off compares them with the ones just built.
 10. Open items and known limits
 ===============================
 
-The open points of run release-1.0-r2 and the limits that bear on integration
+The open points of layout 635fa60 and the limits that bear on integration
 are listed below.
 
-* Paths from input ports take the largest class of hold cells, 2,506 of the
-  3,688 in the layout by the flow's count, because the minimum input delay
-  of 0 at the mean arrival leaves each input path about 35 ps short against
-  the derates (section 2.3).
-* ``grant_pct`` holds its limit of 95 on every seed from 1 to 30, but its
-  lowest window reads exactly 95, so the margin on a single window is small
-  (Orographic-GTT Specification, section 13.4).
+* The sign-off and the project's own checks of the routed netlist have not
+  been run on layout 635fa60 for this document. Its clock means and port
+  register arrivals are the flow's extraction (sections 2.2 and 2.4), and
+  the clock skew, port skew, clock slew, power, IR drop and the scan and
+  BIST results given here are release 1.0's.
+* The layout carries 2,767 hold cells by the flow's count, against 3,688 in
+  release 1.0. Paths from input ports take 1,513 of them (2,506 in release
+  1.0), because the minimum input delay of 0 at the mean arrival leaves each
+  input path about 35 ps short against the derates (section 2.3). Output
+  ports take 540 (7 in release 1.0), mostly on the response outputs of the
+  slices whose gates the port taps moved, because an earlier launch clock
+  takes hold margin from an output (section 2.5).
+* ``grant_pct`` has not been measured on the two-bank design for this
+  document. In release 1.0 it held its limit of 95 on every seed from 1 to
+  30, but its lowest window read exactly 95, so the margin on a single
+  window was small (Orographic-GTT Specification, section 13.4).
 * The ring data bits on the west edge are not in numerical order, and the
   top must connect them as placed (section 3.4).
 * The SRAMs have typical timing views only, and the figures that involve
