@@ -152,7 +152,12 @@ $(FLOW)/6_final.odb: $(FLOW)/6_final.sum
 	$(call run_stage,fill,$(ROUTE_SDC))
 
 # The routed design is also timed in each sign-off mode with its own SDC.
+# The final report writes the extracted parasitics that the activity check,
+# the hand-off and the port arrivals read.
 FINAL_MODES := func shift
+
+$(FLOW)/6_final.spef: $(FLOW)/reports/final_summary.txt
+	@test -s $@ || { echo "route: $@ is missing after the final report"; exit 1; }
 
 $(FLOW)/reports/final_summary.txt: $(FLOW)/6_final.odb flow/final_report.tcl flow/final_mode.tcl flow/hold_buffers.tcl \
                                    $(ROUTE_COMMON) constraints/gtt_shift.sdc
