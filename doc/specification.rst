@@ -1371,8 +1371,9 @@ Run              Traffic and checks
 ``flush``        Flushes under hit traffic with walks and fills of the
                  context across the sweep, one with ``axi_arready`` held low
                  throughout, a FLUSH write while a flush runs, the flush
-                 against a granted fill, and fills of another context in both
-                 halves of a bank during the sweep. Prints ``flush_cycles``
+                 against a granted fill in each half of bank 0, and fills of
+                 another context in both halves of bank 1 during the sweep.
+                 Prints ``flush_cycles``
 ``reset_core``   Core reset alone in mid-traffic, with reads outstanding and a
                  read address waiting, and an access in the first cycle after
                  the reset ends. Then a core reset of an idle block, after
@@ -1445,18 +1446,42 @@ edge, because an input that changes at the rising edge races the gated clocks
 in simulation.
 
 The ``flush`` run ends with the flush against a granted fill of the
-Orographic-GTT protocol models, section 5, once for client 0 alone and once
-with client 1 missing on a page of another context in the same storage unit.
-The memory holds the page-entry data of the walk and releases it a chosen
-number of cycles after the first flit of the FLUSH write, which is sent at one
-phase of the core clock so that the count to ``flush_start`` does not move. The
-offset at which the stale walk stops waiting for its fill is found by
-bisection, and seven cases then place ``flush_start`` from two cycles before
-to four cycles after the fill grant. In every case the miss must return the
-frame read before the page was remapped, exactly once, and a second request
-sent as it arrives must hit exactly when the response waited for the fill.
-Client 1 must not be answered before its own fill, the flush must complete,
-and requests accepted after it must return the new frame.
+Orographic-GTT protocol models, section 5, in bank 0. Client 0 misses on page
+P of context 0, whose page entry is then remapped to a new frame, and a FLUSH
+of context 0 is written. The memory holds the page-entry data of the walk and
+releases it a chosen number of cycles after the first flit of the FLUSH
+write, which is sent at one phase of the core clock so that the count to
+``flush_start`` does not move. The testbench checks that each held read
+returns its data at the ports in the cycle that its release gives. The offset
+at which the stale walk stops waiting for its fill is found by bisection with
+P in half 0. Seven cases then place ``flush_start`` from two cycles before to
+four cycles after the fill grant, once with P in half 0 and once in half 1,
+so that the cases one cycle before and at the grant find the same boundary
+again in each half.
+
+The whole search is made twice, once for client 0 alone and once with client
+1 missing on page Q of context 4. Q is P with VPN[1] inverted, so it has P's
+set and tag in the other half of the bank, and its data is released two
+cycles after that of P. The table gives the outcome that each case must show,
+with the distance counted from the fill grant to ``flush_start``.
+
+==============  ============  ================================================
+Distance        Fill of P     Response of P, counted from its data
+==============  ============  ================================================
+-2 and -1       None          Sooner than that of a walk that fills
+0 to +4         Written       As late as that of a walk that fills
+==============  ============  ================================================
+
+A second request for P, sent as the response arrives, shows whether the fill
+was written, because it hits exactly then. In every case the miss must return
+the frame read before the remap, and every request of the case must be
+answered exactly once. Q must not be answered before its own fill. Its
+response therefore comes no sooner after its data than that of a walk that
+fills, and, when P was filled, at least six cycles after the response of P,
+because the fill of Q is offered only after the ``fill_done`` of P and a
+``fill_done`` comes five cycles after its grant. After the flush Q must hit,
+with its own frame and no memory read. The flush must complete, and requests for P
+accepted after it must return the new frame.
 
 The ``flush`` run then flushes context 0 twice more against fills of
 context 4 in both halves of bank 1, in sets 32, 72, 112 and 152, the first

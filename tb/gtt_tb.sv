@@ -275,6 +275,8 @@ module gtt_tb;
   longint      tag_answer_cycle  [int];
   translation_t tag_result       [int];
   longint      reset_fall_cycle;
+  logic [39:0] read_address_of   [4];
+  longint      data_beat_cycle   [logic [39:0]];
   bit          ready_seen        [NUM_CLIENTS];
   longint      first_ready_cycle;
   bit          watch_ready;
@@ -672,6 +674,15 @@ module gtt_tb;
         end
         rsp_valid_last[c] = cl_rsp_valid[c];
         rsp_id_last[c]    = cl_rsp_id[c];
+      end
+
+      // First data beat of each held or timed read
+      if (axi_rvalid && axi_rready && bus_due.exists(read_address_of[axi_rid])
+          && !data_beat_cycle.exists(read_address_of[axi_rid])) begin
+        data_beat_cycle[read_address_of[axi_rid]] = cycle;
+      end
+      if (axi_arvalid && axi_arready) begin
+        read_address_of[axi_arid] = axi_araddr;
       end
 
       // Ready watch for the BIST drain check
@@ -1675,15 +1686,22 @@ module gtt_tb;
   // ===========================================================================
   // Run: flush, against a granted fill
   // ===========================================================================
-  localparam int FILL_CTX  = 0;
-  localparam int OTHER_CTX = 4;
-  localparam int FILL_UNIT = 1;
+  localparam int FILL_CTX   = 0;
+  localparam int OTHER_CTX  = 4;
+  localparam int FILL_BANK  = 0;
+  localparam int SWEEP_BANK = 1;
+
+  // A fill is done five cycles after its grant, and the walker offers the
+  // next one only after that, so a fill queued behind another is done at
+  // least six cycles after it
+  localparam int FILL_SPACING = 6;
 
   // Ring edge phase window for the FLUSH write, in core periods
   localparam real FLUSH_PHASE_LOW  = 0.25;
   localparam real FLUSH_PHASE_HIGH = 0.28;
 
   longint hub_offset;
+  int     data_beat_lag;
   real    clk_rise_ns;
 
   always @(posedge clk) begin
@@ -1699,6 +1717,11 @@ module gtt_tb;
     bus_due[address] = u_memory.cycle + 64'd1_000_000;
   endfunction
 
+  function automatic void release_read(input logic [39:0] address);
+    bus_due.delete(address);
+    data_beat_cycle.delete(address);
+  endfunction
+
   function automatic logic [39:0] entry_of(input int ctx, input logic [VPN_W-1:0] vpn);
     return page_entry_address(table_page_of(ctx, vpn), vpn);
   endfunction
@@ -1711,6 +1734,17 @@ module gtt_tb;
       fail($sformatf("%s: page entry read never issued", what));
     end
   endtask
+
+  // A held read must reach the ports exactly where its release puts it, or
+  // the case has not placed flush_start where it says
+  function automatic void check_beat(input logic [39:0] address, input longint released, input string what);
+    if (!data_beat_cycle.exists(address)) begin
+      fail($sformatf("%s: no data beat seen for %010h", what, address));
+    end else if (data_beat_cycle[address] != released + data_beat_lag) begin
+      fail($sformatf("%s: data beat at cycle %0d, expected %0d", what, data_beat_cycle[address],
+                     released + data_beat_lag));
+    end
+  endfunction
 
   // The FLUSH write reaches flush_start a whole number of core cycles after
   // its first flit, and that number moves by one with the place of the ring
@@ -1726,48 +1760,70 @@ module gtt_tb;
                || send_queue.size() != 0 || tx_flit != 0 || tx_gap != 0);
   endtask
 
-  // One flush of FILL_CTX against a walk of it in FILL_UNIT. The walk's
-  // page-entry read is held in the hub, which took frame A when it accepted
-  // the read, and is answered offset cycles after the first flit of the
-  // FLUSH write. The tables map the page to frame B before that write. With
-  // second_client, client 1 misses on a page of another context in the same
-  // storage unit, answered two cycles later, and must wait for its own fill.
+  // One flush of FILL_CTX against a walk of page P in one half of FILL_BANK.
+  // The walk's page-entry read is held in the hub, which took frame A when it
+  // accepted the read, and is answered offset cycles after the first flit of
+  // the FLUSH write. The tables map P to frame B before that write. With
+  // second_client, client 1 misses on page Q of OTHER_CTX, which is P with
+  // VPN[1] inverted and so has P's set and tag in the other half. Its data
+  // comes two cycles after P's, and it must wait for its own fill, which the
+  // flush keeps.
   //
-  // Client 0 asks for the page again as soon as its answer arrives. The page
-  // lies in the upper half of the sets, which the sweep reaches more than 500
-  // cycles after flush_start, so that request hits exactly when the fill was
+  // Client 0 asks for P again as soon as its answer arrives. P lies in the
+  // upper half of the sets, which the sweep reaches more than 500 cycles
+  // after flush_start, so that request hits exactly when the fill was
   // written. That shows at the ports whether the fill was granted, without
   // relying on where the offset puts the grant.
-  task automatic fill_case(input bit second_client, input int offset, input int filled_delay,
-                           output int response_delay, output bit filled);
+  task automatic fill_case(input int half, input bit second_client, input int offset, input int filled_delay,
+                           output int response_delay, output bit filled, output int other_delay);
     logic [VPN_W-1:0] page;
     logic [VPN_W-1:0] other_page;
     logic [39:0]      page_entry;
     logic [39:0]      other_entry;
     translation_t     frame_a;
     translation_t     frame_b;
+    translation_t     frame_c;
     longint           cycles;
     longint           busy_send;
     longint           done_seen;
+    longint           responses_before [3];
+    int               requests [3];
+    int               reads_before;
     int               tag;
     int               other_tag;
     int               check_tag;
-    int               other_delay;
+    int               kept_tag;
     int               again_tag;
     int               after_tags [$];
+    string            where;
+
+    where = $sformatf("half %0d offset %0d%s", half, offset, string'(second_client ? " with Q" : ""));
+    for (int c = 0; c < 3; c++) begin
+      responses_before[c] = client_responses[c];
+      requests[c]         = 0;
+    end
+    other_delay = -1;
 
     do begin
-      page = fresh_vpn(FILL_CTX, FILL_UNIT);
-    end while (set_of(page) < SETS / 2);
+      page       = fresh_vpn(FILL_CTX, unit_at(FILL_BANK, half));
+      other_page = in_unit(page, unit_at(FILL_BANK, 1 - half));
+    end while (set_of(page) < SETS / 2 || page_mapped(OTHER_CTX, other_page));
+    if (set_of(other_page) != set_of(page) || tag_of(other_page) != tag_of(page)
+        || half_of(other_page) == half_of(page) || bank_of(other_page) != bank_of(page)) begin
+      fail($sformatf("%s: page Q %07h is not page P %07h in the other half", where, other_page, page));
+    end
     map_page(FILL_CTX, page);
     page_entry = entry_of(FILL_CTX, page);
     hold_read(page_entry);
     tag = issue(0, page_va(page), FILL_CTX);
+    requests[0]++;
     if (second_client) begin
-      other_page  = new_mapped_page(OTHER_CTX, FILL_UNIT);
+      map_page(OTHER_CTX, other_page);
       other_entry = entry_of(OTHER_CTX, other_page);
+      frame_c     = walk(OTHER_CTX, other_page);
       hold_read(other_entry);
       other_tag = issue(1, page_va(other_page), OTHER_CTX);
+      requests[1]++;
       wait_read_issued(other_entry, "second client");
     end
     wait_read_issued(page_entry, "flush against fill");
@@ -1797,61 +1853,95 @@ module gtt_tb;
           @(posedge clk);
         end
         again_tag = issue(0, page_va(page), FILL_CTX);
+        requests[0]++;
       end
       if (second_client) begin
         for (int waited = 0; waited < walk_bound(1) + offset && !answered(other_tag); waited++) begin
           @(posedge clk);
         end
         check_tag = issue(1, page_va(other_page), OTHER_CTX);
+        requests[1]++;
       end
     join
     table_window_ctx = -1;
+    check_beat(page_entry, flush_write_sent + offset, where);
+    if (second_client) begin
+      check_beat(other_entry, flush_write_sent + offset + 2, {where, ", Q"});
+    end
 
     // The walk read its page entry before the change, so frame A
-    wait_tag(tag, walk_bound(1), $sformatf("miss at offset %0d", offset));
+    wait_tag(tag, walk_bound(1), $sformatf("miss at %s", where));
     response_delay = answered(tag) ? int'(tag_answer_cycle[tag] - flush_write_sent - offset) : -1;
     if (answered(tag) && tag_result[tag] != frame_a) begin
-      fail($sformatf("offset %0d: miss answered with %s, expected frame A %s", offset,
+      fail($sformatf("%s: miss answered with %s, expected frame A %s", where,
                      image(tag_result[tag]), image(frame_a)));
     end
 
     // A written fill means a granted one, which the answer must wait for
-    wait_tag(again_tag, walk_bound(2), $sformatf("request again at offset %0d", offset));
+    wait_tag(again_tag, walk_bound(2), $sformatf("request again at %s", where));
     filled = u_memory.reads_at[page_entry] == 1;
     if (filled && response_delay < filled_delay) begin
-      fail($sformatf("offset %0d: miss answered %0d cycles after its data, before its granted fill (%0d)",
-                     offset, response_delay, filled_delay));
+      fail($sformatf("%s: miss answered %0d cycles after its data, before its granted fill (%0d)",
+                     where, response_delay, filled_delay));
     end else if (!filled && response_delay >= filled_delay) begin
-      fail($sformatf("offset %0d: miss answered %0d cycles after its data as if filled, but the page was not in the bank",
-                     offset, response_delay));
+      fail($sformatf("%s: miss answered %0d cycles after its data as if filled, but the page was not in the bank",
+                     where, response_delay));
     end
 
     // Accepted after FLUSH read idle, so frame B alone
     after_tags.push_back(issue(0, page_va(page), FILL_CTX));
     after_tags.push_back(issue(2, page_va(page), FILL_CTX));
+    requests[0]++;
+    requests[2]++;
     foreach (after_tags[k]) begin
-      wait_tag(after_tags[k], walk_bound(2), $sformatf("request after the flush at offset %0d", offset));
+      wait_tag(after_tags[k], walk_bound(2), $sformatf("request after the flush at %s", where));
       if (answered(after_tags[k]) && tag_result[after_tags[k]] != frame_b) begin
-        fail($sformatf("offset %0d: request after the flush answered with %s, expected frame B %s", offset,
+        fail($sformatf("%s: request after the flush answered with %s, expected frame B %s", where,
                        image(tag_result[after_tags[k]]), image(frame_b)));
       end
     end
 
     if (second_client) begin
-      wait_tag(other_tag, walk_bound(1), $sformatf("second client at offset %0d", offset));
-      wait_tag(check_tag, walk_bound(1), $sformatf("second client again at offset %0d", offset));
+      wait_tag(other_tag, walk_bound(1), $sformatf("second client at %s", where));
+      wait_tag(check_tag, walk_bound(1), $sformatf("second client again at %s", where));
       other_delay = int'(tag_answer_cycle[other_tag] - flush_write_sent - offset - 2);
       if (other_delay < filled_delay) begin
-        fail($sformatf("offset %0d: second client answered %0d cycles after its data, before its own fill (%0d)",
-                       offset, other_delay, filled_delay));
+        fail($sformatf("%s: second client answered %0d cycles after its data, before its own fill (%0d)",
+                       where, other_delay, filled_delay));
+      end
+      if (filled && answered(tag) && tag_answer_cycle[other_tag] - tag_answer_cycle[tag] < FILL_SPACING) begin
+        fail($sformatf("%s: second client answered %0d cycles after client 0, before a fill behind that of P could end (%0d)",
+                       where, tag_answer_cycle[other_tag] - tag_answer_cycle[tag], FILL_SPACING));
       end
       if (u_memory.reads_at[other_entry] != 1) begin
-        fail($sformatf("offset %0d: second client's page walked %0d times, not filled when answered",
-                       offset, u_memory.reads_at[other_entry]));
+        fail($sformatf("%s: second client's page walked %0d times, not filled when answered",
+                       where, u_memory.reads_at[other_entry]));
       end
-      bus_due.delete(other_entry);
+
+      // Q's line of another context survives the sweep of P's set
+      reads_before = u_memory.read_count;
+      kept_tag     = issue(1, page_va(other_page), OTHER_CTX);
+      requests[1]++;
+      wait_tag(kept_tag, walk_bound(1), $sformatf("page Q after the flush at %s", where));
+      if (answered(kept_tag) && tag_result[kept_tag] != frame_c) begin
+        fail($sformatf("%s: page Q after the flush answered with %s, expected frame C %s", where,
+                       image(tag_result[kept_tag]), image(frame_c)));
+      end
+      if (u_memory.read_count != reads_before) begin
+        fail($sformatf("%s: page Q after the flush made %0d memory reads, expected a hit",
+                       where, u_memory.read_count - reads_before));
+      end
+      release_read(other_entry);
     end
-    bus_due.delete(page_entry);
+    release_read(page_entry);
+
+    // Each request of the case answered exactly once
+    for (int c = 0; c < 3; c++) begin
+      if (client_responses[c] - responses_before[c] != requests[c] || outstanding[c] != 0) begin
+        fail($sformatf("%s: client %0d gave %0d responses to %0d requests, %0d open", where, c,
+                       client_responses[c] - responses_before[c], requests[c], outstanding[c]));
+      end
+    end
     wait_cycles(20);
   endtask
 
@@ -1859,8 +1949,10 @@ module gtt_tb;
   // before the cycle of flush_start waits for the fill, so its response comes
   // as long after its data as that of an unflushed walk. One whose fill was
   // not yet granted answers sooner. The last offset that still waits is found
-  // by bisection, and there the grant and flush_start share a cycle. Seven
-  // cases then put flush_start from two cycles before the grant to four after.
+  // by bisection in half 0, and there the grant and flush_start share a
+  // cycle. In each half, seven cases then put flush_start from two cycles
+  // before the grant to four after, so that the cases at -1 and 0 find the
+  // same boundary again in both halves.
   task automatic flush_against_fill(input bit second_client, output int grant_offset);
     logic [VPN_W-1:0] page;
     logic [39:0]      page_entry;
@@ -1873,6 +1965,7 @@ module gtt_tb;
     int               high;
     int               middle;
     int               delay;
+    int               other_delay;
     bit               filled;
     int               tag;
     string            delays;
@@ -1882,7 +1975,7 @@ module gtt_tb;
     hub_offset = u_memory.cycle - cycle;
 
     // Calibration: a lone walk from its page-entry data to its response
-    page       = new_mapped_page(FILL_CTX, FILL_UNIT);
+    page       = new_mapped_page(FILL_CTX, unit_at(FILL_BANK, 0));
     page_entry = entry_of(FILL_CTX, page);
     hold_read(page_entry);
     tag = issue(0, page_va(page), FILL_CTX);
@@ -1890,8 +1983,12 @@ module gtt_tb;
     answer_at = cycle + 40;
     answer_read_at(page_entry, answer_at);
     wait_tag(tag, walk_bound(1), "calibration walk");
-    filled_delay = int'(tag_answer_cycle[tag] - answer_at);
-    bus_due.delete(page_entry);
+    filled_delay  = int'(tag_answer_cycle[tag] - answer_at);
+    data_beat_lag = data_beat_cycle.exists(page_entry) ? int'(data_beat_cycle[page_entry] - answer_at) : -1;
+    if (data_beat_lag < 0) begin
+      fail("calibration walk: no data beat seen");
+    end
+    release_read(page_entry);
 
     // Calibration: FLUSH write to its acknowledge, block idle
     align_ring_edge();
@@ -1905,22 +2002,22 @@ module gtt_tb;
     if (low < 4) begin
       low = 4;
     end
-    $display("NOTE: flush against fill, %0d clients: data to response %0d, FLUSH write to acknowledge %0d, search %0d to %0d",
-             second_client ? 2 : 1, filled_delay, flush_write_acked - flush_write_sent, low, high);
+    $display("NOTE: flush against fill, %0d clients: data to response %0d, FLUSH write to acknowledge %0d, search %0d to %0d, data beat %0d after its release",
+             second_client ? 2 : 1, filled_delay, flush_write_acked - flush_write_sent, low, high, data_beat_lag);
 
-    fill_case(second_client, low, filled_delay, delay, filled);
+    fill_case(0, second_client, low, filled_delay, delay, filled, other_delay);
     if (delay != filled_delay) begin
       fail($sformatf("flush against fill: response at offset %0d came %0d cycles after its data, expected %0d",
                      low, delay, filled_delay));
     end
-    fill_case(second_client, high, filled_delay, delay, filled);
+    fill_case(0, second_client, high, filled_delay, delay, filled, other_delay);
     if (delay >= filled_delay || delay < 0) begin
       fail($sformatf("flush against fill: response at offset %0d came %0d cycles after its data, expected fewer than %0d",
                      high, delay, filled_delay));
     end
     while (high - low > 1) begin
       middle = (low + high) / 2;
-      fill_case(second_client, middle, filled_delay, delay, filled);
+      fill_case(0, second_client, middle, filled_delay, delay, filled, other_delay);
       if (delay == filled_delay) begin
         low = middle;
       end else begin
@@ -1929,19 +2026,25 @@ module gtt_tb;
     end
 
     // Distance from the grant to flush_start, positive when the flush is later
-    delays = "";
-    for (int distance = -2; distance <= 4; distance++) begin
-      fill_case(second_client, low - distance, filled_delay, delay, filled);
-      delays = {delays, $sformatf(" %0d:%0d%s", distance, delay, string'(filled ? "" : "u"))};
-      if (distance >= 0 && (delay != filled_delay || !filled)) begin
-        fail($sformatf("flush %0d cycles after the fill grant: response %0d cycles after its data, %s, expected %0d and filled",
-                       distance, delay, string'(filled ? "filled" : "not filled"), filled_delay));
-      end else if (distance < 0 && (delay < 0 || delay >= filled_delay || filled)) begin
-        fail($sformatf("flush %0d cycles before the fill grant: response %0d cycles after its data, %s, expected fewer than %0d and no fill",
-                       -distance, delay, string'(filled ? "filled" : "not filled"), filled_delay));
+    for (int half = 0; half < HALVES; half++) begin
+      delays = "";
+      for (int distance = -2; distance <= 4; distance++) begin
+        fill_case(half, second_client, low - distance, filled_delay, delay, filled, other_delay);
+        delays = {delays, $sformatf(" %0d:%0d%s", distance, delay, string'(filled ? "" : "u"))};
+        if (second_client) begin
+          delays = {delays, $sformatf("/%0d", other_delay)};
+        end
+        if (distance >= 0 && (delay != filled_delay || !filled)) begin
+          fail($sformatf("half %0d: flush %0d cycles after the fill grant: response %0d cycles after its data, %s, expected %0d and filled",
+                         half, distance, delay, string'(filled ? "filled" : "not filled"), filled_delay));
+        end else if (distance < 0 && (delay < 0 || delay >= filled_delay || filled)) begin
+          fail($sformatf("half %0d: flush %0d cycles before the fill grant: response %0d cycles after its data, %s, expected fewer than %0d and no fill",
+                         half, -distance, delay, string'(filled ? "filled" : "not filled"), filled_delay));
+        end
       end
+      $display("NOTE: flush against fill in half %0d at offset %0d from the FLUSH write, distance:delay (u unfilled)%s%s",
+               half, low, string'(second_client ? ", /delay of Q in the other half" : ""), delays);
     end
-    $display("NOTE: flush against fill at offset %0d from the FLUSH write, distance:delay (u unfilled)%s", low, delays);
     grant_offset = low;
   endtask
 
@@ -1950,7 +2053,7 @@ module gtt_tb;
   // ===========================================================================
   // The sweep reads and rewrites one set in both halves of a bank in each
   // window, while a fill writes one half. Misses of OTHER_CTX in both halves
-  // of FILL_UNIT's bank have their page-entry data released so that each
+  // of SWEEP_BANK have their page-entry data released so that each
   // fill is offered near the sweep's window of its own set, at each of the
   // four cycles of the window. Every such fill must be kept and hit later.
   // Misses of FILL_CTX in both halves, sent after the flush has started,
@@ -1981,7 +2084,7 @@ module gtt_tb;
     longint           done_seen;
     string            delays;
 
-    bank = bank_of(in_unit('0, FILL_UNIT));
+    bank = SWEEP_BANK;
     wait_walker_quiet(20);
 
     // The sweep passes set s about 4 s cycles after flush_start, and each
@@ -3436,8 +3539,8 @@ module gtt_tb;
   // Watchdog
   initial begin
     longint limit;
-    // The flush run ends with two sets of about 16 flushes each
-    limit = (test_name == "flush") ? 120000 : (test_name == "fences" || test_name == "miss_stress") ? 80000 : 40000;
+    // The flush run ends with two sets of about 23 flushes against fills each
+    limit = (test_name == "flush") ? 160000 : (test_name == "fences" || test_name == "miss_stress") ? 80000 : 40000;
     wait (cycle >= limit);
     fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
     $display("BENCH FAIL (%0d errors)", errors);
