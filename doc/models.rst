@@ -323,23 +323,32 @@ Test case for the top-level testbench (flush against a granted fill):
    1 for Q after the flush returns frame C without an AXI read, because its
    fill is kept.
 
+The ``flush`` run of the testbench holds this case, with context 4 in place of
+context 1 for Q (Orographic-GTT Specification, section 14.1). The testbench
+sees only the ports, so it finds the cycle of the fill grant by bisection
+instead of tracing fill_ready.
+
 The halves add the directed cases below, which the testbench should hold
 although no run failed on them. Each follows a property of section 3.
 
 #. Other half, same set and tag (P9). Map P (VPN[1] = 0) and Q (P with
    VPN[1] = 1) of one context to different frames, fill both, then send
    requests for P and Q back to back from two clients in both orders. Each
-   must return its own frame.
+   must return its own frame. No run of the testbench holds this case yet.
 #. Flush of both halves (P11, P12). Fill P and Q of context 0 and of context
    1. Flush context 0 while client 2 misses on a page of context 1 in half 1
    of the same bank and client 3 misses on a page of context 0 in half 0.
    After the flush, P and Q of context 0 must miss in both halves (AXI reads
    counted), those of context 1 must hit, the fill of context 1 must be kept,
-   and client 3 must be answered without its page being filled.
+   and client 3 must be answered without its page being filled. The
+   ``flush`` run holds this case in two parts, the flush against a granted
+   fill with page Q and the fills of another context beside the sweep.
 #. Reset clear of both halves (P10). Fill P and Q, apply a core reset in
    mid-traffic, rewrite the directory bases, and request P and Q again. Both
    must miss (AXI reads counted), and no request may be accepted before the
-   clear has ended.
+   clear has ended. The ``reset_core`` run holds this case with the reset
+   applied to an idle block and a page in each storage unit. It does not
+   check when the first request is accepted against the end of the clear.
 
 6. What the models leave out
 ============================
