@@ -1452,18 +1452,21 @@ of context 0 is written. The memory holds the page-entry data of the walk and
 releases it a chosen number of cycles after the first flit of the FLUSH
 write, which is sent at one phase of the core clock so that the count to
 ``flush_start`` does not move. The testbench checks that each held read
-returns its data at the ports in the cycle that its release gives. The offset
-at which the stale walk stops waiting for its fill is found by bisection with
-P in half 0. Seven cases then place ``flush_start`` from two cycles before to
-four cycles after the fill grant, once with P in half 0 and once in half 1,
-so that the cases one cycle before and at the grant find the same boundary
-again in each half.
+returns its data at the ports in the cycle that its release gives. Client 0
+requests P again as soon as the response arrives. P lies in the upper half of
+the sets, which the sweep reaches more than 500 cycles after ``flush_start``,
+so that this request hits exactly when the fill of P was written.
 
-The whole search is made twice, once for client 0 alone and once with client
-1 missing on page Q of context 4. Q is P with VPN[1] inverted, so it has P's
-set and tag in the other half of the bank, and its data is released two
-cycles after that of P. The table gives the outcome that each case must show,
-with the distance counted from the fill grant to ``flush_start``.
+The last offset at which the fill of P is still written is found by
+bisection with P in half 0. Seven cases then place ``flush_start`` from two
+cycles before to four cycles after the fill grant, once with P in half 0 and
+once in half 1, so that the cases one cycle before and at the grant find the
+same boundary again in each half. The whole search is made twice, once for
+client 0 alone and once with client 1 missing on page Q of context 4. Q is P
+with VPN[1] inverted, so it has P's set and tag in the other half of the
+bank, and its data is released two cycles after that of P. The table gives
+the outcome that each case must show, with the distance counted from the
+fill grant to ``flush_start``.
 
 ==============  ============  ================================================
 Distance        Fill of P     Response of P, counted from its data
@@ -1472,16 +1475,15 @@ Distance        Fill of P     Response of P, counted from its data
 0 to +4         Written       As late as that of a walk that fills
 ==============  ============  ================================================
 
-A second request for P, sent as the response arrives, shows whether the fill
-was written, because it hits exactly then. In every case the miss must return
-the frame read before the remap, and every request of the case must be
-answered exactly once. Q must not be answered before its own fill. Its
-response therefore comes no sooner after its data than that of a walk that
-fills, and, when P was filled, at least six cycles after the response of P,
-because the fill of Q is offered only after the ``fill_done`` of P and a
-``fill_done`` comes five cycles after its grant. After the flush Q must hit,
-with its own frame and no memory read. The flush must complete, and requests for P
-accepted after it must return the new frame.
+In every case the miss must return the frame read before the remap, and
+every request of the case must be answered exactly once. Q must not be
+answered before its own fill. Its response therefore comes no sooner after
+its data than that of a walk that fills, and, when P was filled, at least six
+cycles after the response of P, because the fill of Q is offered only after
+the ``fill_done`` of P and a ``fill_done`` comes five cycles after its grant.
+After the flush Q must hit, with its own frame and no memory read. The flush
+must complete, and requests for P accepted after it must return the new
+frame.
 
 The ``flush`` run then flushes context 0 twice more against fills of
 context 4 in both halves of bank 1, in sets 32, 72, 112 and 152, the first

@@ -1948,11 +1948,13 @@ module gtt_tb;
   // Flush against a granted fill. A stale walk whose fill was granted in or
   // before the cycle of flush_start waits for the fill, so its response comes
   // as long after its data as that of an unflushed walk. One whose fill was
-  // not yet granted answers sooner. The last offset that still waits is found
-  // by bisection in half 0, and there the grant and flush_start share a
-  // cycle. In each half, seven cases then put flush_start from two cycles
-  // before the grant to four after, so that the cases at -1 and 0 find the
-  // same boundary again in both halves.
+  // not yet granted answers sooner. The last offset at which the fill is
+  // still written is found by bisection in half 0, and there the grant and
+  // flush_start share a cycle. The search follows the fill rather than the
+  // response time, so that a walker that answers too early does not move
+  // the cases away from the grant. In each half, seven cases then put
+  // flush_start from two cycles before the grant to four after, so that the
+  // cases at -1 and 0 find the same boundary again in both halves.
   task automatic flush_against_fill(input bit second_client, output int grant_offset);
     logic [VPN_W-1:0] page;
     logic [39:0]      page_entry;
@@ -2018,7 +2020,7 @@ module gtt_tb;
     while (high - low > 1) begin
       middle = (low + high) / 2;
       fill_case(0, second_client, middle, filled_delay, delay, filled, other_delay);
-      if (delay == filled_delay) begin
+      if (filled) begin
         low = middle;
       end else begin
         high = middle;
