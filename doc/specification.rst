@@ -785,28 +785,28 @@ figures that rest on them are estimates.
 12.1 Outline
 ------------
 
-The outline is a rectangle of about 2:1 with the long edge south, sized for
-53% utilization from the standard-cell area of the netlist and the macro area
-of section 11. The two-bank revision is planned from about 10,700 um2 of
-standard cells after scan, with the capacity held, and 11,919 um2 of macros.
-At 53% these need a core of about 42,700 um2, which at 2:1 is about
-292 x 146 um. The outline is fixed again at the revision's RTL freeze from its
-measured netlist, in which the flops count at the size of their scan twins,
-and the floorplan check then holds the layout to it.
+The outline is a rectangle of 2:1 with the long edge south, sized for 53%
+starting utilization from the standard-cell area of the netlist and the macro
+area of section 11. Flops count at the size of their scan twins. The
+two-bank revision was planned from about 10,700 um2 of standard cells after
+scan and 11,919 um2 of macros, which at 53% need a core of about 42,700 um2,
+or about 292 x 146 um. Its first netlist measured 10,929 um2, which gives a
+core of 293.76 x 146.88 um on the placement grid. The outline was fixed at the
+revision's RTL freeze (section 14.4) from the frozen netlist of 61,291 cells,
+which starts at 53.0% in it, and the floorplan check holds the layout to it.
 
-The outline of release 1.0 was fixed at its RTL freeze (section 14.4) from the
-frozen netlist of 81,944 cells. The table gives it.
+The table gives the outline of both designs.
 
-==========================  ====================
-Item                        Release 1.0
-==========================  ====================
-Core                        312.12 x 156.06 um
-Core margin                 2.16 um
-Die                         316.44 x 160.38 um
-Standard cells at freeze    13,939 um2
-Macros                      11,919 um2
-Starting utilization        53.1%
-==========================  ====================
+==========================  ====================  ====================
+Item                        Release 1.0           Two banks
+==========================  ====================  ====================
+Core                        312.12 x 156.06 um    293.76 x 146.88 um
+Core margin                 2.16 um               2.16 um
+Die                         316.44 x 160.38 um    298.08 x 151.20 um
+Standard cells at freeze    13,939 um2            10,930 um2
+Macros                      11,919 um2            11,919 um2
+Starting utilization        53.1%                 53.0%
+==========================  ====================  ====================
 
 12.2 Pins
 ---------
@@ -1184,11 +1184,12 @@ The testbench prints three figures, as the table gives them.
 ==========================  ========  =====================================================
 Figure                      Limit     Measurement
 ==========================  ========  =====================================================
-``grant_pct``               >= 95     Run ``workload``. PERF_GRANTS divided by two times
-                                      PERF_CYCLES over a window of at least 2,500 cycles
-                                      in steady state at full load and 1% misses, in
-                                      percent rounded down. The counters are started and
-                                      read over the ring
+``grant_pct``               >= 95     Run ``workload``. PERF_GRANTS / (2 x PERF_CYCLES),
+                                      the grants of both banks over their bank cycles,
+                                      over a window of at least 2,500 cycles in steady
+                                      state at full load and 1% misses, in percent
+                                      rounded down. The counters are started and read
+                                      over the ring
 ``hit_latency_cycles``      <= 8      Run ``latency``. Edges from E0 to the edge at which
                                       the response is sampled, for a hit that is alone in
                                       the block, on clients 0 and 15 into each half of
@@ -1203,11 +1204,13 @@ Figure                      Limit     Measurement
                                       the context across the sweep. The larger is printed
 ==========================  ========  =====================================================
 
-``grant_pct`` is the share of bank cycles in which the bank granted a
+``grant_pct`` is the share of bank cycles in which a bank granted a
 requester, measured by the counters of the Orographic-GTT Interface, section
-6.6. The workload run also prints, as a note, the responses per cycle at the
-ports divided by the number of banks, which is a lower bound on the same
-share, because retries and fills take bank cycles that produce no response.
+6.6. PERF_GRANTS sums the grants of the two banks, so each core cycle counts
+as two bank cycles. The workload run also prints, as a note, the responses
+per cycle at the ports divided by the number of banks, which is a lower bound
+on the same share, because retries and fills take bank cycles that produce no
+response.
 Each fill takes two bank cycles and grants in only one of them, so at 1%
 misses about 1% of bank cycles cannot grant. The workload makes no request
 that faults on its fence and no flush.
@@ -1218,11 +1221,14 @@ unit. One request in a hundred takes a new page of the drawn unit instead,
 which misses and joins the working set once it is answered. Before the streams
 start, every context walks one page in each of the 16 directory entries that
 its new pages can fall in, so a miss in the window reads its page entry alone.
-With four banks, where a storage unit was a bank, this is the stimulus of
-release 1.0.
+Each bank therefore takes half of the requests, a quarter of all requests in
+each of its halves. In release 1.0 each storage unit was a bank of its own,
+and the same stimulus gave each of the four banks a quarter of the requests.
 
-The rest of this section gives the measurements of release 1.0. Over seeds 1
-to 30 a window held 78 to 116 walks, no eviction and no directory-entry miss.
+The rest of this section gives the measurements of release 1.0, with four
+banks. The two-bank figures are taken with the same runs and seeds. Over
+seeds 1 to 30 a release 1.0 window held 78 to 116 walks, no eviction and no
+directory-entry miss.
 An earlier stimulus, in which a client drew a page first and placed new pages
 in its sparest bank, left the bank shares between 23.5% and 26.2% at the
 window start and missed the directory-entry cache on 6 to 14 walks a window.
@@ -1243,12 +1249,12 @@ Entry for the bank blocked for a retry            0.04%   0 to 0.20%
 
 The fill share follows the miss rate, because each fill takes two bank cycles
 and grants in one. The loss with no waiting request comes from the random bank
-of each request. Over a stretch of the window one bank can be asked for more
-than its quarter (up to 26.3% over a whole window in seeds 1 to 30). Its
-backlog then takes all eight entries of each slice's request table, and the
-other banks find no request waiting. The arbitration model of the
-Orographic-GTT protocol models, section 7, gives a mean of 97.18% for this
-load at four banks.
+of each request. In release 1.0 one bank could be asked for more than its
+quarter over a stretch of the window (up to 26.3% over a whole window in seeds
+1 to 30). Its backlog then took all eight entries of each slice's request
+table, and the other three banks found no request waiting. The arbitration
+model of the Orographic-GTT protocol models, section 7, gives a mean of 97.18%
+for this load at four banks.
 
 The table gives the ``grant_pct`` of release 1.0 over two sets of seeds.
 
@@ -1259,11 +1265,11 @@ Seeds         Mean   Lowest  Highest  Seeds at 95
 11 to 30      97.15  95      98       1
 ============  =====  ======  =======  ============
 
-No seed reads below the limit, but the lowest window reads exactly 95, so the
-margin on a single window is small. The request table stays at eight entries.
-A ten-entry table was measured at a mean of 97.3 (95 to 98) over 60 seeds with
-the earlier stimulus. It left the lowest window at 95 and would add about
-2,000 flops.
+No seed of release 1.0 read below the limit, but the lowest window read
+exactly 95, so the margin on a single window was small. The request table
+stays at eight entries. A ten-entry table was measured on release 1.0 at a
+mean of 97.3 (95 to 98) over 60 seeds with the earlier stimulus. It left the
+lowest window at 95 and would add about 2,000 flops.
 
 ``flush_cycles`` is an upper bound on the flush time, because it also holds
 the ring transit, the crossing and the polling interval. With this node alone
@@ -1294,32 +1300,43 @@ Area, including the macros of section 11         24,250 um2
 ===============================================  ==============
 
 The frozen RTL of release 1.0 gives 81,955 cells and 17,426 flops in the
-whole-block synthesis. Its cells by unit are counted by a second synthesis
-that keeps each unit as a module of its own (``make unit-cells``). Logic is
-not optimized across unit boundaries there, so that run gives 84,607 cells,
-2,652 (3.2%) more than the whole-block synthesis, with the same flops. Most of
-the difference is inverters and two-input gates at the boundaries. The table
-gives the cells by unit, and in its last column the same run on a copy of the
-release RTL with ``NUM_BANKS`` = 2, in which the capacity and the macro count
+whole-block synthesis. The frozen RTL of the two-bank revision gives 61,291
+cells and 15,516 flops, 99.6% of them behind clock gates (``cell-check`` on
+the routed netlist). Cells by unit are counted by a second synthesis that
+keeps each unit as a module of its own (``make unit-cells``). Logic is not
+optimized across unit boundaries there, so that run gives 84,607 cells for
+release 1.0 (3.2% above the whole-block synthesis) and 65,082 for the
+revision (6.2% above), with the same flops. Most of the difference is
+inverters and two-input gates at the boundaries. The table gives the cells
+by unit of both frozen designs, and in its last column the trial of release
+1.0's RTL with ``NUM_BANKS`` = 2, in which the capacity and the macro count
 fell with the bank count. The arbiters are counted apart from the banks that
 contain them, and the top level holds the reset synchronizers and the glue
 between units.
 
-=================  =========  ======  =========  =====  ==========
-Unit               Instances  Cells   Registers  Share  Trial with
-                                                        two banks
-=================  =========  ======  =========  =====  ==========
-Client slices      16         57,554  10,048     68.0%  42,407
-Banks              4          10,906  2,272      12.9%  5,438
-Arbiters           4          1,060   148        1.3%   515
-Miss queue         1          3,433   1,581      4.1%   1,807
-Page walker        1          5,173   894        6.1%   4,498
-Registers          1          5,270   2,100      6.2%   5,236
-Ring node          1          790     328        0.9%   802
-Memory BIST        1          201     47         0.2%   190
-Top level          1          220     8          0.3%   135
-Total                         84,607  17,426     100%   61,028
-=================  =========  ======  =========  =====  ==========
+=================  ===========  ========  ========  ==========  ==========  ==========
+Unit               Instances    Cells     Cells     Registers   Registers   Trial with
+                   (1.0, two)   1.0       two       1.0         two         two banks
+=================  ===========  ========  ========  ==========  ==========  ==========
+Client slices      16, 16       57,554    42,931    10,048      9,792       42,407
+Banks              4, 2         10,906    8,009     2,272       1,418       5,438
+Arbiters           4, 2         1,060     507       148         74          515
+Miss queue         1, 1         3,433     2,222     1,581       856         1,807
+Page walker        1, 1         5,173     4,992     894         893         4,498
+Registers          1, 1         5,270     5,267     2,100       2,100       5,236
+Ring node          1, 1         790       814       328         328         802
+Memory BIST        1, 1         201       203       47          47          190
+Top level          1, 1         220       137       8           8           135
+Total                           84,607    65,082    17,426      15,516      61,028
+=================  ===========  ========  ========  ==========  ==========  ==========
+
+The slices lose a quarter of their cells with two banks, because each slice
+builds its grant, lookup and result paths once a bank, while their request
+tables keep their flops. The two banks keep 62% of the bank flops of four,
+because each holds the pipeline state of two halves, and the miss queue
+halves with its FIFOs. The revision's whole-block count is 3,300 cells above
+the plan's 58,000, and 4,200 above the trial, which had half the
+translations.
 
 In that trial the whole-block synthesis gave 57,118 cells, 15,128 flops and
 15,486 um2, with four SRAM macros fewer and half the translations. The copy of
@@ -1537,10 +1554,12 @@ stated in sections 6 to 8 and the following ones for the two halves.
 The sign-off command does not trace scan chains, run BIST on a netlist or
 measure the power ratios of section 13.3, so the project checks these with
 its own scripts on the routed netlist. ``make signoff`` runs all of them
-ahead of the sign-off command, and each fails when it cannot run. Each was
-seen to fail on the bad input named in the table in release 1.0, and the
-targets ending in ``-bad`` repeat that where the input can be made from the
-netlist.
+ahead of the sign-off command, and each fails when it cannot run. The targets
+ending in ``-bad`` run the scan, BIST and activity checks again on bad inputs
+made from the netlist, and each check must fail there. The table names the
+bad input of each check. Those of the first four checks were seen to fail in
+release 1.0. The BIST and activity inputs are those of the two-bank revision
+and were seen to fail on its synthesized netlist.
 
 =====================  ==========================================  ===================================
 Target                 Check                                       Bad input that fails it
@@ -1554,16 +1573,32 @@ Target                 Check                                       Bad input tha
                        four states from X                          flops lose their reset
 ``scan-check``         Each chain returns its input after exactly  Two chains' inputs swapped, a chain
                        its length at 100 MHz in test mode          held low halfway, a length off by 2
-``bist-check``         BIST over the ring reads FAIL 000 with the  The faulty model expected at 000
-                       models. A stuck cell in one macro model
-                       sets that macro's bit and no other (040
-                       for the PTE SRAM of storage unit 2)
-``activity-check``     SRAM enables in the idle and display        The full-load dump given as the
-                       windows, and standard-cell power of each    idle one, an idle SRAM enabled, a
-                       window against full load                    bank SRAM enabled on every display
-                                                                   edge, and one carrying another
-                                                                   unit's enables
+``bist-check``         BIST over the ring reads FAIL 000 with the  The faulty PTE SRAM of storage unit
+                       models, and a stuck cell in each bank SRAM  2 expected at 000, which reads 040
+                       sets that macro's bit alone
+``activity-check``     SRAM enables in the idle and display        Five, given at the end of this
+                       windows, judged by storage unit, and        section
+                       standard-cell power of each window against
+                       full load
 =====================  ==========================================  ===================================
+
+The BIST check first runs BIST with the SRAM models, which must read 000. It
+then runs BIST once for each of the eight bank SRAMs, with a stuck cell in
+the model of that macro alone, and each run must read that macro's bit and
+no other. The table gives the codes by storage unit (section 11).
+
+============  ====  ====  ================  ================
+Storage unit  Bank  Half  Tag SRAM (hex)    PTE SRAM (hex)
+============  ====  ====  ================  ================
+0             0     0     001               010
+1             1     0     002               020
+2             0     1     004               040
+3             1     1     008               080
+============  ====  ====  ================  ================
+
+The faulty model exists for the 256x128 macro only, so the miss-slot
+register file and the walker's two SRAMs (bits 8 to 10) are checked with
+good models alone.
 
 The activity check runs the ``workload``, ``idle`` and ``display`` runs of the
 testbench on the routed netlist from random two-state starts 1 and 2, counts
@@ -1574,9 +1609,35 @@ the macros. In the idle window no SRAM may be enabled. In the display window
 every enabled edge of a storage unit's SRAMs must fall between edge E0 + 4 and
 the response edge less 3 of a request to that unit, with requests and
 responses taken at the ports, and the miss-slot file and the walker's SRAMs
-may be enabled only when a display request missed. No FLUSH or BIST write may
-fall within 3,200 cycles of the window and no reset within 300, because those
-accesses are not modelled edge by edge.
+may be enabled only when a display request missed. The bank and half of each
+storage unit come from the testbench's own map, and the check fails unless
+the four units are the two halves of the two banks. No FLUSH or BIST write
+may fall within 3,200 cycles of the window and no reset within 300, because
+those accesses are not modelled edge by edge.
+
+The bad inputs of the activity check are made from the logs of random start
+1, as the table gives them, and each must fail on its own line. Storage unit
+1 is addressed in the display window in the last three cases, but not at
+every edge at which its PTE SRAM is then enabled.
+
+=========  ===============================================  ======================================
+Input      Made from the logs                               Must fail on
+=========  ===============================================  ======================================
+swapped    The full-load log and power given as the idle    The idle log holding the full-load
+           ones                                             window
+enabled    The idle count of storage unit 2's PTE SRAM      That SRAM enabled on 3 idle edges
+           (bank 0, half 1) set to the first 3 edges of
+           the window
+stuck      Storage unit 1's PTE SRAM (bank 1, half 0)       That SRAM enabled at edges at which
+           enabled on every edge of the display window      unit 1 was given no access
+crossed    Unit 1's PTE SRAM given the display enables of   As for ``stuck``
+           unit 0's, in the other bank
+halves     Unit 1's PTE SRAM given the display enables of   As for ``stuck``
+           unit 3's, in the other half of its own bank
+=========  ===============================================  ======================================
+
+A rule judged by bank instead of storage unit would pass the ``halves``
+input, because units 1 and 3 are the two halves of bank 1.
 
 14.4 RTL freeze
 ---------------
