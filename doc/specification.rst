@@ -78,8 +78,9 @@ trial gave 57,118 cells against 81,955 with four banks, which is the nearer to
 the planned 50,000. The client slices give nearly two thirds of the saving,
 because each slice builds its grant, lookup and result paths once for every
 bank, and a slice falls from about 3,600 to 2,650 cells. Section 13.5 gives
-the cells of each unit in both builds, and section 13.6 the planned figures
-of the revision, which holds the capacity that the trial gave up.
+the cells of each unit in both builds, and section 13.6 the planned and
+measured figures of the revision, which holds the capacity that the trial
+gave up.
 
 2. Clocks, resets and modes
 ===========================
@@ -1345,25 +1346,32 @@ word layout follow the bank count, and it was synthesized but not simulated.
 Halving only the banks and arbiters of the table would predict about 78,600
 cells, because that misses the per-bank paths inside the client slices.
 
-13.6 Planned figures of the two-bank revision
----------------------------------------------
+13.6 Figures of the two-bank revision
+-------------------------------------
 
-The table sets the figures planned for the two-bank revision beside those
-measured for release 1.0. The cells and flops of the revision are planned
+The table sets the figures planned for the two-bank revision, and those
+measured on its first layout (route-61k-b) and in its first full pass
+(pass-61k-b), beside those of release 1.0. The cells and flops were planned
 from the trial of section 13.5 with the capacity and the macros restored.
 
-=============================  ====================  =========================
-Item                           Release 1.0           Two banks, planned
-=============================  ====================  =========================
-Cells                          81,955                about 58,000
-Flops                          17,426                about 15,100
-Peak hits a cycle              4                     2
-Hit latency                    7 cycles              7 cycles
-``grant_pct``                  96 to 98              at least 95
-Flush, no fill                 1,025 cycles          1,025 cycles
-Core                           312.12 x 156.06 um    about 292 x 146 um
-Idle and display ratios        11.7%, 18.4%          at most 15% and 30%
-=============================  ====================  =========================
+=============================  ====================  ====================  ====================
+Item                           Release 1.0           Two banks, planned    Two banks, measured
+=============================  ====================  ====================  ====================
+Cells                          81,955                about 58,000          61,291
+Flops                          17,426                about 15,100          15,516
+Peak hits a cycle              4                     2                     2
+Hit latency                    7 cycles              7 cycles              7 cycles
+``grant_pct``, seeds 1 to 10   96 to 98              at least 95           96 to 99
+Flush, bench figure            1,191 cycles          1,500 cycles at most  1,190 cycles
+Core                           312.12 x 156.06 um    about 292 x 146 um    293.76 x 146.88 um
+Idle and display ratios        11.7%, 18.4%          at most 15% and 30%   3.6%, 18.7%
+=============================  ====================  ====================  ====================
+
+The cells exceed the plan by 3,300, because the trial had half the
+translations and its banks held one storage unit each. The idle ratio lies
+far below the projection of section 13.3.1, because the unit gates of
+section 2.1 stop the banks, the walker and the register side while idle, and
+the tree built for the gated units hangs fewer buffers on the free trunk.
 
 14. Verification
 ================
@@ -1643,22 +1651,27 @@ input, because units 1 and 3 are the two halves of bank 1.
 ---------------
 
 The RTL of release 1.0 was frozen with the slice and queue clock gates of
-section 2.1, the last change that a report called for. From the frozen netlist
-its outline (section 12.1) was fixed. Its figures at freeze are given in the
-table below.
+section 2.1, the last change that a report called for. The RTL of the
+two-bank revision was frozen after its first full pass, in which no report,
+review finding or failing test called for a change. The last RTL change before
+it returned the miss queue to its gate of release 1.0, because the clock
+split of section 13.3.1 gave a unit gate there nothing to save. The outline
+of each design (section 12.1) was fixed from its frozen netlist, and the
+floorplan check holds the layout to it. The table gives the figures at
+freeze.
 
-==================================  ===============
-Figure                              Release 1.0 at
-                                    freeze
-==================================  ===============
-Cells after synthesis               81,944
-Registers                           17,426
-Starting utilization                53.1%
-Line and branch coverage            97.2%, 97.3%
-Mutants caught, all and control     86.7%, 90.0%
-==================================  ===============
+==================================  ===============  ===============
+Figure                              Release 1.0      Two banks
+==================================  ===============  ===============
+Cells after synthesis               81,944           61,291
+Registers                           17,426           15,516
+Standard cells after scan           13,939 um2       10,930 um2
+Core                                312.12 x 156.06  293.76 x 146.88
+                                    um               um
+Starting utilization                53.1%            53.0%
+Line and branch coverage            97.2%, 97.3%     97.25%, 97.31%
+Mutants caught, all and control     86.7%, 90.0%     93.3%, 95.0%
+==================================  ===============  ===============
 
-The RTL of the two-bank revision is frozen in the same way, and the outline of
-the revision is fixed from its frozen netlist. After a freeze, an RTL change
-needs a reason from a report, a review finding or a failing test, and the run
-record that follows it names that reason.
+After a freeze, an RTL change needs a reason from a report, a review finding
+or a failing test, and the run record that follows it names that reason.
