@@ -273,6 +273,7 @@ module gtt_tb;
   int          latency_last;
   int          next_tag;
   longint      tag_answer_cycle  [int];
+  longint      tag_accept_cycle  [int];
   translation_t tag_result       [int];
   longint      reset_fall_cycle;
   logic [39:0] read_address_of   [4];
@@ -451,6 +452,9 @@ module gtt_tb;
     end
     if (table_window_ctx == int'(r.ctx)) begin
       add_choice(c, id, expected_now(c, r, 1'b1));
+    end
+    if (r.tag >= 0) begin
+      tag_accept_cycle[r.tag] = cycle;
     end
     if (trace && r.tag >= 0) begin
       $display("TRACE: cycle %0d: client %0d accepts tag %0d id %0d va %010h ctx %0d", cycle, c, r.tag, id, r.va, r.ctx);
@@ -3162,6 +3166,7 @@ module gtt_tb;
     misses_beside_held_walk();
     done_pressure();
     done_in_every_entry();
+    fault_waits_in_every_entry();
   endtask
 
   // One fresh page of a context in a storage unit, never in the given set of that unit
@@ -3411,6 +3416,134 @@ module gtt_tb;
         hold_arready = 1'b0;
         drain(walk_bound(possible_walks()), "mixed hits and faults");
       end
+    end
+  endtask
+
+  // Fault that waits as DONE behind an older hit. Hits A and B go in back to
+  // back, then faults G and F. When G is DONE in the cycle that the result
+  // of B arrives, B goes to DONE instead of bypassing, and F, allocated in
+  // that cycle, must wait one cycle behind B. With A in front, the bypass of
+  // A frees the entry below B in time for F. Without A, F takes the entry
+  // two above B. The wait shows at the ports as G, B and F answered in three
+  // successive cycles while F came in one cycle after G.
+  localparam int GAP_MOST     = 16;
+  localparam int BLOCKED_MOST = ENTRIES - 3;
+
+  int fault_gap = 0;
+
+  task automatic waiting_fault(input int c, input int ctx, input logic [VPN_W-1:0] page_a,
+                               input logic [VPN_W-1:0] page_b, input bit with_a, input int gap,
+                               output bit waited);
+    int tag_a;
+    int tag_b;
+    int tag_g;
+    int tag_f;
+    string what;
+    if (with_a) begin
+      what = $sformatf("client %0d, fault behind a DONE hit after a bypass, gap %0d", c, gap);
+    end else begin
+      what = $sformatf("client %0d, fault behind a DONE hit, gap %0d", c, gap);
+    end
+
+    if (with_a) begin
+      tag_a = issue(c, page_va(page_a), ctx);
+    end
+    tag_b = issue(c, page_va(page_b), ctx);
+    wait_cycles(gap);
+    tag_g = issue(c, page_va(page_a), ctx, 1'b1);
+    tag_f = issue(c, page_va(page_b), ctx, 1'b1);
+
+    if (with_a) begin
+      wait_tag(tag_a, 200, what);
+    end
+    wait_tag(tag_b, 200, what);
+    wait_tag(tag_g, 200, what);
+    wait_tag(tag_f, 200, what);
+    wait_cycles(4);
+
+    waited = answered(tag_b) && answered(tag_g) && answered(tag_f)
+             && tag_accept_cycle[tag_f] == tag_accept_cycle[tag_g] + 1
+             && tag_answer_cycle[tag_b] == tag_answer_cycle[tag_g] + 1
+             && tag_answer_cycle[tag_f] == tag_answer_cycle[tag_b] + 1;
+    if (with_a) begin
+      waited = waited && answered(tag_a) && tag_answer_cycle[tag_g] == tag_answer_cycle[tag_a] + 1;
+    end
+  endtask
+
+  // Each client alone, with one miss held at the hub in every storage unit.
+  // Round k puts k requests BLOCKED behind those misses, which take entries
+  // 0 to k-1, and then makes a fault wait in entry k and in entry k+2. The
+  // gap from B to G that lines the two up is searched once and kept while it
+  // still works. Every entry of every slice must have held a waiting fault.
+  task automatic fault_waits_in_every_entry();
+    logic [VPN_W-1:0] hot [UNITS];
+    int               tags [$];
+    int               waits [ENTRIES];
+    bit               waited;
+    string            counts;
+
+    for (int c = 0; c < client_count; c++) begin
+      int ctx;
+      ctx = 1 + c % 4;
+      wait_walker_quiet(20);
+
+      // Pages that hit
+      tags.delete();
+      for (int u = 0; u < UNITS; u++) begin
+        hot[u] = new_mapped_page(ctx, u);
+        tags.push_back(issue(c, page_va(hot[u]), ctx));
+      end
+      foreach (tags[k]) begin
+        wait_tag(tags[k], walk_bound(UNITS), "waiting faults, hot pages");
+      end
+
+      // Held misses
+      hold_arready = 1'b1;
+      for (int u = 0; u < UNITS; u++) begin
+        void'(issue(c, page_va(new_mapped_page(ctx, u)), ctx));
+      end
+      wait_cycles(30);
+
+      foreach (waits[e]) begin
+        waits[e] = 0;
+      end
+      for (int blocked = 0; blocked <= BLOCKED_MOST; blocked++) begin
+        if (blocked > 0) begin
+          void'(issue(c, page_va(new_mapped_page(ctx, (c + blocked) % UNITS)), ctx));
+          wait_cycles(30);
+        end
+
+        for (int with_a = 1; with_a >= 0; with_a--) begin
+          logic [VPN_W-1:0] page_a;
+          logic [VPN_W-1:0] page_b;
+          page_a = hot[(c + blocked) % UNITS];
+          page_b = hot[(c + blocked + with_a) % UNITS];
+          waiting_fault(c, ctx, page_a, page_b, 1'(with_a), fault_gap, waited);
+          for (int gap = 0; gap <= GAP_MOST && !waited; gap++) begin
+            if (gap != fault_gap) begin
+              waiting_fault(c, ctx, page_a, page_b, 1'(with_a), gap, waited);
+              if (waited) begin
+                fault_gap = gap;
+              end
+            end
+          end
+          if (waited) begin
+            waits[with_a ? blocked : blocked + 2]++;
+          end
+        end
+      end
+
+      hold_arready = 1'b0;
+      drain(walk_bound(possible_walks()), "waiting faults");
+
+      counts = "";
+      foreach (waits[e]) begin
+        counts = {counts, $sformatf(" %0d", waits[e])};
+        if (waits[e] == 0) begin
+          fail($sformatf("client %0d: no fault waited as DONE in entry %0d", c, e));
+        end
+      end
+      note($sformatf("client %0d: faults waiting as DONE by entry:%s (gap %0d)", c, counts, fault_gap));
     end
   endtask
 
