@@ -1414,8 +1414,8 @@ Run              Traffic and checks
                  Also one client streaming hits into one bank, which must
                  give at least 475 responses in 500 cycles, and each client
                  alone with hits and fence faults mixed at random beside held
-                 and BLOCKED misses, so that DONE entries wait for the output
-                 register in every table entry
+                 and BLOCKED misses. Ends with a fence fault made to wait as
+                 a DONE entry in every table entry of every client
 ===============  ==============================================================
 
 Every run checks that a response raises ``cl_rsp_valid`` for one cycle. A
@@ -1513,6 +1513,35 @@ cycles. Each fill must be
 answered while the flush runs and must hit after it. Misses of context 0 in
 both halves, sent once the FLUSH write is answered, must be answered and
 must miss again after the flush.
+
+The ``miss_stress`` run ends with a fence fault that waits as a DONE entry
+in each of the eight table entries of each client. The client runs alone,
+with one miss held at the memory in every storage unit. Each round adds one
+more miss BLOCKED behind them, so that round *k* (0 to 5) holds entries 0 to
+*k*\ -1. Two hits A and B are sent back to back, followed by two fence
+faults G and F. G is sent so that it is DONE in the cycle in which the result
+of B arrives. B then becomes DONE instead of bypassing, and F, allocated in
+that cycle, waits one cycle behind B, the older entry. Each round runs the
+case with and without A, which places the requests as the table below
+shows. The testbench does not reach inside the block, so the entry of F
+follows from the lowest-FREE allocation of section 4.4.
+
+==============  ==========  ==========  ==========  ====================
+Case            A           B           G           F waits in
+==============  ==========  ==========  ==========  ====================
+With A          *k*         *k* + 1     *k* + 2     *k*, freed by A
+Without A       None        *k*         *k* + 1     *k* + 2
+==============  ==========  ==========  ==========  ====================
+
+The wait is seen at the ports. G, B and F are answered in three successive
+cycles, although F was accepted one cycle after G. The gap from B to G that
+gives this order is searched once, from 0 to 16 cycles, and kept while it
+holds (4 cycles on the RTL). For each client the run prints the number of
+waiting faults in each entry, and it fails when an entry held none. Every
+request of the case must be answered exactly once with its page or fault.
+On a copy of the slice that frees a DONE entry one cycle after it becomes
+DONE, so that a response is lost whenever the entry waits, this case fails
+for each of the 128 entries, client by client.
 
 14.2 Protocol models
 --------------------
