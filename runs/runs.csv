@@ -17,3 +17,10 @@ route-82k-e8,2026-12-20,route,72.7,0.0,9.1,0,0,27958,81955,scan_out fix; 3688 ho
 record-e8,2026-12-21,signoff,83.6,0.0,9.0,0,0,27958,81955,clean checkout of 038fd0c (layout route-82k-e8; same routed DEF); make signoff with --record: own checks and bad inputs pass; 22 passed; equiv rtl gatesim and record failed only on void pending rows; func SS constraint audit stopped at the 60-minute time-out so clocks constrained exceptions and sdc ended in errors; 12 figures recorded; 5707 s
 audits-e8,2026-12-21,signoff,,,,,,,,exceptions clocks constrained and sdc alone with --record on the build of record-e8: all pass; 16 exceptions; 3056 excepted and 78322 timed endpoints; 5178 s
 release-1.0-r2,2026-12-21,signoff,83.6,0.0,9.0,0,0,27958,81955,release 1.0: clean checkout of 9b06c56 (layout route-82k-e8; routed DEF identical to record-e8) built with own checks bad inputs and hand-off in 35 min; whole sign-off with --release at 427b007: SIGNOFF PASS 30 passed none open; 5804 s
+route-61k-a,2026-12-21,route,70.4,0.0,8.7,0,0,,,first two-bank layout (a48de3e) with unit gates on the banks walker register side and miss queue; activity idle 3.1% display 18.5% of 16.60 mW at starts 1 and 2; own checks pass
+route-61k-b,2026-12-21,route,88.5,0.0,9.5,0,0,24463,61291,miss queue back to its release gate (56715f3); routed DEF 1a2757ce and rebuilt identical from an empty build at a7d1a46; 2767 hold cells (SRAM 199 input 1513 output 540 scan 119 other 396); placed WNS 67.2 ps
+fn-61k-c,2026-12-21,function,,,,,,,,sign-off design bench coverage mutants on 602fb23 merged with a7d1a46: bench 16 of 16 in 165 s; grant_pct 98 latency 7 flush 1190; lines 97.25% branches 97.31%; mutants 93.3% all 95% control; survivors 2 16 102
+grant-61k,2026-12-21,grant,,,,,,,,make grant-seeds on 30fadab: grant_pct 98 98 98 96 98 99 97 99 99 98 on seeds 1 to 10
+model-61k,2026-12-21,model,,,,,,,,make THREADS=4 model on 30fadab: six model runs pass with the documented state counts; both as-written runs fail as they must; arbitration 98.34%
+pass-61k-b,2026-12-21,signoff,98.6,0.0,9.4,0,0,24463,61291,two-bank revision: layout route-61k-b rebuilt from an empty build (same routed DEF) with own checks bad inputs and hand-off; whole sign-off with --record at 30fadab: SIGNOFF PASS 29 passed; 16 figures recorded; IR VDD 1.80% VSS 2.00%; port skew 24.8 ps; 4806 s
+fn-61k-d,2026-12-21,function,,,,,,,,sign-off design bench coverage mutants gatesim on 0732a2e (fence fault waiting as DONE in every entry): all pass; lines 97.25% branches 97.31%; mutants 93.3% all 95% control; survivors 2 16 102 argued without effect at the ports
