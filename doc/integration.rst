@@ -25,12 +25,13 @@ pin for pin. Its clock arrivals come from ``make port-arrivals`` with the
 flow's own extraction. The flow's final report gives the functional mode
 +88.5 ps of setup slack at SS and +9.5 ps of hold slack at FF.
 
-The sign-off and the project's own checks of the routed netlist have not
-been run on this layout for this document. Figures that only they give (the
-sign-off's clock skew, port skew and clock slew, power, IR drop, and the
-scan and BIST simulations) are those of release 1.0 on its layout
-route-82k-e8 (run release-1.0-r2), and each table or sentence that gives one
-says so.
+The whole sign-off (run pass-61k-b, with ``--record``) and the project's
+own checks of the routed netlist passed on a rebuild of this layout from an
+empty build folder, which gave the same routed DEF. The sign-off read
++98.6 ps of setup slack at SS and +9.4 ps of hold slack at FF in the
+functional mode. Its figures in this document come from that run, and each table or sentence that gives one says
+so. The release run of the revision, which compares with that record, is
+still to come.
 
 2. Clocks
 =========
@@ -80,15 +81,17 @@ On the release layout the flow's extraction read every mean within 1 ps of
 the sign-off's (``clk`` 342.8 against 343.4 ps at SS). Against the flow's
 own figures of that layout, the ``clk`` tree of layout 635fa60 arrives 8.8 ps
 later at SS, 6.4 ps at TT and 5.0 ps at FF, and ``ring_clk`` 3.4, 2.5 and
-2.1 ps earlier. The top must balance against the new means, and against the
-sign-off's once it has run on the two-bank layout.
+2.1 ps earlier. The top must balance against the new means.
 
-The sign-off of release 1.0 read a clock skew of 36.0 ps over the whole
-``clk`` tree, a port skew of 20.1 ps against its window of 58.8 ps and a
-clock slew of 23.2 ps. These three have not been measured on layout
-635fa60. The flow's extraction places the port register farthest from the
-``clk`` mean 22.5 ps ahead of it at SS (section 2.4), which is the distance
-that the sign-off's port skew measures against its window.
+The sign-off of run pass-61k-b read a port skew on ``clk`` of 24.8 ps at SS,
+19.4 ps at TT and 16.0 ps at FF against its window of 58.8 ps, over 2,381
+port registers whose mean arrival it gave as 354.1, 258.6 and 204.0 ps, and
+3.1 ps on ``ring_clk``. Its clock slew was 24.6 ps at TT against 60 ps. Release
+1.0's sign-off had read a port skew of 20.1 ps and a clock slew of 23.2 ps.
+This version of the sign-off prints no skew over the whole tree, where
+release 1.0's notes gave 36.0 ps. The flow's extraction places the port
+register farthest from the ``clk`` mean 22.5 ps ahead of it at SS (section
+2.4), close to the sign-off's 24.8 ps.
 
 2.3 Early taps
 --------------
@@ -528,9 +531,10 @@ chain, counted from 0 at ``scan_in``, holds the shifted bit inverted *k*
 times. The port cell at ``scan_out`` restores the polarity, and each chain
 returns its input uninverted after exactly its length. The flow's final
 report of layout 635fa60 gives the shift mode a setup slack of +944.7 ps at
-SS and a hold slack of +9.5 ps at FF. The scan check, which shifts every
-chain this way on the routed netlist, has not been run on this layout. On
-release 1.0 it passed with 2,698 shift clocks and 4,170 bits compared.
+SS and a hold slack of +9.5 ps at FF, and the sign-off of run pass-61k-b
++949.2 ps and +9.4 ps. The scan check, which shifts every chain this way on
+the routed netlist, passed in run pass-61k-b with 2,425 shift clocks and
+3,896 bits compared (release 1.0: 2,698 and 4,170).
 
 6.3 Memory BIST
 ---------------
@@ -558,9 +562,9 @@ section 6.5, gives the code of every macro with its bank and half.
 The BIST check runs BIST on the routed netlist with the SRAM models, where it
 must read 000, and once with a stuck cell in each of the eight bank SRAMs,
 where it must read that macro's code alone (Orographic-GTT Specification,
-section 14.3). It has not been run on layout 635fa60. On release 1.0 it read
-000, and 040 with a stuck cell in bank 2's PTE SRAM, whose pages storage
-unit 2's PTE SRAM now holds.
+section 14.3). On the routed netlist of layout 635fa60 (run pass-61k-b) it
+read 000 with the models, and with a stuck cell in each tag and PTE SRAM the
+code of that macro alone, 001 to 080, with BIST busy for 2,857 core cycles.
 
 7. Power
 ========
@@ -613,47 +617,46 @@ gave each of their M4 supply pins only one or two vias a rail.
 7.2 Power of each window
 ------------------------
 
-The power of layout 635fa60 has not been measured for this document. The
-activity check and the sign-off of the two-bank layout give it, and the
-Orographic-GTT Specification, section 13.3.1, projects the standard-cell
-power of release 1.0 to two banks. The table gives release 1.0's power of
-the three loads of the Orographic-GTT Specification, section 13.2, at TT over
-a window of 2,500 cycles, from the activity check of run release-1.0-r2 on
-its routed netlist and extracted parasitics. The check runs each load from
-the random starts 1 and 2, and the table gives start 1, as the power report
-of the hand-off (``reports/power.txt``) does. Macro power is that of the
-SRAMs' typical views.
+The table gives the power of the three loads of the Orographic-GTT
+Specification, section 13.2, at TT over a window of 2,500 cycles, from the
+activity check of run pass-61k-b on the routed netlist of layout 635fa60 and
+its extracted parasitics. The check runs each load from the random starts 1
+and 2, and the table gives start 1, as the power report of the hand-off
+(``reports/power.txt``) does. Macro power is that of the SRAMs' typical
+views. Release 1.0's figures are given beside them.
 
-=============  =====================  ======================  =====================  =====================
-Window         Standard cells (mW)    Macros (mW)             Total (mW)             Cells, share of full
-=============  =====================  ======================  =====================  =====================
-Full load      23.67                  20.04                   43.71                  100%
-Idle           2.77                   1.42                    4.19                   11.7%
-Display only   4.37                   3.07                    7.43                   18.4%
-=============  =====================  ======================  =====================  =====================
+=============  ==============  ==============  ==============  ==============  ===================
+Window         Cells (mW)      Macros (mW)     Total (mW)      Cells, share    Release 1.0 total
+                                                               of full         and share (mW)
+=============  ==============  ==============  ==============  ==============  ===================
+Full load      16.58           10.76           27.33           100%            43.71, 100%
+Idle           0.60            1.42            2.02            3.6%            4.19, 11.7%
+Display only   3.10            3.07            6.16            18.7%           7.43, 18.4%
+=============  ==============  ==============  ==============  ==============  ===================
 
 The limits are 15% for the idle window and 30% for the display window. The
-whole sign-off of release 1.0 read 63.6 mW at TT on its own full-load
-workload, of which 48.9 mW is macro power from the SRAMs' views and the
-upper-bound macro figures of the locked limits, and its IR analysis used
-that power. The two-bank layout keeps the 11 macros, so the upper-bound
-macro figures do not change.
+whole sign-off reads the power of its own full-load workload, which adds the
+upper-bound macro figures of the locked limits (section 7.3).
 
 7.3 IR drop
 -----------
 
-The static IR drop of layout 635fa60 has not been analysed. The table gives
-the drop of release 1.0 at full load, from the sign-off of run
-release-1.0-r2, with ideal supplies at the bump sites of its mesh. Its worst
-points are given in release 1.0's die coordinates, at the east memories,
-which the two-bank layout keeps at the east end.
+The table gives the static IR drop of layout 635fa60 at full load, from the
+sign-off of run pass-61k-b, with ideal supplies at the 18 bump sites of each
+rail (section 7.1) and the 53.5 mW of the sign-off's own full-load workload
+at TT, which includes the upper-bound macro figures of the locked limits.
+Release 1.0's drop is given beside it.
 
-=====  ================  ================  ==========================================
-Rail   Drop              Limit             Worst point in release 1.0
-=====  ================  ================  ==========================================
-VDD    2.08% (14.6 mV)   2.4% (16.8 mV)    Miss-slot register file pins, (310.1, 63.7) um
-VSS    2.10% (14.7 mV)   2.4% (16.8 mV)    Directory-base SRAM pins, (307.0, 42.5) um
-=====  ================  ================  ==========================================
+=====  ================  ================  ======================================  ===============
+Rail   Drop              Limit             Worst point                             Release 1.0
+=====  ================  ================  ======================================  ===============
+VDD    1.80% (12.6 mV)   2.4% (16.8 mV)    Miss-slot register file, (291.7, 63.7)  2.08% (14.6 mV)
+                                           um
+VSS    2.00% (14.0 mV)   2.4% (16.8 mV)    Directory-base SRAM, (288.6, 42.5) um   2.10% (14.7 mV)
+=====  ================  ================  ======================================  ===============
+
+The hand-off's own analysis of the activity check's full-load window
+(27.3 mW at TT) reads 1.30% on VDD and 1.09% on VSS (``reports/ir_drop.txt``).
 
 This is the drop from the bumps to the cells alone, the block's own share of
 the chip's budget. The drop above the bumps, in the package, the bumps and
@@ -743,11 +746,10 @@ and the sign-off compares them with the ones just built.
 The open points of layout 635fa60 and the limits that bear on integration
 are listed below.
 
-* The sign-off and the project's own checks of the routed netlist have not
-  been run on layout 635fa60 for this document. Its clock means and port
-  register arrivals are the flow's extraction (sections 2.2 and 2.4), and
-  the clock skew, port skew, clock slew, power, IR drop and the scan and
-  BIST results given here are release 1.0's.
+* The sign-off of layout 635fa60 was a recording run (pass-61k-b), and the
+  revision's release run is still to come. Its clock means by register
+  class and the port register arrivals of section 2.4 are the flow's
+  extraction.
 * The layout carries 2,767 hold cells by the flow's count, against 3,688 in
   release 1.0. Paths from input ports take 1,513 of them (2,506 in release
   1.0), because the minimum input delay of 0 at the mean arrival leaves each
@@ -755,10 +757,11 @@ are listed below.
   ports take 540 (7 in release 1.0), mostly on the response outputs of the
   slices whose gates the port taps moved, because an earlier launch clock
   takes hold margin from an output (section 2.5).
-* ``grant_pct`` has not been measured on the two-bank design for this
-  document. In release 1.0 it held its limit of 95 on every seed from 1 to
-  30, but its lowest window read exactly 95, so the margin on a single
-  window was small (Orographic-GTT Specification, section 13.4).
+* ``grant_pct`` read 96 to 99 on seeds 1 to 10 of the two-bank design
+  (``make grant-seeds``, run grant-61k). Seeds 11 to 30 have not been run on
+  it. In release 1.0 the lowest window of seeds 1 to 30 read exactly 95, so
+  the margin on a single window is small (Orographic-GTT Specification,
+  section 13.4).
 * The ring data bits on the west edge are not in numerical order, and the
   top must connect them as placed (section 3.4).
 * The SRAMs have typical timing views only, and the figures that involve
