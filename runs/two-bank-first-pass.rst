@@ -80,6 +80,16 @@ slices in the memory hub's order along the south edge. The grid with the
 narrow-memory straps, scan stitching in tree order, the SRAM clock taps, the
 port-register taps and hold repair at the causes are those of release 1.0.
 
+The placed layout is shown below, each unit by its registers: the bank
+SRAMs along the north edge, bank logic red, arbiters orange at the middle,
+client slices blue, walker green and miss queue purple at the east end, and
+registers and ring node yellow. The routed layout is in
+``doc/layout_routed.png``, and the placed cells and macros by name in
+``doc/layout_placed.png``.
+
+.. image:: ../doc/layout_floorplan.png
+   :width: 560
+
 The flow printed the figures of the table, at SS for setup and FF for hold
 from its own extraction. Placed timing is before the clock tree, with scan
 flops, clock gates, derates and uncertainty in.
