@@ -122,18 +122,18 @@ Other          498           396
 Total          3,688         2,767
 =============  ============  ============
 
-SRAM and input-port hold cells fell with the shorter south edge and the
-fewer bank paths. The output-port class grew from 7 to 540. The port-tap
+SRAM and input-port hold cells fell by 65% and 40%, which was not traced to
+its causes. The output-port class grew from 7 to 540. The port-tap
 step moves the clock gates of whole slices up the tree, and on this layout
 it put the client output registers of nine slices up to 22.5 ps ahead of the
 ``clk`` mean at SS (Orographic-GTT Integration, section 2.4), against an
 output minimum delay of 0. That reading comes from the port-arrival report;
 the 540 cells were not traced one by one to their registers.
 
-The rebuild of this session, from an empty build folder at four threads on
-commit ``a7d1a46`` with the final report added, gave the same routed DEF
-(SHA-256 ``1a2757ce...``) as the build of the previous session, in about
-five minutes to GDS.
+The build of run pass-61k-b, from an empty build folder at four threads on
+commit ``a7d1a46`` with the final report's rule added, gave the same routed
+DEF (SHA-256 ``1a2757ce...``) as run route-61k-b, in about five minutes to
+GDS.
 
 4. Changes to the testbench and tests
 =====================================
@@ -141,8 +141,9 @@ five minutes to GDS.
 The testbench was not locked for the revision, because the bank organization
 that it checks changed. No run, case, assertion or check was removed or
 loosened. Every change to ``tb/`` and ``tests/`` since release 1.0 is listed
-below with its reason; the commit message of each gives the faulty RTL copies
-that the new checks were seen to fail on.
+below with its reason. Where a change adds a check, its commit message gives
+the faulty copy of the RTL or the bad input that the check was seen to fail
+on.
 
 ==========  ===========================================  ==================================================
 Commit      Files                                        Change and reason
@@ -456,18 +457,19 @@ Specification gives it in sections 12.1 and 14.4.
 * Three mutants survive (section 4), each argued from the RTL and the mutated
   netlist to change no port. None was proved by a tool: the sign-off's proof
   left each undecided.
-* The memory BIST has no fault model for the three memories at the east end
-  (the miss-slot register file and the walker's two directory SRAMs), so
-  the BIST check shows a stuck cell only in the eight bank SRAMs.
+* The BIST check has faulty models only for the eight bank SRAMs. A stuck
+  cell in the three memories at the east end (the miss-slot register file
+  and the walker's two directory SRAMs) has not been shown to set its fail
+  bit.
 * The ``flush`` run fails in the project's simulator (``tools/README.rst``)
   on ``0732a2e``: miss 6 of another context in the flushing client was
   answered at cycle 5,918, 78 cycles after the last busy poll of the second
   flush, and the check wants it answered during the flush. In the sign-off's
   simulator the same run passes with 70 cycles in hand. The likely cause,
   not traced, is that the two simulators draw different random traffic from
-  the same seed, so the check's margin depends on the draw. It stays in as a listed miss and was not changed;
-  whether the specification needs the answer inside the flush is open.
-* The ring's STATUS check counts the start-up polls among its reads.
+  the same seed, so the check's margin depends on the draw. It stays in as
+  a listed miss and was not changed, and whether the specification needs
+  the answer inside the flush is open.
 * The main pipeline model is cut down (client 1 on half 0 only), and
   ``pipeline_contexts`` proves no liveness (section 6).
 * The register side's unit gate leaves out BIST and the clear start, which
