@@ -234,6 +234,7 @@ The table gives each case, its severity, the fix and what covers it.
        clock (Specification, section 2.1).
      - ``idle``, with a ring write, an isolated hit, an isolated miss, a
        FLUSH and a DIR_BASE write, each after at least 20 idle cycles
+       (passed in run pass-61k-b)
    * - RV2
      - An idle block with every gate closed was held in reset for 100
        cycles. Its gated flops, which reset only synchronously, saw no edge,
@@ -244,7 +245,7 @@ The table gives each case, its severity, the fix and what covers it.
        one cycle later. The slice gates open on the synchronized reset as in
        release 1.0, because no slice register clears from the delayed copy.
      - ``reset_core``, with a reset of an idle block followed by a lookup of
-       a page that was valid before it
+       a page that was valid before it (passed in run pass-61k-b)
    * - RV3
      - The BIST drain waits until the units are idle, which closes their
        gates, so the March test reached no macro, the fail flags kept their
@@ -254,7 +255,8 @@ The table gives each case, its severity, the fix and what covers it.
      - BIST active and the clear start open every unit gate (Specification,
        sections 2.1 and 9.2).
      - ``bist-check``, in which a stuck bit in one macro model must set that
-       macro's fail bit and no other
+       macro's fail bit and no other (passed for each bank SRAM in run
+       pass-61k-b)
    * - RV4
      - With the first enable list of the revision, a lone hit loaded the
        output register at E6 and freed its entry, so the slice gate passed
@@ -264,7 +266,7 @@ The table gives each case, its severity, the fix and what covers it.
      - The slice gates of release 1.0 are kept, with the valid of the output
        register in their enable.
      - ``latency``, which checks that ``cl_rsp_valid`` is high for exactly
-       one cycle per response
+       one cycle per response (passed in run pass-61k-b)
    * - RV5
      - The power projection counted savings from slice gates that release
        1.0 already has, because its idle window of 2.77 mW was measured with
@@ -278,7 +280,8 @@ The table gives each case, its severity, the fix and what covers it.
        two-bank scale. If the ratios are not met after three well-founded
        attempts, the revision stops with its figures recorded.
      - ``activity-check`` on the revision's first routed layout, and the
-       clock power split by branch (Specification, section 13.3)
+       clock power split by branch (Specification, section 13.3). Idle 3.6%
+       and display 18.7% of full load in run pass-61k-b
    * - RV6
      - With each arbiter placed under its own bank's columns, the
        arbitration loop from client 0 to bank 1 was about 194 um long.
@@ -286,7 +289,8 @@ The table gives each case, its severity, the fix and what covers it.
      - Both arbiters stay together in the middle of the arbiter row, about
        140 um from the farthest slice, and the registered grant drives each
        bank's crossbar (Specification, section 12.3).
-     - Placement timing of the revision's floorplan
+     - Placement timing of the revision's floorplan, +67.2 ps at SS before
+       the clock tree (run route-61k-b)
    * - RV7
      - With scan flops and the restored capacity the standard cells come to
        about 10,700 um2, which starts at 54.5% in the 288 x 146 um outline
@@ -295,7 +299,7 @@ The table gives each case, its severity, the fix and what covers it.
      - An outline of about 292 x 146 um, 16.7 um a client, fixed again at
        RTL freeze from the measured netlist (Specification, section 12.1).
      - The outline fixed from the measured netlist at RTL freeze
-       (``floorplan-check``)
+       (``floorplan-check``), 293.76 x 146.88 um at 53.0% in run pass-61k-b
    * - RV8
      - The reason given for rerunning the bank pipeline model was a read of
        one half in the cycle of a write to the other. Under the RMW rules
@@ -305,4 +309,4 @@ The table gives each case, its severity, the fix and what covers it.
      - The model is rerun with the rules as kept, because a flush window now
        reads and writes two macros and a fill one (Specification, section
        5.2).
-     - ``pipeline`` model, rerun on two halves
+     - ``pipeline`` model, rerun on two halves, passed in run model-61k
