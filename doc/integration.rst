@@ -560,11 +560,15 @@ bit *u* and PTE SRAM *u* at bit 4 + *u*, and the Orographic-GTT Interface,
 section 6.5, gives the code of every macro with its bank and half.
 
 The BIST check runs BIST on the routed netlist with the SRAM models, where it
-must read 000, and once with a stuck cell in each of the eight bank SRAMs,
-where it must read that macro's code alone (Orographic-GTT Specification,
-section 14.3). On the routed netlist of layout 635fa60 (run pass-61k-b) it
-read 000 with the models, and with a stuck cell in each tag and PTE SRAM the
-code of that macro alone, 001 to 080, with BIST busy for 2,857 core cycles.
+must read 000, and once with a stuck cell in each of the 11 SRAMs, where it
+must read that macro's code alone (Orographic-GTT Specification, section
+14.3). On the routed netlist of layout 635fa60 (run pass-61k-b) it read 000
+with the models, and with a stuck cell in each tag and PTE SRAM the code of
+that macro alone, 001 to 080, with BIST busy for 2,857 core cycles. The runs
+of the miss-slot register file and the walker's two SRAMs were added to the
+check later. On the routed netlist rebuilt at d51d43a, whose design, flow and
+constraint files are those of layout 635fa60, they read 100, 200 and 400, and
+the other runs read as before with the same 2,857 busy cycles.
 
 7. Power
 ========

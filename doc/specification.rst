@@ -1611,8 +1611,8 @@ Target                 Check                                       Bad input tha
 ``scan-check``         Each chain returns its input after exactly  Two chains' inputs swapped, a chain
                        its length at 100 MHz in test mode          held low halfway, a length off by 2
 ``bist-check``         BIST over the ring reads FAIL 000 with the  The faulty PTE SRAM of storage unit
-                       models, and a stuck cell in each bank SRAM  2 expected at 000, which reads 040
-                       sets that macro's bit alone
+                       models, and a stuck cell in each of the 11  2 expected at 000, which reads 040
+                       SRAMs sets that macro's bit alone
 ``activity-check``     SRAM enables in the idle and display        Five, given at the end of this
                        windows, judged by storage unit, and        section
                        standard-cell power of each window against
@@ -1620,9 +1620,10 @@ Target                 Check                                       Bad input tha
 =====================  ==========================================  ===================================
 
 The BIST check first runs BIST with the SRAM models, which must read 000. It
-then runs BIST once for each of the eight bank SRAMs, with a stuck cell in
-the model of that macro alone, and each run must read that macro's bit and
-no other. The table gives the codes by storage unit (section 11).
+then runs BIST once for each of the 11 SRAMs, with a stuck cell in the model
+of that macro alone, and each run must read that macro's bit and no other.
+Every stuck cell holds 0, and in a bank SRAM it is bit 77 of word 0x5A. The
+table gives the codes of the bank SRAMs by storage unit (section 11).
 
 ============  ====  ====  ================  ================
 Storage unit  Bank  Half  Tag SRAM (hex)    PTE SRAM (hex)
@@ -1633,9 +1634,17 @@ Storage unit  Bank  Half  Tag SRAM (hex)    PTE SRAM (hex)
 3             1     1     008               080
 ============  ====  ====  ================  ================
 
-The faulty model exists for the 256x128 macro only, so the miss-slot
-register file and the walker's two SRAMs (bits 8 to 10) are checked with
-good models alone.
+The March test reaches the three smaller macros only at addresses inside
+their depth, so their stuck cells are placed as the next table gives them,
+each in a bit that the macro's entries use.
+
+=======================  =================================  ============  ===  ==========
+Macro                    Wrapper instance                   Word (hex)    Bit  Code (hex)
+=======================  =================================  ============  ===  ==========
+Miss-slot register file  ``u_missq.u_regfile``              2D            23   100
+Directory-entry cache    ``u_walker.u_dir.u_cache_sram``    5A            41   200
+Directory bases          ``u_walker.u_dir.u_base_sram``     2E            19   400
+=======================  =================================  ============  ===  ==========
 
 The activity check runs the ``workload``, ``idle`` and ``display`` runs of the
 testbench on the routed netlist from random two-state starts 1 and 2, counts
