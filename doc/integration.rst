@@ -566,9 +566,8 @@ must read that macro's code alone (Orographic-GTT Specification, section
 with the models, and with a stuck cell in each tag and PTE SRAM the code of
 that macro alone, 001 to 080, with BIST busy for 2,857 core cycles. The runs
 of the miss-slot register file and the walker's two SRAMs were added to the
-check later. On the routed netlist rebuilt at d51d43a, whose design, flow and
-constraint files are those of layout 635fa60, they read 100, 200 and 400, and
-the other runs read as before with the same 2,857 busy cycles.
+check after that run. On the same routed netlist (run bist-61k) they read
+100, 200 and 400, and the other runs read as before.
 
 7. Power
 ========

@@ -31,6 +31,8 @@ grant-61k           30fadab    ``make grant-seeds``, seeds 1 to 10
 model-61k           30fadab    ``make model``, protocol and arbitration models
 fn-61k-d            0732a2e    Function checks and netlist simulations after the
                                last testbench change
+bist-61k            255adbc    ``make bist-check`` and ``bist-check-bad`` with
+                               all 11 SRAMs, on the netlist of pass-61k-b
 ==================  =========  ==================================================
 
 2. Power split and unit gates
@@ -457,10 +459,13 @@ Specification gives it in sections 12.1 and 14.4.
 * Three mutants survive (section 4), each argued from the RTL and the mutated
   netlist to change no port. None was proved by a tool: the sign-off's proof
   left each undecided.
-* The BIST check has faulty models only for the eight bank SRAMs. A stuck
-  cell in the three memories at the east end (the miss-slot register file
-  and the walker's two directory SRAMs) has not been shown to set its fail
-  bit.
+* The BIST check of run pass-61k-b had faulty models only for the eight bank
+  SRAMs. Commit ``255adbc`` added the three memories at the east end (the
+  miss-slot register file and the walker's two directory SRAMs), and on the
+  same routed netlist (run bist-61k) a stuck cell in each read 100, 200 and
+  400 alone, while the good models read 000 and the bad input failed as it
+  must. The whole sign-off was not run again for that change, which touches
+  only the own check.
 * The ``flush`` run fails in the project's simulator (``tools/README.rst``)
   on ``0732a2e``: miss 6 of another context in the flushing client was
   answered at cycle 5,918, 78 cycles after the last busy poll of the second
