@@ -50,7 +50,8 @@ bist_fault           = $(if $(call bist_bank,$1),\
                          +fault_instance=$(BIST_PLACE_$(call bist_unit,$1)).u_$(call bist_kind,$1)_sram +fault_address=5a +fault_bit=77,\
                          +fault_instance=$(BIST_PLACE_$1) $(BIST_CELL_$1)) +fault_value=0
 bist_model           = $(if $(call bist_bank,$1),fakeram_256x128,$(BIST_MODEL_$1))
-bist_macros          = $(filter-out tb/macros/$(call bist_model,$1).sv,$(BIST_GOOD_MACROS)) \
+bist_macros          = tests/cases/sram_fault_pkg.sv \
+                       $(filter-out tb/macros/$(call bist_model,$1).sv,$(BIST_GOOD_MACROS)) \
                        tests/cases/$(call bist_model,$1)_faulty.sv
 
 # The check of the check uses the PTE SRAM of unit 2, which owns bit 6
