@@ -3382,6 +3382,19 @@ module gtt_tb;
   // hit and fault must be answered while the misses are still held.
   localparam int MIXED_REQUESTS = 48;
 
+  // A page of the context in each storage unit, walked once so that it hits
+  task automatic map_hot_pages(input int c, input int ctx, input string what,
+                               output logic [VPN_W-1:0] hot [UNITS]);
+    int tags [$];
+    for (int u = 0; u < UNITS; u++) begin
+      hot[u] = new_mapped_page(ctx, u);
+      tags.push_back(issue(c, page_va(hot[u]), ctx));
+    end
+    foreach (tags[k]) begin
+      wait_tag(tags[k], walk_bound(UNITS), what);
+    end
+  endtask
+
   task automatic done_in_every_entry();
     logic [VPN_W-1:0] hot [UNITS];
     int               tags [$];
@@ -3389,14 +3402,7 @@ module gtt_tb;
       int ctx;
       ctx = 1 + c % 4;
       wait_walker_quiet(20);
-      tags.delete();
-      for (int u = 0; u < UNITS; u++) begin
-        hot[u] = new_mapped_page(ctx, u);
-        tags.push_back(issue(c, page_va(hot[u]), ctx));
-      end
-      foreach (tags[k]) begin
-        wait_tag(tags[k], walk_bound(UNITS), "mixed hits and faults, hot pages");
-      end
+      map_hot_pages(c, ctx, "mixed hits and faults, hot pages", hot);
 
       for (int blocked = 0; blocked <= UNITS; blocked++) begin
         tags.delete();
@@ -3477,7 +3483,6 @@ module gtt_tb;
   // still works. Every entry of every slice must have held a waiting fault.
   task automatic fault_waits_in_every_entry();
     logic [VPN_W-1:0] hot [UNITS];
-    int               tags [$];
     int               waits [ENTRIES];
     bit               waited;
     string            counts;
@@ -3486,16 +3491,7 @@ module gtt_tb;
       int ctx;
       ctx = 1 + c % 4;
       wait_walker_quiet(20);
-
-      // Pages that hit
-      tags.delete();
-      for (int u = 0; u < UNITS; u++) begin
-        hot[u] = new_mapped_page(ctx, u);
-        tags.push_back(issue(c, page_va(hot[u]), ctx));
-      end
-      foreach (tags[k]) begin
-        wait_tag(tags[k], walk_bound(UNITS), "waiting faults, hot pages");
-      end
+      map_hot_pages(c, ctx, "waiting faults, hot pages", hot);
 
       // Held misses
       hold_arready = 1'b1;
