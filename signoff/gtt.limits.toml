@@ -96,3 +96,10 @@ max    = 8
 [[goal]]
 figure = "bench_flush_cycles"
 max    = 1500
+
+# Outline fixed at the RTL freeze of the two-bank design: 2:1 at 53% starting
+# utilization of the frozen netlist gives a die of 298.08 x 151.20 um.
+[[goal]]
+figure = "die_area_um2"
+min    = 45069
+max    = 45070
