@@ -18,8 +18,10 @@ before it answers. Fences, directory bases, flushes and memory BIST are
 reached over a daisy-chained register ring.
 
 The block is one flat level, module ``gtt``, on ASAP7 at 850 MHz. It is
-planned at about 50,000 standard cells and has 11 SRAM macros, with one supply
-(VDD, VSS) and no switched domain. Ports, registers and packet formats are
+planned at 61,300 standard cells, the size of the frozen netlist, and has 11
+SRAM macros, with one supply (VDD, VSS) and no switched domain. The
+requirements estimate about 50,000 cells. Section 13.7 gives the reason for
+the difference from the cells of each unit. Ports, registers and packet formats are
 given in the Orographic-GTT Interface.
 
 This is the specification of the two-bank revision. Release 1.0, with four
@@ -1368,10 +1370,44 @@ Idle and display ratios        11.7%, 18.4%          at most 15% and 30%   3.6%,
 =============================  ====================  ====================  ====================
 
 The cells exceed the plan by 3,300, because the trial had half the
-translations and its banks held one storage unit each. The idle ratio lies
+translations and its banks held one storage unit each. Section 13.7 corrects
+the plan to the measured size. The idle ratio lies
 far below the projection of section 13.3.1, because the unit gates of
 section 2.1 stop the banks, the walker and the register side while idle, and
 the tree built for the gated units hangs fewer buffers on the free trunk.
+
+13.7 Planned size
+-----------------
+
+The planned size of the block is corrected to the measured size of the
+frozen two-bank netlist. The table gives the requirements' estimate, the
+plans and the measured count.
+
+=====================================  ============  ==============================================
+Size                                   Cells         Source
+=====================================  ============  ==============================================
+Estimate of the requirements           about 50,000
+Plan for two banks before the freeze   about 58,000  Trial of section 13.5, capacity restored
+Plan, corrected                        61,300        Frozen netlist, rounded up to the next hundred
+Measured                               61,291        Whole-block synthesis of the frozen RTL
+Ceiling of the limits                  100,000
+=====================================  ============  ==============================================
+
+The sizing parameter is ``NUM_BANKS``, and two banks is its lowest accepted
+value, because capacity and the 11 macros are held. The cells by unit of
+section 13.5 show where the size lies. The sixteen client slices take 42,931
+of the 65,082 cells of the unit-kept synthesis, about 2,680 a slice. Each
+slice keeps 612 flops for its request table, fence and detiler, which the
+requirements give every client and which do not scale with the banks. The
+two banks, their arbiters, the miss queue and the walker take 15,730 cells,
+and the registers, the ring node and BIST 6,284. No unit is padded, and
+reaching the estimate would need a cut in what every client slice holds.
+
+The budgets hold at the measured size. The outline of section 12.1 was
+fixed from the frozen netlist, and the timing, power and IR figures of the
+revision were measured on its layout. The combinational leakage factor of
+section 13.3.1 (0.708) is a projection made before the freeze, from the
+plan's 58,000 cells.
 
 14. Verification
 ================
