@@ -198,6 +198,9 @@ doc/layout_routed.png: $(FLOW)/6_final.odb flow/image_routed.tcl
 OWN_CHECKS     := floorplan-check cell-check reset-x-check scan-check bist-check activity-check
 OWN_CHECKS_BAD := scan-check-bad bist-check-bad activity-check-bad
 SIGNOFF_FLAGS  ?= --record
+# The sign-off's jobs are apart from the layout's threads, which fix the
+# routed result and stay at their default.
+SIGNOFF_JOBS   ?= 8
 
 .PHONY: own-checks own-checks-bad
 
@@ -214,7 +217,7 @@ signoff: $(FLOW)/6_final.gds $(FLOW)/reports/final_summary.txt
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-checks-bad || status=1; \
 	  $(MAKE) --no-print-directory handoff || status=1; \
-	  signoff run signoff/gtt.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	  signoff run signoff/gtt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	  exit $$status
 
 # ------------------------------------------------------------------------------
