@@ -261,7 +261,7 @@ include mk/scan_check.mk mk/bist_check.mk mk/activity_check.mk mk/handoff.mk
 include mk/port_arrivals.mk
 
 # Studies outside the sign-off
-include mk/grant_seeds.mk mk/unit_cells.mk
+include mk/grant_seeds.mk mk/unit_cells.mk mk/flush_seeds.mk
 include mk/clock_split.mk
 
 early: $(FLOW)/3_1_place.odb
