@@ -1558,6 +1558,20 @@ answered while the flush runs and must hit after it. Misses of context 0 in
 both halves, sent once the FLUSH write is answered, must be answered and
 must miss again after the flush.
 
+That check compares the answer's cycle with the send cycle of the last read
+of FLUSH that shows BUSY. Reads of FLUSH are about 78 cycles apart over the
+ring, so the check does not credit the last part of the sweep. The fills
+wait behind their own client's hit stream, because every client streams hits
+with 24 outstanding and a bank grants clients in two of every four cycles
+during the sweep (section 5.2). A fill can also wait for a miss of the
+flushed context in its miss slot (section 6), and the walker then serves it
+at once. The check's margin therefore depends on the random draw, and the
+two simulators order the testbench's calls of its one random generator
+differently. In run flush-seeds-a it ran from -78 to 163 cycles in the
+project's simulator and from -61 to 103 in the sign-off's over random starts
+1 to 10, with four starts failing in each. The check is unchanged, and its
+failures are listed misses.
+
 The ``miss_stress`` run ends with a fence fault that waits as a DONE entry
 in each of the eight table entries of each client. The client runs alone,
 with one miss held at the memory in every storage unit. Each round adds one
