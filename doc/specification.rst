@@ -1569,8 +1569,14 @@ at once. The check's margin therefore depends on the random draw, and the
 two simulators order the testbench's calls of its one random generator
 differently. In run flush-seeds-a it ran from -78 to 163 cycles in the
 project's simulator and from -61 to 103 in the sign-off's over random starts
-1 to 10, with four starts failing in each. The check is unchanged, and its
-failures are listed misses.
+1 to 10, with four starts failing in each. Starts 2, 6 and 9 also fail, in
+both simulators, the run's 250-cycle bound on a walk of a new page sent
+300 cycles after the streams begin (run reuse-trace-a). That bound counts
+from the cycle at which the testbench queues the request and allows for the
+walk alone, while the request waits 123 to 143 cycles in its client behind
+six or seven older lookups of the client's own stream before its lookup is
+granted. The walk itself then takes 137 to 157 cycles. Both checks are
+unchanged, and their failures are listed misses.
 
 The ``miss_stress`` run ends with a fence fault that waits as a DONE entry
 in each of the eight table entries of each client. The client runs alone,

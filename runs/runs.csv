@@ -26,3 +26,4 @@ pass-61k-b,2026-12-21,signoff,98.6,0.0,9.4,0,0,24463,61291,two-bank revision: la
 fn-61k-d,2026-12-21,function,,,,,,,,sign-off design bench coverage mutants gatesim on 0732a2e (fence fault waiting as DONE in every entry): all pass; lines 97.25% branches 97.31%; mutants 93.3% all 95% control; survivors 2 16 102 argued without effect at the ports
 bist-61k,2026-12-21,check,,,,,,,,make bist-check on the routed netlist of pass-61k-b at 255adbc: good models 000; a stuck cell in each of the 11 SRAMs reads its own code alone (001 to 080 then 100 200 400); bist-check-bad fails on 040 as it must
 flush-seeds-a,2026-12-21,bench,,,,,,,,make flush-seeds on 6f81920: cycles in hand of the other context's misses before the last busy poll on seeds 1 to 10: project simulator -78 163 -13 14 63 30 -10 15 -22 79; Verilator 70 31 -61 -10 103 34 22 -25 -14 51; late on seeds 1 3 7 9 and 3 4 8 9; seeds 2 6 9 also fail the reuse-page walk bound in both; traced miss 6 of seed 1 waits in client 3's table behind its own hit stream and behind the flushed context's miss in its slot; flush-seeds-bad fails on all 4 bad inputs
+reuse-trace-a,2026-12-21,bench,,,,,,,,flush run at seeds 1 to 10 with a probe in a scratch copy of the bench (project simulator; Verilator at seeds 2 6 9): the reuse-page request misses its 250-cycle bound on seeds 2 6 9 in both after 123 to 143 cycles in client 3's table behind its own hit stream and a walk of 137 to 157 cycles; no rule of the specification broken
