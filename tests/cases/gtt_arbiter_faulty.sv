@@ -37,9 +37,11 @@ module gtt_arbiter
   // grant at g + 2, so that cycle grants nothing, and no other RMW is granted
   // before g + 4.
   logic [2:0] rmw_age_q;
+  logic       write_slot;
   logic       rmw_busy;
   logic       rmw_grant;
 
+  assign write_slot = rmw_age_q[1];
   assign rmw_busy   = |rmw_age_q;
 
   // ---------------------------------------------------------------------------
