@@ -38,6 +38,7 @@ module grant_observer
   // ---------------------------------------------------------------------------
   logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0] want;
   logic [NUM_BANKS-1:0]                  any_grant;
+  logic [NUM_BANKS-1:0]                  eligible;
   logic [NUM_BANKS-1:0]                  write_slot;
   logic [NUM_BANKS-1:0]                  clearing;
   logic [NUM_BANKS-1:0]                  flushing;
@@ -61,6 +62,7 @@ module grant_observer
     assign want[b]         = g_bank[b].u_bank.want;
     assign any_grant[b]    = |{g_bank[b].u_bank.grant, g_bank[b].u_bank.grant_clear,
                                g_bank[b].u_bank.grant_fill, g_bank[b].u_bank.grant_flush};
+    assign eligible[b]     = g_bank[b].u_bank.u_grant_check.eligible;
     assign write_slot[b]   = g_bank[b].u_bank.u_arbiter.write_slot;
     assign clearing[b]     = g_bank[b].u_bank.clear_busy | g_bank[b].u_bank.clear_issue;
     assign flushing[b]     = g_bank[b].u_bank.flush_busy;
@@ -95,6 +97,8 @@ module grant_observer
   longint window_cycles;
   longint window_grants;
   int     reason_last  [NUM_BANKS];
+  longint lost         [NUM_BANKS];
+  bit     lost_last    [NUM_BANKS];
   bit     running_last;
   bit     counted;
 
@@ -209,6 +213,8 @@ module grant_observer
     foreach (none_entries[s]) none_entries[s] = 0;
     foreach (reasons[b, r]) reasons[b][r] = 0;
     foreach (reason_last[b]) reason_last[b] = GRANTED;
+    foreach (lost[b]) lost[b] = 0;
+    foreach (lost_last[b]) lost_last[b] = 1'b0;
     foreach (demand[b]) demand[b] = 0;
   end
 
@@ -220,6 +226,7 @@ module grant_observer
     if (rst_n) begin
       if (perf_running && !running_last) begin
         foreach (reasons[b, r]) reasons[b][r] = 0;
+        foreach (lost[b]) lost[b] = 0;
         clear_load(window_load);
         window_cycles = 0;
         window_grants = 0;
@@ -234,6 +241,9 @@ module grant_observer
         window_cycles++;
         for (int b = 0; b < NUM_BANKS; b++) begin
           reasons[b][reason_last[b]]++;
+          if (lost_last[b]) begin
+            lost[b]++;
+          end
           if (granted_q[b] != (reason_last[b] == GRANTED)) begin
             $display("ERROR: grant observer: bank %0d registered grant %0d against reason %s",
                      b, granted_q[b], reason_name[reason_last[b]]);
@@ -253,6 +263,7 @@ module grant_observer
 
       for (int b = 0; b < NUM_BANKS; b++) begin
         reason_last[b] = reason_of(b);
+        lost_last[b]   = eligible[b] & ~any_grant[b];
         if (perf_running && reason_last[b] == NONE) begin
           none_samples++;
           for (int c = 0; c < NUM_CLIENTS; c++) begin
@@ -303,6 +314,11 @@ module grant_observer
       end
       $display("%s", line);
       $display("GRANT window cycles %0d grants %0d", window_cycles, window_grants);
+      line = "GRANT lost_eligible";
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        line = {line, $sformatf(" bank%0d %0d", b, lost[b])};
+      end
+      $display("%s", line);
       line = "GRANT demand";
       for (int b = 0; b < NUM_BANKS; b++) begin
         line = {line, $sformatf(" bank%0d %0d", b, demand[b])};

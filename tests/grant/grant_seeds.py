@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# grant_seeds.py : grant_pct and idle-bank reasons over seeds
+# grant_seeds.py : grant_pct, lost grants and idle-bank reasons over seeds
 # ==============================================================================
 """usage: grant_seeds.py --folder DIR --seeds N [N ...] [--limit PCT]"""
 
@@ -19,6 +19,8 @@ ALL = re.compile(r"^GRANT all cycles (\d+)((?: \w+ \d+)+)$", re.M)
 BANK = re.compile(r"^GRANT bank (\d+) cycles (\d+)", re.M)
 WINDOW = re.compile(r"^GRANT window cycles (\d+) grants (\d+)$", re.M)
 LOAD_LINE = re.compile(r"^GRANT load window((?: \w+ \d+)+)$", re.M)
+LOST = re.compile(r"^GRANT lost_eligible((?: bank\d+ \d+)+)$", re.M)
+CHECK = re.compile(r"^GRANT-CHECK bank (\d+) cycles (\d+) checked (\d+) lost (\d+)$", re.M)
 
 
 def pairs(text):
@@ -34,10 +36,12 @@ def read_seed(folder, seed):
         return None, "no log or status"
     with open(status) as handle:
         words = handle.read().split()
-    if not words or words[0] != "0":
-        return None, f"simulation exited {words[0] if words else 'without status'}"
     with open(log, errors="replace") as handle:
         text = handle.read()
+    if "grant check: bank" in text:
+        return None, "the grant check fired"
+    if not words or words[0] != "0":
+        return None, f"simulation exited {words[0] if words else 'without status'}"
     if "BENCH PASS" not in text:
         return None, "no BENCH PASS"
     if "ERROR: grant observer" in text:
@@ -47,9 +51,11 @@ def read_seed(folder, seed):
     totals = ALL.search(text)
     window = WINDOW.search(text)
     load = LOAD_LINE.search(text)
+    lost = LOST.search(text)
+    checks = CHECK.findall(text)
     if len(figure) != 1:
         return None, "no grant_pct figure"
-    if not (counters and totals and window and load):
+    if not (counters and totals and window and load and lost):
         return None, "observer lines missing"
 
     perf_cycles, perf_grants = int(counters.group(1)), int(counters.group(2))
@@ -68,8 +74,14 @@ def read_seed(folder, seed):
     missing += [name for name in LOAD if name not in figures]
     if missing:
         return None, "unparsed " + " ".join(missing)
+    if sorted(int(check[0]) for check in checks) != list(range(banks)):
+        return None, "no grant check count for every bank"
+    if any(int(check[3]) for check in checks):
+        return None, "the grant check counted lost grants"
 
-    result = {"grant_pct": int(figure[0]), "bank_cycles": bank_cycles}
+    result = {"grant_pct": int(figure[0]), "bank_cycles": bank_cycles,
+              "lost": sum(pairs(lost.group(1)).values()),
+              "checked": sum(int(check[2]) for check in checks)}
     result.update(reasons)
     result.update(figures)
     return result, None
@@ -86,10 +98,12 @@ def main(argv):
     parser.add_argument("--limit", type=int, default=95)
     args = parser.parse_args(argv[1:])
 
-    header = f"{'seed':>4}  {'grant_pct':>9}" + "".join(f"  {name:>11}" for name in REASONS) \
-             + f"  {'misses':>6}  {'miss %':>6}  {'walks':>5}  {'dir miss':>8}  {'evict':>5}"
+    header = f"{'seed':>4}  {'grant_pct':>9}  {'lost':>4}" + "".join(f"  {name:>11}" for name in REASONS) \
+             + f"  {'misses':>6}  {'miss %':>6}  {'walks':>5}  {'dir miss':>8}  {'evict':>5}  {'checked':>7}"
     print(f"grant-seeds: {args.folder}")
-    print("grant-seeds: bank cycles without a grant, percent of all bank cycles in the window")
+    print("grant-seeds: lost, bank cycles of the window without a grant while an eligible request waited")
+    print("grant-seeds: reasons for no grant, percent of all bank cycles in the window")
+    print("grant-seeds: checked, bank cycles of the whole run with an eligible request")
     print(header)
 
     failures = []
@@ -101,25 +115,27 @@ def main(argv):
             failures.append(f"seed {seed}: {problem}")
             continue
         results.append(result)
-        row = f"{seed:>4}  {result['grant_pct']:>9}"
+        row = f"{seed:>4}  {result['grant_pct']:>9}  {result['lost']:>4}"
         row += "".join(f"  {share(result, name):>10.2f}%" for name in REASONS)
         row += f"  {result['misses']:>6}  {100.0 * result['misses'] / result['lookups']:>5.2f}%"
-        row += f"  {result['walks']:>5}  {result['directory_misses']:>8}  {result['evictions']:>5}"
+        row += f"  {result['walks']:>5}  {result['directory_misses']:>8}  {result['evictions']:>5}  {result['checked']:>7}"
         print(row)
+        if result["lost"]:
+            failures.append(f"seed {seed}: {result['lost']} bank cycles lost with an eligible request")
         if result["grant_pct"] < args.limit:
             failures.append(f"seed {seed}: grant_pct {result['grant_pct']} below {args.limit}")
 
     if results:
         figures = [result["grant_pct"] for result in results]
         means = "".join(f"  {statistics.mean(share(r, name) for r in results):>10.2f}%" for name in REASONS)
-        print(f"{'mean':>4}  {statistics.mean(figures):>9.1f}{means}")
+        print(f"{'mean':>4}  {statistics.mean(figures):>9.1f}  {'':>4}{means}")
         print(f"grant-seeds: grant_pct {min(figures)} to {max(figures)} over {len(results)} seeds")
 
     if failures:
         for failure in failures:
             print(f"grant-seeds: FAIL {failure}")
         return 1
-    print(f"grant-seeds: PASS every seed at {args.limit} or above")
+    print(f"grant-seeds: PASS every seed at {args.limit} or above, and no grant lost with an eligible request")
     return 0
 
 
