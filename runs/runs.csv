@@ -25,3 +25,6 @@ model-61k,2026-12-21,model,,,,,,,,make THREADS=4 model on 30fadab: six model run
 pass-61k-b,2026-12-21,signoff,98.6,0.0,9.4,0,0,24463,61291,two-bank revision: layout route-61k-b rebuilt from an empty build (same routed DEF) with own checks bad inputs and hand-off; whole sign-off with --record at 30fadab: SIGNOFF PASS 29 passed; 16 figures recorded; IR VDD 1.80% VSS 2.00%; port skew 24.8 ps; 4806 s
 fn-61k-d,2026-12-21,function,,,,,,,,sign-off design bench coverage mutants gatesim on 0732a2e (fence fault waiting as DONE in every entry): all pass; lines 97.25% branches 97.31%; mutants 93.3% all 95% control; survivors 2 16 102 argued without effect at the ports
 bist-61k,2026-12-21,check,,,,,,,,make bist-check on the routed netlist of pass-61k-b at 255adbc: good models 000; a stuck cell in each of the 11 SRAMs reads its own code alone (001 to 080 then 100 200 400); bist-check-bad fails on 040 as it must
+grant-check-61k,2026-12-21,check,,,,,,,,make grant-check on 011e845: all 12 tests of design.json in Verilator and the simulator with the grant check bound into each bank; no bank cycle lost with an eligible request; bench verdicts Verilator with the kit's cell models 10 of 12 (flush and ring fail the same without the check) and simulator 11 of 12 (flush); grant-check-bad fires in both on the faulty arbiter
+grant-61k-b,2026-12-21,grant,,,,,,,,make grant-seeds on 011e845 with the grant check: grant_pct 98 98 98 96 98 99 97 99 99 98 on seeds 1 to 10 with 0 window cycles lost with an eligible request on every seed; grant-seeds-bad: the faulty arbiter reads 97 on seed 1 and fails on 154 lost cycles
+fn-grant,2026-12-21,function,,,,,,,,sign-off design and bench on 011e845: 14 of 14 and 16 of 16; grant_pct 98 latency 7 flush 1190; the grant check is not in these runs; with it in design.json the design check fails on bench/inside
