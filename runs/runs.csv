@@ -27,3 +27,6 @@ fn-61k-d,2026-12-21,function,,,,,,,,sign-off design bench coverage mutants gates
 bist-61k,2026-12-21,check,,,,,,,,make bist-check on the routed netlist of pass-61k-b at 255adbc: good models 000; a stuck cell in each of the 11 SRAMs reads its own code alone (001 to 080 then 100 200 400); bist-check-bad fails on 040 as it must
 flush-seeds-a,2026-12-21,bench,,,,,,,,make flush-seeds on 6f81920: cycles in hand of the other context's misses before the last busy poll on seeds 1 to 10: project simulator -78 163 -13 14 63 30 -10 15 -22 79; Verilator 70 31 -61 -10 103 34 22 -25 -14 51; late on seeds 1 3 7 9 and 3 4 8 9; seeds 2 6 9 also fail the reuse-page walk bound in both; traced miss 6 of seed 1 waits in client 3's table behind its own hit stream and behind the flushed context's miss in its slot; flush-seeds-bad fails on all 4 bad inputs
 reuse-trace-a,2026-12-21,bench,,,,,,,,flush run at seeds 1 to 10 with a probe in a scratch copy of the bench (project simulator; Verilator at seeds 2 6 9): the reuse-page request misses its 250-cycle bound on seeds 2 6 9 in both after 123 to 143 cycles in client 3's table behind its own hit stream and a walk of 137 to 157 cycles; no rule of the specification broken
+grant-check-61k,2026-12-21,check,,,,,,,,make grant-check on 011e845: all 12 tests of design.json in Verilator and the simulator with the grant check bound into each bank; no bank cycle lost with an eligible request; bench verdicts Verilator with the kit's cell models 10 of 12 (flush and ring fail the same without the check) and simulator 11 of 12 (flush); grant-check-bad fires in both on the faulty arbiter
+grant-61k-b,2026-12-21,grant,,,,,,,,make grant-seeds on 011e845 with the grant check: grant_pct 98 98 98 96 98 99 97 99 99 98 on seeds 1 to 10 with 0 window cycles lost with an eligible request on every seed; grant-seeds-bad: the faulty arbiter reads 97 on seed 1 and fails on 154 lost cycles
+fn-grant,2026-12-21,function,,,,,,,,sign-off design and bench on 011e845: 14 of 14 and 16 of 16; grant_pct 98 latency 7 flush 1190; the grant check is not in these runs; with it in design.json the design check fails on bench/inside
