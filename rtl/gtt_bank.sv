@@ -749,4 +749,20 @@ module gtt_bank
     flush_start |-> !flush_busy
   );
 
+  // A bank grants in every cycle in which an eligible request waits. Clients
+  // are held by a miss hold, a clear and an RMW's write slot, and fills,
+  // flush windows and clear steps by an RMW in flight. The RMW is followed
+  // from the grants alone, so that a fault in the arbiter's own slot state
+  // cannot hide a lost grant.
+  a_grant_when_eligible: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    ((|want) && !miss_hold && !clear_issue && !clear_busy
+               && !$past(grant_fill | grant_flush, 2))
+    || ((clear_issue || fill_valid || flush_issue)
+        && !$past(grant_fill | grant_flush, 1)
+        && !$past(grant_fill | grant_flush, 2)
+        && !$past(grant_fill | grant_flush, 3))
+    |-> (|grant) || grant_clear || grant_fill || grant_flush
+  );
+
 endmodule

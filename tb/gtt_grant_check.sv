@@ -61,11 +61,8 @@ module gtt_grant_check
   assign eligible          = client_eligible | internal_eligible;
   assign granted           = |{grant, grant_clear, grant_fill, grant_flush};
 
-  a_grant_when_eligible: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    eligible |-> granted
-  ) else $error("grant check: bank %0d granted nothing with an eligible request (want %h, fill %0d, flush %0d, clear %0d)",
-                BANK, want, fill_request, flush_request, clear_request);
+  // The assertion itself, a_grant_when_eligible, stands in the bank so that
+  // every bench run checks it. This copy of its terms counts the cycles.
 
   // ---------------------------------------------------------------------------
   // Counts

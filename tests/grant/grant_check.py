@@ -14,7 +14,7 @@ SIMULATORS = ("verilator", "simulator")
 TIMED_OUT = 124
 
 COUNTS = re.compile(r"^GRANT-CHECK bank (\d+) cycles (\d+) checked (\d+) lost (\d+)$", re.M)
-FIRED = re.compile(r"grant check: bank (\d+) granted nothing")
+FIRED = re.compile(r"a_grant_when_eligible")
 
 
 def bench_verdict(text, status):
@@ -24,7 +24,7 @@ def bench_verdict(text, status):
         return "FAIL"
     if not lines:
         return "none"
-    if status != 0 and "grant check:" not in text:
+    if status != 0 and not FIRED.search(text):
         return f"exit {status}"
     return "PASS"
 
