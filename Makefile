@@ -191,7 +191,8 @@ doc/layout_routed.png: $(FLOW)/6_final.odb flow/image_routed.tcl
 # The project's own checks of what the sign-off command does not measure run
 # first, each one also on a bad input that it must fail on, and each one runs
 # even when another fails. The hand-off views follow, which the sign-off
-# compares with the committed ones, then the whole sign-off. It records its
+# compares with the committed ones, with their model check and its bad
+# inputs, then the whole sign-off. It records its
 # figures by default; a release compares with a record committed before it
 # (SIGNOFF_FLAGS=--release), since one run cannot do both.
 # One whole sign-off run at a time: it takes up to 36 GB.
@@ -214,6 +215,7 @@ signoff: $(FLOW)/6_final.gds $(FLOW)/reports/final_summary.txt
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-checks-bad || status=1; \
 	  $(MAKE) --no-print-directory handoff || status=1; \
+	  $(MAKE) --no-print-directory model-check-bad || status=1; \
 	  signoff run signoff/gtt.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	  exit $$status
 

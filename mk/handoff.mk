@@ -20,15 +20,16 @@ HANDOFF_FILES := gtt.odb gtt.gds gtt.v gtt_lvs.v $(HANDOFF_VIEWS) \
                  $(foreach corner,$(HANDOFF_CORNERS),gtt_$(corner).spef) \
                  $(foreach mode,$(HANDOFF_MODES),reports/timing_$(mode).txt reports/ports_$(mode).txt) \
                  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),reports/setup_$(mode)_$(corner).txt reports/hold_$(mode)_$(corner).txt)) \
-                 reports/power.txt reports/ir_drop.txt reports/ir_VDD.png reports/ir_VSS.png
+                 reports/power.txt reports/ir_drop.txt reports/ir_VDD.png reports/ir_VSS.png \
+                 reports/model_check.txt reports/model_ports.txt
 
 export HANDOFF_DB
 export HANDOFF_DIR  := $(HANDOFF)
 export HANDOFF_WORK
 export HANDOFF_VCD
 
-.PHONY: handoff handoff-files handoff-views
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/gtt_$(corner).lib) \
+.PHONY: handoff handoff-files handoff-views model-check model-check-bad
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/gtt_$(corner).lib $(HANDOFF_WORK)/flat_$(corner).txt) \
             $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/gtt_$(mode).sdc)
 
 # ------------------------------------------------------------------------------
@@ -81,6 +82,9 @@ $(HANDOFF_LAYOUT) &: $(HANDOFF_WORK)/database.sum flow/handoff_layout.tcl
 $(HANDOFF_WORK)/gtt_%.lib: $(HANDOFF)/gtt_%.spef $(HANDOFF_WORK)/database.sum flow/handoff_model.tcl $(HANDOFF_SDC)
 	$(call handoff_layout_run,model,model_$*,HANDOFF_CORNER=$*)
 
+$(HANDOFF_WORK)/flat_%.txt: $(HANDOFF)/gtt_%.spef $(HANDOFF_WORK)/database.sum flow/handoff_flat.tcl $(HANDOFF_SDC)
+	$(call handoff_layout_run,flat,flat_$*,HANDOFF_CORNER=$*)
+
 HANDOFF_MODE_OUT := $(HANDOFF_WORK)/gtt_%.sdc $(HANDOFF_REPORTS)/timing_%.txt $(HANDOFF_REPORTS)/ports_%.txt \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/setup_%_$(corner).txt $(HANDOFF_REPORTS)/hold_%_$(corner).txt)
 
@@ -124,6 +128,54 @@ $(HANDOFF_REPORTS)/power.txt: FORCE
 $(HANDOFF_REPORTS)/ir_drop.txt $(HANDOFF_REPORTS)/ir_VDD.png $(HANDOFF_REPORTS)/ir_VSS.png &: \
     $(HANDOFF_WORK)/VDD.voltage.csv $(HANDOFF_WORK)/VSS.voltage.csv $(HANDOFF_WORK)/pins.txt $(HANDOFF_SCRIPT)
 	@python3 $(HANDOFF_SCRIPT) ir $(HANDOFF_WORK) $(HANDOFF_REPORTS)
+
+# ------------------------------------------------------------------------------
+# Liberty models against the flat block
+# ------------------------------------------------------------------------------
+# Each model is compared with the flat paths of its own corner. The
+# comparison runs on every call, so that a failed one always fails again.
+MODEL_CHECK       := $(HANDOFF_REPORTS)/model_check.txt $(HANDOFF_REPORTS)/model_ports.txt
+MODEL_CHECK_SDC   := $(wildcard constraints/*.sdc)
+MODEL_CHECK_PAIRS  = $(foreach corner,$(HANDOFF_CORNERS),$(corner):$1/gtt_$(corner).lib:$2/flat_$(corner).txt)
+
+model-check:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 1 $(HANDOFF_KEEP) $(firstword $(MODEL_CHECK))
+
+$(MODEL_CHECK) &: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/gtt_$(corner).lib $(HANDOFF_WORK)/flat_$(corner).txt) FORCE
+	@mkdir -p $(HANDOFF_REPORTS)
+	@python3 scripts/model_check.py compare $(MODEL_CHECK) $(call MODEL_CHECK_PAIRS,$(HANDOFF),$(HANDOFF_WORK)) \
+	  --sdc $(MODEL_CHECK_SDC) > $(HANDOFF_LOGS)/model_check.log 2>&1; status=$$?; \
+	  grep "^model-check:" $(HANDOFF_LOGS)/model_check.log || tail -5 $(HANDOFF_LOGS)/model_check.log; exit $$status
+
+# The check of the check takes the views and paths as they stand, and must
+# fail on each case with its own message: a Liberty line that does not parse,
+# a stray line among the flat paths, a missing model, and the slow models
+# against the fast block.
+MODEL_BAD := $(HANDOFF_WORK)/model_bad
+
+model-check-bad:
+	@for file in $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/gtt_$(corner).lib $(HANDOFF_WORK)/flat_$(corner).txt); do \
+	  [ -s $$file ] || { echo "model-check-bad: FAIL $$file is missing (make handoff)"; exit 1; }; done
+	@rm -rf $(MODEL_BAD) && mkdir -p $(addprefix $(MODEL_BAD)/,unparsed stray missing swapped)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  sed '0,/timing_type : setup_rising;/s//timing_type setup_rising;/' $(HANDOFF)/gtt_$$corner.lib > $(MODEL_BAD)/unparsed/gtt_$$corner.lib; \
+	  cp $(HANDOFF_WORK)/flat_$$corner.txt $(MODEL_BAD)/unparsed/; \
+	  cp $(HANDOFF)/gtt_$$corner.lib $(MODEL_BAD)/stray/; \
+	  sed '2a stray line' $(HANDOFF_WORK)/flat_$$corner.txt > $(MODEL_BAD)/stray/flat_$$corner.txt; \
+	  cp $(HANDOFF_WORK)/flat_$$corner.txt $(MODEL_BAD)/missing/; \
+	done
+	@cp $(HANDOFF)/gtt_slow.lib $(MODEL_BAD)/missing/
+	@cp $(HANDOFF)/gtt_slow.lib $(HANDOFF)/gtt_fast.lib $(MODEL_BAD)/swapped/
+	@cp $(HANDOFF_WORK)/flat_fast.txt $(MODEL_BAD)/swapped/flat_slow.txt
+	@cp $(HANDOFF_WORK)/flat_slow.txt $(MODEL_BAD)/swapped/flat_fast.txt
+	@failed=""; for case in unparsed stray missing swapped; do \
+	  case $$case in unparsed) want="expected";; stray) want="unparsed line";; missing) want="missing or empty";; swapped) want="misses";; esac; \
+	  python3 scripts/model_check.py compare $(MODEL_BAD)/$$case/report.txt $(MODEL_BAD)/$$case/ports.txt \
+	    $(call MODEL_CHECK_PAIRS,$(MODEL_BAD)/$$case,$(MODEL_BAD)/$$case) --sdc $(MODEL_CHECK_SDC) > $(MODEL_BAD)/$$case.log 2>&1; \
+	  status=$$?; line=$$(grep "^model-check: FAIL" $(MODEL_BAD)/$$case.log | head -1); \
+	  if [ $$status -eq 1 ] && echo "$$line" | grep -q "$$want"; then echo "model-check-bad: $$case failed as it must: $$line"; \
+	  else echo "model-check-bad: $$case did not fail as it must (exit $$status)"; tail -3 $(MODEL_BAD)/$$case.log; failed="$$failed $$case"; fi; \
+	done; [ -z "$$failed" ] || { echo "model-check-bad: FAIL$$failed"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Committed views
