@@ -21,7 +21,7 @@ HANDOFF_FILES := gtt.odb gtt.gds gtt.v gtt_lvs.v $(HANDOFF_VIEWS) \
                  $(foreach mode,$(HANDOFF_MODES),reports/timing_$(mode).txt reports/ports_$(mode).txt) \
                  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),reports/setup_$(mode)_$(corner).txt reports/hold_$(mode)_$(corner).txt)) \
                  reports/power.txt reports/ir_drop.txt reports/ir_VDD.png reports/ir_VSS.png \
-                 reports/model_check.txt reports/model_ports.txt
+                 reports/model_check.txt reports/model_ports.txt reports/parasitics.txt
 
 export HANDOFF_DB
 export HANDOFF_DIR  := $(HANDOFF)
@@ -114,6 +114,10 @@ $(HANDOFF)/gtt_%.sdc: $(HANDOFF_WORK)/gtt_%.sdc $(HANDOFF_SCRIPT)
 
 $(HANDOFF)/gtt_pins.txt: $(HANDOFF_WORK)/pins.txt flow/pin_order.txt $(HANDOFF_SCRIPT)
 	@python3 $(HANDOFF_SCRIPT) pins $(HANDOFF_WORK)/pins.txt flow/pin_order.txt $@
+
+$(HANDOFF_REPORTS)/parasitics.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/gtt_$(corner).spef) $(HANDOFF_SCRIPT)
+	@mkdir -p $(HANDOFF_REPORTS)
+	@python3 $(HANDOFF_SCRIPT) spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/gtt_$(corner).spef) $@
 
 # ------------------------------------------------------------------------------
 # Power and IR reports

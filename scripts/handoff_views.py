@@ -11,10 +11,12 @@ usage: handoff_views.py lef ABSTRACT SUPPLY OUT
        handoff_views.py sources CONFIG FOLDER
        handoff_views.py power ACTIVITY FOLDER
        handoff_views.py ir WORK FOLDER
+       handoff_views.py spef SLOW FAST OUT [OTHER]
        handoff_views.py manifest FOLDER RUN
 """
 
 import argparse
+import filecmp
 import hashlib
 import json
 import os
@@ -331,6 +333,65 @@ def command_ir(args):
 
 
 # ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+def spef_totals(path):
+    # Total capacitance (pF) and summed resistance (ohm) of every net by name
+    nets, names, section, net = {}, {}, None, None
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        fail(f"{path} is missing or empty")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*NAME_MAP"):
+                section = "map"
+            elif section == "map" and re.match(r"\*\d+\s", line):
+                key, name = line.split(None, 1)
+                names[key] = name.strip()
+            elif line.startswith("*D_NET"):
+                words = line.split()
+                net = names.get(words[1], words[1])
+                nets[net] = [float(words[2]), 0.0]
+                section = None
+            elif line.startswith(("*CONN", "*CAP")):
+                section = None
+            elif line.startswith("*RES"):
+                section = "res"
+            elif line.startswith("*END"):
+                section, net = None, None
+            elif section == "res" and net and line.strip():
+                words = line.split()
+                if len(words) != 4:
+                    fail(f"{path}: unparsed resistor line '{line.strip()}'")
+                nets[net][1] += float(words[3])
+    if not nets:
+        fail(f"{path} holds no net")
+    return nets
+
+
+def command_spef(args):
+    same = filecmp.cmp(args.slow, args.fast, shallow=False)
+    nets = spef_totals(args.slow)
+    lines = ["Parasitics of the hand-off, one line a file, capacitance in pF and resistance in ohm summed over nets.",
+             f"The slow and fast files are {'identical' if same else 'different'}.", "",
+             f"{'file':<28} {'nets':>8} {'capacitance':>12} {'resistance':>14}"]
+    files = [(args.slow, nets)] + ([] if same else [(args.fast, spef_totals(args.fast))])
+    if args.other:
+        files.append((args.other, spef_totals(args.other)))
+    for path, found in files:
+        lines.append(f"{os.path.basename(path):<28} {len(found):8d} {sum(value[0] for value in found.values()):12.3f} "
+                     f"{sum(value[1] for value in found.values()):14.0f}")
+    if args.other:
+        other = files[-1][1]
+        common = [name for name in nets if name in other]
+        capacitance = sum(other[name][0] for name in common) / sum(nets[name][0] for name in common)
+        resistance = sum(other[name][1] for name in common) / sum(nets[name][1] for name in common)
+        lines += ["", f"{os.path.basename(args.other)} against {os.path.basename(args.slow)} over {len(common)} common nets: "
+                  f"capacitance x {capacitance:.4f}, resistance x {resistance:.4f}"]
+    write_text(args.out, "\n".join(lines) + "\n")
+    print("\n".join(lines[1:]))
+
+
+# ------------------------------------------------------------------------------
 # Manifest
 # ------------------------------------------------------------------------------
 def git(*words):
@@ -372,10 +433,14 @@ def main():
     for name, words in (("lef", ["abstract", "supply", "out"]), ("liberty", ["source", "out"]),
                         ("sdc", ["source", "out"]), ("pins", ["pins", "order", "out"]),
                         ("sources", ["config", "folder"]), ("power", ["activity", "folder"]),
-                        ("ir", ["work", "folder"]), ("manifest", ["folder", "run"])):
+                        ("ir", ["work", "folder"]), ("spef", ["slow", "fast", "out", "other?"]),
+                        ("manifest", ["folder", "run"])):
         command = commands.add_parser(name)
         for word in words:
-            command.add_argument(word)
+            if word.endswith("?"):
+                command.add_argument(word[:-1], nargs="?")
+            else:
+                command.add_argument(word)
     args = parser.parse_args()
     globals()[f"command_{args.command}"](args)
 
