@@ -25,3 +25,5 @@ model-61k,2026-12-21,model,,,,,,,,make THREADS=4 model on 30fadab: six model run
 pass-61k-b,2026-12-21,signoff,98.6,0.0,9.4,0,0,24463,61291,two-bank revision: layout route-61k-b rebuilt from an empty build (same routed DEF) with own checks bad inputs and hand-off; whole sign-off with --record at 30fadab: SIGNOFF PASS 29 passed; 16 figures recorded; IR VDD 1.80% VSS 2.00%; port skew 24.8 ps; 4806 s
 fn-61k-d,2026-12-21,function,,,,,,,,sign-off design bench coverage mutants gatesim on 0732a2e (fence fault waiting as DONE in every entry): all pass; lines 97.25% branches 97.31%; mutants 93.3% all 95% control; survivors 2 16 102 argued without effect at the ports
 bist-61k,2026-12-21,check,,,,,,,,make bist-check on the routed netlist of pass-61k-b at 255adbc: good models 000; a stuck cell in each of the 11 SRAMs reads its own code alone (001 to 080 then 100 200 400); bist-check-bad fails on 040 as it must
+models-61k-b,2026-12-21,handoff,,,,,,,,make handoff THREADS=3 from an empty hand-off folder on layout route-61k-b at 86b1fe5 then make model-check-bad: 34 files in 164 s with the bad inputs; views equal views/ byte for byte; model-check PASS 6476 arcs 0 misses; setup and hold within 0.1 ps of the flat block; clock to output without derate up to 39.0 ps looser at SS and within 1.1 ps once derated; reset setup arcs model only; bad inputs unparsed stray missing swapped each fail
+spef-61k-b,2026-12-21,handoff,,,,,,,,handoff_views.py spef on the hand-off SPEF of models-61k-b against the sign-off SPEF of pass-61k-b: slow and fast files identical; sign-off capacitance x 0.9311 and resistance x 1.0169 over 76575 common nets
