@@ -6,32 +6,88 @@ Orographic-GTT Integration
 ===========
 
 Orographic-GTT is placed in the GPU top level as one hard block, module
-``gtt``, with a die of 298.08 x 151.20 um (core 293.76 x 146.88 um). It has
-one supply (VDD, VSS) and two asynchronous clocks, ``clk`` at 850 MHz and
-``ring_clk`` at 100 MHz. The client and AXI4 pins lie along the south edge in
-the memory hub's order, the ring, reset and test pins on the west edge, and
-``clk`` on the north edge. Ports, registers and protocols are given in the
-Orographic-GTT Interface. The two-bank revision keeps the ports, pin order,
-clocks, modes and port budgets of release 1.0, and only the outline and the
-figures of the layout change.
+``gtt``, with a die of 298.08 x 151.20 um (core 293.76 x 146.88 um). Sixteen
+clients share two address-interleaved translation banks, chosen by VPN[0].
+Each bank has two halves of 4 ways by 256 sets, chosen by VPN[1], and makes
+one lookup a cycle, so the block holds 4,096 translations and peaks at two
+hits a cycle. The four halves are the storage units *u* = 2\ *h* + *b* of
+the Orographic-GTT Specification, section 1. The block has one supply (VDD,
+VSS) and two asynchronous clocks, ``clk`` at 850 MHz and ``ring_clk`` at
+100 MHz. The client and AXI4 pins lie along the south edge in the memory
+hub's order, the ring, reset and test pins on the west edge, and ``clk`` on
+the north edge. Ports, registers and protocols are given in the
+Orographic-GTT Interface.
 
 The layout figures of this document are those of the first two-bank layout,
-built with ``make THREADS=4 route`` from commit ``635fa60`` and named layout
-635fa60 below. The flow is deterministic at a fixed thread count, so a
-rebuild of that commit gives the same routed layout. Its pins, power grid,
-scan chains and hold cells were read from its routed database and the flow's
+route-61k-b, unless a table names another run. Its pins, power grid, scan
+chains and hold cells were read from its routed database and the flow's
 reports, and its pins match the committed pin file (``views/gtt_pins.txt``)
 pin for pin. Its clock arrivals come from ``make port-arrivals`` with the
 flow's own extraction. The flow's final report gives the functional mode
 +88.5 ps of setup slack at SS and +9.5 ps of hold slack at FF.
 
-The whole sign-off (run pass-61k-b, with ``--record``) and the project's
-own checks of the routed netlist passed on a rebuild of this layout from an
+The whole sign-off (run pass-61k-b, with ``--record``) and the project's own
+checks of the routed netlist passed on a rebuild of this layout from an
 empty build folder, which gave the same routed DEF. The sign-off read
 +98.6 ps of setup slack at SS and +9.4 ps of hold slack at FF in the
-functional mode. Its figures in this document come from that run, and each table or sentence that gives one says
-so. The release run of the revision, which compares with that record, is
-still to come.
+functional mode, and each table or sentence that gives one of its figures
+says so. The hand-off views of section 9 and the check of the Liberty models
+against the block (section 8.3) come from run models-61k-b, a rebuild of the
+hand-off of this layout from an empty hand-off folder. The release run of
+the revision is still to come.
+
+The revision's release layout will replace these figures. The clock-tap
+step of the flow is being reworked, so the clock tree and port figures may
+change, and the lines that begin with FILL mark where the integrator enters
+the release layout's figures: those of the clock tree from its clock report,
+and those of the ports from its hand-off.
+
+1.1 Changes from release 1.0
+----------------------------
+
+The ports, pin order, clocks, modes, port budgets, register addresses,
+capacity and the 11 SRAM macros are those of release 1.0. The table gives
+what changed for the top level, with the run or document behind each
+figure of the revision.
+
+==========================  ======================  ========================  =========================
+Item                        Release 1.0             Two banks                 Source of the revision
+==========================  ======================  ========================  =========================
+Banks                       4, one storage unit     2, two halves each        Specification, section 1
+                            each
+Peak hits a cycle           4                       2                         Specification, section
+                                                                              13.6
+Hit latency                 7 cycles                7 cycles                  Bench, pass-61k-b
+``grant_pct``, seeds 1-10   96 to 98                96 to 99                  grant-61k
+``PERF_GRANTS``             Sum over 4 banks        Sum over 2 banks, at      Interface, section 6.6
+                                                    most 2 a cycle
+``BIST_STATUS`` bits 0-7    Tag and PTE SRAM of     Tag and PTE SRAM of       Interface, section 6.5,
+                            bank *u*                storage unit *u*          bist-61k
+Die (um)                    316.44 x 160.38         298.08 x 151.20           Floorplan check,
+                                                                              pass-61k-b
+``clk`` pin, north edge     x = 157.212 um          x = 148.044 um            route-61k-b
+``ring_clk`` pin, west      y = 107.052 um          y = 102.492 um            route-61k-b
+edge
+South edge, one client      17.7 um                 16.6 um                   route-61k-b
+Bump sites, VDD and VSS     18 and 21               18 and 18                 route-61k-b
+Power at full load, TT      43.71 mW                27.33 mW                  Activity check,
+                                                                              pass-61k-b
+IR drop, VDD and VSS        2.08%, 2.10%            1.80%, 2.00%              Sign-off, pass-61k-b
+Setup SS, hold FF, func     +83.6 ps, +9.0 ps       +98.6 ps, +9.4 ps         Sign-off, pass-61k-b
+Port skew on ``clk``, SS    20.1 ps                 24.8 ps                   Sign-off, pass-61k-b
+Hold cells on output        7                       540                       route-61k-b
+ports
+Liberty models against      Not compared            Setup and hold equal,     models-61k-b
+the block                                           clock to output without
+                                                    derate (section 8.3)
+==========================  ======================  ========================  =========================
+
+Software sees the change in two registers. ``PERF_GRANTS`` counts the grants
+of two banks, so the share of bank cycles that granted is ``PERF_GRANTS`` /
+(2 x ``PERF_CYCLES``). Bits 0 to 7 of ``BIST_STATUS`` name the tag and PTE
+SRAMs by storage unit, and storage unit *u* holds the pages that bank *u*
+held in release 1.0, so each bit covers the same pages in both designs
+(section 6.3).
 
 2. Clocks
 =========
@@ -40,8 +96,8 @@ still to come.
 --------------
 
 The two clock pins are given in the table below, from the routed layout
-635fa60. Positions are the centre of the pin shape in die coordinates, and
-each shape is 0.024 x 0.192 um.
+route-61k-b. Positions are the centre of the pin shape in die coordinates,
+and each shape is 0.024 x 0.192 um.
 
 ============  =====  =====  ==============  ===========  ============  ======================================
 Clock         Layer  Edge   Position (um)   Period func  Period shift  Contents
@@ -65,23 +121,23 @@ Each clock drives its own tree from its pin. Arrival is taken as the sign-off
 takes it, midway between the early and the late arrival at a register's
 clock pin with the 5% derates of the functional constraints. Clock gates and
 SRAMs are not counted. The table gives the mean arrival over all registers
-of each domain in layout 635fa60, from ``make port-arrivals`` with the
+of each domain in layout route-61k-b, from ``make port-arrivals`` with the
 flow's extraction, beside the sign-off's figures of release 1.0.
 
 ============  ======================  =========  =======  =======  =======
 Clock         Layout, extraction      Registers  SS (ps)  TT (ps)  FF (ps)
 ============  ======================  =========  =======  =======  =======
-``clk``       635fa60, flow           15,184     351.6    256.3    201.9
+``clk``       route-61k-b, flow       15,184     351.6    256.3    201.9
 ``clk``       Release 1.0, sign-off   17,094     343.4    250.7    197.8
-``ring_clk``  635fa60, flow           332        128.3    94.0     74.1
+``ring_clk``  route-61k-b, flow       332        128.3    94.0     74.1
 ``ring_clk``  Release 1.0, sign-off   332        131.4    96.4     76.2
 ============  ======================  =========  =======  =======  =======
 
-On the release layout the flow's extraction read every mean within 1 ps of
+On release 1.0's layout the flow's extraction read every mean within 1 ps of
 the sign-off's (``clk`` 342.8 against 343.4 ps at SS). Against the flow's
-own figures of that layout, the ``clk`` tree of layout 635fa60 arrives 8.8 ps
-later at SS, 6.4 ps at TT and 5.0 ps at FF, and ``ring_clk`` 3.4, 2.5 and
-2.1 ps earlier. The top must balance against the new means.
+own figures of that layout, the ``clk`` tree of layout route-61k-b arrives
+8.8 ps later at SS, 6.4 ps at TT and 5.0 ps at FF, and ``ring_clk`` 3.4, 2.5
+and 2.1 ps earlier. The top must balance against the new means.
 
 The sign-off of run pass-61k-b read a port skew on ``clk`` of 24.8 ps at SS,
 19.4 ps at TT and 16.0 ps at FF against its window of 58.8 ps, over 2,381
@@ -92,6 +148,13 @@ This version of the sign-off prints no skew over the whole tree, where
 release 1.0's notes gave 36.0 ps. The flow's extraction places the port
 register farthest from the ``clk`` mean 22.5 ps ahead of it at SS (section
 2.4), close to the sign-off's 24.8 ps.
+
+The release layout's clock figures replace those of this section:
+
+::
+
+    FILL clock report, release layout: mean arrival of clk and ring_clk at SS, TT and FF (ps)
+    FILL sign-off, release layout: port skew of clk and ring_clk at SS, TT and FF, clock slew at TT (ps)
 
 2.3 Early taps
 --------------
@@ -116,8 +179,8 @@ of the unshared clock path, about 35 ps in all at FF, and a lead gives part
 of that back on the clock side. The budgets of section 3.1 and the
 balancing of section 2.5 do not change.
 
-In layout 635fa60 the SRAM taps clock the bank SRAMs 39 to 68 ps ahead at FF
-(80 to 143 ps at SS), the miss-slot register file 51 and 55 ps (read and
+In layout route-61k-b the SRAM taps clock the bank SRAMs 39 to 68 ps ahead at
+FF (80 to 143 ps at SS), the miss-slot register file 51 and 55 ps (read and
 write gates) and the walker's two SRAMs 47 and 48 ps, as the flow's tap
 report (``reports/cts_taps.txt``) estimates them before routing. The port
 taps moved ten gates one tree level, 18 to 31 ps at SS: the slice gates of
@@ -126,6 +189,13 @@ which clocks every register of the walker. They take 1,369 port registers
 along, 142 in each of the nine slices and all 91 AXI port registers. In
 release 1.0 one tree level was 25 to 45 ps at SS, and the port taps moved
 only two AXI input registers.
+
+The taps of the release layout replace those of route-61k-b:
+
+::
+
+    FILL clock report, release layout: lead of the SRAM taps at SS and FF (ps)
+    FILL clock report, release layout: moved port gates, their port registers and lead at SS (ps)
 
 2.4 Port registers
 ------------------
@@ -137,7 +207,7 @@ clock arrival at each corner, one corner a session, with the functional
 constraints and the SPEF of the flow's extraction, into
 ``reports/port_arrivals_SS.txt`` and its TT and FF twins of the hand-off.
 Arrival is taken as in section 2.2. The figures below are those of layout
-635fa60. The table gives the lowest, highest and mean arrival of each
+route-61k-b. The table gives the lowest, highest and mean arrival of each
 interface and the spread between the lowest and the highest. The second
 stage of the core reset synchronizer also drives client and AXI outputs
 through logic and is not counted.
@@ -223,6 +293,12 @@ FF      Ring input gates  35     45.6         49.1          47.1
 The enables of these gates are timed against the gates' own arrivals within
 the budgets of section 3.1.
 
+The three tables of this section are rebuilt for the release layout:
+
+::
+
+    FILL make port-arrivals, release layout: port registers, moved gates and clock gates at SS, TT and FF
+
 2.5 Balancing at the top
 ------------------------
 
@@ -286,7 +362,7 @@ Every input, the clocks included, is timed as driven by an LVT
 LVT gate inputs and 2 fF of wire. A weaker driver or a larger load at the top
 must be timed there. The Liberty views of section 9 are written from
 constraints without the driving cell, so the top's timing applies its own
-driver to each input.
+driver to each input, and section 8.3 compares them with the block.
 
 3.3 South edge
 --------------
@@ -294,9 +370,9 @@ driver to each input.
 The 1,676 client and AXI pins lie on M5 along the south edge, west to east
 in the memory hub's order (Orographic-GTT Interface, section 2), from
 x = 3.996 um to x = 294.060 um. They stand on the M5 track grid (0.048 um
-pitch, offset 0.012 um), 0.144 to 0.192 um apart. The table gives the span of
-each group in the routed layout 635fa60, and the pin file of section 9 gives
-every pin.
+pitch, offset 0.012 um), 0.144 to 0.192 um apart. The table gives the span
+of each group in the routed layout route-61k-b, and the pin file of section 9
+gives every pin.
 
 ==============  ====================  =====================
 Client          Request, x (um)       Response, x (um)
@@ -331,7 +407,7 @@ The 57 west pins lie on M4, 0.96 um apart, from ``ring_clk`` at
 y = 102.492 um down to ``scan_out[7]`` at y = 48.732 um. The groups follow
 the order of the Orographic-GTT Interface, section 2. The bits of the two ring
 data buses are not in numerical order, and the top must connect them as
-placed. The table gives the order from north to south in layout 635fa60,
+placed. The table gives the order from north to south in layout route-61k-b,
 which is that of release 1.0.
 
 =====================  ======================================================
@@ -347,6 +423,37 @@ Resets and test        ``rst_n``, ``ring_rst_n``, ``test_mode``, ``scan_en``
 Scan                   ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to
                        ``scan_out[7]``
 =====================  ======================================================
+
+3.5 Port slack
+--------------
+
+The table gives the worst slack of each interface against the budgets of
+section 3.1 in the functional mode, the worse of SS and FF, from the
+hand-off's port report (``reports/ports_func.txt``) of run models-61k-b on
+layout route-61k-b. It is timed with the hand-off SPEF (section 8.4) and the
+port delays counted from the reference register of section 2.5. The ports
+that no path reaches are left out: VA[3:0] of each client, the read data bits
+that the walker does not read, ``axi_rlast`` and the constant AXI outputs.
+
+==============  =====  ===========  ====================  ==========  ======================
+Interface       Ports  Setup (ps)   Worst setup port      Hold (ps)   Worst hold port
+==============  =====  ===========  ====================  ==========  ======================
+Client inputs   800    +135.7       ``cl_req_valid[9]``   +10.7       ``cl_req_valid[11]``
+Client outputs  672    +154.5       ``cl_req_ready[13]``  +29.2       ``cl_rsp_id[82]``
+AXI inputs      39     +482.0       ``axi_rvalid``        +18.2       ``axi_rresp[1]``
+AXI outputs     55     +196.0       ``axi_arvalid``       +24.3       ``axi_araddr[28]``
+Ring inputs     18     +5,122.2     ``ring_in_data[15]``  +15.7       ``ring_in_data[2]``
+Ring outputs    18     +5,766.6     ``ring_out_data[1]``  +38.1       ``ring_out_data[11]``
+Scan inputs     8      +337.3       ``scan_in[6]``        +13.3       ``scan_in[2]``
+Scan outputs    8      +206.9       ``scan_out[3]``       +54.3       ``scan_out[1]``
+Resets          2      +1,119.1     ``rst_n``             none        no hold check
+==============  =====  ===========  ====================  ==========  ======================
+
+The port figures of the release layout replace those of the table:
+
+::
+
+    FILL hand-off of the release layout: worst setup and hold slack of each interface (reports/ports_func.txt)
 
 4. Resets
 =========
@@ -508,7 +615,7 @@ earliest (Orographic-GTT Specification, sections 2.3 and 12.5). The order of
 the flops along a chain therefore differs from one layout to the next, and
 test patterns must be generated from the netlist of the layout that is
 handed off, whose manifest names its commit. The table gives the lengths in
-layout 635fa60, from the flow's stitch report, which the second stitch
+layout route-61k-b, from the flow's stitch report, which the second stitch
 keeps.
 
 =====  ============  =====  =================================
@@ -530,7 +637,7 @@ memory BIST of section 6.3 instead. Each flop inverts, so flop *k* of a
 chain, counted from 0 at ``scan_in``, holds the shifted bit inverted *k*
 times. The port cell at ``scan_out`` restores the polarity, and each chain
 returns its input uninverted after exactly its length. The flow's final
-report of layout 635fa60 gives the shift mode a setup slack of +944.7 ps at
+report of layout route-61k-b gives the shift mode a setup slack of +944.7 ps at
 SS and a hold slack of +9.5 ps at FF, and the sign-off of run pass-61k-b
 +949.2 ps and +9.4 ps. The scan check, which shifts every chain this way on
 the routed netlist, passed in run pass-61k-b with 2,425 shift clocks and
@@ -562,7 +669,7 @@ section 6.5, gives the code of every macro with its bank and half.
 The BIST check runs BIST on the routed netlist with the SRAM models, where it
 must read 000, and once with a stuck cell in each of the 11 SRAMs, where it
 must read that macro's code alone (Orographic-GTT Specification, section
-14.3). On the routed netlist of layout 635fa60 (run pass-61k-b) it read 000
+14.3). On the routed netlist of layout route-61k-b (run pass-61k-b) it read 000
 with the models, and with a stuck cell in each tag and PTE SRAM the code of
 that macro alone, 001 to 080, with BIST busy for 2,857 core cycles. The runs
 of the miss-slot register file and the walker's two SRAMs were added to the
@@ -578,7 +685,7 @@ check after that run. On the same routed netlist (run bist-61k) they read
 The block has one supply, VDD and VSS, at 0.70 V, with no switched domain.
 Signals route no higher than M7, and M8 and M9 carry only the power mesh,
 onto which the chip's bumps land directly. The table gives the mesh of
-layout 635fa60, read from its routed database.
+layout route-61k-b, read from its routed database.
 
 =====  ==========  ==========  =================  ===================================  ===================================
 Layer  Direction   Width (um)  Pitch of a rail    VSS strap centres (um)               VDD strap centres (um)
@@ -596,7 +703,7 @@ must place its bumps on them. The narrower die has three VSS sites fewer
 than release 1.0, which had a seventh VSS column at x = 313.86 um.
 
 Below the mesh the grid carries the supply to the cells and to the SRAMs'
-M4 pins, as the table gives for layout 635fa60 (Orographic-GTT
+M4 pins, as the table gives for layout route-61k-b (Orographic-GTT
 Specification, section 12.4). The pitch is the distance between two straps
 of one rail.
 
@@ -622,7 +729,7 @@ gave each of their M4 supply pins only one or two vias a rail.
 
 The table gives the power of the three loads of the Orographic-GTT
 Specification, section 13.2, at TT over a window of 2,500 cycles, from the
-activity check of run pass-61k-b on the routed netlist of layout 635fa60 and
+activity check of run pass-61k-b on the routed netlist of layout route-61k-b and
 its extracted parasitics. The check runs each load from the random starts 1
 and 2, and the table gives start 1, as the power report of the hand-off
 (``reports/power.txt``) does. Macro power is that of the SRAMs' typical
@@ -644,7 +751,7 @@ upper-bound macro figures of the locked limits (section 7.3).
 7.3 IR drop
 -----------
 
-The table gives the static IR drop of layout 635fa60 at full load, from the
+The table gives the static IR drop of layout route-61k-b at full load, from the
 sign-off of run pass-61k-b, with ideal supplies at the 18 bump sites of each
 rail (section 7.1) and the 53.5 mW of the sign-off's own full-load workload
 at TT, which includes the upper-bound macro figures of the locked limits.
@@ -672,7 +779,7 @@ block's limit of 2.4% at full load is its 3% at 1.25 times full load.
 8.1 Routing layers
 ------------------
 
-The block's layers are given in the table below, as layout 635fa60 uses
+The block's layers are given in the table below, as layout route-61k-b uses
 them. Its signal wires lie on M2 to M7, and M1 holds only rails and the
 vias to cell pins.
 
@@ -706,6 +813,103 @@ stage budget is the typical 218 ps plus the derate, 240 ps. Port inputs go
 straight to a flop or a clock-gate enable and outputs come straight from a
 flop, so the port timing in the Liberty views passes through no SRAM.
 
+8.3 Liberty models against the block
+------------------------------------
+
+The layout tool writes each Liberty model from the routed database in a
+session of its own corner, with that corner's SPEF and the functional
+constraints without the driving cell. ``make handoff`` then compares every
+port arc of both models with the flat timing of the routed block at the same
+corner, one corner a session, with the same SPEF and constraints
+(``reports/model_check.txt``, and each arc in ``reports/model_ports.txt``).
+The arcs are read at an ideal clock and data edge with 4 fF outside each
+output. The block is timed with every port delay at 0 from the clock edge at
+the clock port, which is where the arcs count from, once with its derates
+and once without. The check fails on a missing view, a line that it cannot
+read, a setup or hold arc more than 0.5 ps from the block, a clock-to-output
+arc more than 2 ps from the block once derated as below, and an arc that
+only one side has and no exception explains.
+
+The table gives the model less the block in run models-61k-b on layout
+route-61k-b, signed so that a positive value is a model tighter than the
+block: a larger setup, hold or late delay, or a smaller early delay.
+
+==============  ========================  =====  ==================  ==================
+Interface       Arc                       Arcs   SS (ps)             FF (ps)
+==============  ========================  =====  ==================  ==================
+Client inputs   Setup                     800    -0.1 to +0.1        -0.1 to +0.1
+Client inputs   Hold                      800    -0.1 to +0.1        -0.1 to +0.1
+Client outputs  Clock to output, late     672    -32.6 to -22.8      -18.8 to -12.9
+Client outputs  Clock to output, early    672    -27.7 to -21.5      -15.1 to -12.3
+AXI inputs      Setup                     39     -0.1 to +0.1        0.0 to +0.1
+AXI inputs      Hold                      39     -0.1 to 0.0         0.0 to +0.1
+AXI outputs     Clock to output, late     55     -39.0 to -22.6      -22.4 to -12.8
+AXI outputs     Clock to output, early    55     -31.3 to -21.3      -18.1 to -12.3
+Ring inputs     Setup                     18     -0.1 to +0.1        0.0
+Ring inputs     Hold                      18     0.0 to +0.1         0.0
+Ring outputs    Clock to output, late     18     -14.5 to -11.4      -7.8 to -6.4
+Ring outputs    Clock to output, early    18     -13.8 to -10.9      -7.6 to -6.2
+Scan inputs     Setup                     8      -0.1 to +0.1        -0.1 to 0.0
+Scan inputs     Hold                      8      -0.1 to 0.0         0.0
+Scan outputs    Clock to output, late     8      -38.2 to -13.7      -21.9 to -7.4
+Scan outputs    Clock to output, early    8      -36.6 to -13.3      -21.0 to -7.3
+Resets          Setup                     2      model only          model only
+==============  ========================  =====  ==================  ==================
+
+The setup and hold arcs equal the block within the 0.1 ps to which the timer
+reports, at both corners, and they hold the block's derates. The
+clock-to-output arcs hold no derate, so the model is looser than the block
+on every output: its late arcs are up to 39.0 ps short at SS and its early
+arcs up to 36.6 ps long, which hides setup time and hold margin at the top's
+capturing flops. The model's late arcs times 1.05 and early arcs times 0.95,
+the cell derates of the functional constraints, give the block's figures
+within 1.1 ps at SS and 0.5 ps at FF on every output. The top must therefore
+derate the block instance's cell delays by 0.95 early and 1.05 late, as the
+block's own constraints do, and must give its setup and hold arcs no check
+derate, which would count the block's derates twice.
+
+The two resets keep a setup arc in the models, the recovery check at their
+synchronizers: ``rst_n`` -286.9 ps at SS and -168.0 ps at FF on ``clk``, and
+``ring_rst_n`` -82.6 ps and -49.1 ps on ``ring_clk``. The block bounds both
+by a maximum delay from the pin without clock latency and has no hold check
+on them (section 3.1), so the model times them as synchronous inputs where
+the block does not. The top constrains them as asynchronous inputs, as the
+block does.
+
+The model writer leaves out exceptions with ``-to`` or ``-through``. The
+constraints hold four, all between the two clocks: the maximum delay of one
+core period each way and the two false hold paths of the register crossing.
+No port arc runs between the two clocks in the model or in the block, so
+leaving them out changes no arc. 112 ports have no arc on either side: the
+two test inputs under case analysis and the ports of section 3.5 that no
+path reaches.
+
+The release layout's hand-off reruns the check:
+
+::
+
+    FILL make handoff, release layout: this table from reports/model_check.txt, and the worst derated residual
+
+8.4 Parasitics
+--------------
+
+The hand-off holds one extraction of the routed layout. The layout tool
+extracts it once with the kit's one set of extraction rules, the ASAP7
+platform's ``rcx_patterns.rules``, which holds a single process model and no
+minimum or maximum RC corner. The result is written as ``gtt_slow.spef`` and
+copied to ``gtt_fast.spef``, so the two files are identical byte for byte
+(``reports/parasitics.txt``) and the SS and FF views of the block differ
+only in their cells. The Liberty models, the checks of section 8.3 and the
+hand-off's timing reports all read this extraction, and the flow's final
+report reads one made the same way.
+
+The sign-off extracts the routed layout again with the same rules file and
+its own settings, the via resistances among them, and also uses one
+extraction at every corner. Summed over the 76,575 nets that both hold, the
+sign-off's SPEF of run pass-61k-b has 6.9% less capacitance and 1.7% more
+resistance than the hand-off's (run spef-61k-b), so the hand-off SPEF times
+the block's wires somewhat slower than the sign-off did.
+
 9. Hand-off files
 =================
 
@@ -724,7 +928,8 @@ File                                  Content
                                       from constraints without ``set_driving_cell``
 ``gtt.v``                             Netlist without physical cells
 ``gtt_lvs.v``                         Netlist with the tap and filler cells
-``gtt_slow.spef``, ``gtt_fast.spef``  Parasitics at SS and FF
+``gtt_slow.spef``, ``gtt_fast.spef``  Parasitics for SS and FF, one extraction with the kit's
+                                      rules under both names (section 8.4)
 ``gtt_func.sdc``, ``gtt_shift.sdc``   Constraints of the ``func`` and ``shift`` modes, standing
                                       alone, with the port budgets counted from the reference
                                       register of section 2.5
@@ -733,6 +938,9 @@ File                                  Content
 ``reports/``                          Setup and hold by mode and corner, timing and port timing
                                       by mode, the power of the full-load, idle and display
                                       windows, and the IR drop of each rail with its maps
+``reports/model_check.txt``,          The Liberty models against the flat block by interface, and
+``reports/model_ports.txt``           each port arc (section 8.3)
+``reports/parasitics.txt``            Totals of both SPEF files and whether they are identical
 ``reports/port_arrivals_*.txt``       Clock arrival at the port registers and at the clock gates
                                       that inputs reach at SS, TT and FF (section 2.4), built
                                       by ``make port-arrivals``
@@ -746,10 +954,10 @@ and the sign-off compares them with the ones just built.
 10. Open items and known limits
 ===============================
 
-The open points of layout 635fa60 and the limits that bear on integration
+The open points of layout route-61k-b and the limits that bear on integration
 are listed below.
 
-* The sign-off of layout 635fa60 was a recording run (pass-61k-b), and the
+* The sign-off of layout route-61k-b was a recording run (pass-61k-b), and the
   revision's release run is still to come. Its clock means by register
   class and the port register arrivals of section 2.4 are the flow's
   extraction.
@@ -776,3 +984,16 @@ are listed below.
   gives no device-level LVS.
 * The port-register and clock-gate arrivals of section 2.4 were measured
   with the flow's extraction, not the sign-off's.
+* The clock tree and port figures of sections 2.2 to 2.4, 3.5 and 8.3 are
+  those of route-61k-b. The clock-tap step is being reworked, and the lines
+  marked FILL wait for the release layout's clock report and hand-off.
+* The Liberty models' clock-to-output arcs carry no derate and are looser
+  than the block by up to 39.0 ps at SS unless the top derates the block
+  instance (section 8.3). The resets' setup arcs are tighter than the
+  block's bounds.
+* Both SPEF files are one extraction with the kit's single set of rules, so
+  the hand-off has no minimum or maximum RC corner, and its capacitance is
+  6.9% above the sign-off's own extraction (section 8.4).
+* The hand-off views were compared with the block alone and not used at a
+  top: no placement of the LEF, timing of a top with the Liberty models or
+  the SPEF, or LVS with ``gtt_lvs.v``.
