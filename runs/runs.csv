@@ -30,3 +30,5 @@ reuse-trace-a,2026-12-21,bench,,,,,,,,flush run at seeds 1 to 10 with a probe in
 grant-check-61k,2026-12-21,check,,,,,,,,make grant-check on 011e845: all 12 tests of design.json in Verilator and the simulator with the grant check bound into each bank; no bank cycle lost with an eligible request; bench verdicts Verilator with the kit's cell models 10 of 12 (flush and ring fail the same without the check) and simulator 11 of 12 (flush); grant-check-bad fires in both on the faulty arbiter
 grant-61k-b,2026-12-21,grant,,,,,,,,make grant-seeds on 011e845 with the grant check: grant_pct 98 98 98 96 98 99 97 99 99 98 on seeds 1 to 10 with 0 window cycles lost with an eligible request on every seed; grant-seeds-bad: the faulty arbiter reads 97 on seed 1 and fails on 154 lost cycles
 fn-grant,2026-12-21,function,,,,,,,,sign-off design and bench on 011e845: 14 of 14 and 16 of 16; grant_pct 98 latency 7 flush 1190; the grant check is not in these runs; with it in design.json the design check fails on bench/inside
+models-61k-b,2026-12-21,handoff,,,,,,,,make handoff THREADS=3 from an empty hand-off folder on layout route-61k-b at 86b1fe5 then make model-check-bad: 34 files in 164 s with the bad inputs; views equal views/ byte for byte; model-check PASS 6476 arcs 0 misses; setup and hold within 0.1 ps of the flat block; clock to output without derate up to 39.0 ps looser at SS and within 1.1 ps once derated; reset setup arcs model only; bad inputs unparsed stray missing swapped each fail
+spef-61k-b,2026-12-21,handoff,,,,,,,,handoff_views.py spef on the hand-off SPEF of models-61k-b against the sign-off SPEF of pass-61k-b: slow and fast files identical; sign-off capacitance x 0.9311 and resistance x 1.0169 over 76575 common nets
