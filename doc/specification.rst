@@ -433,6 +433,19 @@ the bank's one grant a cycle. The grant to the slices is combinational in the
 arbitration cycle, and the registered one-hot ``grant_q`` selects the
 crossbar into the bank input register.
 
+The requirement that each bank grants every cycle is read as a rule on its
+arbiter: no bank cycle passes without a grant while an eligible request
+waits. A client request is eligible unless ``miss_hold`` is high, CLEAR runs
+or the cycle is the write slot of an RMW (section 5.2). A fill, a flush
+window or a clear step is eligible while no RMW is in flight, that is,
+unless a fill or flush window was granted at one of the three edges before.
+The priority above chooses among eligible requests and does not bear on the
+rule. ``grant_pct`` (section 13.4) counts every bank cycle of its window, so
+its losses are cycles in which nothing eligible waits: fill write slots,
+cycles with no request for the bank from any slice, and entries waiting for
+a retry. The bank asserts the rule in every cycle after reset
+(``a_grant_when_eligible``), so every bench run checks it.
+
 5.2 Read-modify-write slot
 --------------------------
 
