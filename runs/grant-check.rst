@@ -108,15 +108,33 @@ the workload of seed 1 it gave ``grant_pct`` 97, above the limit, with 154
 lost cycles counted by the check over the run and 94 in the window, so
 ``grant-seeds-bad`` failed on the lost grants as it must.
 
-5. What failed or went unchecked
+5. Assertion in the bank
+========================
+
+With the checker in the bench files, the sign-off's design check failed on
+``bench/inside`` (``bind gtt_bank``), because the sign-off's bench may not
+reach inside the design. The assertion therefore moved into the bank as
+``a_grant_when_eligible`` (commit ``8c801fe``), beside the bank's other
+assertions, with the same terms and the RMW followed from the grants, and the
+bound checker keeps only its counts. The synthesized netlist of that commit
+equals the one before it (SHA-256 ``7c73b62c...``). Two runs were made on it:
+
+================  ========================================================
+Run               Result
+================  ========================================================
+fn-grant-b        Sign-off ``design`` and ``bench``: 14 of 14 and 16 of
+                  16 passed, so every sign-off bench run carries the
+                  assertion
+grant-bad-b       ``make grant-check-bad``: the assertion fired on the
+                  faulty arbiter in both simulators (25 and 24 lost
+                  cycles in banks 0 and 1 in the project's simulator)
+================  ========================================================
+
+6. What failed or went unchecked
 ================================
 
-* The check stays out of design.json. With it in the bench files, the
-  sign-off's design check failed on ``bench/inside`` (``bind gtt_bank``),
-  so the sign-off's bench, coverage, mutant and netlist runs do not carry it,
-  and no mutant is judged against it.
-* The netlist runs of the own checks carry no grant check, because the flat
-  netlist has no bank to bind into.
+* The netlist runs (gate-level bench, own checks) carry no grant assertion,
+  because synthesis drops assertions.
 * ``flush`` and ``ring`` fail the bench's own checks in the Verilator build
   of ``grant-check``, and ``flush`` in the project's simulator. The grant
   check held in all three. The cause of the two Verilator failures was not

@@ -32,3 +32,5 @@ grant-61k-b,2026-12-21,grant,,,,,,,,make grant-seeds on 011e845 with the grant c
 fn-grant,2026-12-21,function,,,,,,,,sign-off design and bench on 011e845: 14 of 14 and 16 of 16; grant_pct 98 latency 7 flush 1190; the grant check is not in these runs; with it in design.json the design check fails on bench/inside
 models-61k-b,2026-12-21,handoff,,,,,,,,make handoff THREADS=3 from an empty hand-off folder on layout route-61k-b at 86b1fe5 then make model-check-bad: 34 files in 164 s with the bad inputs; views equal views/ byte for byte; model-check PASS 6476 arcs 0 misses; setup and hold within 0.1 ps of the flat block; clock to output without derate up to 39.0 ps looser at SS and within 1.1 ps once derated; reset setup arcs model only; bad inputs unparsed stray missing swapped each fail
 spef-61k-b,2026-12-21,handoff,,,,,,,,handoff_views.py spef on the hand-off SPEF of models-61k-b against the sign-off SPEF of pass-61k-b: slow and fast files identical; sign-off capacitance x 0.9311 and resistance x 1.0169 over 76575 common nets
+fn-grant-b,2026-12-21,function,,,,,,,,sign-off design and bench on 8c801fe with the grant assertion in the bank: 14 of 14 and 16 of 16 passed; grant_pct 98 latency 7 flush 1190; synthesized netlist unchanged (7c73b62c)
+grant-bad-b,2026-12-21,check,,,,,,,,make grant-check-bad on 8c801fe: the bank's grant assertion fired on the faulty arbiter in Verilator and the project's simulator (25 and 24 lost cycles in banks 0 and 1)
