@@ -20,3 +20,4 @@ report_stage final
 # ------------------------------------------------------------------------------
 source $::env(FLOW_DIR)/hold_buffers.tcl
 report_hold_buffers $results_dir/reports/hold_buffers.txt
+report_hold_trace $results_dir/reports/hold_trace.txt $results_dir/reports/cts_taps.txt
