@@ -161,55 +161,52 @@ foreach inst [$block getInsts] {
 
 # Port registers. A minimum input delay of zero at the mean arrival leaves the
 # port path its input buffer alone against hold, uncertainty and the clock's
-# early and late derates, so the gates of the input registers are tapped
-# ahead of the mean, by as much as keeps each register within 25 ps of the
-# mean at the slow corner. The port skew window is 58.8 ps, but the estimate
-# here read port registers 20 ps less early than the extracted layout did.
-set port_flops {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(cl_|axi_|ring_in_)} [$bterm getName]]} continue
-  set nets [list [$bterm getNet]]
-  set seen {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[is_timing_endpoint [$inst getMaster]]} {
-        if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
-          dict lappend port_flops [$inst getName] $iterm
-        }
-        continue
-      }
-      if {[dict exists $seen [$inst getName]]} continue
-      dict set seen [$inst getName] 1
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-      }
-    }
-  }
-}
-
-# The pin that moves is the register's clock gate, or its own clock pin when
-# it hangs on the free tree.
-set port_groups {}
-dict for {name data_pins} $port_flops {
-  set clock_pin [[$block findInst $name] findITerm CLK]
-  set mover $clock_pin
-  set net [$clock_pin getNet]
-  while 1 {
+# early and late derates, so the input registers are tapped ahead of the mean,
+# by as much as keeps each within 25 ps of the mean at the slow corner. The
+# port skew window is 58.8 ps, but the estimate here read port registers 20 ps
+# less early than the extracted layout did.
+# An output port has a minimum delay of zero as well, so a register that
+# launches an output path stays at the mean, and so does every clock gate
+# above one. A slice gate clocks the slice's response registers, for example:
+# the input registers below it move by their own clock pins instead.
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} break
     set cell [$driver getInst]
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      set mover [$cell findITerm CLK]
-      break
-    }
+    if {[string match ICG* [[$cell getMaster] getName]]} { return $cell }
     if {![string match BUF* [[$cell getMaster] getName]]} break
     set net [[$cell findITerm A] getNet]
   }
-  dict lappend port_groups $mover {*}$data_pins
+  return NULL
 }
+
+set output_flops {}
+set output_gates {}
+foreach cell [get_fanin -to [get_ports -filter "direction == output" {cl_* axi_* ring_out_*}] \
+                -startpoints_only -only_cells -flat] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+  dict set output_flops $inst 1
+  for {set gate [gate_above [$inst findITerm CLK]]} {$gate ne "NULL"} {set gate [gate_above [$gate findITerm CLK]]} {
+    dict set output_gates $gate 1
+  }
+}
+
+set port_groups {}
+foreach pin [get_fanout -from [get_ports -filter "direction == input" {cl_* axi_* ring_in_*}] -endpoints_only -flat] {
+  set data_pin [sta::sta_to_db_pin $pin]
+  if {![string match *dbITerm* $data_pin]} continue
+  set inst [$data_pin getInst]
+  if {![string match SDF* [[$inst getMaster] getName]] || [[$data_pin getMTerm] getName] ne "D"} continue
+  if {[dict exists $output_flops $inst]} continue
+  set mover [$inst findITerm CLK]
+  set gate [gate_above $mover]
+  if {$gate ne "NULL" && ![dict exists $output_gates $gate]} { set mover [$gate findITerm CLK] }
+  dict lappend port_groups $mover $data_pin
+}
+
 set slow_sum 0.0
 set slow_count 0
 foreach inst [$block getInsts] {
@@ -234,7 +231,7 @@ dict for {mover data_pins} $port_groups {
   puts $taps [format "%-60s %8.1f %8.1f %8.1f %8.1f" [[$mover getInst] getName]/[[$mover getMTerm] getName] $need $cap {*}$moved]
 }
 close $taps
-puts "cts: [dict size $port_flops] port registers behind [dict size $port_groups] clock pins"
+puts "cts: input registers behind [dict size $port_groups] clock pins, [dict size $output_flops] output registers and [dict size $output_gates] gates held"
 
 estimate_parasitics -placement
 
