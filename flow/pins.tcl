@@ -45,9 +45,7 @@ foreach pin $south_pins {
 set west_pins {}
 foreach pattern {ring_clk ring_in_valid ring_in_first ring_in_data* ring_out_valid ring_out_first ring_out_data*
                  rst_n ring_rst_n test_mode scan_en scan_in* scan_out*} {
-  foreach port [lsort -dictionary [get_ports $pattern]] {
-    lappend west_pins [get_full_name $port]
-  }
+  lappend west_pins {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
 }
 
 set spacing 0.96
