@@ -23,11 +23,13 @@ report_stage grt_first
 # ------------------------------------------------------------------------------
 # Repair on global routes
 # ------------------------------------------------------------------------------
+# Hold is not repaired here. The global routes put the clock tree 27 to 53 ps
+# later than the extraction does (and than the estimate at the tree stage,
+# within 4 ps), so hold repair on them padded paths that the routed layout
+# met by 15 ps or more. Hold stays with the tree stage and the routed ECO.
 global_route -start_incremental
 repair_design
-# Hold keeps the 3 ps that the flow's extraction reads above sign-off's.
 repair_timing -setup -setup_margin 5
-repair_hold -hold_margin 3
 detailed_placement
 global_route -end_incremental
 
