@@ -6,6 +6,7 @@ set platform    $::env(FLOW_HOME)/platforms/asap7
 set results_dir $::env(FLOW_RESULTS)
 set corner      $::env(CORNER)
 set out_file    $::env(PORT_ARRIVALS_OUT)
+set taps_file   $::env(PORT_ARRIVALS_TAPS)
 set sdc_file    constraints/gtt_func.sdc
 set macro_names {fakeram_256x128 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64}
 
@@ -288,7 +289,9 @@ puts $report ""
 # The flow's tap report names every clock pin that it moved up the tree. A
 # port register is on an early tap when its own clock pin or any clock gate
 # above it moved, since a moved gate takes every register below it along.
-set taps_file [need_file $results_dir/reports/cts_taps.txt]
+# A report of another layout names pins that this database lacks, and stops
+# the run.
+need_file $taps_file
 set moved {}
 set handle [open $taps_file]
 gets $handle
@@ -297,8 +300,12 @@ while {[gets $handle line] >= 0} {
     error "port_arrivals: unparsed line in $taps_file: $line"
   }
   lassign $line pin need cap fast slow
+  set name [string map {\\ {}} [file dirname $pin]]
+  if {![dict exists $insts $name] || [[dict get $insts $name] findITerm [file tail $pin]] eq "NULL"} {
+    error "port_arrivals: $pin of $taps_file is not in $db_file"
+  }
   if {$fast != 0.0 || $slow != 0.0} {
-    dict set moved [string map {\\ {}} [file dirname $pin]] 1
+    dict set moved $name 1
   }
 }
 close $handle
