@@ -933,9 +933,12 @@ only, never past a clock gate, so that every register keeps its gated clock.
   about 35 ps in all at FF. The port registers were found at the mean, not
   later. Their clock gates may move up the tree as far as keeps each port
   register within 25 ps of the mean at SS, inside the port skew window of
-  58.8 ps, and no tree net takes more than eight moved pins. One tree level
-  is 25 to 45 ps at SS, so on the release 1.0 layout only two AXI input
-  registers moved, and the input paths are padded by hold cells.
+  58.8 ps, and no tree net takes more than eight moved pins. An output path
+  has the same minimum delay of 0, so a register that launches one never
+  moves, nor does a clock gate above such a register. An input register
+  below such a gate (a slice gate, the walker's unit gate) moves by its own
+  clock pin. One tree level is 25 to 45 ps at SS, so most input paths are
+  padded by hold cells.
 * Scan shift. Each chain is stitched again in the order of the clock tree:
   the flops of one leaf net together, the leaves in depth-first order of the
   tree, siblings from the latest arrival to the earliest. Most hops then
