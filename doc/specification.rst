@@ -944,11 +944,14 @@ only, never past a clock gate, so that every register keeps its gated clock.
   tree, siblings from the latest arrival to the earliest. Most hops then
   share their clock path down to the leaf.
 
-Hold repair keeps 3 ps in hand at each stage, from the measured gap between
-the flow's extraction and the sign-off's (about 2 ps), and may use the kit's
-hold cells (``HB1xp67`` to ``HB4xp67``), which the rest of the flow does not.
-The flow counts the hold cells of the routed layout by the endpoint they pad
-(``reports/hold_buffers.txt``).
+Hold repair keeps 3 ps in hand, from the measured gap between the flow's
+extraction and the sign-off's (about 2 ps), and may use the kit's hold cells
+(``HB1xp67`` to ``HB4xp67``), which the rest of the flow does not. It runs
+after the tree and on the routed layout, not on the global routes, whose
+estimate puts the clock tree 27 to 53 ps later than the extraction does. The
+flow counts the hold cells of the routed layout by the endpoint they pad
+(``reports/hold_buffers.txt``) and traces those of the port classes to their
+registers (``reports/hold_trace.txt``).
 
 13. Budgets
 ===========
