@@ -25,3 +25,6 @@ model-61k,2026-12-21,model,,,,,,,,make THREADS=4 model on 30fadab: six model run
 pass-61k-b,2026-12-21,signoff,98.6,0.0,9.4,0,0,24463,61291,two-bank revision: layout route-61k-b rebuilt from an empty build (same routed DEF) with own checks bad inputs and hand-off; whole sign-off with --record at 30fadab: SIGNOFF PASS 29 passed; 16 figures recorded; IR VDD 1.80% VSS 2.00%; port skew 24.8 ps; 4806 s
 fn-61k-d,2026-12-21,function,,,,,,,,sign-off design bench coverage mutants gatesim on 0732a2e (fence fault waiting as DONE in every entry): all pass; lines 97.25% branches 97.31%; mutants 93.3% all 95% control; survivors 2 16 102 argued without effect at the ports
 bist-61k,2026-12-21,check,,,,,,,,make bist-check on the routed netlist of pass-61k-b at 255adbc: good models 000; a stuck cell in each of the 11 SRAMs reads its own code alone (001 to 080 then 100 200 400); bist-check-bad fails on 040 as it must
+route-61k-c,2026-12-21,route,51.3,0.0,8.1,0,0,24470,61291,port taps keep output registers and every gate above one at the mean (6b4fa36); hold cells sram 219 input 1755 output 328 scan 130 other 300 (2732); no output cell below a moved pin (513 on route-61k-b); the 328 added at global routing
+route-61k-d,2026-12-21,route,43.0,0.0,9.3,0,0,24633,61291,west-edge buses in numerical order (fdb98e1); hold cells sram 54 input 3457 output 0 scan 121 other 294 (3926); 2242 added at global routing against a clock estimate 53 ps later than routed
+route-61k-e,2026-12-21,route,44.7,0.0,5.4,0,0,24555,61291,no hold repair on the global routes (1d1def2); hold cells sram 42 input 2157 output 0 scan 33 other 86 (2318); ECO found no end under 3 ps; routed DEF 41b2e26a rebuilt identical from an empty build; own checks and bad inputs pass (idle 3.5% display 19.1% of 17.31 mW)
