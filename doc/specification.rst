@@ -948,19 +948,25 @@ only, never past a clock gate, so that every register keeps its gated clock.
   about 35 ps in all at FF. The port registers were found at the mean, not
   later. Their clock gates may move up the tree as far as keeps each port
   register within 25 ps of the mean at SS, inside the port skew window of
-  58.8 ps, and no tree net takes more than eight moved pins. One tree level
-  is 25 to 45 ps at SS, so on the release 1.0 layout only two AXI input
-  registers moved, and the input paths are padded by hold cells.
+  58.8 ps, and no tree net takes more than eight moved pins. An output path
+  has the same minimum delay of 0, so a register that launches one never
+  moves, nor does a clock gate above such a register. An input register
+  below such a gate (a slice gate, the walker's unit gate) moves by its own
+  clock pin. One tree level is 25 to 45 ps at SS, so most input paths are
+  padded by hold cells.
 * Scan shift. Each chain is stitched again in the order of the clock tree:
   the flops of one leaf net together, the leaves in depth-first order of the
   tree, siblings from the latest arrival to the earliest. Most hops then
   share their clock path down to the leaf.
 
-Hold repair keeps 3 ps in hand at each stage, from the measured gap between
-the flow's extraction and the sign-off's (about 2 ps), and may use the kit's
-hold cells (``HB1xp67`` to ``HB4xp67``), which the rest of the flow does not.
-The flow counts the hold cells of the routed layout by the endpoint they pad
-(``reports/hold_buffers.txt``).
+Hold repair keeps 3 ps in hand, from the measured gap between the flow's
+extraction and the sign-off's (about 2 ps), and may use the kit's hold cells
+(``HB1xp67`` to ``HB4xp67``), which the rest of the flow does not. It runs
+after the tree and on the routed layout, not on the global routes, whose
+estimate puts the clock tree 27 to 53 ps later than the extraction does. The
+flow counts the hold cells of the routed layout by the endpoint they pad
+(``reports/hold_buffers.txt``) and traces those of the port classes to their
+registers (``reports/hold_trace.txt``).
 
 13. Budgets
 ===========

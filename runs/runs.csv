@@ -34,3 +34,6 @@ models-61k-b,2026-12-21,handoff,,,,,,,,make handoff THREADS=3 from an empty hand
 spef-61k-b,2026-12-21,handoff,,,,,,,,handoff_views.py spef on the hand-off SPEF of models-61k-b against the sign-off SPEF of pass-61k-b: slow and fast files identical; sign-off capacitance x 0.9311 and resistance x 1.0169 over 76575 common nets
 fn-grant-b,2026-12-21,function,,,,,,,,sign-off design and bench on 8c801fe with the grant assertion in the bank: 14 of 14 and 16 of 16 passed; grant_pct 98 latency 7 flush 1190; synthesized netlist unchanged (7c73b62c)
 grant-bad-b,2026-12-21,check,,,,,,,,make grant-check-bad on 8c801fe: the bank's grant assertion fired on the faulty arbiter in Verilator and the project's simulator (25 and 24 lost cycles in banks 0 and 1)
+route-61k-c,2026-12-21,route,51.3,0.0,8.1,0,0,24470,61291,port taps keep output registers and every gate above one at the mean (6b4fa36); hold cells sram 219 input 1755 output 328 scan 130 other 300 (2732); no output cell below a moved pin (513 on route-61k-b); the 328 added at global routing
+route-61k-d,2026-12-21,route,43.0,0.0,9.3,0,0,24633,61291,west-edge buses in numerical order (fdb98e1); hold cells sram 54 input 3457 output 0 scan 121 other 294 (3926); 2242 added at global routing against a clock estimate 53 ps later than routed
+route-61k-e,2026-12-21,route,44.7,0.0,5.4,0,0,24555,61291,no hold repair on the global routes (1d1def2); hold cells sram 42 input 2157 output 0 scan 33 other 86 (2318); ECO found no end under 3 ps; routed DEF 41b2e26a rebuilt identical from an empty build; own checks and bad inputs pass (idle 3.5% display 19.1% of 17.31 mW)
