@@ -233,6 +233,27 @@ dict for {mover data_pins} $port_groups {
 close $taps
 puts "cts: input registers behind [dict size $port_groups] clock pins, [dict size $output_flops] output registers and [dict size $output_gates] gates held"
 
+# Tree buffers left without loads
+# A moved pin can take the last load off a leaf buffer, which would still
+# load its parent net and switch with the clock. Such buffers are removed,
+# and their parents in turn once they have no loads either.
+set unloaded 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr unloaded
+    set found 1
+  }
+}
+puts "cts: $unloaded tree buffers without loads removed"
+
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
