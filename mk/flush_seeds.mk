@@ -45,7 +45,7 @@ FLUSH_SEEDS_VLT_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-l
                          -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
                          --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-$(FLUSH_SEEDS_MODEL): tests/flush/cell_models.sv $(wildcard tb/macros/*.sv) $(RTL) $(FLUSH_SEEDS_BENCH)
+$(FLUSH_SEEDS_MODEL): tests/cell_models.sv $(wildcard tb/macros/*.sv) $(RTL) $(FLUSH_SEEDS_BENCH)
 	@mkdir -p $(FLUSH_SEEDS_DIR)/verilator
 	@echo "flush-seeds: building the Verilator model"
 	@verilator $(FLUSH_SEEDS_VLT_FLAGS) -j $(THREADS) --Mdir $(dir $@) -o bench --top-module gtt_tb $^ \

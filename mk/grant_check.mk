@@ -1,12 +1,11 @@
 # ==============================================================================
 # grant_check.mk : bank grant check over every bench run
 # ==============================================================================
-# The check is bound into the banks, which the sign-off's bench rules forbid
-# and a flat netlist lacks, so it stays out of design.json. These targets run
-# every test that design.json lists on the RTL in Verilator, as the sign-off
-# does, and in the project's simulator, with the check in. The Verilator build
-# takes the kit's cell models rather than the sign-off's own, so a bench
-# verdict can differ from the sign-off's.
+# The bank asserts the rule in every bench run. The counts of checked and
+# lost cycles come from a checker bound into the banks, which the sign-off's
+# bench rules forbid, so it stays out of design.json. These targets run every
+# test that design.json lists on the RTL in Verilator and in the project's
+# simulator, with the counting checker in.
 
 .PHONY: grant-check grant-check-bad
 
@@ -23,6 +22,10 @@ GRANT_CHECK_BENCH   := $(call design_field," ".join(design["bench"]["files"]))
 GRANT_CHECK_TESTS   := $(call design_field," ".join(arg.partition("=")[2] for arg in design["bench"]["plusargs"]))
 GRANT_CHECK_PERIOD  := $(call design_field,design["clocks"][0]["period_ns"])
 GRANT_CHECK_MODELS   = $(CELL_MODELS) $(LVT_CELLS) $(wildcard tb/macros/*.sv)
+# Verilator orders the two stages of the kit's reset synchronizer flop within
+# one edge, so that both release together, and takes the project's own cell
+# models instead.
+GRANT_CHECK_VLT_MODELS = tests/cell_models.sv $(wildcard tb/macros/*.sv)
 
 # The bad input is a faulty arbiter in place of the good one, and one short
 # run in which client traffic meets fills
@@ -41,10 +44,10 @@ VERILATOR_BENCH      = verilator --binary --timing --assert --timescale 1ns/1ps 
 # wall time into TEST.status, and the check reads both, so a crash or a
 # time-out fails there rather than here.
 define grant_check_rules
-$1/verilator/obj/bench: $2 $(GRANT_CHECK_BENCH) $(GRANT_CHECK_FILE) $(LVT_CELLS)
+$1/verilator/obj/bench: $2 $(GRANT_CHECK_BENCH) $(GRANT_CHECK_FILE) $(GRANT_CHECK_VLT_MODELS)
 	@mkdir -p $1/verilator
 	@echo "grant-check: building the bench in Verilator into $1/verilator"
-	@$(VERILATOR_BENCH) --Mdir $1/verilator/obj -o bench $(GRANT_CHECK_MODELS) $2 \
+	@$(VERILATOR_BENCH) --Mdir $1/verilator/obj -o bench $(GRANT_CHECK_VLT_MODELS) $2 \
 	  $(GRANT_CHECK_BENCH) $(GRANT_CHECK_FILE) > $1/verilator/build.log 2>&1 \
 	  || { grep -m 5 "%Error" $1/verilator/build.log; echo "grant-check: FAIL the Verilator build"; exit 1; }
 
