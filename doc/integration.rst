@@ -18,37 +18,44 @@ hub's order, the ring, reset and test pins on the west edge, and ``clk`` on
 the north edge. Ports, registers and protocols are given in the
 Orographic-GTT Interface.
 
-The layout figures of this document are those of the first two-bank layout,
-route-61k-b, unless a table names another run. Its pins, power grid, scan
-chains and hold cells were read from its routed database and the flow's
-reports, and its pins match the committed pin file (``views/gtt_pins.txt``)
-pin for pin. Its clock arrivals come from ``make port-arrivals`` with the
-flow's own extraction. The flow's final report gives the functional mode
-+88.5 ps of setup slack at SS and +9.5 ps of hold slack at FF.
+The layout figures of this document are those of the release layout,
+route-61k-f, unless a table or sentence names another run. Its routed DEF
+(SHA-256 beginning e18ac624) was rebuilt identical from an empty build folder.
+Its pins, power grid, scan chains and hold cells were read from its routed
+database and the flow's reports, and its pins match the committed pin file
+(``views/gtt_pins.txt``) pin for pin. Its clock arrivals come from the flow's
+clock report (run clk-61k-f) and from ``make port-arrivals`` (run pa-61k-f),
+both with the flow's own extraction. The flow's final report gives the
+functional mode +43.9 ps of setup slack at SS and +5.0 ps of hold slack at FF.
 
-The whole sign-off (run pass-61k-b, with ``--record``) and the project's own
-checks of the routed netlist passed on a rebuild of this layout from an
-empty build folder, which gave the same routed DEF. The sign-off read
-+98.6 ps of setup slack at SS and +9.4 ps of hold slack at FF in the
-functional mode, and each table or sentence that gives one of its figures
-says so. The hand-off views of section 9 and the check of the Liberty models
-against the block (section 8.3) come from run models-61k-b, a rebuild of the
-hand-off of this layout from an empty hand-off folder. The release run of
-the revision is still to come.
+Against route-61k-b, the first two-bank layout, the clock-tap step no longer
+moves a clock gate that clocks output-port registers (section 2.3), hold is
+repaired after the clock tree is built and on the routed layout only, the
+ring data buses of the west edge are placed in numerical order (section
+3.4), and tree buffers that the taps leave without loads are removed.
 
-The revision's release layout will replace these figures. The clock-tap
-step of the flow is being reworked, so the clock tree and port figures may
-change, and the lines that begin with FILL mark where the integrator enters
-the release layout's figures: those of the clock tree from its clock report,
-and those of the ports from its hand-off.
+The slack and electrical checks of the sign-off (run slack-61k-f) passed on
+route-61k-f with +56.9 ps of setup slack at SS and +3.6 ps of hold slack at
+FF in the functional mode. The hand-off views of section 9, the port timing
+of section 3.5 and the check of the Liberty models against the block
+(section 8.3) come from run handoff-61k-f, and the power of section 7.2 from
+the activity check of run own-61k-f.
+
+The port skew and clock slew of section 2.2 and the IR drop of section 7.3
+come only from the whole sign-off and are still those of route-61k-b, from its
+recording run pass-61k-b. The scan and BIST checks of sections 6.2 and 6.3
+also ran on route-61k-b, and each table or sentence that gives one of these
+figures says so. The whole sign-off of route-61k-f with ``--record`` (run
+record-61k-f) gives them for the release layout, and the line that begins with
+FILL marks where its port skew and clock slew are to be entered.
 
 1.1 Changes from release 1.0
 ----------------------------
 
-The ports, pin order, clocks, modes, port budgets, register addresses,
-capacity and the 11 SRAM macros are those of release 1.0. The table gives
-what changed for the top level, with the run or document behind each
-figure of the revision.
+The ports, the order of the south-edge pins, clocks, modes, port budgets,
+register addresses, capacity and the 11 SRAM macros are those of release 1.0.
+The table gives what changed for the top level, with the run or document
+behind each figure of the revision.
 
 ==========================  ======================  ========================  =========================
 Item                        Release 1.0             Two banks                 Source of the revision
@@ -65,19 +72,23 @@ Hit latency                 7 cycles                7 cycles                  Be
                             bank *u*                storage unit *u*          bist-61k
 Die (um)                    316.44 x 160.38         298.08 x 151.20           Floorplan check,
                                                                               pass-61k-b
-``clk`` pin, north edge     x = 157.212 um          x = 148.044 um            route-61k-b
-``ring_clk`` pin, west      y = 107.052 um          y = 102.492 um            route-61k-b
+``clk`` pin, north edge     x = 157.212 um          x = 148.044 um            route-61k-f
+``ring_clk`` pin, west      y = 107.052 um          y = 102.492 um            route-61k-f
 edge
-South edge, one client      17.7 um                 16.6 um                   route-61k-b
-Bump sites, VDD and VSS     18 and 21               18 and 18                 route-61k-b
-Power at full load, TT      43.71 mW                27.33 mW                  Activity check,
-                                                                              pass-61k-b
+Ring data bits, west        Input bus 0, 10, 6 to   0 to 15 on both buses     route-61k-f
+edge, north to south        9, 11 to 15, 1 to 5,
+                            output bus 0, 10 to
+                            15, 1 to 9
+South edge, one client      17.7 um                 16.6 um                   route-61k-f
+Bump sites, VDD and VSS     18 and 21               18 and 18                 route-61k-f
+Power at full load, TT      43.71 mW                28.03 mW                  Activity check,
+                                                                              own-61k-f
 IR drop, VDD and VSS        2.08%, 2.10%            1.80%, 2.00%              Sign-off, pass-61k-b
-Setup SS, hold FF, func     +83.6 ps, +9.0 ps       +98.6 ps, +9.4 ps         Sign-off, pass-61k-b
+Setup SS, hold FF, func     +83.6 ps, +9.0 ps       +56.9 ps, +3.6 ps         Sign-off, slack-61k-f
 Port skew on ``clk``, SS    20.1 ps                 24.8 ps                   Sign-off, pass-61k-b
-Hold cells on output        7                       540                       route-61k-b
+Hold cells on output        7                       0                         route-61k-f
 ports
-Liberty models against      Not compared            Setup and hold equal,     models-61k-b
+Liberty models against      Not compared            Setup and hold equal,     handoff-61k-f
 the block                                           clock to output without
                                                     derate (section 8.3)
 ==========================  ======================  ========================  =========================
@@ -96,7 +107,7 @@ held in release 1.0, so each bit covers the same pages in both designs
 --------------
 
 The two clock pins are given in the table below, from the routed layout
-route-61k-b. Positions are the centre of the pin shape in die coordinates,
+route-61k-f. Positions are the centre of the pin shape in die coordinates,
 and each shape is 0.024 x 0.192 um.
 
 ============  =====  =====  ==============  ===========  ============  ======================================
@@ -121,57 +132,83 @@ Each clock drives its own tree from its pin. Arrival is taken as the sign-off
 takes it, midway between the early and the late arrival at a register's
 clock pin with the 5% derates of the functional constraints. Clock gates and
 SRAMs are not counted. The table gives the mean arrival over all registers
-of each domain in layout route-61k-b, from ``make port-arrivals`` with the
-flow's extraction, beside the sign-off's figures of release 1.0.
+of each domain in layout route-61k-f, from the flow's clock report (run
+clk-61k-f) with the flow's extraction, beside the sign-off's figures of
+release 1.0. ``make port-arrivals`` (run pa-61k-f) reads the same means.
 
 ============  ======================  =========  =======  =======  =======
 Clock         Layout, extraction      Registers  SS (ps)  TT (ps)  FF (ps)
 ============  ======================  =========  =======  =======  =======
-``clk``       route-61k-b, flow       15,184     351.6    256.3    201.9
+``clk``       route-61k-f, flow       15,184     365.1    266.7    210.5
 ``clk``       Release 1.0, sign-off   17,094     343.4    250.7    197.8
-``ring_clk``  route-61k-b, flow       332        128.3    94.0     74.1
+``ring_clk``  route-61k-f, flow       332        122.9    89.9     71.1
 ``ring_clk``  Release 1.0, sign-off   332        131.4    96.4     76.2
 ============  ======================  =========  =======  =======  =======
 
 On release 1.0's layout the flow's extraction read every mean within 1 ps of
 the sign-off's (``clk`` 342.8 against 343.4 ps at SS). Against the flow's
-own figures of that layout, the ``clk`` tree of layout route-61k-b arrives
-8.8 ps later at SS, 6.4 ps at TT and 5.0 ps at FF, and ``ring_clk`` 3.4, 2.5
-and 2.1 ps earlier. The top must balance against the new means.
+own figures of that layout, the ``clk`` tree of layout route-61k-f arrives
+22.3 ps later at SS and about 17 ps at TT and 14 ps at FF, and ``ring_clk``
+about 9, 7 and 5 ps earlier. The ``clk`` means are also 13.5, 10.4 and
+8.6 ps later than those of route-61k-b. The top must balance against the
+new means.
 
-The sign-off of run pass-61k-b read a port skew on ``clk`` of 24.8 ps at SS,
-19.4 ps at TT and 16.0 ps at FF against its window of 58.8 ps, over 2,381
-port registers whose mean arrival it gave as 354.1, 258.6 and 204.0 ps, and
-3.1 ps on ``ring_clk``. Its clock slew was 24.6 ps at TT against 60 ps. Release
-1.0's sign-off had read a port skew of 20.1 ps and a clock slew of 23.2 ps.
-This version of the sign-off prints no skew over the whole tree, where
-release 1.0's notes gave 36.0 ps. The flow's extraction places the port
-register farthest from the ``clk`` mean 22.5 ps ahead of it at SS (section
-2.4), close to the sign-off's 24.8 ps.
+The table gives the spread of the arrivals, the highest less the lowest,
+over the registers of each clock in the same report.
 
-The release layout's clock figures replace those of this section:
+============  =======  =======  =======
+Clock         SS (ps)  TT (ps)  FF (ps)
+============  =======  =======  =======
+``clk``       55.5     38.5     32.3
+``ring_clk``  15.7     11.8     9.7
+============  =======  =======  =======
+
+The specification sets no budget for the skew of the whole tree, only the
+port-skew window of 58.8 ps about the mean (Orographic-GTT Specification,
+section 12.5). The sign-off prints no skew over the whole tree, where release
+1.0's notes gave 36.0 ps. On ``clk`` the registers of bank 1 arrive latest
+(``g_bank[1].u_bank.result_data[29]`` at 396.1 ps at SS), and the
+ingress write pointer of client 14 earliest (340.6 ps, section 2.3).
+
+The sign-off of run pass-61k-b read on layout route-61k-b a port skew on
+``clk`` of 24.8 ps at SS, 19.4 ps at TT and 16.0 ps at FF against its window
+of 58.8 ps, over 2,381 port registers whose mean arrival it gave as 354.1,
+258.6 and 204.0 ps, and 3.1 ps on ``ring_clk``. Its clock slew was 24.6 ps
+at TT against 60 ps. Release 1.0's sign-off had read a port skew of 20.1 ps
+and a clock slew of 23.2 ps. The flow's extraction places the port register
+farthest from the ``clk`` mean of route-61k-f 24.5 ps ahead of it at SS
+(section 2.4), where it placed that of route-61k-b 22.5 ps ahead, close to
+the sign-off's 24.8 ps.
+
+The whole sign-off of the release layout gives its port skew and clock slew:
 
 ::
 
-    FILL clock report, release layout: mean arrival of clk and ring_clk at SS, TT and FF (ps)
     FILL sign-off, release layout: port skew of clk and ring_clk at SS, TT and FF, clock slew at TT (ps)
 
 2.3 Early taps
 --------------
 
 The tree builder balances the register clocks. Before hold repair the flow
-then moves the clocks of two groups of clock gates up their own tree, through
-buffers only and never past another clock gate, so that every register keeps
-its gated clock (Orographic-GTT Specification, section 12.5). A moved gate
-takes every register below it along.
+then moves two groups of clock pins, of clock gates or of single registers,
+up their own tree, through buffers only and never past another clock gate,
+so that every register keeps its gated clock (Orographic-GTT Specification,
+section 12.5). A moved gate takes every register below it along.
 
 * The clock gate of each SRAM takes its clock from the tree level that
   clocks the SRAM ahead of the registers that write it, by the hold time
   that its worst input needs plus 10 ps and no more than the setup slack of
   its inputs at SS.
 * The clock gates of the input-port registers move up as far as keeps each
-  port register within 25 ps of the mean at SS. No tree net takes more than
-  eight moved pins.
+  port register within 25 ps of the mean at SS. A register that launches an
+  output path stays at the mean, and so does every clock gate above one,
+  because an output's minimum delay is 0 as well (section 2.5). An input
+  register below such a gate moves by its own clock pin instead. No tree
+  net takes more than eight moved pins.
+
+A tree buffer that the moves leave without loads is removed, and so is its
+parent once it has none either. The clock report of the routed layout finds
+no tree cell without a load among the 5,080 of route-61k-f.
 
 A minimum input delay of 0 at the mean leaves an input path only its port
 buffer against the flop's hold time, the hold uncertainty and the derates
@@ -179,23 +216,39 @@ of the unshared clock path, about 35 ps in all at FF, and a lead gives part
 of that back on the clock side. The budgets of section 3.1 and the
 balancing of section 2.5 do not change.
 
-In layout route-61k-b the SRAM taps clock the bank SRAMs 39 to 68 ps ahead at
-FF (80 to 143 ps at SS), the miss-slot register file 51 and 55 ps (read and
-write gates) and the walker's two SRAMs 47 and 48 ps, as the flow's tap
-report (``reports/cts_taps.txt``) estimates them before routing. The port
-taps moved ten gates one tree level, 18 to 31 ps at SS: the slice gates of
-clients 2 to 9 and 14, and the walker's unit gate (``u_walker.u_unit_gate``),
-which clocks every register of the walker. They take 1,369 port registers
-along, 142 in each of the nine slices and all 91 AXI port registers. In
-release 1.0 one tree level was 25 to 45 ps at SS, and the port taps moved
-only two AXI input registers.
+In layout route-61k-f the SRAM taps move the clocks of the bank SRAMs 41.3
+to 70.0 ps earlier at FF (82.4 to 141.5 ps at SS), those of the miss-slot
+register file 53.9 and 55.0 ps (read and write gates) and those of the
+walker's two SRAMs 49.3 and 53.6 ps, as the flow's tap report
+(``reports/cts_taps.txt``) estimates them before routing. The table gives
+the lead of each SRAM clock pin on the ``clk`` mean of section 2.2 in the
+routed layout, from the clock report of run clk-61k-f.
 
-The taps of the release layout replace those of route-61k-b:
+==========================================  =======  =======  =======
+SRAM clock pin                              SS (ps)  TT (ps)  FF (ps)
+==========================================  =======  =======  =======
+Bank 0, half 0, tag SRAM                    37.1     27.2     21.3
+Bank 0, half 0, PTE SRAM                    4.1      4.2      4.2
+Bank 0, half 1, tag SRAM                    43.6     32.7     26.4
+Bank 0, half 1, PTE SRAM                    43.9     33.0     26.6
+Bank 1, half 0, tag SRAM                    54.2     39.5     31.2
+Bank 1, half 0, PTE SRAM                    9.7      7.8      6.6
+Bank 1, half 1, tag SRAM                    47.6     32.6     24.2
+Bank 1, half 1, PTE SRAM                    45.2     30.8     22.6
+Miss-slot register file, read clock         27.3     20.4     16.9
+Miss-slot register file, write clock        27.7     20.7     17.3
+Walker, directory-base SRAM                 36.7     28.0     23.1
+Walker, directory-entry cache SRAM          38.9     29.8     24.8
+==========================================  =======  =======  =======
 
-::
-
-    FILL clock report, release layout: lead of the SRAM taps at SS and FF (ps)
-    FILL clock report, release layout: moved port gates, their port registers and lead at SS (ps)
+The port taps of route-61k-f move no clock gate. They move the clock pins of
+seven port registers alone, the ingress write pointer (``ingress_write_q``)
+of clients 1, 2, 3, 5, 6, 7 and 14, by 20.8 to 28.2 ps at SS as the tap
+report estimates them. On the routed tree the clock report places these
+registers 9.6 to 24.5 ps ahead of the ``clk`` mean at SS (section 2.4). In
+route-61k-b the port taps had moved ten clock gates, which took 1,369 port
+registers along, the response registers of nine slices among them. In
+release 1.0 the port taps moved two AXI input registers.
 
 2.4 Port registers
 ------------------
@@ -207,66 +260,60 @@ clock arrival at each corner, one corner a session, with the functional
 constraints and the SPEF of the flow's extraction, into
 ``reports/port_arrivals_SS.txt`` and its TT and FF twins of the hand-off.
 Arrival is taken as in section 2.2. The figures below are those of layout
-route-61k-b. The table gives the lowest, highest and mean arrival of each
-interface and the spread between the lowest and the highest. The second
-stage of the core reset synchronizer also drives client and AXI outputs
-through logic and is not counted.
+route-61k-f, from run pa-61k-f. The table gives the lowest, highest and mean
+arrival of each interface and the spread between the lowest and the
+highest. The second stage of the core reset synchronizer also drives client
+and AXI outputs through logic and is not counted.
 
 ======  ==============  ============  =====  ===========  ============  =========  ===========
 Corner  Interface       Clock         Flops  Lowest (ps)  Highest (ps)  Mean (ps)  Spread (ps)
 ======  ==============  ============  =====  ===========  ============  =========  ===========
-SS      Client inputs   ``clk``       1,616  331.2        367.2         346.9      36.0
-SS      Client outputs  ``clk``       691    329.1        367.8         347.4      38.7
-SS      AXI inputs      ``clk``       38     334.8        341.7         340.5      7.0
-SS      AXI outputs     ``clk``       54     334.8        349.0         345.3      14.2
-SS      Ring inputs     ``ring_clk``  210    125.3        131.2         128.1      5.9
-SS      Ring outputs    ``ring_clk``  18     125.8        129.5         127.3      3.7
-TT      Client inputs   ``clk``       1,616  240.4        269.9         253.1      29.6
-TT      Client outputs  ``clk``       691    238.2        268.8         253.2      30.6
-TT      AXI inputs      ``clk``       38     245.4        250.2         249.2      4.8
-TT      AXI outputs     ``clk``       54     245.4        256.0         252.8      10.6
-TT      Ring inputs     ``ring_clk``  210    91.6         96.5          93.9       4.9
-TT      Ring outputs    ``ring_clk``  18     92.4         94.5          93.4       2.1
-FF      Client inputs   ``clk``       1,616  188.5        214.0         199.5      25.5
-FF      Client outputs  ``clk``       691    186.6        213.0         199.4      26.4
-FF      AXI inputs      ``clk``       38     194.2        198.3         197.5      4.1
-FF      AXI outputs     ``clk``       54     194.2        202.9         200.1      8.8
-FF      Ring inputs     ``ring_clk``  210    71.9         76.5          74.1       4.5
-FF      Ring outputs    ``ring_clk``  18     73.0         75.3          73.8       2.2
+SS      Client inputs   ``clk``       1,616  340.6        376.3         364.3      35.6
+SS      Client outputs  ``clk``       691    357.1        385.5         365.1      28.5
+SS      AXI inputs      ``clk``       38     355.9        361.9         356.6      6.0
+SS      AXI outputs     ``clk``       54     357.4        361.9         358.9      4.5
+SS      Ring inputs     ``ring_clk``  210    117.7        125.7         122.1      8.1
+SS      Ring outputs    ``ring_clk``  18     117.7        123.3         120.9      5.7
+TT      Client inputs   ``clk``       1,616  248.7        275.3         266.4      26.6
+TT      Client outputs  ``clk``       691    259.4        283.2         266.8      23.9
+TT      AXI inputs      ``clk``       38     259.0        263.9         259.9      4.9
+TT      AXI outputs     ``clk``       54     260.5        263.9         261.8      3.4
+TT      Ring inputs     ``ring_clk``  210    85.7         92.4          89.2       6.7
+TT      Ring outputs    ``ring_clk``  18     85.7         90.7          87.9       5.0
+FF      Client inputs   ``clk``       1,616  196.2        217.5         210.5      21.3
+FF      Client outputs  ``clk``       691    203.7        224.9         210.7      21.2
+FF      AXI inputs      ``clk``       38     203.6        208.0         204.8      4.4
+FF      AXI outputs     ``clk``       54     205.0        207.9         206.3      2.9
+FF      Ring inputs     ``ring_clk``  210    67.5         73.3          70.4       5.9
+FF      Ring outputs    ``ring_clk``  18     67.5         72.4          69.2       4.9
 ======  ==============  ============  =====  ===========  ============  =========  ===========
 
 The spread within an interface is covered by the block's own sign-off
-(section 2.5). The client interfaces spread about twice as far as in release
-1.0, mostly because the moved slice gates put nine slices ahead of the
-others. At SS the client input registers lie between 20.4 ps ahead of and
-15.6 ps behind the ``clk`` mean, and the client output registers between
-22.5 ps ahead and 16.2 ps behind. The earliest port register, ``rsp_id[1]`` of client 5, sits
-22.5 ps ahead at SS, 18.1 ps at TT and 15.3 ps at FF. The latest, at SS
-``g_bank[1].u_bank.clear_busy`` (which reaches ``cl_req_ready``) and at TT
-and FF an ingress register of client 12, trails the mean by 16.2, 13.7 and
-12.1 ps. Every port register lies within 25 ps of the mean at every corner.
-The ring port registers lie within 3 ps of the ``ring_clk`` mean.
+(section 2.5). At SS the client input registers lie between 24.5 ps ahead of
+and 11.2 ps behind the ``clk`` mean, and the client output registers between
+8.0 ps ahead and 20.5 ps behind. The earliest port register, the ingress
+write pointer of client 14, sits 24.5 ps ahead at SS, 18.0 ps at TT and
+14.3 ps at FF. The latest, ``g_bank[1].u_bank.clear_busy`` (which reaches
+``cl_req_ready``), trails the mean by 20.5, 16.6 and 14.4 ps. Every port
+register lies within 25 ps of the mean at every corner, and no register that
+drives an output lies more than 8.0 ps ahead of it. The AXI port registers
+lie 2.5 to 9.2 ps ahead of the ``clk`` mean at every corner, and the ring
+port registers within 5.2 ps of the ``ring_clk`` mean.
 
-The table gives the port registers behind each moved gate of section 2.3,
-and the lead of the earliest of them on the ``clk`` mean at each corner.
+The table gives the port register behind each moved clock pin of section
+2.3, and its lead on the ``clk`` mean at each corner.
 
-==============================  ==========  =======  =======  =======
-Moved gate                      Port flops  SS (ps)  TT (ps)  FF (ps)
-==============================  ==========  =======  =======  =======
-Slice gate, client 2            142         13.3     9.6      7.8
-Slice gate, client 3            142         19.7     14.7     11.8
-Slice gate, client 4            142         10.0     8.3      7.5
-Slice gate, client 5            142         22.5     18.1     15.3
-Slice gate, client 6            142         11.7     10.8     9.9
-Slice gate, client 7            142         7.2      7.2      7.1
-Slice gate, client 8            142         14.4     11.9     10.2
-Slice gate, client 9            142         13.5     8.6      6.1
-Slice gate, client 14           142         18.8     13.9     10.9
-``u_walker.u_unit_gate``        91          16.8     10.9     7.7
-==============================  ==========  =======  =======  =======
-
-``u_walker.ar_valid_q``, which also drives an AXI output, is the earliest
-of the AXI inputs and of the AXI outputs at every corner.
+================================  ==========  =======  =======  =======
+Moved clock pin                   Port flops  SS (ps)  TT (ps)  FF (ps)
+================================  ==========  =======  =======  =======
+Ingress write pointer, client 1   1           18.3     12.1     9.1
+Ingress write pointer, client 2   1           11.6     8.2      6.7
+Ingress write pointer, client 3   1           19.2     14.0     11.1
+Ingress write pointer, client 5   1           16.2     12.0     9.8
+Ingress write pointer, client 6   1           14.2     10.6     8.6
+Ingress write pointer, client 7   1           9.6      7.2      6.0
+Ingress write pointer, client 14  1           24.5     18.0     14.3
+================================  ==========  =======  =======  =======
 
 Some inputs also reach the enables of clock gates, whose clocks arrive
 earlier than the flops'. The slice gates and the ingress gates of each
@@ -276,28 +323,22 @@ at these gates, measured in the same way.
 ======  ================  =====  ===========  ============  =========
 Corner  Clock gates       Gates  Lowest (ps)  Highest (ps)  Mean (ps)
 ======  ================  =====  ===========  ============  =========
-SS      Slice gates       16     155.2        210.6         188.5
-SS      Ingress gates     224    283.0        312.3         298.8
-SS      AXI input gates   6      292.2        293.3         292.8
-SS      Ring input gates  35     78.6         82.1          80.2
-TT      Slice gates       16     113.1        154.1         138.3
-TT      Ingress gates     224    205.7        229.8         218.6
-TT      AXI input gates   6      214.6        215.7         215.2
-TT      Ring input gates  35     57.8         61.3          59.3
-FF      Slice gates       16     89.0         121.7         109.4
-FF      Ingress gates     224    161.7        183.0         172.7
-FF      AXI input gates   6      170.5        171.7         171.2
-FF      Ring input gates  35     45.6         49.1          47.1
+SS      Slice gates       16     199.6        222.4         214.3
+SS      Ingress gates     224    309.7        326.2         316.2
+SS      AXI input gates   6      307.2        308.7         308.2
+SS      Ring input gates  35     70.4         95.4          74.5
+TT      Slice gates       16     147.7        164.0         157.5
+TT      Ingress gates     224    225.8        239.5         231.9
+TT      AXI input gates   6      224.4        226.0         225.5
+TT      Ring input gates  35     51.4         70.1          55.0
+FF      Slice gates       16     117.9        130.5         124.7
+FF      Ingress gates     224    178.0        189.9         183.8
+FF      AXI input gates   6      176.9        178.7         178.1
+FF      Ring input gates  35     40.5         55.5          43.8
 ======  ================  =====  ===========  ============  =========
 
 The enables of these gates are timed against the gates' own arrivals within
 the budgets of section 3.1.
-
-The three tables of this section are rebuilt for the release layout:
-
-::
-
-    FILL make port-arrivals, release layout: port registers, moved gates and clock gates at SS, TT and FF
 
 2.5 Balancing at the top
 ------------------------
@@ -371,7 +412,7 @@ The 1,676 client and AXI pins lie on M5 along the south edge, west to east
 in the memory hub's order (Orographic-GTT Interface, section 2), from
 x = 3.996 um to x = 294.060 um. They stand on the M5 track grid (0.048 um
 pitch, offset 0.012 um), 0.144 to 0.192 um apart. The table gives the span
-of each group in the routed layout route-61k-b, and the pin file of section 9
+of each group in the routed layout route-61k-f, and the pin file of section 9
 gives every pin.
 
 ==============  ====================  =====================
@@ -405,55 +446,63 @@ A client takes 16.6 um of the edge, against 17.7 um in release 1.0.
 
 The 57 west pins lie on M4, 0.96 um apart, from ``ring_clk`` at
 y = 102.492 um down to ``scan_out[7]`` at y = 48.732 um. The groups follow
-the order of the Orographic-GTT Interface, section 2. The bits of the two ring
-data buses are not in numerical order, and the top must connect them as
-placed. The table gives the order from north to south in layout route-61k-b,
-which is that of release 1.0.
+the order of the Orographic-GTT Interface, section 2, and each bus runs from
+bit 0 in the north to its highest bit in the south. The table gives the
+order from north to south in layout route-61k-f.
 
 =====================  ======================================================
 Group                  Pins from north to south
 =====================  ======================================================
 Ring clock             ``ring_clk``
-Ring input             ``ring_in_valid``, ``ring_in_first``, ``ring_in_data``
-                       bits 0, 10, 6, 7, 8, 9, 11, 12, 13, 14, 15, 1, 2, 3,
-                       4, 5
+Ring input             ``ring_in_valid``, ``ring_in_first``,
+                       ``ring_in_data[0]`` to ``ring_in_data[15]``
 Ring output            ``ring_out_valid``, ``ring_out_first``,
-                       ``ring_out_data`` bits 0, 10 to 15, 1 to 9
+                       ``ring_out_data[0]`` to ``ring_out_data[15]``
 Resets and test        ``rst_n``, ``ring_rst_n``, ``test_mode``, ``scan_en``
 Scan                   ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to
                        ``scan_out[7]``
 =====================  ======================================================
+
+Release 1.0 and layout route-61k-b placed the data bits of the two ring
+buses out of numerical order, the input bits as 0, 10, 6 to 9, 11 to 15,
+1 to 5 and the output bits as 0, 10 to 15, 1 to 9 from north to south. Every
+other west pin keeps its place in the order, so a top that was wired to
+either must reconnect bits 1 to 15 of both buses. ``ring_in_data[0]`` lies
+at y = 99.612 um and ``ring_out_data[0]`` at y = 82.332 um, and each next
+bit lies 0.96 um further south.
 
 3.5 Port slack
 --------------
 
 The table gives the worst slack of each interface against the budgets of
 section 3.1 in the functional mode, the worse of SS and FF, from the
-hand-off's port report (``reports/ports_func.txt``) of run models-61k-b on
-layout route-61k-b. It is timed with the hand-off SPEF (section 8.4) and the
+hand-off's port report (``reports/ports_func.txt``) of run handoff-61k-f on
+layout route-61k-f. It is timed with the hand-off SPEF (section 8.4) and the
 port delays counted from the reference register of section 2.5. The ports
 that no path reaches are left out: VA[3:0] of each client, the read data bits
 that the walker does not read, ``axi_rlast`` and the constant AXI outputs.
 
-==============  =====  ===========  ====================  ==========  ======================
-Interface       Ports  Setup (ps)   Worst setup port      Hold (ps)   Worst hold port
-==============  =====  ===========  ====================  ==========  ======================
-Client inputs   800    +135.7       ``cl_req_valid[9]``   +10.7       ``cl_req_valid[11]``
-Client outputs  672    +154.5       ``cl_req_ready[13]``  +29.2       ``cl_rsp_id[82]``
-AXI inputs      39     +482.0       ``axi_rvalid``        +18.2       ``axi_rresp[1]``
-AXI outputs     55     +196.0       ``axi_arvalid``       +24.3       ``axi_araddr[28]``
-Ring inputs     18     +5,122.2     ``ring_in_data[15]``  +15.7       ``ring_in_data[2]``
-Ring outputs    18     +5,766.6     ``ring_out_data[1]``  +38.1       ``ring_out_data[11]``
-Scan inputs     8      +337.3       ``scan_in[6]``        +13.3       ``scan_in[2]``
-Scan outputs    8      +206.9       ``scan_out[3]``       +54.3       ``scan_out[1]``
-Resets          2      +1,119.1     ``rst_n``             none        no hold check
-==============  =====  ===========  ====================  ==========  ======================
+==============  =====  ===========  =====================  ==========  ======================
+Interface       Ports  Setup (ps)   Worst setup port       Hold (ps)   Worst hold port
+==============  =====  ===========  =====================  ==========  ======================
+Client inputs   800    +119.6       ``cl_req_valid[12]``   +10.9       ``cl_req_va[353]``
+Client outputs  672    +136.1       ``cl_req_ready[2]``    +16.3       ``cl_rsp_page[392]``
+AXI inputs      39     +502.3       ``axi_rdata[18]``      +10.4       ``axi_rvalid``
+AXI outputs     55     +261.7       ``axi_arvalid``        +15.2       ``axi_araddr[2]``
+Ring inputs     18     +5,134.1     ``ring_in_data[15]``   +10.3       ``ring_in_first``
+Ring outputs    18     +5,781.3     ``ring_out_data[11]``  +38.1       ``ring_out_first``
+Scan inputs     8      +353.0       ``scan_in[7]``         +16.1       ``scan_in[0]``
+Scan outputs    8      +291.5       ``scan_out[6]``        +58.1       ``scan_out[0]``
+Resets          2      +1,046.0     ``rst_n``              none        no hold check
+==============  =====  ===========  =====================  ==========  ======================
 
-The port figures of the release layout replace those of the table:
-
-::
-
-    FILL hand-off of the release layout: worst setup and hold slack of each interface (reports/ports_func.txt)
+The output registers of route-61k-f stay at the mean, and hold repair added
+no cell on an output path. The output hold slack is therefore lower than on
+route-61k-b (+29.2 ps on the client outputs and +24.3 ps on the AXI
+outputs), which carried 540 hold cells on output paths. The sign-off's slack check of route-61k-f
+(run slack-61k-f), with its own extraction, reads the worst output setup
+slack as +177.2 ps at SS (``cl_req_ready[2]``) and the worst output hold
+slack as +38.5 ps at FF (``cl_rsp_page[393]``).
 
 4. Resets
 =========
@@ -615,7 +664,7 @@ earliest (Orographic-GTT Specification, sections 2.3 and 12.5). The order of
 the flops along a chain therefore differs from one layout to the next, and
 test patterns must be generated from the netlist of the layout that is
 handed off, whose manifest names its commit. The table gives the lengths in
-layout route-61k-b, from the flow's stitch report, which the second stitch
+layout route-61k-f, from the flow's stitch report, which the second stitch
 keeps.
 
 =====  ============  =====  =================================
@@ -637,11 +686,12 @@ memory BIST of section 6.3 instead. Each flop inverts, so flop *k* of a
 chain, counted from 0 at ``scan_in``, holds the shifted bit inverted *k*
 times. The port cell at ``scan_out`` restores the polarity, and each chain
 returns its input uninverted after exactly its length. The flow's final
-report of layout route-61k-b gives the shift mode a setup slack of +944.7 ps at
-SS and a hold slack of +9.5 ps at FF, and the sign-off of run pass-61k-b
-+949.2 ps and +9.4 ps. The scan check, which shifts every chain this way on
-the routed netlist, passed in run pass-61k-b with 2,425 shift clocks and
-3,896 bits compared (release 1.0: 2,698 and 4,170).
+report of layout route-61k-f gives the shift mode a setup slack of
++901.8 ps at SS and a hold slack of +5.0 ps at FF, and the sign-off's slack
+check (run slack-61k-f) +908.2 ps and +3.6 ps. The scan check, which shifts
+every chain this way on the routed netlist, passed on layout route-61k-b in
+run pass-61k-b with 2,425 shift clocks and 3,896 bits compared (release 1.0:
+2,698 and 4,170). The chains of route-61k-f have the same lengths.
 
 6.3 Memory BIST
 ---------------
@@ -685,7 +735,7 @@ check after that run. On the same routed netlist (run bist-61k) they read
 The block has one supply, VDD and VSS, at 0.70 V, with no switched domain.
 Signals route no higher than M7, and M8 and M9 carry only the power mesh,
 onto which the chip's bumps land directly. The table gives the mesh of
-layout route-61k-b, read from its routed database.
+layout route-61k-f, read from its routed database.
 
 =====  ==========  ==========  =================  ===================================  ===================================
 Layer  Direction   Width (um)  Pitch of a rail    VSS strap centres (um)               VDD strap centres (um)
@@ -703,7 +753,7 @@ must place its bumps on them. The narrower die has three VSS sites fewer
 than release 1.0, which had a seventh VSS column at x = 313.86 um.
 
 Below the mesh the grid carries the supply to the cells and to the SRAMs'
-M4 pins, as the table gives for layout route-61k-b (Orographic-GTT
+M4 pins, as the table gives for layout route-61k-f (Orographic-GTT
 Specification, section 12.4). The pitch is the distance between two straps
 of one rail.
 
@@ -729,8 +779,8 @@ gave each of their M4 supply pins only one or two vias a rail.
 
 The table gives the power of the three loads of the Orographic-GTT
 Specification, section 13.2, at TT over a window of 2,500 cycles, from the
-activity check of run pass-61k-b on the routed netlist of layout route-61k-b and
-its extracted parasitics. The check runs each load from the random starts 1
+activity check of run own-61k-f on the routed netlist of layout route-61k-f
+and its extracted parasitics. The check runs each load from the random starts 1
 and 2, and the table gives start 1, as the power report of the hand-off
 (``reports/power.txt``) does. Macro power is that of the SRAMs' typical
 views. Release 1.0's figures are given beside them.
@@ -739,9 +789,9 @@ views. Release 1.0's figures are given beside them.
 Window         Cells (mW)      Macros (mW)     Total (mW)      Cells, share    Release 1.0 total
                                                                of full         and share (mW)
 =============  ==============  ==============  ==============  ==============  ===================
-Full load      16.58           10.76           27.33           100%            43.71, 100%
-Idle           0.60            1.42            2.02            3.6%            4.19, 11.7%
-Display only   3.10            3.07            6.16            18.7%           7.43, 18.4%
+Full load      17.27           10.76           28.03           100%            43.71, 100%
+Idle           0.61            1.42            2.03            3.5%            4.19, 11.7%
+Display only   3.29            3.07            6.36            19.0%           7.43, 18.4%
 =============  ==============  ==============  ==============  ==============  ===================
 
 The limits are 15% for the idle window and 30% for the display window. The
@@ -765,8 +815,9 @@ VDD    1.80% (12.6 mV)   2.4% (16.8 mV)    Miss-slot register file, (291.7, 63.7
 VSS    2.00% (14.0 mV)   2.4% (16.8 mV)    Directory-base SRAM, (288.6, 42.5) um   2.10% (14.7 mV)
 =====  ================  ================  ======================================  ===============
 
-The hand-off's own analysis of the activity check's full-load window
-(27.3 mW at TT) reads 1.30% on VDD and 1.09% on VSS (``reports/ir_drop.txt``).
+On route-61k-f the hand-off's own analysis of the activity check's
+full-load window (28.0 mW at TT) reads 1.15% (8.1 mV) on VDD and 0.97%
+(6.8 mV) on VSS (``reports/ir_drop.txt``, run handoff-61k-f).
 
 This is the drop from the bumps to the cells alone, the block's own share of
 the chip's budget. The drop above the bumps, in the package, the bumps and
@@ -779,7 +830,7 @@ block's limit of 2.4% at full load is its 3% at 1.25 times full load.
 8.1 Routing layers
 ------------------
 
-The block's layers are given in the table below, as layout route-61k-b uses
+The block's layers are given in the table below, as layout route-61k-f uses
 them. Its signal wires lie on M2 to M7, and M1 holds only rails and the
 vias to cell pins.
 
@@ -830,47 +881,48 @@ read, a setup or hold arc more than 0.5 ps from the block, a clock-to-output
 arc more than 2 ps from the block once derated as below, and an arc that
 only one side has and no exception explains.
 
-The table gives the model less the block in run models-61k-b on layout
-route-61k-b, signed so that a positive value is a model tighter than the
-block: a larger setup, hold or late delay, or a smaller early delay.
+The table gives the model less the block in run handoff-61k-f on layout
+route-61k-f, signed so that a positive value is a model tighter than the
+block: a larger setup, hold or late delay, or a smaller early delay. The
+check passed with no miss over 6,476 arcs at SS and FF.
 
 ==============  ========================  =====  ==================  ==================
 Interface       Arc                       Arcs   SS (ps)             FF (ps)
 ==============  ========================  =====  ==================  ==================
 Client inputs   Setup                     800    -0.1 to +0.1        -0.1 to +0.1
 Client inputs   Hold                      800    -0.1 to +0.1        -0.1 to +0.1
-Client outputs  Clock to output, late     672    -32.6 to -22.8      -18.8 to -12.9
-Client outputs  Clock to output, early    672    -27.7 to -21.5      -15.1 to -12.3
+Client outputs  Clock to output, late     672    -34.4 to -22.4      -20.2 to -12.7
+Client outputs  Clock to output, early    672    -28.1 to -21.2      -15.7 to -12.1
 AXI inputs      Setup                     39     -0.1 to +0.1        0.0 to +0.1
-AXI inputs      Hold                      39     -0.1 to 0.0         0.0 to +0.1
-AXI outputs     Clock to output, late     55     -39.0 to -22.6      -22.4 to -12.8
-AXI outputs     Clock to output, early    55     -31.3 to -21.3      -18.1 to -12.3
-Ring inputs     Setup                     18     -0.1 to +0.1        0.0
-Ring inputs     Hold                      18     0.0 to +0.1         0.0
-Ring outputs    Clock to output, late     18     -14.5 to -11.4      -7.8 to -6.4
-Ring outputs    Clock to output, early    18     -13.8 to -10.9      -7.6 to -6.2
-Scan inputs     Setup                     8      -0.1 to +0.1        -0.1 to 0.0
+AXI inputs      Hold                      39     0.0                 -0.1 to 0.0
+AXI outputs     Clock to output, late     55     -36.3 to -22.2      -20.9 to -12.6
+AXI outputs     Clock to output, early    55     -32.0 to -20.9      -18.2 to -12.1
+Ring inputs     Setup                     18     0.0                 0.0
+Ring inputs     Hold                      18     -0.1 to 0.0         0.0
+Ring outputs    Clock to output, late     18     -14.0 to -11.9      -7.4 to -6.4
+Ring outputs    Clock to output, early    18     -12.9 to -11.0      -7.1 to -6.2
+Scan inputs     Setup                     8      -0.1 to +0.1        0.0
 Scan inputs     Hold                      8      -0.1 to 0.0         0.0
-Scan outputs    Clock to output, late     8      -38.2 to -13.7      -21.9 to -7.4
-Scan outputs    Clock to output, early    8      -36.6 to -13.3      -21.0 to -7.3
+Scan outputs    Clock to output, late     8      -34.9 to -13.7      -19.8 to -7.3
+Scan outputs    Clock to output, early    8      -33.9 to -13.2      -19.1 to -7.1
 Resets          Setup                     2      model only          model only
 ==============  ========================  =====  ==================  ==================
 
 The setup and hold arcs equal the block within the 0.1 ps to which the timer
 reports, at both corners, and they hold the block's derates. The
 clock-to-output arcs hold no derate, so the model is looser than the block
-on every output: its late arcs are up to 39.0 ps short at SS and its early
-arcs up to 36.6 ps long, which hides setup time and hold margin at the top's
+on every output: its late arcs are up to 36.3 ps short at SS and its early
+arcs up to 33.9 ps long, which hides setup time and hold margin at the top's
 capturing flops. The model's late arcs times 1.05 and early arcs times 0.95,
 the cell derates of the functional constraints, give the block's figures
-within 1.1 ps at SS and 0.5 ps at FF on every output. The top must therefore
+within 0.9 ps at SS and 0.5 ps at FF on every output. The top must therefore
 derate the block instance's cell delays by 0.95 early and 1.05 late, as the
 block's own constraints do, and must give its setup and hold arcs no check
 derate, which would count the block's derates twice.
 
 The two resets keep a setup arc in the models, the recovery check at their
-synchronizers: ``rst_n`` -286.9 ps at SS and -168.0 ps at FF on ``clk``, and
-``ring_rst_n`` -82.6 ps and -49.1 ps on ``ring_clk``. The block bounds both
+synchronizers: ``rst_n`` -225.7 ps at SS and -134.0 ps at FF on ``clk``, and
+``ring_rst_n`` -86.1 ps and -50.0 ps on ``ring_clk``. The block bounds both
 by a maximum delay from the pin without clock latency and has no hold check
 on them (section 3.1), so the model times them as synchronous inputs where
 the block does not. The top constrains them as asynchronous inputs, as the
@@ -883,12 +935,6 @@ No port arc runs between the two clocks in the model or in the block, so
 leaving them out changes no arc. 112 ports have no arc on either side: the
 two test inputs under case analysis and the ports of section 3.5 that no
 path reaches.
-
-The release layout's hand-off reruns the check:
-
-::
-
-    FILL make handoff, release layout: this table from reports/model_check.txt, and the worst derated residual
 
 8.4 Parasitics
 --------------
@@ -905,10 +951,12 @@ report reads one made the same way.
 
 The sign-off extracts the routed layout again with the same rules file and
 its own settings, the via resistances among them, and also uses one
-extraction at every corner. Summed over the 76,575 nets that both hold, the
-sign-off's SPEF of run pass-61k-b has 6.9% less capacitance and 1.7% more
+extraction at every corner. On route-61k-b, summed over the 76,575 nets
+that both hold, the sign-off's SPEF of run pass-61k-b has 6.9% less capacitance and 1.7% more
 resistance than the hand-off's (run spef-61k-b), so the hand-off SPEF times
-the block's wires somewhat slower than the sign-off did.
+the block's wires somewhat slower than the sign-off did. The SPEF of the
+hand-off of route-61k-f holds 75,233 nets, and its two files are again
+identical. It has not been compared with the sign-off's extraction.
 
 9. Hand-off files
 =================
@@ -954,27 +1002,28 @@ and the sign-off compares them with the ones just built.
 10. Open items and known limits
 ===============================
 
-The open points of layout route-61k-b and the limits that bear on integration
+The open points of layout route-61k-f and the limits that bear on integration
 are listed below.
 
-* The sign-off of layout route-61k-b was a recording run (pass-61k-b), and the
-  revision's release run is still to come. Its clock means by register
-  class and the port register arrivals of section 2.4 are the flow's
-  extraction.
-* The layout carries 2,767 hold cells by the flow's count, against 3,688 in
-  release 1.0. Paths from input ports take 1,513 of them (2,506 in release
-  1.0), because the minimum input delay of 0 at the mean arrival leaves each
+* The whole sign-off of route-61k-f with ``--record`` (run record-61k-f)
+  gives its port skew and clock slew (the line marked FILL in section 2.2)
+  and its IR drop. Until then these figures, and the scan and BIST checks
+  of sections 6.2 and 6.3, are those of route-61k-b (runs pass-61k-b and
+  bist-61k).
+* The layout carries 1,899 hold cells by the flow's count, against 3,688 in
+  release 1.0 and 2,767 in route-61k-b. Hold is repaired after the clock
+  tree is built and again on the routed layout, not on the global routes.
+  Paths from input ports take 1,745 of the cells (2,506 in release 1.0),
+  because the minimum input delay of 0 at the mean arrival leaves each
   input path about 35 ps short against the derates (section 2.3). Output
-  ports take 540 (7 in release 1.0), mostly on the response outputs of the
-  slices whose gates the port taps moved, because an earlier launch clock
-  takes hold margin from an output (section 2.5).
+  ports take none (7 in release 1.0, 540 in route-61k-b), because no
+  register that drives an output is moved ahead of the mean. The SRAM
+  inputs take 48, the scan paths 27 and the other paths 79.
 * ``grant_pct`` read 96 to 99 on seeds 1 to 10 of the two-bank design
   (``make grant-seeds``, run grant-61k). Seeds 11 to 30 have not been run on
   it. In release 1.0 the lowest window of seeds 1 to 30 read exactly 95, so
   the margin on a single window is small (Orographic-GTT Specification,
   section 13.4).
-* The ring data bits on the west edge are not in numerical order, and the
-  top must connect them as placed (section 3.4).
 * The SRAMs have typical timing views only, and the figures that involve
   them are estimates (section 8.2). Their power is taken from the same views
   and from upper-bound figures.
@@ -982,18 +1031,17 @@ are listed below.
   the whole die.
 * LVS traces metal to cell pins without device extraction, because this kit
   gives no device-level LVS.
-* The port-register and clock-gate arrivals of section 2.4 were measured
-  with the flow's extraction, not the sign-off's.
-* The clock tree and port figures of sections 2.2 to 2.4, 3.5 and 8.3 are
-  those of route-61k-b. The clock-tap step is being reworked, and the lines
-  marked FILL wait for the release layout's clock report and hand-off.
+* The clock means of section 2.2 and the port-register and clock-gate
+  arrivals of section 2.4 were measured with the flow's extraction, not the
+  sign-off's.
 * The Liberty models' clock-to-output arcs carry no derate and are looser
-  than the block by up to 39.0 ps at SS unless the top derates the block
+  than the block by up to 36.3 ps at SS unless the top derates the block
   instance (section 8.3). The resets' setup arcs are tighter than the
   block's bounds.
 * Both SPEF files are one extraction with the kit's single set of rules, so
-  the hand-off has no minimum or maximum RC corner, and its capacitance is
-  6.9% above the sign-off's own extraction (section 8.4).
+  the hand-off has no minimum or maximum RC corner. On route-61k-b its
+  capacitance was 6.9% above the sign-off's own extraction (section 8.4),
+  and the comparison has not been repeated on route-61k-f.
 * The hand-off views were compared with the block alone and not used at a
   top: no placement of the LEF, timing of a top with the Liberty models or
   the SPEF, or LVS with ``gtt_lvs.v``.
