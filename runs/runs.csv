@@ -37,3 +37,8 @@ grant-bad-b,2026-12-21,check,,,,,,,,make grant-check-bad on 8c801fe: the bank's 
 route-61k-c,2026-12-21,route,51.3,0.0,8.1,0,0,24470,61291,port taps keep output registers and every gate above one at the mean (6b4fa36); hold cells sram 219 input 1755 output 328 scan 130 other 300 (2732); no output cell below a moved pin (513 on route-61k-b); the 328 added at global routing
 route-61k-d,2026-12-21,route,43.0,0.0,9.3,0,0,24633,61291,west-edge buses in numerical order (fdb98e1); hold cells sram 54 input 3457 output 0 scan 121 other 294 (3926); 2242 added at global routing against a clock estimate 53 ps later than routed
 route-61k-e,2026-12-21,route,44.7,0.0,5.4,0,0,24555,61291,no hold repair on the global routes (1d1def2); hold cells sram 42 input 2157 output 0 scan 33 other 86 (2318); ECO found no end under 3 ps; routed DEF 41b2e26a rebuilt identical from an empty build; own checks and bad inputs pass (idle 3.5% display 19.1% of 17.31 mW)
+route-61k-f,2026-12-21,route,43.9,0.0,5.0,0,0,24519,61291,release layout: route-61k-e with the tree buffers that the taps left without loads removed (0b0d6eb; 12 at the tree stage); hold cells sram 48 input 1745 output 0 scan 27 other 79 (1899); placed WNS 61.0 ps; ECO routed no net again; routed DEF e18ac624 rebuilt identical from an empty build
+slack-61k-f,2026-12-21,signoff,56.9,0.0,3.6,0,0,24519,61291,signoff --only slack electrical -j 8 on route-61k-f: 42 of 42 and 13 of 13 passed; setup func SS +56.9 TT +246.5 FF +313.5 ps; hold SS +20.4 TT +11.3 FF +3.6 ps (scan hop into u_regs.dirbase_ctx[0]); output hold FF +38.5 ps
+own-61k-f,2026-12-21,check,,,,,,,,make own-checks (grant check included) and handoff on route-61k-f at b0b13e9: all pass; activity idle 3.5% display 19.0% of 17.278 mW; model check 6476 arcs 0 misses
+grant-check-61k-b,2026-12-21,check,,,,,,,,make grant-check on b0b13e9 with the project's own cell models in Verilator: all 12 tests pass in Verilator and 11 of 12 in the project's simulator (flush the listed miss); no bank cycle lost with an eligible request
+clk-61k-f,2026-12-21,check,,,,,,,,make clock-report on route-61k-f: clk registers SS 340.6 to 396.1 ps mean 365.1 skew 55.5 lead 24.5 lag 31.0; TT skew 38.5; FF skew 32.3; ring_clk skew 15.7 11.8 9.7; shift equal to func; no tree cell without loads
