@@ -1667,8 +1667,8 @@ The sign-off command does not trace scan chains, run BIST on a netlist or
 measure the power ratios of section 13.3, so the project checks these with
 its own scripts on the routed netlist. ``make signoff`` runs all of them
 ahead of the sign-off command, and each fails when it cannot run. The targets
-ending in ``-bad`` run the scan, BIST and activity checks again on bad inputs
-made from the netlist, and each check must fail there. The table names the
+ending in ``-bad`` run the scan, BIST, activity, grant and model checks
+again on bad inputs, and each check must fail there. The table names the
 bad input of each check. Those of the first four checks were seen to fail in
 release 1.0. The BIST and activity inputs are those of the two-bank revision
 and were seen to fail on its synthesized netlist.
@@ -1692,6 +1692,13 @@ Target                 Check                                       Bad input tha
                        windows, judged by storage unit, and        section
                        standard-cell power of each window against
                        full load
+``grant-check``        The grant rule of section 5.1 in every      An arbiter that holds the clients
+                       test of the bench on the RTL, in both       for a whole RMW
+                       simulators, with the cycles checked and
+                       lost in each bank
+``model-check``        Each port arc of both Liberty models of     A broken Liberty line, a stray line
+                       the hand-off against the flat timing of     in the flat paths, a missing model
+                       the routed block at SS and FF               and swapped corners
 =====================  ==========================================  ===================================
 
 The BIST check first runs BIST with the SRAM models, which must read 000. It
