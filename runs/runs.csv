@@ -28,3 +28,4 @@ bist-61k,2026-12-21,check,,,,,,,,make bist-check on the routed netlist of pass-6
 route-61k-c,2026-12-21,route,51.3,0.0,8.1,0,0,24470,61291,port taps keep output registers and every gate above one at the mean (6b4fa36); hold cells sram 219 input 1755 output 328 scan 130 other 300 (2732); no output cell below a moved pin (513 on route-61k-b); the 328 added at global routing
 route-61k-d,2026-12-21,route,43.0,0.0,9.3,0,0,24633,61291,west-edge buses in numerical order (fdb98e1); hold cells sram 54 input 3457 output 0 scan 121 other 294 (3926); 2242 added at global routing against a clock estimate 53 ps later than routed
 route-61k-e,2026-12-21,route,44.7,0.0,5.4,0,0,24555,61291,no hold repair on the global routes (1d1def2); hold cells sram 42 input 2157 output 0 scan 33 other 86 (2318); ECO found no end under 3 ps; routed DEF 41b2e26a rebuilt identical from an empty build; own checks and bad inputs pass (idle 3.5% display 19.1% of 17.31 mW)
+slack-61k-e,2026-12-21,signoff,57.8,0.0,5.6,0,0,24555,61291,signoff --only slack electrical clocks on route-61k-e (b04afca tree): all three pass; setup func SS TT FF +57.8 +246.2 +314.6 ps; hold +21.1 +11.8 +5.6 ps; port skew clk 22.8 20.1 18.8 ps (window 58.8) ring_clk 4.8 ps; clock slew 30.0 ps at TT; 3439 s
