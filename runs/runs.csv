@@ -43,3 +43,4 @@ own-61k-f,2026-12-21,check,,,,,,,,make own-checks (grant check included) and han
 grant-check-61k-b,2026-12-21,check,,,,,,,,make grant-check on b0b13e9 with the project's own cell models in Verilator: all 12 tests pass in Verilator and 11 of 12 in the project's simulator (flush the listed miss); no bank cycle lost with an eligible request
 clk-61k-f,2026-12-21,check,,,,,,,,make clock-report on route-61k-f: clk registers SS 340.6 to 396.1 ps mean 365.1 skew 55.5 lead 24.5 lag 31.0; TT skew 38.5; FF skew 32.3; ring_clk skew 15.7 11.8 9.7; shift equal to func; no tree cell without loads
 slack-61k-e,2026-12-21,signoff,57.8,0.0,5.6,0,0,24555,61291,signoff --only slack electrical clocks on route-61k-e (b04afca tree): all three pass; setup func SS TT FF +57.8 +246.2 +314.6 ps; hold +21.1 +11.8 +5.6 ps; port skew clk 22.8 20.1 18.8 ps (window 58.8) ring_clk 4.8 ps; clock slew 30.0 ps at TT; 3439 s
+record-61k-f,2026-12-21,signoff,56.9,0.0,3.6,0,0,24519,61291,release layout route-61k-f at 5822956 (own checks bad inputs hand-off and model check by make on the same build at b0b13e9 and ab5a6ea just before); whole sign-off with --record -j 8: SIGNOFF PASS 29 passed; 16 figures recorded; port skew clk 26.0 22.0 19.5 ps; clock slew 28.7 ps; IR VDD 1.83% VSS 2.02%; power 53.98 mW; 4412 s
