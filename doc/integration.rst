@@ -42,12 +42,9 @@ of section 3.5 and the check of the Liberty models against the block
 the activity check of run own-61k-f.
 
 The port skew and clock slew of section 2.2 and the IR drop of section 7.3
-come only from the whole sign-off and are still those of route-61k-b, from its
-recording run pass-61k-b. The scan and BIST checks of sections 6.2 and 6.3
-also ran on route-61k-b, and each table or sentence that gives one of these
-figures says so. The whole sign-off of route-61k-f with ``--record`` (run
-record-61k-f) gives them for the release layout, and the line that begins with
-FILL marks where its port skew and clock slew are to be entered.
+come from the whole sign-off of route-61k-f with ``--record`` (run
+record-61k-f), and the scan and BIST checks of sections 6.2 and 6.3 from the
+own checks of run own-61k-f.
 
 1.1 Changes from release 1.0
 ----------------------------
@@ -64,14 +61,14 @@ Banks                       4, one storage unit     2, two halves each        Sp
                             each
 Peak hits a cycle           4                       2                         Specification, section
                                                                               13.6
-Hit latency                 7 cycles                7 cycles                  Bench, pass-61k-b
+Hit latency                 7 cycles                7 cycles                  Bench, record-61k-f
 ``grant_pct``, seeds 1-10   96 to 98                96 to 99                  grant-61k
 ``PERF_GRANTS``             Sum over 4 banks        Sum over 2 banks, at      Interface, section 6.6
                                                     most 2 a cycle
 ``BIST_STATUS`` bits 0-7    Tag and PTE SRAM of     Tag and PTE SRAM of       Interface, section 6.5,
-                            bank *u*                storage unit *u*          bist-61k
+                            bank *u*                storage unit *u*          own-61k-f
 Die (um)                    316.44 x 160.38         298.08 x 151.20           Floorplan check,
-                                                                              pass-61k-b
+                                                                              own-61k-f
 ``clk`` pin, north edge     x = 157.212 um          x = 148.044 um            route-61k-f
 ``ring_clk`` pin, west      y = 107.052 um          y = 102.492 um            route-61k-f
 edge
@@ -83,9 +80,9 @@ South edge, one client      17.7 um                 16.6 um                   ro
 Bump sites, VDD and VSS     18 and 21               18 and 18                 route-61k-f
 Power at full load, TT      43.71 mW                28.03 mW                  Activity check,
                                                                               own-61k-f
-IR drop, VDD and VSS        2.08%, 2.10%            1.80%, 2.00%              Sign-off, pass-61k-b
-Setup SS, hold FF, func     +83.6 ps, +9.0 ps       +56.9 ps, +3.6 ps         Sign-off, slack-61k-f
-Port skew on ``clk``, SS    20.1 ps                 24.8 ps                   Sign-off, pass-61k-b
+IR drop, VDD and VSS        2.08%, 2.10%            1.83%, 2.02%              Sign-off, record-61k-f
+Setup SS, hold FF, func     +83.6 ps, +9.0 ps       +56.9 ps, +3.6 ps         Sign-off, record-61k-f
+Port skew on ``clk``, SS    20.1 ps                 26.0 ps                   Sign-off, record-61k-f
 Hold cells on output        7                       0                         route-61k-f
 ports
 Liberty models against      Not compared            Setup and hold equal,     handoff-61k-f
@@ -170,21 +167,27 @@ section 12.5). The sign-off prints no skew over the whole tree, where release
 (``g_bank[1].u_bank.result_data[29]`` at 396.1 ps at SS), and the
 ingress write pointer of client 14 earliest (340.6 ps, section 2.3).
 
-The sign-off of run pass-61k-b read on layout route-61k-b a port skew on
-``clk`` of 24.8 ps at SS, 19.4 ps at TT and 16.0 ps at FF against its window
-of 58.8 ps, over 2,381 port registers whose mean arrival it gave as 354.1,
-258.6 and 204.0 ps, and 3.1 ps on ``ring_clk``. Its clock slew was 24.6 ps
-at TT against 60 ps. Release 1.0's sign-off had read a port skew of 20.1 ps
-and a clock slew of 23.2 ps. The flow's extraction places the port register
-farthest from the ``clk`` mean of route-61k-f 24.5 ps ahead of it at SS
-(section 2.4), where it placed that of route-61k-b 22.5 ps ahead, close to
-the sign-off's 24.8 ps.
+The sign-off of run record-61k-f reads on route-61k-f the port skew and
+clock slew of the table, against the port-skew window of 58.8 ps on ``clk``
+and 500 ps on ``ring_clk``, and a slew limit of 60 ps. Its port skew is the
+largest distance of a port register's clock arrival from the mean, over 2,380
+port registers on ``clk`` and 211 on ``ring_clk``. The farthest ``clk`` port
+register is ``g_bank[1].u_bank.result_data[27]``, behind the mean at every
+corner.
 
-The whole sign-off of the release layout gives its port skew and clock slew:
+==========================  ==========  ==========  ==========
+Figure                      SS          TT          FF
+==========================  ==========  ==========  ==========
+``clk`` mean arrival        365 ps      267 ps      211.2 ps
+``clk`` port skew           26.0 ps     22.0 ps     19.5 ps
+``ring_clk`` mean arrival   122.2 ps    89.6 ps     70.9 ps
+``ring_clk`` port skew      4.9 ps      4.1 ps      3.6 ps
+Clock slew                              28.7 ps
+==========================  ==========  ==========  ==========
 
-::
-
-    FILL sign-off, release layout: port skew of clk and ring_clk at SS, TT and FF, clock slew at TT (ps)
+On route-61k-b (run pass-61k-b) the sign-off had read a ``clk`` port skew of
+24.8, 19.4 and 16.0 ps and a clock slew of 24.6 ps, and release 1.0's
+sign-off 20.1 ps and 23.2 ps.
 
 2.3 Early taps
 --------------
@@ -689,9 +692,9 @@ returns its input uninverted after exactly its length. The flow's final
 report of layout route-61k-f gives the shift mode a setup slack of
 +901.8 ps at SS and a hold slack of +5.0 ps at FF, and the sign-off's slack
 check (run slack-61k-f) +908.2 ps and +3.6 ps. The scan check, which shifts
-every chain this way on the routed netlist, passed on layout route-61k-b in
-run pass-61k-b with 2,425 shift clocks and 3,896 bits compared (release 1.0:
-2,698 and 4,170). The chains of route-61k-f have the same lengths.
+every chain this way on the routed netlist, passed on layout route-61k-f in
+run own-61k-f with 2,425 shift clocks and 3,896 bits compared (release 1.0:
+2,698 and 4,170).
 
 6.3 Memory BIST
 ---------------
@@ -719,12 +722,10 @@ section 6.5, gives the code of every macro with its bank and half.
 The BIST check runs BIST on the routed netlist with the SRAM models, where it
 must read 000, and once with a stuck cell in each of the 11 SRAMs, where it
 must read that macro's code alone (Orographic-GTT Specification, section
-14.3). On the routed netlist of layout route-61k-b (run pass-61k-b) it read 000
-with the models, and with a stuck cell in each tag and PTE SRAM the code of
-that macro alone, 001 to 080, with BIST busy for 2,857 core cycles. The runs
-of the miss-slot register file and the walker's two SRAMs were added to the
-check after that run. On the same routed netlist (run bist-61k) they read
-100, 200 and 400, and the other runs read as before.
+14.3). On the routed netlist of layout route-61k-f (run own-61k-f) it read
+000 with the models, and with a stuck cell in each of the 11 SRAMs the code
+of that macro alone, 001 to 080, 100, 200 and 400, with BIST busy for 2,857
+core cycles.
 
 7. Power
 ========
@@ -801,18 +802,18 @@ upper-bound macro figures of the locked limits (section 7.3).
 7.3 IR drop
 -----------
 
-The table gives the static IR drop of layout route-61k-b at full load, from the
-sign-off of run pass-61k-b, with ideal supplies at the 18 bump sites of each
-rail (section 7.1) and the 53.5 mW of the sign-off's own full-load workload
+The table gives the static IR drop of layout route-61k-f at full load, from the
+sign-off of run record-61k-f, with ideal supplies at the 18 bump sites of each
+rail (section 7.1) and the 54.0 mW of the sign-off's own full-load workload
 at TT, which includes the upper-bound macro figures of the locked limits.
 Release 1.0's drop is given beside it.
 
 =====  ================  ================  ======================================  ===============
 Rail   Drop              Limit             Worst point                             Release 1.0
 =====  ================  ================  ======================================  ===============
-VDD    1.80% (12.6 mV)   2.4% (16.8 mV)    Miss-slot register file, (291.7, 63.7)  2.08% (14.6 mV)
+VDD    1.83% (12.8 mV)   2.4% (16.8 mV)    Miss-slot register file, (291.7, 63.7)  2.08% (14.6 mV)
                                            um
-VSS    2.00% (14.0 mV)   2.4% (16.8 mV)    Directory-base SRAM, (288.6, 42.5) um   2.10% (14.7 mV)
+VSS    2.02% (14.1 mV)   2.4% (16.8 mV)    Directory-base SRAM, (288.6, 42.5) um   2.10% (14.7 mV)
 =====  ================  ================  ======================================  ===============
 
 On route-61k-f the hand-off's own analysis of the activity check's
@@ -1005,11 +1006,6 @@ and the sign-off compares them with the ones just built.
 The open points of layout route-61k-f and the limits that bear on integration
 are listed below.
 
-* The whole sign-off of route-61k-f with ``--record`` (run record-61k-f)
-  gives its port skew and clock slew (the line marked FILL in section 2.2)
-  and its IR drop. Until then these figures, and the scan and BIST checks
-  of sections 6.2 and 6.3, are those of route-61k-b (runs pass-61k-b and
-  bist-61k).
 * The layout carries 1,899 hold cells by the flow's count, against 3,688 in
   release 1.0 and 2,767 in route-61k-b. Hold is repaired after the clock
   tree is built and again on the routed layout, not on the global routes.
