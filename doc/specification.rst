@@ -1372,21 +1372,25 @@ cells, because that misses the per-bank paths inside the client slices.
 
 The table sets the figures planned for the two-bank revision, and those
 measured on its first layout (route-61k-b) and in its first full pass
-(pass-61k-b), beside those of release 1.0. The cells and flops were planned
-from the trial of section 13.5 with the capacity and the macros restored.
+(pass-61k-b) and on the release layout of release 2.0 (route-61k-f, runs
+record-61k-f and release-2.0), beside those of release 1.0. The cells and
+flops were planned from the trial of section 13.5 with the capacity and the
+macros restored.
 
-=============================  ====================  ====================  ====================
-Item                           Release 1.0           Two banks, planned    Two banks, measured
-=============================  ====================  ====================  ====================
-Cells                          81,955                about 58,000          61,291
-Flops                          17,426                about 15,100          15,516
-Peak hits a cycle              4                     2                     2
-Hit latency                    7 cycles              7 cycles              7 cycles
-``grant_pct``, seeds 1 to 10   96 to 98              at least 95           96 to 99
-Flush, bench figure            1,191 cycles          1,500 cycles at most  1,190 cycles
-Core                           312.12 x 156.06 um    about 292 x 146 um    293.76 x 146.88 um
-Idle and display ratios        11.7%, 18.4%          at most 15% and 30%   3.6%, 18.7%
-=============================  ====================  ====================  ====================
+=============================  ==================  ==================  ==================  ==================
+Item                           Release 1.0         Two banks, planned  First pass          Release 2.0
+=============================  ==================  ==================  ==================  ==================
+Cells                          81,955              about 58,000        61,291              61,291
+Flops                          17,426              about 15,100        15,516              15,516
+Peak hits a cycle              4                   2                   2                   2
+Hit latency                    7 cycles            7 cycles            7 cycles            7 cycles
+``grant_pct``, seeds 1 to 10   96 to 98            at least 95         96 to 99            96 to 99
+Flush, bench figure            1,191 cycles        1,500 cycles at     1,190 cycles        1,190 cycles
+                                                   most
+Core                           312.12 x 156.06 um  about 292 x 146 um  293.76 x 146.88 um  293.76 x 146.88 um
+Idle and display ratios        11.7%, 18.4%        at most 15% and     3.6%, 18.7%         3.5%, 19.0%
+                                                   30%
+=============================  ==================  ==================  ==================  ==================
 
 The cells exceed the plan by 3,300, because the trial had half the
 translations and its banks held one storage unit each. Section 13.7 corrects
@@ -1525,6 +1529,28 @@ The testbench drives the block's inputs from its own flops or at the falling
 edge, because an input that changes at the rising edge races the gated clocks
 in simulation.
 
+In the ``flush`` run's second flush of context 5, under walks and fills of
+that context, client 3 also sends misses of context 4, three at each of four
+points of the sweep, and the first nine must be answered before the send
+cycle of the last read of FLUSH that shows BUSY. Reads of FLUSH are about 78
+cycles apart over the ring, so the check does not credit the last part of
+the sweep. The misses wait behind their own client's hit stream, because
+every client streams hits with 24 outstanding and a bank grants clients in
+two of every four cycles during the sweep (section 5.2). A miss can also wait
+for a miss of the flushed context in its miss slot (section 6), and the
+walker then serves it at once. The check's margin therefore depends on the
+random draw, and the two simulators order the testbench's calls of its one
+random generator differently. In run flush-seeds-a it ran from -78 to 163
+cycles in the project's simulator and from -61 to 103 in the sign-off's over
+random starts 1 to 10, with four starts failing in each. Starts 2, 6 and 9
+also fail, in both simulators, the run's 250-cycle bound on a walk of a new
+page sent 300 cycles after the streams begin (run reuse-trace-a). That bound
+counts from the cycle at which the testbench queues the request and allows
+for the walk alone, while the request waits 123 to 143 cycles in its client
+behind six or seven older lookups of the client's own stream before its
+lookup is granted. The walk itself then takes 137 to 157 cycles. Both checks
+are unchanged, and their failures are listed misses.
+
 The ``flush`` run ends with the flush against a granted fill of the
 Orographic-GTT protocol models, section 5, in bank 0. Client 0 misses on page
 P of context 0, whose page entry is then remapped to a new frame, and a FLUSH
@@ -1576,26 +1602,6 @@ cycles. Each fill must be
 answered while the flush runs and must hit after it. Misses of context 0 in
 both halves, sent once the FLUSH write is answered, must be answered and
 must miss again after the flush.
-
-That check compares the answer's cycle with the send cycle of the last read
-of FLUSH that shows BUSY. Reads of FLUSH are about 78 cycles apart over the
-ring, so the check does not credit the last part of the sweep. The fills
-wait behind their own client's hit stream, because every client streams hits
-with 24 outstanding and a bank grants clients in two of every four cycles
-during the sweep (section 5.2). A fill can also wait for a miss of the
-flushed context in its miss slot (section 6), and the walker then serves it
-at once. The check's margin therefore depends on the random draw, and the
-two simulators order the testbench's calls of its one random generator
-differently. In run flush-seeds-a it ran from -78 to 163 cycles in the
-project's simulator and from -61 to 103 in the sign-off's over random starts
-1 to 10, with four starts failing in each. Starts 2, 6 and 9 also fail, in
-both simulators, the run's 250-cycle bound on a walk of a new page sent
-300 cycles after the streams begin (run reuse-trace-a). That bound counts
-from the cycle at which the testbench queues the request and allows for the
-walk alone, while the request waits 123 to 143 cycles in its client behind
-six or seven older lookups of the client's own stream before its lookup is
-granted. The walk itself then takes 137 to 157 cycles. Both checks are
-unchanged, and their failures are listed misses.
 
 The ``miss_stress`` run ends with a fence fault that waits as a DONE entry
 in each of the eight table entries of each client. The client runs alone,

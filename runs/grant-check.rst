@@ -135,9 +135,16 @@ grant-bad-b       ``make grant-check-bad``: the assertion fired on the
 
 * The netlist runs (gate-level bench, own checks) carry no grant assertion,
   because synthesis drops assertions.
-* ``flush`` and ``ring`` fail the bench's own checks in the Verilator build
-  of ``grant-check``, and ``flush`` in the project's simulator. The grant
-  check held in all three. The cause of the two Verilator failures was not
-  traced beyond the cell models.
+* ``flush`` and ``ring`` failed the bench's own checks in the first
+  Verilator build of ``grant-check`` (run grant-check-61k), and ``flush``
+  fails in the project's simulator. The grant check held in all three.
+  Verilator turns the kit's model of ``DFFASRHQNx1`` into blocking writes,
+  so both stages of each reset synchronizer release on one edge, and the
+  ``ring`` run's first STATUS poll is then answered during the tag clear.
+  The Verilator build now takes the project's own cell models
+  (``tests/cell_models.sv``), and with them every test passes in Verilator
+  with no lost grant (run grant-check-61k-b, on the release layout's
+  commit). ``flush`` still fails in the project's simulator, a listed miss
+  traced to the bench's own traffic.
 * The check does not judge which eligible requester wins, nor the
   round-robin order among clients.

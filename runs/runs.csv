@@ -44,3 +44,4 @@ grant-check-61k-b,2026-12-21,check,,,,,,,,make grant-check on b0b13e9 with the p
 clk-61k-f,2026-12-21,check,,,,,,,,make clock-report on route-61k-f: clk registers SS 340.6 to 396.1 ps mean 365.1 skew 55.5 lead 24.5 lag 31.0; TT skew 38.5; FF skew 32.3; ring_clk skew 15.7 11.8 9.7; shift equal to func; no tree cell without loads
 slack-61k-e,2026-12-21,signoff,57.8,0.0,5.6,0,0,24555,61291,signoff --only slack electrical clocks on route-61k-e (b04afca tree): all three pass; setup func SS TT FF +57.8 +246.2 +314.6 ps; hold +21.1 +11.8 +5.6 ps; port skew clk 22.8 20.1 18.8 ps (window 58.8) ring_clk 4.8 ps; clock slew 30.0 ps at TT; 3439 s
 record-61k-f,2026-12-21,signoff,56.9,0.0,3.6,0,0,24519,61291,release layout route-61k-f at 5822956 (own checks bad inputs hand-off and model check by make on the same build at b0b13e9 and ab5a6ea just before); whole sign-off with --record -j 8: SIGNOFF PASS 29 passed; 16 figures recorded; port skew clk 26.0 22.0 19.5 ps; clock slew 28.7 ps; IR VDD 1.83% VSS 2.02%; power 53.98 mW; 4412 s
+release-2.0,2026-12-21,signoff,56.9,0.0,3.6,0,0,24519,61291,release 2.0: clean clone of 25b0f98 with an empty build; make signoff SIGNOFF_FLAGS=--release: routed DEF e18ac624 as recorded; own checks bad inputs hand-off and model check pass in 34 min; whole sign-off with --release -j 8: SIGNOFF PASS 30 passed none open (record 18 of 18); 4427 s
