@@ -959,6 +959,10 @@ only, never past a clock gate, so that every register keeps its gated clock.
   tree, siblings from the latest arrival to the earliest. Most hops then
   share their clock path down to the leaf.
 
+A moved pin can take the last load off a tree buffer, and such a buffer
+would still load its parent net and switch with the clock. The flow removes
+every tree buffer left without loads after the moves.
+
 Hold repair keeps 3 ps in hand, from the measured gap between the flow's
 extraction and the sign-off's (about 2 ps), and may use the kit's hold cells
 (``HB1xp67`` to ``HB4xp67``), which the rest of the flow does not. It runs

@@ -162,9 +162,10 @@ does (worst SS latency 452.5 ps on the global routes against 399.2 ps routed
 on route-61k-d), unevenly, so hold repair at global routing padded 2,242
 cells that routing did not need. That repair was removed. Hold is repaired
 after the tree, whose estimate lies within 4 ps of the extraction, and by
-the routed ECO, which repairs every end under 3 ps. The clock report then
-found 9 tree buffers that the taps had left without loads, and the tree
-step now removes them (12 at the tree stage of route-61k-f).
+the routed ECO, which repairs every end under 3 ps. The clock report found
+tree buffers that the taps had left without loads (15 on route-61k-b and 9
+on route-61k-e), and the tree step now removes them (12 at the tree stage
+of route-61k-f).
 
 An input path is bounded by the locked minimum input delay of 0 at the
 reference pin, which sits at the ``clk`` mean. At FF the capture register
@@ -247,14 +248,11 @@ no lost grant (run grant-check-61k-b).
 
 ``make clock-report`` measures both trees from the routed database at SS, TT
 and FF, one corner a session, in both modes, over all sinks and by branch.
-The shift mode gives the same arrivals as the functional one. The table
-gives the ``clk`` figures of route-61k-f (run clk-61k-f), with the lead and
-lag of the earliest and latest register from the mean, against the
-specification's port skew window of 58.8 ps (section 12.5). The
-specification sets no budget for the whole tree.
-
-The table gives insertion delay (minimum, mean and maximum arrival) and skew
-of each branch in ps, in the functional mode.
+The shift mode gives the same arrivals as the functional one. The
+specification sets no budget for the whole tree, only the port skew window
+of 58.8 ps about the mean (section 12.5). The table gives the insertion
+delay (minimum, mean and maximum arrival) and the skew of each branch of
+route-61k-f in ps, in the functional mode (run clk-61k-f).
 
 =========================  ======  ===================  ===================  ===================  ==================
 Clock, branch              Sinks   SS min, mean, max    TT min, mean, max    FF min, mean, max    Skew SS, TT, FF
@@ -277,10 +275,11 @@ mean at SS (18.0 and 20.5 ps at TT, 14.3 and 17.9 ps at FF), inside the
 window of 58.8 ps. Bank 1 is the latest branch and the client slices the
 earliest. The SRAM clock pins come up to 54.2 ps ahead of the mean at SS,
 as the SRAM taps of section 12.5 intend. The 49 sinks in no branch are the
-BIST controller (47) and the core reset synchronizer (2). On route-61k-b the
-report had found 9 tree buffers without loads, and none is left on
-route-61k-f. On route-61k-b the flow's own skew report read 302.5 ps on ``clk``, because
-it takes a clock gate's clock pin as a sink, so it is not used.
+BIST controller (47) and the core reset synchronizer (2). The report had
+found 15 tree buffers without loads on route-61k-b and 9 on route-61k-e,
+and none is left on route-61k-f. On route-61k-b the flow's own skew report read 302.5 ps on
+``clk``, because it takes a clock gate's clock pin as a sink, so it is not
+used.
 
 2.5 Hand-off
 ------------
