@@ -808,7 +808,7 @@ two-bank revision was planned from about 10,700 um2 of standard cells after
 scan and 11,919 um2 of macros, which at 53% need a core of about 42,700 um2,
 or about 292 x 146 um. Its first netlist measured 10,929 um2, which gives a
 core of 293.76 x 146.88 um on the placement grid. The outline was fixed at the
-revision's RTL freeze (section 14.4) from the frozen netlist of 61,291 cells,
+revision's RTL freeze (section 14.4) from the frozen netlist of 61,280 standard cells,
 which starts at 53.0% in it, and the floorplan check holds the layout to it.
 
 The table gives the outline of both designs.
@@ -1325,9 +1325,9 @@ Flops behind clock gates, in all                 93.7%
 Area, including the macros of section 11         24,250 um2
 ===============================================  ==============
 
-The frozen RTL of release 1.0 gives 81,955 cells and 17,426 flops in the
-whole-block synthesis. The frozen RTL of the two-bank revision gives 61,291
-cells and 15,516 flops, 99.6% of them behind clock gates (``cell-check`` on
+The frozen RTL of release 1.0 gives 81,944 standard cells and 17,426 flops
+in the whole-block synthesis. The frozen RTL of the two-bank revision gives
+61,280 standard cells and 15,516 flops, 99.6% of them behind clock gates (``cell-check`` on
 the routed netlist). Cells by unit are counted by a second synthesis that
 keeps each unit as a module of its own (``make unit-cells``). Logic is not
 optimized across unit boundaries there, so that run gives 84,607 cells for
@@ -1384,7 +1384,7 @@ macros restored.
 =============================  ==================  ==================  ==================  ==================
 Item                           Release 1.0         Two banks, planned  First pass          Release 2.0
 =============================  ==================  ==================  ==================  ==================
-Cells                          81,955              about 58,000        61,291              61,291
+Standard cells                 81,944              about 58,000        61,280              61,280
 Flops                          17,426              about 15,100        15,516              15,516
 Peak hits a cycle              4                   2                   2                   2
 Hit latency                    7 cycles            7 cycles            7 cycles            7 cycles
@@ -1407,8 +1407,10 @@ the tree built for the gated units hangs fewer buffers on the free trunk.
 -----------------
 
 The planned size of the block is corrected to the measured size of the
-frozen two-bank netlist. The table gives the requirements' estimate, the
-plans and the measured count.
+frozen two-bank netlist. Cells are counted as the sign-off counts them, as
+standard cells of the synthesized netlist without the 11 macros of section
+11. The earlier count of 61,291 took the macros in. The table gives the
+requirements' estimate, the plans and the measured count.
 
 =====================================  ============  ==============================================
 Size                                   Cells         Source
@@ -1416,7 +1418,9 @@ Size                                   Cells         Source
 Estimate of the requirements           about 50,000
 Plan for two banks before the freeze   about 58,000  Trial of section 13.5, capacity restored
 Plan, corrected                        61,300        Frozen netlist, rounded up to the next hundred
-Measured                               61,291        Whole-block synthesis of the frozen RTL
+Measured                               61,280        Whole-block synthesis of the frozen RTL
+Measured, buffers and ties aside       61,151        The same netlist without its 127 buffers and
+                                                     2 tie cells
 Ceiling of the limits                  100,000
 =====================================  ============  ==============================================
 
@@ -1793,7 +1797,7 @@ freeze.
 ==================================  ===============  ===============
 Figure                              Release 1.0      Two banks
 ==================================  ===============  ===============
-Cells after synthesis               81,944           61,291
+Standard cells after synthesis      81,944           61,280
 Registers                           17,426           15,516
 Standard cells after scan           13,939 um2       10,930 um2
 Core                                312.12 x 156.06  293.76 x 146.88
