@@ -1083,6 +1083,41 @@ module gtt_tb;
     repeat (n) @(posedge clk);
   endtask
 
+  // Margins of the bounded waits
+  // A wait prints its margin only when it comes closer to its limit than any
+  // earlier wait of the same name, to keep the log short. The name drops the
+  // digits of the description, so a wait in a loop keeps one name.
+  int closest_margin [string];
+
+  function automatic string margin_name(input string kind, input string what);
+    string name;
+    byte   letter;
+    name = kind;
+    foreach (what[i]) begin
+      letter = what[i];
+      if (letter >= "A" && letter <= "Z") begin
+        letter = letter + 8'd32;
+      end
+      if (letter >= "a" && letter <= "z") begin
+        name = $sformatf("%s%c", name, letter);
+      end else if (name.getc(name.len() - 1) != "_") begin
+        name = {name, "_"};
+      end
+    end
+    while (name.getc(name.len() - 1) == "_") begin
+      name = name.substr(0, name.len() - 2);
+    end
+    return name;
+  endfunction
+
+  function automatic void report_margin(input string name, input int margin);
+    if (!closest_margin.exists(name) || margin < closest_margin[name]) begin
+      closest_margin[name] = margin;
+      $display("MARGIN %s %0d", name, margin);
+    end
+  endfunction
+
+  // A wait that runs out reports -1, a miss by at least one cycle
   task automatic wait_tag(input int tag, input int limit, input string what);
     int waited;
     waited = 0;
@@ -1093,6 +1128,7 @@ module gtt_tb;
     if (!answered(tag)) begin
       fail($sformatf("%s: no response within %0d cycles", what, limit));
     end
+    report_margin(margin_name("wait_", what), answered(tag) ? limit - waited : -1);
   endtask
 
   function automatic int total_outstanding();
@@ -1149,6 +1185,7 @@ module gtt_tb;
       end
       fail($sformatf("%s: %0d requests still outstanding after %0d cycles", what, total_outstanding(), limit));
     end
+    report_margin(margin_name("drain_", what), total_outstanding() == 0 ? limit - waited : -1);
   endtask
 
   task automatic wait_walker_quiet(input int cycles);
