@@ -18,7 +18,7 @@ import re
 import sys
 import tomllib
 
-TIMED_OUT = (124, 137)
+TIMED_OUT = 124
 
 MARGIN = re.compile(r"^MARGIN ([A-Za-z]\w*) (-?\d+)$")
 FIGURE = re.compile(r"^FIGURE ([A-Za-z]\w*) (-?\d+)$")
@@ -60,7 +60,7 @@ def read_run(path, test, seed, period, goals):
     lines = text.splitlines()
 
     # Exit and verdict
-    if run["exit"] in TIMED_OUT:
+    if run["exit"] == TIMED_OUT:
         run["reasons"].append(f"timed out after {run['seconds']} s")
     elif run["exit"] != 0:
         run["reasons"].append(f"exit {run['exit']}")
