@@ -65,8 +65,9 @@ endef
 
 $(foreach period,$(BENCH_PERIODS),$(eval $(call bench_seeds_rules,$(period))))
 
-# The project's simulator takes one thread a run, and make's jobs set how
-# many go side by side.
+# The project's simulator simulates on one thread, and make's jobs set how
+# many runs go side by side. Its build before each run still spreads over
+# about four cores for a second or two.
 $(BENCH_SEEDS_DIR)/simulator/%.log: THREADS = $(BENCH_SIM_THREADS)
 
 # ------------------------------------------------------------------------------
