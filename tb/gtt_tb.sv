@@ -2664,7 +2664,12 @@ module gtt_tb;
     logic [31:0] values [8];
     fence_t      fence;
 
+    fork
+      measure_ring_period();
+      watch_tag_clear();
+    join_none
     start_up(1, 3);
+    start_up_waiting_host(1, 3);
     for (int c = 0; c < client_count; c++) begin
       client_contexts[c].push_back(1 + c % 3);
     end
@@ -2724,11 +2729,9 @@ module gtt_tb;
         if (accesses[n].address == REG_ID && accesses[n].read_data != ID_VALUE) begin
           fail($sformatf("ID read gave %08h", accesses[n].read_data));
         end
-        if (accesses[n].address == REG_STATUS && !accesses[n].read_data[0]) begin
-          fail($sformatf("STATUS read gave %08h without init done", accesses[n].read_data));
-        end
       end
     end
+    check_status_reads();
     if (foreign_expected.size() != 0) begin
       fail($sformatf("%0d packets of other nodes never came out", foreign_expected.size()));
     end
@@ -2770,6 +2773,211 @@ module gtt_tb;
     ring_expect(REG_FLUSH, 32'h8000_0000, 32'd0, "flush idle");
     wait_cycles(300);
     drain(3000, "ring");
+  endtask
+
+  // ===========================================================================
+  // Ring run: STATUS around the tag clear
+  // ===========================================================================
+  // One entry for each core reset release: its cycle, the first cycle with
+  // the ports open and the first cycle with a request accepted
+  longint status_release [$];
+  longint status_open [$];
+  longint status_first_accept [$];
+  real    ring_period_ns;
+
+  task automatic measure_ring_period();
+    realtime first_edge;
+    @(posedge ring_clk);
+    first_edge = $realtime;
+    @(posedge ring_clk);
+    ring_period_ns = $realtime - first_edge;
+  endtask
+
+  // Nothing can fill an ingress FIFO while the ports are closed, so they
+  // open in the cycle in which init_done rises. Sampling is at the falling
+  // edge, clear of the gated clocks.
+  task automatic watch_tag_clear();
+    longint accepted_before;
+    int     e;
+    forever begin
+      @(posedge rst_n);
+      status_release.push_back(cycle);
+      status_open.push_back(-1);
+      status_first_accept.push_back(-1);
+      e = status_release.size() - 1;
+      accepted_before = accepted_total;
+      do @(negedge clk); while (rst_n && cl_req_ready == '0);
+      if (rst_n) begin
+        status_open[e] = cycle;
+        do @(negedge clk); while (rst_n && accepted_total == accepted_before);
+        if (rst_n) begin
+          status_first_accept[e] = cycle;
+        end
+      end
+    end
+  endtask
+
+  // Core cycles in which the register can have been read: after the last
+  // flit of the request reached the node and before the first flit of the
+  // answer left it
+  function automatic void status_window(input int n, output longint earliest, output longint latest);
+    longint flits;
+    flits    = longint'($floor(4.0 * ring_period_ns / period_ns));
+    earliest = accesses[n].sent_core_cycle + flits;
+    latest   = accesses[n].done_core_cycle - flits;
+  endfunction
+
+  // Reset period of the read: the last core reset released before it
+  function automatic int status_epoch(input longint earliest);
+    int e;
+    e = -1;
+    foreach (status_release[k]) begin
+      if (status_release[k] <= earliest) begin
+        e = k;
+      end
+    end
+    return e;
+  endfunction
+
+  // The ring run starts no flush and no BIST, so FLUSH_BUSY, BIST_BUSY and
+  // the reserved bits read 0 throughout. A read wholly inside the tag clear
+  // gives exactly WALKER_IDLE, one wholly after it has INIT_DONE, and one
+  // that may fall on either side of the end may show either. The cycle of
+  // the end is taken from the ports, with one cycle allowed either way.
+  task automatic check_status_reads();
+    int     during;
+    int     across;
+    int     after;
+    longint earliest;
+    longint latest;
+    longint open;
+    longint first_accept;
+    int     e;
+    logic [31:0] data;
+
+    during = 0;
+    across = 0;
+    after  = 0;
+    foreach (accesses[n]) begin
+      if (accesses[n].op == OP_READ && accesses[n].address == REG_STATUS && accesses[n].state == ACCESS_DONE) begin
+        data = accesses[n].read_data;
+        status_window(n, earliest, latest);
+        e = status_epoch(earliest);
+        if (e < 0) begin
+          fail($sformatf("STATUS read sent at cycle %0d falls before any core reset release", accesses[n].sent_core_cycle));
+          continue;
+        end
+        open         = (status_open[e] < 0) ? longint'(64'h7FFF_FFFF_FFFF_FFFF) : status_open[e];
+        first_accept = (status_first_accept[e] < 0) ? longint'(64'h7FFF_FFFF_FFFF_FFFF) : status_first_accept[e];
+
+        if ((data & 32'hFFFF_FFF6) != 32'd0) begin
+          fail($sformatf("STATUS read gave %08h with a busy or reserved bit set, though no flush or BIST ran", data));
+        end
+        if (latest < open - 1) begin
+          during++;
+          if (data != 32'h0000_0008) begin
+            fail($sformatf("STATUS read gave %08h during the tag clear, expected 00000008 (read in cycles %0d to %0d, ports open at %0d)",
+                           data, earliest, latest, open));
+          end
+        end else if (earliest > open + 1) begin
+          after++;
+          if (!data[0]) begin
+            fail($sformatf("STATUS read gave %08h without init done", data));
+          end
+        end else begin
+          across++;
+        end
+        if (latest < first_accept && !data[3]) begin
+          fail($sformatf("STATUS read gave %08h without walker idle before any request was accepted", data));
+        end
+      end
+    end
+    $display("NOTE: STATUS reads: %0d during the tag clear, %0d across its end, %0d after it", during, across, after);
+  endtask
+
+  // Both domains are reset again, and the host then keeps to the rule of the
+  // Orographic-GTT Interface, section 7.3. Its first flit leaves the bench at
+  // the second ring edge after ring_rst_n rises and is on the node's input in
+  // the third ring cycle. The node passes that packet on while its copy of
+  // the core reset is still low, and takes it when it comes around, which is
+  // still during the tag clear.
+  task automatic start_up_waiting_host(input int contexts_low, input int contexts_high);
+    longint release_cycle;
+    longint earliest;
+    longint latest;
+    int     polls [$];
+    int     n;
+    int     e;
+    int     margin;
+
+    // Reset, held for five ring cycles
+    while (send_queue.size() > 0 || active_accesses.size() > 0) begin
+      @(posedge ring_clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (5) @(negedge ring_clk);
+    ring_rst_n    = 1'b1;
+    release_cycle = ring_cycle;
+    core_reset_release();
+
+    // First poll in the third ring cycle
+    do @(negedge ring_clk); while (ring_cycle < release_cycle + 1);
+    n = ring_post(OP_READ, REG_STATUS, 32'd0);
+    while (accesses[n].state == ACCESS_QUEUED) begin
+      @(posedge ring_clk);
+    end
+    if (accesses[n].sent_ring_cycle != release_cycle + 2) begin
+      fail($sformatf("waiting host: first flit sent %0d ring edges after the ring reset, expected 2",
+                     accesses[n].sent_ring_cycle - release_cycle));
+    end
+
+    // Back-to-back polls until init done
+    polls.push_back(n);
+    forever begin
+      ring_wait(n);
+      if (accesses[n].state != ACCESS_DONE) begin
+        fail($sformatf("waiting host: STATUS poll %0d was not answered", polls.size()));
+        break;
+      end
+      if (accesses[n].refusals > 0) begin
+        note($sformatf("waiting host: STATUS poll %0d refused %0d times", polls.size(), accesses[n].refusals));
+      end
+      if (accesses[n].read_data[0] || polls.size() >= 20) begin
+        break;
+      end
+      n = ring_post(OP_READ, REG_STATUS, 32'd0);
+      polls.push_back(n);
+    end
+    if (accesses[n].state == ACCESS_DONE && !accesses[n].read_data[0]) begin
+      fail($sformatf("waiting host: STATUS never showed init done in %0d polls", polls.size()));
+    end
+
+    // The first poll must fall wholly inside the tag clear, or the run
+    // would not judge STATUS there
+    for (int k = 0; k < 100 && status_open[status_open.size() - 1] < 0; k++) begin
+      @(posedge ring_clk);
+    end
+    status_window(polls[0], earliest, latest);
+    e = status_epoch(earliest);
+    if (e < 0 || status_open[e] < 0) begin
+      fail("waiting host: the ports never opened after the core reset");
+    end else begin
+      margin = int'(status_open[e] - 2 - latest);
+      $display("NOTE: waiting host: %0d STATUS polls, first read by cycle %0d, ports open at %0d, %0d cycles after the core reset release",
+               polls.size(), latest, status_open[e], status_open[e] - status_release[e]);
+      $display("MARGIN ring_status_clear %0d", margin);
+      if (margin < 0) begin
+        fail($sformatf("waiting host: first STATUS poll may have been read after the tag clear (up to cycle %0d, ports open at %0d)",
+                       latest, status_open[e]));
+      end
+    end
+
+    for (int ctx = contexts_low; ctx <= contexts_high; ctx++) begin
+      program_dir_base(ctx);
+    end
   endtask
 
   // ===========================================================================
