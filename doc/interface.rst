@@ -515,7 +515,9 @@ If the core performed a dropped access before the reset, its effect stays.
 The ring master must follow these rules.
 
 * After a ring reset, send no flit to the node before the third ring cycle
-  after ``ring_rst_n`` rises.
+  after ``ring_rst_n`` rises. The ring reset also clears the node's copy of
+  the core reset, so a packet that starts in the third or fourth ring cycle
+  is passed on unconsumed and must be sent again (section 7.2).
 * Time out and reissue an access that is never answered. The timeout must be
   longer than the longest legal wait, a FLUSH or DIR_BASE access held while
   BIST runs (the drain and then about 340 ring cycles). Reissuing any write

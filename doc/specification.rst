@@ -1472,7 +1472,8 @@ Run              Traffic and checks
                  rewritten under traffic
 ``faults``       Each fault code, repeated faults, and no merge from a fault
 ``ring``         Back-to-back writes, a read between other nodes' packets,
-                 packets passed on unconsumed, all registers and reset values
+                 packets passed on unconsumed, all registers and reset values.
+                 STATUS polled during the tag clear after a second reset
 ``bist``         BIST started in mid-traffic, then again on the idle block,
                  where the ports must stay closed for 2,825 cycles. A failing
                  macro is shown by the BIST check of section 14.3
@@ -1516,6 +1517,32 @@ FLUSH of that context        BUSY is read, the flush takes at least the
 DIR_BASE write of context 5  Answered and read back valid, and the next walk
                              reads the directory under the new base
 ===========================  ==================================================
+
+The ``ring`` run resets both domains a second time after its start. A host
+then polls STATUS as the Orographic-GTT Interface, section 7.3, allows, with
+its first flit on the ring in the third ring cycle after ``ring_rst_n``
+rises. Every STATUS read of the run is judged against the end of the tag
+clear, which the testbench takes as the cycle in which the client ports
+open, with one cycle allowed either way. A read is placed between the
+arrival of the last flit of its access at the node and the departure of the
+first flit of the answer. The run starts no flush and no BIST, so
+FLUSH_BUSY, BIST_BUSY and the reserved bits must read 0 throughout. The
+other bits are judged as the table below gives.
+
+=============================  ===============================================
+Read                           STATUS
+=============================  ===============================================
+Wholly inside the tag clear    0x00000008
+Across the end of the clear    INIT_DONE either value
+Wholly after the clear         INIT_DONE set
+=============================  ===============================================
+
+WALKER_IDLE is free after the clear, but must be set in any read that ends
+before the first request is accepted. The host's first read must fall wholly
+inside the clear, and the run prints its distance from the end as
+``MARGIN ring_status_clear`` in core cycles. The figure was 118 at a core
+period of 1.176 ns, 101 at 1.053 ns and 94 at 1.000 ns, because the clear is
+counted in core cycles and the host in ring cycles.
 
 The ``reset_core`` run ends with a core reset of an idle block, held for 100
 cycles. A page of each storage unit is in the banks before the reset and is
