@@ -1260,12 +1260,117 @@ module gtt_tb;
 
   longint flush_write_acked = -1;
 
+  // ---------------------------------------------------------------------------
+  // Sample cycles of FLUSH reads
+  // ---------------------------------------------------------------------------
+  // The node commits a read with its fourth flit, four ring edges after the
+  // edge that sends the first flit, and raises cross_request on the next edge.
+  // A read queued behind another crosses only once the answer before it has
+  // left the node, and raises cross_request on the edge at which the master
+  // takes that answer's last flit. The core takes the request through two
+  // flops, holds the payload on the next edge and loads the read value on the
+  // edge after that. This last edge is the sample cycle, and its read shows
+  // the busy bit of the cycle before.
+  localparam int  REQUEST_RING_EDGES = 5;
+  localparam int  SAMPLE_CORE_EDGES  = 3;
+  // A core edge this close to the ring edge may or may not see the request
+  localparam real EDGE_TOLERANCE_NS  = 0.01;
+
+  typedef struct {
+    longint sent;
+    longint earliest;
+    longint latest;
+    bit     busy;
+  } flush_poll_t;
+
+  flush_poll_t flush_polls [$];
+  bit          edge_log = 1'b0;
+  real         ring_rise_at;
+  real         core_rise_at;
+  real         ring_rise_ns [longint];
+  real         core_rise_ns [longint];
+  int          watched_accesses [$];
+  longint      answer_ring_edge [int];
+
+  // Edge times by ring_cycle and cycle, and the ring edge of each watched
+  // answer, stored at the falling edge, when the counts have settled
+  always @(posedge ring_clk) begin
+    ring_rise_at = $realtime;
+  end
+
+  always @(negedge ring_clk) begin
+    if (edge_log) begin
+      ring_rise_ns[ring_cycle] = ring_rise_at;
+      foreach (watched_accesses[k]) begin
+        if (accesses[watched_accesses[k]].state == ACCESS_DONE && !answer_ring_edge.exists(watched_accesses[k])) begin
+          answer_ring_edge[watched_accesses[k]] = ring_cycle;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    core_rise_at = $realtime;
+  end
+
+  always @(negedge clk) begin
+    if (edge_log) begin
+      core_rise_ns[cycle] = core_rise_at;
+    end
+  end
+
+  // A refused or unlogged read is only known to be sampled between its send
+  // and its answer
+  function automatic flush_poll_t flush_sample(input int n, input int previous, input bit busy);
+    flush_poll_t poll;
+    longint      request_edge;
+    real         request_ns;
+    longint      k;
+    poll.sent     = accesses[n].sent_core_cycle;
+    poll.busy     = busy;
+    poll.earliest = accesses[n].sent_core_cycle;
+    poll.latest   = accesses[n].done_core_cycle;
+    request_edge  = accesses[n].sent_ring_cycle + REQUEST_RING_EDGES;
+    if (previous >= 0 && answer_ring_edge.exists(previous) && answer_ring_edge[previous] > request_edge) begin
+      request_edge = answer_ring_edge[previous];
+    end
+    if (accesses[n].refusals != 0 || (previous >= 0 && !answer_ring_edge.exists(previous))
+        || !ring_rise_ns.exists(request_edge)) begin
+      return poll;
+    end
+    request_ns = ring_rise_ns[request_edge];
+    k = core_rise_ns.exists(poll.sent - 1) ? poll.sent - 1 : poll.sent;
+    while (core_rise_ns.exists(k) && core_rise_ns[k] <= request_ns - EDGE_TOLERANCE_NS) begin
+      k++;
+    end
+    if (!core_rise_ns.exists(k)) begin
+      return poll;
+    end
+    poll.earliest = k + SAMPLE_CORE_EDGES;
+    while (core_rise_ns.exists(k) && core_rise_ns[k] <= request_ns + EDGE_TOLERANCE_NS) begin
+      k++;
+    end
+    poll.latest = k + SAMPLE_CORE_EDGES;
+    return poll;
+  endfunction
+
+  // Two reads of FLUSH stay in flight, which the node's request FIFO holds,
+  // so that samples come once per crossing and answer rather than once per
+  // round trip. The count ends at the answer of the first read showing idle.
   task automatic flush_context(input int ctx, output longint cycles, output longint busy_seen_send,
                                output longint done_seen);
     logic [31:0] data;
     longint      start;
     int          n;
+    int          previous;
     int          polls;
+    int          in_flight [$];
+    flush_polls.delete();
+    ring_rise_ns.delete();
+    core_rise_ns.delete();
+    answer_ring_edge.delete();
+    watched_accesses.delete();
+    edge_log = 1'b1;
     n = ring_post(OP_WRITE, REG_FLUSH, 32'(ctx));
     while (accesses[n].state == ACCESS_QUEUED) begin
       @(posedge clk);
@@ -1275,25 +1380,44 @@ module gtt_tb;
     ring_wait(n);
     flush_write_acked = accesses[n].done_core_cycle;
     busy_seen_send = -1;
+    done_seen      = -1;
     polls          = 0;
-    do begin
+    previous       = -1;
+    repeat (2) begin
+      in_flight.push_back(ring_post(OP_READ, REG_FLUSH, 32'd0));
+      watched_accesses.push_back(in_flight[$]);
+    end
+    while (in_flight.size() > 0) begin
       int m;
-      m = ring_post(OP_READ, REG_FLUSH, 32'd0);
+      m = in_flight.pop_front();
       ring_wait(m);
       data = accesses[m].read_data;
-      if (data[31]) begin
-        busy_seen_send = accesses[m].sent_core_cycle;
+      if (accesses[m].state == ACCESS_DONE) begin
+        flush_polls.push_back(flush_sample(m, previous, data[31]));
       end
+      previous = m;
       if (data[5:0] != 6'(ctx)) begin
         fail($sformatf("FLUSH read shows context %0d, expected %0d", data[5:0], ctx));
       end
       polls++;
-    end while (data[31] && polls < 200);
-    done_seen = cycle;
-    cycles    = done_seen - start;
-    if (data[31]) begin
+      if (done_seen < 0) begin
+        if (data[31]) begin
+          busy_seen_send = accesses[m].sent_core_cycle;
+          if (polls < 200) begin
+            in_flight.push_back(ring_post(OP_READ, REG_FLUSH, 32'd0));
+            watched_accesses.push_back(in_flight[$]);
+          end
+        end else begin
+          done_seen = cycle;
+        end
+      end
+    end
+    edge_log = 1'b0;
+    if (done_seen < 0) begin
+      done_seen = cycle;
       fail("flush never completed");
     end
+    cycles = done_seen - start;
   endtask
 
   // ===========================================================================
@@ -1515,6 +1639,55 @@ module gtt_tb;
   // ===========================================================================
   localparam int FLUSH_CTX = 5;
 
+  // First AXI read of a watched walk, by the cycle of its handshake. Both
+  // channels change only at the rising edge, so the falling edge sees the
+  // handshake of the next one.
+  logic [39:0] walk_directory_read;
+  logic [39:0] walk_entry_read;
+  longint      walk_first_read = -1;
+  bit          walk_watch = 1'b0;
+
+  always @(negedge clk) begin
+    if (walk_watch && walk_first_read < 0 && axi_arvalid && axi_arready
+        && (axi_araddr == walk_directory_read || axi_araddr == walk_entry_read)) begin
+      walk_first_read = cycle + 1;
+    end
+  end
+
+  // Walk of one page, bounded from its first read at the AXI port. The wait
+  // in the client ahead of the walk has no bound of its own, so the read is
+  // awaited for several bounds before that counts as a failure.
+  task automatic walk_from_first_read(input int c, input int ctx, input logic [VPN_W-1:0] vpn, input string what);
+    int     tag;
+    longint taken;
+    int     margin;
+    walk_directory_read = directory_address(dir_base[ctx], vpn);
+    walk_entry_read     = entry_of(ctx, vpn);
+    walk_first_read     = -1;
+    walk_watch          = 1'b1;
+    tag = issue(c, page_va(vpn), ctx);
+    for (int waited = 0; waited < 4 * walk_bound(1) && walk_first_read < 0 && !answered(tag); waited++) begin
+      @(posedge clk);
+    end
+    if (walk_first_read < 0) begin
+      walk_watch = 1'b0;
+      fail($sformatf("%s: no walk read at the AXI port within %0d cycles", what, 4 * walk_bound(1)));
+      wait_tag(tag, walk_bound(1), what);
+      return;
+    end
+    while (!answered(tag) && cycle - walk_first_read <= walk_bound(1)) begin
+      @(posedge clk);
+    end
+    walk_watch = 1'b0;
+    taken  = answered(tag) ? tag_answer_cycle[tag] - walk_first_read : cycle - walk_first_read;
+    margin = walk_bound(1) - int'(taken);
+    $display("MARGIN reuse_walk %0d", margin);
+    if (!answered(tag) || margin < 0) begin
+      fail($sformatf("%s: %s %0d cycles after its first read at %0d, bound %0d", what,
+                     answered(tag) ? "answered" : "not answered", taken, walk_first_read, walk_bound(1)));
+    end
+  endtask
+
   task automatic run_flush();
     logic [VPN_W-1:0] flushed_pages [$];
     logic [VPN_W-1:0] reuse_page;
@@ -1525,6 +1698,9 @@ module gtt_tb;
     longint           cycles_a;
     longint           cycles_b;
     longint           busy_send;
+    longint           idle_send;
+    longint           busy_sample;
+    longint           idle_sample;
     longint           done_seen;
     longint           slack;
     int               tags_after [$];
@@ -1573,8 +1749,7 @@ module gtt_tb;
 
     // Walk slot left holding a page of the flushed context
     reuse_page = new_mapped_page(FLUSH_CTX, 1);
-    tag = issue(3, page_va(reuse_page), FLUSH_CTX);
-    wait_tag(tag, walk_bound(1), "reuse page walk");
+    walk_from_first_read(3, FLUSH_CTX, reuse_page, "reuse page walk");
 
     // A walk whose directory read is still in flight when the flush starts
     slow_page        = 28'(FLUSH_CTX * 2048 + 5 * 512 + 9);
@@ -1660,17 +1835,52 @@ module gtt_tb;
     join
     table_window_ctx = -1;
     $display("NOTE: flush under walks took at most %0d cycles", cycles_b);
-    slack = busy_send;
-    foreach (other_tags[k]) begin
-      if (k < 9 && (!answered(other_tags[k]) || tag_answer_cycle[other_tags[k]] >= busy_send)) begin
-        fail($sformatf("miss %0d of another context in the flushing client not answered during the flush (%s, last busy poll sent at %0d)",
-                       k, answered(other_tags[k]) ? $sformatf("answered at %0d", tag_answer_cycle[other_tags[k]])
-                                                  : "not answered", busy_send));
-      end else if (k < 9 && busy_send - tag_answer_cycle[other_tags[k]] < slack) begin
-        slack = busy_send - tag_answer_cycle[other_tags[k]];
+
+    // Last poll that showed BUSY and first that showed idle
+    busy_sample = -1;
+    idle_sample = -1;
+    foreach (flush_polls[p]) begin
+      if (flush_polls[p].busy && idle_sample < 0) begin
+        busy_sample = flush_polls[p].earliest;
+        busy_send   = flush_polls[p].sent;
+      end else if (!flush_polls[p].busy && idle_sample < 0) begin
+        idle_sample = flush_polls[p].latest;
+        idle_send   = flush_polls[p].sent;
       end
     end
-    $display("NOTE: other context's misses answered at least %0d cycles before the last busy poll", slack);
+    if (busy_sample < 0 || idle_sample < 0) begin
+      fail("second flush: no FLUSH read showed BUSY and then idle");
+    end
+    $display("NOTE: second flush: last busy read sent at %0d and sampled from %0d, first idle read sent at %0d and sampled by %0d",
+             busy_send, busy_sample, idle_send, idle_sample);
+
+    // A miss answered between the two samples is undecided, and fails
+    slack = longint'(1) << 40;
+    foreach (other_tags[k]) begin
+      if (k < 9) begin
+        longint answer;
+        longint margin;
+        string  verdict;
+        answer = answered(other_tags[k]) ? tag_answer_cycle[other_tags[k]] : cycle;
+        margin = busy_sample - answer;
+        $display("MARGIN flush_other_context %0d", margin);
+        if (!answered(other_tags[k])) begin
+          verdict = "not answered";
+        end else if (answer >= idle_sample) begin
+          verdict = $sformatf("answered at %0d, after the flush", answer);
+        end else begin
+          verdict = $sformatf("answered at %0d, undecided", answer);
+        end
+        if (margin < 0) begin
+          fail($sformatf("miss %0d of another context in the flushing client not answered during the flush (%s, last busy sample %0d, first idle sample %0d)",
+                         k, verdict, busy_sample, idle_sample));
+        end
+        if (margin < slack) begin
+          slack = margin;
+        end
+      end
+    end
+    $display("NOTE: other context's misses answered at least %0d cycles before the last busy sample", slack);
     $display("FIGURE flush_cycles %0d", cycles_a > cycles_b ? cycles_a : cycles_b);
 
     tags_after.delete();
