@@ -1,5 +1,5 @@
 # ==============================================================================
-# flush_seeds.mk : flush run slack on ten seeds in two simulators
+# flush_seeds.mk : flush run margins on ten seeds in two simulators
 # ==============================================================================
 # Every seed is simulated again on each call, as in grant_seeds.mk. The
 # Verilator model is built once from the sign-off's bench files and options,
@@ -27,8 +27,8 @@ define flush_seed_run
 	@start=$$(date +%s); timeout $(FLUSH_SEEDS_WALL_S) $2 > $1 2>&1; \
 	  echo "$$? $$(( $$(date +%s) - start ))" > $(1:.log=.status); \
 	  read status seconds < $(1:.log=.status); \
-	  line=$$(grep -m 1 -E "^NOTE: other context|^ERROR: .*miss [0-9]+ of another" $1); \
-	  echo "flush-seeds: $(notdir $(patsubst %/,%,$(dir $1))) seed $3 exit $$status after $$seconds s: $${line:-no slack line}"
+	  line=$$(grep -m 1 -E "^NOTE: other context" $1); \
+	  echo "flush-seeds: $(notdir $(patsubst %/,%,$(dir $1))) seed $3 exit $$status after $$seconds s: $${line:-no margin line}"
 endef
 
 # ------------------------------------------------------------------------------
@@ -68,17 +68,23 @@ flush-seeds: $(FLUSH_SEEDS_SIM) $(FLUSH_SEEDS_VLT)
 # way, and must fail with its own reason. The untouched copy must pass.
 FLUSH_SEEDS_BAD        := $(FLUSH_SEEDS_DIR)/bad
 FLUSH_SEEDS_BAD_SEED   ?= 1
-FLUSH_SEEDS_BAD_CASES  := good late unanswered cut crash
+FLUSH_SEEDS_BAD_CASES  := good late unanswered cut crash slow
 FLUSH_SEEDS_LATE_LINE  := ERROR: cycle 6078: miss 6 of another context in the flushing client not answered during the flush
+FLUSH_SEEDS_FIRST_MISS := 0,/^MARGIN flush_other_context/s/^MARGIN flush_other_context .*/MARGIN flush_other_context -78/
 FLUSH_BAD_EDIT_good       := cat
-FLUSH_BAD_EDIT_late       := sed -e 's/^BENCH PASS/$(FLUSH_SEEDS_LATE_LINE) (answered at 5918, last busy poll sent at 5840)\nBENCH FAIL (1 errors)/'
-FLUSH_BAD_EDIT_unanswered := sed -e 's/^BENCH PASS/$(FLUSH_SEEDS_LATE_LINE) (not answered, last busy poll sent at 5840)\nBENCH FAIL (1 errors)/'
-FLUSH_BAD_EDIT_cut        := sed -e "/^NOTE: other context's misses answered/d"
+FLUSH_BAD_EDIT_late       := sed -e '$(FLUSH_SEEDS_FIRST_MISS)' \
+                               -e 's/^BENCH PASS/$(FLUSH_SEEDS_LATE_LINE) (answered at 5918, undecided, last busy sample 5840, first idle sample 5959)\nBENCH FAIL (1 errors)/'
+FLUSH_BAD_EDIT_unanswered := sed -e '$(FLUSH_SEEDS_FIRST_MISS)' \
+                               -e 's/^BENCH PASS/$(FLUSH_SEEDS_LATE_LINE) (not answered, last busy sample 5840, first idle sample 5959)\nBENCH FAIL (1 errors)/'
+FLUSH_BAD_EDIT_cut        := sed -e '/^MARGIN flush_other_context/d'
 FLUSH_BAD_EDIT_crash      := cat
-FLUSH_BAD_REASON_late       := miss answered 78 cycles after the last busy poll
+FLUSH_BAD_EDIT_slow       := sed -e 's/^MARGIN reuse_walk .*/MARGIN reuse_walk -20/' \
+                               -e 's/^BENCH PASS/ERROR: cycle 3410: reuse page walk: answered 270 cycles after its first read at 3140, bound 250\nBENCH FAIL (1 errors)/'
+FLUSH_BAD_REASON_late       := miss answered 78 cycles after the last busy sample
 FLUSH_BAD_REASON_unanswered := miss 6 not answered
-FLUSH_BAD_REASON_cut        := no slack line
+FLUSH_BAD_REASON_cut        := 0 flush_other_context margins, expected 9
 FLUSH_BAD_REASON_crash      := exit 139 after BENCH PASS
+FLUSH_BAD_REASON_slow       := reuse-page walk 20 cycles over its bound
 
 flush-seeds-bad: $(FLUSH_SEEDS_DIR)/verilator/seed_$(FLUSH_SEEDS_BAD_SEED).log
 	@rm -rf $(FLUSH_SEEDS_BAD)

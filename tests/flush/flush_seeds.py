@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# flush_seeds.py : flush run slack over seeds in two simulators
+# flush_seeds.py : flush run margins over seeds in two simulators
 # ==============================================================================
 """usage: flush_seeds.py --folder DIR --seeds N [N ...] [--runs NAME ...]
 
 Reads DIR/NAME/seed_N.log and seed_N.status for each run NAME and seed N.
-The slack is the last busy poll's send cycle less the answer cycle of the
-latest of misses 0 to 8 of the other context, so 0 or less fails.
+Each judged instance prints a MARGIN line, in cycles in hand, and a negative
+margin fails. A run must print nine margins of the other context's misses
+and one of the reuse-page walk.
 """
 
 import argparse
@@ -14,17 +15,20 @@ import os
 import re
 import sys
 
-SLACK_NOTE = re.compile(r"^NOTE: other context's misses answered at least (-?\d+) cycles before the last busy poll$",
-                        re.M)
+MARGIN = re.compile(r"^MARGIN (flush_other_context|reuse_walk) (-?\d+)$", re.M)
+MARGINS_EXPECTED = {"flush_other_context": 9, "reuse_walk": 1}
 LATE = re.compile(r"^ERROR: cycle \d+: miss (\d+) of another context in the flushing client not answered during "
-                  r"the flush \((?:answered at (\d+)|not answered), last busy poll sent at (\d+)\)$", re.M)
+                  r"the flush \((not answered|answered at \d+, (?:undecided|after the flush)), "
+                  r"last busy sample -?\d+, first idle sample -?\d+\)$", re.M)
+SLOW = re.compile(r"^ERROR: cycle \d+: reuse page walk: (?:not )?answered \d+ cycles after its first read at \d+, "
+                  r"bound \d+$", re.M)
 ERROR = re.compile(r"^ERROR: ", re.M)
 SECOND_FLUSH = re.compile(r"^NOTE: flush under walks took at most \d+ cycles$", re.M)
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)", re.M)
 
 
 def read_run(folder, seed):
-    """Return (slack, bench verdict, other errors) or (None, problem, 0)."""
+    """Return (margins by check, bench verdict, other errors) or (None, problem, 0)."""
     log = os.path.join(folder, f"seed_{seed}.log")
     status = os.path.join(folder, f"seed_{seed}.status")
     if not os.path.exists(log) or not os.path.exists(status):
@@ -43,21 +47,27 @@ def read_run(folder, seed):
         return None, f"exit {words[0]} after BENCH PASS", 0
     if not SECOND_FLUSH.search(text):
         return None, "second flush not reached", 0
-    notes = SLACK_NOTE.findall(text)
-    if len(notes) != 1:
-        return None, "no slack line", 0
 
-    # The note covers the misses in time, each ERROR line one that was late
-    slack = int(notes[0])
+    margins = {check: [] for check in MARGINS_EXPECTED}
+    for check, value in MARGIN.findall(text):
+        margins[check].append(int(value))
+    for check, count in MARGINS_EXPECTED.items():
+        if len(margins[check]) != count:
+            return None, f"{len(margins[check])} {check} margins, expected {count}", 0
+
+    # Every negative margin has its ERROR line and no other
     late = LATE.findall(text)
-    for miss, answer, poll in late:
-        if not answer:
+    for miss, how in late:
+        if how == "not answered":
             return None, f"miss {miss} not answered", 0
-        slack = min(slack, int(poll) - int(answer))
-    if (slack <= 0) != bool(late):
-        return None, f"slack {slack} disagrees with {len(late)} late misses", 0
-    others = len(ERROR.findall(text)) - len(late)
-    return slack, verdicts[0], others
+    failing = sum(1 for value in margins["flush_other_context"] if value < 0)
+    if failing != len(late):
+        return None, f"{failing} negative flush_other_context margins against {len(late)} errors", 0
+    slow = len(SLOW.findall(text))
+    if (margins["reuse_walk"][0] < 0) != (slow == 1):
+        return None, f"reuse_walk margin {margins['reuse_walk'][0]} against {slow} errors", 0
+    others = len(ERROR.findall(text)) - len(late) - slow
+    return margins, verdicts[0], others
 
 
 def main(argv):
@@ -68,32 +78,39 @@ def main(argv):
     args = parser.parse_args(argv[1:])
 
     print(f"flush-seeds: {args.folder}")
-    print("flush-seeds: cycles in hand of misses 0 to 8 of the other context before the last busy poll")
-    print(f"{'seed':>4}" + "".join(f"  {run:>24}" for run in args.runs))
+    print("flush-seeds: least margin of the other context's misses, margin of the reuse-page walk, in cycles")
+    print(f"{'seed':>4}" + "".join(f"  {run:>34}" for run in args.runs))
 
     failures = []
-    slacks = {run: [] for run in args.runs}
+    least = {run: {check: [] for check in MARGINS_EXPECTED} for run in args.runs}
     for seed in args.seeds:
         row = f"{seed:>4}"
         for run in args.runs:
-            slack, verdict, others = read_run(os.path.join(args.folder, run), seed)
-            if slack is None:
-                row += f"  {verdict:>24}"
+            margins, verdict, others = read_run(os.path.join(args.folder, run), seed)
+            if margins is None:
+                row += f"  {verdict:>34}"
                 failures.append(f"{run} seed {seed}: {verdict}")
                 continue
-            slacks[run].append(slack)
-            cell = f"{slack} bench {verdict}"
-            row += f"  {cell:>24}"
-            if slack <= 0:
-                failures.append(f"{run} seed {seed}: miss answered {-slack} cycles after the last busy poll")
-            if verdict != "PASS":
+            flush = min(margins["flush_other_context"])
+            reuse = margins["reuse_walk"][0]
+            least[run]["flush_other_context"].append(flush)
+            least[run]["reuse_walk"].append(reuse)
+            cell = f"{flush} {reuse} bench {verdict}"
+            row += f"  {cell:>34}"
+            if flush < 0:
+                failures.append(f"{run} seed {seed}: miss answered {-flush} cycles after the last busy sample")
+            if reuse < 0:
+                failures.append(f"{run} seed {seed}: reuse-page walk {-reuse} cycles over its bound")
+            if others > 0:
                 failures.append(f"{run} seed {seed}: BENCH FAIL with {others} other errors")
+            elif verdict != "PASS" and flush >= 0 and reuse >= 0:
+                failures.append(f"{run} seed {seed}: BENCH FAIL without an error line")
         print(row)
 
     for run in args.runs:
-        if slacks[run]:
-            print(f"flush-seeds: {run} slack {min(slacks[run])} to {max(slacks[run])} "
-                  f"over {len(slacks[run])} seeds")
+        for check, values in least[run].items():
+            if values:
+                print(f"flush-seeds: {run} {check} {min(values)} to {max(values)} over {len(values)} seeds")
 
     if failures:
         for failure in failures:
