@@ -197,7 +197,7 @@ doc/layout_routed.png: $(FLOW)/6_final.odb flow/image_routed.tcl
 # (SIGNOFF_FLAGS=--release), since one run cannot do both.
 # One whole sign-off run at a time: it takes up to 36 GB.
 OWN_CHECKS     := floorplan-check cell-check reset-x-check scan-check bist-check activity-check grant-check
-OWN_CHECKS_BAD := scan-check-bad bist-check-bad activity-check-bad grant-check-bad
+OWN_CHECKS_BAD := scan-check-bad bist-check-bad activity-check-bad grant-check-bad flush-check-bad reuse-check-bad
 SIGNOFF_FLAGS  ?= --record
 # The sign-off's jobs are apart from the layout's threads, which fix the
 # routed result and stay at their default.
@@ -263,7 +263,7 @@ reset-x-check: $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv tests/cases/gtt_dut.
 	  [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $(RESET_X)/sim.log
 
 include mk/scan_check.mk mk/bist_check.mk mk/activity_check.mk mk/handoff.mk
-include mk/grant_check.mk
+include mk/grant_check.mk mk/flush_check.mk
 include mk/port_arrivals.mk
 
 # Studies outside the sign-off

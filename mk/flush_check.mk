@@ -1,0 +1,50 @@
+# ==============================================================================
+# flush_check.mk : flush run checks on faulty walker copies
+# ==============================================================================
+# Each target builds the bench in Verilator with one faulty copy of the walker
+# in place of the good one and runs the flush run once. It passes only when
+# the run ends in BENCH FAIL with the message of the check under test.
+
+.PHONY: flush-check-bad reuse-check-bad
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+FLUSH_CHECK        := $(BUILD)/flush_check
+FLUSH_CHECK_WALL_S ?= 300
+FLUSH_CHECK_MODELS  = tests/cell_models.sv $(wildcard tb/macros/*.sv)
+FLUSH_CHECK_BENCH  := $(call design_field," ".join(design["bench"]["files"]))
+FLUSH_CHECK_PERIOD := $(call design_field,design["clocks"][0]["period_ns"])
+FLUSH_CHECK_FLAGS  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+                      -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+                      -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+# Other contexts' misses parked until the flush ends
+FLUSH_CHECK_FAULT_flush-check-bad   := hold
+FLUSH_CHECK_MESSAGE_flush-check-bad := ^ERROR: .*miss [0-9]+ of another context in the flushing client not answered during the flush
+# Every walk held 250 cycles before its fill
+FLUSH_CHECK_FAULT_reuse-check-bad   := stall
+FLUSH_CHECK_MESSAGE_reuse-check-bad := ^ERROR: .*reuse page walk: (not )?answered [0-9]+ cycles after its first read
+
+# ------------------------------------------------------------------------------
+# Build and run
+# ------------------------------------------------------------------------------
+# $1 target, $2 fault
+define flush_check_rules
+$(FLUSH_CHECK)/$2/obj/bench: tests/cases/gtt_walker_$2_faulty.sv $(FLUSH_CHECK_MODELS) $(RTL) $(FLUSH_CHECK_BENCH)
+	@mkdir -p $(FLUSH_CHECK)/$2
+	@echo "$1: building the bench in Verilator with gtt_walker_$2_faulty.sv"
+	@verilator $(FLUSH_CHECK_FLAGS) -j $(THREADS) --Mdir $(FLUSH_CHECK)/$2/obj -o bench --top-module gtt_tb \
+	  $(FLUSH_CHECK_MODELS) $(filter-out rtl/gtt_walker.sv,$(RTL)) tests/cases/gtt_walker_$2_faulty.sv $(FLUSH_CHECK_BENCH) \
+	  > $(FLUSH_CHECK)/$2/build.log 2>&1 || { grep -m 5 "%Error" $(FLUSH_CHECK)/$2/build.log; echo "$1: FAIL the Verilator build"; exit 1; }
+
+$1: $(FLUSH_CHECK)/$2/obj/bench
+	@timeout $(FLUSH_CHECK_WALL_S) $$< +verilator+seed+1 +test=flush +period_ns=$(FLUSH_CHECK_PERIOD) > $(FLUSH_CHECK)/$2/flush.log 2>&1; \
+	  status=$$$$?; log=$(FLUSH_CHECK)/$2/flush.log; \
+	  grep -E "$(FLUSH_CHECK_MESSAGE_$1)|^BENCH (PASS|FAIL)" $$$$log | head -5; \
+	  if ! grep -q "^BENCH FAIL" $$$$log; then echo "$1: FAIL the flush run did not fail (exit $$$$status)"; exit 1; fi; \
+	  if ! grep -Eq "$(FLUSH_CHECK_MESSAGE_$1)" $$$$log; then echo "$1: FAIL the flush run failed for another reason"; exit 1; fi; \
+	  echo "$1: PASS the flush run failed on gtt_walker_$2_faulty.sv with the check's message"
+endef
+
+$(foreach target,flush-check-bad reuse-check-bad,$(eval $(call flush_check_rules,$(target),$(FLUSH_CHECK_FAULT_$(target)))))
