@@ -1535,25 +1535,32 @@ in simulation.
 
 In the ``flush`` run's second flush of context 5, under walks and fills of
 that context, client 3 also sends misses of context 4, three at each of four
-points of the sweep, and the first nine must be answered before the send
-cycle of the last read of FLUSH that shows BUSY. Reads of FLUSH are about 78
-cycles apart over the ring, so the check does not credit the last part of
-the sweep. The misses wait behind their own client's hit stream, because
-every client streams hits with 24 outstanding and a bank grants clients in
-two of every four cycles during the sweep (section 5.2). A miss can also wait
-for a miss of the flushed context in its miss slot (section 6), and the
-walker then serves it at once. The check's margin therefore depends on the
-random draw, and the two simulators order the testbench's calls of its one
-random generator differently. In run flush-seeds-a it ran from -78 to 163
-cycles in the project's simulator and from -61 to 103 in the sign-off's over
-random starts 1 to 10, with four starts failing in each. Starts 2, 6 and 9
-also fail, in both simulators, the run's 250-cycle bound on a walk of a new
-page sent 300 cycles after the streams begin (run reuse-trace-a). That bound
-counts from the cycle at which the testbench queues the request and allows
-for the walk alone, while the request waits 123 to 143 cycles in its client
-behind six or seven older lookups of the client's own stream before its
-lookup is granted. The walk itself then takes 137 to 157 cycles. Both checks
-are unchanged, and their failures are listed misses.
+points of the sweep, and the first nine must be answered while the flush
+runs. The testbench keeps two reads of FLUSH in flight and finds the core
+cycle in which the block sampled each of them from the ring and core edges
+that it sees (Orographic-GTT Interface, section 7). A read raises
+``cross_request`` on the ring edge after its fourth flit, or, when it waits
+behind another read, on the edge at which the master takes the last flit of
+that read's answer. The core loads the read value three core edges after the
+first core edge that follows, and a core edge within 10 ps of the ring edge
+is counted both ways. A miss answered no later than the last sample showing
+BUSY passes. One answered between that sample and the first showing idle,
+about 68 cycles later, is undecided and fails, as does one answered after it.
+The misses wait behind their own client's hit stream, because every client
+streams hits with 24 outstanding and a bank grants clients in two of every
+four cycles during the sweep (section 5.2). A miss can also wait for a miss
+of the flushed context in its miss slot (section 6), and the walker then
+serves it at once. The check's margin therefore depends on the random draw,
+and the two simulators order the testbench's calls of its one random
+generator differently. In run flush-seeds-b it ran from -16 to 261 cycles in
+the project's simulator and from -43 to 249 in the sign-off's over random
+starts 1 to 10, with one start failing in each.
+
+The same run bounds a walk of a new page sent 300 cycles after the streams
+begin. The request waits in its client behind older lookups of the client's
+own stream, which no rule bounds, so the 250 cycles of the bound are counted
+from the walk's first read at the AXI port to the answer. Its margin ran
+from 106 to 205 cycles in both simulators in run flush-seeds-b.
 
 The ``flush`` run ends with the flush against a granted fill of the
 Orographic-GTT protocol models, section 5, in bank 0. Client 0 misses on page

@@ -45,3 +45,7 @@ clk-61k-f,2026-12-21,check,,,,,,,,make clock-report on route-61k-f: clk register
 slack-61k-e,2026-12-21,signoff,57.8,0.0,5.6,0,0,24555,61291,signoff --only slack electrical clocks on route-61k-e (b04afca tree): all three pass; setup func SS TT FF +57.8 +246.2 +314.6 ps; hold +21.1 +11.8 +5.6 ps; port skew clk 22.8 20.1 18.8 ps (window 58.8) ring_clk 4.8 ps; clock slew 30.0 ps at TT; 3439 s
 record-61k-f,2026-12-21,signoff,56.9,0.0,3.6,0,0,24519,61291,release layout route-61k-f at 5822956 (own checks bad inputs hand-off and model check by make on the same build at b0b13e9 and ab5a6ea just before); whole sign-off with --record -j 8: SIGNOFF PASS 29 passed; 16 figures recorded; port skew clk 26.0 22.0 19.5 ps; clock slew 28.7 ps; IR VDD 1.83% VSS 2.02%; power 53.98 mW; 4412 s
 release-2.0,2026-12-21,signoff,56.9,0.0,3.6,0,0,24519,61291,release 2.0: clean clone of 25b0f98 with an empty build; make signoff SIGNOFF_FLAGS=--release: routed DEF e18ac624 as recorded; own checks bad inputs hand-off and model check pass in 34 min; whole sign-off with --release -j 8: SIGNOFF PASS 30 passed none open (record 18 of 18); 4427 s
+flush-trace-b,2026-12-21,bench,,,,,,,,flush run of a3fb5af in a scratch copy that reports flush_busy from inside the block: failing starts 1 3 7 9 (project simulator) and 3 4 8 9 (Verilator) at 1.176 ns and Verilator start 1 at 1.000 ns; every late miss answered 63 to 131 cycles before flush_busy fell; the check compared with the last busy read's send
+reuse-trace-b,2026-12-21,bench,,,,,,,,reuse-page request at starts 2 6 9: 137 to 157 cycles from issue to the walk's first AXI read and 124 to 144 from it to the answer
+flush-seeds-b,2026-12-21,bench,,,,,,,,make flush-seeds on 419784c (misses judged against the sample cycles of FLUSH reads with two in flight; reuse-page bound from the walk's first read): least miss margin -16 to 261 (project simulator) and -43 to 249 (Verilator); reuse walk 106 to 205 in both; Verilator start 5 answered one cycle after the flush and project simulator start 9 undecided fail; flush-seeds-bad fails on all 5 bad inputs
+flush-bad-b,2026-12-21,bench,,,,,,,,make flush-check-bad and reuse-check-bad: the flush run fails with each check's message on gtt_walker_hold_faulty.sv and gtt_walker_stall_faulty.sv

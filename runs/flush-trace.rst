@@ -1,0 +1,216 @@
+..
+   ============================================================================
+   flush-trace.rst : flush run checks traced to the end of the flush
+   ============================================================================
+
+=================================================
+Orographic-GTT flush run checks, trace and rework
+=================================================
+
+1. Runs
+=======
+
+Two checks of the ``flush`` run failed at some random starts in release 2.0
+(run flush-seeds-a). The runs below traced them and then tried the reworked
+checks.
+
+================  ============================================================
+Run               What it did
+================  ============================================================
+flush-trace-b     The ``flush`` run of the bench at ``a3fb5af`` in a scratch
+                  copy that prints the cycle at which ``flush_busy`` falls
+                  inside the block, the send cycle of every read of FLUSH and
+                  every AXI read. Failing starts in both simulators at
+                  1.176 ns, and Verilator at start 1 and 1.000 ns
+reuse-trace-b     The same copy at starts 2, 6 and 9 in the project's
+                  simulator, waiting for the answer of the reuse-page
+                  request after its bound had passed
+flush-model-b     A scratch copy of the reworked bench that also prints the
+                  cycle at which the block loads each FLUSH read value, on
+                  starts 1 to 10 in Verilator, 1 to 3 and 9 in the
+                  project's simulator, and start 1 in Verilator at 1.000
+                  and 1.053 ns
+flush-seeds-b     ``make flush-seeds`` and ``flush-seeds-bad`` on the
+                  reworked bench (``419784c``), and starts 1 to 5 in
+                  Verilator at 1.000 and 1.053 ns
+flush-bad-b       ``make flush-check-bad`` and ``reuse-check-bad``
+fn-flush          Sign-off ``design`` and ``bench`` on the reworked bench
+================  ============================================================
+
+2. Misses of another context during the flush
+=============================================
+
+2.1 Trace
+---------
+
+The check wanted each of the first nine misses of context 4 from client 3 to
+be answered before the send cycle of the last read of FLUSH that showed
+BUSY. A read is sampled by the core about 47 cycles after its send, and the
+reads were 119 cycles apart at 1.176 ns, so the check could not credit the
+last part of the flush. The table gives every failing start of run
+flush-trace-b, in core cycles of the bench.
+
+=========  ====================  ======  ====  ======  =========  ==========  ==========
+Start      Simulator             Period  Miss  Answer  Last busy  First idle  ``flush_``
+                                 (ns)                  send       send        ``busy``
+                                                                              falls
+=========  ====================  ======  ====  ======  =========  ==========  ==========
+1          Project's simulator   1.176   6     5,918   5,840      5,959       5,981
+3          Project's simulator   1.176   6     5,896   5,883      6,002       6,023
+7          Project's simulator   1.176   6     5,833   5,823      5,942       5,964
+9          Project's simulator   1.176   6     6,092   6,078      6,198       6,219
+3          Verilator             1.176   6     5,944   5,883      6,002       6,023
+4          Verilator             1.176   6     5,901   5,891      6,010       6,032
+8          Verilator             1.176   7     5,993   5,968      6,087       6,112
+9          Verilator             1.176   6     6,092   6,078      6,198       6,219
+1          Verilator             1.000   6     6,153   6,128      6,268       6,248
+=========  ====================  ======  ====  ======  =========  ==========  ==========
+
+Every traced miss was answered 63 to 131 cycles before ``flush_busy`` fell,
+so the design met the rule at each of these starts and the check failed on
+its own observation.
+
+2.2 Sample cycles
+-----------------
+
+The reworked check judges each miss against the core cycle in which the
+block sampled a read, found from the edges that the bench sees. The node
+commits a read with its fourth flit, four ring edges after the edge that
+sends the first flit, and raises ``cross_request`` on the next ring edge. A
+read queued behind another raises it instead on the ring edge at which the
+bench takes the last flit of the answer before it. The core loads the read
+value three core edges after the first core edge that follows, and that
+value is ``flush_busy | flush_start`` of the cycle before. A core edge within
+10 ps of the ring edge is counted both ways, which gives a window of two
+cycles.
+
+The bench keeps two reads of FLUSH in flight, which the node's two-entry
+request FIFO takes, so that samples are 68 cycles apart at 1.176 ns instead
+of 119. A miss answered no later than the last sample showing BUSY passes.
+One answered at or after the first sample showing idle fails, and one in
+between is undecided and fails as well.
+
+In run flush-model-b the computed window held the cycle at which the block
+loaded the read value for all 800 reads of each run at 1.176 ns, 701 at
+1.053 ns and 28 at 1.000 ns, with no exception in either simulator. About 6%
+of the windows at 1.176 ns were two cycles wide.
+
+3. Reuse-page walk
+==================
+
+The request for a new page, sent 300 cycles after the hit streams begin, had
+to be answered within 250 cycles of its issue. That bound allows for one walk
+of two reads at the longest latency of the memory, but the count started in
+the client, where the request waits behind older lookups of its own stream
+for as long as the stream makes it. The table gives the failing starts of
+run reuse-trace-b. Both simulators gave the same cycles, to within one cycle
+of sampling.
+
+=====  =======  ===========  ========  ===========  ===========
+Start  Issued   First read   Answered  Issue to     First read
+                (directory)            first read   to answer
+=====  =======  ===========  ========  ===========  ===========
+2      3,076    3,213        3,337     137          124
+6      3,047    3,196        3,340     149          144
+9      3,109    3,266        3,399     157          133
+=====  =======  ===========  ========  ===========  ===========
+
+The specification gives no bound on the wait in the client. The reworked
+check counts the same 250 cycles from the walk's first read at the AXI port,
+which the bench sees, to the answer.
+
+4. Results
+==========
+
+The table gives the margins of run flush-seeds-b in cycles, the least of the
+nine misses and the reuse-page walk, with negative values failing.
+
+=====  ==================  =========  ==================  =========
+Start  Project's           Reuse      Verilator,          Reuse
+       simulator, misses   walk       misses              walk
+=====  ==================  =========  ==================  =========
+1      20                  205        28                  205
+2      168                 126        144                 126
+3      32                  158        24                  158
+4      24                  151        192                 151
+5      261                 112        -43                 112
+6      249                 106        249                 106
+7      24                  163        60                  163
+8      236                 158        236                 158
+9      -16                 117        48                  117
+10     172                 165        216                 165
+=====  ==================  =========  ==================  =========
+
+The second read in flight makes the first flush end later in the bench, so
+the traffic of the second flush differs from that of section 2.1. Two starts
+fail and stay as listed misses. The table gives both, traced with the copy
+of run flush-model-b.
+
+=========  ====================  ======  ===========  ==========  ==========  ==========
+Start      Simulator             Answer  Last busy    First idle  ``flush_``  Outcome
+                                         sample       sample      ``busy``
+                                                                  falls
+=========  ====================  ======  ===========  ==========  ==========  ==========
+5          Verilator             6,279   6,236        6,304       6,278       Undecided
+9          Project's simulator   6,243   6,227        6,295       6,270       Undecided
+=========  ====================  ======  ===========  ==========  ==========  ==========
+
+At Verilator start 5 miss 6 (tag 65, accepted at 5,683) was answered one
+cycle after ``flush_busy`` fell, so the design answered it after the flush
+there, and where it waited was not traced further. At the project's
+simulator's start 9 miss 6 was answered 27 cycles before ``flush_busy`` fell,
+so the design met the rule, but the answer lay between two samples and the
+check cannot tell it from a late one.
+
+The table gives the margins in Verilator at two other core periods. Every
+run at 1.000 ns then ended on the watchdog at cycle 160,000, later in the run,
+and every run at 1.053 ns passed.
+
+=====  ==============  ==============  ==============  ==============
+Start  1.000 ns,       1.000 ns,       1.053 ns,       1.053 ns,
+       misses          reuse walk      misses          reuse walk
+=====  ==============  ==============  ==============  ==============
+1      85              205             93              205
+2      221             126             221             126
+3      145             158             252             158
+4      205             151             252             151
+5      113             112             237             112
+=====  ==============  ==============  ==============  ==============
+
+The faulty walker copies failed the run with each check's message (run
+flush-bad-b):
+
+::
+
+    ERROR: cycle 6172: miss 4 of another context in the flushing client not
+      answered during the flush (answered at 6170, after the flush, last busy
+      sample 5963, first idle sample 6031)
+    flush-check-bad: PASS the flush run failed on gtt_walker_hold_faulty.sv
+      with the check's message
+    ERROR: cycle 5812: reuse page walk: not answered 251 cycles after its
+      first read at 5561, bound 250
+    reuse-check-bad: PASS the flush run failed on gtt_walker_stall_faulty.sv
+      with the check's message
+
+The first copy parks every miss of another context while a flush runs. The
+second holds each walk 250 cycles between its page-entry data and its fill.
+A hold of 150 cycles left the reuse-page walk 37 cycles in hand.
+
+5. What failed or went unchecked
+================================
+
+* Verilator start 5 and the project's simulator's start 9 fail the check of
+  the other context's misses (section 4).
+* A miss answered in the 68 cycles between the last busy and the first idle
+  sample fails, even when the flush was still running. The ring allows no
+  denser samples, because the node crosses one access at a time.
+* The sample rule was checked against the block's own load of the read value
+  only in the scratch copies of run flush-model-b, and on the RTL alone.
+* The reuse-page request's wait in its client is not bounded by any check.
+* The Orographic-GTT Interface, section 7.2, describes a master that sends
+  its next access only after the previous answer. The bench keeps two reads
+  in flight during a flush, as the ``ring`` run's bursts already do, and no
+  read of FLUSH was refused in run flush-model-b.
+* At 1.000 ns every run ended on the watchdog after both checks, so the rest
+  of the ``flush`` run went unchecked at that period.
+* Where miss 6 of Verilator start 5 waited was not traced.
