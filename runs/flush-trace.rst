@@ -177,6 +177,11 @@ Start  1.000 ns,       1.000 ns,       1.053 ns,       1.053 ns,
 5      113             112             237             112
 =====  ==============  ==============  ==============  ==============
 
+In run fn-flush the sign-off's ``design`` and ``bench`` checks passed, with
+14 and 16 items. Its twelve runs took 5.2 s together when repeated from its
+model, 1.8 s of it in the ``flush`` run, which printed a least miss margin of
+28 and a reuse-page walk margin of 205.
+
 The faulty walker copies failed the run with each check's message (run
 flush-bad-b):
 

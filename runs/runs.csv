@@ -49,3 +49,4 @@ flush-trace-b,2026-12-21,bench,,,,,,,,flush run of a3fb5af in a scratch copy tha
 reuse-trace-b,2026-12-21,bench,,,,,,,,reuse-page request at starts 2 6 9: 137 to 157 cycles from issue to the walk's first AXI read and 124 to 144 from it to the answer
 flush-seeds-b,2026-12-21,bench,,,,,,,,make flush-seeds on 419784c (misses judged against the sample cycles of FLUSH reads with two in flight; reuse-page bound from the walk's first read): least miss margin -16 to 261 (project simulator) and -43 to 249 (Verilator); reuse walk 106 to 205 in both; Verilator start 5 answered one cycle after the flush and project simulator start 9 undecided fail; flush-seeds-bad fails on all 5 bad inputs
 flush-bad-b,2026-12-21,bench,,,,,,,,make flush-check-bad and reuse-check-bad: the flush run fails with each check's message on gtt_walker_hold_faulty.sv and gtt_walker_stall_faulty.sv
+fn-flush,2026-12-21,bench,,,,,,,,signoff --only design bench on 770a05d: design 14 of 14 and bench 16 of 16 passed; twelve runs 5.2 s together from the sign-off's model (flush 1.8 s); flush run least miss margin 28 and reuse walk 205
