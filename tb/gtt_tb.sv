@@ -13,28 +13,100 @@ module gtt_tb;
   // ===========================================================================
   // Clocks and resets
   // ===========================================================================
-  real  period_ns;
-  logic clk;
-  logic ring_clk;
-  logic rst_n;
-  logic ring_rst_n;
+  localparam real    RING_PERIOD_NS = 10.0;
+  localparam longint RING_HALF_PS   = longint'(RING_PERIOD_NS * 500.0);
+  localparam longint RING_START_PS  = 3300;
+  localparam longint RING_STEP_PS   = 90;     // under 1% of the ring period
 
+  real    period_ns;
+  longint period_ps;
+  longint clk_low_ps;
+  logic   clk;
+  logic   ring_clk;
+  logic   rst_n;
+  logic   ring_rst_n;
+
+  // The core period is kept in whole picoseconds, with the odd picosecond in
+  // the low phase, so that every core edge lies on the time grid and the
+  // phase of a ring edge against it can be worked out exactly.
   initial begin
-    period_ns = 1.176;
+    period_ns = 0.0;
     void'($value$plusargs("period_ns=%f", period_ns));
-    $display("NOTE: core clock period %0.3f ns", period_ns);
-    clk = 1'b0;
-    // The period comes from the command line, so the delay is not a constant
-    /* verilator lint_off ZERODLY */
-    forever #(period_ns / 2.0) clk = ~clk;
-    /* verilator lint_on ZERODLY */
+    period_ps = longint'(period_ns * 1000.0);
+    if (period_ps < 2) begin
+      $display("ERROR: no core clock period given (+period_ns=NS)");
+      $display("BENCH FAIL (1 errors)");
+      $finish;
+    end else begin
+      clk_low_ps = period_ps - period_ps / 2;
+      period_ns  = real'(period_ps) / 1000.0;
+      $display("NOTE: core clock period %0.3f ns", period_ns);
+      clk = 1'b0;
+      // The period comes from the command line, so the delay is not a constant
+      /* verilator lint_off ZERODLY */
+      forever begin
+        #(real'(clk_low_ps) / 1000.0) clk = 1'b1;
+        #(real'(period_ps / 2) / 1000.0) clk = 1'b0;
+      end
+      /* verilator lint_on ZERODLY */
+    end
   end
 
-  // Ring clock, asynchronous to the core clock and started out of phase
+  // Phase of a time against the core clock, in picoseconds after a rising edge
+  function automatic longint core_phase_ps(input longint at_ps);
+    return ((at_ps - clk_low_ps) % period_ps + period_ps) % period_ps;
+  endfunction
+
+  // Ring clock, asynchronous to the core clock and started out of phase.
+  // A rising edge can be asked for at a phase of the core clock through
+  // ring_phase_ps. The low phases before it are then stretched by at most
+  // RING_STEP_PS each, and ring_on_phase is set at the falling edge ahead of
+  // that rising edge. The generator keeps its own time in picoseconds,
+  // because in Verilator $realtime read in this block came back in whole
+  // nanoseconds.
+  longint ring_phase_ps = -1;
+  bit     ring_on_phase = 1'b0;
+
   initial begin
+    longint now_ps;
+    longint shift_ps;
+    longint low_ps;
+    longint steps;
+    longint step;
+    steps    = 0;
+    step     = 0;
+    low_ps   = RING_HALF_PS;
+    now_ps   = RING_START_PS;
     ring_clk = 1'b0;
-    #3.3;
-    forever #5.0 ring_clk = ~ring_clk;
+    #(real'(RING_START_PS) / 1000.0);
+    forever begin
+      #(real'(low_ps) / 1000.0);
+      ring_clk = 1'b1;
+      #(real'(RING_HALF_PS) / 1000.0);
+      now_ps += low_ps + RING_HALF_PS;
+
+      // Plan the stretch, spread evenly over enough low phases
+      low_ps        = RING_HALF_PS;
+      ring_on_phase = 1'b0;
+      if (ring_phase_ps >= 0 && step == steps) begin
+        steps    = (period_ps + RING_STEP_PS - 1) / RING_STEP_PS;
+        step     = 0;
+        shift_ps = ring_phase_ps - core_phase_ps(now_ps + RING_HALF_PS + (steps - 1) * 2 * RING_HALF_PS);
+        shift_ps = (shift_ps % period_ps + period_ps) % period_ps;
+      end
+      if (step < steps) begin
+        step++;
+        low_ps += shift_ps * step / steps - shift_ps * (step - 1) / steps;
+        if (step == steps) begin
+          ring_on_phase = 1'b1;
+          ring_phase_ps = -1;
+          steps         = 0;
+          step          = 0;
+        end
+      end
+
+      ring_clk = 1'b0;
+    end
   end
 
   // ===========================================================================
@@ -1255,7 +1327,7 @@ module gtt_tb;
   longint flush_write_sent = -1;
 
   function automatic int ring_to_core(input int ring_cycles);
-    return int'($floor(real'(ring_cycles) * 10.0 / period_ns));
+    return int'($floor(real'(ring_cycles) * RING_PERIOD_NS / period_ns));
   endfunction
 
   longint flush_write_acked = -1;
@@ -1700,17 +1772,11 @@ module gtt_tb;
   // least six cycles after it
   localparam int FILL_SPACING = 6;
 
-  // Ring edge phase window for the FLUSH write, in core periods
-  localparam real FLUSH_PHASE_LOW  = 0.25;
-  localparam real FLUSH_PHASE_HIGH = 0.28;
+  // Phase of the ring edge that sends the FLUSH write, in core periods
+  localparam real FLUSH_PHASE = 0.265;
 
   longint hub_offset;
   int     data_beat_lag;
-  real    clk_rise_ns;
-
-  always @(posedge clk) begin
-    clk_rise_ns = $realtime;
-  end
 
   // Answer a read at a testbench cycle, given in the hub's own count
   function automatic void answer_read_at(input logic [39:0] address, input longint at);
@@ -1752,16 +1818,18 @@ module gtt_tb;
 
   // The FLUSH write reaches flush_start a whole number of core cycles after
   // its first flit, and that number moves by one with the place of the ring
-  // edge in the core period. The first flit is therefore held for a ring edge
-  // inside one narrow phase window, so that every case sees the same count.
+  // edge in the core period. The ring clock is therefore steered until its
+  // next rising edge falls at FLUSH_PHASE with the ring master idle, so that
+  // every case sees the same count whatever the ratio of the two periods.
   task automatic align_ring_edge();
-    real phase;
+    bit idle;
     do begin
-      @(negedge ring_clk);
-      phase = ($realtime + 5.0 - clk_rise_ns) / period_ns;
-      phase = phase - $floor(phase);
-    end while (phase < FLUSH_PHASE_LOW || phase >= FLUSH_PHASE_HIGH
-               || send_queue.size() != 0 || tx_flit != 0 || tx_gap != 0);
+      ring_phase_ps = longint'(FLUSH_PHASE * real'(period_ps));
+      do begin
+        @(negedge ring_clk);
+      end while (!ring_on_phase);
+      idle = send_queue.size() == 0 && tx_flit == 0 && tx_gap == 0;
+    end while (!idle);
   endtask
 
   // One flush of FILL_CTX against a walk of page P in one half of FILL_BANK.
