@@ -3695,6 +3695,8 @@ module gtt_tb;
     endcase
   end
 
+  longint watchdog_limit = 0;
+
   task automatic finish_run();
     if (u_memory.error_count > 0) begin
       errors += u_memory.error_count;
@@ -3713,6 +3715,7 @@ module gtt_tb;
     end
     $display("NOTE: %0d requests accepted, %0d responses, %0d AXI reads, %0d ring accesses, %0d cycles",
              accepted_total, responses_total, u_memory.read_count, next_access, cycle);
+    $display("MARGIN watchdog %0d", watchdog_limit - cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -3735,13 +3738,30 @@ module gtt_tb;
   initial begin wait (started); if (test_name == "display")     begin run_display();     finish_run(); end end
   initial begin wait (started); if (test_name == "miss_stress") begin run_miss_stress(); finish_run(); end end
 
+  // ===========================================================================
   // Watchdog
+  // ===========================================================================
+  // A run takes core cycles of its own and ring cycles of its ring traffic,
+  // and the ring part grows in core cycles as the core period shrinks. Each
+  // limit therefore adds a core budget and a ring budget counted at the
+  // run's period. The flush run ends with two sets of about 23 flushes
+  // against fills each.
   initial begin
-    longint limit;
-    // The flush run ends with two sets of about 23 flushes against fills each
-    limit = (test_name == "flush") ? 160000 : (test_name == "fences" || test_name == "miss_stress") ? 80000 : 40000;
-    wait (cycle >= limit);
-    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
+    int core_budget;
+    int ring_budget;
+    wait (started && period_ps > 0);
+    case (test_name)
+      "flush":       begin core_budget = 120000; ring_budget = 4500; end
+      "fences":      begin core_budget = 30000;  ring_budget = 6000; end
+      "miss_stress": begin core_budget = 75000;  ring_budget = 600;  end
+      default:       begin core_budget = 30000;  ring_budget = 1200; end
+    endcase
+    watchdog_limit = longint'(core_budget) + longint'(ring_to_core(ring_budget));
+    $display("NOTE: watchdog at cycle %0d (%0d core cycles and %0d ring cycles)",
+             watchdog_limit, core_budget, ring_budget);
+    wait (cycle >= watchdog_limit);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_limit));
+    $display("MARGIN watchdog %0d", watchdog_limit - cycle);
     $display("BENCH FAIL (%0d errors)", errors);
     $finish;
   end
