@@ -13,6 +13,11 @@ SDC     := constraints/gtt_func.sdc
 SDC_ALL := $(SDC) constraints/gtt_ports.sdc
 NETLIST := $(FLOW)/synth/gtt.v
 
+# Clock periods of every bench run, from the design description
+design_field   = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($1)')
+CORE_PERIOD_NS := $(call design_field,design["clocks"][0]["period_ns"])
+RING_PERIOD_NS := $(call design_field,design["clocks"][1]["period_ns"])
+
 export FLOW_HOME
 export FLOW_DIR     := flow
 export FLOW_RESULTS := $(FLOW)

@@ -37,7 +37,7 @@ $1/%.log: $2 $(LVT_CELLS) $(ACTIVITY_BENCH) $(ACTIVITY_MACROS)
 	@sha256sum $2 > $1/$$*.netlist.sha256.part
 	@start=$$$$(date +%s); $$(SIM_RANDOM_RUN) activity_tb $$(CELL_MODELS) $(LVT_CELLS) $(ACTIVITY_MACROS) \
 	  rtl/gtt_pkg.sv $2 $(filter-out rtl/gtt_pkg.sv,$(ACTIVITY_BENCH)) +test=$$* +activity_vcd=$1/$$*.vcd +random_start=$4 \
-	  > $$@.part 2>&1; status=$$$$?; \
+	  +period_ns=$(CORE_PERIOD_NS) > $$@.part 2>&1; status=$$$$?; \
 	  echo "activity: $$* simulation took $$$$(( $$$$(date +%s) - start )) s"; \
 	  if [ $$$$status -ne 0 ]; then tail -20 $$@.part; echo "activity: FAIL $$* simulation exited $$$$status"; exit 1; fi
 	@mv $1/$$*.netlist.sha256.part $1/$$*.netlist.sha256

@@ -36,7 +36,7 @@ endef
 # ------------------------------------------------------------------------------
 $(FLUSH_SEEDS_DIR)/sim/seed_%.log: $(LVT_CELLS) FORCE
 	$(call flush_seed_run,$@,$(SIM_RUN) gtt_tb $(CELL_MODELS) $(LVT_CELLS) $(wildcard tb/macros/*.sv) \
-	  $(RTL) $(FLUSH_SEEDS_BENCH) +test=flush +seed=$*,$*)
+	  $(RTL) $(FLUSH_SEEDS_BENCH) +test=flush +seed=$* +period_ns=$(CORE_PERIOD_NS),$*)
 
 # ------------------------------------------------------------------------------
 # Verilator, random start from the same seed
@@ -52,7 +52,7 @@ $(FLUSH_SEEDS_MODEL): tests/cell_models.sv $(wildcard tb/macros/*.sv) $(RTL) $(F
 	  > $(FLUSH_SEEDS_DIR)/verilator/build.log 2>&1 || { tail -20 $(FLUSH_SEEDS_DIR)/verilator/build.log; exit 1; }
 
 $(FLUSH_SEEDS_DIR)/verilator/seed_%.log: $(FLUSH_SEEDS_MODEL) FORCE
-	$(call flush_seed_run,$@,$(FLUSH_SEEDS_MODEL) +verilator+seed+$* +seed=$* +test=flush,$*)
+	$(call flush_seed_run,$@,$(FLUSH_SEEDS_MODEL) +verilator+seed+$* +seed=$* +test=flush +period_ns=$(CORE_PERIOD_NS),$*)
 
 # ------------------------------------------------------------------------------
 # Check

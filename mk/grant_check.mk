@@ -17,10 +17,8 @@ GRANT_CHECK_FILE    := tb/gtt_grant_check.sv
 GRANT_CHECK_WALL_S  ?= 600
 GRANT_CHECK_JOBS    ?= 3
 
-design_field         = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($1)')
 GRANT_CHECK_BENCH   := $(call design_field," ".join(design["bench"]["files"]))
 GRANT_CHECK_TESTS   := $(call design_field," ".join(arg.partition("=")[2] for arg in design["bench"]["plusargs"]))
-GRANT_CHECK_PERIOD  := $(call design_field,design["clocks"][0]["period_ns"])
 GRANT_CHECK_MODELS   = $(CELL_MODELS) $(LVT_CELLS) $(wildcard tb/macros/*.sv)
 # Verilator orders the two stages of the kit's reset synchronizer flop within
 # one edge, so that both release together, and takes the project's own cell
@@ -54,7 +52,7 @@ $1/verilator/obj/bench: $2 $(GRANT_CHECK_BENCH) $(GRANT_CHECK_FILE) $(GRANT_CHEC
 $1/verilator/%.log: $1/verilator/obj/bench FORCE
 	@rm -f $1/verilator/$$*.status
 	@start=$$$$(date +%s); \
-	  timeout $(GRANT_CHECK_WALL_S) $1/verilator/obj/bench +verilator+seed+1 +test=$$* +period_ns=$(GRANT_CHECK_PERIOD) \
+	  timeout $(GRANT_CHECK_WALL_S) $1/verilator/obj/bench +verilator+seed+1 +test=$$* +period_ns=$(CORE_PERIOD_NS) \
 	    > $$@ 2>&1; \
 	  echo "$$$$? $$$$(( $$$$(date +%s) - start ))" > $1/verilator/$$*.status
 
@@ -63,7 +61,7 @@ $1/simulator/%.log: $2 $(GRANT_CHECK_BENCH) $(GRANT_CHECK_FILE) $(LVT_CELLS) FOR
 	@rm -f $1/simulator/$$*.status
 	@start=$$$$(date +%s); \
 	  timeout $(GRANT_CHECK_WALL_S) $$(SIM_RUN) gtt_tb $(GRANT_CHECK_MODELS) $2 $(GRANT_CHECK_BENCH) $(GRANT_CHECK_FILE) \
-	    +test=$$* +period_ns=$(GRANT_CHECK_PERIOD) > $$@ 2>&1; \
+	    +test=$$* +period_ns=$(CORE_PERIOD_NS) > $$@ 2>&1; \
 	  echo "$$$$? $$$$(( $$$$(date +%s) - start ))" > $1/simulator/$$*.status
 
 .PHONY: $1/logs

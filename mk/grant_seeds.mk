@@ -32,7 +32,7 @@ $(GRANT_SEEDS_DIR)/seed_%.log: $(LVT_CELLS) FORCE
 	@rm -f $(GRANT_SEEDS_DIR)/seed_$*.status
 	@start=$$(date +%s); \
 	  timeout $(GRANT_SEEDS_WALL_S) $(SIM_RUN) gtt_tb $(CELL_MODELS) $(LVT_CELLS) $(wildcard tb/macros/*.sv) \
-	    $(GRANT_SEEDS_FILES) $(GRANT_SEEDS_BENCH) +test=workload +seed=$* > $@ 2>&1; \
+	    $(GRANT_SEEDS_FILES) $(GRANT_SEEDS_BENCH) +test=workload +seed=$* +period_ns=$(CORE_PERIOD_NS) > $@ 2>&1; \
 	  echo "$$? $$(( $$(date +%s) - start ))" > $(GRANT_SEEDS_DIR)/seed_$*.status; \
 	  read status seconds < $(GRANT_SEEDS_DIR)/seed_$*.status; \
 	  line=$$(grep -m 1 "^FIGURE grant_pct" $@); \
