@@ -263,7 +263,8 @@ RESET_X_NETLIST ?= $(FLOW)/6_final.v
 reset-x-check: $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv tests/cases/gtt_dut.svh $(LVT_CELLS)
 	@mkdir -p $(RESET_X)
 	@$(SIM_RUN) reset_x_tb $(CELL_MODELS) $(LVT_CELLS) $(wildcard tb/macros/*.sv) \
-	  $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv > $(RESET_X)/sim.log 2>&1; status=$$?; \
+	  $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv +period_ns=$(CORE_PERIOD_NS) +ring_period_ns=$(RING_PERIOD_NS) \
+	  > $(RESET_X)/sim.log 2>&1; status=$$?; \
 	  grep "^reset_x:" $(RESET_X)/sim.log || tail -20 $(RESET_X)/sim.log; \
 	  [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $(RESET_X)/sim.log
 

@@ -70,7 +70,8 @@ BIST_INPUTS         := $(BIST_NETLIST) $(BIST_TB) $(BIST_TB_INCLUDES) $(BIST_GOO
 define bist_run
 	@start=$$(date +%s); \
 	  timeout $(BIST_WALL_S) $(SIM_RUN) bist_tb $(CELL_MODELS) $(LVT_CELLS) $2 \
-	    $(BIST_NETLIST) $(BIST_TB) '+bist_expect=$3' $(foreach arg,$4,'$(arg)') > $(BIST_CHECK)/$1.log 2>&1; \
+	    $(BIST_NETLIST) $(BIST_TB) '+bist_expect=$3' $(foreach arg,$4,'$(arg)') \
+	    +period_ns=$(CORE_PERIOD_NS) +ring_period_ns=$(RING_PERIOD_NS) > $(BIST_CHECK)/$1.log 2>&1; \
 	  echo "$$? $$(( $$(date +%s) - start ))" > $(BIST_CHECK)/$1.status; \
 	  read status seconds < $(BIST_CHECK)/$1.status; \
 	  line=$$(grep -E "^bist: (PASS|FAIL)" $(BIST_CHECK)/$1.log | tail -1); \

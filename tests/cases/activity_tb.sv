@@ -216,7 +216,8 @@ module activity_tb;
   // ---------------------------------------------------------------------------
   // Idle: every fence written, then every port silent for QUIET_CYCLES. The
   // ports alone do not mark the end of setup, because the bench resends a
-  // dropped ring read only after about 500 silent core cycles.
+  // dropped ring read only after lost_timeout ring cycles, which can be
+  // longer than QUIET_CYCLES.
   task automatic wait_idle();
     int quiet;
     bit fenced;

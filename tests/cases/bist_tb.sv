@@ -8,15 +8,14 @@ module bist_tb;
 
   localparam int    CLIENTS         = 16;
   localparam logic  SCAN_MODE       = 1'b0;
-  localparam real   CORE_NS         = 1.176;
-  localparam real   RING_NS         = 10.0;
   localparam int    RESET_RING      = 4;        // ring cycles in reset
   localparam int    ANSWER_TIMEOUT  = 400;      // ring cycles from the last flit
   localparam int    MAX_REFUSALS    = 8;        // one access passed on unconsumed
   localparam int    INIT_POLLS      = 40;
   localparam int    BIST_TIMEOUT    = 20000;    // core cycles, about 7 times the test
   localparam int    QUIET_RING      = 50;       // ring cycles with no packet at the end
-  localparam real   WATCHDOG_NS     = 100000.0;
+  localparam int    WATCHDOG_CORE   = 40000;    // core cycles, beyond BIST_TIMEOUT
+  localparam int    WATCHDOG_RING   = 5000;     // ring cycles of bring-up and polls
 
   localparam logic [3:0]  OP_WRITE         = 4'd1;
   localparam logic [3:0]  OP_READ          = 4'd2;
@@ -34,14 +33,27 @@ module bist_tb;
   // ===========================================================================
   // Clocks
   // ===========================================================================
+  real  core_ns;
+  real  ring_ns;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  always #(CORE_NS / 2.0) clk = ~clk;
 
-  // Asynchronous to the core clock and started out of phase
+  // The ring clock is asynchronous to the core clock and started out of phase
   initial begin
-    #3.3;
-    forever #(RING_NS / 2.0) ring_clk = ~ring_clk;
+    if (!$value$plusargs("period_ns=%f", core_ns) || !$value$plusargs("ring_period_ns=%f", ring_ns)
+        || core_ns <= 0.0 || ring_ns <= 0.0) begin
+      $display("bist: FAIL no clock periods given (+period_ns=NS +ring_period_ns=NS)");
+      $error("bist: no clock periods");
+      $finish;
+    end else begin
+      fork
+        forever #(core_ns / 2.0) clk = ~clk;
+        begin
+          #3.3;
+          forever #(ring_ns / 2.0) ring_clk = ~ring_clk;
+        end
+      join
+    end
   end
 
   // ===========================================================================
@@ -244,8 +256,11 @@ module bist_tb;
   endtask
 
   initial begin
-    #(WATCHDOG_NS);
-    fail($sformatf("simulation watchdog at %0.0f ns", WATCHDOG_NS));
+    real watchdog_ns;
+    wait (core_ns > 0.0 && ring_ns > 0.0);
+    watchdog_ns = WATCHDOG_CORE * core_ns + WATCHDOG_RING * ring_ns;
+    #(watchdog_ns);
+    fail($sformatf("simulation watchdog at %0.0f ns", watchdog_ns));
     finish_run("");
   end
 

@@ -9,17 +9,29 @@ module reset_x_tb;
 
   localparam int    CLIENTS      = 16;
   localparam logic  SCAN_MODE    = 1'b0;
-  localparam real   CORE_NS      = 1.176;
-  localparam real   RING_NS      = 10.0;
   localparam int    RESET_RING   = 4;      // ring cycles in reset
   localparam int    RUN_CYCLES   = 400;    // core cycles after release
   localparam int    READY_CYCLE  = 300;    // tag clear done by then
 
-  // Clocks
+  // Clocks, with no default period
+  real  core_ns;
+  real  ring_ns;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  always #(CORE_NS / 2.0) clk = ~clk;
-  always #(RING_NS / 2.0) ring_clk = ~ring_clk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_ns) || !$value$plusargs("ring_period_ns=%f", ring_ns)
+        || core_ns <= 0.0 || ring_ns <= 0.0) begin
+      $display("reset_x: FAIL no clock periods given (+period_ns=NS +ring_period_ns=NS)");
+      $error("reset_x: no clock periods");
+      $finish;
+    end else begin
+      fork
+        forever #(core_ns / 2.0) clk = ~clk;
+        forever #(ring_ns / 2.0) ring_clk = ~ring_clk;
+      join
+    end
+  end
 
   `include "gtt_dut.svh"
 
