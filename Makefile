@@ -13,6 +13,11 @@ SDC     := constraints/gtt_func.sdc
 SDC_ALL := $(SDC) constraints/gtt_ports.sdc
 NETLIST := $(FLOW)/synth/gtt.v
 
+# Clock periods of every bench run, from the design description
+design_field   = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($1)')
+CORE_PERIOD_NS := $(call design_field,design["clocks"][0]["period_ns"])
+RING_PERIOD_NS := $(call design_field,design["clocks"][1]["period_ns"])
+
 export FLOW_HOME
 export FLOW_DIR     := flow
 export FLOW_RESULTS := $(FLOW)
@@ -259,7 +264,8 @@ RESET_X_NETLIST ?= $(FLOW)/6_final.v
 reset-x-check: $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv tests/cases/gtt_dut.svh $(LVT_CELLS)
 	@mkdir -p $(RESET_X)
 	@$(SIM_RUN) reset_x_tb $(CELL_MODELS) $(LVT_CELLS) $(wildcard tb/macros/*.sv) \
-	  $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv > $(RESET_X)/sim.log 2>&1; status=$$?; \
+	  $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv +period_ns=$(CORE_PERIOD_NS) +ring_period_ns=$(RING_PERIOD_NS) \
+	  > $(RESET_X)/sim.log 2>&1; status=$$?; \
 	  grep "^reset_x:" $(RESET_X)/sim.log || tail -20 $(RESET_X)/sim.log; \
 	  [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $(RESET_X)/sim.log
 
