@@ -10,11 +10,10 @@
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
-BENCH_CORE_PERIOD   := $(call design_field,design["clocks"][0]["period_ns"])
 BENCH_DESIGN_TESTS  := $(call design_field," ".join(arg.partition("=")[2] for arg in design["bench"]["plusargs"]))
 
 BENCH_SEEDS         ?= 1 2 3 4 5 6 7 8 9 10
-BENCH_PERIODS       ?= $(BENCH_CORE_PERIOD) 1.000 1.053
+BENCH_PERIODS       ?= $(CORE_PERIOD_NS) 1.000 1.053
 BENCH_SIMULATORS    ?= verilator simulator
 BENCH_TESTS         ?= $(BENCH_DESIGN_TESTS)
 BENCH_WALL_S        ?= 600

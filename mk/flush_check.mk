@@ -14,7 +14,6 @@ FLUSH_CHECK        := $(BUILD)/flush_check
 FLUSH_CHECK_WALL_S ?= 300
 FLUSH_CHECK_MODELS  = tests/cell_models.sv $(wildcard tb/macros/*.sv)
 FLUSH_CHECK_BENCH  := $(call design_field," ".join(design["bench"]["files"]))
-FLUSH_CHECK_PERIOD := $(call design_field,design["clocks"][0]["period_ns"])
 FLUSH_CHECK_FLAGS  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
                       -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
                       -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
@@ -39,7 +38,7 @@ $(FLUSH_CHECK)/$2/obj/bench: tests/cases/gtt_walker_$2_faulty.sv $(FLUSH_CHECK_M
 	  > $(FLUSH_CHECK)/$2/build.log 2>&1 || { grep -m 5 "%Error" $(FLUSH_CHECK)/$2/build.log; echo "$1: FAIL the Verilator build"; exit 1; }
 
 $1: $(FLUSH_CHECK)/$2/obj/bench
-	@timeout $(FLUSH_CHECK_WALL_S) $$< +verilator+seed+1 +test=flush +period_ns=$(FLUSH_CHECK_PERIOD) > $(FLUSH_CHECK)/$2/flush.log 2>&1; \
+	@timeout $(FLUSH_CHECK_WALL_S) $$< +verilator+seed+1 +test=flush +period_ns=$(CORE_PERIOD_NS) > $(FLUSH_CHECK)/$2/flush.log 2>&1; \
 	  status=$$$$?; log=$(FLUSH_CHECK)/$2/flush.log; \
 	  grep -E "$(FLUSH_CHECK_MESSAGE_$1)|^BENCH (PASS|FAIL)" $$$$log | head -5; \
 	  if ! grep -q "^BENCH FAIL" $$$$log; then echo "$1: FAIL the flush run did not fail (exit $$$$status)"; exit 1; fi; \

@@ -13,7 +13,7 @@
 # Settings
 # ------------------------------------------------------------------------------
 RING_CHECK           := $(BUILD)/ring_check
-RING_CHECK_PERIODS   ?= 1.176 1.000 1.053
+RING_CHECK_PERIODS   ?= $(CORE_PERIOD_NS) 1.000 1.053
 RING_CHECK_SEEDS     ?= 1 2 3 4 5 6 7 8 9 10
 RING_CHECK_SIM_SEEDS ?= 1 2 3
 RING_CHECK_WALL_S    ?= 300
@@ -25,7 +25,7 @@ RING_CHECK_VLT_MODELS = tests/cell_models.sv $(wildcard tb/macros/*.sv)
 # The bad input is the faulty register block, one run at the design period
 RING_CHECK_FAULTY    := tests/cases/gtt_regs_faulty.sv
 RING_CHECK_BAD_RTL   := $(filter-out rtl/gtt_regs.sv,$(RTL)) $(RING_CHECK_FAULTY)
-RING_CHECK_BAD_RUNS  := 1.176_1
+RING_CHECK_BAD_RUNS  := $(CORE_PERIOD_NS)_1
 RING_CHECK_MESSAGE   := during the tag clear, expected 00000008
 
 ring_check_runs       = $(foreach period,$(RING_CHECK_PERIODS),$(foreach seed,$1,$(period)_$(seed)))
