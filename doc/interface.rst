@@ -490,8 +490,13 @@ enter a four-flit bypass buffer. While the buffer holds flits, incoming
 flits pass through it, and it drains one flit a cycle, so packets stay
 contiguous and in order.
 
-The master sends its next access to this node only after the previous one is
-answered, so accesses to this node complete in ring order.
+The node holds up to two consumed accesses and performs and answers them in
+the order consumed. A master may therefore keep two accesses to this node in
+flight. An access that arrives while both entries are full is passed on. The
+system's ring master sends its next access only after the previous one is
+answered, so accesses to this node complete in ring order. The testbench
+also keeps two in flight, in the ``ring`` run's bursts and in its polls of
+FLUSH.
 
 7.3 Accesses without an answer
 ------------------------------
