@@ -269,6 +269,7 @@ include mk/port_arrivals.mk
 # Studies outside the sign-off
 include mk/grant_seeds.mk mk/unit_cells.mk mk/flush_seeds.mk
 include mk/clock_split.mk mk/clock_report.mk
+include mk/mutant_proofs.mk
 
 early: $(FLOW)/3_1_place.odb
 	signoff run signoff/gtt.toml -j $(THREADS) --early $(FLOW)/3_1_place.def --out $(FLOW)/signoff/early
