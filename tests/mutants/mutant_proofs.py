@@ -215,7 +215,7 @@ def prove(name, mutant, out, timeout):
         status = "TIMEOUT"
     else:
         status = done[-1][0] if done else "ERROR"
-    failed = sorted(set(name.split(".")[-1] for name in re.findall(r"failed assertion (\S+) at", log)))
+    failed = sorted(set(assertion.split(".")[-1] for assertion in re.findall(r"failed assertion (\S+) at", log)))
     where = f", failed {' '.join(failed)}" if failed else ""
     return status, failed, f"{name:7s} {status:7s} {mutant['unit']:6s} {engine:12s} {seconds:6.1f} s{where}"
 
