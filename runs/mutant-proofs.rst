@@ -32,7 +32,7 @@ The report does not say which entry mutant 16 is in, so each of the eight
 entries of slice 7 is proved as its own mutant (16.0 to 16.7). If the compare
 were shared with ``state_next``, the entry would be freed one cycle after it
 becomes DONE. The bench fails a slice copy that does so in all 128 entries
-(Two-Bank Revision Run Record, section 4), and that copy is also the bad
+(Two-Bank Revision Run Record, section 4), and the same fault is the bad
 input 16-bad of section 4 below.
 
 2. Method
@@ -83,29 +83,31 @@ No.   Invariant                                                     Why the muta
 ==========
 
 Run mutant-proofs-a ran ``make mutant-proofs`` and ``make mutant-proofs-bad``
-on the files of commit ``4b5a501``, two proofs at a time. Every mutant was
+on the files of commit ``0d18489``, two proofs at a time. Every mutant was
 proved equivalent at its unit's ports. The table gives the engine and the
 wall time of each proof.
 
 ======  ======  ==========================  =======  =====================
 Mutant  Unit    Engine                      Time     Result
 ======  ======  ==========================  =======  =====================
-2       BIST    ``abc pdr``                 2.1 s    proved
-16.0    client  ``smtbmc yices``, depth 4   86.7 s   proved by k-induction
-16.1    client  ``smtbmc yices``, depth 4   68.2 s   proved by k-induction
-16.2    client  ``smtbmc yices``, depth 4   72.9 s   proved by k-induction
-16.3    client  ``smtbmc yices``, depth 4   74.9 s   proved by k-induction
-16.4    client  ``smtbmc yices``, depth 4   65.0 s   proved by k-induction
-16.5    client  ``smtbmc yices``, depth 4   56.7 s   proved by k-induction
-16.6    client  ``smtbmc yices``, depth 4   54.6 s   proved by k-induction
-16.7    client  ``smtbmc yices``, depth 4   62.2 s   proved by k-induction
-102     walker  ``smtbmc yices``, depth 4   67.2 s   proved by k-induction
+2       BIST    ``abc pdr``                 2.3 s    proved
+16.0    client  ``smtbmc yices``, depth 4   99.3 s   proved by k-induction
+16.1    client  ``smtbmc yices``, depth 4   75.9 s   proved by k-induction
+16.2    client  ``smtbmc yices``, depth 4   87.3 s   proved by k-induction
+16.3    client  ``smtbmc yices``, depth 4   81.7 s   proved by k-induction
+16.4    client  ``smtbmc yices``, depth 4   81.5 s   proved by k-induction
+16.5    client  ``smtbmc yices``, depth 4   93.4 s   proved by k-induction
+16.6    client  ``smtbmc yices``, depth 4   90.4 s   proved by k-induction
+16.7    client  ``smtbmc yices``, depth 4   65.2 s   proved by k-induction
+102     walker  ``smtbmc yices``, depth 4   60.9 s   proved by k-induction
 ======  ======  ==========================  =======  =====================
 
-The whole target took 5 min 30 s. The tool's closing lines of mutant 16.3
-and of the target read::
+The whole target took 6 min 17 s, with a bounded search of section 5
+running beside it for the first 3 minutes. An earlier run of the same proofs
+alone took 5 min 30 s. The closing lines of mutant 16.3 and of the target
+read::
 
-    SBY [proof] engine_0.induction: ##   0:01:11  Temporal induction successful.
+    SBY [proof] engine_0.induction: ##   0:01:18  Temporal induction successful.
     SBY [proof] DONE (PASS, rc=0)
     mutant-proofs: PASS 10 mutants proved equivalent at their unit's ports
 
@@ -139,9 +141,9 @@ table gives the outcome of the same proof on each in run mutant-proofs-a.
 =======  ======================================================  =======  ======  ============================
 Bad      Edit                                                    Result   Time    Failed
 =======  ======================================================  =======  ======  ============================
-2-bad    ``capture`` without its ``BIST_SETTLE`` term            FAIL     1.3 s   ``a_bist``, step 8
-16-bad   DONE arm frees on ``done[i]`` instead of ``drain[i]``   UNKNOWN  59.6 s  ``a_state``, induction step
-102-bad  ``fill_state == FILL_OFFER`` in place of                UNKNOWN  71.2 s  ``a_state``, induction step
+2-bad    ``capture`` without its ``BIST_SETTLE`` term            FAIL     1.7 s   ``a_bist``, step 8
+16-bad   DONE arm frees on ``done[i]`` instead of ``drain[i]``   UNKNOWN  60.5 s  ``a_state``, induction step
+102-bad  ``fill_state == FILL_OFFER`` in place of                UNKNOWN  70.0 s  ``a_state``, induction step
          ``fill_state != FILL_IDLE``
 =======  ======================================================  =======  ======  ============================
 
@@ -155,16 +157,31 @@ passed the base case to depth 4 and failed the induction step, which
     SBY [proof] DONE (UNKNOWN, rc=4)
     mutant-proofs-bad: PASS every bad mutant failed its proof with a counterexample
 
+To show that the two undecided bad inputs do reach the ports, the bench was
+built in Verilator, with the flags of the grant check and
+``tests/cell_models.sv``, once on the RTL and once with each bad copy in place
+of its file, and run on seed 1. The table gives the verdicts.
+
+=============  ===========  ===================================================================
+Build          Test         Verdict
+=============  ===========  ===================================================================
+RTL            miss_stress  ``BENCH PASS``
+RTL            workload     ``BENCH PASS``
+16-bad         miss_stress  ``BENCH FAIL``, watchdog at cycle 80,000
+16-bad         workload     ``BENCH FAIL``, client 10 id 58 never answered
+102-bad        miss_stress  ``BENCH FAIL``, victim test: no response within 400 cycles
+102-bad        workload     ``BENCH FAIL``, warm-up: no response within 3,400 cycles
+=============  ===========  ===================================================================
+
 5. What failed or went unchecked
 ================================
 
-* No reachable counterexample was found for 16-bad and 102-bad. A bounded
-  search of 16-bad (``smtbmc yices``, depth 16) reached step 8 of about 12
-  in 5 minutes, ``abc bmc3`` gave no answer in 5 minutes, and ``abc pdr``
-  none in about 5 minutes on either. Their failure shows that the proof
-  passes no such mutant, but not by itself that the edits reach the ports.
-  The bench's failure of a slice that frees DONE entries early stands for
-  16-bad.
+* The proof found no reachable counterexample for 16-bad and 102-bad. A
+  bounded search of 16-bad (``smtbmc yices``, depth 16) reached step 8 of
+  about 12 in 5 minutes, one that checked steps 10 to 14 alone did not
+  finish step 10 in 15 minutes, ``abc bmc3`` gave no answer in 5 minutes,
+  and ``abc pdr`` none in about 5 minutes on either. The bench runs of
+  section 4 show their effect at the ports instead.
 * The walker is proved with its directory SRAM macros cut, as section 2
   gives, and not with the macro models of ``tb/macros``.
 * The proofs run on the RTL with the project's cell models, not on the
