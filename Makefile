@@ -201,9 +201,10 @@ doc/layout_routed.png: $(FLOW)/6_final.odb flow/image_routed.tcl
 # figures by default; a release compares with a record committed before it
 # (SIGNOFF_FLAGS=--release), since one run cannot do both.
 # One whole sign-off run at a time: it takes up to 36 GB.
-OWN_CHECKS     := floorplan-check cell-check reset-x-check scan-check bist-check activity-check grant-check
+OWN_CHECKS     := floorplan-check cell-check reset-x-check scan-check bist-check activity-check grant-check \
+                  ring-check mutant-proofs
 OWN_CHECKS_BAD := scan-check-bad bist-check-bad activity-check-bad grant-check-bad ring-check-bad \
-                  flush-check-bad reuse-check-bad
+                  flush-check-bad reuse-check-bad mutant-proofs-bad bench-seeds-bad
 SIGNOFF_FLAGS  ?= --record
 # The sign-off's jobs are apart from the layout's threads, which fix the
 # routed result and stay at their default.
@@ -270,13 +271,13 @@ reset-x-check: $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv tests/cases/gtt_dut.
 	  [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $(RESET_X)/sim.log
 
 include mk/scan_check.mk mk/bist_check.mk mk/activity_check.mk mk/handoff.mk
-include mk/grant_check.mk mk/ring_check.mk mk/flush_check.mk
+include mk/grant_check.mk mk/ring_check.mk mk/flush_check.mk mk/mutant_proofs.mk
 include mk/port_arrivals.mk
 
 # Studies outside the sign-off
 include mk/grant_seeds.mk mk/unit_cells.mk mk/flush_seeds.mk
 include mk/clock_split.mk mk/clock_report.mk
-include mk/bench_seeds.mk mk/mutant_proofs.mk
+include mk/bench_seeds.mk
 
 early: $(FLOW)/3_1_place.odb
 	signoff run signoff/gtt.toml -j $(THREADS) --early $(FLOW)/3_1_place.def --out $(FLOW)/signoff/early
@@ -324,7 +325,7 @@ include model/model.mk
 CI_OUT      := $(BUILD)/ci
 CI_COMMANDS := signoff verilator openroad sta python3 timeout $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE)
 
-.PHONY: ci ci-packages ci-function ci-flow ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-packages ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-periods
 
 ci-packages:
 	@for command in $(CI_COMMANDS); do command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; done
@@ -339,6 +340,9 @@ ci-equivalence: equiv
 ci-early: early
 
 ci-floorplan: floorplan-check
+
+ci-periods:
+	@$(MAKE) --no-print-directory -j 4 bench-seeds-short
 
 ci:
 	bash .ci/run

@@ -82,10 +82,12 @@ bench-seeds: bench-seeds-logs
 	  --target $(BENCH_TARGET) --csv $(BENCH_SEEDS_DIR)/runs.csv --margins $(BENCH_SEEDS_DIR)/margins.csv \
 	  --rst $(BENCH_SEEDS_DIR)/bench_seeds.rst | tee $(BENCH_SEEDS_DIR)/summary.txt
 
-# Verilator alone, two starts, every period
+# The project's simulator alone, two starts, every period. It needs no
+# model build, which keeps the short form within a few minutes from an
+# empty build folder.
 bench-seeds-short:
 	@start=$$(date +%s); \
-	  $(MAKE) --no-print-directory bench-seeds BENCH_SEEDS="1 2" BENCH_SIMULATORS=verilator \
+	  $(MAKE) --no-print-directory bench-seeds BENCH_SEEDS="1 2" BENCH_SIMULATORS=simulator \
 	    BENCH_SEEDS_DIR=$(BUILD)/bench_seeds_short BENCH_TARGET=bench-seeds-short; status=$$?; \
 	  echo "bench-seeds-short: $$(( $$(date +%s) - start )) s"; exit $$status
 

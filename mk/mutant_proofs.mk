@@ -5,7 +5,7 @@
 # its RTL file and proved equal to the original at its unit's ports from
 # reset. A proof that fails, stays undecided or times out fails the target.
 # The bad inputs are faults in the same logic that do reach the ports, and
-# every one of them must end in a counterexample.
+# every one of them must fail its proof.
 
 .PHONY: mutant-proofs mutant-proofs-bad
 

@@ -256,7 +256,7 @@ def main():
         print(f"{label}: FAIL {' '.join(missed)} did not end as expected")
         return 1
     if args.bad:
-        print(f"{label}: PASS every bad mutant failed its proof with a counterexample")
+        print(f"{label}: PASS every bad mutant failed its proof")
     else:
         print(f"{label}: PASS {len(names)} mutants proved equivalent at their unit's ports")
     return 0
