@@ -22,6 +22,11 @@ the requirements, the plan and the specification of release 1.0. Their fixes
 belong to the revision, and the runs that cover them are made on its RTL and
 layout.
 
+Findings TB1 to TB7 are faults of the testbench of release 2.0, found while
+it was made ready to run at other core periods. They change the testbench
+alone, and the design of release 2.0 stands. Runs bench-seeds-c and
+fn-period-1000 are described in the release 2.1 run record.
+
 The table gives each case, its severity, the fix and what covers it.
 
 .. list-table::
@@ -310,3 +315,78 @@ The table gives each case, its severity, the fix and what covers it.
        reads and writes two macros and a fill one (Specification, section
        5.2).
      - ``pipeline`` model, rerun on two halves, passed in run model-61k
+   * - TB1
+     - At a core period of 1.000 ns the ring period is exactly ten core
+       periods, so every ring edge falls at one phase of the core clock. The
+       fill cases of the ``flush`` run waited for a ring edge between 0.25
+       and 0.28 of a core period, which never came, and the run stopped at
+       its watchdog at cycle 160,000.
+     - Major
+     - The testbench steers the ring clock, by at most 90 ps a low phase,
+       until a rising edge falls at 0.265 of a core period, and then runs it
+       at 10 ns again. Each watchdog is a core budget plus a ring budget
+       counted at the run's period.
+     - ``make bench-seeds`` at 1.176, 1.000 and 1.053 ns (run
+       bench-seeds-c), sign-off design and bench at 1.000 ns (run
+       fn-period-1000)
+   * - TB2
+     - The benches of the BIST and reset-X checks wrote the core period of
+       1.176 ns into their source, and the main testbench fell back to it
+       without ``+period_ns``.
+     - Minor
+     - Every bench run takes both clock periods from the design description
+       through one make variable, and a bench without them fails.
+     - Own checks of run release-2.1, and each bench run without a period,
+       which fails
+   * - TB3
+     - The check of misses of another context during a flush compared each
+       answer with the send cycle of the last read of FLUSH that showed
+       BUSY. Reads were 119 cycles apart, so misses answered 63 to 131
+       cycles before ``flush_busy`` fell failed, at four of ten starts in
+       each simulator.
+     - Major
+     - Each read is placed at the core cycle in which the block sampled it,
+       from the ring and core edges that the testbench sees, and two reads
+       stay in flight. A miss answered after the last sample showing BUSY
+       fails, and one answered before the first sample showing idle is
+       undecided and fails too (Specification, section 14.1).
+     - ``flush-check-bad``, a walker that holds other contexts' misses until
+       the flush ends. Runs flush-seeds-b and bench-seeds-c
+   * - TB4
+     - The 250-cycle bound on a walk of a new page counted from the
+       request, which waited up to 157 cycles in its client behind older
+       lookups, while the bound allows for the walk alone. Starts 2, 6 and 9
+       failed in both simulators.
+     - Minor
+     - The bound counts from the walk's first read at the AXI port.
+     - ``reuse-check-bad``, a walker that holds each walk 250 cycles. Runs
+       flush-seeds-b and bench-seeds-c
+   * - TB5
+     - The ``ring`` run wanted INIT_DONE in every STATUS read since start-up.
+       A host that waits as the Orographic-GTT Interface, section 7.3, asks
+       reads 0x00000008 during the tag clear and failed, and at core periods
+       above about 3.3 ns the start-up polls failed as well.
+     - Major
+     - Each STATUS read is judged against the end of the tag clear seen at
+       the ports, and a host that waits as section 7.3 asks is a case of the
+       ``ring`` run (Specification, section 14.1).
+     - ``ring-check-bad``, a register block that shows INIT_DONE during the
+       clear. ``make ring-check`` and run bench-seeds-c
+   * - TB6
+     - The testbench's own first STATUS poll is sent in the second ring
+       cycle after ``ring_rst_n`` rises, against section 7.3 of the
+       Interface. Its flits are lost, and it is sent again after 60 ring
+       cycles, so it never reads STATUS during the tag clear.
+     - Minor
+     - Kept as a case of flits lost after a ring reset. The host of TB5
+       reads STATUS during the clear.
+     - ``ring`` run, every start of run bench-seeds-c
+   * - TB7
+     - At a whole ratio of the two periods (1.000 ns) every ring to core
+       crossing outside the steered FLUSH writes falls at one phase of the
+       core clock.
+     - Minor
+     - None in the testbench. At 1.176 and 1.053 ns the phase moves by about
+       half a core period each ring cycle and passes through every value in
+       about 300 ring cycles, and the seed table runs all three periods.
+     - Run bench-seeds-c at 1.176 and 1.053 ns
