@@ -1501,6 +1501,21 @@ requests lost in a core reset and those still open. The ``latency`` run also
 counts the valid cycles of each probe, which must be exactly one, and
 compares the valid cycles at each port with the requests accepted there.
 
+The testbench takes the core period from ``+period_ns``, which the build
+sets from the design description, and a run without it fails. The ring clock
+runs at 10 ns, asynchronous to the core clock. The fill cases of the
+``flush`` run need the first flit of a FLUSH write at one phase of the core
+clock, and for them the testbench stretches the ring clock's low phases by
+at most 90 ps each until a rising edge falls 0.265 of a core period after a
+core edge. The ring clock then runs at 10 ns again. Each run's watchdog is a
+budget of core cycles plus a budget of ring cycles counted at the run's
+period. Every bounded check prints its smallest margin as a ``MARGIN`` line.
+``make bench-seeds`` runs every test at random starts 1 to 10 in both
+simulators at core periods of 1.176, 1.000 and 1.053 ns, and tables the
+passes and the smallest margin of each check. Its short form,
+``make bench-seeds-short``, runs starts 1 and 2 in the project's simulator
+at the three periods in CI.
+
 After its idle window the ``idle`` run sends the events of the table below,
 each after the ports have been silent for 40 cycles, so that every unit has
 been idle for at least 20 cycles when the event arrives.
@@ -1708,15 +1723,16 @@ stated in sections 6 to 8 and the following ones for the two halves.
 #. A FLUSH write is served during the reset clear. Its sweep starts after the
    last clear grant, because the clear has priority over the flush.
 
-14.3 Checks of the routed netlist
----------------------------------
+14.3 Own checks
+---------------
 
 The sign-off command does not trace scan chains, run BIST on a netlist or
 measure the power ratios of section 13.3, so the project checks these with
-its own scripts on the routed netlist. ``make signoff`` runs all of them
-ahead of the sign-off command, and each fails when it cannot run. The targets
-ending in ``-bad`` run the scan, BIST, activity, grant and model checks
-again on bad inputs, and each check must fail there. The table names the
+its own scripts on the routed netlist. The grant, ring and mutant checks and
+the checks of the ``flush`` run's bounds run on the RTL. ``make signoff``
+runs all of them ahead of the sign-off command, and each fails when it cannot
+run. The targets ending in ``-bad`` run the checks again on bad inputs, and
+each check must fail there. The table names the
 bad input of each check. Those of the first four checks were seen to fail in
 release 1.0. The BIST and activity inputs are those of the two-bank revision
 and were seen to fail on its synthesized netlist.
@@ -1747,7 +1763,30 @@ Target                 Check                                       Bad input tha
 ``model-check``        Each port arc of both Liberty models of     A broken Liberty line, a stray line
                        the hand-off against the flat timing of     in the flat paths, a missing model
                        the routed block at SS and FF               and swapped corners
+``ring-check``         The ``ring`` run's STATUS judgement at      A register block that shows
+                       1.176, 1.000 and 1.053 ns, random starts 1  INIT_DONE during the tag clear
+                       to 10 in Verilator and 1 to 3 in the
+                       project's simulator
+``flush-check-bad``    The ``flush`` run's misses of another       A walker that holds other contexts'
+                       context answered during the flush           misses until the flush ends
+``reuse-check-bad``    The ``flush`` run's reuse-page walk         A walker that holds each walk 250
+                       within 250 cycles of its first AXI read     cycles before its fill
+``mutant-proofs``      Sign-off mutants 2, 16 and 102 proved       Faults in the same logic that reach
+                       equal to the design at their units' ports   the ports
+                       from reset
+``bench-seeds``        Every bench run over starts, simulators     Eight altered logs, among them an
+                       and core periods, with each check's margin  ERROR line, a crash, a time-out and
+                                                                   a negative margin
 =====================  ==========================================  ===================================
+
+The mutant proofs run with SBY on a miter of each unit and its mutated copy,
+both started from one arbitrary state and held in reset for two edges.
+Mutant 2 is proved by PDR, and mutants 16 (each of the eight request table
+entries of client 7) and 102 by k-induction at depth 4. The walker's
+directory SRAMs are cut to a read value that both copies share. Of the bad
+inputs, the BIST fault fails with a reachable trace, and the client and
+walker faults fail the induction step without one. The bench fails those two
+faults (run mutant-proofs-a).
 
 The BIST check first runs BIST with the SRAM models, which must read 000. It
 then runs BIST once for each of the 11 SRAMs, with a stuck cell in the model
