@@ -35,6 +35,10 @@ flush-seeds-b     ``make flush-seeds`` and ``flush-seeds-bad`` on the
                   Verilator at 1.000 and 1.053 ns
 flush-bad-b       ``make flush-check-bad`` and ``reuse-check-bad``
 fn-flush          Sign-off ``design`` and ``bench`` on the reworked bench
+bench-trace-c     A scratch copy of the bench at ``e3aca63`` that prints the
+                  request table of client 3, its miss slots, the walk slots,
+                  AXI reads, fills and bank grants. The four failing starts
+                  of run bench-seeds-c in their simulators and periods
 ================  ============================================================
 
 2. Misses of another context during the flush
@@ -219,3 +223,132 @@ A hold of 150 cycles left the reuse-page walk 37 cycles in hand.
 * At 1.000 ns every run ended on the watchdog after both checks, so the rest
   of the ``flush`` run went unchecked at that period.
 * Where miss 6 of Verilator start 5 waited was not traced.
+
+6. Misses of another context in run bench-seeds-c
+=================================================
+
+6.1 Outcome
+-----------
+
+Run bench-seeds-c (``make bench-seeds`` on main after ``68aa62d``) passed 716
+of its 720 runs. All four failures are the check of section 2.2 on miss 6 of
+context 4 from client 3, issued at the 450-cycle point of the second flush:
+
+::
+
+    ERROR: cycle 6444: miss 6 of another context in the flushing client not
+      answered during the flush (answered at 6279, undecided, last busy
+      sample 6236, first idle sample 6304)
+
+Run bench-trace-c repeated each failing start with the scratch copy and gave
+the same cycles as run bench-seeds-c. The bench counts a response in the
+cycle after the edge that loads the output register, and the table gives
+both. ``flush_busy`` falls at the edge of the last sweep write of bank 0 in
+every run, four cycles after bank 1, because bank 0 took five fills during
+the sweep and bank 1 four.
+
+=====  ===================  ======  ======  =========  ==========  ==========  ========  ===========
+Start  Simulator            Period  Answer  Last busy  First idle  ``flush_``  Response  Answered
+                            (ns)            sample     sample      ``busy``    loaded    against the
+                                                                   falls                 end
+=====  ===================  ======  ======  =========  ==========  ==========  ========  ===========
+5      Verilator            1.176   6,279   6,236      6,304       6,278       6,278     At the end
+7      Verilator            1.000   6,371   6,352      6,432       6,378       6,370     8 before
+7      Project's simulator  1.000   6,375   6,352      6,432       6,378       6,374     4 before
+9      Project's simulator  1.176   6,243   6,227      6,295       6,270       6,242     28 before
+=====  ===================  ======  ======  =========  ==========  ==========  ========  ===========
+
+At Verilator start 5 the response was loaded at the edge of the last sweep
+write, so it reached the port in the first cycle after the flush and not
+during it. Section 4 counted it one cycle after ``flush_busy`` fell, which
+set the bench's cycle against the edge. The miss's own fill, granted at
+6,270, took the last RMW window of bank 0 and moved the end of its sweep
+from 6,274 to 6,278. The other three misses were answered while the flush
+ran, 4 to 28 cycles before its end, but later than the last sample showing
+BUSY.
+
+6.2 Stages
+----------
+
+The table gives where the 596 cycles of miss 6 (tag 65) went at Verilator
+start 5, the case with the least margin (-43), in edges of the core clock.
+
+=======================  ======  ================  ===================================================
+Stage                    Cycles  Run cycles        Cause
+=======================  ======  ================  ===================================================
+Ingress and table        31      5,683 to 5,714    Client 3's table held full by its own hit stream
+allocation
+Request table, waiting   251     5,714 to 5,965    Seven older bank-0 lookups of the same client
+for bank 0                                         ahead of it, one grant to client 3 every 32 cycles
+Lookup                   4       5,965 to 5,969    RETRY: the miss slot of client 3, unit 2, busy with
+                                                   tag 63 (context 5), pushed at 5,937
+BLOCKED                  136     5,969 to 6,105    Walk of tag 63, started stale at 5,942. Directory
+                                                   read 71 cycles, page-entry read 81, answered
+                                                   without a fill at 6,104
+Second wait and lookup   24      6,105 to 6,129    Next bank-0 grant of client 3 at 6,125, miss pushed
+                                                   at 6,129
+Own walk                 139     6,129 to 6,268    Walk started at 6,134. The flush had cleared the
+                                                   directory-entry cache, so a directory read of 48
+                                                   cycles came before the page-entry read of 78
+Fill                     6       6,268 to 6,274    Granted at 6,270, ``fill_done`` at 6,274
+Response                 5       6,274 to 6,279    Walker answer at 6,277, output register loaded at
+                                                   6,278, seen by the bench at 6,279
+=======================  ======  ================  ===================================================
+
+The same stages took the cycles of the next table in the other three runs.
+Each miss was blocked behind the context-5 miss that client 3 issued at the
+same point in unit 2, and each walk read the directory and the page entry.
+
+========================  ==========  ==========  ==========  ==========
+Stage                     Verilator   Verilator   Simulator   Simulator
+                          5, 1.176    7, 1.000    7, 1.000    9, 1.176
+========================  ==========  ==========  ==========  ==========
+Issued after flush start  450         426         430         434
+Ingress and allocation    31          25          47          63
+Waiting for bank 0        251         245         251         251
+Lookup                    4           4           4           4
+BLOCKED                   136         139         137         93
+Second wait and lookup    24          21          23          35
+Own walk                  139         165         138         125
+Fill                      6           8           7           8
+Response                  5           5           5           5
+Total                     596         612         612         584
+========================  ==========  ==========  ==========  ==========
+
+6.3 Cause
+---------
+
+No rule of the Orographic-GTT Specification, sections 4 to 8, was broken in
+any of the four runs, and the waits came from the bench's traffic. Bank 0
+granted clients in 524 of the 1,046 cycles of the flush, every cycle left by
+the 256 sweep windows, five fills and the write slots of both, and
+``a_grant_when_eligible`` stayed silent. Client 3 wanted bank 0 throughout
+and was granted in 32 or 33 of them. Each BLOCKED entry became WAIT at the
+first edge after its slot was answered, the walker started each walk five
+cycles after its push, the memory answered in 39 to 81 cycles, and each fill
+waited at most three cycles for an RMW slot. The context-5 walk started
+stale and answered without a fill, as section 7.3 gives.
+
+Miss 6 therefore needs two bank-0 turns behind seven older lookups, the whole
+walk of the context-5 miss ahead of it and a walk of two reads of its own,
+584 to 612 cycles in these runs. It is issued about 430 to 450 cycles into a
+flush of 1,045 cycles, which leaves it 595 to 619 cycles, so its response is
+loaded 0 to 28 cycles before ``flush_busy`` falls. The last sample showing BUSY comes up to
+68 cycles before the end, so this miss passes only when the draw is
+favourable, in both simulators and at both periods.
+
+6.4 What failed or went unchecked
+---------------------------------
+
+* Verilator starts 5 (1.176 ns) and 7 (1.000 ns) and the project's
+  simulator's starts 7 (1.000 ns) and 9 (1.176 ns) fail the check of the
+  other context's misses and stay listed misses.
+* At Verilator start 5 miss 6 reached the port after the flush had ended.
+  The specification bounds no wait of a miss of another context, so the
+  design met its rules, but the bench's reading of section 14.1 is not met.
+* Only miss 6 and the context-5 miss ahead of it were traced stage by stage.
+  The other eight misses, bank 1 and the other clients were not.
+* The sample cycles were not checked again against the block's load of the
+  read value, as in run flush-model-b.
+* The traces are of the RTL alone, in a scratch copy of the bench that is
+  not committed.

@@ -50,3 +50,4 @@ reuse-trace-b,2026-12-21,bench,,,,,,,,reuse-page request at starts 2 6 9: 137 to
 flush-seeds-b,2026-12-21,bench,,,,,,,,make flush-seeds on 419784c (misses judged against the sample cycles of FLUSH reads with two in flight; reuse-page bound from the walk's first read): least miss margin -16 to 261 (project simulator) and -43 to 249 (Verilator); reuse walk 106 to 205 in both; Verilator start 5 answered one cycle after the flush and project simulator start 9 undecided fail; flush-seeds-bad fails on all 5 bad inputs
 flush-bad-b,2026-12-21,bench,,,,,,,,make flush-check-bad and reuse-check-bad: the flush run fails with each check's message on gtt_walker_hold_faulty.sv and gtt_walker_stall_faulty.sv
 fn-flush,2026-12-21,bench,,,,,,,,signoff --only design bench on 770a05d: design 14 of 14 and bench 16 of 16 passed; twelve runs 5.2 s together from the sign-off's model (flush 1.8 s); flush run least miss margin 28 and reuse walk 205
+bench-trace-c,2026-12-21,bench,,,,,,,,four failing flush starts of bench-seeds-c traced in a scratch copy (Verilator 5 at 1.176 ns and 7 at 1.000 ns; project simulator 7 at 1.000 ns and 9 at 1.176 ns): miss 6 waits 245 to 251 cycles for bank 0 and 93 to 139 BLOCKED behind a context-5 walk and takes 584 to 612 cycles; response loaded 0 4 8 and 28 cycles before flush_busy fell (Verilator 5 at the edge of the last sweep write); no design rule broken
