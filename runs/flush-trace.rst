@@ -331,11 +331,12 @@ stale and answered without a fill, as section 7.3 gives.
 
 Miss 6 therefore needs two bank-0 turns behind seven older lookups, the whole
 walk of the context-5 miss ahead of it and a walk of two reads of its own,
-584 to 612 cycles in these runs. It is issued about 430 to 450 cycles into a
-flush of 1,045 cycles, which leaves it 595 to 619 cycles, so its response is
-loaded 0 to 28 cycles before ``flush_busy`` falls. The last sample showing BUSY comes up to
-68 cycles before the end, so this miss passes only when the draw is
-favourable, in both simulators and at both periods.
+584 to 612 cycles in these runs. It is issued 426 to 450 cycles into a flush
+of 1,045 cycles, which leaves it 595 to 619 cycles, so its response is loaded
+0 to 28 cycles before ``flush_busy`` falls. The samples of FLUSH are 68 to 80
+cycles apart, and the last one showing BUSY came 26 to 43 cycles before the
+end in these runs, so this miss passes only when the draw is favourable, in
+both simulators and at both periods.
 
 6.4 What failed or went unchecked
 ---------------------------------
