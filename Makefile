@@ -18,6 +18,16 @@ design_field   = $(shell python3 -c 'import json; design = json.load(open("desig
 CORE_PERIOD_NS := $(call design_field,design["clocks"][0]["period_ns"])
 RING_PERIOD_NS := $(call design_field,design["clocks"][1]["period_ns"])
 
+# Verilator builds of the testbench. Verilator orders the two stages of the
+# kit's reset synchronizer flop within one edge, so that both release
+# together, and these builds take the project's own cell models instead.
+VERILATOR_JOBS   ?= 3
+VERILATOR_MODELS  = tests/cell_models.sv $(wildcard tb/macros/*.sv)
+VERILATOR_BENCH   = verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+                    --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+                    --top-module gtt_tb -j $(VERILATOR_JOBS)
+
 export FLOW_HOME
 export FLOW_DIR     := flow
 export FLOW_RESULTS := $(FLOW)

@@ -40,10 +40,10 @@ endef
 # ------------------------------------------------------------------------------
 # Verilator
 # ------------------------------------------------------------------------------
-$(BENCH_SEEDS_MODEL): $(RTL) $(BENCH_SEEDS_BENCH) $(GRANT_CHECK_VLT_MODELS)
+$(BENCH_SEEDS_MODEL): $(RTL) $(BENCH_SEEDS_BENCH) $(VERILATOR_MODELS)
 	@mkdir -p $(dir $@)
 	@echo "bench-seeds: building the bench in Verilator"
-	@$(VERILATOR_BENCH) --Mdir $(dir $@) -o bench $(GRANT_CHECK_VLT_MODELS) $(RTL) $(BENCH_SEEDS_BENCH) \
+	@$(VERILATOR_BENCH) --Mdir $(dir $@) -o bench $(VERILATOR_MODELS) $(RTL) $(BENCH_SEEDS_BENCH) \
 	  > $(dir $@)../build.log 2>&1 || { grep -m 5 "%Error" $(dir $@)../build.log; echo "bench-seeds: FAIL the Verilator build"; exit 1; }
 
 # ------------------------------------------------------------------------------

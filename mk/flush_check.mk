@@ -12,11 +12,7 @@
 # ------------------------------------------------------------------------------
 FLUSH_CHECK        := $(BUILD)/flush_check
 FLUSH_CHECK_WALL_S ?= 300
-FLUSH_CHECK_MODELS  = tests/cell_models.sv $(wildcard tb/macros/*.sv)
 FLUSH_CHECK_BENCH  := $(call design_field," ".join(design["bench"]["files"]))
-FLUSH_CHECK_FLAGS  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-                      -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-                      -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
 # Other contexts' misses parked until the flush ends
 FLUSH_CHECK_FAULT_flush-check-bad   := hold
@@ -30,11 +26,11 @@ FLUSH_CHECK_MESSAGE_reuse-check-bad := ^ERROR: .*reuse page walk: (not )?answere
 # ------------------------------------------------------------------------------
 # $1 target, $2 fault
 define flush_check_rules
-$(FLUSH_CHECK)/$2/obj/bench: tests/cases/gtt_walker_$2_faulty.sv $(FLUSH_CHECK_MODELS) $(RTL) $(FLUSH_CHECK_BENCH)
+$(FLUSH_CHECK)/$2/obj/bench: tests/cases/gtt_walker_$2_faulty.sv $(VERILATOR_MODELS) $(RTL) $(FLUSH_CHECK_BENCH)
 	@mkdir -p $(FLUSH_CHECK)/$2
 	@echo "$1: building the bench in Verilator with gtt_walker_$2_faulty.sv"
-	@verilator $(FLUSH_CHECK_FLAGS) -j $(THREADS) --Mdir $(FLUSH_CHECK)/$2/obj -o bench --top-module gtt_tb \
-	  $(FLUSH_CHECK_MODELS) $(filter-out rtl/gtt_walker.sv,$(RTL)) tests/cases/gtt_walker_$2_faulty.sv $(FLUSH_CHECK_BENCH) \
+	@$(VERILATOR_BENCH) --Mdir $(FLUSH_CHECK)/$2/obj -o bench \
+	  $(VERILATOR_MODELS) $(filter-out rtl/gtt_walker.sv,$(RTL)) tests/cases/gtt_walker_$2_faulty.sv $(FLUSH_CHECK_BENCH) \
 	  > $(FLUSH_CHECK)/$2/build.log 2>&1 || { grep -m 5 "%Error" $(FLUSH_CHECK)/$2/build.log; echo "$1: FAIL the Verilator build"; exit 1; }
 
 $1: $(FLUSH_CHECK)/$2/obj/bench

@@ -41,14 +41,10 @@ $(FLUSH_SEEDS_DIR)/sim/seed_%.log: $(LVT_CELLS) FORCE
 # ------------------------------------------------------------------------------
 # Verilator, random start from the same seed
 # ------------------------------------------------------------------------------
-FLUSH_SEEDS_VLT_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                         -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-                         --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
-
-$(FLUSH_SEEDS_MODEL): tests/cell_models.sv $(wildcard tb/macros/*.sv) $(RTL) $(FLUSH_SEEDS_BENCH)
+$(FLUSH_SEEDS_MODEL): $(VERILATOR_MODELS) $(RTL) $(FLUSH_SEEDS_BENCH)
 	@mkdir -p $(FLUSH_SEEDS_DIR)/verilator
 	@echo "flush-seeds: building the Verilator model"
-	@verilator $(FLUSH_SEEDS_VLT_FLAGS) -j $(THREADS) --Mdir $(dir $@) -o bench --top-module gtt_tb $^ \
+	@$(VERILATOR_BENCH) --Mdir $(dir $@) -o bench $^ \
 	  > $(FLUSH_SEEDS_DIR)/verilator/build.log 2>&1 || { tail -20 $(FLUSH_SEEDS_DIR)/verilator/build.log; exit 1; }
 
 $(FLUSH_SEEDS_DIR)/verilator/seed_%.log: $(FLUSH_SEEDS_MODEL) FORCE

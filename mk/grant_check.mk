@@ -15,25 +15,16 @@
 GRANT_CHECK         := $(BUILD)/grant_check
 GRANT_CHECK_FILE    := tb/gtt_grant_check.sv
 GRANT_CHECK_WALL_S  ?= 600
-GRANT_CHECK_JOBS    ?= 3
 
 GRANT_CHECK_BENCH   := $(call design_field," ".join(design["bench"]["files"]))
 GRANT_CHECK_TESTS   := $(call design_field," ".join(arg.partition("=")[2] for arg in design["bench"]["plusargs"]))
 GRANT_CHECK_MODELS   = $(CELL_MODELS) $(LVT_CELLS) $(wildcard tb/macros/*.sv)
-# Verilator orders the two stages of the kit's reset synchronizer flop within
-# one edge, so that both release together, and takes the project's own cell
-# models instead.
-GRANT_CHECK_VLT_MODELS = tests/cell_models.sv $(wildcard tb/macros/*.sv)
 
 # The bad input is a faulty arbiter in place of the good one, and one short
 # run in which client traffic meets fills
 GRANT_CHECK_FAULTY  := tests/cases/gtt_arbiter_faulty.sv
 GRANT_CHECK_BAD_RTL := $(filter-out rtl/gtt_arbiter.sv,$(RTL)) $(GRANT_CHECK_FAULTY)
 GRANT_CHECK_BAD_RUN := faults
-
-VERILATOR_BENCH      = verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                       -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-                       --x-initial unique --x-assign unique --top-module gtt_tb -j $(GRANT_CHECK_JOBS)
 
 # ------------------------------------------------------------------------------
 # Builds and runs of one RTL set
@@ -42,10 +33,10 @@ VERILATOR_BENCH      = verilator --binary --timing --assert --timescale 1ns/1ps 
 # wall time into TEST.status, and the check reads both, so a crash or a
 # time-out fails there rather than here.
 define grant_check_rules
-$1/verilator/obj/bench: $2 $(GRANT_CHECK_BENCH) $(GRANT_CHECK_FILE) $(GRANT_CHECK_VLT_MODELS)
+$1/verilator/obj/bench: $2 $(GRANT_CHECK_BENCH) $(GRANT_CHECK_FILE) $(VERILATOR_MODELS)
 	@mkdir -p $1/verilator
 	@echo "grant-check: building the bench in Verilator into $1/verilator"
-	@$(VERILATOR_BENCH) --Mdir $1/verilator/obj -o bench $(GRANT_CHECK_VLT_MODELS) $2 \
+	@$(VERILATOR_BENCH) --Mdir $1/verilator/obj -o bench $(VERILATOR_MODELS) $2 \
 	  $(GRANT_CHECK_BENCH) $(GRANT_CHECK_FILE) > $1/verilator/build.log 2>&1 \
 	  || { grep -m 5 "%Error" $1/verilator/build.log; echo "grant-check: FAIL the Verilator build"; exit 1; }
 

@@ -20,7 +20,6 @@ RING_CHECK_WALL_S    ?= 300
 
 RING_CHECK_BENCH     := tb/gtt_ref_model.sv tb/gtt_tb_axi_memory.sv tb/gtt_tb.sv
 RING_CHECK_MODELS     = $(CELL_MODELS) $(LVT_CELLS) $(wildcard tb/macros/*.sv)
-RING_CHECK_VLT_MODELS = tests/cell_models.sv $(wildcard tb/macros/*.sv)
 
 # The bad input is the faulty register block, one run at the design period
 RING_CHECK_FAULTY    := tests/cases/gtt_regs_faulty.sv
@@ -36,10 +35,10 @@ ring_check_runs       = $(foreach period,$(RING_CHECK_PERIODS),$(foreach seed,$1
 # $1 folder, $2 RTL files. A run is named PERIOD_SEED, and it writes its exit
 # status and wall time into its .status file for the check to read.
 define ring_check_rules
-$1/verilator/obj/bench: $2 $(RING_CHECK_BENCH) $(RING_CHECK_VLT_MODELS)
+$1/verilator/obj/bench: $2 $(RING_CHECK_BENCH) $(VERILATOR_MODELS)
 	@mkdir -p $1/verilator
 	@echo "ring-check: building the bench in Verilator into $1/verilator"
-	@$(VERILATOR_BENCH) --Mdir $1/verilator/obj -o bench $(RING_CHECK_VLT_MODELS) $2 \
+	@$(VERILATOR_BENCH) --Mdir $1/verilator/obj -o bench $(VERILATOR_MODELS) $2 \
 	  $(RING_CHECK_BENCH) > $1/verilator/build.log 2>&1 \
 	  || { grep -m 5 "%Error" $1/verilator/build.log; echo "ring-check: FAIL the Verilator build"; exit 1; }
 
