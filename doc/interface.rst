@@ -498,6 +498,14 @@ answered, so accesses to this node complete in ring order. The testbench
 also keeps two in flight, in the ``ring`` run's bursts and in its polls of
 FLUSH.
 
+A consumed access is handed to the core on the ring edge after its fourth
+flit, or, when it waits behind another access, once the answer of that
+access has left the node. The core takes it through a two-flop synchronizer
+and performs it on the third core edge after the first core edge that
+follows the hand-over. A read returns the register as it stood in the core
+cycle before that edge. The testbench places the sample of each read of
+FLUSH by these rules.
+
 7.3 Accesses without an answer
 ------------------------------
 
