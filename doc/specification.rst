@@ -1598,9 +1598,14 @@ four cycles during the sweep (section 5.2). A miss can also wait for a miss
 of the flushed context in its miss slot (section 6), and the walker then
 serves it at once. The check's margin therefore depends on the random draw,
 and the two simulators order the testbench's calls of its one random
-generator differently. In run flush-seeds-b it ran from -16 to 261 cycles in
-the project's simulator and from -43 to 249 in the sign-off's over random
-starts 1 to 10, with one start failing in each.
+generator differently. In run bench-seeds-c, over random starts 1 to 10 in
+both simulators at 1.176, 1.000 and 1.053 ns, its smallest margin ran from
+-43 to 37 cycles by simulator and period, and 4 of the 60 runs failed. In
+each of the four, miss 6, sent 426 to 450 cycles into the flush, waited
+behind its client's stream and then behind a walk of the flushed context in
+its miss slot, and was answered in the last 28 cycles of the flush or at its
+end, after the last sample showing BUSY. They are listed misses, traced in
+run bench-trace-c.
 
 The same run bounds a walk of a new page sent 300 cycles after the streams
 begin. The request waits in its client behind older lookups of the client's
