@@ -51,3 +51,10 @@ flush-seeds-b,2026-12-21,bench,,,,,,,,make flush-seeds on 419784c (misses judged
 flush-bad-b,2026-12-21,bench,,,,,,,,make flush-check-bad and reuse-check-bad: the flush run fails with each check's message on gtt_walker_hold_faulty.sv and gtt_walker_stall_faulty.sv
 fn-flush,2026-12-21,bench,,,,,,,,signoff --only design bench on 770a05d: design 14 of 14 and bench 16 of 16 passed; twelve runs 5.2 s together from the sign-off's model (flush 1.8 s); flush run least miss margin 28 and reuse walk 205
 bench-trace-c,2026-12-21,bench,,,,,,,,four failing flush starts of bench-seeds-c traced in a scratch copy (Verilator 5 at 1.176 ns and 7 at 1.000 ns; project simulator 7 at 1.000 ns and 9 at 1.176 ns): miss 6 waits 245 to 251 cycles for bank 0 and 93 to 139 BLOCKED behind a context-5 walk and takes 584 to 612 cycles; response loaded 0 4 8 and 28 cycles before flush_busy fell (Verilator 5 at the edge of the last sweep write); no design rule broken
+ring-check-a,2026-12-21,bench,,,,,,,,make ring-check on 6936df9: ring run at 1.176 1.000 1.053 ns starts 1 to 10 in Verilator and 1 to 3 in the project simulator: 39 of 39 pass; first STATUS poll of the waiting host 118 101 94 cycles inside the tag clear; ring-check-bad fails on the register block that shows init done during the clear
+mutant-proofs-a,2026-12-21,check,,,,,,,,make mutant-proofs on 0d18489: mutants 2 16 (eight entries) and 102 proved equivalent at their units' ports from reset (PDR 2.3 s; k-induction depth 4 55 to 99 s); 6 min 17 s; mutant-proofs-bad: BIST fault fails with a trace and the client and walker faults fail induction
+bench-seeds-c,2026-12-21,bench,,,,,,,,make bench-seeds -j 8 on 7bd5903: 720 runs (12 tests x starts 1 to 10 x two simulators x 1.176 1.000 1.053 ns): 716 pass; 4 flush runs fail the other-context miss check undecided (Verilator 5 at 1.176 and 7 at 1.000; project simulator 7 at 1.000 and 9 at 1.176); reuse walk margin 106 or more; 5 min
+fn-bench-2.1,2026-12-21,bench,,,,,,,,signoff --only design bench -j 3 on 7bd5903 at 1.176 ns: design 14 of 14 and bench 16 of 16; grant_pct 98 hit_latency_cycles 7 flush_cycles 1190
+fn-period-1000,2026-12-21,bench,,,,,,,,signoff --only design bench -j 3 on a scratch copy of 39aeb69 with the core clock at 1.000 ns in design.json and the functional SDC: design 14 of 14 and bench 16 of 16; flush_cycles 1240
+bench-short-a,2026-12-21,bench,,,,,,,,make -j 4 bench-seeds-short (project simulator starts 1 and 2 at three core periods) on the flags of d1d9eea: 72 of 72 pass in 56 s
+ci-2.1,2026-12-22,ci,,,,,,,,.ci/run on a clean clone of efe85fb beside a whole sign-off: 7 of 7 steps pass in 1602 s (function 772 early 595 flow 84 periods 80 equivalence 61 s)
