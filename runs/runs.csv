@@ -58,3 +58,4 @@ fn-bench-2.1,2026-12-21,bench,,,,,,,,signoff --only design bench -j 3 on 7bd5903
 fn-period-1000,2026-12-21,bench,,,,,,,,signoff --only design bench -j 3 on a scratch copy of 39aeb69 with the core clock at 1.000 ns in design.json and the functional SDC: design 14 of 14 and bench 16 of 16; flush_cycles 1240
 bench-short-a,2026-12-21,bench,,,,,,,,make -j 4 bench-seeds-short (project simulator starts 1 and 2 at three core periods) on the flags of d1d9eea: 72 of 72 pass in 56 s
 ci-2.1,2026-12-22,ci,,,,,,,,.ci/run on a clean clone of efe85fb beside a whole sign-off: 7 of 7 steps pass in 1602 s (function 772 early 595 flow 84 periods 80 equivalence 61 s)
+record-2.1,2026-12-22,signoff,56.9,0.0,3.6,0,0,24519,61280,make signoff with --record on route-61k-f at e3aca63: own checks pass and their bad inputs fail as they must; hand-off and model check pass; whole sign-off -j 8: SIGNOFF PASS 29 passed; the 16 figures written equal runs/signoff.csv; lines 98.54% branches 98.32%; mutants 93.3% and 95% (survivors 2 16 102); sign-off 5365 s beside the release run's own checks; 138 min in all
