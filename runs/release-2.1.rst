@@ -107,8 +107,8 @@ be answered before the send cycle of the last read of FLUSH that showed
 BUSY. Reads were 119 cycles apart at 1.176 ns. Run flush-trace-b traced every
 failing start of run flush-seeds-a and the 1.000 ns run, and every late miss
 was answered 63 to 131 cycles before ``flush_busy`` fell
-(``runs/flush-trace.rst``, section 2.1). The check failed the design's
-correct behaviour.
+(Orographic-GTT flush run checks, trace and rework, section 2.1). The check
+failed the design's correct behaviour.
 
 What is judged stays: a miss of another context sent during the flush must
 be answered before the flush ends. The testbench now places each read of
@@ -140,18 +140,18 @@ each walk 250 cycles before its fill (``reuse-check-bad``).
 The ``ring`` run wanted INIT_DONE in every STATUS read since start-up. Each
 read is now placed between the arrival of its request at the node and the
 departure of its answer, and judged against the end of the tag clear, which
-the testbench sees as the cycle in which the client ports open. A read wholly
-inside the clear must give 0x00000008, one wholly after it must have
-INIT_DONE, and FLUSH_BUSY, BIST_BUSY and the reserved bits must be 0. The run
-resets both domains a second time, and a host that keeps to the Orographic-GTT
-Interface, section 7.3, sends its first flit in the third ring cycle after
-``ring_rst_n`` rises and polls until INIT_DONE. Its first read falls 118 core
-cycles before the end of the clear at 1.176 ns, 101 at 1.053 ns and 94 at
-1.000 ns. That first packet is passed on once, because the ring reset also
-clears the node's copy of the core reset (Orographic-GTT Interface,
-section 7.3), and it is
-taken when it comes around. The check fails on a register block that shows
-INIT_DONE during the clear (``ring-check-bad``).
+the testbench sees as the cycle in which the client ports open. A read
+wholly inside the clear must give 0x00000008, one wholly after it must have
+INIT_DONE, and FLUSH_BUSY, BIST_BUSY and the reserved bits must be 0. The
+run resets both domains a second time, and a host that keeps to the
+Orographic-GTT Interface, section 7.3, sends its first flit in the third
+ring cycle after ``ring_rst_n`` rises and polls until INIT_DONE. Its first
+read falls 118 core cycles before the end of the clear at 1.176 ns, 101 at
+1.053 ns and 94 at 1.000 ns. That first packet is passed on once, because
+the ring reset also clears the node's copy of the core reset (Orographic-GTT
+Interface, section 7.3), and it is taken when it comes around. The check
+fails on a register block that shows INIT_DONE during the clear
+(``ring-check-bad``).
 
 The testbench's own first poll is sent in the second ring cycle after the
 ring reset, before the master may send, so its flits are lost and it is sent
@@ -164,16 +164,16 @@ reset (Orographic-GTT Design Review, finding TB6).
 Mutants 2, 16 and 102 of the sign-off's draw survived every bench run of
 release 2.0. Each is now proved equivalent to the design at its unit's ports
 from reset, by SBY on a miter of the unit and a mutated copy, both started
-from one arbitrary state (run mutant-proofs-a, ``runs/mutant-proofs.rst``).
-Mutant 2 took 2.3 s by PDR, and mutant 16, proved for each of the eight
-request table entries of client 7 because the report does not name the
-entry, and mutant 102 took 55 to 99 s each by k-induction at depth 4. The
-walker's directory SRAMs are cut to a read value that both copies share. Of
-the three bad inputs, faults in the same logic, the BIST fault fails its
-proof with a reachable trace, and the client and walker faults fail the
-induction step without one. The bench fails both of those faults. The
-sign-off's own mutation check does not read these proofs and still lists
-the three as survivors.
+from one arbitrary state (run mutant-proofs-a, recorded in
+``runs/mutant-proofs.rst``). Mutant 2 took 2.3 s by PDR, and mutant 16,
+proved for each of the eight request table entries of client 7 because the
+report does not name the entry, and mutant 102 took 55 to 99 s each by
+k-induction at depth 4. The walker's directory SRAMs are cut to a read value
+that both copies share. Of the three bad inputs, faults in the same logic,
+the BIST fault fails its proof with a reachable trace, and the client and
+walker faults fail the induction step without one. The bench fails both of
+those faults. The sign-off's own mutation check does not read these proofs
+and still lists the three as survivors.
 
 3. Seed table
 =============
@@ -212,7 +212,7 @@ The four failures are the check of section 2.3 on miss 6, and all four are
 undecided: the answer falls after the last sample showing BUSY and before
 the first showing idle. The table gives them with the cycle at which
 ``flush_busy`` fell inside the block, from the traces of run bench-trace-c
-(``runs/flush-trace.rst``, section 6).
+(Orographic-GTT flush run checks, trace and rework, section 6).
 
 =====  ===================  ===========  ======  =========  ==========  ============  ================
 Start  Simulator            Period (ns)  Answer  Last busy  First idle  ``flush_``    Response loaded
