@@ -3,9 +3,9 @@
    mutant-proofs.rst : equivalence proofs of the three surviving mutants
    ============================================================================
 
-=======================================
-Two-Bank Revision Run Record: mutants
-=======================================
+=========================================
+Orographic-GTT mutant proofs, run record
+=========================================
 
 1. Survivors
 ============
@@ -13,10 +13,10 @@ Two-Bank Revision Run Record: mutants
 Three mutants of the release sign-off survive every bench run: the settle
 compare of the BIST controller, the DONE compare of a request table entry in
 client slice 7, and the clear term of the walker's fill enable. The sign-off's
-own proof, from a start of zeros with latches and instances cut out, left
-them undecided. Each was argued to change no port in the Two-Bank Revision
-Run Record, section 4. The table gives each mutant as the sign-off names it
-and the edit that stands for it in this run.
+own proof, from a start of zeros with latches and instances cut out, left them
+undecided. Each was argued to change no port in the Two-Bank Revision Run
+Record: first full pass, section 4. The table gives each mutant as the
+sign-off names it and the edit that stands for it in this run.
 
 ====  ======================  ============================================================================
 No.   RTL                     Edit in the mutated copy
@@ -32,8 +32,8 @@ The report does not say which entry mutant 16 is in, so each of the eight
 entries of slice 7 is proved as its own mutant (16.0 to 16.7). If the compare
 were shared with ``state_next``, the entry would be freed one cycle after it
 becomes DONE. The bench fails a slice copy that does so in all 128 entries
-(Two-Bank Revision Run Record, section 4), and the same fault is the bad
-input 16-bad of section 4 below.
+(Two-Bank Revision Run Record: first full pass, section 4), and the same fault
+is the bad input 16-bad of section 4 below.
 
 2. Method
 =========
