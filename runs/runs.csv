@@ -60,3 +60,4 @@ bench-short-a,2026-12-21,bench,,,,,,,,make -j 4 bench-seeds-short (project simul
 ci-2.1,2026-12-22,ci,,,,,,,,.ci/run on a clean clone of efe85fb beside a whole sign-off: 7 of 7 steps pass in 1602 s (function 772 early 595 flow 84 periods 80 equivalence 61 s)
 record-2.1,2026-12-22,signoff,56.9,0.0,3.6,0,0,24519,61280,make signoff with --record on route-61k-f at e3aca63: own checks pass and their bad inputs fail as they must; hand-off and model check pass; whole sign-off -j 8: SIGNOFF PASS 29 passed; the 16 figures written equal runs/signoff.csv; lines 98.54% branches 98.32%; mutants 93.3% and 95% (survivors 2 16 102); sign-off 5365 s beside the release run's own checks; 138 min in all
 release-2.1,2026-12-22,signoff,56.9,0.0,3.6,0,0,24519,61280,release 2.1: clean clone of efe85fb with an empty build; make signoff SIGNOFF_FLAGS=--release: routed DEF e18ac624 as release 2.0; own checks bad inputs hand-off and model check pass in 54 min after a 7 min build; whole sign-off with --release -j 8: SIGNOFF PASS 30 passed none open (record 18 of 18); lines 98.54% branches 98.32%; 5138 s
+ci-2.1-b,2026-12-22,ci,,,,,,,,.ci/run on a clean clone of d0fdb2d under /work: 7 of 7 steps pass in 1358 s (function 730 with lock 2 of 2; early 478; flow 49; equivalence 47; periods 45 s)
