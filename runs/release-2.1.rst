@@ -357,7 +357,8 @@ Checks passed                      30                      30
   fn-period-1000).
 * The recording run and the release run overlapped for 25 minutes of their
   sign-offs, and their times are longer than alone. CI took 27 minutes on a
-  clean clone of the release commit beside a whole sign-off (run ci-2.1).
+  clean clone of the release commit beside a whole sign-off (run ci-2.1),
+  and 23 minutes alone on a clean clone of ``d0fdb2d`` (run ci-2.1-b).
 * What release 2.0 left open stands as it was: the SRAM views are typical
   only, the hand-off's output hold differs from the sign-off's, the SPEF
   capacitance gap was not rechecked, and the causes of the lower setup
