@@ -28,6 +28,12 @@ VERILATOR_BENCH   = verilator --binary --timing --assert --timescale 1ns/1ps -Wn
                     --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
                     --top-module gtt_tb -j $(VERILATOR_JOBS)
 
+# Bench files and runs of the design description, and the cell models of
+# the project's simulator
+BENCH_FILES   := $(call design_field," ".join(design["bench"]["files"]))
+DESIGN_TESTS  := $(call design_field," ".join(arg.partition("=")[2] for arg in design["bench"]["plusargs"]))
+SIM_MODELS     = $(CELL_MODELS) $(LVT_CELLS) $(wildcard tb/macros/*.sv)
+
 export FLOW_HOME
 export FLOW_DIR     := flow
 export FLOW_RESULTS := $(FLOW)

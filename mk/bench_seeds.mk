@@ -10,18 +10,16 @@
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
-BENCH_DESIGN_TESTS  := $(call design_field," ".join(arg.partition("=")[2] for arg in design["bench"]["plusargs"]))
 
 BENCH_SEEDS         ?= 1 2 3 4 5 6 7 8 9 10
 BENCH_PERIODS       ?= $(CORE_PERIOD_NS) 1.000 1.053
 BENCH_SIMULATORS    ?= verilator simulator
-BENCH_TESTS         ?= $(BENCH_DESIGN_TESTS)
+BENCH_TESTS         ?= $(DESIGN_TESTS)
 BENCH_WALL_S        ?= 600
 BENCH_SIM_THREADS   ?= 1
 BENCH_TARGET        ?= bench-seeds
 
 BENCH_SEEDS_DIR     ?= $(BUILD)/bench_seeds
-BENCH_SEEDS_BENCH   := $(call design_field," ".join(design["bench"]["files"]))
 BENCH_SEEDS_MODEL   := $(BUILD)/bench_seeds_model/obj/bench
 BENCH_SEEDS_LOGS    := $(foreach simulator,$(BENCH_SIMULATORS),$(foreach period,$(BENCH_PERIODS),\
                          $(foreach test,$(BENCH_TESTS),$(foreach seed,$(BENCH_SEEDS),\
@@ -40,10 +38,10 @@ endef
 # ------------------------------------------------------------------------------
 # Verilator
 # ------------------------------------------------------------------------------
-$(BENCH_SEEDS_MODEL): $(RTL) $(BENCH_SEEDS_BENCH) $(VERILATOR_MODELS)
+$(BENCH_SEEDS_MODEL): $(RTL) $(BENCH_FILES) $(VERILATOR_MODELS)
 	@mkdir -p $(dir $@)
 	@echo "bench-seeds: building the bench in Verilator"
-	@$(VERILATOR_BENCH) --Mdir $(dir $@) -o bench $(VERILATOR_MODELS) $(RTL) $(BENCH_SEEDS_BENCH) \
+	@$(VERILATOR_BENCH) --Mdir $(dir $@) -o bench $(VERILATOR_MODELS) $(RTL) $(BENCH_FILES) \
 	  > $(dir $@)../build.log 2>&1 || { grep -m 5 "%Error" $(dir $@)../build.log; echo "bench-seeds: FAIL the Verilator build"; exit 1; }
 
 # ------------------------------------------------------------------------------
@@ -58,7 +56,7 @@ $(BENCH_SEEDS_DIR)/verilator/$1/%.log: $(BENCH_SEEDS_MODEL) FORCE
 	  +test=$$(*D) +period_ns=$1)
 
 $(BENCH_SEEDS_DIR)/simulator/$1/%.log: $(LVT_CELLS) FORCE
-	$$(call bench_seeds_run,$$@,$$(SIM_RUN) gtt_tb $$(GRANT_CHECK_MODELS) $(RTL) $(BENCH_SEEDS_BENCH) \
+	$$(call bench_seeds_run,$$@,$$(SIM_RUN) gtt_tb $$(SIM_MODELS) $(RTL) $(BENCH_FILES) \
 	  +seed=$$(bench_seed) +test=$$(*D) +period_ns=$1)
 endef
 

@@ -12,7 +12,6 @@
 # ------------------------------------------------------------------------------
 FLUSH_CHECK        := $(BUILD)/flush_check
 FLUSH_CHECK_WALL_S ?= 300
-FLUSH_CHECK_BENCH  := $(call design_field," ".join(design["bench"]["files"]))
 
 # Other contexts' misses parked until the flush ends
 FLUSH_CHECK_FAULT_flush-check-bad   := hold
@@ -26,11 +25,11 @@ FLUSH_CHECK_MESSAGE_reuse-check-bad := ^ERROR: .*reuse page walk: (not )?answere
 # ------------------------------------------------------------------------------
 # $1 target, $2 fault
 define flush_check_rules
-$(FLUSH_CHECK)/$2/obj/bench: tests/cases/gtt_walker_$2_faulty.sv $(VERILATOR_MODELS) $(RTL) $(FLUSH_CHECK_BENCH)
+$(FLUSH_CHECK)/$2/obj/bench: tests/cases/gtt_walker_$2_faulty.sv $(VERILATOR_MODELS) $(RTL) $(BENCH_FILES)
 	@mkdir -p $(FLUSH_CHECK)/$2
 	@echo "$1: building the bench in Verilator with gtt_walker_$2_faulty.sv"
 	@$(VERILATOR_BENCH) --Mdir $(FLUSH_CHECK)/$2/obj -o bench \
-	  $(VERILATOR_MODELS) $(filter-out rtl/gtt_walker.sv,$(RTL)) tests/cases/gtt_walker_$2_faulty.sv $(FLUSH_CHECK_BENCH) \
+	  $(VERILATOR_MODELS) $(filter-out rtl/gtt_walker.sv,$(RTL)) tests/cases/gtt_walker_$2_faulty.sv $(BENCH_FILES) \
 	  > $(FLUSH_CHECK)/$2/build.log 2>&1 || { grep -m 5 "%Error" $(FLUSH_CHECK)/$2/build.log; echo "$1: FAIL the Verilator build"; exit 1; }
 
 $1: $(FLUSH_CHECK)/$2/obj/bench

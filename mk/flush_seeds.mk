@@ -14,7 +14,6 @@ FLUSH_SEEDS        ?= 1 2 3 4 5 6 7 8 9 10
 FLUSH_SEEDS_WALL_S ?= 900
 
 FLUSH_SEEDS_DIR    := $(BUILD)/flush_seeds
-FLUSH_SEEDS_BENCH  := tb/gtt_ref_model.sv tb/gtt_tb_axi_memory.sv tb/gtt_tb.sv
 FLUSH_SEEDS_SIM    := $(foreach seed,$(FLUSH_SEEDS),$(FLUSH_SEEDS_DIR)/sim/seed_$(seed).log)
 FLUSH_SEEDS_VLT    := $(foreach seed,$(FLUSH_SEEDS),$(FLUSH_SEEDS_DIR)/verilator/seed_$(seed).log)
 FLUSH_SEEDS_MODEL  := $(FLUSH_SEEDS_DIR)/verilator/obj/bench
@@ -36,12 +35,12 @@ endef
 # ------------------------------------------------------------------------------
 $(FLUSH_SEEDS_DIR)/sim/seed_%.log: $(LVT_CELLS) FORCE
 	$(call flush_seed_run,$@,$(SIM_RUN) gtt_tb $(CELL_MODELS) $(LVT_CELLS) $(wildcard tb/macros/*.sv) \
-	  $(RTL) $(FLUSH_SEEDS_BENCH) +test=flush +seed=$* +period_ns=$(CORE_PERIOD_NS),$*)
+	  $(RTL) $(BENCH_FILES) +test=flush +seed=$* +period_ns=$(CORE_PERIOD_NS),$*)
 
 # ------------------------------------------------------------------------------
 # Verilator, random start from the same seed
 # ------------------------------------------------------------------------------
-$(FLUSH_SEEDS_MODEL): $(VERILATOR_MODELS) $(RTL) $(FLUSH_SEEDS_BENCH)
+$(FLUSH_SEEDS_MODEL): $(VERILATOR_MODELS) $(RTL) $(BENCH_FILES)
 	@mkdir -p $(FLUSH_SEEDS_DIR)/verilator
 	@echo "flush-seeds: building the Verilator model"
 	@$(VERILATOR_BENCH) --Mdir $(dir $@) -o bench $^ \

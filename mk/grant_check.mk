@@ -16,9 +16,6 @@ GRANT_CHECK         := $(BUILD)/grant_check
 GRANT_CHECK_FILE    := tb/gtt_grant_check.sv
 GRANT_CHECK_WALL_S  ?= 600
 
-GRANT_CHECK_BENCH   := $(call design_field," ".join(design["bench"]["files"]))
-GRANT_CHECK_TESTS   := $(call design_field," ".join(arg.partition("=")[2] for arg in design["bench"]["plusargs"]))
-GRANT_CHECK_MODELS   = $(CELL_MODELS) $(LVT_CELLS) $(wildcard tb/macros/*.sv)
 
 # The bad input is a faulty arbiter in place of the good one, and one short
 # run in which client traffic meets fills
@@ -33,11 +30,11 @@ GRANT_CHECK_BAD_RUN := faults
 # wall time into TEST.status, and the check reads both, so a crash or a
 # time-out fails there rather than here.
 define grant_check_rules
-$1/verilator/obj/bench: $2 $(GRANT_CHECK_BENCH) $(GRANT_CHECK_FILE) $(VERILATOR_MODELS)
+$1/verilator/obj/bench: $2 $(BENCH_FILES) $(GRANT_CHECK_FILE) $(VERILATOR_MODELS)
 	@mkdir -p $1/verilator
 	@echo "grant-check: building the bench in Verilator into $1/verilator"
 	@$(VERILATOR_BENCH) --Mdir $1/verilator/obj -o bench $(VERILATOR_MODELS) $2 \
-	  $(GRANT_CHECK_BENCH) $(GRANT_CHECK_FILE) > $1/verilator/build.log 2>&1 \
+	  $(BENCH_FILES) $(GRANT_CHECK_FILE) > $1/verilator/build.log 2>&1 \
 	  || { grep -m 5 "%Error" $1/verilator/build.log; echo "grant-check: FAIL the Verilator build"; exit 1; }
 
 $1/verilator/%.log: $1/verilator/obj/bench FORCE
@@ -47,11 +44,11 @@ $1/verilator/%.log: $1/verilator/obj/bench FORCE
 	    > $$@ 2>&1; \
 	  echo "$$$$? $$$$(( $$$$(date +%s) - start ))" > $1/verilator/$$*.status
 
-$1/simulator/%.log: $2 $(GRANT_CHECK_BENCH) $(GRANT_CHECK_FILE) $(LVT_CELLS) FORCE
+$1/simulator/%.log: $2 $(BENCH_FILES) $(GRANT_CHECK_FILE) $(LVT_CELLS) FORCE
 	@mkdir -p $1/simulator
 	@rm -f $1/simulator/$$*.status
 	@start=$$$$(date +%s); \
-	  timeout $(GRANT_CHECK_WALL_S) $$(SIM_RUN) gtt_tb $(GRANT_CHECK_MODELS) $2 $(GRANT_CHECK_BENCH) $(GRANT_CHECK_FILE) \
+	  timeout $(GRANT_CHECK_WALL_S) $$(SIM_RUN) gtt_tb $(SIM_MODELS) $2 $(BENCH_FILES) $(GRANT_CHECK_FILE) \
 	    +test=$$* +period_ns=$(CORE_PERIOD_NS) > $$@ 2>&1; \
 	  echo "$$$$? $$$$(( $$$$(date +%s) - start ))" > $1/simulator/$$*.status
 
@@ -59,14 +56,14 @@ $1/simulator/%.log: $2 $(GRANT_CHECK_BENCH) $(GRANT_CHECK_FILE) $(LVT_CELLS) FOR
 $1/logs: $(foreach test,$3,$1/verilator/$(test).log $1/simulator/$(test).log)
 endef
 
-$(eval $(call grant_check_rules,$(GRANT_CHECK)/rtl,$(RTL),$(GRANT_CHECK_TESTS)))
+$(eval $(call grant_check_rules,$(GRANT_CHECK)/rtl,$(RTL),$(DESIGN_TESTS)))
 $(eval $(call grant_check_rules,$(GRANT_CHECK)/bad,$(GRANT_CHECK_BAD_RTL),$(GRANT_CHECK_BAD_RUN)))
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 grant-check: $(GRANT_CHECK)/rtl/logs
-	@set -o pipefail; python3 tests/grant/grant_check.py --folder $(GRANT_CHECK)/rtl --tests $(GRANT_CHECK_TESTS) \
+	@set -o pipefail; python3 tests/grant/grant_check.py --folder $(GRANT_CHECK)/rtl --tests $(DESIGN_TESTS) \
 	  | tee $(GRANT_CHECK)/rtl/summary.txt
 
 grant-check-bad: $(GRANT_CHECK)/bad/logs

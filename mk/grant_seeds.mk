@@ -18,7 +18,7 @@ GRANT_SEEDS_WALL_S ?= 900
 GRANT_SEEDS_DIR    := $(BUILD)/grant_seeds/$(notdir $(abspath $(GRANT_SEEDS_RTL)))
 GRANT_SEEDS_FILES  := $(GRANT_SEEDS_RTL)/gtt_pkg.sv \
                       $(filter-out $(GRANT_SEEDS_RTL)/gtt_pkg.sv,$(sort $(wildcard $(GRANT_SEEDS_RTL)/*.sv)))
-GRANT_SEEDS_BENCH  := tb/gtt_ref_model.sv tb/gtt_tb_axi_memory.sv tb/gtt_tb.sv tb/gtt_grant_check.sv \
+GRANT_SEEDS_BENCH  := $(BENCH_FILES) tb/gtt_grant_check.sv \
                       tests/grant/grant_observer.sv
 GRANT_SEEDS_LOGS   := $(foreach seed,$(GRANT_SEEDS),$(GRANT_SEEDS_DIR)/seed_$(seed).log)
 

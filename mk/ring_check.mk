@@ -18,8 +18,6 @@ RING_CHECK_SEEDS     ?= 1 2 3 4 5 6 7 8 9 10
 RING_CHECK_SIM_SEEDS ?= 1 2 3
 RING_CHECK_WALL_S    ?= 300
 
-RING_CHECK_BENCH     := tb/gtt_ref_model.sv tb/gtt_tb_axi_memory.sv tb/gtt_tb.sv
-RING_CHECK_MODELS     = $(CELL_MODELS) $(LVT_CELLS) $(wildcard tb/macros/*.sv)
 
 # The bad input is the faulty register block, one run at the design period
 RING_CHECK_FAULTY    := tests/cases/gtt_regs_faulty.sv
@@ -35,11 +33,11 @@ ring_check_runs       = $(foreach period,$(RING_CHECK_PERIODS),$(foreach seed,$1
 # $1 folder, $2 RTL files. A run is named PERIOD_SEED, and it writes its exit
 # status and wall time into its .status file for the check to read.
 define ring_check_rules
-$1/verilator/obj/bench: $2 $(RING_CHECK_BENCH) $(VERILATOR_MODELS)
+$1/verilator/obj/bench: $2 $(BENCH_FILES) $(VERILATOR_MODELS)
 	@mkdir -p $1/verilator
 	@echo "ring-check: building the bench in Verilator into $1/verilator"
 	@$(VERILATOR_BENCH) --Mdir $1/verilator/obj -o bench $(VERILATOR_MODELS) $2 \
-	  $(RING_CHECK_BENCH) > $1/verilator/build.log 2>&1 \
+	  $(BENCH_FILES) > $1/verilator/build.log 2>&1 \
 	  || { grep -m 5 "%Error" $1/verilator/build.log; echo "ring-check: FAIL the Verilator build"; exit 1; }
 
 $1/verilator/%.log: $1/verilator/obj/bench FORCE
@@ -49,11 +47,11 @@ $1/verilator/%.log: $1/verilator/obj/bench FORCE
 	    +period_ns=$$$${run%_*} > $$@ 2>&1; \
 	  echo "$$$$? $$$$(( $$$$(date +%s) - start ))" > $1/verilator/$$*.status
 
-$1/simulator/%.log: $2 $(RING_CHECK_BENCH) $(LVT_CELLS) FORCE
+$1/simulator/%.log: $2 $(BENCH_FILES) $(LVT_CELLS) FORCE
 	@mkdir -p $1/simulator
 	@rm -f $1/simulator/$$*.status
 	@run=$$*; start=$$$$(date +%s); \
-	  timeout $(RING_CHECK_WALL_S) $$(SIM_RUN) gtt_tb $(RING_CHECK_MODELS) $2 $(RING_CHECK_BENCH) \
+	  timeout $(RING_CHECK_WALL_S) $$(SIM_RUN) gtt_tb $(SIM_MODELS) $2 $(BENCH_FILES) \
 	    +seed=$$$${run#*_} +test=ring +period_ns=$$$${run%_*} > $$@ 2>&1; \
 	  echo "$$$$? $$$$(( $$$$(date +%s) - start ))" > $1/simulator/$$*.status
 endef
