@@ -566,9 +566,11 @@ or faulted), else the lowest ANSWERED slot.
 The scan handles one miss at a time. It takes about 4 cycles for a merge and
 6 for a walk start, and it runs only while some walk slot is FREE or
 ANSWERED. It passes over a miss slot whose walk is in progress, and for one
-cycle over a slot just answered. A miss skipped under rule 1 is parked, and
-the parked misses are scanned again when any walk slot answers, a flush
-starts or the block clears.
+cycle over a slot just answered. A miss skipped under rule 1 is parked
+behind that walk until the walk answers, or until a flush starts, which
+wakes every parked miss. Woken misses are scanned ahead of all other misses,
+in slot order starting after the miss slot that the walk answered, so
+misses that wait for one faulting page take turns.
 
 7.2 Walk
 --------
