@@ -158,8 +158,10 @@ The table gives each case, its severity, the fix and what covers it.
      - A write refused by a full FIFO goes round the ring while the next,
        dependent write is accepted, so they are performed out of order.
      - Serious
-     - Each accepted write is answered with WRITE_ACK, and the master sends
-       its next access to this node only after the previous one is answered.
+     - Each accepted write is answered with WRITE_ACK. A master keeps a
+       second access to this node in flight only when it does not depend on
+       the first, because the first can be passed on or dropped and then
+       sent again after the second.
      - ``ring``
    * - C5
      - With a flush of X holding back walks of X, misses of other contexts

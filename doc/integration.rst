@@ -601,11 +601,13 @@ cycles, and its format is given in the Orographic-GTT Interface, section 7.
 5.2 Access rule
 ---------------
 
-The master must send its next access to this node only after the previous
-one has been answered, by a READ_RESPONSE or a WRITE_ACK. The node holds one
-access in the crossing at a time, and writes are performed in ring order
-only under this rule. An access takes about 8 ring cycles from its last flit
-to the first flit of its answer with this node alone on the ring.
+The master may keep a second access to this node in flight only when that
+access does not depend on the first, because the first can be passed on or
+dropped and then sent again after the second (Orographic-GTT Interface,
+section 7.2). A master that sends its next access only after the previous one
+has been answered, by a READ_RESPONSE or a WRITE_ACK, has its accesses
+performed in ring order. An access takes about 8 ring cycles from its last
+flit to the first flit of its answer with this node alone on the ring.
 
 An access can be dropped without an answer by a reset (section 4.1), so the
 master must time out and send it again. The timeout must be longer than a

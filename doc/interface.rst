@@ -491,12 +491,19 @@ flits pass through it, and it drains one flit a cycle, so packets stay
 contiguous and in order.
 
 The node holds up to two consumed accesses and performs and answers them in
-the order consumed. A master may therefore keep two accesses to this node in
-flight. An access that arrives while both entries are full is passed on. The
-system's ring master sends its next access only after the previous one is
-answered, so accesses to this node complete in ring order. The testbench
-also keeps two in flight, in the ``ring`` run's bursts and in its polls of
-FLUSH.
+the order consumed. An access that arrives while both entries are full is
+passed on.
+
+A master may keep a second access to this node in flight only when that
+access does not depend on the first, because the first can be passed on or
+dropped (section 7.3) and then sent again after the second. For example, a
+FENCE_BASE write that arrives while the node sees the core in reset is passed
+on, a FENCE_CTRL write behind it is consumed and loads the old base, and the
+FENCE_BASE write sent again then changes only the shadow. A ring reset can
+reorder two accesses in the same way. The system's ring master sends its next
+access only after the previous one is answered, so accesses to this node
+complete in ring order. The testbench keeps independent accesses in flight
+together, in the ``ring`` run's bursts and in its polls of FLUSH.
 
 A consumed access is handed to the core on the ring edge after its fourth
 flit, or, when it waits behind another access, once the answer of that
@@ -613,7 +620,8 @@ half of one bank, given by VPN[1:0], and S is a set of a storage unit.
    * - DIR_BASE write during a walk of its context
      - The walk uses whichever base it read. The order is free.
    * - Two writes to one register
-     - Performed in ring order, because the master waits for each answer.
+     - Performed in ring order, because the second depends on the first and
+       is sent only after the first is answered (section 7.2).
    * - FLUSH write while a flush runs
      - Waits in the crossing until the running flush ends, then starts.
        Its WRITE_ACK follows the start, so the wait can last a whole flush
