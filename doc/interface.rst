@@ -260,9 +260,9 @@ Page entry        [4:1]      Attributes
 Page entry        [39:12]    Physical page
 ================  =========  ===================================
 
-A directory entry read over AXI is kept in the directory-entry cache, and a
-later walk in the same 2 MB region of the same context may read only the page
-entry.
+A directory entry that is present and was read over AXI without a bus error
+is kept in the directory-entry cache, and a later walk in the same 2 MB region
+of the same context may read only the page entry.
 
 6. Registers
 ============

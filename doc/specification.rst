@@ -578,8 +578,9 @@ misses that wait for one faulting page take turns.
 A walk reads the directory base of its context from the 64x28 SRAM together
 with its valid flop. An invalid base ends the walk with fault 2. It then looks
 up the directory-entry cache, indexed by VPN[15:9] and tagged with the context
-and VPN[27:16]. On a cache miss it reads the directory entry over AXI and, if
-the slot is not stale, writes it into the cache. It then reads the page entry.
+and VPN[27:16]. On a cache miss it reads the directory entry over AXI and
+writes it into the cache if the entry is present, was read without a bus error
+and the slot is not stale. It then reads the page entry.
 The entry formats and addresses are given in the Orographic-GTT Interface,
 section 5. A register access to the directory bases has priority over walks
 for the SRAM port.
