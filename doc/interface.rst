@@ -328,7 +328,7 @@ Bits     Field    Access  Meaning
 =======  =======  ======  ===============================================
 [27:0]   BASE     RW      Page of the directory. A read gives the stored
                           value even while VALID is 0, and that value is
-                          undefined after a core reset
+                          undefined after a core reset or BIST
 [31]     VALID    RO      Set by a write, cleared by core reset and BIST
 =======  =======  ======  ===============================================
 
