@@ -170,10 +170,10 @@ The ring clock, ring, reset and test pins lie on the west edge, in the order
 ==================
 
 A request is accepted at the edge at which ``cl_req_valid`` and
-``cl_req_ready`` are both high. ``cl_req_ready`` does not depend on
-``cl_req_valid``. It is low in reset, during the tag clear that follows a
-core reset or BIST, while BIST drains the block, and while the slice's
-ingress FIFO is full.
+``cl_req_ready`` are both high. A request that has not been accepted may be
+changed or withdrawn. ``cl_req_ready`` does not depend on ``cl_req_valid``.
+It is low in reset, during the tag clear that follows a core reset or BIST,
+while BIST drains the block, and while the slice's ingress FIFO is full.
 
 Every accepted request receives one response, unless a core reset comes
 first. A response is a single cycle of ``cl_rsp_valid`` with its fields. A
