@@ -492,7 +492,8 @@ contiguous and in order.
 
 The node holds up to two consumed accesses and performs and answers them in
 the order consumed. An access that arrives while both entries are full is
-passed on.
+passed on. An entry is free again once the core has performed its access,
+before its answer is sent.
 
 A master may keep a second access to this node in flight only when that
 access does not depend on the first, because the first can be passed on or
