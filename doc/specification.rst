@@ -490,9 +490,10 @@ CLEAR       Write zero,     Not enabled     None, one set a cycle
 ==========  ==============  ==============  ========================================
 
 A fill uses the way that already holds its context and tag if there is one,
-else the lowest invalid way, else the 2-bit victim counter of its half, which
-then increments and is not reset by a clear. ``fill_done`` pulses in the cycle
-after the write edge. Faults are answered without a fill.
+else the lowest invalid way, else the way given by the 2-bit victim counter of
+its half, which then increments. A core reset sets each victim counter to 0,
+and a clear leaves it unchanged. ``fill_done`` pulses in the cycle after the
+write edge. Faults are answered without a fill.
 
 A flush engine in each bank sweeps sets 0 to 255 with one RMW window a set,
 256 windows in all, each reading and rewriting that set in the tag SRAMs of
