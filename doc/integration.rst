@@ -611,9 +611,11 @@ flit to the first flit of its answer with this node alone on the ring.
 
 An access can be dropped without an answer by a reset (section 4.1), so the
 master must time out and send it again. The timeout must be longer than a
-FLUSH or DIR_BASE access held while BIST runs, which is the drain and then
-about 340 ring cycles. Repeating a write is safe, and a repeated FLUSH or BIST start
-repeats its action.
+FLUSH or DIR_BASE access held while BIST runs, which lasts at most
+224 (2\ *L* + 31) + 4 core cycles of drain and then about 340 ring cycles,
+where *L* is the memory's longest read latency in core cycles
+(Orographic-GTT Specification, section 9.2). Repeating a write is safe, and a
+repeated FLUSH or BIST start repeats its action.
 
 5.3 First registers
 -------------------

@@ -541,8 +541,11 @@ The ring master must follow these rules.
   is passed on unconsumed and must be sent again (section 7.2).
 * Time out and reissue an access that is never answered. The timeout must be
   longer than the longest legal wait, a FLUSH or DIR_BASE access held while
-  BIST runs (the drain and then about 340 ring cycles). Reissuing any write
-  is safe, and a repeated FLUSH or BIST start repeats its action.
+  BIST runs, which lasts at most 224 (2\ *L* + 31) + 4 core cycles of drain
+  and then about 340 ring cycles, where *L* is the memory's longest read
+  latency in core cycles (Orographic-GTT Specification, section 9.2).
+  Reissuing any write is safe, and a repeated FLUSH or BIST start repeats its
+  action.
 
 8. Requests that meet on one address or resource
 ================================================

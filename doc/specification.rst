@@ -721,6 +721,42 @@ that is already idle, the client ports stay closed for exactly 2,825 cycles:
 two drain cycles that sample the idle signal, the 2,560 steps, three settle
 cycles and the 260 cycles of the clear.
 
+The drain lasts until every accepted request has been answered, so its length
+grows with the memory's longest read latency *L*, counted in core cycles from
+the first cycle of ``axi_arvalid`` to the cycle of ``axi_rvalid`` for the same
+read. When the ports close, each client holds at most 14 requests that have not
+been answered: 2 in its ingress FIFO, 8 in its request table and 4 in its miss
+slots. The 16 clients hold at most 224. Each of them can miss, and each miss is
+answered by one walk or by a merge. Walks of different pages overlap, up to
+four at a time, but the misses of one faulting page are walked one after
+another, because a miss that meets a walk of its page is parked behind it and,
+when that walk faults, is scanned again and walks itself. The bound on the
+drain therefore takes the 224 requests in series. The table gives the cycles
+of one request served alone, counted from the RTL, from the answer that frees
+its miss slot to its own answer, with a walk that reads both entries over AXI
+and fills.
+
+===================================================  ===========
+Step                                                 Cycles
+===================================================  ===========
+Lookup, miss push and miss-slot write                8
+Scan and walk start (section 7.1)                    6
+Directory-entry read, from address to decode         *L* + 3
+Page-entry read, from address to decode              *L* + 3
+Fill request, wait for an RMW slot, fill             10
+Response to the slice                                1
+Total                                                2\ *L* + 31
+===================================================  ===========
+
+A hit, a merge, a fence fault or a walk that faults takes fewer cycles, and
+requests served together overlap, which only shortens the drain. The
+controller leaves the drain 4 cycles after the last answer, when it has seen
+the block idle. The drain therefore ends at most 224 (2\ *L* + 31) + 4 core
+cycles after it starts. A flush that runs when BIST starts ends within about
+2,050 cycles (section 8), inside that bound. With the testbench memory's
+longest latency of 80 cycles the bound is 42,788 core cycles, about 5,030
+ring cycles.
+
 10. Register ring and crossing
 ==============================
 
