@@ -170,10 +170,10 @@ The ring clock, ring, reset and test pins lie on the west edge, in the order
 ==================
 
 A request is accepted at the edge at which ``cl_req_valid`` and
-``cl_req_ready`` are both high. ``cl_req_ready`` does not depend on
-``cl_req_valid``. It is low in reset, during the tag clear that follows a
-core reset or BIST, while BIST drains the block, and while the slice's
-ingress FIFO is full.
+``cl_req_ready`` are both high. A request that has not been accepted may be
+changed or withdrawn. ``cl_req_ready`` does not depend on ``cl_req_valid``.
+It is low in reset, during the tag clear that follows a core reset or BIST,
+while BIST drains the block, and while the slice's ingress FIFO is full.
 
 Every accepted request receives one response, unless a core reset comes
 first. A response is a single cycle of ``cl_rsp_valid`` with its fields. A
@@ -260,9 +260,9 @@ Page entry        [4:1]      Attributes
 Page entry        [39:12]    Physical page
 ================  =========  ===================================
 
-A directory entry read over AXI is kept in the directory-entry cache, and a
-later walk in the same 2 MB region of the same context may read only the page
-entry.
+A directory entry that is present and was read over AXI without a bus error
+is kept in the directory-entry cache, and a later walk in the same 2 MB region
+of the same context may read only the page entry.
 
 6. Registers
 ============
@@ -328,7 +328,7 @@ Bits     Field    Access  Meaning
 =======  =======  ======  ===============================================
 [27:0]   BASE     RW      Page of the directory. A read gives the stored
                           value even while VALID is 0, and that value is
-                          undefined after a core reset
+                          undefined after a core reset or BIST
 [31]     VALID    RO      Set by a write, cleared by core reset and BIST
 =======  =======  ======  ===============================================
 
@@ -491,12 +491,20 @@ flits pass through it, and it drains one flit a cycle, so packets stay
 contiguous and in order.
 
 The node holds up to two consumed accesses and performs and answers them in
-the order consumed. A master may therefore keep two accesses to this node in
-flight. An access that arrives while both entries are full is passed on. The
-system's ring master sends its next access only after the previous one is
-answered, so accesses to this node complete in ring order. The testbench
-also keeps two in flight, in the ``ring`` run's bursts and in its polls of
-FLUSH.
+the order consumed. An access that arrives while both entries are full is
+passed on. An entry is free again once the core has performed its access,
+before its answer is sent.
+
+A master may keep a second access to this node in flight only when that
+access does not depend on the first, because the first can be passed on or
+dropped (section 7.3) and then sent again after the second. For example, a
+FENCE_BASE write that arrives while the node sees the core in reset is passed
+on, a FENCE_CTRL write behind it is consumed and loads the old base, and the
+FENCE_BASE write sent again then changes only the shadow. A ring reset can
+reorder two accesses in the same way. The system's ring master sends its next
+access only after the previous one is answered, so accesses to this node
+complete in ring order. The testbench keeps independent accesses in flight
+together, in the ``ring`` run's bursts and in its polls of FLUSH.
 
 A consumed access is handed to the core on the ring edge after its fourth
 flit, or, when it waits behind another access, once the answer of that
@@ -533,8 +541,11 @@ The ring master must follow these rules.
   is passed on unconsumed and must be sent again (section 7.2).
 * Time out and reissue an access that is never answered. The timeout must be
   longer than the longest legal wait, a FLUSH or DIR_BASE access held while
-  BIST runs (the drain and then about 340 ring cycles). Reissuing any write
-  is safe, and a repeated FLUSH or BIST start repeats its action.
+  BIST runs, which lasts at most 224 (2\ *L* + 31) + 4 core cycles of drain
+  and then about 340 ring cycles, where *L* is the memory's longest read
+  latency in core cycles (Orographic-GTT Specification, section 9.2).
+  Reissuing any write is safe, and a repeated FLUSH or BIST start repeats its
+  action.
 
 8. Requests that meet on one address or resource
 ================================================
@@ -613,7 +624,8 @@ half of one bank, given by VPN[1:0], and S is a set of a storage unit.
    * - DIR_BASE write during a walk of its context
      - The walk uses whichever base it read. The order is free.
    * - Two writes to one register
-     - Performed in ring order, because the master waits for each answer.
+     - Performed in ring order, because the second depends on the first and
+       is sent only after the first is answered (section 7.2).
    * - FLUSH write while a flush runs
      - Waits in the crossing until the running flush ends, then starts.
        Its WRITE_ACK follows the start, so the wait can last a whole flush

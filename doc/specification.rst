@@ -490,9 +490,10 @@ CLEAR       Write zero,     Not enabled     None, one set a cycle
 ==========  ==============  ==============  ========================================
 
 A fill uses the way that already holds its context and tag if there is one,
-else the lowest invalid way, else the 2-bit victim counter of its half, which
-then increments and is not reset by a clear. ``fill_done`` pulses in the cycle
-after the write edge. Faults are answered without a fill.
+else the lowest invalid way, else the way given by the 2-bit victim counter of
+its half, which then increments. A core reset sets each victim counter to 0,
+and a clear leaves it unchanged. ``fill_done`` pulses in the cycle after the
+write edge. Faults are answered without a fill.
 
 A flush engine in each bank sweeps sets 0 to 255 with one RMW window a set,
 256 windows in all, each reading and rewriting that set in the tag SRAMs of
@@ -578,8 +579,9 @@ misses that wait for one faulting page take turns.
 A walk reads the directory base of its context from the 64x28 SRAM together
 with its valid flop. An invalid base ends the walk with fault 2. It then looks
 up the directory-entry cache, indexed by VPN[15:9] and tagged with the context
-and VPN[27:16]. On a cache miss it reads the directory entry over AXI and, if
-the slot is not stale, writes it into the cache. It then reads the page entry.
+and VPN[27:16]. On a cache miss it reads the directory entry over AXI and
+writes it into the cache if the entry is present, was read without a bus error
+and the slot is not stale. It then reads the page entry.
 The entry formats and addresses are given in the Orographic-GTT Interface,
 section 5. A register access to the directory bases has priority over walks
 for the SRAM port.
@@ -718,6 +720,42 @@ The March C- takes 10 operations at 256 addresses, 2,560 step cycles, so
 that is already idle, the client ports stay closed for exactly 2,825 cycles:
 two drain cycles that sample the idle signal, the 2,560 steps, three settle
 cycles and the 260 cycles of the clear.
+
+The drain lasts until every accepted request has been answered, so its length
+grows with the memory's longest read latency *L*, counted in core cycles from
+the first cycle of ``axi_arvalid`` to the cycle of ``axi_rvalid`` for the same
+read. When the ports close, each client holds at most 14 requests that have not
+been answered: 2 in its ingress FIFO, 8 in its request table and 4 in its miss
+slots. The 16 clients hold at most 224. Each of them can miss, and each miss is
+answered by one walk or by a merge. Walks of different pages overlap, up to
+four at a time, but the misses of one faulting page are walked one after
+another, because a miss that meets a walk of its page is parked behind it and,
+when that walk faults, is scanned again and walks itself. The bound on the
+drain therefore takes the 224 requests in series. The table gives the cycles
+of one request served alone, counted from the RTL, from the answer that frees
+its miss slot to its own answer, with a walk that reads both entries over AXI
+and fills.
+
+===================================================  ===========
+Step                                                 Cycles
+===================================================  ===========
+Lookup, miss push and miss-slot write                8
+Scan and walk start (section 7.1)                    6
+Directory-entry read, from address to decode         *L* + 3
+Page-entry read, from address to decode              *L* + 3
+Fill request, wait for an RMW slot, fill             10
+Response to the slice                                1
+Total                                                2\ *L* + 31
+===================================================  ===========
+
+A hit, a merge, a fence fault or a walk that faults takes fewer cycles, and
+requests served together overlap, which only shortens the drain. The
+controller leaves the drain 4 cycles after the last answer, when it has seen
+the block idle. The drain therefore ends at most 224 (2\ *L* + 31) + 4 core
+cycles after it starts. A flush that runs when BIST starts ends within about
+2,050 cycles (section 8), inside that bound. With the testbench memory's
+longest latency of 80 cycles the bound is 42,788 core cycles, about 5,030
+ring cycles.
 
 10. Register ring and crossing
 ==============================
