@@ -175,6 +175,7 @@ module walker_miter
                     && 2'(gold.fill_state) == 2'(gate.fill_state) && gold.fill_valid == gate.fill_valid
                     && gold.miss_answer == gate.miss_answer && gold.miss_answer_slot == gate.miss_answer_slot
                     && gold.miss_read == gate.miss_read && gold.parked == gate.parked
+                    && gold.parked_walk == gate.parked_walk
                     && gold.r_attr_q == gate.r_attr_q && gold.r_error_q == gate.r_error_q
                     && gold.r_id_q == gate.r_id_q && gold.r_page_q == gate.r_page_q
                     && gold.r_present_q == gate.r_present_q && gold.r_valid_q == gate.r_valid_q
@@ -183,6 +184,7 @@ module walker_miter
                     && gold.scan_miss == gate.scan_miss && gold.scan_slot == gate.scan_slot
                     && 3'(gold.scan_state) == 3'(gate.scan_state) && gold.scan_turn == gate.scan_turn
                     && gold.scan_walk == gate.scan_walk
+                    && gold.woken == gate.woken && gold.woken_turn == gate.woken_turn
                     && gold.u_unit_gate.u_icg.enable_latch == gate.u_unit_gate.u_icg.enable_latch;
 
   assign same_directory = gold.u_dir.base_valid == gate.u_dir.base_valid
