@@ -191,18 +191,21 @@ module gtt_walker
   logic [MISS_SLOT_W-1:0] scan_turn_next;
   logic [MISS_SLOT_W-1:0] scan_slot;
   logic [MISS_SLOT_W-1:0] scan_turn;
+  logic [MISS_SLOT_W-1:0] woken_turn_next;
+  logic [MISS_SLOT_W-1:0] woken_turn;
   miss_t                  scan_miss;
   logic [SLOT_W-1:0]      scan_walk;
   logic [MISS_SLOTS-1:0]  parked;
+  logic [SLOT_W-1:0]      parked_walk [MISS_SLOTS];
+  logic [MISS_SLOTS-1:0]  woken;
+  logic [MISS_SLOTS-1:0]  woken_candidates;
+  logic [MISS_SLOTS-1:0]  woken_ahead;
+  logic                   woken_first;
   logic [MISS_SLOTS-1:0]  in_process;
   logic [MISS_SLOTS-1:0]  candidates;
   logic [MISS_SLOTS-1:0]  candidates_ahead;
   logic [MISS_SLOT_W-1:0] pick;
   logic                   scan_go;
-  logic                   parked_clear;
-  logic                   parked_enable;
-  logic [MISS_SLOTS-1:0]  parked_set;
-  logic [MISS_SLOTS-1:0]  parked_next;
 
   always_comb begin
     in_process = '0;
@@ -217,9 +220,21 @@ module gtt_walker
     end
   end
 
+  // Woken misses go first, in their own turn
   assign candidates       = miss_pending & ~parked & ~in_process;
   assign candidates_ahead = candidates & ({MISS_SLOTS{1'b1}} << scan_turn);
-  assign pick             = lowest_miss(|candidates_ahead ? candidates_ahead : candidates);
+  assign woken_candidates = candidates & woken;
+  assign woken_ahead      = woken_candidates & ({MISS_SLOTS{1'b1}} << woken_turn);
+  assign woken_first      = |woken_candidates;
+
+  always_comb begin
+    if (woken_first) begin
+      pick = lowest_miss(|woken_ahead ? woken_ahead : woken_candidates);
+    end else begin
+      pick = lowest_miss(|candidates_ahead ? candidates_ahead : candidates);
+    end
+  end
+
   assign scan_go          = scan_state == SCAN_IDLE && |candidates && |(slot_free | slot_answered);
 
   always_ff @(posedge unit_clk) begin
@@ -250,6 +265,7 @@ module gtt_walker
   logic                  decide_start;
   logic                  decide_drop;
   logic                  merge_grant;
+  logic [SLOT_W-1:0]     park_walk;
   logic                  start_stale;
   logic [WALK_SLOTS-1:0] rsp_grant;
 
@@ -260,6 +276,7 @@ module gtt_walker
   end
 
   assign merge_slot = lowest_slot(merge_match);
+  assign park_walk  = lowest_slot(match & slot_walking);
 
   // Reuse order: free, then answered slots no merge can use, then any answered
   always_comb begin
@@ -275,10 +292,13 @@ module gtt_walker
   // Fault: a miss of another context is parked while a flush runs, and every
   // parked miss wakes when the flush ends
   logic flush_busy_q;
+  logic flush_ended;
 
   always_ff @(posedge clk) begin
     flush_busy_q <= flush_busy;
   end
+
+  assign flush_ended = flush_busy_q && !flush_busy;
 
   assign deciding     = scan_state == SCAN_DECIDE;
   assign decide_park  = deciding && (|(match & slot_walking) || (flush_busy && scan_miss.ctx != flush_ctx));
@@ -294,18 +314,6 @@ module gtt_walker
   always_ff @(posedge unit_clk) begin
     if (decide_start) begin
       scan_walk <= start_slot;
-    end
-  end
-
-  // A parked miss waits for a walk to end, so any answer or flush wakes all
-  assign parked_clear  = clear || flush_start || |rsp_grant || (flush_busy_q && !flush_busy);
-  assign parked_enable = decide_park || parked_clear;
-  assign parked_set    = decide_park ? MISS_SLOTS'(1) << scan_slot : '0;
-  assign parked_next   = (parked | parked_set) & {MISS_SLOTS{!parked_clear}};
-
-  always_ff @(posedge unit_clk) begin
-    if (parked_enable || !rst_n) begin
-      parked <= parked_next & {MISS_SLOTS{rst_n}};
     end
   end
 
@@ -405,7 +413,7 @@ module gtt_walker
   // Clocked only while the scan runs; reset and clear load the idle values
   assign scan_enable    = scan_go || scan_state != SCAN_IDLE || clear;
   assign scan_live      = rst_n && !clear;
-  assign scan_turn_next = scan_go ? pick + 1'b1 : scan_turn;
+  assign scan_turn_next = scan_go && !woken_first ? pick + 1'b1 : scan_turn;
 
   always_ff @(posedge unit_clk) begin
     if (scan_enable || !rst_n) begin
@@ -652,6 +660,71 @@ module gtt_walker
     if (rsp_send) begin
       rsp              <= rsp_next;
       miss_answer_slot <= rsp_origin;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Parked misses
+  // ---------------------------------------------------------------------------
+  // A parked miss waits for the walk that it met. That walk's answer wakes it,
+  // and a flush wakes every parked miss. Woken misses are scanned again ahead
+  // of the others, in slot order from the one after the miss just answered,
+  // so that misses waiting on one faulting page take turns.
+  logic                  park_now;
+  logic                  wake_answer;
+  logic                  wake_set;
+  logic [MISS_SLOTS-1:0] parked_set;
+  logic [MISS_SLOTS-1:0] wake;
+  logic [MISS_SLOTS-1:0] parked_next;
+  logic [MISS_SLOTS-1:0] woken_next;
+  logic                  parked_enable;
+  logic                  woken_enable;
+  logic                  woken_load;
+
+  assign wake_answer = |rsp_want;
+  assign park_now    = decide_park && !clear;
+  assign wake_set    = flush_start || flush_ended || (wake_answer && park_walk == rsp_slot);
+  assign parked_set  = park_now ? MISS_SLOTS'(1) << scan_slot : '0;
+
+  for (genvar m = 0; m < MISS_SLOTS; m++) begin : g_wake
+    assign wake[m] = parked[m] && (flush_start || flush_ended || (wake_answer && parked_walk[m] == rsp_slot));
+  end
+
+  assign parked_next   = (parked & ~wake) | (parked_set & {MISS_SLOTS{!wake_set}});
+  assign parked_enable = decide_park || flush_start || flush_ended || wake_answer || clear;
+
+  always_ff @(posedge unit_clk) begin
+    if (parked_enable || !rst_n) begin
+      parked <= parked_next & {MISS_SLOTS{rst_n && !clear}};
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (park_now) begin
+      parked_walk[scan_slot] <= park_walk;
+    end
+  end
+
+  always_comb begin
+    woken_next = woken | wake | (parked_set & {MISS_SLOTS{wake_set}});
+    if (scan_go && woken_first) begin
+      woken_next[pick] = 1'b0;
+    end
+  end
+
+  assign woken_load      = wake_answer && (|wake || (park_now && wake_set));
+  assign woken_turn_next = woken_load ? rsp_origin + 1'b1 : pick + 1'b1;
+  assign woken_enable    = |wake || park_now || (scan_go && woken_first) || clear;
+
+  always_ff @(posedge unit_clk) begin
+    if (woken_enable || !rst_n) begin
+      woken      <= woken_next & {MISS_SLOTS{rst_n && !clear}};
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (woken_load || (scan_go && woken_first) || clear || !rst_n) begin
+      woken_turn <= woken_turn_next & {MISS_SLOT_W{rst_n && !clear}};
     end
   end
 
