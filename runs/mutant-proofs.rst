@@ -25,7 +25,7 @@ No.   RTL                     Edit in the mutated copy
 16    ``gtt_client.sv:423``   The DONE compare of one entry's ``state_load`` never matches, so the entry
                               takes the default arm (load 1) for its load alone. ``state_next`` keeps
                               the correct compare.
-102   ``gtt_walker.sv:574``   ``fill_enable = fill_take || fill_state != FILL_IDLE || !clear``
+102   ``gtt_walker.sv:579``   ``fill_enable = fill_take || fill_state != FILL_IDLE || !clear``
 ====  ======================  ============================================================================
 
 The report does not say which entry mutant 16 is in, so each of the eight
@@ -83,31 +83,38 @@ No.   Invariant                                                     Why the muta
 ==========
 
 Run mutant-proofs-a ran ``make mutant-proofs`` and ``make mutant-proofs-bad``
-on the files of commit ``0d18489``, two proofs at a time. Every mutant was
-proved equivalent at its unit's ports. The table gives the engine and the
-wall time of each proof.
+on the files of commit ``0d18489``, two proofs at a time. Run mutant-proofs-b
+ran the same targets on commit ``54d8108``, after the walker's parked misses
+were made to wait for the walk that they met (Orographic-GTT Specification,
+section 7.1). Its walker miter lists the three registers that change added
+(``parked_walk``, ``woken`` and ``woken_turn``). Without them the proof of
+mutant 102 failed its base case on ``a_state`` at step 1 in 6 s, because
+each copy then starts them free. In both runs every mutant was proved
+equivalent at its unit's ports. The table gives the engine and the wall time
+of each proof in run a and in run b.
 
-======  ======  ==========================  =======  =====================
-Mutant  Unit    Engine                      Time     Result
-======  ======  ==========================  =======  =====================
-2       BIST    ``abc pdr``                 2.3 s    proved
-16.0    client  ``smtbmc yices``, depth 4   99.3 s   proved by k-induction
-16.1    client  ``smtbmc yices``, depth 4   75.9 s   proved by k-induction
-16.2    client  ``smtbmc yices``, depth 4   87.3 s   proved by k-induction
-16.3    client  ``smtbmc yices``, depth 4   81.7 s   proved by k-induction
-16.4    client  ``smtbmc yices``, depth 4   81.5 s   proved by k-induction
-16.5    client  ``smtbmc yices``, depth 4   93.4 s   proved by k-induction
-16.6    client  ``smtbmc yices``, depth 4   90.4 s   proved by k-induction
-16.7    client  ``smtbmc yices``, depth 4   65.2 s   proved by k-induction
-102     walker  ``smtbmc yices``, depth 4   60.9 s   proved by k-induction
-======  ======  ==========================  =======  =====================
+======  ======  ==========================  =======  =======  =====================
+Mutant  Unit    Engine                      Time a   Time b   Result
+======  ======  ==========================  =======  =======  =====================
+2       BIST    ``abc pdr``                 2.3 s    1.6 s    proved
+16.0    client  ``smtbmc yices``, depth 4   99.3 s   39.4 s   proved by k-induction
+16.1    client  ``smtbmc yices``, depth 4   75.9 s   42.3 s   proved by k-induction
+16.2    client  ``smtbmc yices``, depth 4   87.3 s   44.1 s   proved by k-induction
+16.3    client  ``smtbmc yices``, depth 4   81.7 s   35.7 s   proved by k-induction
+16.4    client  ``smtbmc yices``, depth 4   81.5 s   41.7 s   proved by k-induction
+16.5    client  ``smtbmc yices``, depth 4   93.4 s   41.5 s   proved by k-induction
+16.6    client  ``smtbmc yices``, depth 4   90.4 s   40.7 s   proved by k-induction
+16.7    client  ``smtbmc yices``, depth 4   65.2 s   31.0 s   proved by k-induction
+102     walker  ``smtbmc yices``, depth 4   60.9 s   63.4 s   proved by k-induction
+======  ======  ==========================  =======  =======  =====================
 
-The whole target took 6 min 17 s, with a bounded search of section 5
+In run a the whole target took 6 min 17 s, with a bounded search of section 5
 running beside it for the first 3 minutes. An earlier run of the same proofs
-alone took 5 min 30 s. The closing lines of mutant 16.3 and of the target
-read::
+alone took 5 min 30 s. In run b it took 3 min 12 s on six cores, with a
+one-thread Verilator build beside it. The closing lines of mutant 16.3 and of
+the target in run b read::
 
-    SBY [proof] engine_0.induction: ##   0:01:18  Temporal induction successful.
+    SBY [proof] engine_0.induction: ##   0:00:33  Temporal induction successful.
     SBY [proof] DONE (PASS, rc=0)
     mutant-proofs: PASS 10 mutants proved equivalent at their unit's ports
 
@@ -136,16 +143,17 @@ enable does at every edge, so no state is lost.
 =============
 
 Each bad input is a fault in the same logic that reaches the ports. The
-table gives the outcome of the same proof on each in run mutant-proofs-a.
+table gives the outcome of the same proof on each in runs mutant-proofs-a and
+mutant-proofs-b. The outcomes are the same in both runs.
 
-=======  ======================================================  =======  ======  ============================
-Bad      Edit                                                    Result   Time    Failed
-=======  ======================================================  =======  ======  ============================
-2-bad    ``capture`` without its ``BIST_SETTLE`` term            FAIL     1.7 s   ``a_bist``, step 8
-16-bad   DONE arm frees on ``done[i]`` instead of ``drain[i]``   UNKNOWN  60.5 s  ``a_state``, induction step
-102-bad  ``fill_state == FILL_OFFER`` in place of                UNKNOWN  70.0 s  ``a_state``, induction step
+=======  ======================================================  =======  ======  ======  ============================
+Bad      Edit                                                    Result   Time a  Time b  Failed
+=======  ======================================================  =======  ======  ======  ============================
+2-bad    ``capture`` without its ``BIST_SETTLE`` term            FAIL     1.7 s   1.1 s   ``a_bist``, step 8
+16-bad   DONE arm frees on ``done[i]`` instead of ``drain[i]``   UNKNOWN  60.5 s  43.4 s  ``a_state``, induction step
+102-bad  ``fill_state == FILL_OFFER`` in place of                UNKNOWN  70.0 s  60.1 s  ``a_state``, induction step
          ``fill_state != FILL_IDLE``
-=======  ======================================================  =======  ======  ============================
+=======  ======================================================  =======  ======  ======  ============================
 
 The BIST copy failed with a reachable counterexample, in which
 ``bist.active`` drops at count 2 of the March. The client and walker copies
@@ -155,10 +163,10 @@ passed the base case to depth 4 and failed the induction step, which
     SBY [proof] summary: engine_0 (smtbmc yices) returned FAIL for induction
     SBY [proof] summary:   failed assertion client_miter.a_state at client_miter.sv:150.5-150.35
     SBY [proof] DONE (UNKNOWN, rc=4)
-    mutant-proofs-bad: PASS every bad mutant failed its proof with a counterexample
+    mutant-proofs-bad: PASS every bad mutant failed its proof
 
 To show that the two undecided bad inputs do reach the ports, the bench was
-built in Verilator, with the flags of the grant check and
+built in Verilator beside run a, with the flags of the grant check and
 ``tests/cell_models.sv``, once on the RTL and once with each bad copy in place
 of its file, and run on seed 1. The table gives the verdicts.
 
@@ -191,5 +199,14 @@ RTL            workload     ``BENCH PASS``
 * The proofs rest on a reset held for two edges. A one-edge reset from an
   arbitrary state would show ``result`` differing for one cycle under
   mutant 2.
-* The sign-off's mutation check was not run, so its report still lists the
-  three as survivors. No bench change was made.
+* The bench runs of section 4 were not repeated on the walker of run b.
+* The sign-off's mutation check on the walker of run b (run fn-mutants)
+  numbers its draw afresh. Its survivors are the three above, with the BIST
+  compare numbered 3 instead of 2, and a walker mutant numbered 2
+  (``gtt_walker.sv:704``) that holds the ``|wake`` term of the
+  ``woken_turn`` reload at 0. The mutated turn stays where the last woken
+  pick left it, which changes the scan order at the walker's ports when two
+  woken misses wait at once, so it has no proof here. No bench run at seeds
+  1 to 3 wakes two misses at one answer, which is why it survives. This
+  record keeps the numbers of the release sign-off. No bench change was
+  made.

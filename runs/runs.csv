@@ -61,3 +61,6 @@ ci-2.1,2026-12-22,ci,,,,,,,,.ci/run on a clean clone of efe85fb beside a whole s
 record-2.1,2026-12-22,signoff,56.9,0.0,3.6,0,0,24519,61280,make signoff with --record on route-61k-f at e3aca63: own checks pass and their bad inputs fail as they must; hand-off and model check pass; whole sign-off -j 8: SIGNOFF PASS 29 passed; the 16 figures written equal runs/signoff.csv; lines 98.54% branches 98.32%; mutants 93.3% and 95% (survivors 2 16 102); sign-off 5365 s beside the release run's own checks; 138 min in all
 release-2.1,2026-12-22,signoff,56.9,0.0,3.6,0,0,24519,61280,release 2.1: clean clone of efe85fb with an empty build; make signoff SIGNOFF_FLAGS=--release: routed DEF e18ac624 as release 2.0; own checks bad inputs hand-off and model check pass in 54 min after a 7 min build; whole sign-off with --release -j 8: SIGNOFF PASS 30 passed none open (record 18 of 18); lines 98.54% branches 98.32%; 5138 s
 ci-2.1-b,2026-12-22,ci,,,,,,,,.ci/run on a clean clone of d0fdb2d under /work: 7 of 7 steps pass in 1358 s (function 730 with lock 2 of 2; early 478; flow 49; equivalence 47; periods 45 s)
+fn-mutants,2026-12-22,function,,,,,,,,sign-off design bench coverage mutants -j 6 on d543c89 (parked misses wait for their own walk): 14 of 14 and 16 of 16 passed; grant_pct 98 latency 7 flush 1190; lines 98.56% branches 98.35%; mutants 90.0% all (27 of 30) and 95% control (19 of 20); survivors 2 (gtt_walker.sv:704 woken_turn reload without its wake term) 3 (the BIST compare once numbered 2) 16 102; no bench run at seeds 1 to 3 wakes two misses at one answer; 592 s
+mutant-proofs-b,2026-12-22,check,,,,,,,,make mutant-proofs on 54d8108 (walker miter with parked_walk woken and woken_turn): mutants 2 16 (eight entries) and 102 proved equivalent at their units' ports from reset (PDR 1.6 s; k-induction depth 4 31 to 63 s); 3 min 12 s; without the three registers 102 fails its base case in 6 s; mutant-proofs-bad: BIST fault fails with a trace and the client and walker faults fail induction
+flush-check-a,2026-12-22,check,,,,,,,,make flush-check-bad and reuse-check-bad on aac21c6 (faulty copies of the walker with per-walk parking): hold copy fails on 9 other-context misses not answered during the flush; stall copy fails on the reuse-page walk not answered 251 cycles after its first read; the real walker's flush run passes at seed 1 in the same Verilator flags (least other-context margin 28 cycles; reuse walk margin 205)
