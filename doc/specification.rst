@@ -928,12 +928,11 @@ the register file toward the walker at the east end, 260 um from the ring pins.
 12.4 Power grid and routing layers
 ----------------------------------
 
-Signals route on M1 to M7. M8 and M9 carry only power, from bumps on a 50 um
-pitch for each rail over the block. Because the bumps land on the block's own
-mesh, no upper grid lies between them and the cells, and the whole IR limit
-applies to this grid. The table gives the grid as built for release 1.0. The
-revision keeps it, because its pitches follow the layers and the bumps, not
-the outline.
+Signals route on M1 to M7. M8 and M9 carry only power, from bumps on one
+50 um array over the block, VDD and VSS alternating along each row and each
+column. Because the bumps land on the block's own mesh, no upper grid lies
+between them and the cells, and the whole IR limit applies to this grid. The
+table gives the grid.
 
 =====  ==========  ======================================  ==========  ===========
 Layer  Direction   Use                                     Width (um)  Pitch (um)
@@ -945,15 +944,26 @@ M5     Vertical    Straps over the walker and miss-queue   0.12        1.35
                    SRAMs
 M6     Horizontal  Straps                                  0.288       5.4
 M7     Vertical    Straps                                  0.544       10.8
-M8     Horizontal  Mesh, rails 25 um apart                 1.6         50
-M9     Vertical    Mesh under the bumps                    1.6         50
+M8     Horizontal  Mesh, VSS and VDD pairs 6 um apart      2.0         12.5
+M9     Vertical    Mesh, VSS and VDD pairs 6 um apart      2.0         12.5
 =====  ==========  ======================================  ==========  ===========
 
-Each rail repeats every 50 um on M8 and M9, in line with its bumps, and the
-pitch of each row gives the distance between two straps of one rail. The
-static IR analysis places one source per rail at each bump site. The kit
-gives no resistance for M8 or M9, so the grid's IR margin is not derived by
-hand and rests on that analysis.
+The pitch of each row gives the distance between two straps of one rail. On
+M8 and M9 each pair has its VSS strap 3 um below or west of the pair's centre
+line and its VDD strap 3 um above or east of it. The straps are 2.0 um wide,
+the widest that the kit allows on M8. The bump array has six columns at
+x = 36.54 + 50 i um and three rows at y = 38.10 + 50 j um, each on the centre
+line of every fourth pair, so a bump of either rail stands over a strap of its
+own rail on both layers. A bump is VDD where i + j is even and VSS where it is
+odd, nine of each. The vias are limited to arrays of 7 by 7 cuts between M8
+and M9 and of 10 by 7 cuts between M7 and M8, about 70,000 cuts in all. Such
+an array has about 0.13 ohm, against 2 ohm for 10 um of a 2.0 um strap at the
+0.4 ohm a square that the analysis takes for M7 to M9.
+
+The static IR analysis takes each bump as a 16 um pad that meets the M9 strap
+of its own rail 3 um from the bump's centre, and feeds that strap at four
+points 4 um apart under the pad. The kit gives no resistance for M8 or M9, so
+the grid's IR margin is not derived by hand and rests on that analysis.
 
 The worst drop of the first whole sign-off runs of release 1.0 lay at the east
 end, on the pins of the miss-queue register file (x = 310, y = 64 um), with

@@ -18,8 +18,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 # Core grid
 # ------------------------------------------------------------------------------
-# The M8 and M9 mesh lies under the bumps, which stand 50 um apart on each
-# rail, with the two rails 25 um apart.
+# The bumps stand on one 50 um array, VDD and VSS alternating. M8 and M9
+# run in VDD and VSS pairs every 25 um, one pair under each row and column
+# of bumps and one between, so that every bump meets a strap of its own rail
+# on each layer.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -27,8 +29,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 11.7
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 11.7
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 4.0   -pitch 12.5 -offset 7.94
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 4.0   -pitch 12.5 -offset 6.38
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -37,8 +39,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays break the kit's V6 and V8 spacing, so the cuts
 # between these straps are spread out.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M7 M8} -max_rows 10
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 7 -max_columns 7
 
 # ------------------------------------------------------------------------------
 # Macro grids

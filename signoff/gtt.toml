@@ -183,16 +183,30 @@ built     = "build/handoff/gtt_pins.txt"
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
-# One feed point for each bump, on the M9 mesh where it crosses the M8 strap of
-# the same rail. Each rail's bumps stand 50 um apart both ways.
+# The bumps stand on one 50 um array of six columns and three rows, VDD and
+# VSS alternating along each row and column. Each bump is taken as a 16 um
+# pad that meets the M9 strap of its own rail, 3 um from the bump's centre,
+# and feeds it at four points 4 um apart, one line a bump.
 [power]
 sources.VDD = [
-  ["M9", 38.86, 38.86], ["M9", 88.86, 38.86], ["M9", 138.86, 38.86], ["M9", 188.86, 38.86], ["M9", 238.86, 38.86], ["M9", 288.86, 38.86],
-  ["M9", 38.86, 88.86], ["M9", 88.86, 88.86], ["M9", 138.86, 88.86], ["M9", 188.86, 88.86], ["M9", 238.86, 88.86], ["M9", 288.86, 88.86],
-  ["M9", 38.86, 138.86], ["M9", 88.86, 138.86], ["M9", 138.86, 138.86], ["M9", 188.86, 138.86], ["M9", 238.86, 138.86], ["M9", 288.86, 138.86],
+  ["M9", 39.54, 32.10], ["M9", 39.54, 36.10], ["M9", 39.54, 40.10], ["M9", 39.54, 44.10],
+  ["M9", 139.54, 32.10], ["M9", 139.54, 36.10], ["M9", 139.54, 40.10], ["M9", 139.54, 44.10],
+  ["M9", 239.54, 32.10], ["M9", 239.54, 36.10], ["M9", 239.54, 40.10], ["M9", 239.54, 44.10],
+  ["M9", 89.54, 82.10], ["M9", 89.54, 86.10], ["M9", 89.54, 90.10], ["M9", 89.54, 94.10],
+  ["M9", 189.54, 82.10], ["M9", 189.54, 86.10], ["M9", 189.54, 90.10], ["M9", 189.54, 94.10],
+  ["M9", 289.54, 82.10], ["M9", 289.54, 86.10], ["M9", 289.54, 90.10], ["M9", 289.54, 94.10],
+  ["M9", 39.54, 132.10], ["M9", 39.54, 136.10], ["M9", 39.54, 140.10], ["M9", 39.54, 144.10],
+  ["M9", 139.54, 132.10], ["M9", 139.54, 136.10], ["M9", 139.54, 140.10], ["M9", 139.54, 144.10],
+  ["M9", 239.54, 132.10], ["M9", 239.54, 136.10], ["M9", 239.54, 140.10], ["M9", 239.54, 144.10],
 ]
 sources.VSS = [
-  ["M9", 13.86, 13.86], ["M9", 63.86, 13.86], ["M9", 113.86, 13.86], ["M9", 163.86, 13.86], ["M9", 213.86, 13.86], ["M9", 263.86, 13.86],
-  ["M9", 13.86, 63.86], ["M9", 63.86, 63.86], ["M9", 113.86, 63.86], ["M9", 163.86, 63.86], ["M9", 213.86, 63.86], ["M9", 263.86, 63.86],
-  ["M9", 13.86, 113.86], ["M9", 63.86, 113.86], ["M9", 113.86, 113.86], ["M9", 163.86, 113.86], ["M9", 213.86, 113.86], ["M9", 263.86, 113.86],
+  ["M9", 83.54, 32.10], ["M9", 83.54, 36.10], ["M9", 83.54, 40.10], ["M9", 83.54, 44.10],
+  ["M9", 183.54, 32.10], ["M9", 183.54, 36.10], ["M9", 183.54, 40.10], ["M9", 183.54, 44.10],
+  ["M9", 283.54, 32.10], ["M9", 283.54, 36.10], ["M9", 283.54, 40.10], ["M9", 283.54, 44.10],
+  ["M9", 33.54, 82.10], ["M9", 33.54, 86.10], ["M9", 33.54, 90.10], ["M9", 33.54, 94.10],
+  ["M9", 133.54, 82.10], ["M9", 133.54, 86.10], ["M9", 133.54, 90.10], ["M9", 133.54, 94.10],
+  ["M9", 233.54, 82.10], ["M9", 233.54, 86.10], ["M9", 233.54, 90.10], ["M9", 233.54, 94.10],
+  ["M9", 83.54, 132.10], ["M9", 83.54, 136.10], ["M9", 83.54, 140.10], ["M9", 83.54, 144.10],
+  ["M9", 183.54, 132.10], ["M9", 183.54, 136.10], ["M9", 183.54, 140.10], ["M9", 183.54, 144.10],
+  ["M9", 283.54, 132.10], ["M9", 283.54, 136.10], ["M9", 283.54, 140.10], ["M9", 283.54, 144.10],
 ]
