@@ -220,7 +220,7 @@ doc/layout_routed.png: $(FLOW)/6_final.odb flow/image_routed.tcl
 OWN_CHECKS     := floorplan-check cell-check reset-x-check scan-check bist-check activity-check grant-check \
                   ring-check mutant-proofs
 OWN_CHECKS_BAD := scan-check-bad bist-check-bad activity-check-bad grant-check-bad ring-check-bad \
-                  flush-check-bad reuse-check-bad mutant-proofs-bad bench-seeds-bad
+                  flush-check-bad reuse-check-bad turns-check-bad mutant-proofs-bad bench-seeds-bad
 SIGNOFF_FLAGS  ?= --record
 # The sign-off's jobs are apart from the layout's threads, which fix the
 # routed result and stay at their default.
@@ -287,7 +287,7 @@ reset-x-check: $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv tests/cases/gtt_dut.
 	  [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $(RESET_X)/sim.log
 
 include mk/scan_check.mk mk/bist_check.mk mk/activity_check.mk mk/handoff.mk
-include mk/grant_check.mk mk/ring_check.mk mk/flush_check.mk mk/mutant_proofs.mk
+include mk/grant_check.mk mk/ring_check.mk mk/flush_check.mk mk/turns_check.mk mk/mutant_proofs.mk
 include mk/port_arrivals.mk
 
 # Studies outside the sign-off

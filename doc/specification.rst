@@ -1476,7 +1476,8 @@ Run              Traffic and checks
                  in the first cycle after the reset ends
 ``fences``       X and Y detiling at every legal pitch, bounds, and a fence
                  rewritten under traffic
-``faults``       Each fault code, repeated faults, and no merge from a fault
+``faults``       Each fault code, repeated faults, and no merge from a fault.
+                 Ends with the fault turns case
 ``ring``         Back-to-back writes, a read between other nodes' packets,
                  packets passed on unconsumed, all registers and reset values.
                  STATUS polled during the tag clear after a second reset
@@ -1494,6 +1495,10 @@ Run              Traffic and checks
                  alone with hits and fence faults mixed at random beside held
                  and BLOCKED misses. Ends with a fence fault made to wait as
                  a DONE entry in every table entry of every client
+``fault_turns``  The fault turns case alone: four clients requesting one
+                 faulting page beside the walks of twelve others. Prints the
+                 answers to each client, the worst turn count and the worst
+                 wait
 ===============  ==============================================================
 
 Every run checks that a response raises ``cl_rsp_valid`` for one cycle. A
@@ -1696,6 +1701,56 @@ On a copy of the slice that frees a DONE entry one cycle after it becomes
 DONE, so that a response is lost whenever the entry waits, this case fails
 for each of the 128 entries, client by client.
 
+The fault turns case checks that misses waiting for one faulting page take
+turns. The design description lists twelve runs, the most that the sign-off
+command takes, so the case runs at the end of ``faults``, after the
+directory bases of contexts 0 and 3 are written, and ``fault_turns`` runs it
+alone after start-up. Page P of context 2 (VPN 0x2DDF049, storage unit 1)
+has a present directory entry and a page entry with bit 0 clear, so every
+walk of P ends with fault 2. Clients 0 to 3 hold ``cl_req_valid`` high with
+untiled requests for P. Clients 4 to 15 each send a request with a chance of
+0.05 a cycle, each for a page of contexts 0 to 3 that was never requested
+before, and their misses keep the four walk slots busy. The memory answers
+every read 50 to 100 cycles after its address. After 30,000 cycles the
+streams stop and every request must be answered. Each answer of P must carry
+fault 2 and the ID of an open request for P. The checks are listed in the
+table below.
+
+=========  ==================================================  ==============
+Check      Counted                                             Bound
+=========  ==================================================  ==============
+Turns      Answers of P to the other three clients between     6
+           two answers to one client, or since its last
+           answer at the end of the 30,000 cycles
+Share      Answers of P to each client in the 30,000 cycles    Half of the
+                                                               largest count
+Wait       Cycles from the acceptance of a request for P to    20,000
+           its answer, and the age of the oldest request
+           still open at the end of the 30,000 cycles
+=========  ==================================================  ==============
+
+P is answered in rounds. The scan takes up each client's next miss of P
+once in a round over all pending miss slots, and the misses parked behind
+the walk of P then take turns (section 7.1), so each client is answered once
+a round. Which client goes first in a round depends on the answers of the
+other walks, and a client that is first in one round and last in the next
+sees 2 x 3 = 6 answers to the others. A request waits behind at most nine
+older requests of its client, in the eight table entries and the two-entry
+ingress FIFO, and is therefore answered within ten rounds. A round walks the
+48 misses of clients 4 to 15 in the three walk slots that P leaves them. At
+117 cycles a walk, the total of section 7.4 at a read latency of 100 cycles,
+this takes about 1,900 cycles, and the bound allows 2,000 cycles a round.
+The run prints the wait margin as ``MARGIN fault_turns_wait``.
+
+At random starts 1 to 3 in both simulators, in ``faults`` and in
+``fault_turns``, each client was answered 24 or 25 times, the worst turn
+count was 5 and the worst wait was 14,634 cycles. Over starts 1 to 40 in
+Verilator the turn count stayed at 5 or below and the wait at 14,848 cycles
+or below. On the walker in which any answer
+woke every parked miss, client 0 was answered 25 or 26 times and each other
+client 0 to 2 times, and a request was still open after 29,997 cycles. That
+walker is the bad input of ``turns-check-bad`` (section 14.3).
+
 14.2 Protocol models
 --------------------
 
@@ -1735,12 +1790,12 @@ stated in sections 6 to 8 and the following ones for the two halves.
 
 The sign-off command does not trace scan chains, run BIST on a netlist or
 measure the power ratios of section 13.3, so the project checks these with
-its own scripts on the routed netlist. The grant, ring and mutant checks and
-the checks of the ``flush`` run's bounds run on the RTL. ``make signoff``
-runs all of them ahead of the sign-off command, and each fails when it cannot
-run. The targets ending in ``-bad`` run the checks again on bad inputs, and
-each check must fail there. The table names the
-bad input of each check. Those of the first four checks were seen to fail in
+its own scripts on the routed netlist. The grant, ring and mutant checks,
+the checks of the ``flush`` run's bounds and the fault turns check run on
+the RTL. ``make signoff`` runs all of them ahead of the sign-off command, and
+each fails when it cannot run. The targets ending in ``-bad`` run the checks
+again on bad inputs, and each check must fail there. The table names the bad
+input of each check. Those of the first four checks were seen to fail in
 release 1.0. The BIST and activity inputs are those of the two-bank revision
 and were seen to fail on its synthesized netlist.
 
@@ -1778,6 +1833,9 @@ Target                 Check                                       Bad input tha
                        context answered during the flush           misses until the flush ends
 ``reuse-check-bad``    The ``flush`` run's reuse-page walk         A walker that holds each walk 250
                        within 250 cycles of its first AXI read     cycles before its fill
+``turns-check-bad``    The turns, share and wait of the fault      A walker that wakes every parked
+                       turns case in the ``faults`` run            miss at any answer and scans on
+                                                                   from the last miss scanned
 ``mutant-proofs``      Sign-off mutants 2, 16 and 102 proved       Faults in the same logic that reach
                        equal to the design at their units' ports   the ports
                        from reset

@@ -270,6 +270,7 @@ module gtt_tb;
   localparam int TRAFFIC_OFF      = 0;
   localparam int TRAFFIC_STREAM   = 1;
   localparam int TRAFFIC_PERIODIC = 2;
+  localparam int TRAFFIC_CHANCE   = 3;
 
   localparam int SOURCE_WORKING   = 0;
   localparam int SOURCE_SEQUENCE  = 1;
@@ -303,6 +304,7 @@ module gtt_tb;
   int          traffic_mode      [NUM_CLIENTS];
   int          traffic_period    [NUM_CLIENTS];
   int          traffic_wait      [NUM_CLIENTS];
+  int          traffic_permille  [NUM_CLIENTS];
   int          traffic_source    [NUM_CLIENTS];
   int          new_page_permille [NUM_CLIENTS];
   int          outstanding_limit [NUM_CLIENTS];
@@ -376,6 +378,16 @@ module gtt_tb;
     traffic_mode[c]      = TRAFFIC_PERIODIC;
     traffic_period[c]    = period;
     traffic_wait[c]      = 0;
+    outstanding_limit[c] = limit;
+  endfunction
+
+  // A request in a cycle with the given chance, while the port is free
+  function automatic void set_chance(input int c, input int permille, input int new_permille,
+                                     input int limit = IDS - 8);
+    traffic_mode[c]      = TRAFFIC_CHANCE;
+    traffic_source[c]    = SOURCE_WORKING;
+    traffic_permille[c]  = permille;
+    new_page_permille[c] = new_permille;
     outstanding_limit[c] = limit;
   endfunction
 
@@ -636,6 +648,9 @@ module gtt_tb;
         return 1'b0;
       end
       traffic_wait[c] = traffic_period[c] - 1;
+    end
+    if (traffic_mode[c] == TRAFFIC_CHANCE && random_below(1000) >= traffic_permille[c]) begin
+      return 1'b0;
     end
     if (traffic_source[c] == SOURCE_SEQUENCE) begin
       r = make_request(sequence_va[c], sequence_ctx[c], sequence_tiled[c]);
@@ -2968,6 +2983,210 @@ module gtt_tb;
     end
     wait_cycles(1200);
     drain(3000, "faults");
+
+    // Turns on a faulting page
+    program_dir_base(0);
+    program_dir_base(3);
+    fault_turns();
+  endtask
+
+  // ===========================================================================
+  // Run: fault_turns
+  // ===========================================================================
+  localparam int               TURN_CLIENTS = 4;
+  localparam int               TURN_CYCLES  = 30000;
+  localparam int               TURN_CTX     = 2;
+  localparam logic [VPN_W-1:0] TURN_PAGE    = 28'h2ddf049;
+
+  // The page is answered in rounds. The scan takes up each client's next miss
+  // of the page once a round, and the misses parked behind the page's walk
+  // are woken in slot order from the one after the miss answered, so each
+  // client is answered once a round. Which client goes first in a round
+  // depends on the other walks' answers, and a client first in one round and
+  // last in the next sees twice (TURN_CLIENTS - 1) answers to the others.
+  localparam int TURN_BOUND = 2 * (TURN_CLIENTS - 1);
+
+  // A request waits behind at most ENTRIES + 1 older requests of its client,
+  // in the table and the ingress FIFO. A round walks the 48 misses of the
+  // other twelve clients in the three walk slots that the page leaves them,
+  // at most 117 cycles a walk at the memory's 100 cycles, about 1,900 cycles
+  // with the scan.
+  localparam int TURN_ROUND = 2000;
+  localparam int TURN_WAIT  = (ENTRIES + 2) * TURN_ROUND;
+
+  bit     turns_watch  = 1'b0;
+  bit     turns_window = 1'b0;
+  longint turn_answers [TURN_CLIENTS];
+  int     turn_others  [TURN_CLIENTS];
+  int     turn_worst;
+  longint turn_wait_worst;
+  string  turn_wait_request;
+
+  // Answers to the other clients since a client's last answer or the window
+  // start. A client still waiting at the end of the window is judged too.
+  function automatic void judge_turn(input int c, input string what);
+    if (turn_others[c] > turn_worst) begin
+      turn_worst = turn_others[c];
+    end
+    if (turn_others[c] > TURN_BOUND) begin
+      fail($sformatf("fault turns: client %0d %s after %0d answers to the other clients (at most %0d)",
+                     c, what, turn_others[c], TURN_BOUND));
+    end
+  endfunction
+
+  // Sampled at the falling edge, while the answered request is still open
+  function automatic void turn_answer(input int c);
+    int     id;
+    longint waited;
+    id = int'(cl_rsp_id[c]);
+    if (cl_rsp_fault[c] != FAULT_NOT_PRESENT) begin
+      fail($sformatf("fault turns: client %0d id %0d answered with fault %0d, expected %0d",
+                     c, id, cl_rsp_fault[c], FAULT_NOT_PRESENT));
+    end
+    if (!pending[c][id].valid || !pending[c][id].accepted || vpn_of(pending[c][id].request.va) != TURN_PAGE) begin
+      fail($sformatf("fault turns: client %0d answered id %0d, which is no open request for page %07h",
+                     c, id, TURN_PAGE));
+      return;
+    end
+
+    // The scoreboard takes the answer at the next rising edge
+    waited = cycle + 1 - pending[c][id].accept_cycle;
+    if (waited > turn_wait_worst) begin
+      turn_wait_worst   = waited;
+      turn_wait_request = $sformatf("client %0d id %0d", c, id);
+    end
+    if (!turns_window) begin
+      return;
+    end
+
+    if (trace) begin
+      $display("TRACE: cycle %0d: fault turns: client %0d id %0d answered after %0d cycles and %0d answers to the others",
+               cycle, c, id, waited, turn_others[c]);
+    end
+    turn_answers[c]++;
+    judge_turn(c, "answered");
+    turn_others[c] = 0;
+    for (int other = 0; other < TURN_CLIENTS; other++) begin
+      if (other != c) begin
+        turn_others[other]++;
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (turns_watch) begin
+      for (int c = 0; c < TURN_CLIENTS; c++) begin
+        if (cl_rsp_valid[c]) begin
+          turn_answer(c);
+        end
+      end
+    end
+  end
+
+  task automatic fault_turns();
+    int     latency_min;
+    int     latency_max;
+    int     page_open;
+    int     most;
+    int     fewest;
+    longint oldest;
+    string  oldest_request;
+    string  counts;
+
+    // Page entry left clear under a present directory entry
+    void'(table_page_of(TURN_CTX, TURN_PAGE));
+    latency_min = u_memory.latency_min;
+    latency_max = u_memory.latency_max;
+    u_memory.latency_min = 50;
+    u_memory.latency_max = 100;
+
+    // Four clients on the page, the others on new pages of contexts 0 to 3
+    for (int c = 0; c < client_count; c++) begin
+      working_set[c].delete();
+      client_contexts[c].delete();
+      unit_first[c] = 1'b0;
+    end
+    for (int c = 0; c < TURN_CLIENTS; c++) begin
+      client_contexts[c].push_back(TURN_CTX);
+      add_working_page(c, TURN_CTX, TURN_PAGE);
+      set_stream(c, 0);
+    end
+    for (int c = TURN_CLIENTS; c < client_count; c++) begin
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        client_contexts[c].push_back(ctx);
+      end
+      set_chance(c, 50, 1000);
+    end
+
+    foreach (turn_answers[c]) begin
+      turn_answers[c] = 0;
+      turn_others[c]  = 0;
+    end
+    turn_worst        = 0;
+    turn_wait_worst   = 0;
+    turn_wait_request = "none";
+    turns_watch       = 1'b1;
+    turns_window      = 1'b1;
+    wait_cycles(TURN_CYCLES);
+    turns_window      = 1'b0;
+    foreach (turn_others[c]) begin
+      judge_turn(c, "still waiting");
+    end
+
+    // Oldest request still open at the end of the window
+    oldest = 0;
+    for (int c = 0; c < TURN_CLIENTS; c++) begin
+      for (int id = 0; id < id_count; id++) begin
+        if (pending[c][id].valid && pending[c][id].accepted && cycle - pending[c][id].accept_cycle > oldest) begin
+          oldest         = cycle - pending[c][id].accept_cycle;
+          oldest_request = $sformatf("client %0d id %0d", c, id);
+        end
+      end
+    end
+    if (oldest > TURN_WAIT) begin
+      fail($sformatf("fault turns: %s still open after %0d cycles (at most %0d)", oldest_request, oldest, TURN_WAIT));
+    end
+
+    // The walks of the page run one at a time, each a lone walk
+    page_open = 0;
+    for (int c = 0; c < TURN_CLIENTS; c++) begin
+      page_open += outstanding[c] + int'(presenting[c]);
+    end
+    drain(walk_bound(possible_walks()) + LONE_WALK * page_open, "fault turns");
+    turns_watch = 1'b0;
+    u_memory.latency_min = latency_min;
+    u_memory.latency_max = latency_max;
+
+    if (turn_wait_worst > TURN_WAIT) begin
+      fail($sformatf("fault turns: %s waited %0d cycles (at most %0d)", turn_wait_request, turn_wait_worst, TURN_WAIT));
+    end
+
+    // Fair share
+    most   = 0;
+    fewest = 0;
+    counts = "";
+    foreach (turn_answers[c]) begin
+      counts = {counts, $sformatf(" %0d", turn_answers[c])};
+      if (turn_answers[c] > turn_answers[most]) begin
+        most = c;
+      end
+      if (turn_answers[c] < turn_answers[fewest]) begin
+        fewest = c;
+      end
+    end
+    if (2 * turn_answers[fewest] < turn_answers[most]) begin
+      fail($sformatf("fault turns: client %0d got %0d answers against %0d of client %0d (at least half)",
+                     fewest, turn_answers[fewest], turn_answers[most], most));
+    end
+
+    note($sformatf("fault turns: answers by client%s, worst turn %0d (at most %0d), worst wait %0d cycles, oldest open %0d cycles (at most %0d)",
+                   counts, turn_worst, TURN_BOUND, turn_wait_worst, oldest, TURN_WAIT));
+    report_margin("fault_turns_wait", int'(TURN_WAIT - (turn_wait_worst > oldest ? turn_wait_worst : oldest)));
+  endtask
+
+  task automatic run_fault_turns();
+    start_up(0, 3);
+    fault_turns();
   endtask
 
   // ===========================================================================
@@ -4141,7 +4360,7 @@ module gtt_tb;
 
     case (test_name)
       "workload", "latency", "flush", "reset_core", "reset_ring", "fences",
-      "faults", "ring", "bist", "idle", "display", "miss_stress": started = 1'b1;
+      "faults", "ring", "bist", "idle", "display", "miss_stress", "fault_turns": started = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL (%0d errors)", errors);
@@ -4192,6 +4411,7 @@ module gtt_tb;
   initial begin wait (started); if (test_name == "idle")        begin run_idle();        finish_run(); end end
   initial begin wait (started); if (test_name == "display")     begin run_display();     finish_run(); end end
   initial begin wait (started); if (test_name == "miss_stress") begin run_miss_stress(); finish_run(); end end
+  initial begin wait (started); if (test_name == "fault_turns") begin run_fault_turns(); finish_run(); end end
 
   // ===========================================================================
   // Watchdog
@@ -4209,6 +4429,8 @@ module gtt_tb;
       "flush":       begin core_budget = 120000; ring_budget = 4500; end
       "fences":      begin core_budget = 30000;  ring_budget = 6000; end
       "miss_stress": begin core_budget = 75000;  ring_budget = 600;  end
+      "faults":      begin core_budget = 60000;  ring_budget = 1200; end
+      "fault_turns": begin core_budget = 50000;  ring_budget = 1200; end
       default:       begin core_budget = 30000;  ring_budget = 1200; end
     endcase
     watchdog_limit = longint'(core_budget) + longint'(ring_to_core(ring_budget));

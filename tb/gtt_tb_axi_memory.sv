@@ -66,6 +66,10 @@ module gtt_tb_axi_memory
   int          dropped_count;
   bit          trace;
 
+  // Latency range of reads without a listed delay, which a run may move
+  int          latency_min = LATENCY_MIN;
+  int          latency_max = LATENCY_MAX;
+
   // Address channel hold check
   bit          ar_waiting;
   logic [39:0] held_address;
@@ -190,7 +194,7 @@ module gtt_tb_axi_memory
           if (bus_delay.exists(axi_araddr)) begin
             latency = bus_delay[axi_araddr];
           end else begin
-            latency = LATENCY_MIN + int'(next_random() % (LATENCY_MAX - LATENCY_MIN + 1));
+            latency = latency_min + int'(next_random() % (latency_max - latency_min + 1));
           end
           reads[slot].valid   = 1'b1;
           reads[slot].id      = axi_arid;
