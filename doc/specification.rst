@@ -1790,13 +1790,13 @@ ingress FIFO, and is therefore answered within ten rounds. A round walks the
 this takes about 1,900 cycles, and the bound allows 2,000 cycles a round.
 The run prints the wait margin as ``MARGIN fault_turns_wait``.
 
-At random starts 1 to 3 in both simulators, in ``faults`` and in
-``fault_turns``, each client was answered 24 or 25 times, the worst turn
-count was 5 and the worst wait was 14,634 cycles. Over starts 1 to 40 in
-Verilator the turn count stayed at 5 or below and the wait at 14,848 cycles
-or below. On the walker in which any answer
-woke every parked miss, client 0 was answered 25 or 26 times and each other
-client 0 to 2 times, and a request was still open after 29,997 cycles. That
+In run fault-turns-a, at random starts 1 to 3 in both simulators, in
+``faults`` and in ``fault_turns``, each client was answered 24 or 25 times,
+the worst turn count was 5 and the worst wait was 14,634 cycles. Over starts
+1 to 40 in Verilator the turn count stayed at 5 or below and the wait at
+14,848 cycles or below. On the walker in which any answer woke every parked
+miss, client 0 was answered 25 or 26 times and each other client 0 to 2
+times, and a request was still open after 29,997 cycles. That
 walker is the bad input of ``turns-check-bad`` (section 14.3).
 
 14.2 Protocol models

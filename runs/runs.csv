@@ -64,3 +64,4 @@ ci-2.1-b,2026-12-22,ci,,,,,,,,.ci/run on a clean clone of d0fdb2d under /work: 7
 fn-mutants,2026-12-22,function,,,,,,,,sign-off design bench coverage mutants -j 6 on d543c89 (parked misses wait for their own walk): 14 of 14 and 16 of 16 passed; grant_pct 98 latency 7 flush 1190; lines 98.56% branches 98.35%; mutants 90.0% all (27 of 30) and 95% control (19 of 20); survivors 2 (gtt_walker.sv:704 woken_turn reload without its wake term) 3 (the BIST compare once numbered 2) 16 102; no bench run at seeds 1 to 3 wakes two misses at one answer; 592 s
 mutant-proofs-b,2026-12-22,check,,,,,,,,make mutant-proofs on 54d8108 (walker miter with parked_walk woken and woken_turn): mutants 2 16 (eight entries) and 102 proved equivalent at their units' ports from reset (PDR 1.6 s; k-induction depth 4 31 to 63 s); 3 min 12 s; without the three registers 102 fails its base case in 6 s; mutant-proofs-bad: BIST fault fails with a trace and the client and walker faults fail induction
 flush-check-a,2026-12-22,check,,,,,,,,make flush-check-bad and reuse-check-bad on aac21c6 (faulty copies of the walker with per-walk parking): hold copy fails on 9 other-context misses not answered during the flush; stall copy fails on the reuse-page walk not answered 251 cycles after its first read; the real walker's flush run passes at seed 1 in the same Verilator flags (least other-context margin 28 cycles; reuse walk margin 205)
+fault-turns-a,2026-12-22,bench,,,,,,,,fault turns case (faults run and +test=fault_turns) at starts 1 to 3 in both simulators on the walker with per-walk parking: answers 24 or 25 a client; worst turn count 5 (bound 6); worst wait 14634 cycles (bound 20000); starts 1 to 40 in Verilator: turn count at most 5 and wait at most 14848; previous walker: client 0 answered 25 or 26 times and the others 0 to 2; a request open after 29997 cycles; turns-check-bad passes
