@@ -587,7 +587,9 @@ half of one bank, given by VPN[1:0], and S is a set of a storage unit.
        between the clients is free.
    * - A page that faults, requested again
      - Walked again for each request, because faults are not cached and a
-       faulted slot is not merged.
+       faulted slot is not merged. Clients waiting for the page take turns,
+       one walk each in slot order (Orographic-GTT Specification, section
+       7.1), and each request is answered.
    * - Fill and lookup on S
      - A lookup sees S wholly before or wholly after the fill, because both
        lines are written at one edge. A miss answer reaches its client only
