@@ -65,3 +65,4 @@ fn-mutants,2026-12-22,function,,,,,,,,sign-off design bench coverage mutants -j 
 mutant-proofs-b,2026-12-22,check,,,,,,,,make mutant-proofs on 54d8108 (walker miter with parked_walk woken and woken_turn): mutants 2 16 (eight entries) and 102 proved equivalent at their units' ports from reset (PDR 1.6 s; k-induction depth 4 31 to 63 s); 3 min 12 s; without the three registers 102 fails its base case in 6 s; mutant-proofs-bad: BIST fault fails with a trace and the client and walker faults fail induction
 flush-check-a,2026-12-22,check,,,,,,,,make flush-check-bad and reuse-check-bad on aac21c6 (faulty copies of the walker with per-walk parking): hold copy fails on 9 other-context misses not answered during the flush; stall copy fails on the reuse-page walk not answered 251 cycles after its first read; the real walker's flush run passes at seed 1 in the same Verilator flags (least other-context margin 28 cycles; reuse walk margin 205)
 fault-turns-a,2026-12-22,bench,,,,,,,,fault turns case (faults run and +test=fault_turns) at starts 1 to 3 in both simulators on the walker with per-walk parking: answers 24 or 25 a client; worst turn count 5 (bound 6); worst wait 14634 cycles (bound 20000); starts 1 to 40 in Verilator: turn count at most 5 and wait at most 14848; previous walker: client 0 answered 25 or 26 times and the others 0 to 2; a request open after 29997 cycles; turns-check-bad passes
+bench-seeds-d,2026-12-22,bench,,,,,,,,make bench-seeds -j 4 on 8397e98 (walker with per-walk parking and the fault turns case at the end of the faults run): 720 runs (12 tests x starts 1 to 10 x two simulators x 1.176 1.000 1.053 ns): 717 pass; 3 flush runs fail the other-context miss check undecided (Verilator 7 at 1.000; project simulator 7 at 1.000 and 9 at 1.176) as in bench-seeds-c; fault turns wait margin 5562 or more; reuse walk margin 106 or more; 4 min
