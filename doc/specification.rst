@@ -1884,9 +1884,12 @@ Target                 Check                                       Bad input tha
 ``turns-check-bad``    The turns, share and wait of the fault      A walker that wakes every parked
                        turns case in the ``faults`` run            miss at any answer and scans on
                                                                    from the last miss scanned
-``mutant-proofs``      Sign-off mutants 2, 16 and 102 proved       Faults in the same logic that reach
-                       equal to the design at their units' ports   the ports
-                       from reset
+``mutant-proofs``      The BIST settle compare, a DONE compare     Faults in the same logic that reach
+                       of client slice 7 and the clear term of     the ports
+                       the walker's fill enable (sign-off
+                       mutants 3, 16 and 102) proved equal to
+                       the design at their units' ports from
+                       reset
 ``bench-seeds``        Every bench run over starts, simulators     Eight altered logs, among them an
                        and core periods, with each check's margin  ERROR line, a crash, a time-out and
                                                                    a negative margin
