@@ -1799,6 +1799,13 @@ miss, client 0 was answered 25 or 26 times and each other client 0 to 2
 times, and a request was still open after 29,997 cycles. That
 walker is the bad input of ``turns-check-bad`` (section 14.3).
 
+The ``faults`` run opens with a case in which clients 2 and 9 park behind
+client 5's walk of a faulting page at 200-cycle reads, and in run
+order-case-a, at starts 1 to 3 in both simulators at 1.176 and 1.000 ns,
+each was answered once with fault 2 in the slot order of section 7.1
+(clients 5, 9, 2), while on the walker that does not reload its woken turn
+at a wake client 2 came first.
+
 14.2 Protocol models
 --------------------
 

@@ -66,3 +66,4 @@ mutant-proofs-b,2026-12-22,check,,,,,,,,make mutant-proofs on 54d8108 (walker mi
 flush-check-a,2026-12-22,check,,,,,,,,make flush-check-bad and reuse-check-bad on aac21c6 (faulty copies of the walker with per-walk parking): hold copy fails on 9 other-context misses not answered during the flush; stall copy fails on the reuse-page walk not answered 251 cycles after its first read; the real walker's flush run passes at seed 1 in the same Verilator flags (least other-context margin 28 cycles; reuse walk margin 205)
 fault-turns-a,2026-12-22,bench,,,,,,,,fault turns case (faults run and +test=fault_turns) at starts 1 to 3 in both simulators on the walker with per-walk parking: answers 24 or 25 a client; worst turn count 5 (bound 6); worst wait 14634 cycles (bound 20000); starts 1 to 40 in Verilator: turn count at most 5 and wait at most 14848; previous walker: client 0 answered 25 or 26 times and the others 0 to 2; a request open after 29997 cycles; turns-check-bad passes
 bench-seeds-d,2026-12-22,bench,,,,,,,,make bench-seeds -j 4 on 8397e98 (walker with per-walk parking and the fault turns case at the end of the faults run): 720 runs (12 tests x starts 1 to 10 x two simulators x 1.176 1.000 1.053 ns): 717 pass; 3 flush runs fail the other-context miss check undecided (Verilator 7 at 1.000; project simulator 7 at 1.000 and 9 at 1.176) as in bench-seeds-c; fault turns wait margin 5562 or more; reuse walk margin 106 or more; 4 min
+order-case-a,2026-12-22,bench,,,,,,,,woken-order case at the start of the faults run (client 5 on a faulting page at 200-cycle reads with clients 2 and 9 parked behind it): starts 1 to 3 in both simulators at 1.176 and 1.000 ns answer clients 5 9 2 each once with fault 2; walker copy with gtt_walker.sv:704 woken_turn reload without its wake term fails with clients 5 2 9 in both simulators at starts 1 to 3; fault turns checks still pass (worst turn 5 of 6; wait margin 5705 or more); faults run 693 to 1260 cycles longer at 1.176 ns; bench-seeds-short 72 of 72; sign-off design and bench 14 of 14 and 16 of 16

@@ -2919,6 +2919,9 @@ module gtt_tb;
     start_up(1, 2);
     program_dir_base(11);
 
+    // Woken misses in slot order
+    woken_order();
+
     // Directory base missing, directory entry missing, page entry missing
     no_base_page      = 28'(9 * 2048 + 3);
     no_directory_page = 28'(1 * 2048 + 1024 + 6);
@@ -2988,6 +2991,157 @@ module gtt_tb;
     program_dir_base(0);
     program_dir_base(3);
     fault_turns();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Woken scan order
+  // ---------------------------------------------------------------------------
+  localparam int ORDER_CTX        = 2;
+  localparam int ORDER_FIRST      = 5;
+  localparam int ORDER_LATER [2]  = '{2, 9};
+  localparam int ORDER_LATENCY    = 200;
+  localparam int ORDER_LIMIT      = 3 * (2 * ORDER_LATENCY + 40);
+
+  bit         order_watch = 1'b0;
+  int         order_clients [$];
+  int         order_ids     [$];
+  int         order_tags    [$];
+  logic [1:0] order_faults  [$];
+
+  // Sampled at the falling edge, while the answered request is still open
+  always @(negedge clk) begin
+    if (order_watch) begin
+      for (int c = 0; c < client_count; c++) begin
+        if (cl_rsp_valid[c]) begin
+          order_clients.push_back(c);
+          order_ids.push_back(int'(cl_rsp_id[c]));
+          order_faults.push_back(cl_rsp_fault[c]);
+          order_tags.push_back(pending[c][cl_rsp_id[c]].valid ? pending[c][cl_rsp_id[c]].request.tag : -1);
+        end
+      end
+    end
+  end
+
+  // Each answer hands the turn to the next parked miss in slot order after
+  // the answered slot. That miss starts a walk of the page and the rest park
+  // behind it again, so the clients are answered in cyclic slot order.
+  function automatic void expected_order(input int first, input int later [$], input int unit,
+                                         output int order [$]);
+    int last;
+    int next;
+    order = '{first};
+    last  = first * UNITS + unit;
+    while (later.size() > 0) begin
+      next = 0;
+      foreach (later[k]) begin
+        if ((later[k] * UNITS + unit - last - 1 + MISS_SLOTS) % MISS_SLOTS
+            < (later[next] * UNITS + unit - last - 1 + MISS_SLOTS) % MISS_SLOTS) begin
+          next = k;
+        end
+      end
+      order.push_back(later[next]);
+      last = later[next] * UNITS + unit;
+      later.delete(next);
+    end
+  endfunction
+
+  function automatic string client_list(input int clients [$]);
+    string text;
+    text = "";
+    foreach (clients[k]) begin
+      text = {text, $sformatf(" %0d", clients[k])};
+    end
+    return text;
+  endfunction
+
+  // The case runs first in the faults run. No miss has been woken since
+  // reset, so a turn pointer left unloaded at the wake still points at slot 0
+  // and would take client 2 ahead of client 9.
+  task automatic woken_order();
+    logic [VPN_W-1:0] page;
+    int               latency_min;
+    int               latency_max;
+    int               tags [int];
+    int               expected [$];
+    int               seen [int];
+    int               later [$];
+    int               matched;
+
+    // Present directory entry, page entry clear
+    page = fresh_vpn(ORDER_CTX);
+    void'(table_page_of(ORDER_CTX, page));
+    latency_min = u_memory.latency_min;
+    latency_max = u_memory.latency_max;
+    u_memory.latency_min = ORDER_LATENCY;
+    u_memory.latency_max = ORDER_LATENCY;
+    order_clients.delete();
+    order_ids.delete();
+    order_tags.delete();
+    order_faults.delete();
+    order_watch = 1'b1;
+
+    // Later misses while the first walk waits for its page entry
+    tags[ORDER_FIRST] = issue(ORDER_FIRST, page_va(page), ORDER_CTX);
+    wait_read_issued(entry_of(ORDER_CTX, page), "woken order");
+    foreach (ORDER_LATER[k]) begin
+      tags[ORDER_LATER[k]] = issue(ORDER_LATER[k], page_va(page), ORDER_CTX);
+      wait_cycles(20);
+    end
+
+    foreach (tags[c]) begin
+      wait_tag(tags[c], ORDER_LIMIT, "woken order");
+    end
+    order_watch = 1'b0;
+    u_memory.latency_min = latency_min;
+    u_memory.latency_max = latency_max;
+
+    foreach (ORDER_LATER[k]) begin
+      if (answered(tags[ORDER_FIRST]) && tag_accept_cycle.exists(tags[ORDER_LATER[k]])
+          && tag_accept_cycle[tags[ORDER_LATER[k]]] >= tag_answer_cycle[tags[ORDER_FIRST]]) begin
+        fail($sformatf("woken order: client %0d accepted after client %0d was answered", ORDER_LATER[k], ORDER_FIRST));
+      end
+    end
+
+    // One answer each, fault 2 under the request's own ID
+    foreach (order_clients[k]) begin
+      int c;
+      c = order_clients[k];
+      if (!tags.exists(c)) begin
+        fail($sformatf("woken order: client %0d answered id %0d, but sent no request", c, order_ids[k]));
+        continue;
+      end
+      seen[c] = seen.exists(c) ? seen[c] + 1 : 1;
+      if (order_tags[k] != tags[c]) begin
+        fail($sformatf("woken order: client %0d answered id %0d, which is not its request", c, order_ids[k]));
+      end
+      if (order_faults[k] != FAULT_NOT_PRESENT) begin
+        fail($sformatf("woken order: client %0d id %0d answered with fault %0d, expected %0d",
+                       c, order_ids[k], order_faults[k], FAULT_NOT_PRESENT));
+      end
+    end
+    foreach (tags[c]) begin
+      if (!seen.exists(c) || seen[c] != 1) begin
+        fail($sformatf("woken order: client %0d answered %0d times, expected once", c, seen.exists(c) ? seen[c] : 0));
+      end
+    end
+
+    // Order from the slot numbers
+    foreach (ORDER_LATER[k]) begin
+      later.push_back(ORDER_LATER[k]);
+    end
+    expected_order(ORDER_FIRST, later, unit_of(page), expected);
+    matched = order_clients.size() == expected.size();
+    foreach (expected[k]) begin
+      if (matched && order_clients[k] != expected[k]) begin
+        matched = 0;
+      end
+    end
+    if (!matched) begin
+      fail($sformatf("woken order: answers to clients%s, expected%s (slot order after slot %0d)",
+                     client_list(order_clients), client_list(expected), ORDER_FIRST * UNITS + unit_of(page)));
+    end
+    note($sformatf("woken order: page %07h in unit %0d answered to clients%s", page, unit_of(page),
+                   client_list(order_clients)));
   endtask
 
   // ===========================================================================
