@@ -740,25 +740,41 @@ core cycles.
 The block has one supply, VDD and VSS, at 0.70 V, with no switched domain.
 Signals route no higher than M7, and M8 and M9 carry only the power mesh,
 onto which the chip's bumps land directly. The table gives the mesh of
-layout route-61k-f, read from its routed database.
+layout route-62k-a, read from its routed database.
 
 =====  ==========  ==========  =================  ===================================  ===================================
 Layer  Direction   Width (um)  Pitch of a rail    VSS strap centres (um)               VDD strap centres (um)
 =====  ==========  ==========  =================  ===================================  ===================================
-M8     Horizontal  1.6         50 um              y = 13.86, 63.86, 113.86             y = 38.86, 88.86, 138.86
-M9     Vertical    1.6         50 um              x = 13.86 + 50 k, k = 0 to 5         x = 38.86 + 50 k, k = 0 to 5
+M8     Horizontal  2.0         12.5 um            y = 10.10 + 12.5 k, k = 0 to 11      y = 16.10 + 12.5 k, k = 0 to 10
+M9     Vertical    2.0         12.5 um            x = 8.54 + 12.5 k, k = 0 to 22       x = 14.54 + 12.5 k, k = 0 to 22
 =====  ==========  ==========  =================  ===================================  ===================================
 
-The two rails alternate 25 um apart on both layers. Each rail's bump sites
-stand on a 50 um pitch both ways, where its M9 strap crosses its M8 strap.
-The sign-off's IR analysis feeds the grid at these sites, the 18 VDD sites
-(x = 38.86 to 288.86 um, y = 38.86 to 138.86 um) and the 18 VSS sites
-(x = 13.86 to 263.86 um, y = 13.86 to 113.86 um), and the chip's bump map
-must place its bumps on them. The narrower die has three VSS sites fewer
-than release 1.0, which had a seventh VSS column at x = 313.86 um.
+The straps run in pairs, VSS 6 um below or west of VDD. The bump map is one
+array of 50 um pitch, six columns at x = 36.54 + 50 i um (i = 0 to 5) and
+three rows at y = 38.10 + 50 j um (j = 0 to 2), each on the centre line of a
+pair. A site is VDD where i + j is even and VSS where it is odd, so the two
+rails alternate along every row and column, nine sites each. The table lists
+the sites, and the chip's bump map must place its bumps on them.
+
+====  ============================================================================
+Rail  Bump sites (x, y) in um
+====  ============================================================================
+VDD   (36.54, 38.10), (136.54, 38.10), (236.54, 38.10), (86.54, 88.10),
+      (186.54, 88.10), (286.54, 88.10), (36.54, 138.10), (136.54, 138.10),
+      (236.54, 138.10)
+VSS   (86.54, 38.10), (186.54, 38.10), (286.54, 38.10), (36.54, 88.10),
+      (136.54, 88.10), (236.54, 88.10), (86.54, 138.10), (186.54, 138.10),
+      (286.54, 138.10)
+====  ============================================================================
+
+A bump of either rail stands over a strap of its own rail on M9, 3 um east of
+its centre for VDD and 3 um west for VSS, and over one on M8, 3 um north for
+VDD and 3 um south for VSS. The sign-off's IR analysis takes each bump as a
+16 um pad that contacts its M9 strap, and feeds that strap at four points
+4 um apart under the pad, 36 points a rail.
 
 Below the mesh the grid carries the supply to the cells and to the SRAMs'
-M4 pins, as the table gives for layout route-61k-f (Orographic-GTT
+M4 pins, as the table gives for layout route-62k-a (Orographic-GTT
 Specification, section 12.4). The pitch is the distance between two straps
 of one rail.
 
