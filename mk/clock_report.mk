@@ -48,12 +48,15 @@ clock-report: FORCE
 # ------------------------------------------------------------------------------
 # Each case takes the records of the last good run and spoils one of them:
 #   spef      TT func read without its SPEF, so the session leaves no record
+#   dropped   TT func with the first routed net left out of its SPEF, so the
+#             session stops on an unannotated net and leaves no record
 #   gate      TT func with the register side's unit gate held shut by case
 #             analysis, so that its registers get no arrival
 #   cut       SS shift without its closing line
 #   unparsed  FF func with a stray timer message among the sinks
-CLOCK_REPORT_BAD_CASES         := spef gate cut unparsed
+CLOCK_REPORT_BAD_CASES         := spef dropped gate cut unparsed
 CLOCK_REPORT_BAD_LINE_spef     := no record of corner TT mode func
+CLOCK_REPORT_BAD_LINE_dropped  := no record of corner TT mode func
 CLOCK_REPORT_BAD_LINE_gate     := sinks with no arrival, first u_regs.
 CLOCK_REPORT_BAD_LINE_cut      := no end line, the record is cut short
 CLOCK_REPORT_BAD_LINE_unparsed := unparsed line: [WARNING
@@ -68,6 +71,13 @@ clock-report-bad: FORCE
 	@( $(call clock_report_session,TT_func,$(CLOCK_REPORT_BAD)/spef/records/TT_func.txt,,$(CLOCK_REPORT_BAD)/spef/missing.spef) ) \
 	  && { echo "clock-report-bad: FAIL the session passed without its SPEF"; exit 1; } \
 	  || echo "clock-report-bad: the TT func session stopped without its SPEF"
+	@rm $(CLOCK_REPORT_BAD)/dropped/records/TT_func.txt
+	@awk '/^\*D_NET/ { nets++ } nets != 1' $(CLOCK_REPORT_SPEF) > $(CLOCK_REPORT_BAD)/dropped/dropped.spef
+	@( $(call clock_report_session,TT_func,$(CLOCK_REPORT_BAD)/dropped/records/TT_func.txt,,$(CLOCK_REPORT_BAD)/dropped/dropped.spef) ) \
+	  && { echo "clock-report-bad: FAIL the session passed with a net left out of its SPEF"; exit 1; } \
+	  || grep -q "nets not annotated" $(CLOCK_REPORT_BAD)/dropped/records/TT_func.log \
+	  || { echo "clock-report-bad: FAIL the session without one net stopped, but not on the unannotated net"; exit 1; }
+	@echo "clock-report-bad: the TT func session stopped on the net left out of its SPEF"
 	@cp constraints/gtt_func.sdc constraints/gtt_ports.sdc $(CLOCK_REPORT_BAD)/gate/
 	@echo "set_case_analysis 0 [get_pins u_regs.u_unit_gate.u_icg/ENA]" >> $(CLOCK_REPORT_BAD)/gate/gtt_func.sdc
 	@$(call clock_report_session,TT_func,$(CLOCK_REPORT_BAD)/gate/records/TT_func.txt,$(CLOCK_REPORT_BAD)/gate/gtt_func.sdc)

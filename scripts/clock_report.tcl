@@ -137,8 +137,23 @@ if {[llength $missed]} {
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
-# Every driven net must be annotated. The tree cells that drive nothing are
-# the one exception, because their nets hold no wire to extract.
+# Every driven net must be annotated. A net that reaches no pin or port and
+# holds no wire is exempt, because there is nothing to extract (an idle tree
+# cell, or an adder whose carry or sum output is unused).
+set floating {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" || [llength [$net getBTerms]]} continue
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+    if {[$iterm isOutputSignal]} { lappend drivers [sta_name [$iterm getInst]]/[[$iterm getMTerm] getName] }
+  }
+  if {!$loads} {
+    foreach driver $drivers { dict set floating $driver 1 }
+  }
+}
+
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -148,8 +163,8 @@ set section ""
 foreach line [split [string trim $annotation] \n] {
   if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
     if {$section eq "partially unannotated" && $count} { error "clock_report: $count nets partly annotated from $spef_file" }
-  } elseif {$section eq "unannotated" && [regexp {^\s+(\S+)/\S+$} $line -> driver]} {
-    if {$driver ni $idle_cells} { lappend unannotated $driver }
+  } elseif {$section eq "unannotated" && [regexp {^\s+((\S+)/\S+)$} $line -> driver_pin driver]} {
+    if {$driver ni $idle_cells && ![dict exists $floating [string map {\\ {}} $driver_pin]]} { lappend unannotated $driver }
   } else {
     error "clock_report: unparsed annotation line: $line"
   }
