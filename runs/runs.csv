@@ -65,3 +65,7 @@ fn-mutants,2026-12-22,function,,,,,,,,sign-off design bench coverage mutants -j 
 mutant-proofs-b,2026-12-22,check,,,,,,,,make mutant-proofs on 54d8108 (walker miter with parked_walk woken and woken_turn): mutants 2 16 (eight entries) and 102 proved equivalent at their units' ports from reset (PDR 1.6 s; k-induction depth 4 31 to 63 s); 3 min 12 s; without the three registers 102 fails its base case in 6 s; mutant-proofs-bad: BIST fault fails with a trace and the client and walker faults fail induction
 flush-check-a,2026-12-22,check,,,,,,,,make flush-check-bad and reuse-check-bad on aac21c6 (faulty copies of the walker with per-walk parking): hold copy fails on 9 other-context misses not answered during the flush; stall copy fails on the reuse-page walk not answered 251 cycles after its first read; the real walker's flush run passes at seed 1 in the same Verilator flags (least other-context margin 28 cycles; reuse walk margin 205)
 fault-turns-a,2026-12-22,bench,,,,,,,,fault turns case (faults run and +test=fault_turns) at starts 1 to 3 in both simulators on the walker with per-walk parking: answers 24 or 25 a client; worst turn count 5 (bound 6); worst wait 14634 cycles (bound 20000); starts 1 to 40 in Verilator: turn count at most 5 and wait at most 14848; previous walker: client 0 answered 25 or 26 times and the others 0 to 2; a request open after 29997 cycles; turns-check-bad passes
+clk-62k-a,2026-12-22,check,,,,,,,,make clock-report on route-62k-a (routed DEF f72dc5ad rebuilt identical from an empty build) at dbc765d: clk registers SS 320.2 to 361.9 ps mean 333.8 skew 41.7 lead 13.6 lag 28.1; TT mean 244.6 skew 31.2; FF mean 193.6 skew 26.7; ring_clk mean 130.9 95.6 75.2 skew 25.0 16.9 13.3 (ten bypass_entry registers 20 to 21 ps late at SS); shift equal to func; no tree cell without loads among 5061; before dbc765d every session stopped on two unused adder outputs without a wire; clock-report-bad fails on 5 of 5; 29 s
+pa-62k-a,2026-12-22,check,,,,,,,,make port-arrivals on route-62k-a at dbc765d: clk port registers within 13.6 ps of the mean at every corner (client 12 ingress write pointer 13.6 ahead and bank 1 clear_busy 12.5 behind at SS); output registers at most 9.3 ps ahead; AXI within 3.5 ps; ring inputs 4.0 ahead to 21.0 behind at SS; one moved port clock pin; 11 s
+handoff-62k-a,2026-12-22,check,,,,,,,,make handoff RUN=handoff-62k-a on route-62k-a at dbc765d: the six views equal the committed ones byte for byte; model check 6476 arcs 0 misses (clock to output up to 36.3 ps looser than the block at SS and within 1.0 ps once derated); worst port slack setup +139.2 ps (cl_req_ready[3]) hold +8.7 ps (ring_in_data[13]); SPEF 76714 nets with slow and fast identical; hand-off IR VDD 1.03% VSS 0.89% at 27.10 mW; 57 s
+own-62k-a,2026-12-22,check,,,,,,,,make floorplan-check scan-check bist-check activity-check on route-62k-a at dbc765d: all pass; scan 8 chains of 330 to 2198 flops (15710) with 2454 shift clocks and 3930 bits; BIST 000 and each of the 11 stuck cells its own code with busy 2857 cycles; activity full load 27.10 mW (cells 16.35 macros 10.76) idle 3.5% display 18.9% at starts 1 and 2; activity 23 min and the rest 1 min
