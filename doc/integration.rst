@@ -19,43 +19,53 @@ the north edge. Ports, registers and protocols are given in the
 Orographic-GTT Interface.
 
 The layout figures of this document are those of the release layout,
-route-61k-f, unless a table or sentence names another run. Its routed DEF
-(SHA-256 beginning e18ac624) was rebuilt identical from an empty build folder.
+route-62k-a, unless a table or sentence names another run. Its routed DEF
+(SHA-256 beginning f72dc5ad) was rebuilt identical from an empty build folder.
 Its pins, power grid, scan chains and hold cells were read from its routed
 database and the flow's reports, and its pins match the committed pin file
 (``views/gtt_pins.txt``) pin for pin. Its clock arrivals come from the flow's
-clock report (run clk-61k-f) and from ``make port-arrivals`` (run pa-61k-f),
+clock report (run clk-62k-a) and from ``make port-arrivals`` (run pa-62k-a),
 both with the flow's own extraction. The flow's final report gives the
-functional mode +43.9 ps of setup slack at SS and +5.0 ps of hold slack at FF.
+functional mode +63.5 ps of setup slack at SS and +7.0 ps of hold slack at FF.
 
-Against route-61k-b, the first two-bank layout, the clock-tap step no longer
-moves a clock gate that clocks output-port registers (section 2.3), hold is
-repaired after the clock tree is built and on the routed layout only, the
-ring data buses of the west edge are placed in numerical order (section
-3.4), and tree buffers that the taps leave without loads are removed.
+Layout route-62k-a holds the walker in which a parked miss waits for the walk
+it met (Orographic-GTT Specification, section 7.1), and the power mesh and
+bump array of the Orographic-GTT Specification, section 12.4. Its pins,
+floorplan, clock structure and constraints are those of route-61k-f, the
+layout of releases 2.0 and 2.1. A top built for release 2.1 therefore keeps
+its wiring and port budgets, but must place the block's bumps on the new
+array and balance its clocks against the means of section 2.2.
+
+In this layout the clock-tap step moves no clock gate that clocks
+output-port registers (section 2.3), hold is repaired after the clock tree
+is built and on the routed layout only, the ring data buses of the west edge
+are placed in numerical order (section 3.4), and tree buffers that the taps
+leave without loads are removed.
 
 The slack and electrical checks of the sign-off (run slack-61k-f) passed on
 route-61k-f with +56.9 ps of setup slack at SS and +3.6 ps of hold slack at
 FF in the functional mode. The hand-off views of section 9, the port timing
 of section 3.5 and the check of the Liberty models against the block
-(section 8.3) come from run handoff-61k-f, and the power of section 7.2 from
-the activity check of run own-61k-f.
+(section 8.3) come from run handoff-62k-a on route-62k-a. The full-load power
+of section 1.1 and the scan and BIST checks of sections 6.2 and 6.3 come from
+the own checks of run own-62k-a.
 
 The port skew and clock slew of section 2.2 and the IR drop of section 7.3
 come from the whole sign-off of route-61k-f with ``--record`` (run
-record-61k-f), and the scan and BIST checks of sections 6.2 and 6.3 from the
-own checks of run own-61k-f.
+record-61k-f).
 
 1.1 Changes from release 1.0
 ----------------------------
 
 The ports, the order of the south-edge pins, clocks, modes, port budgets,
 register addresses, capacity and the 11 SRAM macros are those of release 1.0.
-The table gives what changed for the top level, with the run or document
-behind each figure of the revision.
+The table gives what changed for the top level between release 1.0 and
+layout route-62k-a, with the run or document behind each figure of
+route-62k-a. The rows taken from run record-61k-f give the sign-off of
+route-61k-f.
 
 ==========================  ======================  ========================  =========================
-Item                        Release 1.0             Two banks                 Source of the revision
+Item                        Release 1.0             Route-62k-a               Source
 ==========================  ======================  ========================  =========================
 Banks                       4, one storage unit     2, two halves each        Specification, section 1
                             each
@@ -66,26 +76,27 @@ Hit latency                 7 cycles                7 cycles                  Be
 ``PERF_GRANTS``             Sum over 4 banks        Sum over 2 banks, at      Interface, section 6.6
                                                     most 2 a cycle
 ``BIST_STATUS`` bits 0-7    Tag and PTE SRAM of     Tag and PTE SRAM of       Interface, section 6.5,
-                            bank *u*                storage unit *u*          own-61k-f
+                            bank *u*                storage unit *u*          own-62k-a
 Die (um)                    316.44 x 160.38         298.08 x 151.20           Floorplan check,
-                                                                              own-61k-f
-``clk`` pin, north edge     x = 157.212 um          x = 148.044 um            route-61k-f
-``ring_clk`` pin, west      y = 107.052 um          y = 102.492 um            route-61k-f
+                                                                              own-62k-a
+``clk`` pin, north edge     x = 157.212 um          x = 148.044 um            route-62k-a
+``ring_clk`` pin, west      y = 107.052 um          y = 102.492 um            route-62k-a
 edge
-Ring data bits, west        Input bus 0, 10, 6 to   0 to 15 on both buses     route-61k-f
+Ring data bits, west        Input bus 0, 10, 6 to   0 to 15 on both buses     route-62k-a
 edge, north to south        9, 11 to 15, 1 to 5,
                             output bus 0, 10 to
                             15, 1 to 9
-South edge, one client      17.7 um                 16.6 um                   route-61k-f
-Bump sites, VDD and VSS     18 and 21               18 and 18                 route-61k-f
-Power at full load, TT      43.71 mW                28.03 mW                  Activity check,
-                                                                              own-61k-f
+South edge, one client      17.7 um                 16.6 um                   route-62k-a
+Bump sites, VDD and VSS     18 and 21               9 and 9, one array        Specification, section
+                                                                              12.4
+Power at full load, TT      43.71 mW                27.10 mW                  Activity check,
+                                                                              own-62k-a
 IR drop, VDD and VSS        2.08%, 2.10%            1.83%, 2.02%              Sign-off, record-61k-f
 Setup SS, hold FF, func     +83.6 ps, +9.0 ps       +56.9 ps, +3.6 ps         Sign-off, record-61k-f
 Port skew on ``clk``, SS    20.1 ps                 26.0 ps                   Sign-off, record-61k-f
-Hold cells on output        7                       0                         route-61k-f
+Hold cells on output        7                       0                         route-62k-a
 ports
-Liberty models against      Not compared            Setup and hold equal,     handoff-61k-f
+Liberty models against      Not compared            Setup and hold equal,     handoff-62k-a
 the block                                           clock to output without
                                                     derate (section 8.3)
 ==========================  ======================  ========================  =========================
@@ -104,7 +115,7 @@ held in release 1.0, so each bit covers the same pages in both designs
 --------------
 
 The two clock pins are given in the table below, from the routed layout
-route-61k-f. Positions are the centre of the pin shape in die coordinates,
+route-62k-a. Positions are the centre of the pin shape in die coordinates,
 and each shape is 0.024 x 0.192 um.
 
 ============  =====  =====  ==============  ===========  ============  ======================================
@@ -129,26 +140,28 @@ Each clock drives its own tree from its pin. Arrival is taken as the sign-off
 takes it, midway between the early and the late arrival at a register's
 clock pin with the 5% derates of the functional constraints. Clock gates and
 SRAMs are not counted. The table gives the mean arrival over all registers
-of each domain in layout route-61k-f, from the flow's clock report (run
-clk-61k-f) with the flow's extraction, beside the sign-off's figures of
-release 1.0. ``make port-arrivals`` (run pa-61k-f) reads the same means.
+of each domain in layout route-62k-a, from the flow's clock report (run
+clk-62k-a) with the flow's extraction, beside the flow's figures of
+route-61k-f (releases 2.0 and 2.1, run clk-61k-f) and the sign-off's figures
+of release 1.0. ``make port-arrivals`` (run pa-62k-a) reads the same means.
 
 ============  ======================  =========  =======  =======  =======
 Clock         Layout, extraction      Registers  SS (ps)  TT (ps)  FF (ps)
 ============  ======================  =========  =======  =======  =======
+``clk``       route-62k-a, flow       15,382     333.8    244.6    193.6
 ``clk``       route-61k-f, flow       15,184     365.1    266.7    210.5
 ``clk``       Release 1.0, sign-off   17,094     343.4    250.7    197.8
+``ring_clk``  route-62k-a, flow       332        130.9    95.6     75.2
 ``ring_clk``  route-61k-f, flow       332        122.9    89.9     71.1
 ``ring_clk``  Release 1.0, sign-off   332        131.4    96.4     76.2
 ============  ======================  =========  =======  =======  =======
 
 On release 1.0's layout the flow's extraction read every mean within 1 ps of
-the sign-off's (``clk`` 342.8 against 343.4 ps at SS). Against the flow's
-own figures of that layout, the ``clk`` tree of layout route-61k-f arrives
-22.3 ps later at SS and about 17 ps at TT and 14 ps at FF, and ``ring_clk``
-about 9, 7 and 5 ps earlier. The ``clk`` means are also 13.5, 10.4 and
-8.6 ps later than those of route-61k-b. The top must balance against the
-new means.
+the sign-off's (``clk`` 342.8 against 343.4 ps at SS). The ``clk`` tree of
+route-62k-a arrives 31.3, 22.1 and 16.9 ps earlier than that of route-61k-f
+at SS, TT and FF, and ``ring_clk`` 8.0, 5.7 and 4.1 ps later. A top that was
+balanced for release 2.1 must therefore be balanced again against the new
+means.
 
 The table gives the spread of the arrivals, the highest less the lowest,
 over the registers of each clock in the same report.
@@ -156,16 +169,20 @@ over the registers of each clock in the same report.
 ============  =======  =======  =======
 Clock         SS (ps)  TT (ps)  FF (ps)
 ============  =======  =======  =======
-``clk``       55.5     38.5     32.3
-``ring_clk``  15.7     11.8     9.7
+``clk``       41.7     31.2     26.7
+``ring_clk``  25.0     16.9     13.3
 ============  =======  =======  =======
 
 The specification sets no budget for the skew of the whole tree, only the
 port-skew window of 58.8 ps about the mean (Orographic-GTT Specification,
 section 12.5). The sign-off prints no skew over the whole tree, where release
 1.0's notes gave 36.0 ps. On ``clk`` the registers of bank 1 arrive latest
-(``g_bank[1].u_bank.result_data[29]`` at 396.1 ps at SS), and the
-ingress write pointer of client 14 earliest (340.6 ps, section 2.3).
+(``g_bank[1].u_bank.g_half[1].u_tag_sram.bist_expect_q`` at 361.9 ps at SS),
+and the ingress write pointer of client 12 earliest (320.2 ps, section 2.3).
+On ``ring_clk`` ten registers of the ring node's bypass buffer
+(``u_ring_node.bypass_entry``) arrive 20.0 to 21.0 ps behind the mean at SS
+and set the spread, and the other 322 lie between 4.0 ps ahead of the mean
+and 3.4 ps behind it.
 
 The sign-off of run record-61k-f reads on route-61k-f the port skew and
 clock slew of the table, against the port-skew window of 58.8 ps on ``clk``
@@ -211,7 +228,7 @@ section 12.5). A moved gate takes every register below it along.
 
 A tree buffer that the moves leave without loads is removed, and so is its
 parent once it has none either. The clock report of the routed layout finds
-no tree cell without a load among the 5,080 of route-61k-f.
+no tree cell without a load among the 5,061 of route-62k-a.
 
 A minimum input delay of 0 at the mean leaves an input path only its port
 buffer against the flop's hold time, the hold uncertainty and the derates
@@ -219,39 +236,38 @@ of the unshared clock path, about 35 ps in all at FF, and a lead gives part
 of that back on the clock side. The budgets of section 3.1 and the
 balancing of section 2.5 do not change.
 
-In layout route-61k-f the SRAM taps move the clocks of the bank SRAMs 41.3
-to 70.0 ps earlier at FF (82.4 to 141.5 ps at SS), those of the miss-slot
-register file 53.9 and 55.0 ps (read and write gates) and those of the
-walker's two SRAMs 49.3 and 53.6 ps, as the flow's tap report
-(``reports/cts_taps.txt``) estimates them before routing. The table gives
-the lead of each SRAM clock pin on the ``clk`` mean of section 2.2 in the
-routed layout, from the clock report of run clk-61k-f.
+In layout route-62k-a the SRAM taps move the clocks of the bank SRAMs 39.9
+to 71.0 ps earlier at FF (83.9 to 141.0 ps at SS), those of the miss-slot
+register file 73.1 and 73.5 ps (read and write gates), that of the walker's
+directory-base SRAM 27.6 ps and that of its directory-entry cache SRAM
+47.3 ps, as the flow's tap report (``reports/cts_taps.txt``) estimates them
+before routing. The table gives the lead of each SRAM clock pin on the
+``clk`` mean of section 2.2 in the routed layout, from the clock report of
+run clk-62k-a. A negative lead is a clock pin behind the mean.
 
 ==========================================  =======  =======  =======
 SRAM clock pin                              SS (ps)  TT (ps)  FF (ps)
 ==========================================  =======  =======  =======
-Bank 0, half 0, tag SRAM                    37.1     27.2     21.3
-Bank 0, half 0, PTE SRAM                    4.1      4.2      4.2
-Bank 0, half 1, tag SRAM                    43.6     32.7     26.4
-Bank 0, half 1, PTE SRAM                    43.9     33.0     26.6
-Bank 1, half 0, tag SRAM                    54.2     39.5     31.2
-Bank 1, half 0, PTE SRAM                    9.7      7.8      6.6
-Bank 1, half 1, tag SRAM                    47.6     32.6     24.2
-Bank 1, half 1, PTE SRAM                    45.2     30.8     22.6
-Miss-slot register file, read clock         27.3     20.4     16.9
-Miss-slot register file, write clock        27.7     20.7     17.3
-Walker, directory-base SRAM                 36.7     28.0     23.1
-Walker, directory-entry cache SRAM          38.9     29.8     24.8
+Bank 0, half 0, tag SRAM                    66.6     46.3     34.7
+Bank 0, half 0, PTE SRAM                    28.4     18.4     12.6
+Bank 0, half 1, tag SRAM                    30.6     22.4     17.8
+Bank 0, half 1, PTE SRAM                    31.2     22.9     18.3
+Bank 1, half 0, tag SRAM                    69.0     51.2     41.2
+Bank 1, half 0, PTE SRAM                    18.8     15.1     12.8
+Bank 1, half 1, tag SRAM                    11.5     7.9      5.7
+Bank 1, half 1, PTE SRAM                    8.8      5.8      4.0
+Miss-slot register file, read clock         16.8     12.3     10.1
+Miss-slot register file, write clock        16.4     12.0     9.8
+Walker, directory-base SRAM                 -10.2    -6.3     -3.7
+Walker, directory-entry cache SRAM          26.8     20.5     16.8
 ==========================================  =======  =======  =======
 
-The port taps of route-61k-f move no clock gate. They move the clock pins of
-seven port registers alone, the ingress write pointer (``ingress_write_q``)
-of clients 1, 2, 3, 5, 6, 7 and 14, by 20.8 to 28.2 ps at SS as the tap
-report estimates them. On the routed tree the clock report places these
-registers 9.6 to 24.5 ps ahead of the ``clk`` mean at SS (section 2.4). In
-route-61k-b the port taps had moved ten clock gates, which took 1,369 port
-registers along, the response registers of nine slices among them. In
-release 1.0 the port taps moved two AXI input registers.
+The port taps of route-62k-a move no clock gate. They move the clock pin of
+one port register alone, the ingress write pointer (``ingress_write_q``) of
+client 12, by 23.3 ps at SS and 11.4 ps at FF as the tap report estimates
+it. On the routed tree the clock report places this register 13.6 ps ahead
+of the ``clk`` mean at SS (section 2.4). In release 1.0 the port taps moved
+two AXI input registers.
 
 2.4 Port registers
 ------------------
@@ -263,7 +279,7 @@ clock arrival at each corner, one corner a session, with the functional
 constraints and the SPEF of the flow's extraction, into
 ``reports/port_arrivals_SS.txt`` and its TT and FF twins of the hand-off.
 Arrival is taken as in section 2.2. The figures below are those of layout
-route-61k-f, from run pa-61k-f. The table gives the lowest, highest and mean
+route-62k-a, from run pa-62k-a. The table gives the lowest, highest and mean
 arrival of each interface and the spread between the lowest and the
 highest. The second stage of the core reset synchronizer also drives client
 and AXI outputs through logic and is not counted.
@@ -271,51 +287,48 @@ and AXI outputs through logic and is not counted.
 ======  ==============  ============  =====  ===========  ============  =========  ===========
 Corner  Interface       Clock         Flops  Lowest (ps)  Highest (ps)  Mean (ps)  Spread (ps)
 ======  ==============  ============  =====  ===========  ============  =========  ===========
-SS      Client inputs   ``clk``       1,616  340.6        376.3         364.3      35.6
-SS      Client outputs  ``clk``       691    357.1        385.5         365.1      28.5
-SS      AXI inputs      ``clk``       38     355.9        361.9         356.6      6.0
-SS      AXI outputs     ``clk``       54     357.4        361.9         358.9      4.5
-SS      Ring inputs     ``ring_clk``  210    117.7        125.7         122.1      8.1
-SS      Ring outputs    ``ring_clk``  18     117.7        123.3         120.9      5.7
-TT      Client inputs   ``clk``       1,616  248.7        275.3         266.4      26.6
-TT      Client outputs  ``clk``       691    259.4        283.2         266.8      23.9
-TT      AXI inputs      ``clk``       38     259.0        263.9         259.9      4.9
-TT      AXI outputs     ``clk``       54     260.5        263.9         261.8      3.4
-TT      Ring inputs     ``ring_clk``  210    85.7         92.4          89.2       6.7
-TT      Ring outputs    ``ring_clk``  18     85.7         90.7          87.9       5.0
-FF      Client inputs   ``clk``       1,616  196.2        217.5         210.5      21.3
-FF      Client outputs  ``clk``       691    203.7        224.9         210.7      21.2
-FF      AXI inputs      ``clk``       38     203.6        208.0         204.8      4.4
-FF      AXI outputs     ``clk``       54     205.0        207.9         206.3      2.9
-FF      Ring inputs     ``ring_clk``  210    67.5         73.3          70.4       5.9
-FF      Ring outputs    ``ring_clk``  18     67.5         72.4          69.2       4.9
+SS      Client inputs   ``clk``       1,616  320.2        343.8         331.7      23.6
+SS      Client outputs  ``clk``       691    324.6        346.3         331.3      21.7
+SS      AXI inputs      ``clk``       38     334.5        337.4         335.5      2.8
+SS      AXI outputs     ``clk``       54     330.7        335.5         333.0      4.7
+SS      Ring inputs     ``ring_clk``  210    126.9        151.9         131.1      25.0
+SS      Ring outputs    ``ring_clk``  18     128.1        133.0         130.0      4.9
+TT      Client inputs   ``clk``       1,616  234.8        253.2         243.6      18.4
+TT      Client outputs  ``clk``       691    237.7        253.2         242.8      15.4
+TT      AXI inputs      ``clk``       38     244.5        247.1         246.3      2.6
+TT      AXI outputs     ``clk``       54     243.2        245.8         244.0      2.6
+TT      Ring inputs     ``ring_clk``  210    92.2         109.1         95.8       16.9
+TT      Ring outputs    ``ring_clk``  18     92.2         96.9          94.8       4.7
+FF      Client inputs   ``clk``       1,616  186.2        202.0         193.3      15.8
+FF      Client outputs  ``clk``       691    188.2        202.0         192.5      13.8
+FF      AXI inputs      ``clk``       38     193.0        195.7         195.2      2.7
+FF      AXI outputs     ``clk``       54     192.3        194.2         193.1      1.9
+FF      Ring inputs     ``ring_clk``  210    71.6         84.9          75.4       13.3
+FF      Ring outputs    ``ring_clk``  18     71.6         76.3          74.6       4.7
 ======  ==============  ============  =====  ===========  ============  =========  ===========
 
 The spread within an interface is covered by the block's own sign-off
-(section 2.5). At SS the client input registers lie between 24.5 ps ahead of
-and 11.2 ps behind the ``clk`` mean, and the client output registers between
-8.0 ps ahead and 20.5 ps behind. The earliest port register, the ingress
-write pointer of client 14, sits 24.5 ps ahead at SS, 18.0 ps at TT and
-14.3 ps at FF. The latest, ``g_bank[1].u_bank.clear_busy`` (which reaches
-``cl_req_ready``), trails the mean by 20.5, 16.6 and 14.4 ps. Every port
-register lies within 25 ps of the mean at every corner, and no register that
-drives an output lies more than 8.0 ps ahead of it. The AXI port registers
-lie 2.5 to 9.2 ps ahead of the ``clk`` mean at every corner, and the ring
-port registers within 5.2 ps of the ``ring_clk`` mean.
+(section 2.5). At SS the client input registers lie between 13.6 ps ahead of
+and 10.0 ps behind the ``clk`` mean, and the client output registers between
+9.3 ps ahead and 12.5 ps behind. The earliest port register, the ingress
+write pointer of client 12, sits 13.6 ps ahead at SS, 9.8 ps at TT and
+7.4 ps at FF. The latest at SS, ``g_bank[1].u_bank.clear_busy`` (which
+reaches ``cl_req_ready``), trails the mean by 12.5 ps, and at TT and FF the
+ingress registers of client 13 are the latest, 8.6 and 8.4 ps behind. Every
+``clk`` port register lies within 13.6 ps of the mean at every corner, and
+no register that drives an output lies more than 9.3 ps ahead of it. The AXI
+port registers lie within 3.5 ps of the ``clk`` mean at every corner. The
+ring output registers lie within 3.6 ps of the ``ring_clk`` mean, and the
+ring input registers between 4.0 ps ahead of it and 21.0 ps behind at SS,
+where the bypass buffer of section 2.2 arrives last.
 
-The table gives the port register behind each moved clock pin of section
+The table gives the port register behind the moved clock pin of section
 2.3, and its lead on the ``clk`` mean at each corner.
 
 ================================  ==========  =======  =======  =======
 Moved clock pin                   Port flops  SS (ps)  TT (ps)  FF (ps)
 ================================  ==========  =======  =======  =======
-Ingress write pointer, client 1   1           18.3     12.1     9.1
-Ingress write pointer, client 2   1           11.6     8.2      6.7
-Ingress write pointer, client 3   1           19.2     14.0     11.1
-Ingress write pointer, client 5   1           16.2     12.0     9.8
-Ingress write pointer, client 6   1           14.2     10.6     8.6
-Ingress write pointer, client 7   1           9.6      7.2      6.0
-Ingress write pointer, client 14  1           24.5     18.0     14.3
+Ingress write pointer, client 12  1           13.6     9.8      7.4
 ================================  ==========  =======  =======  =======
 
 Some inputs also reach the enables of clock gates, whose clocks arrive
@@ -326,18 +339,18 @@ at these gates, measured in the same way.
 ======  ================  =====  ===========  ============  =========
 Corner  Clock gates       Gates  Lowest (ps)  Highest (ps)  Mean (ps)
 ======  ================  =====  ===========  ============  =========
-SS      Slice gates       16     199.6        222.4         214.3
-SS      Ingress gates     224    309.7        326.2         316.2
-SS      AXI input gates   6      307.2        308.7         308.2
-SS      Ring input gates  35     70.4         95.4          74.5
-TT      Slice gates       16     147.7        164.0         157.5
-TT      Ingress gates     224    225.8        239.5         231.9
-TT      AXI input gates   6      224.4        226.0         225.5
-TT      Ring input gates  35     51.4         70.1          55.0
-FF      Slice gates       16     117.9        130.5         124.7
-FF      Ingress gates     224    178.0        189.9         183.8
-FF      AXI input gates   6      176.9        178.7         178.1
-FF      Ring input gates  35     40.5         55.5          43.8
+SS      Slice gates       16     173.4        181.3         176.4
+SS      Ingress gates     224    275.6        287.4         283.4
+SS      AXI input gates   6      288.8        289.3         289.0
+SS      Ring input gates  35     79.4         85.0          82.5
+TT      Slice gates       16     128.7        135.7         131.1
+TT      Ingress gates     224    203.1        213.0         208.9
+TT      AXI input gates   6      212.7        213.2         212.9
+TT      Ring input gates  35     57.3         62.8          60.8
+FF      Slice gates       16     102.2        109.8         105.0
+FF      Ingress gates     224    161.5        171.0         166.5
+FF      AXI input gates   6      169.1        169.6         169.3
+FF      Ring input gates  35     44.5         49.9          48.2
 ======  ================  =====  ===========  ============  =========
 
 The enables of these gates are timed against the gates' own arrivals within
@@ -415,8 +428,8 @@ The 1,676 client and AXI pins lie on M5 along the south edge, west to east
 in the memory hub's order (Orographic-GTT Interface, section 2), from
 x = 3.996 um to x = 294.060 um. They stand on the M5 track grid (0.048 um
 pitch, offset 0.012 um), 0.144 to 0.192 um apart. The table gives the span
-of each group in the routed layout route-61k-f, and the pin file of section 9
-gives every pin.
+of each group in the routed layout route-62k-a, and the pin file of section 9
+gives every pin. Every pin of the block stands where it stood in route-61k-f.
 
 ==============  ====================  =====================
 Client          Request, x (um)       Response, x (um)
@@ -451,7 +464,7 @@ The 57 west pins lie on M4, 0.96 um apart, from ``ring_clk`` at
 y = 102.492 um down to ``scan_out[7]`` at y = 48.732 um. The groups follow
 the order of the Orographic-GTT Interface, section 2, and each bus runs from
 bit 0 in the north to its highest bit in the south. The table gives the
-order from north to south in layout route-61k-f.
+order from north to south in layout route-62k-a.
 
 =====================  ======================================================
 Group                  Pins from north to south
@@ -479,8 +492,8 @@ bit lies 0.96 um further south.
 
 The table gives the worst slack of each interface against the budgets of
 section 3.1 in the functional mode, the worse of SS and FF, from the
-hand-off's port report (``reports/ports_func.txt``) of run handoff-61k-f on
-layout route-61k-f. It is timed with the hand-off SPEF (section 8.4) and the
+hand-off's port report (``reports/ports_func.txt``) of run handoff-62k-a on
+layout route-62k-a. It is timed with the hand-off SPEF (section 8.4) and the
 port delays counted from the reference register of section 2.5. The ports
 that no path reaches are left out: VA[3:0] of each client, the read data bits
 that the walker does not read, ``axi_rlast`` and the constant AXI outputs.
@@ -488,21 +501,19 @@ that the walker does not read, ``axi_rlast`` and the constant AXI outputs.
 ==============  =====  ===========  =====================  ==========  ======================
 Interface       Ports  Setup (ps)   Worst setup port       Hold (ps)   Worst hold port
 ==============  =====  ===========  =====================  ==========  ======================
-Client inputs   800    +119.6       ``cl_req_valid[12]``   +10.9       ``cl_req_va[353]``
-Client outputs  672    +136.1       ``cl_req_ready[2]``    +16.3       ``cl_rsp_page[392]``
-AXI inputs      39     +502.3       ``axi_rdata[18]``      +10.4       ``axi_rvalid``
-AXI outputs     55     +261.7       ``axi_arvalid``        +15.2       ``axi_araddr[2]``
-Ring inputs     18     +5,134.1     ``ring_in_data[15]``   +10.3       ``ring_in_first``
-Ring outputs    18     +5,781.3     ``ring_out_data[11]``  +38.1       ``ring_out_first``
-Scan inputs     8      +353.0       ``scan_in[7]``         +16.1       ``scan_in[0]``
-Scan outputs    8      +291.5       ``scan_out[6]``        +58.1       ``scan_out[0]``
-Resets          2      +1,046.0     ``rst_n``              none        no hold check
+Client inputs   800    +163.7       ``cl_req_valid[10]``   +10.9       ``cl_req_va[449]``
+Client outputs  672    +139.2       ``cl_req_ready[3]``    +16.6       ``cl_rsp_id[15]``
+AXI inputs      39     +500.4       ``axi_arready``        +13.5       ``axi_rresp[1]``
+AXI outputs     55     +315.5       ``axi_arvalid``        +15.3       ``axi_araddr[1]``
+Ring inputs     18     +5,269.2     ``ring_in_data[8]``    +8.7        ``ring_in_data[13]``
+Ring outputs    18     +5,760.6     ``ring_out_data[15]``  +39.1       ``ring_out_data[0]``
+Scan inputs     8      +389.5       ``scan_in[6]``         +9.4        ``scan_in[0]``
+Scan outputs    8      +234.7       ``scan_out[6]``        +46.7       ``scan_out[0]``
+Resets          2      +1,001.7     ``rst_n``              none        no hold check
 ==============  =====  ===========  =====================  ==========  ======================
 
-The output registers of route-61k-f stay at the mean, and hold repair added
-no cell on an output path. The output hold slack is therefore lower than on
-route-61k-b (+29.2 ps on the client outputs and +24.3 ps on the AXI
-outputs), which carried 540 hold cells on output paths. The sign-off's slack check of route-61k-f
+The output registers of route-62k-a stay at the mean, and hold repair added
+no cell on an output path. The sign-off's slack check of route-61k-f
 (run slack-61k-f), with its own extraction, reads the worst output setup
 slack as +177.2 ps at SS (``cl_req_ready[2]``) and the worst output hold
 slack as +38.5 ps at FF (``cl_rsp_page[393]``).
@@ -671,34 +682,34 @@ earliest (Orographic-GTT Specification, sections 2.3 and 12.5). The order of
 the flops along a chain therefore differs from one layout to the next, and
 test patterns must be generated from the netlist of the layout that is
 handed off, whose manifest names its commit. The table gives the lengths in
-layout route-61k-f, from the flow's stitch report, which the second stitch
+layout route-62k-a, from the flow's stitch report, which the second stitch
 keeps.
 
 =====  ============  =====  =================================
 Chain  Shift clock   Flops  Ports
 =====  ============  =====  =================================
 0      ``ring_clk``  330    ``scan_in[0]``, ``scan_out[0]``
-1      ``clk``       2,169  ``scan_in[1]``, ``scan_out[1]``
-2      ``clk``       2,169  ``scan_in[2]``, ``scan_out[2]``
-3      ``clk``       2,169  ``scan_in[3]``, ``scan_out[3]``
-4      ``clk``       2,168  ``scan_in[4]``, ``scan_out[4]``
-5      ``clk``       2,169  ``scan_in[5]``, ``scan_out[5]``
-6      ``clk``       2,169  ``scan_in[6]``, ``scan_out[6]``
-7      ``clk``       2,169  ``scan_in[7]``, ``scan_out[7]``
+1      ``clk``       2,197  ``scan_in[1]``, ``scan_out[1]``
+2      ``clk``       2,197  ``scan_in[2]``, ``scan_out[2]``
+3      ``clk``       2,197  ``scan_in[3]``, ``scan_out[3]``
+4      ``clk``       2,198  ``scan_in[4]``, ``scan_out[4]``
+5      ``clk``       2,197  ``scan_in[5]``, ``scan_out[5]``
+6      ``clk``       2,197  ``scan_in[6]``, ``scan_out[6]``
+7      ``clk``       2,197  ``scan_in[7]``, ``scan_out[7]``
 =====  ============  =====  =================================
 
-The chains hold 15,512 flops, against 17,422 in release 1.0. The four flops
+The chains hold 15,710 flops, against 17,422 in release 1.0. The four flops
 of the two reset synchronizers are left off, and the SRAMs are tested by the
 memory BIST of section 6.3 instead. Each flop inverts, so flop *k* of a
 chain, counted from 0 at ``scan_in``, holds the shifted bit inverted *k*
 times. The port cell at ``scan_out`` restores the polarity, and each chain
 returns its input uninverted after exactly its length. The flow's final
-report of layout route-61k-f gives the shift mode a setup slack of
-+901.8 ps at SS and a hold slack of +5.0 ps at FF, and the sign-off's slack
-check (run slack-61k-f) +908.2 ps and +3.6 ps. The scan check, which shifts
-every chain this way on the routed netlist, passed on layout route-61k-f in
-run own-61k-f with 2,425 shift clocks and 3,896 bits compared (release 1.0:
-2,698 and 4,170).
+report of layout route-62k-a gives the shift mode a setup slack of
++892.8 ps at SS and a hold slack of +7.0 ps at FF. The sign-off's slack
+check of route-61k-f (run slack-61k-f) read +908.2 ps and +3.6 ps. The scan
+check, which shifts every chain this way on the routed netlist, passed on
+layout route-62k-a in run own-62k-a with 2,454 shift clocks and 3,930 bits
+compared (release 1.0: 2,698 and 4,170).
 
 6.3 Memory BIST
 ---------------
@@ -726,7 +737,7 @@ section 6.5, gives the code of every macro with its bank and half.
 The BIST check runs BIST on the routed netlist with the SRAM models, where it
 must read 000, and once with a stuck cell in each of the 11 SRAMs, where it
 must read that macro's code alone (Orographic-GTT Specification, section
-14.3). On the routed netlist of layout route-61k-f (run own-61k-f) it read
+14.3). On the routed netlist of layout route-62k-a (run own-62k-a) it read
 000 with the models, and with a stuck cell in each of the 11 SRAMs the code
 of that macro alone, 001 to 080, 100, 200 and 400, with BIST busy for 2,857
 core cycles.
@@ -835,7 +846,7 @@ block's limit of 2.4% at full load is its 3% at 1.25 times full load.
 8.1 Routing layers
 ------------------
 
-The block's layers are given in the table below, as layout route-61k-f uses
+The block's layers are given in the table below, as layout route-62k-a uses
 them. Its signal wires lie on M2 to M7, and M1 holds only rails and the
 vias to cell pins.
 
@@ -886,8 +897,8 @@ read, a setup or hold arc more than 0.5 ps from the block, a clock-to-output
 arc more than 2 ps from the block once derated as below, and an arc that
 only one side has and no exception explains.
 
-The table gives the model less the block in run handoff-61k-f on layout
-route-61k-f, signed so that a positive value is a model tighter than the
+The table gives the model less the block in run handoff-62k-a on layout
+route-62k-a, signed so that a positive value is a model tighter than the
 block: a larger setup, hold or late delay, or a smaller early delay. The
 check passed with no miss over 6,476 arcs at SS and FF.
 
@@ -896,20 +907,20 @@ Interface       Arc                       Arcs   SS (ps)             FF (ps)
 ==============  ========================  =====  ==================  ==================
 Client inputs   Setup                     800    -0.1 to +0.1        -0.1 to +0.1
 Client inputs   Hold                      800    -0.1 to +0.1        -0.1 to +0.1
-Client outputs  Clock to output, late     672    -34.4 to -22.4      -20.2 to -12.7
-Client outputs  Clock to output, early    672    -28.1 to -21.2      -15.7 to -12.1
+Client outputs  Clock to output, late     672    -32.6 to -20.9      -18.8 to -12.0
+Client outputs  Clock to output, early    672    -27.2 to -19.5      -15.1 to -11.4
 AXI inputs      Setup                     39     -0.1 to +0.1        0.0 to +0.1
-AXI inputs      Hold                      39     0.0                 -0.1 to 0.0
-AXI outputs     Clock to output, late     55     -36.3 to -22.2      -20.9 to -12.6
-AXI outputs     Clock to output, early    55     -32.0 to -20.9      -18.2 to -12.1
-Ring inputs     Setup                     18     0.0                 0.0
-Ring inputs     Hold                      18     -0.1 to 0.0         0.0
-Ring outputs    Clock to output, late     18     -14.0 to -11.9      -7.4 to -6.4
-Ring outputs    Clock to output, early    18     -12.9 to -11.0      -7.1 to -6.2
-Scan inputs     Setup                     8      -0.1 to +0.1        0.0
-Scan inputs     Hold                      8      -0.1 to 0.0         0.0
-Scan outputs    Clock to output, late     8      -34.9 to -13.7      -19.8 to -7.3
-Scan outputs    Clock to output, early    8      -33.9 to -13.2      -19.1 to -7.1
+AXI inputs      Hold                      39     -0.1 to +0.1        0.0
+AXI outputs     Clock to output, late     55     -32.7 to -20.6      -18.8 to -11.8
+AXI outputs     Clock to output, early    55     -30.3 to -19.5      -17.3 to -11.3
+Ring inputs     Setup                     18     -0.1 to +0.1        0.0 to +0.1
+Ring inputs     Hold                      18     0.0                 0.0
+Ring outputs    Clock to output, late     18     -14.7 to -11.3      -7.7 to -6.5
+Ring outputs    Clock to output, early    18     -14.3 to -10.9      -7.7 to -6.2
+Scan inputs     Setup                     8      0.0 to +0.1         0.0
+Scan inputs     Hold                      8      -0.1 to +0.1        0.0 to +0.1
+Scan outputs    Clock to output, late     8      -36.3 to -12.4      -20.5 to -6.9
+Scan outputs    Clock to output, early    8      -35.5 to -12.1      -20.2 to -6.6
 Resets          Setup                     2      model only          model only
 ==============  ========================  =====  ==================  ==================
 
@@ -917,17 +928,17 @@ The setup and hold arcs equal the block within the 0.1 ps to which the timer
 reports, at both corners, and they hold the block's derates. The
 clock-to-output arcs hold no derate, so the model is looser than the block
 on every output: its late arcs are up to 36.3 ps short at SS and its early
-arcs up to 33.9 ps long, which hides setup time and hold margin at the top's
+arcs up to 35.5 ps long, which hides setup time and hold margin at the top's
 capturing flops. The model's late arcs times 1.05 and early arcs times 0.95,
 the cell derates of the functional constraints, give the block's figures
-within 0.9 ps at SS and 0.5 ps at FF on every output. The top must therefore
+within 1.0 ps at SS and 0.5 ps at FF on every output. The top must therefore
 derate the block instance's cell delays by 0.95 early and 1.05 late, as the
 block's own constraints do, and must give its setup and hold arcs no check
 derate, which would count the block's derates twice.
 
 The two resets keep a setup arc in the models, the recovery check at their
-synchronizers: ``rst_n`` -225.7 ps at SS and -134.0 ps at FF on ``clk``, and
-``ring_rst_n`` -86.1 ps and -50.0 ps on ``ring_clk``. The block bounds both
+synchronizers: ``rst_n`` -127.5 ps at SS and -76.5 ps at FF on ``clk``, and
+``ring_rst_n`` -84.3 ps and -47.3 ps on ``ring_clk``. The block bounds both
 by a maximum delay from the pin without clock latency and has no hold check
 on them (section 3.1), so the model times them as synchronous inputs where
 the block does not. The top constrains them as asynchronous inputs, as the
@@ -960,8 +971,9 @@ extraction at every corner. On route-61k-b, summed over the 76,575 nets
 that both hold, the sign-off's SPEF of run pass-61k-b has 6.9% less capacitance and 1.7% more
 resistance than the hand-off's (run spef-61k-b), so the hand-off SPEF times
 the block's wires somewhat slower than the sign-off did. The SPEF of the
-hand-off of route-61k-f holds 75,233 nets, and its two files are again
-identical. It has not been compared with the sign-off's extraction.
+hand-off of route-62k-a (run handoff-62k-a) holds 76,714 nets with
+183.2 pF in all, and its two files are identical. It has not been compared
+with the sign-off's extraction.
 
 9. Hand-off files
 =================
@@ -1002,23 +1014,23 @@ File                                  Content
 
 ``gtt.lef``, ``gtt_slow.lib``, ``gtt_fast.lib``, ``gtt_func.sdc``,
 ``gtt_shift.sdc`` and ``gtt_pins.txt`` are also committed under ``views/``,
-and the sign-off compares them with the ones just built.
+and the sign-off compares them with the ones just built. Those of run
+handoff-62k-a equal the committed views byte for byte.
 
 10. Open items and known limits
 ===============================
 
-The open points of layout route-61k-f and the limits that bear on integration
+The open points of layout route-62k-a and the limits that bear on integration
 are listed below.
 
-* The layout carries 1,899 hold cells by the flow's count, against 3,688 in
-  release 1.0 and 2,767 in route-61k-b. Hold is repaired after the clock
-  tree is built and again on the routed layout, not on the global routes.
-  Paths from input ports take 1,745 of the cells (2,506 in release 1.0),
-  because the minimum input delay of 0 at the mean arrival leaves each
-  input path about 35 ps short against the derates (section 2.3). Output
-  ports take none (7 in release 1.0, 540 in route-61k-b), because no
-  register that drives an output is moved ahead of the mean. The SRAM
-  inputs take 48, the scan paths 27 and the other paths 79.
+* The layout carries 1,475 hold cells by the flow's count, against 3,688 in
+  release 1.0. Hold is repaired after the clock tree is built and again on
+  the routed layout, not on the global routes. Paths from input ports take
+  1,341 of the cells (2,506 in release 1.0), because the minimum input delay
+  of 0 at the mean arrival leaves each input path about 35 ps short against
+  the derates (section 2.3). Output ports take none (7 in release 1.0),
+  because no register that drives an output is moved ahead of the mean. The
+  SRAM inputs take 88, the scan paths 27 and the other paths 19.
 * ``grant_pct`` read 96 to 99 on seeds 1 to 10 of the two-bank design
   (``make grant-seeds``, run grant-61k). Seeds 11 to 30 have not been run on
   it. In release 1.0 the lowest window of seeds 1 to 30 read exactly 95, so
@@ -1041,7 +1053,7 @@ are listed below.
 * Both SPEF files are one extraction with the kit's single set of rules, so
   the hand-off has no minimum or maximum RC corner. On route-61k-b its
   capacitance was 6.9% above the sign-off's own extraction (section 8.4),
-  and the comparison has not been repeated on route-61k-f.
+  and the comparison has not been repeated on route-62k-a.
 * The hand-off views were compared with the block alone and not used at a
   top: no placement of the LEF, timing of a top with the Liberty models or
   the SPEF, or LVS with ``gtt_lvs.v``.
