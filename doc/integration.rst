@@ -42,17 +42,16 @@ is built and on the routed layout only, the ring data buses of the west edge
 are placed in numerical order (section 3.4), and tree buffers that the taps
 leave without loads are removed.
 
-The slack and electrical checks of the sign-off (run slack-61k-f) passed on
-route-61k-f with +56.9 ps of setup slack at SS and +3.6 ps of hold slack at
-FF in the functional mode. The hand-off views of section 9, the port timing
+The whole sign-off of route-62k-a with ``--record`` (run record-2.2) passed
+with +77.1 ps of setup slack at SS and +6.8 ps of hold slack at FF in the
+functional mode. The hand-off views of section 9, the port timing
 of section 3.5 and the check of the Liberty models against the block
 (section 8.3) come from run handoff-62k-a on route-62k-a. The full-load power
 of section 1.1 and the scan and BIST checks of sections 6.2 and 6.3 come from
 the own checks of run own-62k-a.
 
-The port skew and clock slew of section 2.2 and the IR drop of section 7.3
-come from the whole sign-off of route-61k-f with ``--record`` (run
-record-61k-f).
+The port skew and clock slew of section 2.2, the sign-off's port slack of
+section 3.5 and the IR drop of section 7.3 come from run record-2.2.
 
 1.1 Changes from release 1.0
 ----------------------------
@@ -61,8 +60,7 @@ The ports, the order of the south-edge pins, clocks, modes, port budgets,
 register addresses, capacity and the 11 SRAM macros are those of release 1.0.
 The table gives what changed for the top level between release 1.0 and
 layout route-62k-a, with the run or document behind each figure of
-route-62k-a. The rows taken from run record-61k-f give the sign-off of
-route-61k-f.
+route-62k-a.
 
 ==========================  ======================  ========================  =========================
 Item                        Release 1.0             Route-62k-a               Source
@@ -71,8 +69,8 @@ Banks                       4, one storage unit     2, two halves each        Sp
                             each
 Peak hits a cycle           4                       2                         Specification, section
                                                                               13.6
-Hit latency                 7 cycles                7 cycles                  Bench, record-61k-f
-``grant_pct``, seeds 1-10   96 to 98                96 to 99                  grant-61k
+Hit latency                 7 cycles                7 cycles                  Bench, record-2.2
+``grant_pct``, seeds 1-10   96 to 98                96 to 99                  bench-seeds-d
 ``PERF_GRANTS``             Sum over 4 banks        Sum over 2 banks, at      Interface, section 6.6
                                                     most 2 a cycle
 ``BIST_STATUS`` bits 0-7    Tag and PTE SRAM of     Tag and PTE SRAM of       Interface, section 6.5,
@@ -91,9 +89,9 @@ Bump sites, VDD and VSS     18 and 21               9 and 9, one array        Sp
                                                                               12.4
 Power at full load, TT      43.71 mW                27.10 mW                  Activity check,
                                                                               own-62k-a
-IR drop, VDD and VSS        2.08%, 2.10%            1.83%, 2.02%              Sign-off, record-61k-f
-Setup SS, hold FF, func     +83.6 ps, +9.0 ps       +56.9 ps, +3.6 ps         Sign-off, record-61k-f
-Port skew on ``clk``, SS    20.1 ps                 26.0 ps                   Sign-off, record-61k-f
+IR drop, VDD and VSS        2.08%, 2.10%            1.64%, 1.15%              Sign-off, record-2.2
+Setup SS, hold FF, func     +83.6 ps, +9.0 ps       +77.1 ps, +6.8 ps         Sign-off, record-2.2
+Port skew on ``clk``, SS    20.1 ps                 22.5 ps                   Sign-off, record-2.2
 Hold cells on output        7                       0                         route-62k-a
 ports
 Liberty models against      Not compared            Setup and hold equal,     handoff-62k-a
@@ -184,26 +182,27 @@ On ``ring_clk`` ten registers of the ring node's bypass buffer
 and set the spread, and the other 322 lie between 4.0 ps ahead of the mean
 and 3.4 ps behind it.
 
-The sign-off of run record-61k-f reads on route-61k-f the port skew and
-clock slew of the table, against the port-skew window of 58.8 ps on ``clk``
-and 500 ps on ``ring_clk``, and a slew limit of 60 ps. Its port skew is the
-largest distance of a port register's clock arrival from the mean, over 2,380
+The sign-off of run record-2.2 reads on route-62k-a the port skew and clock
+slew of the table, against the port-skew window of 58.8 ps on ``clk`` and
+500 ps on ``ring_clk``, and a slew limit of 60 ps. Its port skew is the
+largest distance of a port register's clock arrival from the mean, over 2,379
 port registers on ``clk`` and 211 on ``ring_clk``. The farthest ``clk`` port
-register is ``g_bank[1].u_bank.result_data[27]``, behind the mean at every
-corner.
+register is ``u_missq.u_regfile.bist_compare_q``, behind the mean at every
+corner, and the farthest ``ring_clk`` one a register of the ring node's
+bypass buffer (``u_ring_node.bypass_entry``).
 
 ==========================  ==========  ==========  ==========
 Figure                      SS          TT          FF
 ==========================  ==========  ==========  ==========
-``clk`` mean arrival        365 ps      267 ps      211.2 ps
-``clk`` port skew           26.0 ps     22.0 ps     19.5 ps
-``ring_clk`` mean arrival   122.2 ps    89.6 ps     70.9 ps
-``ring_clk`` port skew      4.9 ps      4.1 ps      3.6 ps
-Clock slew                              28.7 ps
+``clk`` mean arrival        332.8 ps    244.2 ps    193.7 ps
+``clk`` port skew           22.5 ps     16.9 ps     13.1 ps
+``ring_clk`` mean arrival   130.9 ps    95.7 ps     75.4 ps
+``ring_clk`` port skew      19.9 ps     12.8 ps     9.1 ps
+Clock slew                              30.4 ps
 ==========================  ==========  ==========  ==========
 
-On route-61k-b (run pass-61k-b) the sign-off had read a ``clk`` port skew of
-24.8, 19.4 and 16.0 ps and a clock slew of 24.6 ps, and release 1.0's
+On route-61k-f (run record-61k-f) the sign-off read a ``clk`` port skew of
+26.0, 22.0 and 19.5 ps and a clock slew of 28.7 ps, and release 1.0's
 sign-off 20.1 ps and 23.2 ps.
 
 2.3 Early taps
@@ -513,10 +512,10 @@ Resets          2      +1,001.7     ``rst_n``              none        no hold c
 ==============  =====  ===========  =====================  ==========  ======================
 
 The output registers of route-62k-a stay at the mean, and hold repair added
-no cell on an output path. The sign-off's slack check of route-61k-f
-(run slack-61k-f), with its own extraction, reads the worst output setup
-slack as +177.2 ps at SS (``cl_req_ready[2]``) and the worst output hold
-slack as +38.5 ps at FF (``cl_rsp_page[393]``).
+no cell on an output path. The sign-off's slack check of route-62k-a
+(run record-2.2), with its own extraction, reads the worst output setup
+slack as +178.9 ps at SS (``cl_req_ready[3]``) and the worst output hold
+slack as +39.7 ps at FF (``cl_rsp_page[358]``).
 
 4. Resets
 =========
@@ -706,7 +705,7 @@ times. The port cell at ``scan_out`` restores the polarity, and each chain
 returns its input uninverted after exactly its length. The flow's final
 report of layout route-62k-a gives the shift mode a setup slack of
 +892.8 ps at SS and a hold slack of +7.0 ps at FF. The sign-off's slack
-check of route-61k-f (run slack-61k-f) read +908.2 ps and +3.6 ps. The scan
+check (run record-2.2) reads +895.9 ps and +6.8 ps. The scan
 check, which shifts every chain this way on the routed netlist, passed on
 layout route-62k-a in run own-62k-a with 2,454 shift clocks and 3,930 bits
 compared (release 1.0: 2,698 and 4,170).
@@ -811,7 +810,7 @@ gave each of their M4 supply pins only one or two vias a rail.
 
 The table gives the power of the three loads of the Orographic-GTT
 Specification, section 13.2, at TT over a window of 2,500 cycles, from the
-activity check of run own-61k-f on the routed netlist of layout route-61k-f
+activity check of run own-62k-a on the routed netlist of layout route-62k-a
 and its extracted parasitics. The check runs each load from the random starts 1
 and 2, and the table gives start 1, as the power report of the hand-off
 (``reports/power.txt``) does. Macro power is that of the SRAMs' typical
@@ -821,9 +820,9 @@ views. Release 1.0's figures are given beside them.
 Window         Cells (mW)      Macros (mW)     Total (mW)      Cells, share    Release 1.0 total
                                                                of full         and share (mW)
 =============  ==============  ==============  ==============  ==============  ===================
-Full load      17.27           10.76           28.03           100%            43.71, 100%
-Idle           0.61            1.42            2.03            3.5%            4.19, 11.7%
-Display only   3.29            3.07            6.36            19.0%           7.43, 18.4%
+Full load      16.35           10.76           27.10           100%            43.71, 100%
+Idle           0.57            1.42            1.99            3.5%            4.19, 11.7%
+Display only   3.09            3.07            6.16            18.9%           7.43, 18.4%
 =============  ==============  ==============  ==============  ==============  ===================
 
 The limits are 15% for the idle window and 30% for the display window. The
@@ -833,23 +832,28 @@ upper-bound macro figures of the locked limits (section 7.3).
 7.3 IR drop
 -----------
 
-The table gives the static IR drop of layout route-61k-f at full load, from the
-sign-off of run record-61k-f, with ideal supplies at the 18 bump sites of each
-rail (section 7.1) and the 54.0 mW of the sign-off's own full-load workload
-at TT, which includes the upper-bound macro figures of the locked limits.
-Release 1.0's drop is given beside it.
+The table gives the static IR drop of layout route-62k-a at full load, from the
+sign-off of run record-2.2, with ideal supplies at the 36 feed points of each
+rail under its nine bumps (section 7.1) and the 53.5 mW of the sign-off's own
+full-load workload at TT, which includes the upper-bound macro figures of the
+locked limits. The drop of route-61k-f, fed at its 18 sites a rail, and of
+release 1.0 is given beside it.
 
-=====  ================  ================  ======================================  ===============
-Rail   Drop              Limit             Worst point                             Release 1.0
-=====  ================  ================  ======================================  ===============
-VDD    1.83% (12.8 mV)   2.4% (16.8 mV)    Miss-slot register file, (291.7, 63.7)  2.08% (14.6 mV)
+=====  ================  ================  ======================================  ===============  ===============
+Rail   Drop              Limit             Worst point                             route-61k-f      Release 1.0
+=====  ================  ================  ======================================  ===============  ===============
+VDD    1.64% (11.5 mV)   2.4% (16.8 mV)    Directory-base SRAM, (288.6, 42.9) um   1.83% (12.8 mV)  2.08% (14.6 mV)
+VSS    1.15% (8.0 mV)    2.4% (16.8 mV)    Miss-slot register file, (291.7, 63.7)  2.02% (14.1 mV)  2.10% (14.7 mV)
                                            um
-VSS    2.02% (14.1 mV)   2.4% (16.8 mV)    Directory-base SRAM, (288.6, 42.5) um   2.10% (14.7 mV)
-=====  ================  ================  ======================================  ===============
+=====  ================  ================  ======================================  ===============  ===============
 
-On route-61k-f the hand-off's own analysis of the activity check's
-full-load window (28.0 mW at TT) reads 1.15% (8.1 mV) on VDD and 0.97%
-(6.8 mV) on VSS (``reports/ir_drop.txt``, run handoff-61k-f).
+The worst points lie at the east end, where the walker's and the miss
+queue's memories draw the most power for their area. The directory-base
+SRAM lies between the VSS bump at (286.54, 38.10) um and the VDD bump at
+(286.54, 88.10) um, 39 um from the nearest VDD feed, so VDD drops more there.
+On route-62k-a the hand-off's own analysis of the activity check's full-load
+window (27.1 mW at TT) reads 1.03% (7.2 mV) on VDD and 0.89% (6.2 mV) on VSS
+(``reports/ir_drop.txt``, run handoff-62k-a).
 
 This is the drop from the bumps to the cells alone, the block's own share of
 the chip's budget. The drop above the bumps, in the package, the bumps and
