@@ -18,8 +18,8 @@ before it answers. Fences, directory bases, flushes and memory BIST are
 reached over a daisy-chained register ring.
 
 The block is one flat level, module ``gtt``, on ASAP7 at 850 MHz. It is
-planned at 61,300 standard cells, the size of the frozen netlist, and has 11
-SRAM macros, with one supply (VDD, VSS) and no switched domain. The
+planned at 63,200 standard cells, the size of the netlist of release 2.2,
+and has 11 SRAM macros, with one supply (VDD, VSS) and no switched domain. The
 requirements estimate about 50,000 cells. Section 13.7 gives the reason for
 the difference from the cells of each unit. Ports, registers and packet formats are
 given in the Orographic-GTT Interface.
@@ -850,6 +850,7 @@ or about 292 x 146 um. Its first netlist measured 10,929 um2, which gives a
 core of 293.76 x 146.88 um on the placement grid. The outline was fixed at the
 revision's RTL freeze (section 14.4) from the frozen netlist of 61,280 standard cells,
 which starts at 53.0% in it, and the floorplan check holds the layout to it.
+The 63,170 cells of release 2.2 start at 53.5% in the same outline.
 
 The table gives the outline of both designs.
 
@@ -1459,18 +1460,24 @@ the tree built for the gated units hangs fewer buffers on the free trunk.
 The planned size of the block is corrected to the measured size of the
 frozen two-bank netlist. Cells are counted as the sign-off counts them, as
 standard cells of the synthesized netlist without the 11 macros of section
-11. The earlier count of 61,291 took the macros in. The table gives the
-requirements' estimate, the plans and the measured count.
+11. The earlier count of 61,291 took the macros in. The walker of release
+2.2 adds 198 flops (the parked misses' walk slots, the woken flags and their
+pointer, section 7.1) and the logic that selects the woken misses, 1,890
+cells in all. The table gives the requirements' estimate, the plans and the
+measured counts.
 
 =====================================  ============  ==============================================
 Size                                   Cells         Source
 =====================================  ============  ==============================================
 Estimate of the requirements           about 50,000
 Plan for two banks before the freeze   about 58,000  Trial of section 13.5, capacity restored
-Plan, corrected                        61,300        Frozen netlist, rounded up to the next hundred
-Measured                               61,280        Whole-block synthesis of the frozen RTL
-Measured, buffers and ties aside       61,151        The same netlist without its 127 buffers and
-                                                     2 tie cells
+Plan, corrected                        63,200        Netlist of release 2.2, rounded up to the next
+                                                     hundred
+Measured at the freeze                 61,280        Whole-block synthesis of the frozen RTL
+Measured, release 2.2                  63,170        Whole-block synthesis of the RTL of release
+                                                     2.2 (run record-2.2)
+Measured, release 2.2, buffers and     62,998        The same netlist without its buffers and tie
+ties aside                                           cells
 Ceiling of the limits                  100,000
 =====================================  ============  ==============================================
 
