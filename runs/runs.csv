@@ -71,3 +71,9 @@ clk-62k-a,2026-12-22,check,,,,,,,,make clock-report on route-62k-a (routed DEF f
 pa-62k-a,2026-12-22,check,,,,,,,,make port-arrivals on route-62k-a at dbc765d: clk port registers within 13.6 ps of the mean at every corner (client 12 ingress write pointer 13.6 ahead and bank 1 clear_busy 12.5 behind at SS); output registers at most 9.3 ps ahead; AXI within 3.5 ps; ring inputs 4.0 ahead to 21.0 behind at SS; one moved port clock pin; 11 s
 handoff-62k-a,2026-12-22,check,,,,,,,,make handoff RUN=handoff-62k-a on route-62k-a at dbc765d: the six views equal the committed ones byte for byte; model check 6476 arcs 0 misses (clock to output up to 36.3 ps looser than the block at SS and within 1.0 ps once derated); worst port slack setup +139.2 ps (cl_req_ready[3]) hold +8.7 ps (ring_in_data[13]); SPEF 76714 nets with slow and fast identical; hand-off IR VDD 1.03% VSS 0.89% at 27.10 mW; 57 s
 own-62k-a,2026-12-22,check,,,,,,,,make floorplan-check scan-check bist-check activity-check on route-62k-a at dbc765d: all pass; scan 8 chains of 330 to 2198 flops (15710) with 2454 shift clocks and 3930 bits; BIST 000 and each of the 11 stuck cells its own code with busy 2857 cycles; activity full load 27.10 mW (cells 16.35 macros 10.76) idle 3.5% display 18.9% at starts 1 and 2; activity 23 min and the rest 1 min
+ir-base-a,2026-12-22,signoff,,,,,,,,signoff --only ir -j 4 on route-61k-f rebuilt at f94f4ca (release 2.1 layout and 36 bump sites at 35.4 um pitch): VDD 1.82% VSS 2.02% (14.1 mV at the directory-base SRAM); 14 min
+ir-bump-a,2026-12-22,signoff,,,,,,,,signoff --only ir -j 4 on a layout with per-walk parking and M8/M9 VSS-VDD pairs of 1.6 um every 25 um; 18 bumps on one 50 um array fed at one point each: FAIL VDD 2.44% (17.1 mV at the directory-base SRAM 288.6 42.9) VSS 2.13%; 13 min
+ir-bump-b,2026-12-22,signoff,,,,,,,,signoff --only ir -j 4 on route-62k-a (M8/M9 pairs of 2.0 um every 12.5 um; each bump a 16 um pad fed at four points on its strap): PASS VDD 1.64% (11.5 mV at the directory-base SRAM) VSS 1.15% (8.0 mV at the miss-slot register file); 12 min
+route-62k-a,2026-12-22,route,63.5,0.0,7.0,0,0,24599,63170,walker with per-walk parking and the 50 um bump array; routed DEF f72dc5ad; flow final report func SS setup +63.5 ps FF hold +7.0 ps; shift +892.8 ps; 1475 hold cells none on output ports; synthesis to GDS about 5 min at four threads
+own-2.2-a,2026-12-22,check,,,,,,,,make own-checks own-checks-bad model-check-bad on route-62k-a at 8397e98: every own check passes (floorplan 53.5%; gated flops 99.6%; SLVT 0%; reset-X; scan 8 chains; BIST; activity idle 3.5% display 18.9%; grant; ring; mutant proofs 10 of 10) and every bad input fails as it must (turns-check-bad included); 25 min
+record-2.2,2026-12-22,signoff,77.1,0.0,6.8,0,0,24428,63170,whole sign-off -j 8 with --record on route-62k-a at 8397e98: SIGNOFF PASS 29 passed (record not applicable); setup func SS TT FF +77.1 +273.8 +335.6 ps; shift SS +895.9; hold SS TT FF +18.9 +11.8 +6.8; port skew clk 22.5 ps; clock slew 30.4 ps; IR VDD 1.64% VSS 1.15%; power 53.52 mW; lines 98.56% branches 98.52%; mutants 90.0% and 95% (survivors 2 3 16 102; 2 is the woken-turn reload); 36 min
