@@ -966,17 +966,15 @@ of its own rail 3 um from the bump's centre, and feeds that strap at four
 points 4 um apart under the pad. The kit gives no resistance for M8 or M9, so
 the grid's IR margin is not derived by hand and rests on that analysis.
 
-The worst drop of the first whole sign-off runs of release 1.0 lay at the east
-end, on the pins of the miss-queue register file (x = 310, y = 64 um), with
-the two walker SRAMs next. These memories are 8 to 17 um wide and draw up to
-three times the bank SRAMs' power for their area, while the 5.4 um strap pitch
-gave each of their M4 supply pins one or two vias a rail. VSS, whose bump
-stands right above the register file, dropped as much as VDD, whose nearest
-bump is 21 um away, so the cause was local to the macro grid. Their own M5
-straps at a quarter of the pitch, joined to M6, took the worst drop from 2.33%
-(run route-82k-d) to 2.10% (run route-82k-e3). In that layout the worst point
-of VDD stayed at the register file, which lies at the far end of the VDD
-bumps' last column, and that of VSS moved to the north edge above bank 1.
+The walker's two directory SRAMs and the miss-slot register file at the east
+end are 8 to 17 um wide and draw up to three times the bank SRAMs' power for
+their area, while the 5.4 um strap pitch gives each of their M4 supply pins
+only one or two vias a rail. Their own M5 straps at a quarter of that pitch,
+joined to M6, feed the pins at four times as many points. The worst drop
+lies at these memories. On layout route-62k-a the sign-off reads 1.64%
+(11.5 mV) on VDD at the directory-base SRAM (288.6, 42.9 um) and 1.15%
+(8.0 mV) on VSS at the miss-slot register file (291.7, 63.7 um), against the
+limit of 2.4% (run record-2.2).
 
 12.5 Clock tree and hold
 ------------------------
