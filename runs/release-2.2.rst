@@ -185,7 +185,8 @@ Static IR drop VDD, VSS (%)        1.83, 2.02              1.64, 1.15
 Bump sites                         36 at 35.4 um pitch     18 at 50 um pitch
 Power, full load (mW)              53.98                   53.52
 Line and branch coverage (%)       98.54, 98.32            98.56, 98.52
-Mutants, all and control (%)       93.3, 95                90.0, 95
+Mutants, all and control (%)       93.3, 95                90.0, 95 (93.3, 95 in
+                                                           release-2.2)
 ``grant_pct``                      98                      98
 ``hit_latency_cycles``             7                       7
 ``flush_cycles``                   1,190                   1,190
@@ -198,9 +199,23 @@ Checks passed                      30                      29 (record not
 6. Release run
 ==============
 
-The release run, a clean clone of the release commit with an empty build
-folder and ``make signoff SIGNOFF_FLAGS=--release``, is recorded here once
-it has ended.
+A clean clone of ``7b87c06``, the release commit, with an empty build folder
+then ran ``make signoff SIGNOFF_FLAGS=--release`` (run release-2.2). The
+build to GDS took 2 minutes and gave the routed DEF of route-62k-a
+(``f72dc5ad...``). The own checks passed, every bad input failed as it must
+(``turns-check-bad`` among them), and the hand-off with its model check
+passed, in 26 minutes more, with a CI run (run ci-2.2) beside them for 12
+minutes. The sign-off took 31 minutes and ended::
+
+    PASS  mutants      2 of 2 items passed, 1566 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gtt: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with nothing in ``signoff/pending``. Release 2.2 is signed off. Its figures
+equal those of run record-2.2, except the mutants: with the woken-order case
+the draw's mutant 2 is caught, 28 of 30 (93.3%) in all and 19 of 20 (95%) in
+control logic, and the survivors are mutants 3, 16 and 102, which the
+project's proofs show equivalent (run mutant-proofs-b).
 
 7. What failed or went unchecked
 ================================
@@ -221,9 +236,8 @@ it has ended.
   checks of a wrong fault code, a wrong ID or a double answer were not seen
   to fail on a bad input.
 * Mutant 2 of the sign-off's draw survived runs fn-mutants and record-2.2,
-  which ran before the woken-order case existed. Its kill is shown by run
-  order-case-a on a mutated copy, and by the sign-off only in the release
-  run.
+  which ran before the woken-order case existed. The release run and run
+  ci-2.2 catch it.
 * The ``fences`` run posts a client's FENCE_BASE, FENCE_LIMIT and
   FENCE_CTRL writes back to back, which the ring access rule of the
   Orographic-GTT Interface, section 7.2, now allows only for independent

@@ -77,3 +77,5 @@ ir-bump-b,2026-12-22,signoff,,,,,,,,signoff --only ir -j 4 on route-62k-a (M8/M9
 route-62k-a,2026-12-22,route,63.5,0.0,7.0,0,0,24599,63170,walker with per-walk parking and the 50 um bump array; routed DEF f72dc5ad; flow final report func SS setup +63.5 ps FF hold +7.0 ps; shift +892.8 ps; 1475 hold cells none on output ports; synthesis to GDS about 5 min at four threads
 own-2.2-a,2026-12-22,check,,,,,,,,make own-checks own-checks-bad model-check-bad on route-62k-a at 8397e98: every own check passes (floorplan 53.5%; gated flops 99.6%; SLVT 0%; reset-X; scan 8 chains; BIST; activity idle 3.5% display 18.9%; grant; ring; mutant proofs 10 of 10) and every bad input fails as it must (turns-check-bad included); 25 min
 record-2.2,2026-12-22,signoff,77.1,0.0,6.8,0,0,24428,63170,whole sign-off -j 8 with --record on route-62k-a at 8397e98: SIGNOFF PASS 29 passed (record not applicable); setup func SS TT FF +77.1 +273.8 +335.6 ps; shift SS +895.9; hold SS TT FF +18.9 +11.8 +6.8; port skew clk 22.5 ps; clock slew 30.4 ps; IR VDD 1.64% VSS 1.15%; power 53.52 mW; lines 98.56% branches 98.52%; mutants 90.0% and 95% (survivors 2 3 16 102; 2 is the woken-turn reload); 36 min
+ci-2.2,2026-12-22,ci,,,,,,,,.ci/run on a clean clone of 7b87c06 with an empty HOME beside the release run: 7 of 7 steps pass in 688 s (function 392 with mutants 93.3% and 95%: the woken-turn mutant is killed and survivors 3 16 102 remain; flow 28; equivalence 21; early 224; floorplan 3; periods 20 s)
+release-2.2,2026-12-22,signoff,77.1,0.0,6.8,0,0,24428,63170,release 2.2: clean clone of 7b87c06 with an empty build; make signoff SIGNOFF_FLAGS=--release: routed DEF f72dc5ad as route-62k-a in 2 min; own checks bad inputs hand-off and model check pass in 26 min (CI beside them for 12 min); whole sign-off with --release -j 8: SIGNOFF PASS 30 passed none open (record 18 of 18); IR VDD 1.64% VSS 1.15%; lines 98.56% branches 98.52%; mutants 93.3% and 95% (survivors 3 16 102); 31 min; 59 min in all
