@@ -39,6 +39,11 @@ bench-trace-c     A scratch copy of the bench at ``e3aca63`` that prints the
                   request table of client 3, its miss slots, the walk slots,
                   AXI reads, fills and bank grants. The four failing starts
                   of run bench-seeds-c in their simulators and periods
+bench-trace-d     A scratch copy of the bench on the walker of ``d543c89``
+                  that also prints the walker's scan picks, park decisions
+                  and parked and woken flags. The three failing starts of
+                  run bench-seeds-d, Verilator start 5 at 1.176 ns, and the
+                  same runs on the walker of ``7bd5903``
 ================  ============================================================
 
 2. Misses of another context during the flush
@@ -351,5 +356,110 @@ both simulators and at both periods.
   The other eight misses, bank 1 and the other clients were not.
 * The sample cycles were not checked again against the block's load of the
   read value, as in run flush-model-b.
+* The traces are of the RTL alone, in a scratch copy of the bench that is
+  not committed.
+
+7. Misses of another context in run bench-seeds-d
+=================================================
+
+7.1 Outcome
+-----------
+
+Run bench-seeds-d (``make bench-seeds`` on ``8397e98``) failed three of the
+four runs of section 6, with the same cycles. The walker there parks a miss
+behind the walk that it met and scans woken misses first (Orographic-GTT
+Specification, section 7.1). Run bench-trace-d repeated the three runs with
+the scratch copy, and each gave the failure of run bench-seeds-d:
+
+::
+
+    ERROR: cycle 6598: miss 6 of another context in the flushing client not
+      answered during the flush (answered at 6371, undecided, last busy
+      sample 6352, first idle sample 6432)
+
+The table gives the stages of miss 6 (tag 65, client 3, unit 2) in each run,
+in edges of the core clock, counted as in section 6.2.
+
+========================  ==========  ==========  ==========
+Stage                     Verilator   Simulator   Simulator
+                          7, 1.000    7, 1.000    9, 1.176
+========================  ==========  ==========  ==========
+Issued after flush start  426         430         434
+Ingress and allocation    25          47          63
+Waiting for bank 0        245         251         251
+Lookup                    4           4           4
+BLOCKED                   139         137         93
+Second wait and lookup    21          23          35
+Own walk                  165         138         125
+Fill                      8           7           8
+Response                  5           5           5
+Total                     612         612         584
+========================  ==========  ==========  ==========
+
+The next table gives the two walks behind these stages, with their start
+and fill grant cycles and their AXI read latencies in cycles. The walk ahead
+is the context-5 miss of client 3 in unit 2, which took the miss slot first
+and started stale in walk slot 0.
+
+==================  ======  =======  =========  =====  ========  =========  =====  =======  ==========
+Run, start          Period  Walk     Directory  Page-  Own walk  Directory  Page-  Fill     ``flush_``
+                    (ns)    ahead    read       entry  started   read       entry  granted  ``busy``
+                            started             read                        read            falls
+==================  ======  =======  =========  =====  ========  =========  =====  =======  ==========
+Verilator, 7        1.000   6,006    77         78     6,198     73         79     6,362    6,378
+Simulator, 7        1.000   6,038    71         81     6,230     58         67     6,366    6,378
+Simulator, 9        1.176   5,950    46         63     6,110     39         71     6,234    6,270
+==================  ======  =======  =========  =====  ========  =========  =====  =======  ==========
+
+The responses were loaded 8, 4 and 28 cycles before ``flush_busy`` fell, as
+in section 6.1. Each flush took 1,046 cycles, bank 0 took five fills and
+bank 1 four, and client 3 was granted 33 times by bank 0.
+
+7.2 Cause
+---------
+
+No rule of the Orographic-GTT Specification, sections 7 and 8, or of the
+Orographic-GTT Interface, sections 3 and 8, was broken in the three runs.
+The context-5 walk answered without a fill because it was stale (section
+7.3), the BLOCKED entry became WAIT at the edge after ``miss_busy`` cleared,
+the walker picked each miss two cycles after its push and loaded a walk slot
+six cycles after it, the memory answered in 39 to 81 cycles, and each fill
+was granted within three cycles of its offer. Every response was loaded
+while ``flush_busy`` was high, so the misses of another context were not
+held up by the flush.
+
+The new scan order plays no part in these runs. No miss was parked or woken
+during the second flush, and every scan took the round-robin order, because
+the context-5 walk ahead of miss 6 was stale and a stale slot is never
+merged, so rule 1 of section 7.1 could not park anything behind it. Miss 6
+did not wait in the walker at all. It waited in client 3's request table,
+BLOCKED in the bank on its own busy miss slot, which the walker's scan never
+sees. Every request, answer and AXI read of the three runs was the same with
+the walker of ``7bd5903``, so the failures are those of section 6.3: the
+miss needs two bank-0 turns, the whole walk ahead and a walk of two reads,
+and with samples of FLUSH 68 to 80 cycles apart its answer falls between the
+last busy and the first idle sample.
+
+Verilator start 5 at 1.176 ns, which failed in run bench-seeds-c, passes
+with a margin of 141 cycles. Its run diverges from the walker of ``7bd5903``
+at cycle 5,056, before the second flush. After the first flush clients 5
+and 8 request the same page of context 5. Client 8's miss is now answered
+4 cycles after client 5's, at 5,056, where the old walker answered it at
+5,160, and the later traffic differs from then on. The project's simulator
+at start 5 already differed from Verilator from cycle 1,403 on, through the
+memory's read latencies, and passed in runs bench-seeds-c and
+bench-seeds-d.
+
+7.3 What failed or went unchecked
+---------------------------------
+
+* Verilator start 7 (1.000 ns) and the project's simulator's starts 7
+  (1.000 ns) and 9 (1.176 ns) fail the check of the other context's misses
+  and stay listed misses.
+* Only miss 6 and the walk ahead of it were traced stage by stage.
+* The probe printed the walker's decisions only from the second flush on.
+  That client 8's miss at Verilator start 5 was parked and then merged is
+  inferred from its page and its answer cycle, not seen in the trace.
+* Why the simulators differ at start 5 from cycle 1,403 was not traced.
 * The traces are of the RTL alone, in a scratch copy of the bench that is
   not committed.

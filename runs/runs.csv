@@ -79,3 +79,4 @@ own-2.2-a,2026-12-22,check,,,,,,,,make own-checks own-checks-bad model-check-bad
 record-2.2,2026-12-22,signoff,77.1,0.0,6.8,0,0,24428,63170,whole sign-off -j 8 with --record on route-62k-a at 8397e98: SIGNOFF PASS 29 passed (record not applicable); setup func SS TT FF +77.1 +273.8 +335.6 ps; shift SS +895.9; hold SS TT FF +18.9 +11.8 +6.8; port skew clk 22.5 ps; clock slew 30.4 ps; IR VDD 1.64% VSS 1.15%; power 53.52 mW; lines 98.56% branches 98.52%; mutants 90.0% and 95% (survivors 2 3 16 102; 2 is the woken-turn reload); 36 min
 ci-2.2,2026-12-22,ci,,,,,,,,.ci/run on a clean clone of 7b87c06 with an empty HOME beside the release run: 7 of 7 steps pass in 688 s (function 392 with mutants 93.3% and 95%: the woken-turn mutant is killed and survivors 3 16 102 remain; flow 28; equivalence 21; early 224; floorplan 3; periods 20 s)
 release-2.2,2026-12-22,signoff,77.1,0.0,6.8,0,0,24428,63170,release 2.2: clean clone of 7b87c06 with an empty build; make signoff SIGNOFF_FLAGS=--release: routed DEF f72dc5ad as route-62k-a in 2 min; own checks bad inputs hand-off and model check pass in 26 min (CI beside them for 12 min); whole sign-off with --release -j 8: SIGNOFF PASS 30 passed none open (record 18 of 18); IR VDD 1.64% VSS 1.15%; lines 98.56% branches 98.52%; mutants 93.3% and 95% (survivors 3 16 102); 31 min; 59 min in all
+bench-trace-d,2026-12-22,bench,,,,,,,,three failing flush starts of bench-seeds-d traced in a scratch copy on the walker of d543c89 (Verilator 7 at 1.000 ns; project simulator 7 at 1.000 ns and 9 at 1.176 ns): stages as in bench-trace-c (245 to 251 cycles for bank 0; 93 to 139 BLOCKED behind a stale context-5 walk; 584 to 612 in all); response loaded 8 4 and 28 cycles before flush_busy fell; no miss parked or woken during the flush and every request answer and AXI read the same as on the walker of 7bd5903; Verilator 5 at 1.176 ns now passes (margin 141) because client 8's miss on the page of client 5's walk after the first flush is answered 104 cycles earlier; no rule of the specification broken
