@@ -31,6 +31,7 @@ ir-base-a            Sign-off ``ir`` on route-61k-f, the release 2.1 layout,
 ir-bump-a            Sign-off ``ir`` on the first grid of the 50 um array
 ir-bump-b            Sign-off ``ir`` on the grid of route-62k-a
 bench-seeds-d        ``make bench-seeds`` on the new walker
+bench-trace-d        The three failures of bench-seeds-d traced
 own-2.2-a            ``make own-checks own-checks-bad model-check-bad`` on
                      route-62k-a
 handoff-62k-a        ``make handoff`` on route-62k-a
@@ -228,7 +229,9 @@ project's proofs show equivalent (run mutant-proofs-b).
   assumption, since the requirements give only the pitch.
 * Three runs of the seed table fail the check of misses of another context
   during a flush, the same starts as on release 2.1 (run bench-seeds-d).
-  They were not traced again on the new walker.
+  Their traces (run bench-trace-d) match those of release 2.1 cycle for
+  cycle, with no miss parked or woken, and break no rule. They stay listed
+  misses.
 * The fault turns case bounds the turns at 6 and saw 5, so one more race
   with another walk's answer would fail it. The bound allows the order of a
   round to start anywhere when two answers come within one scan.
