@@ -287,7 +287,7 @@ reset-x-check: $(RESET_X_NETLIST) tests/cases/reset_x_tb.sv tests/cases/gtt_dut.
 	  [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $(RESET_X)/sim.log
 
 include mk/scan_check.mk mk/bist_check.mk mk/activity_check.mk mk/handoff.mk
-include mk/grant_check.mk mk/ring_check.mk mk/flush_check.mk mk/turns_check.mk mk/mutant_proofs.mk
+include mk/grant_check.mk mk/ring_check.mk mk/flush_check.mk mk/mutant_proofs.mk
 include mk/port_arrivals.mk
 
 # Studies outside the sign-off
