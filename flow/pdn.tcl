@@ -19,9 +19,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 # The bumps stand on one 50 um array, VDD and VSS alternating. M8 and M9
-# run in VDD and VSS pairs every 25 um, one pair under each row and column
-# of bumps and one between, so that every bump meets a strap of its own rail
-# on each layer.
+# run in VSS and VDD pairs every 12.5 um, every fourth pair centred under a
+# row or column of bumps, so that every bump meets a strap of its own rail on
+# each layer.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
